@@ -1,0 +1,549 @@
+Manapouri-CMP interface
+=======================
+
+Manapouri-CMP receives sensor video and two symbology coverage planes on two
+ARINC 818 links, blends the planes over the video, warps the result through a
+window of ``WINDOW_LINES`` (32) lines and drives a projector with 10-bit video.
+This note gives what is seen at the pins and in the registers, in enough detail
+to build a checking model from. The plan (``doc/plan.rst``) gives the
+structure, floorplan and budgets behind it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - own
+     - 115.2 MHz core clock, twice the pixel rate
+   * - ``rst_n``
+     - in
+     - none
+     - chip reset, active low, asynchronous assertion
+   * - ``vlink_clk``, ``vlink_data[19:0]``
+     - in
+     - ``vlink_clk``
+     - video link, 20-bit code groups at 53.125 MHz, sampled on the rising edge
+   * - ``slink_clk``, ``slink_data[19:0]``
+     - in
+     - ``slink_clk``
+     - symbology link, same format
+   * - ``disp_clk``
+     - out
+     - ``core_clk``/2
+     - 57.6 MHz forwarded pixel clock
+   * - ``disp_video[9:0]``, ``disp_hsync``, ``disp_vsync``, ``disp_de``
+     - out
+     - ``disp_clk``
+     - pixel data and raster, valid at the rising edge of ``disp_clk``
+   * - ``stat_vlink_sync``, ``stat_slink_sync``
+     - out
+     - static
+     - the link's receiver is in code-group sync
+   * - ``stat_frame_lock``
+     - out
+     - static
+     - the display raster is locked to the video link
+   * - ``stat_alarm``
+     - out
+     - static
+     - an alarm event occurred in the previous display frame
+   * - ``test_mode``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in/out
+     - ``core_clk``
+     - test controls and two scan chains; ``test_mode`` and ``scan_en`` are low
+       in normal operation
+
+All outputs are active high. The status pins are quasi-static and meant to be
+read by the unit's monitor, not timed.
+
+Link code groups
+----------------
+
+Each link delivers one 20-bit group per rising edge of its clock. Bit 0 is the
+earliest bit on the fibre. The deserializer has no word alignment, so a 10-bit
+character can start at any bit. Characters are 8b/10b encoded as in
+Fibre Channel, bit ``a`` first, so an aligned group carries character 0 in bits
+``[9:0]`` (``a`` in bit 0) and character 1, the later one, in bits ``[19:10]``.
+A data character ``D.x.y`` stands for the byte ``32*y + x``.
+
+Alignment
+~~~~~~~~~
+
+The receiver looks at the 40 bits made of the previous group (bits 0 to 19) and
+the current group (bits 20 to 39). For each offset ``k`` from 0 to 19 the
+candidate group is bits ``k`` to ``k+19``. A candidate whose character 0 starts
+with a comma (bits ``a`` to ``f`` and ``g`` equal to 0011111 or 1100000 in
+transmission order) marks offset ``k``; where several offsets do, the lowest
+wins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Event
+     - Next
+   * - loss
+     - a comma at offset ``k``
+     - acquire, offset ``k``, count 1
+   * - acquire
+     - an aligned group with K28.5 in character 0
+     - count + 1; at 3, sync
+   * - acquire
+     - an aligned group with a code or disparity error
+     - loss
+   * - sync
+     - an aligned group with a code or disparity error in either character
+     - error run + 1; at 4, loss
+   * - sync
+     - an aligned group without errors
+     - error run 0
+
+In loss and acquire nothing is passed on. ``stat_vlink_sync`` and
+``stat_slink_sync`` show the sync state. Running disparity is taken from the
+comma that starts acquisition (K28.5 with the 0011111 prefix is the encoding
+for negative disparity, so disparity is positive after it) and then follows
+each received character. A character that is not a valid code for the current
+running disparity is a code error when it is no valid code at all, and a
+disparity error when it is valid only for the other disparity. Either is an
+alarm event in sync.
+
+Ordered sets and frames
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A transmission word is four characters in two aligned groups, the first
+starting with K28.5 when it is an ordered set. An aligned group with K28.5 in
+character 0 always starts a word. The ordered sets are told apart by their last
+three characters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ordered set
+     - Characters 1 to 3
+   * - Idle
+     - D21.4 D21.5 D21.5
+   * - SOFi3 (container start)
+     - D21.5 D22.2 D22.2
+   * - SOFn3 (frame start)
+     - D21.5 D22.1 D22.1
+   * - EOFn
+     - D21.4 or D21.5, D21.6, D21.6
+   * - EOFt
+     - D21.4 or D21.5, D21.3, D21.3
+
+Any other K character, K28.5 in character 1, or an ordered set not in this
+table is a delimiter error. A Fibre Channel frame is an SOF, a 24-byte header
+(six words), the payload words, one CRC word and an EOF. Bytes go in
+transmission order, character 0 of a group before character 1, and a word's
+first byte is its most significant. The CRC is the IEEE 802.3 CRC-32 (reflected,
+preset to all ones, complemented) over the header and payload bytes, sent least
+significant byte first.
+
+A frame is accepted when its EOF arrives, it has at least seven words, its CRC
+is right and none of its characters had a code or disparity error. Otherwise it
+is dropped. The following are delimiter errors and drop the frame in progress:
+an SOF inside a frame, an Idle inside a frame, an EOF outside a frame, a data
+word where an ordered set must stand between frames, and a frame of fewer than
+seven words. A CRC mismatch is a CRC error. After a reset or a loss of sync the
+receiver ignores every frame until it has seen an SOFi3.
+
+Only one header field is used: ``SEQ_CNT``, bytes 14 and 15 of the header.
+``R_CTL``, the IDs, ``F_CTL`` and the parameter are ignored.
+
+Containers
+~~~~~~~~~~
+
+Each video frame is one ADVB container. It opens with a frame that starts with
+SOFi3 and carries the 44-byte container header (object 0), which is ignored,
+followed by the ancillary data (object 1). Each line then follows in a frame of
+its own that starts with SOFn3, with ``SEQ_CNT`` equal to the line number plus
+one, and its pixels as payload. The last line's frame may end with EOFt or
+EOFn. A line frame with ``SEQ_CNT`` of 0 or above 1024, or with no payload or
+more than 256 payload words, is dropped as a delimiter error.
+
+On the video link each payload byte is one pixel, four pixels a word, the first
+pixel in the first byte. On the symbology link each byte holds the coverage of
+both planes for one pixel: plane 1 in bits ``[3:0]`` and plane 2 in bits
+``[7:4]``, coverage 0 to 15.
+
+The first accepted line of a container carries a frame-start flag. The receiver
+sends no other timing to the core: the video link's timing reaches the display
+through the lines themselves.
+
+Ancillary data and register records
+-----------------------------------
+
+Only the symbology link's ancillary data is used. It is a sequence of two-word
+records after the 11 words of the container header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bytes
+     - Content
+   * - A
+     - 0
+     - ``0x52`` for a register write; any other value makes the record padding
+   * - A
+     - 1
+     - reserved
+   * - A
+     - 2, 3
+     - register address, most significant byte first
+   * - B
+     - 0 to 3
+     - register data, most significant byte first
+
+A trailing single word is ignored. Records with an address of ``0x0080`` or
+above are ignored, and only the low 24 data bits are kept.
+
+Records take effect only when their whole container-header frame is accepted
+(good CRC, no code, disparity or delimiter error). The core keeps the records
+of the frame in progress in a pending list of 32 entries. A symbology SOFi3
+empties the list, and so does a reset of the symbology link, whatever the list
+holds at that time. A good end of frame seals the list. A bad one empties it
+and raises an alarm event, as does a 33rd record, which is dropped along with
+the rest of the frame's records.
+
+A sealed list is replayed in arrival order into the registers at the next
+update point, so a later write to one address wins over an earlier one in the
+same frame, and then the list is emptied:
+
+* while ``stat_frame_lock`` is high, the update point is the start of display
+  line ``V_ACTIVE``, where neither the display nor the compositor is inside a
+  frame, so every unit changes from the next frame on;
+* while it is low, the update point is the start of the next display line.
+
+In lock, a record therefore takes effect in the first frame that the
+compositor starts after the update point that follows its container-header
+frame. That is the container's own frame when the header frame ends more than
+``V_TOTAL - V_ACTIVE - 16`` line times before the frame's lock event, and the
+next frame otherwise (always the next one at the reset raster). An SOFi3
+that reaches a sealed list which has not been replayed empties it with an alarm
+event. This does not happen with a locked display.
+
+Registers
+---------
+
+All registers are written only through records. Writing a reserved address has
+no effect. Signed values are two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - ``0x00``
+     - ``CONTROL``
+     - ``[1:0]``
+     - 0
+     - bit 0 restarts the video link, bit 1 the symbology link; each bit acts
+       once when replayed and is not stored
+   * - ``0x01``
+     - ``PLANE_LEVEL``
+     - ``[15:0]``
+     - ``0x80FF``
+     - plane 1 level in ``[7:0]``, plane 2 level in ``[15:8]``
+   * - ``0x08``
+     - ``H_ACTIVE``
+     - ``[10:0]``
+     - 1024
+     - active pixels a line, 16 to 1024
+   * - ``0x09``
+     - ``H_SYNC_START``
+     - ``[10:0]``
+     - 1072
+     - first pixel with ``disp_hsync`` high
+   * - ``0x0A``
+     - ``H_SYNC_END``
+     - ``[10:0]``
+     - 1136
+     - first pixel after it
+   * - ``0x0B``
+     - ``H_TOTAL``
+     - ``[10:0]``
+     - 1200
+     - pixels a line, at least ``H_ACTIVE`` + 32
+   * - ``0x0C``
+     - ``V_ACTIVE``
+     - ``[9:0]``
+     - 768
+     - active lines a frame, at least 32
+   * - ``0x0D``
+     - ``V_SYNC_START``
+     - ``[9:0]``
+     - 771
+     - first line with ``disp_vsync`` high
+   * - ``0x0E``
+     - ``V_SYNC_END``
+     - ``[9:0]``
+     - 777
+     - first line after it
+   * - ``0x0F``
+     - ``V_TOTAL``
+     - ``[9:0]``
+     - 800
+     - lines a frame, at least ``V_ACTIVE`` + 2
+   * - ``0x20`` + 4i + j
+     - ``COEF_U[i][j]``
+     - ``[23:0]``
+     - ``0x400000`` for i=1, j=0, else 0
+     - horizontal map coefficient of X^i Y^j, signed, 12 fraction bits
+   * - ``0x30`` + 4i + j
+     - ``COEF_V[i][j]``
+     - ``[23:0]``
+     - ``0x400000`` for i=0, j=1, else 0
+     - vertical map coefficient of X^i Y^j, signed, 12 fraction bits
+   * - ``0x40`` + k
+     - ``CURVE[k]``
+     - ``[9:0]``
+     - min(64k, 1023)
+     - intensity curve point k, k = 0 to 16
+   * - ``0x60`` to ``0x7F``
+     - reserved
+     -
+     -
+     - kept free for later changes
+
+The reset values give an identity map at the full raster.
+
+Display raster
+--------------
+
+The display runs a pixel counter ``h`` from 0 to ``H_TOTAL``-1 and a line
+counter ``v`` from 0 to ``V_TOTAL``-1 at one pixel every two core cycles.
+``disp_de`` is high for ``h < H_ACTIVE`` and ``v < V_ACTIVE``, ``disp_hsync``
+for ``H_SYNC_START <= h < H_SYNC_END`` and ``disp_vsync`` for
+``V_SYNC_START <= v < V_SYNC_END``. All three change together, on the pixel they
+belong to. ``disp_video`` is 0 wherever ``disp_de`` is low, and in every pixel
+while ``stat_frame_lock`` is low.
+
+``disp_clk`` runs at half the core clock. Its rising edge comes 1.5 core cycles
+after the outputs change, so the projector samples in the middle of each
+pixel.
+
+Frame lock
+~~~~~~~~~~
+
+The lock event of a video frame is the moment the compositor starts composing
+a received line 0 (see below). A line 0 written as 0 because it was missing is
+no lock event. The start time ``S`` comes ``WINDOW_LINES``/2 lines, that is
+16 x ``H_TOTAL`` pixels, after the lock event.
+
+* In lock, if at ``S`` the display is on line ``V_TOTAL``-1 within 64 pixels of
+  its end, or waiting at the end of that line, both counters are loaded with 0
+  at ``S``. The last line of the frame is thus trimmed or stretched by up to 64
+  pixels. If ``S`` finds the display anywhere else, lock is lost, which is an
+  alarm event.
+* In lock, when the display reaches the end of its last line it waits for ``S``
+  for up to 64 pixels, then starts the next frame anyway and stays in lock. A
+  missing lock event alone does not lose lock.
+* Out of lock, with video frames present, the display waits at the end of every
+  frame. It repeats line ``V_TOTAL``-1 (syncs running, ``disp_de`` low) until
+  ``S`` comes, and then starts line 0 in lock. Frames are thus only ever
+  lengthened when lock is gained, never shortened.
+* Without video frames the display runs freely at the programmed raster, out of
+  lock.
+
+Video frames are present from the first SOFi3 received in sync on the video link
+until
+no SOFi3 has been seen for ``V_TOTAL`` + 16 display lines, or the video clock is
+lost, or the video link is reset.
+
+Compositor
+----------
+
+The compositor takes each video line ``n`` from the video buffer a fixed delay
+``D`` = 1.5 x ``H_TOTAL`` core cycles (three quarters of a line) after the line
+is complete. It is composed with symbology line ``n`` if that line is complete
+by then, else with coverage 0 and an alarm event. Symbology lines are kept in
+their buffer until the matching video line is composed. A symbology line whose
+number lies before ``n`` (by the signed 10-bit difference of the line numbers)
+is discarded when video line ``n`` is composed; one after ``n`` is kept. Neither
+buffer is ever flushed.
+
+The inter-link skew that this accepts is derived in the plan: symbology may
+lead the video by up to 2 lines and lag it by up to 0.5 lines. Symbology that
+is absent (clock lost or no frames) gives coverage 0 with an alarm event in
+every frame, and the video is not held up by it.
+
+For each pixel with video value ``P`` and coverages ``c1`` and ``c2``, with
+``a(c) = c + (c >> 3)`` (0 to 16) and the plane levels ``L1`` and ``L2``::
+
+    t   = (P * (16 - a(c1)) + L1 * a(c1) + 8) >> 4
+    out = (t * (16 - a(c2)) + L2 * a(c2) + 8) >> 4
+
+A symbology pixel beyond the symbology line's length counts as coverage 0.
+The blended line is written into window line ``n mod WINDOW_LINES``, columns 0
+to 4 x (video words) - 1. Other columns keep what they held.
+
+A video line is new for the frame when it has the frame-start flag or its
+number is not above the last composed line. If video lines are missing, the
+compositor writes up to two of them, the ones just before ``n``, as 0 over all
+1024 columns before composing ``n``, with an alarm event. Further missing lines
+are left as they are. Missing lines at the end of a frame are not written.
+
+Writer-to-reader distance. When the compositor starts a video line ``n`` in
+lock, the display is on line ``y`` (counted from the frame start, so negative
+in vertical blanking before line 0). ``n - y`` must be 16 or 17 (WINDOW_LINES/2
+or one more); anything else is an alarm event.
+
+Coordinates
+-----------
+
+For display pixel ``(x, y)`` the source position is ``u = U(x, y)`` and
+``v = V(x, y)``, in pixels with 12 fraction bits. Each map is a bicubic
+polynomial in ``X = x/1024`` and ``Y = y/1024``, evaluated exactly as follows
+for map coefficients ``a[i][j]`` (COEF_U or COEF_V).
+
+At each line ``y``, for each ``i`` from 0 to 3 (``>>>`` is an arithmetic shift,
+which rounds toward minus infinity)::
+
+    t    = a[i][3]
+    t    = a[i][2] + ((t * y) >>> 10)
+    t    = a[i][1] + ((t * y) >>> 10)
+    c[i] = a[i][0] + ((t * y) >>> 10)
+
+Then, all modulo 2^54::
+
+    A  = c[0] << 30
+    D1 = (c[1] << 20) + (c[2] << 10) + c[3]
+    D2 = (c[2] << 11) + 6 * c[3]
+    D3 = 6 * c[3]
+
+Pixel ``x`` = 0 uses ``A``. After each pixel ``A += D1``, ``D1 += D2`` and
+``D2 += D3``, all from the old values. The coordinate is ``A[53:30]``, a 24-bit
+signed number with 12 fraction bits, so the map wraps outside plus or minus
+2048 pixels. The result equals ``floor(2^12 * sum c[i] X^i)`` modulo 2^24.
+
+Bilinear fetch
+~~~~~~~~~~~~~~
+
+With ``ui = u >>> 12``, ``fu = u[11:8]``, ``vi = v >>> 12`` and
+``fv = v[11:8]``, the four neighbours are read from window lines
+``vi mod WINDOW_LINES`` and ``(vi + 1) mod WINDOW_LINES`` at columns
+``ui mod 1024`` and ``(ui + 1) mod 1024``::
+
+    h0     = p00 * (16 - fu) + p01 * fu
+    h1     = p10 * (16 - fu) + p11 * fu
+    s      = h0 * (16 - fv) + h1 * fv
+    sample = (s + 32) >> 6
+
+``p00`` is at (``vi``, ``ui``), ``p01`` at (``vi``, ``ui`` + 1), ``p10`` at
+(``vi`` + 1, ``ui``) and ``p11`` at (``vi`` + 1, ``ui`` + 1). ``sample`` is
+0 to 1020.
+
+Neither coordinate is range-checked. A coordinate outside the lines held in the
+window, or outside the written columns, returns whatever those window cells
+hold. The window holds the lines from ``y`` - 14 to ``y`` + 15 while display
+line ``y`` is shown, so a map should keep ``vi`` within ``y`` - 14 and
+``y`` + 14.
+
+Intensity curve
+~~~~~~~~~~~~~~~
+
+With ``seg = sample[9:6]`` and ``pos = sample[5:0]``::
+
+    video = P[seg] + (((P[seg+1] - P[seg]) * pos) >>> 6)
+
+``P`` are the ``CURVE`` points. The result lies between the two points, so
+it needs no clamp.
+
+Latency
+~~~~~~~
+
+A coordinate is issued 8 core cycles before its pixel leaves the output
+registers at the pads. The raster outputs are delayed by the same count.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Cause
+     - What it does
+   * - chip
+     - ``rst_n`` low
+     - every flop in every domain. Registers return to their reset values,
+       lock is lost and both links must start again from an SOFi3. Window and
+       buffer memories keep their contents
+   * - video link
+     - ``CONTROL`` bit 0, or the video clock lost
+     - the video receiver, both sides of its buffer, its crossings and its
+       monitor. Video frames count as absent, so the display drops lock and
+       shows 0. Lines are accepted again from the next SOFi3
+   * - symbology link
+     - ``CONTROL`` bit 1, or the symbology clock lost
+     - the symbology receiver, both sides of its buffer and register FIFO,
+       their crossings and its monitor, and the pending register list. The
+       compositor uses coverage 0 until lines arrive again after the next
+       SOFi3
+
+A link clock counts as lost when the core sees no edge of it for 32 core
+cycles. The link stays in reset until its clock runs again. A link reset holds
+its core side until the core has seen the link side in reset, and then releases
+both. No buffer, FIFO or receiver accepts a transfer while the logic behind it
+is in reset: a line whose transfer overlaps a link reset is lost, and the first
+group after the release is taken as the first of a new search for sync.
+
+Alarm
+-----
+
+``stat_alarm`` is loaded at the start of each display frame (line 0, pixel 0,
+locked or not) with whether any of these events occurred during the previous
+frame:
+
+* a code, disparity, delimiter or CRC error on either link in sync;
+* a line dropped because its buffer had no free slot, or a record dropped
+  because the register FIFO was full;
+* a bad container-header frame on the symbology link, a 33rd record, or a
+  sealed list emptied by an SOFi3;
+* a video line written as 0, or a video line composed without its symbology
+  line while symbology is present;
+* either link absent (clock lost or no frames) at any time in the frame;
+* a writer-to-reader distance other than 16 or 17;
+* loss of lock.
+
+``stat_alarm`` is 0 after reset until the first frame start.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two records to one address in one frame
+     - the later one wins
+   * - a record frame that ends at a display line start
+     - the list is sealed on one cycle and replayed at the next update point;
+       which one it is follows from the order of the two events in the core
+   * - a compositor write and a fetch read in one bank in one cycle
+     - cannot happen: reads and writes take different cycles of the window's
+       two-cycle slot, and a read takes the cycle when both are due
+   * - a coordinate on the column 511/512 boundary
+     - the two columns lie in different banks and macros and are read in the
+       same cycle
+   * - a coordinate at the window's range limit
+     - line ``y`` + 15 was written about one line time before, and line
+       ``y`` - 14 is overwritten about one line time after
+   * - a link reset while a line is being received
+     - the line is lost, and earlier complete lines are discarded with the
+       read side
+   * - both links reset in one cycle
+     - the two resets are independent; each link starts again at its next
+       SOFi3
