@@ -1,0 +1,177 @@
+Manapouri-CMP design review
+===========================
+
+The plan went through two reviews, in which concrete cases were worked
+through it and its budgets recomputed. Rows R1 to R13 come from the first and
+S1 to S4 from the second. Each row names the case that fails, how severe it
+is, what the plan now does about it (or why nothing), and the testbench run or
+layout check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Restarting a link cleared its Gray-coded crossings on the link side
+       only. With the buffer's line count at 6 and the core's copy at 5, two
+       bits changed at once. The core then saw one to four lines that had
+       never been written and could be left with an overflow that did not
+       clear. Old records came out of the register FIFO a second time in the
+       same way.
+     - The reset of a link covers both ends of its crossings. The core end is
+       reset through a core-side synchronizer, and both ends leave reset
+       together. Restart bits are not stored. The link takes lines and
+       records again from its next SOFi3.
+     - ``vlink_restart``, ``slink_restart``
+   * - R2
+     - high
+     - Nothing treated a link as absent when its clock stopped in mid-frame
+       or when it carried only Idle. The compositor waited for it forever,
+       the window froze while lock was still shown, and a stored symbology
+       restart bit could not be cleared over the link that it held in reset.
+     - Each link has a clock monitor and a frames-present flag. Absent
+       symbology gives coverage 0, and absent video a blank display with lock
+       low, both with the alarm. Restart bits act once.
+     - ``slink_clock_stop``, ``link_absence``
+   * - R3
+     - high
+     - Only a line count crossed from each buffer. When a code error in its
+       SOF cost one video line, video line n+1 was paired with symbology line
+       n in all later frames.
+     - Each slot carries its line number and frame-start flag, and lines are
+       paired by number. A missing line is replaced, with the alarm. The
+       flush of both buffers that came with this fix was taken out again
+       (S1).
+     - ``link_errors``
+   * - R4
+     - high
+     - The display locked to the video link, but the window filled at the
+       rate of whichever link was later. Symbology 2.5 lines behind the video
+       let the fetch read columns 0 to about 485 of line y+15 before the
+       compositor wrote them.
+     - The plan derives the skew accepted between the links, and the
+       writer-to-reader distance check raises the alarm. The lock event was
+       first moved to the composition of window line 0 and is now the start
+       of the composition of video line 0 (S3).
+     - ``skew_lead``, ``skew_lag``
+   * - R5
+     - high
+     - Lock reloaded the line counter but not the pixel counter, which left
+       the lead uncertain by a line. With a lead of 17.5 lines the compositor
+       overwrote samples at the y-14 limit from about column 485 on.
+     - Both counters are loaded together, WINDOW_LINES/2 lines after the
+       lock event. The plan derives about one line time of margin on the fill
+       side and on the overwrite side. The last line of each frame absorbs
+       the drift.
+     - ``relock``, ``skew_lag``
+   * - R6
+     - medium
+     - When lock came back the raster was reloaded in mid-frame, which gave
+       the projector frames of 417 or even 18 lines.
+     - Gaining lock only lengthens a frame, by repeating its last line. In
+       lock, drift is corrected by at most 64 pixels a frame.
+     - ``relock``
+   * - R7
+     - medium
+     - New register values applied at display line 0, after the compositor
+       had already blended about 16 lines of the frame with the old plane
+       levels.
+     - Records are replayed at the start of display line V_ACTIVE. At that
+       point the display is in blanking and the compositor is between
+       frames.
+     - ``registers``
+   * - R8
+     - medium
+     - Records were staged before the CRC of their frame had been checked. A
+       coefficient hit by a bit error was applied anyway.
+     - Records wait in a pending list that only a good end of frame seals. A
+       bad end of frame empties the list and raises the alarm.
+     - ``registers``
+   * - R9
+     - medium
+     - There was no room at the south end of the spine for the coordinate
+       engine (roughly 900 flops plus a multiplier, about 0.1 mm2), and its
+       coefficient bus would have run across the window.
+     - The engine is placed next to the register file, north of the window.
+       Only the per-pixel coordinates run down the spine.
+     - placement run: density of the spine and channels, slack of the
+       address stage
+   * - R10
+     - medium
+     - The pins of the symbology buffers faced their write side. Read data,
+       valid 6.7 ns after the core clock edge, had over 600 um to cover to
+       the compositor.
+     - The macros are placed in R0 with their pins toward the compositor.
+       The write side is routed round their ends.
+     - placement run: buffer read stage slack, distance of the capture flops
+       from the pins
+   * - R11
+     - medium
+     - Launching the display outputs on the falling edge of core_clk put 13
+       flops 0.5 to 0.7 ns away from the rest, because the pad passes a
+       falling edge that much later at slow. That took the whole 0.6 ns skew
+       budget.
+     - The disp_clk divider is the only falling-edge flop. Data and raster
+       leave on the rising edge and keep the same output window. The skew
+       check measures from the pad and lists the divider flop separately.
+     - routed run: insertion and skew check, display port slack at slow and
+       fast
+   * - R12
+     - low
+     - No budget covered the hold time of the macro inputs, which at slow
+       reaches 1.05 ns for DIN and BM and 0.85 ns for ADDR.
+     - Delay cells on the write trunk ahead of its branches and on the
+       address paths, included in the cell area.
+     - routed run: hold slack at the macro inputs at all corners, count of
+       delay cells
+   * - R13
+     - noted, no change
+     - The sign-off limit of 62,000 cells would pass a synthesis result of
+       93,000 cells, and no sign-off limit covers insertion, skew, latency or
+       the idle ratio.
+     - Left as it is. The cell limit is twice the estimate, since synthesis
+       settings alone change the count by about half. Area is kept in check
+       by the utilization target of 53% and the die area goal fixed at RTL
+       freeze. The project's own checks hold the other four targets, because
+       the sign-off command counts the registers of one level without pad or
+       macro pins.
+     - cell count of the first synthesis, own checks of insertion and skew,
+       latency and idle power ratio
+   * - S1
+     - high
+     - Flushing both buffers at the start of a video frame threw away
+       symbology lines of the new frame that had come early. This happened
+       with symbology two lines ahead, and when symbology line 0 was complete
+       just before the video frame-start flag was seen.
+     - No buffer is flushed. The compositor drops a symbology line only when
+       its number lies before that of the video line being composed.
+     - ``skew_lead``
+   * - S2
+     - high
+     - A symbology line that was late looked the same as one that was
+       missing. When symbology stopped in mid-frame with its clock running,
+       the video was held until the buffer overflowed.
+     - Each video line is composed a fixed 0.75 line after it is complete. A
+       symbology line that is not complete by then counts as missing
+       (coverage 0, alarm) and is dropped if it arrives later.
+     - ``link_absence``
+   * - S3
+     - high
+     - The lock event followed the later of the two links, so a loss of
+       symbology moved it and broke the display timing.
+     - The lock event is the start of the composition of video line 0, which
+       depends on the video link alone.
+     - ``link_absence``
+   * - S4
+     - medium
+     - The records of a frame that was cut off before its end marker stayed
+       pending, and the next good frame committed them.
+     - A start marker at each SOFi3 empties the pending list, and so does any
+       reset of the symbology link.
+     - ``slink_clock_stop``
