@@ -1,0 +1,211 @@
+// Register file: pending record list from the symbology link, replayed into the active registers.
+module reg_file (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              fifo_valid,
+  input  logic [32:0]       fifo_data,
+  output logic              fifo_ready,
+  input  logic              slink_hold,
+  input  logic              apply,
+
+  output logic              vlink_restart,
+  output logic              slink_restart,
+  output logic [7:0]        plane1_level,
+  output logic [7:0]        plane2_level,
+  output logic [10:0]       h_active,
+  output logic [10:0]       h_sync_start,
+  output logic [10:0]       h_sync_end,
+  output logic [10:0]       h_total,
+  output logic [9:0]        v_active,
+  output logic [9:0]        v_sync_start,
+  output logic [9:0]        v_sync_end,
+  output logic [9:0]        v_total,
+  output logic [15:0][23:0] coef_u,
+  output logic [15:0][23:0] coef_v,
+  output logic [16:0][9:0]  curve_point,
+  output logic              alarm_event
+);
+
+  localparam int LIST_SIZE = 32;
+
+  // FIFO ENTRY KINDS
+  localparam logic [1:0] KIND_RECORD   = 2'd0;
+  localparam logic [1:0] KIND_START    = 2'd1;
+  localparam logic [1:0] KIND_END_GOOD = 2'd2;
+  localparam logic [1:0] KIND_END_BAD  = 2'd3;
+
+  // PENDING LIST
+  logic [LIST_SIZE-1:0][30:0] list_entry;   // {addr[6:0], data[23:0]}
+  logic [5:0]                 list_count;
+  logic                       list_sealed;
+  logic                       list_overflow; // 33rd record seen, rest of the frame dropped
+
+  // REPLAY
+  logic       replaying;
+  logic [4:0] replay_index;
+  logic       write_valid;
+  logic [6:0] write_addr;
+  logic [23:0] write_data;
+
+  logic       pop;
+  logic [1:0] entry_kind;
+  logic       replay_last;
+
+  // The FIFO also waits in the cycle a replay starts, which takes the list that cycle.
+  assign fifo_ready = fifo_valid & ~replaying & ~slink_hold & ~(apply & list_sealed);
+  assign pop = fifo_ready;
+  assign entry_kind = fifo_data[32:31];
+  assign replay_last = (6'(replay_index) + 6'd1 == list_count);
+
+  // LIST CONTROL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_entry <= '0;
+      list_count <= '0;
+      list_sealed <= 1'b0;
+      list_overflow <= 1'b0;
+      replaying <= 1'b0;
+      replay_index <= '0;
+      alarm_event <= 1'b0;
+    end else begin
+      alarm_event <= 1'b0;
+
+      if (slink_hold) begin
+        list_count <= '0;
+        list_sealed <= 1'b0;
+        list_overflow <= 1'b0;
+        replaying <= 1'b0;
+      end else if (replaying) begin
+        replay_index <= replay_index + 5'd1;
+        if (replay_last) begin
+          replaying <= 1'b0;
+          list_count <= '0;
+          list_sealed <= 1'b0;
+        end
+      end else if (apply && list_sealed) begin
+        replay_index <= '0;
+        if (list_count == 6'd0) begin
+          list_sealed <= 1'b0;
+        end else begin
+          replaying <= 1'b1;
+        end
+      end else if (pop) begin
+        case (entry_kind)
+          KIND_START: begin
+            alarm_event <= list_sealed;
+            list_count <= '0;
+            list_sealed <= 1'b0;
+            list_overflow <= 1'b0;
+          end
+
+          KIND_RECORD: begin
+            if (!list_sealed && !list_overflow) begin
+              if (list_count == 6'(LIST_SIZE)) begin
+                alarm_event <= 1'b1;
+                list_overflow <= 1'b1;
+                list_count <= '0;
+              end else begin
+                list_entry[list_count[4:0]] <= fifo_data[30:0];
+                list_count <= list_count + 6'd1;
+              end
+            end
+          end
+
+          KIND_END_GOOD: begin
+            if (!list_sealed) begin
+              list_sealed <= ~list_overflow;
+              list_overflow <= 1'b0;
+            end
+          end
+
+          KIND_END_BAD: begin
+            alarm_event <= 1'b1;
+            if (!list_sealed) begin
+              list_count <= '0;
+              list_overflow <= 1'b0;
+            end
+          end
+
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // The list read goes through a register to keep the 32-way mux out of the decode path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_addr <= '0;
+      write_data <= '0;
+    end else begin
+      write_valid <= replaying;
+      write_addr <= list_entry[replay_index][30:24];
+      write_data <= list_entry[replay_index][23:0];
+    end
+  end
+
+  // ACTIVE REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vlink_restart <= 1'b0;
+      slink_restart <= 1'b0;
+      plane1_level <= 8'hFF;
+      plane2_level <= 8'h80;
+      h_active <= 11'd1024;
+      h_sync_start <= 11'd1072;
+      h_sync_end <= 11'd1136;
+      h_total <= 11'd1200;
+      v_active <= 10'd768;
+      v_sync_start <= 10'd771;
+      v_sync_end <= 10'd777;
+      v_total <= 10'd800;
+      for (int index = 0; index < 16; index++) begin
+        coef_u[index] <= (index == 4) ? 24'h400000 : 24'h000000;
+        coef_v[index] <= (index == 1) ? 24'h400000 : 24'h000000;
+      end
+      for (int index = 0; index < 17; index++) begin
+        curve_point[index] <= (index == 16) ? 10'd1023 : 10'(64 * index);
+      end
+    end else begin
+      vlink_restart <= 1'b0;
+      slink_restart <= 1'b0;
+
+      if (write_valid) begin
+        case (write_addr)
+          7'h00: begin
+            vlink_restart <= write_data[0];
+            slink_restart <= write_data[1];
+          end
+          7'h01: begin
+            plane1_level <= write_data[7:0];
+            plane2_level <= write_data[15:8];
+          end
+          7'h08: h_active <= write_data[10:0];
+          7'h09: h_sync_start <= write_data[10:0];
+          7'h0A: h_sync_end <= write_data[10:0];
+          7'h0B: h_total <= write_data[10:0];
+          7'h0C: v_active <= write_data[9:0];
+          7'h0D: v_sync_start <= write_data[9:0];
+          7'h0E: v_sync_end <= write_data[9:0];
+          7'h0F: v_total <= write_data[9:0];
+          default: begin
+          end
+        endcase
+
+        if (write_addr[6:4] == 3'b010) begin
+          coef_u[write_addr[3:0]] <= write_data;
+        end
+        if (write_addr[6:4] == 3'b011) begin
+          coef_v[write_addr[3:0]] <= write_data;
+        end
+        if (write_addr[6:5] == 2'b10 && write_addr[4:0] <= 5'd16) begin
+          curve_point[write_addr[4:0]] <= write_data[9:0];
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,29 @@
+// Reset synchronizer: asynchronous assertion, release after two clock edges.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic hold,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic clear_n;
+  logic stage1;
+  logic stage2;
+
+  assign clear_n = rst_n & ~hold;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Scan runs with the reset pin driving every flop directly.
+  assign rst_out_n = test_mode ? rst_n : stage2;
+
+endmodule
