@@ -1,0 +1,491 @@
+import heapq
+import itertools
+
+import numpy as np
+
+from . import pixels
+from .link import LINK_PERIOD_NS
+
+CORE_PERIOD_NS = 8.68
+TRIM_PIXELS = 64
+BLANK_FILL_CYCLES = 2 * 128
+COMPOSE_OVERHEAD_CYCLES = 16
+BUFFER_SLOTS = 4
+START_TIME_MARGIN_CYCLES = 32
+
+# REGISTERS
+CONTROL = 0x00
+PLANE_LEVEL = 0x01
+H_ACTIVE, H_SYNC_START, H_SYNC_END, H_TOTAL = 0x08, 0x09, 0x0A, 0x0B
+V_ACTIVE, V_SYNC_START, V_SYNC_END, V_TOTAL = 0x0C, 0x0D, 0x0E, 0x0F
+COEF_U, COEF_V, CURVE = 0x20, 0x30, 0x40
+
+REGISTER_MASKS = {PLANE_LEVEL: 0xFFFF}
+for _address in range(H_ACTIVE, H_TOTAL + 1):
+    REGISTER_MASKS[_address] = 0x7FF
+for _address in range(V_ACTIVE, V_TOTAL + 1):
+    REGISTER_MASKS[_address] = 0x3FF
+for _address in range(32):
+    REGISTER_MASKS[COEF_U + _address] = 0xFFFFFF
+for _address in range(17):
+    REGISTER_MASKS[CURVE + _address] = 0x3FF
+
+
+def reset_registers():
+    regs = {PLANE_LEVEL: 0x80FF, H_ACTIVE: 1024, H_SYNC_START: 1072, H_SYNC_END: 1136,
+            H_TOTAL: 1200, V_ACTIVE: 768, V_SYNC_START: 771, V_SYNC_END: 777, V_TOTAL: 800}
+    for index in range(16):
+        regs[COEF_U + index] = 0
+        regs[COEF_V + index] = 0
+    regs[COEF_U + 4] = 0x400000
+    regs[COEF_V + 1] = 0x400000
+    for k in range(17):
+        regs[CURVE + k] = min(64 * k, 1023)
+    return regs
+
+
+def display_key(regs):
+    """Register values that the display side uses."""
+    return tuple(regs[address] for address in sorted(regs) if address != PLANE_LEVEL)
+
+
+def signed10(value):
+    return pixels.signed(value, 10)
+
+
+# TIMING VARIANTS
+# Every run is simulated with the nominal latencies and with two sets moved by
+# about an eighth of a line, early and late. Outcomes that differ between them
+# are don't care.
+def variants(line_ns):
+    margin = line_ns / 8
+    nominal = {"video": 30.0, "symbology": 30.0, "records": 60.0, "events": 30.0,
+               "display": 20.0, "margin": margin}
+    early = dict(nominal, video=30.0 + margin, symbology=30.0 - margin, records=60.0 - margin,
+                 events=30.0 - margin, display=20.0 - margin)
+    late = dict(nominal, video=30.0 - margin / 2, symbology=30.0 + margin, records=60.0 + margin,
+                events=30.0 + margin, display=20.0 + margin)
+    return [nominal, early, late]
+
+
+class Line:
+    def __init__(self, info, complete, link):
+        self.number = info["number"]
+        self.frame_start = info["frame_start"]
+        self.pixels = np.frombuffer(info["pixels"], dtype=np.uint8)
+        self.words = info["words"]
+        self.complete = complete
+        self.link = link
+        self.slot = info["slot"]
+
+
+class CoreModel:
+    """Turns timed link events into window writes, displayed frames and alarm events."""
+
+    def __init__(self, video, symbology, symbology_offset_ns, timing, end_ns,
+                 chip_resets=(), clock_losses=()):
+        self.video = video
+        self.symbology = symbology
+        self.symbology_offset_ns = symbology_offset_ns
+        self.timing = timing
+        self.margin = timing["margin"]
+        self.end_ns = end_ns
+        self.chip_resets = list(chip_resets)
+        self.clock_losses = list(clock_losses)
+        self.queue = []
+        self.sequence = itertools.count()
+        self.writes = []
+        self.frames = []
+        self.alarm_events = []
+        self.absence = {"video": [], "symbology": []}
+        self.restarts = []
+        self.register_history = []
+        self.notes = []
+        self.ambiguous = []
+
+    # EVENT QUEUE
+    def post(self, time, kind, *data):
+        heapq.heappush(self.queue, (time, next(self.sequence), kind, data))
+
+    def alarm(self, time, reason, certain=True):
+        self.alarm_events.append((time, reason, certain))
+
+    def cycles(self, count):
+        return count * CORE_PERIOD_NS
+
+    @property
+    def line_ns(self):
+        return 2 * self.regs[H_TOTAL] * CORE_PERIOD_NS
+
+    # INPUTS
+    def _load_inputs(self):
+        link_time = {"video": 0.0, "symbology": self.symbology_offset_ns}
+        for link, events in (("video", self.video), ("symbology", self.symbology)):
+            offset = link_time[link]
+            latency = self.timing[link]
+            for info in events.lines:
+                complete = info["end"] * LINK_PERIOD_NS + offset + latency
+                self.post(complete, "line", Line(info, complete, link))
+            for index, (begin, dropped) in enumerate(events.line_begins):
+                self.post(begin * LINK_PERIOD_NS + offset, "line_begin", link, index, dropped)
+            for entry in events.sofi3:
+                self.post(entry * LINK_PERIOD_NS + offset + self.timing["events"], "sofi3", link)
+            for entry, kind in events.errors:
+                self.post(entry * LINK_PERIOD_NS + offset + self.timing["events"], "error",
+                          link, kind)
+        for header in self.symbology.headers:
+            end = header["end"] * LINK_PERIOD_NS + self.symbology_offset_ns
+            self.post(end + self.timing["records"], "header", header)
+            if header["overflow"] is not None:
+                self.post(header["overflow"] * LINK_PERIOD_NS + self.symbology_offset_ns
+                          + self.timing["records"], "overflow")
+        for link, time in self.clock_losses:
+            self.post(time, "link_reset", link)
+        for assert_ns, release_ns in self.chip_resets:
+            self.post(assert_ns, "chip_reset", release_ns)
+        self.post(self.end_ns, "end")
+
+    # STATE
+    def _reset_core(self, time):
+        self.regs = reset_registers()
+        self.register_history.append((time, dict(self.regs)))
+        self.pending_sealed = None
+        self.video_queue = []
+        self.symbology_queue = []
+        self.slots = {"video": {}, "symbology": {}}
+        self.busy_until = time
+        self.compose_token = None
+        self.last_line = None
+        self.present = {"video": False, "symbology": False}
+        self.absent_since = {"video": time, "symbology": time}
+        self.last_sofi3 = {"video": None, "symbology": None}
+        self.locked = False
+        self.display_token = 0
+        self.mode = "run"
+        self.mode_since = time
+        self.v = 0
+        self.line_start = time
+        self.line_end = time
+        self.frame_record = None
+
+    def run(self):
+        self._reset_core(0.0)
+        self._load_inputs()
+        self.writes.append((0.0, 0.0, None, None))
+        self._start_line(0, self.timing["display"])
+        self.halted_until = None
+        while self.queue:
+            time, _, kind, data = heapq.heappop(self.queue)
+            if self.halted_until is not None and kind not in ("chip_release", "end"):
+                continue
+            getattr(self, "_on_" + kind)(time, *data)
+            if kind == "end":
+                break
+        for link in ("video", "symbology"):
+            if not self.present[link]:
+                self.absence[link].append((self.absent_since[link], self.end_ns + 1))
+        return self
+
+    # CHIP RESET
+    def _on_chip_reset(self, time, release):
+        self.queue = [item for item in self.queue
+                      if item[2] in ("line", "line_begin", "sofi3", "error", "header",
+                                     "overflow", "end", "link_reset", "chip_reset")
+                      and item[0] >= release]
+        heapq.heapify(self.queue)
+        if self.frame_record is not None and self.frame_record["lock_lost"] is None:
+            self.frame_record["lock_lost"] = time
+        self._close_presence(time)
+        self.halted_until = release
+        self.post(release, "chip_release")
+
+    def _on_chip_release(self, time):
+        self.halted_until = None
+        self._reset_core(time)
+        self.frames.append({"start": None, "reset": time})
+        self.writes.append((time, time, None, None))
+        self._start_line(0, time + self.timing["display"])
+
+    def _close_presence(self, time):
+        for link in ("video", "symbology"):
+            if self.present[link]:
+                self.present[link] = False
+                self.absent_since[link] = time
+        self.locked = False
+
+    # LINKS
+    def _on_line_begin(self, time, link, index, dropped):
+        slots = self.slots[link]
+        if len(slots) >= BUFFER_SLOTS:
+            self.alarm(time, link + " buffer full")
+            self.notes.append((time, link + " line dropped, buffer full"))
+            slots_key = None
+        else:
+            slots_key = (link, index)
+            slots[slots_key] = time
+        if dropped is not None and slots_key is not None:
+            self.post(dropped * LINK_PERIOD_NS + (self.symbology_offset_ns
+                                                  if link == "symbology" else 0.0),
+                      "release", link, slots_key)
+
+    def _on_release(self, time, link, key):
+        self.slots[link].pop(key, None)
+
+    def _on_line(self, time, line):
+        key = (line.link, line.slot)
+        if key not in self.slots[line.link]:
+            return
+        if line.link == "video":
+            self.video_queue.append((line, key))
+            self._schedule_compose(time)
+        else:
+            self.symbology_queue.append((line, key))
+
+    def _on_sofi3(self, time, link):
+        if not self.present[link]:
+            self.present[link] = True
+            self.absence[link].append((self.absent_since[link], time))
+        self.last_sofi3[link] = time
+        self.post(time + (self.regs[V_TOTAL] + 16) * self.line_ns, "presence_check", link, time)
+        if link == "symbology":
+            if self.pending_sealed:
+                self.alarm(time, "sealed list emptied by SOFi3")
+            self.pending_sealed = None
+
+    def _on_presence_check(self, time, link, stamp):
+        if self.last_sofi3[link] != stamp or not self.present[link]:
+            return
+        self._absent(time, link)
+
+    def _absent(self, time, link):
+        if self.present[link]:
+            self.present[link] = False
+            self.absent_since[link] = time
+        if link == "video" and self.locked:
+            self._lose_lock(time, "video absent")
+
+    def _on_error(self, time, link, kind):
+        self.alarm(time, link + " " + kind)
+
+    def _on_link_reset(self, time, link):
+        self._absent(time, link)
+        self.last_sofi3[link] = None
+        if link == "video":
+            self.video_queue = []
+            self.compose_token = None
+            if time < self.busy_until:
+                # the line being written is cut short at an unknown column
+                start, end, slot, values = self.writes[-1]
+                self.writes[-1] = (start, end, slot, np.full_like(values, pixels.UNKNOWN))
+                self.notes.append((time, "video reset during composition"))
+        else:
+            self.symbology_queue = []
+            self.pending_sealed = None
+        self.slots[link] = {}
+
+    # RECORDS
+    def _on_header(self, time, header):
+        if not header["good"]:
+            self.alarm(time, "bad container-header frame")
+            self.pending_sealed = None
+            return
+        if header["overflow"] is not None:
+            return
+        self.pending_sealed = list(header["records"])
+
+    def _on_overflow(self, time):
+        self.alarm(time, "33rd record")
+
+    def _update_point(self, time):
+        if not self.pending_sealed:
+            return
+        records = self.pending_sealed
+        self.pending_sealed = None
+        for address, data in records:
+            if address == CONTROL:
+                if data & 1:
+                    self.restarts.append(("video", time))
+                    self._on_link_reset(time, "video")
+                if data & 2:
+                    self.restarts.append(("symbology", time))
+                    self._on_link_reset(time, "symbology")
+            elif address in REGISTER_MASKS:
+                self.regs[address] = data & REGISTER_MASKS[address]
+        self.register_history.append((time, dict(self.regs)))
+
+    def registers_during(self, start, end):
+        """Distinct register sets in effect at any time in [start, end]."""
+        found = []
+        for index, (time, regs) in enumerate(self.register_history):
+            following = (self.register_history[index + 1][0]
+                         if index + 1 < len(self.register_history) else float("inf"))
+            if following > start and time <= end and regs not in found:
+                found.append(regs)
+        return found
+
+    # COMPOSITOR
+    def _schedule_compose(self, time):
+        if self.compose_token is not None or not self.video_queue:
+            return
+        line, _ = self.video_queue[0]
+        delay = 1.5 * self.regs[H_TOTAL] * CORE_PERIOD_NS
+        start = max(line.complete + delay, self.busy_until, time)
+        self.compose_token = object()
+        self.post(start, "compose", self.compose_token)
+
+    def _on_compose(self, time, token):
+        if token is not self.compose_token or not self.video_queue:
+            return
+        self.compose_token = None
+        line, key = self.video_queue.pop(0)
+        number = line.number
+        new_frame = line.frame_start or self.last_line is None or number <= self.last_line
+        expected = 0 if new_frame else self.last_line + 1
+        current = time
+        for missing in range(max(expected, number - 2), number):
+            end = current + self.cycles(BLANK_FILL_CYCLES)
+            self.writes.append((current, end, missing % pixels.WINDOW_LINES,
+                                np.zeros(pixels.WINDOW_COLUMNS, dtype=np.int16)))
+            self.alarm(current, "video line written as 0")
+            current = end
+        paired, paired_key = self._pair_symbology(number)
+        coverage = np.zeros(len(line.pixels), dtype=np.uint8)
+        if paired is None:
+            if self.present["symbology"]:
+                self.alarm(current, "video line composed without its symbology line")
+        else:
+            count = min(len(paired), len(coverage))
+            coverage[:count] = paired[:count]
+        end = current + self.cycles(line.words + COMPOSE_OVERHEAD_CYCLES)
+        levels = {regs[PLANE_LEVEL] for regs in
+                  self.registers_during(current - self.margin, end + self.margin)}
+        values = None
+        for level in levels:
+            out = pixels.blend(line.pixels, coverage, level & 0xFF, level >> 8).astype(np.int16)
+            values = out if values is None else np.where(values == out, out, pixels.UNKNOWN)
+        self.writes.append((current, end, number % pixels.WINDOW_LINES, values))
+        if self.locked:
+            self._distance_check(current, number)
+        if number == 0:
+            self.post(current + 16 * self.line_ns, "start_time")
+        self.last_line = number
+        self.busy_until = end
+        self.post(end, "release", "video", key)
+        if paired_key is not None:
+            self.post(end, "release", "symbology", paired_key)
+        self._schedule_compose(end)
+
+    def _pair_symbology(self, number):
+        while self.symbology_queue:
+            line, key = self.symbology_queue[0]
+            difference = signed10(line.number - number)
+            if difference < 0:
+                self.symbology_queue.pop(0)
+                self.slots["symbology"].pop(key, None)
+                continue
+            if difference == 0:
+                self.symbology_queue.pop(0)
+                return line.pixels, key
+            break
+        return None, None
+
+    def _distance_check(self, time, number):
+        total = self.regs[V_TOTAL]
+        lines = {self.v}
+        if time - self.line_start < self.margin:
+            lines.add((self.v - 1) % total)
+        if self.line_end - time < self.margin:
+            lines.add((self.v + 1) % total)
+        # Blanking lines count negative from the next frame start. Where that
+        # and the line difference modulo V_TOTAL disagree the event is unsure.
+        readings = set()
+        for v in lines:
+            y = v if v < self.regs[V_ACTIVE] else v - total
+            readings.add(number - y in (16, 17))
+            readings.add((number - v) % total in (16, 17))
+        if readings == {False}:
+            self.alarm(time, "writer-to-reader distance")
+        elif False in readings:
+            self.alarm(time, "writer-to-reader distance", certain=False)
+
+    # DISPLAY
+    def _start_line(self, v, time, waiting=False):
+        self.display_token += 1
+        self.v = v
+        self.line_start = time
+        if not self.locked or v == self.regs[V_ACTIVE]:
+            self._update_point(time)
+        self.line_end = time + self.line_ns
+        if not (waiting and self.mode == "wait"):
+            self.mode_since = time
+        self.mode = "wait" if waiting else "run"
+        if v == 0 and not waiting:
+            self._frame_start(time)
+        self.post(self.line_end, "line_end", self.display_token)
+
+    def _frame_start(self, time):
+        record = {"start": time, "locked": self.locked, "lock_lost": None}
+        self.frames.append(record)
+        self.frame_record = record
+
+    def _on_line_end(self, time, token):
+        if token != self.display_token:
+            return
+        last = self.regs[V_TOTAL] - 1
+        if self.v < last and self.mode == "run":
+            self._start_line(self.v + 1, time)
+        elif self.locked:
+            self.mode = "trim"
+            self.mode_since = time
+            self.display_token += 1
+            self.post(time + self.cycles(2 * TRIM_PIXELS), "trim_end", self.display_token)
+        elif self.present["video"]:
+            self._start_line(last, time, waiting=True)
+        else:
+            self._start_line(0, time)
+
+    def _on_trim_end(self, time, token):
+        if token != self.display_token:
+            return
+        self._start_line(0, time)
+
+    def _frame_end(self):
+        """End of the last line of the frame being shown."""
+        if self.mode in ("trim", "wait"):
+            return self.mode_since
+        return self.line_start + (self.regs[V_TOTAL] - self.v) * self.line_ns
+
+    def _on_start_time(self, time):
+        last = self.regs[V_TOTAL] - 1
+        # A start time within a few pixels of an edge of the trim window, or of
+        # the end of the frame out of lock, may fall either side in the chip.
+        margin = self.cycles(START_TIME_MARGIN_CYCLES)
+        end = self._frame_end()
+        trim = self.cycles(2 * TRIM_PIXELS)
+        edges = (end - trim, end + trim) if self.locked else (end,)
+        if any(abs(time - edge) < margin for edge in edges):
+            self.ambiguous.append(time)
+        if self.locked:
+            if self.mode == "trim" or (self.mode == "run" and self.v == last
+                                       and time >= self.line_end - self.cycles(2 * TRIM_PIXELS)):
+                self._start_line(0, time)
+            else:
+                self._lose_lock(time, "start time outside the trim window")
+        elif self.mode == "wait" and self.present["video"]:
+            self.locked = True
+            self._start_line(0, time)
+
+    def _lose_lock(self, time, reason):
+        self.locked = False
+        self.alarm(time, "loss of lock: " + reason)
+        if self.frame_record is not None and self.frame_record["lock_lost"] is None:
+            self.frame_record["lock_lost"] = time
+        if self.mode == "trim":
+            if self.present["video"]:
+                self._start_line(self.regs[V_TOTAL] - 1, time, waiting=True)
+            else:
+                self._start_line(0, time)
+
+    def _on_end(self, time):
+        self.final_locked = self.locked
+

@@ -1,0 +1,308 @@
+import argparse
+import pathlib
+import sys
+
+if __package__ in (None, ""):
+    sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
+    __package__ = "model"
+
+from model import core  # noqa: E402
+from model.link import fc_header  # noqa: E402
+from model.scenario import (Scenario, raster_records, map_records, pixels_fixed,  # noqa: E402
+                            record_words,
+                            FLAG_WORKLOAD, FLAG_VSYNC_INTERVAL, FLAG_NEVER_LOCK,
+                            LINES_BEFORE_ACTIVE)
+from model.link import LINK_PERIOD_NS, D  # noqa: E402
+
+# RASTERS
+SMALL = {"h_active": 64, "h_sync_start": 72, "h_sync_end": 80, "h_total": 96,
+         "v_active": 32, "v_sync_start": 35, "v_sync_end": 38, "v_total": 48}
+WIDE = dict(SMALL, h_active=96, h_sync_start=104, h_sync_end=112, h_total=128)
+WORKLOAD = {"h_active": 1024, "h_sync_start": 1072, "h_sync_end": 1136, "h_total": 1200,
+            "v_active": 40, "v_sync_start": 42, "v_sync_end": 44, "v_total": 48}
+RESET_RASTER = {"h_active": 1024, "h_sync_start": 1072, "h_sync_end": 1136, "h_total": 1200,
+                "v_active": 768, "v_sync_start": 771, "v_sync_end": 777, "v_total": 800}
+
+LEVELS = 0x30E0
+
+
+# MAPS
+def identity_like(raster):
+    """Gentle map inside the written columns, two lines of vertical travel."""
+    width = raster["h_active"]
+    height = raster["v_active"]
+    u = {(0, 0): pixels_fixed(0.25), (1, 0): pixels_fixed((width - 2) / (width - 1) * 1024),
+         (0, 1): pixels_fixed(0.4 / (height - 1) * 1024)}
+    v = {(0, 0): pixels_fixed(-2.0), (1, 0): pixels_fixed(4.5 / (width - 1) * 1024),
+         (0, 1): pixels_fixed(1024)}
+    return u, v
+
+
+def vertical_limits(raster):
+    """Map that reads from 14 lines above to 14 lines below the display line."""
+    width = raster["h_active"]
+    u, _ = identity_like(raster)
+    v = {(0, 0): pixels_fixed(-14.0), (1, 0): pixels_fixed(28.9 / (width - 1) * 1024),
+         (0, 1): pixels_fixed(1024)}
+    return u, v
+
+
+def workload_map():
+    u = {(1, 0): pixels_fixed(1024 + 13.2), (2, 0): pixels_fixed(-13.2)}
+    v = {(0, 0): pixels_fixed(-14.0), (1, 0): pixels_fixed(20.0), (3, 0): pixels_fixed(8.9),
+         (0, 1): pixels_fixed(1024)}
+    return u, v
+
+
+def gamma_curve():
+    return [(core.CURVE + k, min(1023, round(1023 * (k / 16) ** 0.8))) for k in range(17)]
+
+
+def static_records(raster, maps, levels=LEVELS, curve=()):
+    u, v = maps
+    return (raster_records(raster) + [(core.PLANE_LEVEL, levels)]
+            + map_records(core.COEF_U, u) + map_records(core.COEF_V, v) + list(curve))
+
+
+def end_after(scenario, frames_after_last=1.0):
+    """Run end: the last video frame displayed whole, plus a little."""
+    last = scenario.video_frames[-1]["eof"] * LINK_PERIOD_NS
+    return last + (17.0 + scenario.raster["v_active"] + frames_after_last) * scenario.line_ns
+
+
+# RUNS
+def run_workload():
+    maps = workload_map()
+    scenario = Scenario("workload", "sustained full-width run at the real core period", WORKLOAD,
+                  static_records(WORKLOAD, maps, curve=gamma_curve()), "workload",
+                  symbology_bit_offset=6)
+    scenario.flags = FLAG_WORKLOAD | FLAG_VSYNC_INTERVAL
+    scenario.startup()
+    scenario.next_start = scenario.first_lock_start()
+    for _ in range(4):
+        scenario.frame()
+    return scenario.simulate(end_after(scenario, 1.0))
+
+
+def run_idle():
+    scenario = Scenario("idle", "both links send only Idles; the display runs free at the reset raster",
+                  RESET_RASTER, [], "idle")
+    scenario.flags = FLAG_NEVER_LOCK
+    scenario.video.idle(32)
+    scenario.symbology.idle(32)
+    return scenario.simulate(5 * 2 * 1200 * core.CORE_PERIOD_NS)
+
+
+def run_link_absence():
+    raster = SMALL
+    scenario = Scenario("link_absence", "symbology absent for two frames, then video absent for two",
+                  raster, static_records(raster, identity_like(raster)), "link_absence")
+    scenario.flags = FLAG_VSYNC_INTERVAL
+    scenario.startup()
+    scenario.next_start = scenario.first_lock_start()
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(symbology=False)
+    scenario.frame(symbology=False)
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(video=False)
+    scenario.frame(video=False)
+    scenario.skip(0.5)
+    for _ in range(4):
+        scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+def small_run(name, purpose, raster=SMALL, maps=None, **options):
+    maps = maps or identity_like(raster)
+    scenario = Scenario(name, purpose, raster, static_records(raster, maps), name, **options)
+    scenario.flags = FLAG_VSYNC_INTERVAL
+    scenario.startup()
+    scenario.next_start = scenario.first_lock_start()
+    return scenario
+
+
+def line_entry(scenario, frame_index, line, fraction):
+    """Video entry a fraction of the way through the line frame of a frame."""
+    start = scenario.next_start + frame_index * scenario.frame_entries
+    line_frame = 18 + scenario.raster["h_active"] // 2
+    begin = start + (LINES_BEFORE_ACTIVE + line) * scenario.line_ns / LINK_PERIOD_NS
+    return int(round(begin + fraction * line_frame))
+
+
+def run_reset():
+    scenario = small_run("reset", "rst_n asserted in the middle of a video line, both links running")
+    static = scenario.static_records
+    assert_entry = line_entry(scenario, 2, 5, 0.5)
+    scenario.reset = (assert_entry, assert_entry + 120)
+    scenario.frame()
+    scenario.frame()
+    # The registers are back at reset after the release, and the reset H_TOTAL
+    # would hold lines for 1.5 reset lines each. A header-only container soon
+    # after the release programs the raster before the next video frame.
+    scenario.frame(symbology_lines=range(4))
+    release_ns = scenario.reset[1] * LINK_PERIOD_NS
+    scenario.symbology.idle_until(scenario.to_entry(release_ns + 5000.0, "symbology"))
+    scenario.symbology.frame("sofi3", fc_header(), record_words(static))
+    for _ in range(6):
+        scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+def run_vlink_restart():
+    scenario = small_run("vlink_restart", "CONTROL bit 0 replayed while a video line is received")
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(records=[(core.CONTROL, 1)])
+    for _ in range(4):
+        scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+def run_slink_restart():
+    scenario = small_run("slink_restart", "CONTROL bit 1 replayed while symbology lines are received; "
+                   "records after the restart take effect")
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(records=[(core.CONTROL, 2)])
+    scenario.frame(records=[(core.PLANE_LEVEL, 0xC010), (core.COEF_U + 0, pixels_fixed(0.5))])
+    for _ in range(3):
+        scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+def run_slink_clock_stop():
+    scenario = small_run("slink_clock_stop", "slink_clk stopped inside a container-header frame "
+                   "with records, then restarted")
+    scenario.frame()
+    scenario.frame()
+    lost = [(core.PLANE_LEVEL, 0x20F0), (core.COEF_V + 0, pixels_fixed(-1.0))]
+    scenario.frame(records=lost, symbology_stop=(19, 240))
+    for _ in range(4):
+        scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+def blank_coverage(scenario):
+    return lambda frame, line: bytes(scenario.raster["h_active"])
+
+
+def run_link_errors():
+    scenario = small_run("link_errors", "one fault of each kind on each link, in different frames",
+                   video_bit_offset=5, symbology_bit_offset=13)
+    corrupt_sof = (D(21, 5), D(22, 3), D(22, 1))
+    scenario.frame()
+    scenario.frame(video_faults={5: {"sof_chars": corrupt_sof}})
+    scenario.frame(records=[(core.PLANE_LEVEL, 0x11EE)], symbology_faults={
+        "header": {"sof_chars": (D(21, 5), D(22, 2), D(22, 0))}}, coverage=blank_coverage(scenario))
+    scenario.frame(video_faults={10: {"char": ("code", 8, 1)}})
+    scenario.frame(symbology_faults={12: {"char": ("code", 9, 2)}})
+    scenario.frame(video_faults={3: {"char": ("disparity", 7, 0)}})
+    scenario.frame(symbology_faults={20: {"char": ("disparity", 11, 3)}})
+    scenario.frame(video_faults={7: {"char": ("control", 10, 1)}})
+    scenario.frame(symbology_faults={9: {"char": ("control", 6, 2)}})
+    scenario.frame(video_faults={15: {"crc": True}})
+    scenario.frame(symbology_faults={4: {"crc": True}})
+    scenario.frame()
+    scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+def run_skew(name, purpose, lead, shifts=(), **options):
+    scenario = small_run(name, purpose, maps=vertical_limits(SMALL), symbology_lead_lines=lead,
+                   **options)
+    pixel_entries = 2 * core.CORE_PERIOD_NS / LINK_PERIOD_NS
+    for index in range(7):
+        shift = shifts[index] if index < len(shifts) else (shifts[-1] if shifts else 0)
+        scenario.frame(shift=2 * round(shift * pixel_entries / 2))
+    return scenario.simulate(end_after(scenario))
+
+
+def run_skew_lead():
+    return run_skew("skew_lead", "symbology two lines ahead; frame starts moved within the trim",
+                    2.0, shifts=(0, -40, -30, -60, -40, -50, -50), symbology_bit_offset=9)
+
+
+def run_skew_lag():
+    return run_skew("skew_lag", "symbology half a line behind the video", -0.5,
+                    video_bit_offset=17)
+
+
+def run_relock():
+    scenario = small_run("relock", "video frames stop and return at different display lines",
+                   symbology_bit_offset=19)
+    for gap in (1.37, 1.71, 2.23):
+        scenario.frame()
+        scenario.frame()
+        scenario.skip(gap)
+    scenario.frame()
+    scenario.frame()
+    scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+def run_registers():
+    identity = ({(1, 0): 1 << 22}, {(0, 1): 1 << 22})
+    scenario = small_run("registers", "record timing, later write wins, bad CRC, 33rd record, "
+                   "coordinates at the image edges", maps=identity,
+                   video_bit_offset=3, symbology_bit_offset=1)
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(records=[(core.PLANE_LEVEL, 0x9020), (core.COEF_V + 0, pixels_fixed(0.5))])
+    scenario.frame()
+    scenario.frame(records=[(core.PLANE_LEVEL, 0x7777), (core.COEF_U + 0, pixels_fixed(-0.25)),
+                      (core.PLANE_LEVEL, 0x40C0), (core.COEF_U + 0, pixels_fixed(0.375))])
+    scenario.frame(records=[(core.PLANE_LEVEL, 0xFF00)], symbology_faults={"header": {"crc": True}})
+    scenario.frame(records=[(core.CURVE + k % 17, 1023 - 60 * (k % 17)) for k in range(33)])
+    scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+# Compared frames each run needs to serve its purpose (3 where not listed).
+MIN_COMPARED = {"workload": 4, "idle": 0}
+
+RUNS = {
+    "workload": run_workload,
+    "idle": run_idle,
+    "reset": run_reset,
+    "vlink_restart": run_vlink_restart,
+    "slink_restart": run_slink_restart,
+    "slink_clock_stop": run_slink_clock_stop,
+    "link_absence": run_link_absence,
+    "link_errors": run_link_errors,
+    "skew_lead": run_skew_lead,
+    "skew_lag": run_skew_lag,
+    "relock": run_relock,
+    "registers": run_registers,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Write the test case folders from the reference model.")
+    parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent
+                                             / "tests" / "cases"))
+    parser.add_argument("runs", nargs="*")
+    args = parser.parse_args()
+    names = args.runs or list(RUNS)
+    status = 0
+    for name in names:
+        scenario = RUNS[name]()
+        folder = pathlib.Path(args.out) / name
+        summary = scenario.write(folder)
+        print("%s: vlink %d  slink %d  frames %d  compared %d  run_cycles %d  "
+              "flags %x  alarms %s  dont_care %d" % (
+                  folder, summary["vlink"], summary["slink"], summary["frames"],
+                  summary["compared"], summary["cycles"], summary["flags"],
+                  "".join(str(value) for value in summary["alarms"]), summary["dont_care"]))
+        if summary["notes"]:
+            print("  " + ", ".join(summary["notes"]))
+        if summary["compared"] < MIN_COMPARED.get(name, 3):
+            print("  too few compared frames for this run")
+            status = 1
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())

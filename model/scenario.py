@@ -1,0 +1,302 @@
+import math
+import random
+
+import numpy as np
+
+from . import core, pixels
+from .chip import ChipRun, FRAME_BEGIN_CYCLES
+from .link import LINK_PERIOD_NS, Stream, fc_header, CONTAINER_HEADER_WORDS, RECORD_TAG
+
+RESET_LINE_NS = 2 * 1200 * core.CORE_PERIOD_NS
+LINES_BEFORE_ACTIVE = 3
+SYNC_IDLES = 16
+DONT_CARE = 0x800
+
+# Video frames come this much later than a display frame, well inside the trim
+# window, so that composition starts sit a quarter line from display line starts.
+STRETCH_PIXELS = 24
+
+FLAG_WORKLOAD = 1
+FLAG_VSYNC_INTERVAL = 2
+FLAG_NEVER_LOCK = 4
+FLAG_LOCKED_AT_END = 8
+
+
+def record_words(records):
+    words = [0] * CONTAINER_HEADER_WORDS
+    for address, data in records:
+        words += [(RECORD_TAG << 24) | address, data & 0xFFFFFF]
+    return words
+
+
+def raster_records(raster):
+    names = ("h_active", "h_sync_start", "h_sync_end", "h_total",
+             "v_active", "v_sync_start", "v_sync_end", "v_total")
+    return [(core.H_ACTIVE + index, raster[name]) for index, name in enumerate(names)]
+
+
+def map_records(base, coefficients):
+    """Records for the entries of a 4x4 map that differ from the reset map."""
+    reset = core.reset_registers()
+    out = []
+    for (i, j), value in sorted(coefficients.items()):
+        address = base + 4 * i + j
+        if (value & 0xFFFFFF) != reset[address]:
+            out.append((address, value & 0xFFFFFF))
+    return out
+
+
+def pixels_fixed(value):
+    """A coordinate term in pixels as a 12-fraction-bit register value."""
+    return int(round(value * 4096))
+
+
+class Scenario:
+    def __init__(self, name, purpose, raster, static_records, seed,
+                 slink_offset_ps=7310, symbology_lead_lines=0.0, symbology_bit_offset=0,
+                 video_bit_offset=0):
+        self.name = name
+        self.purpose = purpose
+        self.raster = raster
+        self.static_records = static_records
+        self.seed = seed
+        self.slink_offset_ps = slink_offset_ps
+        self.offset_ns = slink_offset_ps / 1000.0
+        self.lead_ns = symbology_lead_lines * self.line_ns
+        self.video = Stream(video_bit_offset)
+        self.symbology = Stream(symbology_bit_offset)
+        self.frame_entries = (raster["v_total"] * self.line_ns
+                              + 2 * STRETCH_PIXELS * core.CORE_PERIOD_NS) / LINK_PERIOD_NS
+        self.video_frames = []
+        self.next_start = None
+        self.reset = None
+        self.flags = 0
+
+    @property
+    def line_ns(self):
+        return 2 * self.raster["h_total"] * core.CORE_PERIOD_NS
+
+    # CONTENT
+    def video_line(self, frame, line):
+        rng = random.Random("%s video %d %d" % (self.seed, frame, line))
+        return bytes(rng.randrange(256) for _ in range(self.raster["h_active"]))
+
+    def coverage_line(self, frame, line):
+        rng = random.Random("%s coverage %d %d" % (self.seed, frame, line))
+        out = []
+        for _ in range(self.raster["h_active"]):
+            first = rng.randrange(16) if rng.random() < 0.45 else 0
+            second = rng.randrange(16) if rng.random() < 0.35 else 0
+            out.append(first | (second << 4))
+        return bytes(out)
+
+    @staticmethod
+    def words_of(data):
+        return [int.from_bytes(data[index:index + 4], "big") for index in range(0, len(data), 4)]
+
+    # STREAM LAYOUT
+    def to_entry(self, time, link):
+        offset = self.offset_ns if link == "symbology" else 0.0
+        entry = (time - offset) / LINK_PERIOD_NS
+        return int(math.ceil(entry / 2.0)) * 2
+
+    def startup(self, records=None):
+        """Sync on both links and the first container, which programs the chip."""
+        self.video.idle(SYNC_IDLES)
+        self.symbology.idle(SYNC_IDLES)
+        records = list(self.static_records if records is None else records)
+        first, rest = records[:32], records[32:]
+        self.symbology.frame("sofi3", fc_header(), record_words(first))
+        if rest:
+            self.symbology.idle_until(self.to_entry(1.3 * RESET_LINE_NS, "symbology"))
+            self.symbology.frame("sofi3", fc_header(), record_words(rest))
+
+    def first_lock_start(self, after_ns=None):
+        """Video frame start that puts the first start time S a little after the
+        display first waits at the end of a frame of the new raster. The first
+        new line may still have the reset length, so two reset lines are allowed."""
+        if after_ns is None:
+            after_ns = 2 * RESET_LINE_NS
+        wait = after_ns + (self.raster["v_total"] - 2) * self.line_ns
+        target = wait + 3 * self.line_ns
+        line_frame_ns = (18 + self.raster["h_active"] // 2) * LINK_PERIOD_NS
+        start = target - 16.75 * self.line_ns - line_frame_ns \
+            - LINES_BEFORE_ACTIVE * self.line_ns
+        return start / LINK_PERIOD_NS
+
+    def frame(self, video=True, symbology=True, records=(), shift=0.0, video_faults=None,
+              symbology_faults=None, symbology_stop=None, coverage=None, video_lines=None,
+              symbology_lines=None):
+        """Lay out one frame period on both links starting at self.next_start
+        (video entries) moved by shift entries. Returns the video frame index or None."""
+        start = self.next_start + shift
+        self.next_start += self.frame_entries
+        start_ns = start * LINK_PERIOD_NS
+        video_faults = video_faults or {}
+        symbology_faults = symbology_faults or {}
+        index = len(self.video_frames)
+        lines = range(self.raster["v_active"])
+
+        # VIDEO CONTAINER
+        eof_line0 = None
+        if video:
+            stream = self.video
+            stream.idle_until(self.to_entry(start_ns, "video"))
+            stream.frame("sofi3", fc_header(), [0] * CONTAINER_HEADER_WORDS,
+                         faults=video_faults.get("header"))
+            for line in (video_lines if video_lines is not None else lines):
+                line_ns = start_ns + (LINES_BEFORE_ACTIVE + line) * self.line_ns
+                stream.idle_until(self.to_entry(line_ns, "video"))
+                payload = self.words_of(self.video_line(index, line))
+                end = stream.frame("sofn3", fc_header(line + 1), payload,
+                                   "eoft" if line == self.raster["v_active"] - 1 else "eofn",
+                                   faults=video_faults.get(line))
+                if line == 0:
+                    eof_line0 = end
+            if eof_line0 is None:
+                eof_line0 = self.to_entry(start_ns + (LINES_BEFORE_ACTIVE + 1) * self.line_ns,
+                                          "video")
+            self.video_frames.append({"eof": eof_line0, "compare": True})
+
+        # SYMBOLOGY CONTAINER
+        if symbology:
+            stream = self.symbology
+            sym_ns = start_ns - self.lead_ns
+            stream.idle_until(self.to_entry(sym_ns, "symbology"))
+            if symbology_stop is not None:
+                words, periods = symbology_stop
+                stream.frame("sofi3", fc_header(), record_words(records), stop_after=words)
+                stream.stop_clock(periods)
+                return index if video else None
+            stream.frame("sofi3", fc_header(), record_words(records),
+                         faults=symbology_faults.get("header"))
+            for line in (symbology_lines if symbology_lines is not None else lines):
+                line_ns = sym_ns + (LINES_BEFORE_ACTIVE + line) * self.line_ns
+                stream.idle_until(self.to_entry(line_ns, "symbology"))
+                data = coverage(index, line) if coverage else self.coverage_line(index, line)
+                stream.frame("sofn3", fc_header(line + 1), self.words_of(data),
+                             "eoft" if line == self.raster["v_active"] - 1 else "eofn",
+                             faults=symbology_faults.get(line))
+        return index if video else None
+
+    def skip(self, periods=1.0):
+        self.next_start += periods * self.frame_entries
+
+    # MODEL AND FILES
+    def simulate(self, end_ns):
+        self.end_ns = end_ns
+        vlink = self.video.finish()
+        slink = self.symbology.finish()
+        self.vlink, self.slink = vlink, slink
+        self.run = ChipRun(vlink, slink, self.slink_offset_ps, end_ns, self.raster["h_total"],
+                           self.reset).simulate()
+        self._expectations()
+        return self
+
+    def _expectations(self):
+        h_active = self.raster["h_active"]
+        v_active = self.raster["v_active"]
+        line_ns = self.line_ns
+        per_variant = [ChipRun.frame_list(model) for model in self.run.models]
+        ambiguous = [time for model in self.run.models for time in model.ambiguous]
+        unsure_alarm = set()
+        self.images = []
+        self.alarms = []
+        for frame_index, video_frame in enumerate(self.video_frames):
+            t_f = video_frame["eof"] * LINK_PERIOD_NS
+            low = t_f + 16 * line_ns
+            high = t_f + 18.5 * line_ns
+            image = None
+            alarm_values = set()
+            compare = video_frame["compare"]
+            margin = self.run.models[0].margin
+            if any(low - 2 * margin <= time <= high + 2 * margin for time in ambiguous):
+                compare = False
+                unsure_alarm.update((frame_index, frame_index + 1))
+            for model, frames in zip(self.run.models, per_variant):
+                margin = model.margin
+                begin = FRAME_BEGIN_CYCLES * core.CORE_PERIOD_NS
+                near = [frame for frame in frames if frame["locked"]
+                        and low - margin <= frame["start"] + begin <= high + margin]
+                inside = [frame for frame in near
+                          if low + margin <= frame["start"] + begin <= high - margin]
+                if len(near) != 1 or len(inside) != 1:
+                    compare = False
+                    alarm_values.add(2)
+                    continue
+                frame = inside[0]
+                alarm_values.add(frame["alarm"])
+                if not compare:
+                    continue
+                rendered = self.run.render(model, frame)
+                if rendered is None or rendered.shape != (v_active, h_active):
+                    compare = False
+                    continue
+                image = rendered if image is None else \
+                    np.where(image == rendered, rendered, pixels.UNKNOWN)
+            if compare and image is not None and (image >= 0).any():
+                self.images.append(image)
+            else:
+                self.images.append(None)
+            self.alarms.append(alarm_values.pop() if len(alarm_values) == 1 else 2)
+        for frame_index in unsure_alarm:
+            if frame_index < len(self.alarms):
+                self.alarms[frame_index] = 2
+
+    def notes(self):
+        return sorted({reason for model in self.run.models for _, reason in model.notes})
+
+    def final_states(self):
+        locked = {model.final_locked for model in self.run.models}
+        vsync = {model.video_events.final_sync for model in self.run.models}
+        ssync = {model.symbology_events.final_sync for model in self.run.models}
+        return locked, vsync, ssync
+
+    def write(self, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        header = "// generated by model/generate_cases.py from model/ (do not edit)\n"
+        header += "// %s\n" % self.purpose
+        locked, vsync, ssync = self.final_states()
+        if len(vsync) != 1 or len(ssync) != 1:
+            raise RuntimeError("%s: link sync at the end depends on timing" % self.name)
+        flags = self.flags
+        if locked == {True}:
+            flags |= FLAG_LOCKED_AT_END
+        compared = sum(1 for image in self.images if image is not None)
+        raster = self.raster
+        rst_assert, rst_release = self.reset if self.reset else (0, 0)
+        params = [len(self.vlink), len(self.slink), raster["h_active"], raster["h_sync_start"],
+                  raster["h_sync_end"], raster["h_total"], raster["v_active"],
+                  raster["v_sync_start"], raster["v_sync_end"], raster["v_total"],
+                  len(self.video_frames), compared, rst_assert, rst_release,
+                  self.slink_offset_ps, int(math.ceil(self.end_ns / core.CORE_PERIOD_NS)),
+                  flags, int(vsync.pop()), int(ssync.pop())]
+        write_lines(folder / "params.hex", header, ["%08x" % value for value in params])
+        write_lines(folder / "vlink.hex", header, ["%06x" % value for value in self.vlink])
+        write_lines(folder / "slink.hex", header, ["%06x" % value for value in self.slink])
+        rows = []
+        for frame, image, alarm in zip(self.video_frames, self.images, self.alarms):
+            rows.append("%08x" % frame["eof"])
+            rows.append("%08x" % ((1 if image is not None else 0) | (alarm << 1)))
+        write_lines(folder / "frames.hex", header, rows)
+        expect = []
+        for image in self.images:
+            if image is None:
+                expect += ["800"] * (raster["v_active"] * raster["h_active"])
+            else:
+                expect += ["800" if value < 0 else "%03x" % value for value in image.ravel()]
+        write_lines(folder / "expect.hex", header, expect)
+        return {"vlink": len(self.vlink), "slink": len(self.slink),
+                "frames": len(self.video_frames), "compared": compared,
+                "alarms": self.alarms, "flags": flags, "cycles": params[15],
+                "dont_care": sum(int((image < 0).sum()) for image in self.images
+                                 if image is not None),
+                "notes": self.notes()}
+
+
+def write_lines(path, header, rows):
+    with open(path, "w") as handle:
+        handle.write(header)
+        if rows:
+            handle.write("\n".join(rows))
+            handle.write("\n")

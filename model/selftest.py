@@ -1,0 +1,139 @@
+import pathlib
+import random
+import sys
+import zlib
+
+if __package__ in (None, ""):
+    sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
+    __package__ = "model"
+
+from model import code8b10b as code  # noqa: E402
+from model import link, pixels  # noqa: E402
+
+failures = []
+
+
+def check(condition, message):
+    if not condition:
+        failures.append(message)
+
+
+# 8B/10B
+def test_code_tables():
+    controls = code.control_bytes()
+    for rd in (-1, 1):
+        codes = [code.encode(byte, rd)[0] for byte in range(256)] + \
+                [code.encode(byte, rd, True)[0] for byte in controls]
+        check(len(set(codes)) == len(codes), "codes not distinct at rd %+d" % rd)
+        for control, bytes_ in ((False, range(256)), (True, controls)):
+            for byte in bytes_:
+                value, after = code.encode(byte, rd, control)
+                text = code.code_to_bits(value)
+                ones = text.count("1")
+                name = ("K" if control else "D") + ".%d.%d" % (byte & 31, byte >> 5)
+                check(ones in (4, 5, 6), "%s rd %+d: %d ones" % (name, rd, ones))
+                if ones != 5:
+                    check((ones > 5) == (rd < 0), "%s rd %+d: wrong disparity" % (name, rd))
+                check(after == code.disparity_after(rd, value),
+                      "%s rd %+d: running disparity" % (name, rd))
+                check("00000" not in text and "11111" not in text or
+                      (control and byte & 31 == 28 and byte >> 5 in (1, 5, 7)),
+                      "%s rd %+d: run of five" % (name, rd))
+                status, is_control, decoded, rd_out = code.decode(value, rd)
+                check(status == code.OK and is_control == control and decoded == byte
+                      and rd_out == after, "%s rd %+d: decode(encode) differs" % (name, rd))
+                wrong = code.decode(value, -rd)
+                if value not in code.DECODE[-rd]:
+                    check(wrong[0] == code.DISPARITY_ERROR,
+                          "%s rd %+d: not a disparity error at the other rd" % (name, rd))
+                comma = code.is_comma(value)
+                expected = control and byte in (code.data_byte(28, 1), code.data_byte(28, 5),
+                                                 code.data_byte(28, 7))
+                check(comma == expected, "%s rd %+d: comma %s" % (name, rd, comma))
+    valid = set(code.DECODE[-1]) | set(code.DECODE[1])
+    for rd in (-1, 1):
+        check(code.decode(code.CODE_ERROR_CHAR[rd], rd)[0] == code.CODE_ERROR,
+              "injected code error is valid at rd %+d" % rd)
+        check(code.CODE_ERROR_CHAR[rd] not in valid, "injected code error is a code")
+        check(code.decode(code.DISPARITY_ERROR_CHAR[rd], rd)[0] == code.DISPARITY_ERROR,
+              "injected disparity error at rd %+d" % rd)
+        for fault in (code.CODE_ERROR_CHAR[rd], code.DISPARITY_ERROR_CHAR[rd]):
+            check(code.disparity_after(rd, fault) == rd, "injected fault moves disparity")
+    # known codes from the Fibre Channel tables
+    known = {(False, code.data_byte(0, 0), -1): "1001110100",
+             (False, code.data_byte(23, 7), 1): "0001011110",
+             (True, code.data_byte(23, 7), 1): "0001010111",
+             (False, code.data_byte(17, 7), -1): "1000110111",
+             (False, code.data_byte(11, 7), 1): "1101001000",
+             (True, code.data_byte(28, 5), -1): "0011111010",
+             (True, code.data_byte(28, 5), 1): "1100000101",
+             (True, code.data_byte(28, 1), 1): "1100000110",
+             (True, code.data_byte(27, 7), -1): "1101101000"}
+    for (control, byte, rd), text in known.items():
+        check(code.code_to_bits(code.encode(byte, rd, control)[0]) == text,
+              "known code %s%d rd %+d" % ("K" if control else "D", byte, rd))
+
+
+# CRC
+def test_crc():
+    check(link.crc32_bytes(b"123456789") == 0xCBF43926, "CRC-32 check value")
+    rng = random.Random("crc")
+    for _ in range(50):
+        data = bytes(rng.randrange(256) for _ in range(rng.randrange(1, 200)))
+        check(link.crc32_bytes(data) == zlib.crc32(data), "CRC-32 against zlib")
+
+
+# FRAME ROUND TRIP
+def test_receiver():
+    for offset in (0, 7, 19):
+        stream = link.Stream(offset)
+        stream.idle(8)
+        stream.frame("sofi3", link.fc_header(), [0] * 11 + [0x52000001, 0x00123456])
+        stream.idle(2)
+        payload = [0x01020304, 0xA0B0C0D0]
+        stream.frame("sofn3", link.fc_header(5), payload)
+        stream.idle(2)
+        stream.frame("sofn3", link.fc_header(6), payload, faults={"crc": True})
+        stream.idle(4)
+        events = link.Receiver(records=True).run(stream.finish())
+        check(events.final_sync, "no sync at bit offset %d" % offset)
+        check([line["number"] for line in events.lines] == [4],
+              "line frames at bit offset %d" % offset)
+        check([kind for _, kind in events.errors] == ["crc"], "CRC error at offset %d" % offset)
+        check(events.headers and events.headers[0]["records"] == [(1, 0x123456)],
+              "records at bit offset %d" % offset)
+
+
+# COORDINATES
+def test_coordinates(width=1024):
+    rng = random.Random("coordinates")
+    for trial in range(200):
+        words = [rng.randrange(1 << 24) for _ in range(16)]
+        if trial % 4 == 0:
+            words = [rng.randrange(-(1 << 14), 1 << 14) & 0xFFFFFF for _ in range(16)]
+        a = pixels.coefficient_matrix(words)
+        y = rng.randrange(1024)
+        c = pixels.line_coefficients(a, y)
+        stepped = pixels.forward_differences(c, width)
+        for x in range(0, width, 1 if trial < 20 else 37):
+            if stepped[x] != pixels.direct_coordinate(c, x):
+                check(False, "coordinate differs at trial %d x %d" % (trial, x))
+                return
+
+
+def main():
+    test_code_tables()
+    test_crc()
+    test_receiver()
+    test_coordinates()
+    for message in failures[:20]:
+        print("FAIL " + message)
+    if failures:
+        print("selftest: %d failures" % len(failures))
+        return 1
+    print("selftest: pass")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
