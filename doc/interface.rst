@@ -294,7 +294,8 @@ no effect. Signed values are two's complement.
      - ``V_TOTAL``
      - ``[9:0]``
      - 800
-     - lines a frame, at least ``V_ACTIVE`` + 2
+     - lines a frame, at least ``V_ACTIVE`` + 18, so that the next frame's
+       first lines overwrite no window line that is still shown
    * - ``0x20`` + 4i + j
      - ``COEF_U[i][j]``
      - ``[23:0]``
@@ -341,11 +342,13 @@ a received line 0 (see below). A line 0 written as 0 because it was missing is
 no lock event. The start time ``S`` comes ``WINDOW_LINES``/2 lines, that is
 16 x ``H_TOTAL`` pixels, after the lock event.
 
-* In lock, if at ``S`` the display is on line ``V_TOTAL``-1 within 64 pixels of
-  its end, or waiting at the end of that line, both counters are loaded with 0
-  at ``S``. The last line of the frame is thus trimmed or stretched by up to 64
-  pixels. If ``S`` finds the display anywhere else, lock is lost, which is an
-  alarm event.
+* In lock, if at ``S`` the display is on line ``V_TOTAL``-1 within 128 pixels
+  of its end, or waiting at the end of that line, both counters are loaded with
+  0 at ``S``. The last line of the frame is thus trimmed by up to 128 pixels or
+  stretched by up to 64. If ``S`` finds the display anywhere else, lock is
+  lost, which is an alarm event. The trim reaches further than the stretch so
+  that a frame stretched for a missing lock event does not lose lock at the
+  next one.
 * In lock, when the display reaches the end of its last line it waits for ``S``
   for up to 64 pixels, then starts the next frame anyway and stays in lock. A
   missing lock event alone does not lose lock.
@@ -356,9 +359,8 @@ no lock event. The start time ``S`` comes ``WINDOW_LINES``/2 lines, that is
 * Without video frames the display runs freely at the programmed raster, out of
   lock.
 
-Video frames are present from the first SOFi3 received in sync on the video link
-until
-no SOFi3 has been seen for ``V_TOTAL`` + 16 display lines, or the video clock is
+Video frames are present from the first SOFi3 received in sync on the video
+link until no SOFi3 has been seen for ``V_TOTAL`` + 16 display lines, or the video clock is
 lost, or the video link is reset.
 
 Compositor
@@ -370,8 +372,9 @@ is complete. It is composed with symbology line ``n`` if that line is complete
 by then, else with coverage 0 and an alarm event. Symbology lines are kept in
 their buffer until the matching video line is composed. A symbology line whose
 number lies before ``n`` (by the signed 10-bit difference of the line numbers)
-is discarded when video line ``n`` is composed; one after ``n`` is kept. Neither
-buffer is ever flushed.
+is discarded when video line ``n`` is composed, and so is one more than three
+lines after ``n``, which can only be left over from before a gap in the video.
+One to three lines after ``n`` is kept. Neither buffer is ever flushed.
 
 The inter-link skew that this accepts is derived in the plan: symbology may
 lead the video by up to 2 lines and lag it by up to 0.5 lines. Symbology that

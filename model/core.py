@@ -7,7 +7,11 @@ from . import pixels
 from .link import LINK_PERIOD_NS
 
 CORE_PERIOD_NS = 8.68
-TRIM_PIXELS = 64
+TRIM_PIXELS = 128
+STRETCH_PIXELS = 64
+# A symbology line further ahead than this can only be left over from an
+# earlier frame, since the accepted lead is two lines.
+SYMBOLOGY_LEAD_LIMIT = 3
 BLANK_FILL_CYCLES = 2 * 128
 COMPOSE_OVERHEAD_CYCLES = 16
 BUFFER_SLOTS = 4
@@ -379,7 +383,7 @@ class CoreModel:
         while self.symbology_queue:
             line, key = self.symbology_queue[0]
             difference = signed10(line.number - number)
-            if difference < 0:
+            if difference < 0 or difference > SYMBOLOGY_LEAD_LIMIT:
                 self.symbology_queue.pop(0)
                 self.slots["symbology"].pop(key, None)
                 continue
@@ -438,7 +442,7 @@ class CoreModel:
             self.mode = "trim"
             self.mode_since = time
             self.display_token += 1
-            self.post(time + self.cycles(2 * TRIM_PIXELS), "trim_end", self.display_token)
+            self.post(time + self.cycles(2 * STRETCH_PIXELS), "trim_end", self.display_token)
         elif self.present["video"]:
             self._start_line(last, time, waiting=True)
         else:
@@ -462,7 +466,8 @@ class CoreModel:
         margin = self.cycles(START_TIME_MARGIN_CYCLES)
         end = self._frame_end()
         trim = self.cycles(2 * TRIM_PIXELS)
-        edges = (end - trim, end + trim) if self.locked else (end,)
+        stretch = self.cycles(2 * STRETCH_PIXELS)
+        edges = (end - trim, end + stretch) if self.locked else (end,)
         if any(abs(time - edge) < margin for edge in edges):
             self.ambiguous.append(time)
         if self.locked:

@@ -16,10 +16,10 @@ from model.link import LINK_PERIOD_NS, D  # noqa: E402
 
 # RASTERS
 SMALL = {"h_active": 64, "h_sync_start": 72, "h_sync_end": 80, "h_total": 96,
-         "v_active": 32, "v_sync_start": 35, "v_sync_end": 38, "v_total": 48}
+         "v_active": 32, "v_sync_start": 35, "v_sync_end": 38, "v_total": 50}
 WIDE = dict(SMALL, h_active=96, h_sync_start=104, h_sync_end=112, h_total=128)
 WORKLOAD = {"h_active": 1024, "h_sync_start": 1072, "h_sync_end": 1136, "h_total": 1200,
-            "v_active": 40, "v_sync_start": 42, "v_sync_end": 44, "v_total": 48}
+            "v_active": 40, "v_sync_start": 42, "v_sync_end": 44, "v_total": 58}
 RESET_RASTER = {"h_active": 1024, "h_sync_start": 1072, "h_sync_end": 1136, "h_total": 1200,
                 "v_active": 768, "v_sync_start": 771, "v_sync_end": 777, "v_total": 800}
 

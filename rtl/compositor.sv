@@ -122,7 +122,7 @@ module compositor #(
   logic [9:0]  line_gap;
   logic [9:0]  fill_line;
   logic [9:0]  symbology_offset;
-  logic        symbology_behind;
+  logic        symbology_stale;
   logic        symbology_match;
   logic        last_issue;
   logic        job_done;
@@ -134,7 +134,9 @@ module compositor #(
   assign line_gap = vbuf_head_line - expected_line;
   assign fill_line = vbuf_head_line - ((line_gap == 10'd1) ? 10'd1 : 10'd2);
   assign symbology_offset = sbuf_head_line - video_line;
-  assign symbology_behind = symbology_offset[9];
+  // A head more than three lines ahead is left over from before a video gap,
+  // since the accepted lead is two lines, so it is dropped like a late one.
+  assign symbology_stale = symbology_offset[9] | (symbology_offset[8:2] != 7'd0);
   assign symbology_match = (symbology_offset == 10'd0);
   assign job_last_word = job_real ? video_last_word : 8'hFF;
 
@@ -221,7 +223,7 @@ module compositor #(
 
         // discard older symbology lines, then pair
         PAIR: begin
-          if (sbuf_head_valid && symbology_behind) begin
+          if (sbuf_head_valid && symbology_stale) begin
             sbuf_head_release <= 1'b1;
             settle_count <= 2'd2;
             state <= PAIR_SETTLE;

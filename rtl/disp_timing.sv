@@ -91,10 +91,12 @@ module disp_timing #(
 
   // A register update out of lock can leave v past the new last line, which
   // then ends the frame at once. S acts at the end of pixel h, so it trims
-  // H_TOTAL - 1 - h pixels.
+  // H_TOTAL - 1 - h pixels. The trim reaches twice as far as the 64-pixel
+  // stretch, because a frame stretched for a missing S puts the next S up to
+  // 64 pixels early on top of the drift.
   assign line_end = h == h_total - 11'd1;
   assign last_line = v >= v_total - 10'd1;
-  assign near_end = last_line && ({1'b0, h} + 12'd65 >= {1'b0, h_total});
+  assign near_end = last_line && ({1'b0, h} + 12'd129 >= {1'b0, h_total});
 
   always_comb begin
     h_next = h + 11'd1;
