@@ -23,7 +23,13 @@ module reset_sync (
     end
   end
 
-  // Scan runs with the reset pin driving every flop directly.
-  assign rst_out_n = test_mode ? rst_n : stage2;
+  // Scan runs with the reset pin driving every flop directly. The bypass is a
+  // kit mux so that synthesis cannot fold rst_n into the release path.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
