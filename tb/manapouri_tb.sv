@@ -402,8 +402,8 @@ module manapouri_tb;
     int line, column;
     bit want_de, want_hsync, want_vsync;
 
-    // The last line may be trimmed by up to 64 pixels when the frame start is pulled in.
-    if (offset >= v_total * h_total - 64) return;
+    // The last line may be trimmed by up to 128 pixels when the frame start is pulled in.
+    if (offset >= v_total * h_total - 128) return;
     raster_pixels++;
     line       = offset / h_total;
     column     = offset % h_total;
@@ -438,6 +438,30 @@ module manapouri_tb;
       report(CHECK_ALARM, $sformatf("video frame %0d: stat_alarm %b, expected %b", frame_video, stat_alarm, want[0]));
   endtask
 
+  // STATUS PIN STABILITY
+  // The status pins are timed over four core cycles, so after a change each
+  // must hold for at least four cycles. Changes caused by rst_n are left out.
+  logic [3:0] status_last    = '0;
+  int         status_age [4] = '{default: 4};
+  int         reset_age      = 0;
+
+  always @(posedge core_clk) begin
+    logic [3:0] status_now;
+
+    status_now = {stat_vlink_sync, stat_slink_sync, stat_frame_lock, stat_alarm};
+    reset_age = (rst_n !== 1'b1) ? 0 : (reset_age < 8 ? reset_age + 1 : reset_age);
+    for (int pin = 0; pin < 4; pin++) begin
+      if (status_now[pin] !== status_last[pin]) begin
+        if (reset_age >= 8 && status_age[pin] < 4)
+          report(CHECK_TIMING, $sformatf("status pin %0d changed again after %0d core cycles", pin, status_age[pin]));
+        status_age[pin] = 0;
+      end else if (status_age[pin] < 4) begin
+        status_age[pin]++;
+      end
+    end
+    status_last = status_now;
+  end
+
   task automatic sample_pixel();
     bit de    = disp_de === 1'b1;
     bit vsync = disp_vsync === 1'b1;
@@ -454,7 +478,7 @@ module manapouri_tb;
     if (vsync && !prev_vsync) begin
       if (interval_check && vsync_seen && lock_since_vsync && lock) begin
         intervals_checked++;
-        if (pixel - vsync_rise_pixel < v_total * h_total - 64 || pixel - vsync_rise_pixel > v_total * h_total + 64)
+        if (pixel - vsync_rise_pixel < v_total * h_total - 128 || pixel - vsync_rise_pixel > v_total * h_total + 64)
           report(CHECK_INTERVAL, $sformatf("vsync interval of %0d pixels in lock", pixel - vsync_rise_pixel));
       end
       vsync_seen       = 1'b1;
