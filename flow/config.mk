@@ -1,0 +1,58 @@
+# LIBRARIES
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export IO_LEF = $(PLATFORM_DIR)/lef/sg13g2_io.lef
+export BONDPAD_LEF = $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+export WINDOW_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
+export BUFFER_MACRO = RM_IHPSG13_2P_512x32_c2_bm_bist
+export MACRO_LEFS = $(SRAM_DIR)/lef/$(WINDOW_MACRO).lef $(SRAM_DIR)/lef/$(BUFFER_MACRO).lef
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                        $(SRAM_DIR)/lib/$(WINDOW_MACRO)_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(BUFFER_MACRO)_slow_1p08V_125C.lib
+
+# DESIGN
+export DESIGN_NAME = manapouri
+export NETLIST ?= build/synth/manapouri.v
+export SDC_FILE ?= constraints/manapouri.sdc
+export NUM_CORES = 4
+
+# FLOORPLAN
+export PLACE_SITE = CoreSite
+export IO_BONDPAD_NAME = bondpad_70x70
+export IO_SEALRING_OFFSET = 70
+export IO_CORNER = sg13g2_Corner
+export IO_FILLER_CELLS = sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+export CORE_MARGIN = 30
+export UTILIZATION_TARGET = 53
+export UTILIZATION_TOLERANCE = 5
+
+# MACROS
+export MACRO_PLACE_HALO = 20
+export WINDOW_SPINE = 150
+export WINDOW_CHANNEL = 112
+export WINDOW_EAST_STRIP = 180
+export VBUF_CHANNEL = 100
+export VBUF_GAP = 60
+export SBUF_BAND = 100
+export SBUF_GAP = 60
+export CHANNEL_MOUTH = 30
+export FENCE_UNITS = u_coord
+export FENCE_DENSITY = 0.55
+
+# POWER GRID
+export PDN_RING_WIDTH = 10
+export PDN_RING_OFFSET = 3
+export PDN_RING_SPACING = 3
+export PDN_STRAP_PITCH = 75.6
+
+# PLACEMENT AND ROUTING LAYERS
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PLACE_DENSITY = 0.62
+export SCAN_CHAINS = 2
+export SCAN_BALANCE = 4
+export LOCKUP_CELL = sg13g2_dllrq_1
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp

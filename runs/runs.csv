@@ -1,0 +1,10 @@
+run,netlist,stage,setup_wns_ns,setup_tns_ns,internal_wns_ns,display_wns_ns,hold_wns_ns,gpl_overflow,drc,cell_area_um2,utilization_pct,window_read_ns,vbuf_read_ns,sbuf_read_ns,window_capture_max_um,sbuf_capture_max_um,record,change
+r1,first full netlist,detailed placement,-5.344,-10.918,,,,0.0985,not routed,589335,50.4,0.919,1.139,0.968,,230.3,r1_first_layout.rst,first layout on the derived floorplan
+r2,first full netlist,detailed placement,-5.346,-11.214,1.944,,,0.0989,not routed,586185,50.4,0.428,1.120,0.567,602.5,693.0,r2_scan_order.rst,chains grouped by clock root with the falling-edge flop leading
+r3a,first full netlist,detailed placement,-8.518,-343.670,0.081,,,0.0933,not routed,590331,50.5,-0.851,0.625,0.492,1112.2,758.8,r3_capture_regions.rst,capture cells in channel-wide regions (flops lost their region in the scan swap)
+r3b,first full netlist,detailed placement,-5.447,-62.679,-0.218,,,,not routed,589121,50.4,-0.843,1.120,0.606,789.4,457.3,r3_capture_regions.rst,capture regions kept through the scan swap
+r4,first full netlist,detailed placement,-5.344,-11.205,0.591,,,0.0990,not routed,590634,50.5,0.977,1.178,1.178,31.3,25.1,r4_pin_side_capture.rst,capture cells fixed at their pins
+r5,first full netlist,detailed placement,-5.344,-9.419,1.172,,,0.0986,not routed,589188,50.4,1.005,1.178,1.178,31.3,25.1,r5_chain_ends.rst,chains end on core_clk flops near the scan outputs
+r6,current netlist,detailed placement,-5.344,-9.548,1.480,,-0.594,0.0985,not routed,588332,50.4,1.007,1.178,1.178,31.4,25.1,r8_coordinate_fence.rst,same flow on the current netlist
+r7,current netlist,detailed placement,-5.451,-137.323,-0.009,,-0.239,0.0970,not routed,595036,50.5,0.984,1.178,1.178,31.4,25.1,r8_coordinate_fence.rst,coordinate engine fenced above the whole window
+r8,current netlist,detailed placement,-5.344,-9.362,1.161,-0.273,-0.444,0.0986,not routed,589424,50.4,1.001,1.178,1.178,31.4,25.1,r8_coordinate_fence.rst,fence sized to the engine at the spine's north end
