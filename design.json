@@ -1,0 +1,39 @@
+{
+  "top": "manapouri",
+  "files": ["rtl/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.68, "target_ns": 8.68},
+    {"port": "vlink_clk", "period_ns": 18.82, "target_ns": 18.82},
+    {"port": "slink_clk", "period_ns": 18.82, "target_ns": 18.82}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "manapouri_tb",
+    "files": ["tb/*.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=reset",
+      "+test=vlink_restart",
+      "+test=slink_restart",
+      "+test=slink_clock_stop",
+      "+test=link_absence",
+      "+test=link_errors",
+      "+test=skew_lead",
+      "+test=skew_lag",
+      "+test=relock",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/chip.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/manapouri_func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_pixel", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
