@@ -3,7 +3,8 @@ Manapouri-CMP design review
 
 The plan went through two reviews, in which concrete cases were worked
 through it and its budgets recomputed. Rows R1 to R13 come from the first and
-S1 to S4 from the second. Each row names the case that fails, how severe it
+S1 to S4 from the second. Rows P1 to P4 are faults that we found ourselves
+while deriving the plan's margins. Each row names the case that fails, how severe it
 is, what the plan now does about it (or why nothing), and the testbench run or
 layout check that covers it.
 
@@ -150,7 +151,8 @@ layout check that covers it.
        with symbology two lines ahead, and when symbology line 0 was complete
        just before the video frame-start flag was seen.
      - No buffer is flushed. The compositor drops a symbology line only when
-       its number lies before that of the video line being composed.
+       its number lies before that of the video line being composed, or more
+       than three lines after it (P2).
      - ``skew_lead``
    * - S2
      - high
@@ -175,3 +177,41 @@ layout check that covers it.
      - A start marker at each SOFi3 empties the pending list, and so does any
        reset of the symbology link.
      - ``slink_clock_stop``
+   * - P1
+     - medium
+     - With the last line trimmed or stretched by up to 64 pixels, a frame
+       stretched for a missing lock event put the next start time 64 + 2d
+       pixels before the end of the last line, where d is the display frame
+       minus the source frame. Any display frame longer than the source's
+       lost lock one frame after a single missing event.
+     - The trim reaches 128 pixels and the stretch 64, so lock survives a
+       missing event for d from -64 to 32 pixels.
+     - not yet covered by a testbench run (no run loses video line 0 while
+       the display is locked)
+   * - P2
+     - medium
+     - While the video was absent the compositor's clock was gated, so the
+       symbology buffer filled with stale lines. When video returned they
+       were kept whenever their numbers lay ahead of the first video line,
+       blocked the new symbology lines and were blended into the wrong
+       frame.
+     - A symbology line more than three lines ahead of the video line being
+       composed is dropped too, since no accepted skew puts it there.
+     - ``link_absence``
+   * - P3
+     - medium
+     - With fewer than 18 lines of vertical blanking, the next frame's first
+       lines were written into window slots that the last active lines of
+       the current frame still read.
+     - The raster registers require ``V_TOTAL`` of at least ``V_ACTIVE`` +
+       18, which the reset raster (32 lines of blanking) meets. Every test
+       raster keeps 18 lines.
+     - ``workload``
+   * - P4
+     - low
+     - The writer-to-reader distance check fires only when a video line is a
+       whole line late, while the fill margin is gone at 0.89 line.
+     - None yet. A line between 0.89 and one line late can be read before it
+       is written without an alarm. This stays listed as a weakness of the
+       check.
+     - not covered

@@ -219,7 +219,7 @@ The lock event ``T0`` is the start of the composition of video line 0, and
 display line 0 starts at ``S = T0 + 16`` lines (``WINDOW_LINES``/2). Line
 ``n`` then starts its composition at ``T0 + n + e``, where ``e`` is the drift
 and jitter of the video line timing against the display raster. The trim
-described below bounds the drift to 64 pixels (0.05 line) a frame. Display
+described below bounds the drift to 128 pixels (0.11 line) a frame. Display
 line ``y`` runs from ``T0 + 16 + y`` to ``T0 + 17 + y`` and its active pixels
 take the first 1024/1200 = 0.85 of it.
 
@@ -235,8 +235,8 @@ one line that is no longer read.
   active part of display line ``y``, ``T0 + y + 16.85``. The margin is
   ``1.15 + e`` line.
 
-With ``e`` within 0.05 line both margins stay close to one line time, at least
-0.84 line on the fill side and 1.10 lines on the overwrite side.
+With ``e`` within 0.11 line both margins stay close to one line time, at least
+0.78 line on the fill side and 1.04 lines on the overwrite side.
 
 The writer-to-reader distance check compares the line being composed with the
 display line at each composition start. Line ``y + 16`` starts when display
@@ -249,22 +249,24 @@ written, and this check gives no alarm for it.
 Trim and waiting
 ~~~~~~~~~~~~~~~~
 
-In lock, ``S`` falls near the end of the display's last line, and the display
-accepts it up to 64 pixels either side of that end. The last line is trimmed
-or stretched by that amount and the counters are loaded at ``S``. Because the
-correction is in vertical blanking, no active line changes length. At the
-reset raster 64 pixels a frame is 64 / 960,000 = 67 ppm. That has to cover the
-difference between the source's frame period and the display's frame period
-from ``core_clk``, together with the jitter of the lock event.
+In lock, ``S`` falls near the end of the display's last line. The display
+accepts it up to 128 pixels before that end, trimming the last line, or waits
+for it up to 64 pixels after the end, stretching the line, and loads the
+counters at ``S``. Because the correction is in vertical blanking, no active
+line changes length. At the reset raster 64 pixels a frame is
+64 / 960,000 = 67 ppm. That has to cover the difference between the source's
+frame period and the display's frame period from ``core_clk``, together with
+the jitter of the lock event.
 
 When a lock event is missing, the display waits the full 64 pixels and starts
 the next frame in lock. Let ``d`` be the display frame minus the source frame
 in pixels. In steady state ``S`` comes ``d`` pixels before the end of the last
 line, and after a missing event the next ``S`` comes ``64 + 2d`` pixels before
-that end. Lock therefore survives the next frame only for ``-64 <= d <= 0``.
-Where the display frame is even slightly longer than the source frame, a
-single missing lock event loses lock one frame later, with an alarm, and lock
-is regained by waiting.
+that end. The trim reaches twice as far as the stretch for this reason: lock
+holds in steady state for ``-64 <= d <= 128`` and survives a single missing
+lock event for ``-64 <= d <= 32``, that is 33 ppm on the long side at the reset
+raster. A larger offset loses lock one frame after a missing event, with an
+alarm, and lock is regained by waiting.
 
 Out of lock the display repeats line ``V_TOTAL`` - 1 until ``S`` comes and
 starts line 0 in lock at ``S``. A frame is lengthened by at most one source
@@ -785,18 +787,41 @@ Video returning
 ---------------
 
 Symbology lines are released only when a video line is composed. While video
-is absent and symbology runs, the symbology buffer fills with four lines and
-then drops further lines with an alarm. Note that when video returns, those
-four stale lines are kept if their numbers lie after the first composed video
-line. The new symbology lines up to them are then dropped for want of a slot,
-and the stale lines are composed with the video lines of the same numbers in
-the first frame. The dropped lines raise alarm events in that frame.
+is absent and symbology runs, the compositor's clock is gated, so the symbology
+buffer fills with four lines and then drops further lines with an alarm. When
+video returns, the compositor discards every symbology line that lies before
+the video line being composed or more than three lines after it. No accepted
+skew puts a line that far ahead, so the stale lines go at the first composed
+line and the new ones pair normally from then on.
 
 Size
 ----
 
-The estimate is about 31,000 cells. The window is planned at 32 lines, and 16
-to 32 lines are accepted. At 16 lines the eight window macros become 256x64
-(784.48 x 118.78 um, 0.745 mm2 in all) and the vertical range of the map
-shrinks to about 6 lines either side. The cell count of the first synthesis
-and the choice of ``WINDOW_LINES`` are recorded here once they are known.
+The estimate was about 31,000 cells with the window at 32 lines, and 16 to 32
+lines were accepted. The first synthesis of the full RTL at 32 lines, at the
+slow corner, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard cells
+     - 30,382
+   * - Without buffers and ties
+     - 28,122
+   * - Flip-flops
+     - 5,047
+   * - Clock gates
+     - 3 (the root gates)
+   * - Standard-cell area
+     - 476,370 um2
+   * - Macro area
+     - 1,803,420 um2
+
+The count lies on the estimate, so the planned size stands. We keep
+``WINDOW_LINES`` at 32: after placement the window read stage has 1.00 ns of
+slack with the capture flops within 31 um of their DOUT pins (run r8), so the
+fallback to 256x64 macros, which would shrink the vertical range to about six
+lines either side, is not needed. The placed cell area, with scan flops and
+buffers, is 589,424 um2 and gives 50.4% utilization of the 2179 um core.
