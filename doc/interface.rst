@@ -58,7 +58,8 @@ Pins
      - in/out
      - ``core_clk``
      - test controls and two scan chains; ``test_mode`` and ``scan_en`` are low
-       in normal operation
+       in normal operation, ``scan_in`` is then held steady and ``scan_out``
+       has no defined value
 
 All outputs are active high. The status pins are quasi-static and meant to be
 read by the unit's monitor, not timed.
