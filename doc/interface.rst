@@ -106,7 +106,9 @@ wins.
      - an aligned group without errors
      - error run 0
 
-In loss and acquire nothing is passed on. ``stat_vlink_sync`` and
+In loss and acquire nothing is passed on, except the group that completes
+acquisition, which is taken as the start of an ordered set so that an SOF
+directly after the Idles is not lost. ``stat_vlink_sync`` and
 ``stat_slink_sync`` show the sync state. Running disparity is taken from the
 comma that starts acquisition (K28.5 with the 0011111 prefix is the encoding
 for negative disparity, so disparity is positive after it) and then follows

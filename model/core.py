@@ -252,7 +252,8 @@ class CoreModel:
         self.last_sofi3[link] = time
         self.post(time + (self.regs[V_TOTAL] + 16) * self.line_ns, "presence_check", link, time)
         if link == "symbology":
-            if self.pending_sealed:
+            # A good header frame without records also leaves a sealed list.
+            if self.pending_sealed is not None:
                 self.alarm(time, "sealed list emptied by SOFi3")
             self.pending_sealed = None
 
@@ -301,10 +302,12 @@ class CoreModel:
         self.alarm(time, "33rd record")
 
     def _update_point(self, time):
-        if not self.pending_sealed:
+        if self.pending_sealed is None:
             return
         records = self.pending_sealed
         self.pending_sealed = None
+        if not records:
+            return
         for address, data in records:
             if address == CONTROL:
                 if data & 1:

@@ -85,8 +85,9 @@ def run_workload():
 
 
 def run_idle():
-    scenario = Scenario("idle", "both links send only Idles; the display runs free at the reset raster",
-                  RESET_RASTER, [], "idle")
+    scenario = Scenario("idle", "both links send only Idles, the video link at positive running "
+                  "disparity; the display runs free at the reset raster",
+                  RESET_RASTER, [], "idle", video_bit_offset=18, video_disparity=1)
     scenario.flags = FLAG_NEVER_LOCK
     scenario.video.idle(32)
     scenario.symbology.idle(32)
@@ -95,7 +96,8 @@ def run_idle():
 
 def run_link_absence():
     raster = SMALL
-    scenario = Scenario("link_absence", "symbology absent for two frames, then video absent for two",
+    scenario = Scenario("link_absence", "symbology absent for two frames, then video absent for two, "
+                  "then symbology lines without a container start",
                   raster, static_records(raster, identity_like(raster)), "link_absence")
     scenario.flags = FLAG_VSYNC_INTERVAL
     scenario.startup()
@@ -109,8 +111,14 @@ def run_link_absence():
     scenario.frame(video=False)
     scenario.frame(video=False)
     scenario.skip(0.5)
-    for _ in range(4):
-        scenario.frame()
+    scenario.frame()
+    # Symbology lines keep coming without a container start, so the link goes
+    # absent V_TOTAL + 16 lines after the last SOFi3 although every video line
+    # finds its symbology line. The lines carry coverage 0, which is what an
+    # absent link gives.
+    scenario.frame(symbology_header=False, coverage=blank_coverage(scenario))
+    scenario.frame()
+    scenario.frame()
     return scenario.simulate(end_after(scenario))
 
 
@@ -162,13 +170,18 @@ def run_vlink_restart():
 
 def run_slink_restart():
     scenario = small_run("slink_restart", "CONTROL bit 1 replayed while symbology lines are received; "
-                   "records after the restart take effect")
+                   "records after the restart take effect; a restart that a second SOFi3 "
+                   "soon ends still counts as absence")
     scenario.frame()
     scenario.frame()
     scenario.frame(records=[(core.CONTROL, 2)])
     scenario.frame(records=[(core.PLANE_LEVEL, 0xC010), (core.COEF_U + 0, pixels_fixed(0.5))])
-    for _ in range(3):
-        scenario.frame()
+    scenario.frame()
+    # The restart lands about 2.1 line times into the container, before line 0
+    # is sent, and the second header brings the link back before any line is
+    # composed. Only the absence itself can raise the next frame's alarm.
+    scenario.frame(records=[(core.CONTROL, 2)], symbology_second_header=2.5)
+    scenario.frame()
     return scenario.simulate(end_after(scenario))
 
 
@@ -206,22 +219,35 @@ def run_link_errors():
     scenario.frame(symbology_faults={4: {"crc": True}})
     scenario.frame()
     scenario.frame()
+    # D11.7 in its alternate form at negative disparity decodes as a valid
+    # character if the A7 rule is not applied, and the line would then pass.
+    scenario.frame(video_faults={6: {"alternate": 10}})
     return scenario.simulate(end_after(scenario))
 
 
-def run_skew(name, purpose, lead, shifts=(), **options):
+def run_skew(name, purpose, lead, shifts=(), symbology_lengths=None, **options):
     scenario = small_run(name, purpose, maps=vertical_limits(SMALL), symbology_lead_lines=lead,
                    **options)
     pixel_entries = 2 * core.CORE_PERIOD_NS / LINK_PERIOD_NS
+
+    # Symbology pixels past the end of a short line count as coverage 0, while
+    # the buffer slot still holds an older, longer line there.
+    def varied(frame, line):
+        length = symbology_lengths[(frame + line) % len(symbology_lengths)]
+        return scenario.coverage_line(frame, line, length)
+
     for index in range(7):
         shift = shifts[index] if index < len(shifts) else (shifts[-1] if shifts else 0)
-        scenario.frame(shift=2 * round(shift * pixel_entries / 2))
+        coverage = varied if symbology_lengths and index >= 2 else None
+        scenario.frame(shift=2 * round(shift * pixel_entries / 2), coverage=coverage)
     return scenario.simulate(end_after(scenario))
 
 
 def run_skew_lead():
-    return run_skew("skew_lead", "symbology two lines ahead; frame starts moved within the trim",
-                    2.0, shifts=(0, -40, -30, -60, -40, -50, -50), symbology_bit_offset=9)
+    return run_skew("skew_lead", "symbology two lines ahead; frame starts moved within the trim; "
+                    "symbology lines shorter and longer than the video lines",
+                    2.0, shifts=(0, -40, -30, -60, -40, -50, -50), symbology_bit_offset=9,
+                    symbology_lengths=(64, 36, 96, 4, 60, 120, 24, 64, 44))
 
 
 def run_skew_lag():
@@ -239,18 +265,31 @@ def run_relock():
     scenario.frame()
     scenario.frame()
     scenario.frame()
+    # Video stops after line 0 and returns at line 1 of the next frame, whose
+    # first line is then new for the frame although its number is higher than
+    # the last one composed, so line 0 is written as 0 again. The frame that
+    # loses its last line keeps line 1 in the first buffer slot. Only one blank
+    # fill, because two back the video buffer up at this raster and which line
+    # is then dropped depends on when a slot is taken.
+    lines = scenario.raster["v_active"]
+    scenario.frame(video_lines=range(lines - 1), symbology_lines=range(lines - 1))
+    scenario.frame(video_lines=range(1), symbology_lines=range(1))
+    scenario.frame(video_lines=range(1, lines), symbology_lines=range(1, lines))
     return scenario.simulate(end_after(scenario))
 
 
 def run_registers():
     identity = ({(1, 0): 1 << 22}, {(0, 1): 1 << 22})
     scenario = small_run("registers", "record timing, later write wins, bad CRC, 33rd record, "
-                   "coordinates at the image edges", maps=identity,
+                   "coordinates at the image edges, records in video ancillary data ignored",
+                   maps=identity,
                    video_bit_offset=3, symbology_bit_offset=1)
     scenario.frame()
     scenario.frame()
     scenario.frame(records=[(core.PLANE_LEVEL, 0x9020), (core.COEF_V + 0, pixels_fixed(0.5))])
-    scenario.frame()
+    # 514 words in all, so a word count that did not stay in the record phase
+    # would wrap to 2 and call the frame short.
+    scenario.frame(video_ancillary=496)
     scenario.frame(records=[(core.PLANE_LEVEL, 0x7777), (core.COEF_U + 0, pixels_fixed(-0.25)),
                       (core.PLANE_LEVEL, 0x40C0), (core.COEF_U + 0, pixels_fixed(0.375))])
     scenario.frame(records=[(core.PLANE_LEVEL, 0xFF00)], symbology_faults={"header": {"crc": True}})

@@ -20,6 +20,10 @@ CONTAINER_HEADER_WORDS = 11
 RECORD_TAG = 0x52
 PENDING_ENTRIES = 32
 
+# Payload words around an alternate-code fault. D21.4 turns the running
+# disparity once, so one of the two D11.7 words starts positive.
+ALTERNATE_WORDS = [0xEBEBEBEB, 0x95B5B5B5, 0xEBEBEBEB]
+
 
 def crc32_bytes(data):
     return zlib.crc32(bytes(data)) & 0xFFFFFFFF
@@ -56,9 +60,9 @@ def classify_ordered_set(chars):
 class Stream:
     """Code groups for one link, one entry a link clock period."""
 
-    def __init__(self, bit_offset=0):
+    def __init__(self, bit_offset=0, disparity=-1):
         self.entries = []
-        self.rd = -1
+        self.rd = disparity
         self.accumulator = 0
         self.pending_bits = 0
         if bit_offset:
@@ -120,6 +124,22 @@ class Stream:
             else:
                 self.char(byte)
 
+    def _alternate_word(self, value, may_wait):
+        """D11.7 in character 1 in its A7 form at negative disparity, which is
+        valid at neither. Returns False when the word went out unchanged because
+        it starts at negative disparity; the word two further on then starts
+        positive."""
+        if self.rd < 0:
+            if not may_wait:
+                raise RuntimeError("no character at negative disparity for the alternate code")
+            self.word(value)
+            return False
+        self.char(value >> 24)
+        self.raw_char(code.bits_to_code(code.SIX_MINUS[11] + code.ALTERNATE_SEVEN[-1]))
+        self.char((value >> 8) & 0xFF)
+        self.char(value & 0xFF)
+        return True
+
     def frame(self, sof, header, payload, eof="eofn", faults=None, stop_after=None):
         """One frame. Returns the entry index of the last group of its EOF."""
         faults = faults or {}
@@ -128,16 +148,25 @@ class Stream:
         else:
             self.ordered_set(sof)
         words = list(header) + list(payload)
+        if "alternate" in faults:
+            first = faults["alternate"]
+            words[first:first + 3] = ALTERNATE_WORDS
         crc = crc32_bytes(word_bytes(words))
         if faults.get("crc"):
             crc ^= 0x00010000
         words.append(int.from_bytes(crc.to_bytes(4, "little"), "big"))
         char_fault = faults.get("char")
+        alternate = faults.get("alternate")
         for index, value in enumerate(words):
             if stop_after is not None and index == stop_after:
                 return None
             if char_fault and char_fault[1] == index:
                 self.word(value, char_fault[0], char_fault[2])
+            elif alternate is not None and index == alternate:
+                if self._alternate_word(value, index == faults["alternate"]):
+                    alternate = None
+                else:
+                    alternate += 2
             else:
                 self.word(value)
         if "eof_chars" in faults:
@@ -246,6 +275,7 @@ class Receiver:
                 if self.count == 3:
                     self._set_state(entry, self.SYNC)
                     self.error_run = 0
+                    self._word_layer(entry, chars, comma_group)
             return
         if errors:
             for status in errors:

@@ -46,6 +46,14 @@ def map_records(base, coefficients):
     return out
 
 
+def ancillary_word(index, seed):
+    """Video ancillary data. Every other word looks like a record, which the
+    video link must ignore."""
+    if index % 2 == 0:
+        return (RECORD_TAG << 24) | core.PLANE_LEVEL
+    return random.Random("%s ancillary %d" % (seed, index)).randrange(1 << 32)
+
+
 def pixels_fixed(value):
     """A coordinate term in pixels as a 12-fraction-bit register value."""
     return int(round(value * 4096))
@@ -54,7 +62,7 @@ def pixels_fixed(value):
 class Scenario:
     def __init__(self, name, purpose, raster, static_records, seed,
                  slink_offset_ps=7310, symbology_lead_lines=0.0, symbology_bit_offset=0,
-                 video_bit_offset=0):
+                 video_bit_offset=0, video_disparity=-1):
         self.name = name
         self.purpose = purpose
         self.raster = raster
@@ -63,7 +71,7 @@ class Scenario:
         self.slink_offset_ps = slink_offset_ps
         self.offset_ns = slink_offset_ps / 1000.0
         self.lead_ns = symbology_lead_lines * self.line_ns
-        self.video = Stream(video_bit_offset)
+        self.video = Stream(video_bit_offset, video_disparity)
         self.symbology = Stream(symbology_bit_offset)
         self.frame_entries = (raster["v_total"] * self.line_ns
                               + 2 * STRETCH_PIXELS * core.CORE_PERIOD_NS) / LINK_PERIOD_NS
@@ -81,10 +89,10 @@ class Scenario:
         rng = random.Random("%s video %d %d" % (self.seed, frame, line))
         return bytes(rng.randrange(256) for _ in range(self.raster["h_active"]))
 
-    def coverage_line(self, frame, line):
+    def coverage_line(self, frame, line, length=None):
         rng = random.Random("%s coverage %d %d" % (self.seed, frame, line))
         out = []
-        for _ in range(self.raster["h_active"]):
+        for _ in range(length or self.raster["h_active"]):
             first = rng.randrange(16) if rng.random() < 0.45 else 0
             second = rng.randrange(16) if rng.random() < 0.35 else 0
             out.append(first | (second << 4))
@@ -126,9 +134,15 @@ class Scenario:
 
     def frame(self, video=True, symbology=True, records=(), shift=0.0, video_faults=None,
               symbology_faults=None, symbology_stop=None, coverage=None, video_lines=None,
-              symbology_lines=None):
+              symbology_lines=None, video_ancillary=0, symbology_second_header=None,
+              symbology_header=True):
         """Lay out one frame period on both links starting at self.next_start
-        (video entries) moved by shift entries. Returns the video frame index or None."""
+        (video entries) moved by shift entries. Returns the video frame index or None.
+        video_ancillary words of ancillary data lengthen the video container header,
+        which then starts early enough to end where a plain one would.
+        symbology_second_header sends a header frame without records that many
+        line times after the symbology container start, and symbology_header
+        False leaves out the first one, so the lines come without an SOFi3."""
         start = self.next_start + shift
         self.next_start += self.frame_entries
         start_ns = start * LINK_PERIOD_NS
@@ -141,8 +155,10 @@ class Scenario:
         eof_line0 = None
         if video:
             stream = self.video
-            stream.idle_until(self.to_entry(start_ns, "video"))
-            stream.frame("sofi3", fc_header(), [0] * CONTAINER_HEADER_WORDS,
+            ancillary = [ancillary_word(index, self.seed) for index in range(video_ancillary)]
+            stream.idle_until(self.to_entry(start_ns - 2 * len(ancillary) * LINK_PERIOD_NS,
+                                            "video"))
+            stream.frame("sofi3", fc_header(), [0] * CONTAINER_HEADER_WORDS + ancillary,
                          faults=video_faults.get("header"))
             for line in (video_lines if video_lines is not None else lines):
                 line_ns = start_ns + (LINES_BEFORE_ACTIVE + line) * self.line_ns
@@ -168,8 +184,13 @@ class Scenario:
                 stream.frame("sofi3", fc_header(), record_words(records), stop_after=words)
                 stream.stop_clock(periods)
                 return index if video else None
-            stream.frame("sofi3", fc_header(), record_words(records),
-                         faults=symbology_faults.get("header"))
+            if symbology_header:
+                stream.frame("sofi3", fc_header(), record_words(records),
+                             faults=symbology_faults.get("header"))
+            if symbology_second_header is not None:
+                stream.idle_until(self.to_entry(sym_ns + symbology_second_header * self.line_ns,
+                                                "symbology"))
+                stream.frame("sofi3", fc_header(), [])
             for line in (symbology_lines if symbology_lines is not None else lines):
                 line_ns = sym_ns + (LINES_BEFORE_ACTIVE + line) * self.line_ns
                 stream.idle_until(self.to_entry(line_ns, "symbology"))

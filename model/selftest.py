@@ -104,6 +104,33 @@ def test_receiver():
               "records at bit offset %d" % offset)
 
 
+def test_alternate_and_disparity():
+    alternate = code.bits_to_code(code.SIX_MINUS[11] + code.ALTERNATE_SEVEN[-1])
+    for rd in (-1, 1):
+        check(code.decode(alternate, rd)[0] == code.CODE_ERROR,
+              "D11.7 alternate at negative disparity decodes at rd %+d" % rd)
+    for start in (-1, 1):
+        for lead in (0, 1, 2, 3):
+            stream = link.Stream(0, start)
+            stream.idle(8)
+            stream.frame("sofi3", link.fc_header(), [0] * 11)
+            stream.idle(2)
+            stream.frame("sofn3", link.fc_header(3), [0x01020304] * lead + [0] * 8,
+                         faults={"alternate": 6 + lead})
+            stream.idle(2)
+            stream.frame("sofn3", link.fc_header(4), [0x01020304] * 4)
+            stream.idle(4)
+            entries = stream.finish()
+            events = link.Receiver().run(entries)
+            check([kind for _, kind in events.errors] == ["code"],
+                  "alternate fault, start %+d lead %d: errors %s" % (start, lead, events.errors))
+            check([line["number"] for line in events.lines] == [3],
+                  "alternate fault, start %+d lead %d: lines" % (start, lead))
+            first = code.code_to_bits(entries[0] & 0x3FF)[:7]
+            check(first == ("0011111" if start < 0 else "1100000"),
+                  "stream at rd %+d starts with comma %s" % (start, first))
+
+
 # COORDINATES
 def test_coordinates(width=1024):
     rng = random.Random("coordinates")
@@ -125,6 +152,7 @@ def main():
     test_code_tables()
     test_crc()
     test_receiver()
+    test_alternate_and_disparity()
     test_coordinates()
     for message in failures[:20]:
         print("FAIL " + message)

@@ -124,7 +124,16 @@ module manapouri_tb;
   realtime frame_start_time  = 0.0;
   int      de_run_cycles     = 0;
 
+  // Line period: armed once lock is seen after a reset, so the raster is the programmed one.
+  bit      period_armed     = 1'b0;
+  bit      prev_hsync       = 1'b0;
+  bit      hsync_seen       = 1'b0;
+  int      hsync_rise_pixel = 0;
+  bit      line_began       = 1'b0;      // DE rose since the last hsync rise
+  int      line_start_pixel = 0;
+
   int      raster_pixels        = 0;
+  int      periods_checked      = 0;
   int      intervals_checked    = 0;
   int      frames_seen          = 0;
   int      frames_locked        = 0;
@@ -346,6 +355,10 @@ module manapouri_tb;
       prev_de          = 1'b0;
       prev_vsync       = 1'b0;
       lock_since_vsync = 1'b0;
+      period_armed     = 1'b0;
+      prev_hsync       = 1'b0;
+      hsync_seen       = 1'b0;
+      line_began       = 1'b0;
     end
   end
 
@@ -462,6 +475,33 @@ module manapouri_tb;
     status_last = status_now;
   end
 
+  // Counters are reloaded only where a line starts with DE (line 0 at a frame
+  // start), so every other hsync rise follows the last one by H_TOTAL pixels.
+  // That includes the repeated last line while the display waits out of lock.
+  task automatic check_line_period(bit de, bit hsync, bit lock);
+    int want;
+    if (de && !prev_de) begin
+      line_began       = 1'b1;
+      line_start_pixel = pixel;
+    end
+    if (hsync && !prev_hsync) begin
+      if (period_armed && hsync_seen) begin
+        want = line_began ? line_start_pixel + h_sync_start : hsync_rise_pixel + h_total;
+        periods_checked++;
+        if (pixel != want)
+          report(CHECK_RASTER, $sformatf("hsync rose %0d pixels after the %s, expected %0d (lock %b)",
+                                         pixel - (line_began ? line_start_pixel : hsync_rise_pixel),
+                                         line_began ? "line start" : "last hsync",
+                                         line_began ? h_sync_start : h_total, lock));
+      end
+      hsync_seen       = 1'b1;
+      hsync_rise_pixel = pixel;
+      line_began       = 1'b0;
+    end
+    if (lock) period_armed = 1'b1;
+    prev_hsync = hsync;
+  endtask
+
   task automatic sample_pixel();
     bit de    = disp_de === 1'b1;
     bit vsync = disp_vsync === 1'b1;
@@ -502,6 +542,7 @@ module manapouri_tb;
 
     if (frame_open && !lock && !lock_never) frame_raster = 1'b0;
     if (frame_open && frame_raster) check_raster(de, disp_hsync === 1'b1, vsync);
+    check_line_period(de, disp_hsync === 1'b1, lock);
 
     // PIXELS
     if (frame_open && de) begin
@@ -554,7 +595,8 @@ module manapouri_tb;
     summary = $sformatf("SUMMARY %s: %0d frames seen, %0d locked, %0d compared, %0d mismatches",
                         test_name, frames_seen, frames_locked, frames_compared, mismatches);
     if (first_mismatch_seen) summary = {summary, " (first at ", first_mismatch, ")"};
-    summary = {summary, $sformatf(", raster checked on %0d pixels, %0d vsync intervals", raster_pixels, intervals_checked)};
+    summary = {summary, $sformatf(", raster checked on %0d pixels, %0d hsync periods, %0d vsync intervals",
+                                  raster_pixels, periods_checked, intervals_checked)};
     $display("%s", summary);
     $display("checks failed: pixel %0d, zero %0d, raster %0d, interval %0d, timing %0d, alarm %0d, lock %0d, unknown %0d, end %0d",
              check_fails[CHECK_PIXEL], check_fails[CHECK_ZERO], check_fails[CHECK_RASTER],
