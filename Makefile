@@ -4,6 +4,8 @@ SHELL = bash
 .DEFAULT_GOAL := synth
 
 include tools/tools.mk
+# Kept apart from tools.mk, whose hash is part of the synthesis stamp.
+include tools/checks.mk
 
 # DESIGN
 RTL = $(sort $(wildcard rtl/*.sv))
@@ -88,6 +90,112 @@ build/synth/equiv-placed/pass: build/synth/equiv-placed.sha build/synth/equiv-sy
 equiv-synth: build/synth/equiv-synth/pass
 equiv-placed: build/synth/equiv-placed/pass
 
+# PROJECT CHECKS
+# Targets that the sign-off command does not measure. Each check writes to build/checks and fails where its
+# inputs are missing or its run ends early.
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_TYPICAL_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                   $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+                   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+KIT_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+             $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+             $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+             $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+             $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+STREAM_BENCH = tests/link_stream_tb.sv
+
+# A file list is rewritten only when its text changes, as a stamp is.
+build/checks/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(KIT_MODELS) $(RTL) $(STREAM_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/checks/gates.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(KIT_MODELS) $(NETLIST) $(STREAM_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Latency from the coordinate issue register to the disp_video pads, counted in register stages of the
+# synthesized netlist with the issue register as cycle 0. coord_valid is left out, because it reaches the
+# pads sooner by way of the compositor and the frame lock, which is no coordinate latency.
+LATENCY_MAX_CYCLES = 9
+
+.PHONY: check-latency
+check-latency: $(NETLIST)
+	@mkdir -p build/checks
+	python3 scripts/latency_check.py --netlist $(NETLIST) --top manapouri \
+	  $(foreach lib,$(TOOLS_SLOW_LIBS),--liberty $(lib)) \
+	  --source '^u_core\.u_coord\.coord_(u|v)\[' --port 'disp_video\[[0-9]+\]' \
+	  --max-cycles $(LATENCY_MAX_CYCLES) | tee build/checks/latency.txt
+
+# No control output may be unknown once reset has acted, in four states, with the links idle (case idle) and
+# running (case workload). The netlist runs the workload case up to RESET_GATES_CYCLES, past the first lock.
+RESET_CASES = idle workload
+RESET_GATES_CYCLES = 200000
+
+.PHONY: check-reset
+check-reset: build/checks/rtl.f build/checks/gates.f
+	@mkdir -p build/checks/reset
+	@failed=0; \
+	for test in $(RESET_CASES); do \
+	  $(call sim_run,build/checks/reset/rtl_$$test.log,build/checks/rtl.f,link_stream_tb,+test=$$test) || failed=1; \
+	  grep -h "UNKNOWN OUTPUTS\|ERROR" build/checks/reset/rtl_$$test.log | sed "s/^/rtl $$test: /" || failed=1; \
+	  limit=; if [ $$test = workload ]; then limit=+cycles=$(RESET_GATES_CYCLES); fi; \
+	  $(call sim_gates_run,build/checks/reset/gates_$$test.log,build/checks/gates.f,link_stream_tb,+test=$$test $$limit) \
+	    || failed=1; \
+	  grep -h "UNKNOWN OUTPUTS\|ERROR" build/checks/reset/gates_$$test.log | sed "s/^/gates $$test: /" || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Idle against workload standard-cell power, from a dump of the netlist in each case: cycles 2,000 to
+# 12,000 of idle, and one whole locked frame of workload (139,200 cycles from cycle 286,000).
+POWER_MAX_PERCENT = 15
+IDLE_DUMP = +test=idle +vcd=build/checks/power/idle.vcd +vcd_from=2000 +vcd_cycles=10000
+WORKLOAD_DUMP = +test=workload +vcd=build/checks/power/workload.vcd +vcd_from=286000 +vcd_cycles=139200
+
+build/checks/power/idle.vcd: build/checks/gates.f $(NETLIST) $(STREAM_BENCH) $(wildcard tests/cases/idle/*)
+	@mkdir -p $(@D)
+	$(call sim_gates_run,$(@D)/idle.log,build/checks/gates.f,link_stream_tb,$(IDLE_DUMP))
+	grep -q "dump ends" $(@D)/idle.log
+
+build/checks/power/workload.vcd: build/checks/gates.f $(NETLIST) $(STREAM_BENCH) $(wildcard tests/cases/workload/*)
+	@mkdir -p $(@D)
+	$(call sim_gates_run,$(@D)/workload.log,build/checks/gates.f,link_stream_tb,$(WORKLOAD_DUMP))
+	grep -q "dump ends" $(@D)/workload.log
+
+.PHONY: check-power
+check-power: build/checks/power/idle.vcd build/checks/power/workload.vcd
+	POWER_LIBERTY="$(KIT_TYPICAL_LIBS)" POWER_NETLIST=$(NETLIST) POWER_TOP=manapouri POWER_SDC=$(SDC_FUNC) \
+	  POWER_SCOPE=link_stream_tb/dut IDLE_VCD=build/checks/power/idle.vcd \
+	  WORKLOAD_VCD=build/checks/power/workload.vcd POWER_MAX_PERCENT=$(POWER_MAX_PERCENT) \
+	  $(STA) scripts/power_ratio.tcl > build/checks/power/power.txt 2>&1 \
+	  || { tail -40 build/checks/power/power.txt; exit 1; }
+	tail -4 build/checks/power/power.txt
+
+# Standard cells and macros over the core area of the placed design, against the 53% starting target.
+UTILIZATION_MAX_PERCENT = 53
+UTILIZATION_LEFS = $(SC_LEF) $(IO_LEF) $(BONDPAD_LEF) $(MACRO_LEFS)
+
+.PHONY: check-utilization
+check-utilization: $(PLACED_DEF)
+	@mkdir -p build/checks
+	python3 scripts/utilization.py --def $(PLACED_DEF) $(foreach lef,$(UTILIZATION_LEFS),--lef $(lef)) \
+	  --max-percent $(UTILIZATION_MAX_PERCENT) | tee build/checks/utilization.txt
+
+# Every check runs even after a failure, and the target then fails.
+PROJECT_CHECKS = check-latency check-reset check-utilization check-power
+
+.PHONY: checks
+checks:
+	@failed=0; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "checks: $$check FAIL"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
 # SIGN-OFF
 .PHONY: signoff-design signoff-early signoff
 signoff-design:
@@ -96,12 +204,13 @@ signoff-design:
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PLACED_DEF) --out build/signoff-early
 
-signoff: $(FINAL_TARGET)
+signoff: $(FINAL_TARGET) checks
 	signoff run $(SIGNOFF_CONFIG) -j 4 -D layout=$(FINAL_LAYOUT) --out build/signoff-full
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS = lock,design,bench,mutants
-CI_STEPS = tools-check ci-signoff ci-place equiv-placed signoff-early ci-floorplan
+CI_STEPS = tools-check ci-signoff ci-place equiv-placed signoff-early ci-floorplan check-latency check-reset \
+           check-utilization
 
 .PHONY: ci ci-signoff ci-place ci-floorplan
 ci-signoff:
