@@ -22,6 +22,8 @@ synth_reference = gatesyn ref --top manapouri --all-boxes $(foreach lib,$(TOOLS_
 
 # PLACE AND ROUTE
 PNR = laypnr
+# Options and checks of the router's own, used by the stages after placement.
+export PNR_HOOKS = tools/pnr_hooks.tcl
 
 # Pictures come from the open tool, because the router draws none.
 OPENROAD = openroad

@@ -1,0 +1,26 @@
+# CLOCK TREE
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it.
+proc clock_tree_options {} {
+  return {-max_skew 0.4}
+}
+
+# DETAILED ROUTE
+# A route that does not close stops after 50 minutes with its violations left.
+proc detailed_route_options {} {
+  return {-droute_time_limit 3000}
+}
+
+# ROUTE CHECKS
+# The checker writes an empty report for a clean route.
+proc route_checks {} {
+  set report [results route_drc_final.rpt]
+  detailed_route -check_only -output_drc $report
+  set faults [check_wiring]
+  puts "figure wiring_faults $faults"
+  if {[file size $report] > 0} {
+    error "the router's checker left violations in $report"
+  }
+  if {$faults > 0} {
+    error "$faults wiring faults"
+  }
+}
