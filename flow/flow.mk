@@ -73,3 +73,114 @@ check-floorplan: $(PNR_DIR)/7_detail_place.odb flow/check_floorplan.py
 	  --plan $(PNR_DIR)/plan.json
 
 placed-image: $(PNR_DIR)/placed.png
+
+# FAST CORNER
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(WINDOW_MACRO)_fast_1p32V_m55C.lib \
+                        $(SRAM_DIR)/lib/$(BUFFER_MACRO)_fast_1p32V_m55C.lib
+
+# TIMING MODES
+export SHIFT_SDC_FILE = constraints/manapouri_shift.sdc
+export EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# CLOCK TREE
+export ROOT_GATE_CELL = sg13g2_slgcp_1
+export ROOT_GATE_INSET = 10
+export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 600
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.1
+
+# GLOBAL ROUTE
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+
+# DETAILED ROUTE AND FILLERS
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# METAL FILL, SEAL RING AND GDS
+export FILL_CONFIG = flow/fill_rules.json
+KLAYOUT ?= klayout
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+LAYOUT_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+             $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(SRAM_DIR)/gds/$(WINDOW_MACRO).gds $(SRAM_DIR)/gds/$(BUFFER_MACRO).gds
+# The SRAM views hold placeholder cells of their bit kit with no shapes.
+LAYOUT_EMPTY = RM_IHPSG13_1P_BITKIT RM_IHPSG13_2P_BITKIT
+
+# ROUTING STAGES
+# The stages after placement run on their own set of cores, so that routing
+# times do not depend on the other jobs on the machine.
+ROUTE_THREADS = 8
+ROUTE_CPUS ?= 7-14
+ROUTE_STAGES = $(PNR_DIR)/8_clock_tree.odb $(PNR_DIR)/9_global_route.odb $(PNR_DIR)/10_detail_route.odb
+$(ROUTE_STAGES): private NUM_CORES = $(ROUTE_THREADS)
+$(ROUTE_STAGES): private PNR := taskset -c $(ROUTE_CPUS) $(PNR)
+
+# CLOCK TREE AND REPAIR
+$(PNR_DIR)/8_clock_tree.odb: $(PNR_DIR)/7_detail_place.odb flow/8_clock_tree.tcl flow/post_place.tcl $(PNR_HOOKS) $(SHIFT_SDC_FILE) \
+                              $(PLACE_CHECKS)
+	$(call stage,8_clock_tree)
+
+# CLOCK TREE CHECK
+# Insertion and skew of core_clk from its pad at the slow corner, over the
+# rising-edge flops and the macro clock pins.
+CLOCK_CHECK_STAGE ?= 8_clock_tree
+export CLOCK_CHECK_STAGE
+export CLOCK_INSERTION_LIMIT ?= 3.5
+export CLOCK_SKEW_LIMIT ?= 0.6
+export CLOCK_MACRO_PINS = 12
+
+.PHONY: check-clock-tree
+check-clock-tree: $(PNR_DIR)/$(CLOCK_CHECK_STAGE).odb flow/check_clock_tree.tcl
+	$(PNR_RUN) flow/check_clock_tree.tcl 2>&1 | tee $(PNR_DIR)/check_clock_tree_$(CLOCK_CHECK_STAGE).log | \
+	  grep -E "^(figure|core_clk|CHECK|clock tree|  early|  late|Error)"
+
+# GLOBAL ROUTE AND ANTENNAS
+$(PNR_DIR)/9_global_route.odb: $(PNR_DIR)/8_clock_tree.odb flow/9_global_route.tcl flow/post_place.tcl $(PNR_HOOKS)
+	$(call stage,9_global_route)
+
+# DETAILED ROUTE AND FILLERS
+$(PNR_DIR)/10_detail_route.odb: $(PNR_DIR)/9_global_route.odb flow/10_detail_route.tcl flow/post_place.tcl $(PNR_HOOKS)
+	$(call stage,10_detail_route)
+
+# PORTS, METAL FILL AND FINAL DATABASE
+$(PNR_DIR)/11_finish.odb: $(PNR_DIR)/10_detail_route.odb flow/11_finish.tcl $(FILL_CONFIG)
+	$(call stage,11_finish)
+
+$(PNR_DIR)/final.def: $(PNR_DIR)/11_finish.odb
+	@test -f $@
+
+# GDS
+# The cells' own GDS replace their LEF shells. The kit's script then draws the
+# seal ring into the 70 um band outside the bond pads.
+$(PNR_DIR)/merged.gds: $(PNR_DIR)/final.def flow/merge_gds.py
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(PNR_DIR)/final.def -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $(IO_LEF) $(BONDPAD_LEF) $(MACRO_LEFS)" -rd gds_files="$(LAYOUT_GDS)" \
+	  -rd allow_empty="$(LAYOUT_EMPTY)" -rd output=$@ > $(PNR_DIR)/merge_gds.log 2>&1 || { tail -5 $(PNR_DIR)/merge_gds.log; exit 1; }
+	@tail -1 $(PNR_DIR)/merge_gds.log
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/merged.gds
+	die=$$(python3 -c "import json; d = json.load(open('$(PNR_DIR)/plan.json'))['die']; print(d[2] - d[0], d[3] - d[1])"); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$${die% *} -rd height=$${die#* } -rd input=$< -rd output=$@ > $(PNR_DIR)/sealring.log 2>&1 || \
+	  { tail -5 $(PNR_DIR)/sealring.log; exit 1; }
+
+FINAL_TARGET := $(PNR_DIR)/final.gds
+FINAL_LAYOUT := $(PNR_DIR)/final
+
+.PHONY: layout
+layout: $(PNR_DIR)/final.gds
+
+# PICTURES
+$(PNR_DIR)/routed.png: $(PNR_DIR)/10_detail_route.odb flow/route_image.tcl
+	QT_QPA_PLATFORM=offscreen $(IMAGE_RUN) flow/route_image.tcl > $(PNR_DIR)/route_image.log 2>&1
+
+$(PNR_DIR)/congestion.png: $(PNR_DIR)/9_global_route.odb flow/congestion_image.tcl
+	QT_QPA_PLATFORM=offscreen $(IMAGE_RUN) flow/congestion_image.tcl > $(PNR_DIR)/congestion_image.log 2>&1
+
+.PHONY: route-images
+route-images: $(PNR_DIR)/routed.png $(PNR_DIR)/congestion.png

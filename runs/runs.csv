@@ -8,3 +8,8 @@ r5,first full netlist,detailed placement,-5.344,-9.419,1.172,,,0.0986,not routed
 r6,current netlist,detailed placement,-5.344,-9.548,1.480,,-0.594,0.0985,not routed,588332,50.4,1.007,1.178,1.178,31.4,25.1,r8_coordinate_fence.rst,same flow on the current netlist
 r7,current netlist,detailed placement,-5.451,-137.323,-0.009,,-0.239,0.0970,not routed,595036,50.5,0.984,1.178,1.178,31.4,25.1,r8_coordinate_fence.rst,coordinate engine fenced above the whole window
 r8,current netlist,detailed placement,-5.344,-9.362,1.161,-0.273,-0.444,0.0986,not routed,589424,50.4,1.001,1.178,1.178,31.4,25.1,r8_coordinate_fence.rst,fence sized to the engine at the spine's north end
+r9a,current netlist,clock tree (estimate),0.256,0.000,,,0.101,,not routed,,,,,,,,r9_clock_root.rst,first clock tree with the root gates where placement left them
+r9b,current netlist,clock tree (estimate),0.290,0.000,,,0.100,,not routed,,,,,,,,r9_clock_root.rst,root gates fixed beside the core_clk pad and trunk buffers up to 600 um apart
+r10,current netlist,detailed route (sign-off),-0.032,-0.121,,,-0.793,,0 router markers,,,,,,,,r10_routed_timing.rst,first routed layout
+r11,current netlist,whole sign-off,0.270,0.000,,,0.041,,0 router markers,624482,51.2,,,,,,r11_first_signoff.rst,shift mode repaired for hold and 0.3 ns of setup margin kept
+r12,current netlist,fill and GDS (sign-off),0.270,0.000,,,0.041,,0 router markers,624482,51.2,,,,,,r12_ports_and_fill.rst,signal ports moved to Metal5 and Metal1 and Metal2 fill fitted between the rails
