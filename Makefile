@@ -208,7 +208,7 @@ signoff: $(FINAL_TARGET) checks
 	signoff run $(SIGNOFF_CONFIG) -j 4 -D layout=$(FINAL_LAYOUT) --out build/signoff-full
 
 # CONTINUOUS INTEGRATION
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = tools-check ci-signoff ci-place equiv-placed signoff-early ci-floorplan check-latency check-reset \
            check-utilization
 

@@ -24,9 +24,10 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] manapouri_ports.sdc]
 
 # SCAN INPUTS
-# scan_in reaches only the scan data pins of the first flop of each chain, which capture it only while
-# scan_en is high. scan_en is held low here, and the shift mode times these paths. Hold stays checked.
-set_false_path -setup -from [get_ports {scan_in[*]}]
+# The tester holds scan_in steady outside shift, so its functional budget is short. It feeds only the scan
+# data pins of the first flop of each chain, the first of which captures on the falling edge.
+set_input_delay -clock core_clk -max 1.0 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 0.5 [get_ports {scan_in[*]}]
 
 # STATUS AND SCAN OUTPUTS
 # The status pins change at most once a display line and are sampled by the monitor over several core cycles.

@@ -29,7 +29,5 @@ set_output_delay -clock core_clk -max 4.0 [get_ports {stat_vlink_sync stat_slink
 set_output_delay -clock core_clk -min 0.0 [get_ports {stat_vlink_sync stat_slink_sync stat_frame_lock stat_alarm}]
 
 # SCAN PORTS
-set_input_delay -clock core_clk -max 8.0 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -min 2.0 [get_ports {scan_in[*]}]
 set_output_delay -clock core_clk -max 4.0 [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]

@@ -21,6 +21,10 @@ set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] manapouri_ports.sdc]
 
+# SCAN INPUTS
+set_input_delay -clock core_clk -max 8.0 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 2.0 [get_ports {scan_in[*]}]
+
 # RESET
 # In test mode rst_n reaches every flop directly. The bound keeps its release within half a shift cycle.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]

@@ -78,6 +78,12 @@ load_ff = 5000
 
 [[timing.port]]
 name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.5, 1.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
 input_ns = [2.0, 8.0]
 
 # The link and display budgets hold in shift as well, where the tester drives the same pins.
@@ -101,6 +107,12 @@ driver = "sg13g2_buf_4"
 [[timing.macro_pin]]
 name = ["*.g_16ma.u_cell/pad", "*.g_4ma.u_cell/pad"]
 reason = "board loads of 10 pF on the display pins and 5 pF on the status and scan pins, within the output pads' delay tables"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain; they pass data only while scan_en shifts"
 
 # CROSSINGS
 [[crossing]]
