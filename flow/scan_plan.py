@@ -129,6 +129,25 @@ def main():
                    + abs(places[chain[position]][1] - target[1]))
         chain.append(chain.pop(best))
 
+    # DOMAIN CHANGES
+    # A lockup latch is a plain load on the flop before it, so a synchronizer's
+    # first stage there would drive more than its second stage. The nearest
+    # other flop of the same segment takes that place.
+    for chain in chains:
+        for position in range(1, len(chain)):
+            if domain_of[chain[position]] == domain_of[chain[position - 1]] or chain[position - 1] not in crossing:
+                continue
+            start = position - 1
+            while start > 0 and domain_of[chain[start - 1]] == domain_of[chain[position - 1]]:
+                start -= 1
+            candidates = [index for index in range(start, position - 1) if chain[index] not in crossing]
+            if not candidates:
+                sys.exit("scan_plan: a domain segment holds only synchronizer first stages")
+            last = places[chain[position - 1]]
+            best = min(candidates, key=lambda index: abs(places[chain[index]][0] - last[0])
+                       + abs(places[chain[index]][1] - last[1]))
+            chain.insert(position - 1, chain.pop(best))
+
     # PLAN FOR THE STITCH STEP
     lines = ["set scan_chains {"]
     summary = {"chains": [], "first_stages": len(crossing),
