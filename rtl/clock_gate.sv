@@ -1,4 +1,4 @@
-// Root clock gate around the kit's latch-based gating cell.
+// Clock gate around the kit's latch-based gating cell.
 module clock_gate (
   input  logic clk,
   input  logic enable,

@@ -247,6 +247,7 @@ module cmp_core #(
   reg_fifo u_regq (
     .wr_clk          (slink_clk),
     .wr_rst_n        (rst_slink_n),
+    .scan_en         (scan_en),
     .wr_valid        (srx_record_valid),
     .wr_data         ({srx_record_kind, srx_record_data}),
     .overflow_toggle (regq_overflow_toggle),
@@ -286,6 +287,7 @@ module cmp_core #(
   reg_file u_regs (
     .clk             (core_clk),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .fifo_valid      (regq_valid),
     .fifo_data       (regq_data),
     .fifo_ready      (regq_ready),

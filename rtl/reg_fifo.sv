@@ -2,6 +2,7 @@
 module reg_fifo (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
+  input  logic        scan_en,
   input  logic        wr_valid,
   input  logic [32:0] wr_data,
   output logic        overflow_toggle,
@@ -42,10 +43,33 @@ module reg_fifo (
   // STORAGE
   // Entries are read from the core clock without synchronization. An entry is written before
   // the pointer that covers it crosses, so it is stable whenever it is visible.
+  // The gate is also open while reset is applied, so that the entries take their reset even
+  // where it arrives without an edge, as at power-up in two-state simulation.
+  logic clk_entries;
+  logic entry_write;
+  logic reset_hold;
+
+  assign entry_write = wr_valid & ~fifo_full;
+
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      reset_hold <= 1'b1;
+    end else begin
+      reset_hold <= 1'b0;
+    end
+  end
+
+  clock_gate u_entry_gate (
+    .clk         (wr_clk),
+    .enable      (entry_write | reset_hold),
+    .test_enable (scan_en),
+    .gated_clk   (clk_entries)
+  );
+
+  always_ff @(posedge clk_entries or negedge wr_rst_n) begin
     if (!wr_rst_n)
       entries <= '0;
-    else if (wr_valid & ~fifo_full)
+    else if (entry_write)
       entries[write_pointer[2:0]] <= wr_data;
   end
 

@@ -2,6 +2,7 @@
 module reg_file (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              fifo_valid,
   input  logic [32:0]       fifo_data,
@@ -61,7 +62,6 @@ module reg_file (
   // LIST CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      list_entry <= '0;
       list_count <= '0;
       list_sealed <= 1'b0;
       list_overflow <= 1'b0;
@@ -106,7 +106,6 @@ module reg_file (
                 list_overflow <= 1'b1;
                 list_count <= '0;
               end else begin
-                list_entry[list_count[4:0]] <= fifo_data[30:0];
                 list_count <= list_count + 6'd1;
               end
             end
@@ -134,24 +133,131 @@ module reg_file (
     end
   end
 
+  // GATE RELEASE AFTER RESET
+  // Every gate below is also open while reset is applied. A register behind a closed gate
+  // would otherwise miss a reset that arrives without an edge, as at power-up in two-state
+  // simulation.
+  logic reset_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_hold <= 1'b1;
+    end else begin
+      reset_hold <= 1'b0;
+    end
+  end
+
+  // LIST STORAGE
+  // The list holds its value on a clock that runs only in a cycle that pops the FIFO. The
+  // gate's enable is decoded from core-side state alone, because the FIFO word itself comes
+  // from storage on the symbology link clock.
+  logic clk_list;
+  logic list_write;
+
+  assign list_write = pop & (entry_kind == KIND_RECORD) & ~list_sealed & ~list_overflow
+                    & (list_count != 6'(LIST_SIZE));
+
+  clock_gate u_list_gate (
+    .clk         (clk),
+    .enable      (pop | reset_hold),
+    .test_enable (scan_en),
+    .gated_clk   (clk_list)
+  );
+
+  always_ff @(posedge clk_list or negedge rst_n) begin
+    if (!rst_n) begin
+      list_entry <= '0;
+    end else if (list_write) begin
+      list_entry[list_count[4:0]] <= fifo_data[30:0];
+    end
+  end
+
   // The list read goes through a register to keep the 32-way mux out of the decode path.
+  logic clk_replay;
+
+  clock_gate u_replay_gate (
+    .clk         (clk),
+    .enable      (replaying | reset_hold),
+    .test_enable (scan_en),
+    .gated_clk   (clk_replay)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
-      write_addr <= '0;
-      write_data <= '0;
     end else begin
       write_valid <= replaying;
+    end
+  end
+
+  always_ff @(posedge clk_replay or negedge rst_n) begin
+    if (!rst_n) begin
+      write_addr <= '0;
+      write_data <= '0;
+    end else if (replaying) begin
       write_addr <= list_entry[replay_index][30:24];
       write_data <= list_entry[replay_index][23:0];
     end
   end
 
   // ACTIVE REGISTERS
+  // Each group of registers runs on a clock that a replayed write to the group enables.
+  logic clk_raster;
+  logic clk_coef_u;
+  logic clk_coef_v;
+  logic clk_curve;
+  logic write_raster;
+  logic write_coef_u;
+  logic write_coef_v;
+  logic write_curve;
+
+  assign write_raster = write_valid & ((write_addr == 7'h01) | (write_addr[6:3] == 4'b0001));
+  assign write_coef_u = write_valid & (write_addr[6:4] == 3'b010);
+  assign write_coef_v = write_valid & (write_addr[6:4] == 3'b011);
+  assign write_curve  = write_valid & (write_addr[6:5] == 2'b10);
+
+  clock_gate u_raster_gate (
+    .clk         (clk),
+    .enable      (write_raster | reset_hold),
+    .test_enable (scan_en),
+    .gated_clk   (clk_raster)
+  );
+
+  clock_gate u_coef_u_gate (
+    .clk         (clk),
+    .enable      (write_coef_u | reset_hold),
+    .test_enable (scan_en),
+    .gated_clk   (clk_coef_u)
+  );
+
+  clock_gate u_coef_v_gate (
+    .clk         (clk),
+    .enable      (write_coef_v | reset_hold),
+    .test_enable (scan_en),
+    .gated_clk   (clk_coef_v)
+  );
+
+  clock_gate u_curve_gate (
+    .clk         (clk),
+    .enable      (write_curve | reset_hold),
+    .test_enable (scan_en),
+    .gated_clk   (clk_curve)
+  );
+
+  // RESTART PULSES
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vlink_restart <= 1'b0;
       slink_restart <= 1'b0;
+    end else begin
+      vlink_restart <= write_valid & (write_addr == 7'h00) & write_data[0];
+      slink_restart <= write_valid & (write_addr == 7'h00) & write_data[1];
+    end
+  end
+
+  // LEVELS AND RASTER
+  always_ff @(posedge clk_raster or negedge rst_n) begin
+    if (!rst_n) begin
       plane1_level <= 8'hFF;
       plane2_level <= 8'h80;
       h_active <= 11'd1024;
@@ -162,49 +268,55 @@ module reg_file (
       v_sync_start <= 10'd771;
       v_sync_end <= 10'd777;
       v_total <= 10'd800;
+    end else if (write_raster) begin
+      case (write_addr)
+        7'h01: begin
+          plane1_level <= write_data[7:0];
+          plane2_level <= write_data[15:8];
+        end
+        7'h08: h_active <= write_data[10:0];
+        7'h09: h_sync_start <= write_data[10:0];
+        7'h0A: h_sync_end <= write_data[10:0];
+        7'h0B: h_total <= write_data[10:0];
+        7'h0C: v_active <= write_data[9:0];
+        7'h0D: v_sync_start <= write_data[9:0];
+        7'h0E: v_sync_end <= write_data[9:0];
+        7'h0F: v_total <= write_data[9:0];
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // COEFFICIENTS
+  always_ff @(posedge clk_coef_u or negedge rst_n) begin
+    if (!rst_n) begin
       for (int index = 0; index < 16; index++) begin
         coef_u[index] <= (index == 4) ? 24'h400000 : 24'h000000;
+      end
+    end else if (write_coef_u) begin
+      coef_u[write_addr[3:0]] <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk_coef_v or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 16; index++) begin
         coef_v[index] <= (index == 1) ? 24'h400000 : 24'h000000;
       end
+    end else if (write_coef_v) begin
+      coef_v[write_addr[3:0]] <= write_data;
+    end
+  end
+
+  // CURVE POINTS
+  always_ff @(posedge clk_curve or negedge rst_n) begin
+    if (!rst_n) begin
       for (int index = 0; index < 17; index++) begin
         curve_point[index] <= (index == 16) ? 10'd1023 : 10'(64 * index);
       end
-    end else begin
-      vlink_restart <= 1'b0;
-      slink_restart <= 1'b0;
-
-      if (write_valid) begin
-        case (write_addr)
-          7'h00: begin
-            vlink_restart <= write_data[0];
-            slink_restart <= write_data[1];
-          end
-          7'h01: begin
-            plane1_level <= write_data[7:0];
-            plane2_level <= write_data[15:8];
-          end
-          7'h08: h_active <= write_data[10:0];
-          7'h09: h_sync_start <= write_data[10:0];
-          7'h0A: h_sync_end <= write_data[10:0];
-          7'h0B: h_total <= write_data[10:0];
-          7'h0C: v_active <= write_data[9:0];
-          7'h0D: v_sync_start <= write_data[9:0];
-          7'h0E: v_sync_end <= write_data[9:0];
-          7'h0F: v_total <= write_data[9:0];
-          default: begin
-          end
-        endcase
-
-        if (write_addr[6:4] == 3'b010) begin
-          coef_u[write_addr[3:0]] <= write_data;
-        end
-        if (write_addr[6:4] == 3'b011) begin
-          coef_v[write_addr[3:0]] <= write_data;
-        end
-        if (write_addr[6:5] == 2'b10 && write_addr[4:0] <= 5'd16) begin
-          curve_point[write_addr[4:0]] <= write_data[9:0];
-        end
-      end
+    end else if (write_curve && write_addr[4:0] <= 5'd16) begin
+      curve_point[write_addr[4:0]] <= write_data[9:0];
     end
   end
 
