@@ -9,10 +9,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
 # ROOT CLOCK GATES
-# The placer pulls the three root gates toward their loads, up to 1.5 mm up the
-# spine, and the tree then carries core_clk up to each gate and back down. They
-# are fixed at the south end of the spine beside the core_clk pad instead, so
-# that every branch starts at the root.
+# The root gates are the three clocked straight from the core_clk pad. The
+# placer pulls them toward their loads, up to 1.5 mm up the spine, and the tree
+# then carries core_clk up to each gate and back down. They are fixed at the
+# south end of the spine beside the core_clk pad instead, so that every branch
+# starts at the root.
 set dbu [$block getDbUnitsPerMicron]
 set spine [lindex [lsearch -inline -index 0 $plan(regions) spine] 1]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -23,7 +24,17 @@ set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
 set y [expr {[$core yMin] + $row_height}]
 set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] == $::env(ROOT_GATE_CELL)} {
+  if {[[$inst getMaster] getName] != $::env(ROOT_GATE_CELL)} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set pad_driven 0
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE"} {
+      set pad_driven 1
+    }
+  }
+  if {$pad_driven} {
     $inst setLocation $x $y
     $inst setOrient R0
     $inst setPlacementStatus PLACED
