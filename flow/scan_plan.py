@@ -93,6 +93,13 @@ def main():
         members = [flop for flop in domains[core[0]] if clocks[flop][1] == falling]
         if members:
             walk = serpentine(members, places, position)
+            if core_walk and not falling:
+                # The step from the last falling-edge flop to the first rising one is a half
+                # cycle in functional timing, so the nearest rising flop takes that place.
+                last = places[core_walk[-1]]
+                nearest = min(walk, key=lambda flop: abs(places[flop][0] - last[0]) + abs(places[flop][1] - last[1]))
+                walk.remove(nearest)
+                walk.insert(0, nearest)
             core_walk += walk
             position = places[walk[-1]]
     link_walk = []
