@@ -9,8 +9,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
 # ROOT CLOCK GATES
-# The root gates are the three clocked straight from the core_clk pad. The
-# placer pulls them toward their loads, up to 1.5 mm up the spine, and the tree
+# The root gates are the three in the clock and reset unit. The register
+# file's own gates stay beside their registers. The placer pulls the root
+# gates toward their loads, up to 1.5 mm up the spine, and the tree
 # then carries core_clk up to each gate and back down. They are fixed at the
 # south end of the spine beside the core_clk pad instead, so that every branch
 # starts at the root.
@@ -24,17 +25,7 @@ set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
 set y [expr {[$core yMin] + $row_height}]
 set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] != $::env(ROOT_GATE_CELL)} {
-    continue
-  }
-  set clock_net [[$inst findITerm CLK] getNet]
-  set pad_driven 0
-  foreach iterm [$clock_net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE"} {
-      set pad_driven 1
-    }
-  }
-  if {$pad_driven} {
+  if {[[$inst getMaster] getName] == $::env(ROOT_GATE_CELL) && [string match $::env(ROOT_GATE_PATTERN) [$inst getName]]} {
     $inst setLocation $x $y
     $inst setOrient R0
     $inst setPlacementStatus PLACED

@@ -87,6 +87,7 @@ export EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP
 # CLOCK TREE
 export ROOT_GATE_CELL = sg13g2_slgcp_1
 export ROOT_GATE_INSET = 10
+export ROOT_GATE_PATTERN = u_core.u_clk_rst.*
 export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
