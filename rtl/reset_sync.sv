@@ -11,7 +11,8 @@ module reset_sync (
   logic stage1;
   logic stage2;
 
-  assign clear_n = rst_n & ~hold;
+  // In test mode the hold is a scan flop like any other, so the clear follows rst_n alone.
+  assign clear_n = rst_n & (test_mode | ~hold);
 
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
