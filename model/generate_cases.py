@@ -54,6 +54,24 @@ def workload_map():
     return u, v
 
 
+def fetch_step_map(column=62):
+    """Identity map plus a cubic term in v that sits on the rounding edges.
+
+    COEF_V[3][0] is the smallest c[3] that leaves v at the given column one
+    count below a 1/16 pixel step. COEF_V[3][1] and [3][2] put the floors of
+    the Horner steps on their edges at lines 27 to 31, so that setting bit 8
+    of COEF_V[3][3] carries through all three floors and moves the pixel at
+    the column across the step on each of those lines. Bits 7 to 22 each
+    move at least one pixel. The term shifts v by about 1/16 pixel at most.
+    A later COEF_V[0][0] keeps the edge only if it is a whole number of
+    1/16 pixels."""
+    cube = column ** 3
+    cubic = -(-((1 << 38) - cube) // cube)
+    u = {(1, 0): 1 << 22}
+    v = {(0, 1): 1 << 22, (3, 0): cubic, (3, 1): 64, (3, 2): -992}
+    return u, v
+
+
 def gamma_curve():
     return [(core.CURVE + k, min(1023, round(1023 * (k / 16) ** 0.8))) for k in range(17)]
 
@@ -279,10 +297,10 @@ def run_relock():
 
 
 def run_registers():
-    identity = ({(1, 0): 1 << 22}, {(0, 1): 1 << 22})
     scenario = small_run("registers", "record timing, later write wins, bad CRC, 33rd record, "
-                   "coordinates at the image edges, records in video ancillary data ignored",
-                   maps=identity,
+                   "coordinates at the image edges and on a fetch step, records in video "
+                   "ancillary data ignored",
+                   maps=fetch_step_map(),
                    video_bit_offset=3, symbology_bit_offset=1)
     scenario.frame()
     scenario.frame()
