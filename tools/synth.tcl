@@ -30,8 +30,10 @@ set_clock_gating -cells sg13g2_slgcp_1
 read_rtl -top manapouri $sources
 read_sdc $sdc
 
-# The scan input pads drive nothing until the chains are stitched, so every pad is kept.
+# The scan input pads drive nothing until the chains are stitched, so every pad is kept. So are the scan
+# output gates, whose chain input is tied low until then.
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ sg13g2_IOPad*}]
+set_dont_touch [get_cells -hierarchical g_scan_out*u_gate]
 
 synthesize -stages $out/hints
 
