@@ -29,15 +29,12 @@ source [file join [file dirname [info script]] manapouri_ports.sdc]
 set_input_delay -clock core_clk -max 1.0 [get_ports {scan_in[*]}]
 set_input_delay -clock core_clk -min 0.5 [get_ports {scan_in[*]}]
 
-# STATUS AND SCAN OUTPUTS
+# STATUS OUTPUTS
 # The status pins change at most once a display line and are sampled by the monitor over several core cycles.
 set_multicycle_path 4 -setup -end -to [get_ports {stat_vlink_sync stat_slink_sync stat_frame_lock stat_alarm}]
 # Keeps the hold check of the status pins on the launch edge after the four-cycle setup above.
 set_multicycle_path 3 -hold -end -to [get_ports {stat_vlink_sync stat_slink_sync stat_frame_lock stat_alarm}]
-# scan_out is read only in shift, so in functional operation it gets the status pins' four-cycle window.
-set_multicycle_path 4 -setup -end -to [get_ports {scan_out[*]}]
-# Keeps the hold check of scan_out on the launch edge after the four-cycle setup above.
-set_multicycle_path 3 -hold -end -to [get_ports {scan_out[*]}]
+# scan_out is held low outside test mode by its gate, so it has no functional path.
 
 # RESET
 # rst_n is asserted asynchronously and released through one synchronizer per domain. The bound keeps the

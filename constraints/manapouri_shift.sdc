@@ -16,7 +16,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks disp_clk]
 # TEST CONTROLS
 # Test mode bypasses the reset synchronizers, so the tester drives every reset from rst_n.
 set_case_analysis 1 [get_ports test_mode]
-# Scan enable is high for shift, so every scan mux passes the chain and every root clock gate is open.
+# Scan enable is high for shift, so every scan mux passes the chain and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] manapouri_ports.sdc]

@@ -515,9 +515,14 @@ core tree and open only while video frames are present:
 * ``clk_comp`` for the compositor and the read sides of both buffers
 * ``clk_coord`` for the coordinate engine
 
-The register file, timing generator, output stage, monitors, status and
-synchronizers run on the ungated clock. Synthesis adds gates on multi-bit
-enables such as the coefficients, the curve points and pipeline banks. Of the
+The register file's storage sits behind six gates of its own, which open on a
+write to their group: the pending list (on a FIFO pop), the replay registers,
+the raster and level registers, the ``u`` and ``v`` coefficients and the curve
+points. The register FIFO's storage has a gate on the symbology link clock.
+These gates are placed beside their registers, not at the root, and are also
+open while reset is applied. The timing generator, output stage, monitors,
+status, the list control and the synchronizers run on the ungated clock.
+Synthesis infers no further gates at chip level (see run s1). Of the
 macro clock pins, twelve are on ``core_clk`` (the eight window pins and the
 four buffer ``B_CLK`` pins). The divider flop of ``disp_clk`` is the only flop
 on the falling edge.
@@ -726,6 +731,35 @@ line and the first of the next. The smallest blanking allowed,
 ``H_TOTAL`` = ``H_ACTIVE`` + 32, gives 64 core cycles, and the reset raster
 gives 176 pixels or 352 cycles. The 48-cycle budget leaves 16 cycles to spare
 in the worst case.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every exception inside one clock in the functional constraints rests on a
+check of the testbench, which every bench run makes on the RTL and on the
+netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Reason
+     - Bench check
+   * - display outputs, setup over 2 core cycles and hold over 1
+     - pixels leave on every second rising core edge, 1.5 core cycles
+       before ``disp_clk`` rises
+     - outputs change only at a rising core edge, at least half a core
+       period after ``disp_clk`` rose and at least 1.5 core periods before
+       the next rise; ``disp_clk`` rises only at a falling core edge
+   * - status pins, setup over 4 core cycles and hold over 3
+     - each pin changes at most once a display line
+     - after a change, each status pin holds for at least four core cycles
+       (changes caused by ``rst_n`` aside)
+
+The bounds on ``rst_n`` and between the clock domains are ``set_max_delay``
+with ``-ignore_clock_latency`` and come with hold false paths. ``scan_in``
+and ``scan_out`` have short functional budgets (1.0 ns each), because the
+tester uses them only in shift, and take no exception.
 
 Test
 ----

@@ -73,9 +73,18 @@ foreach chain $scan_chains {
     incr lockups
   }
 
-  # The scan output was tied low until now.
-  set tail [$block findInst [pad_of_port $block $scan_out]]
-  set output [$tail findITerm c2p]
+  # The chain ends at the scan output gate in front of the pad, whose chain input was tied low until now.
+  set pad [$block findInst [pad_of_port $block $scan_out]]
+  set gate {}
+  foreach iterm [[[$pad findITerm c2p] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate == {} || [[$gate getMaster] getName] != $::env(SCAN_OUT_GATE_CELL)} {
+    error "no $::env(SCAN_OUT_GATE_CELL) drives the pad of $scan_out"
+  }
+  set output [$gate findITerm A]
   set old_net [$output getNet]
   reconnect $output $previous_net
   if {$old_net != "NULL" && [llength [$old_net getITerms]] == 1} {

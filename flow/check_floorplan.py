@@ -209,8 +209,14 @@ def check_scan(report, layout, masters, settings):
         if not head or not tail:
             report.result(f"scan chain {index}", False, f"no pad on scan_in[{index}] or scan_out[{index}]")
             continue
+        # The chain ends at the A input of the gate that drives the scan output pad.
+        gates = [comp for comp, pin in layout.nets.get(layout.pin_net.get((tail[0], "c2p")), [])
+                 if comp != "PIN" and pin == "X" and layout.components[comp]["master"] == settings["SCAN_OUT_GATE_CELL"]]
+        if len(gates) != 1:
+            report.result(f"scan chain {index}", False, f"no {settings['SCAN_OUT_GATE_CELL']} drives the scan_out[{index}] pad")
+            continue
         chain, lockups, problem = trace_chain(layout, layout.pin_net.get((head[0], "p2c")),
-                                              lockup_cell, (tail[0], "c2p"))
+                                              lockup_cell, (gates[0], "A"))
         if problem:
             report.result(f"scan chain {index}", False, f"after {len(chain)} flops: {problem}")
             continue

@@ -55,4 +55,5 @@ export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = 2
 export SCAN_BALANCE = 4
 export LOCKUP_CELL = sg13g2_dllrq_1
+export SCAN_OUT_GATE_CELL = sg13g2_and2_1
 export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp

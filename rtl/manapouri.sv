@@ -71,8 +71,13 @@ module manapouri (
   for (genvar i = 0; i <= 1; i++) begin : g_scan_in
     pad_in u_pad (.pad(scan_in[i]), .core(core_scan_in[i]));
   end
+  // The scan outputs are held low outside test mode, so that the toggling chain ends stay off the pins and
+  // out of functional timing. The gate is a kit cell, which the chain stitching connects to.
   for (genvar i = 0; i <= 1; i++) begin : g_scan_out
-    pad_out #(.DRIVE_MA(4)) u_pad (.core(core_scan_out[i]), .pad(scan_out[i]));
+    logic scan_out_gated;
+
+    sg13g2_and2_1 u_gate (.A(core_scan_out[i]), .B(core_test_mode), .X(scan_out_gated));
+    pad_out #(.DRIVE_MA(4)) u_pad (.core(scan_out_gated), .pad(scan_out[i]));
   end
   pad_out #(.DRIVE_MA(4)) u_pad_stat_vlink_sync (.core(core_stat_vlink_sync), .pad(stat_vlink_sync));
   pad_out #(.DRIVE_MA(4)) u_pad_stat_slink_sync (.core(core_stat_slink_sync), .pad(stat_slink_sync));
