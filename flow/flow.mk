@@ -129,7 +129,7 @@ $(PNR_DIR)/8_clock_tree.odb: $(PNR_DIR)/7_detail_place.odb flow/8_clock_tree.tcl
 # CLOCK TREE CHECK
 # Insertion and skew of core_clk from its pad at the slow corner, over the
 # rising-edge flops and the macro clock pins.
-CLOCK_CHECK_STAGE ?= 8_clock_tree
+CLOCK_CHECK_STAGE ?= 10_detail_route
 export CLOCK_CHECK_STAGE
 export CLOCK_INSERTION_LIMIT ?= 3.5
 export CLOCK_SKEW_LIMIT ?= 0.6
@@ -152,7 +152,7 @@ $(PNR_DIR)/10_detail_route.odb: $(PNR_DIR)/9_global_route.odb flow/10_detail_rou
 $(PNR_DIR)/11_finish.odb: $(PNR_DIR)/10_detail_route.odb flow/11_finish.tcl $(FILL_CONFIG)
 	$(call stage,11_finish)
 
-$(PNR_DIR)/final.def: $(PNR_DIR)/11_finish.odb
+$(PNR_DIR)/final.def $(PNR_DIR)/final.odb: $(PNR_DIR)/11_finish.odb
 	@test -f $@
 
 # GDS
@@ -185,3 +185,43 @@ $(PNR_DIR)/congestion.png: $(PNR_DIR)/9_global_route.odb flow/congestion_image.t
 
 .PHONY: route-images
 route-images: $(PNR_DIR)/routed.png $(PNR_DIR)/congestion.png
+
+# ROUTED TIMING REPORT
+# The routed layout is extracted once with the kit's rules, and each corner is then timed in a separate session
+# with only that corner's Liberty and both modes. With several corners in one session the fast corner can take
+# the slow corner's delays and hide hold misses.
+TIMING_LAYOUT ?= $(PNR_DIR)/final
+TIMING_DIR = $(PNR_DIR)/timing
+TIMING_CORNERS = slow typical fast
+export TYPICAL_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                           $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                           $(SRAM_DIR)/lib/$(WINDOW_MACRO)_typ_1p20V_25C.lib \
+                           $(SRAM_DIR)/lib/$(BUFFER_MACRO)_typ_1p20V_25C.lib
+TIMING_LIBS_slow = $(SLOW_LIB_FILES)
+TIMING_LIBS_typical = $(TYPICAL_LIB_FILES)
+TIMING_LIBS_fast = $(FAST_LIB_FILES)
+
+# Display port budget as the board needs it, checked against the constraints as read.
+export DISPLAY_OUTPUT_MAX = 7.8
+export DISPLAY_OUTPUT_HOLD = 1.5
+export DISPLAY_LOAD = 10
+export TIMING_MACROS = 12
+
+timing_step = start=$$(date +%s); status=0; $(1) > $(TIMING_DIR)/$(2).log 2>&1 || status=$$?; \
+              echo "$(2) $$(( $$(date +%s) - start )) s" >> $(TIMING_DIR)/times.txt; \
+              if [ $$status -ne 0 ]; then tail -20 $(TIMING_DIR)/$(2).log; exit $$status; fi
+
+.PHONY: timing-report timing-extract $(TIMING_CORNERS:%=timing-corner-%)
+timing-extract: $(TIMING_LAYOUT).odb
+	@test -f $(TIMING_LAYOUT).odb || { echo "timing-report: no routed database $(TIMING_LAYOUT).odb" >&2; exit 1; }
+	rm -rf $(TIMING_DIR)
+	@mkdir -p $(TIMING_DIR)
+	@$(call timing_step,TIMING_LAYOUT=$(TIMING_LAYOUT) TIMING_SPEF=$(TIMING_DIR)/routed.spef $(PNR_RUN) flow/timing_extract.tcl,extract)
+
+$(TIMING_CORNERS:%=timing-corner-%): timing-corner-%: timing-extract
+	@$(call timing_step,TIMING_LAYOUT=$(TIMING_LAYOUT) TIMING_SPEF=$(TIMING_DIR)/routed.spef TIMING_DIR=$(TIMING_DIR) \
+	  TIMING_CORNER=$* TIMING_LIB_FILES="$(TIMING_LIBS_$*)" $(PNR_RUN) flow/timing_report.tcl,$*)
+
+timing-report: $(TIMING_CORNERS:%=timing-corner-%)
+	python3 scripts/timing_summary.py --dir $(TIMING_DIR) $(foreach corner,$(TIMING_CORNERS),--corner $(corner)) \
+	  --macros $(TIMING_MACROS) --out $(TIMING_DIR)/summary.txt
