@@ -118,6 +118,20 @@ build/checks/gates.f: FORCE
 	@printf '%s\n' $(KIT_MODELS) $(NETLIST) $(STREAM_BENCH) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The routed netlist without the bond pads, corners and pad fillers, which have no simulation or timing view.
+ROUTED_NETLIST = $(PNR_DIR)/10_detail_route.v
+ROUTED_SPEF = $(PNR_DIR)/10_detail_route.spef
+
+build/checks/routed.v: $(PNR_DIR)/10_detail_route.odb
+	@mkdir -p $(@D)
+	python3 tools/strip_netlist.py --top manapouri $(foreach cell,$(EQUIV_PHYSICAL_CELLS),--cell $(cell)) \
+	  $(ROUTED_NETLIST) $@ > $@.log
+
+build/checks/routed.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(KIT_MODELS) build/checks/routed.v $(STREAM_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Latency from the coordinate issue register to the disp_video pads, counted in register stages of the
 # synthesized netlist with the issue register as cycle 0. coord_valid is left out, because it reaches the
 # pads sooner by way of the compositor and the frame lock, which is no coordinate latency.
@@ -150,26 +164,28 @@ check-reset: build/checks/rtl.f build/checks/gates.f
 	done; \
 	test $$failed -eq 0
 
-# Idle against workload standard-cell power, from a dump of the netlist in each case: cycles 2,000 to
-# 12,000 of idle, and one whole locked frame of workload (139,200 cycles from cycle 286,000).
+# Idle against workload standard-cell power of the routed netlist with its extracted wires, from a dump of
+# that netlist in each case: cycles 2,000 to 12,000 of idle, and one whole locked frame of workload
+# (139,200 cycles from cycle 286,000). The clock tree counts with the cells it drives.
 POWER_MAX_PERCENT = 15
 IDLE_DUMP = +test=idle +vcd=build/checks/power/idle.vcd +vcd_from=2000 +vcd_cycles=10000
 WORKLOAD_DUMP = +test=workload +vcd=build/checks/power/workload.vcd +vcd_from=286000 +vcd_cycles=139200
 
-build/checks/power/idle.vcd: build/checks/gates.f $(NETLIST) $(STREAM_BENCH) $(wildcard tests/cases/idle/*)
+build/checks/power/idle.vcd: build/checks/routed.f build/checks/routed.v $(STREAM_BENCH) $(wildcard tests/cases/idle/*)
 	@mkdir -p $(@D)
-	$(call sim_gates_run,$(@D)/idle.log,build/checks/gates.f,link_stream_tb,$(IDLE_DUMP))
+	$(call sim_gates_run,$(@D)/idle.log,build/checks/routed.f,link_stream_tb,$(IDLE_DUMP))
 	grep -q "dump ends" $(@D)/idle.log
 
-build/checks/power/workload.vcd: build/checks/gates.f $(NETLIST) $(STREAM_BENCH) $(wildcard tests/cases/workload/*)
+build/checks/power/workload.vcd: build/checks/routed.f build/checks/routed.v $(STREAM_BENCH) \
+                                 $(wildcard tests/cases/workload/*)
 	@mkdir -p $(@D)
-	$(call sim_gates_run,$(@D)/workload.log,build/checks/gates.f,link_stream_tb,$(WORKLOAD_DUMP))
+	$(call sim_gates_run,$(@D)/workload.log,build/checks/routed.f,link_stream_tb,$(WORKLOAD_DUMP))
 	grep -q "dump ends" $(@D)/workload.log
 
 .PHONY: check-power
-check-power: build/checks/power/idle.vcd build/checks/power/workload.vcd
-	POWER_LIBERTY="$(KIT_TYPICAL_LIBS)" POWER_NETLIST=$(NETLIST) POWER_TOP=manapouri POWER_SDC=$(SDC_FUNC) \
-	  POWER_SCOPE=link_stream_tb/dut IDLE_VCD=build/checks/power/idle.vcd \
+check-power: build/checks/power/idle.vcd build/checks/power/workload.vcd $(PNR_DIR)/10_detail_route.odb
+	POWER_LIBERTY="$(KIT_TYPICAL_LIBS)" POWER_NETLIST=build/checks/routed.v POWER_SPEF=$(ROUTED_SPEF) \
+	  POWER_TOP=manapouri POWER_SDC=$(SDC_FUNC) POWER_SCOPE=link_stream_tb/dut IDLE_VCD=build/checks/power/idle.vcd \
 	  WORKLOAD_VCD=build/checks/power/workload.vcd POWER_MAX_PERCENT=$(POWER_MAX_PERCENT) \
 	  $(STA) scripts/power_ratio.tcl > build/checks/power/power.txt 2>&1 \
 	  || { tail -40 build/checks/power/power.txt; exit 1; }
@@ -185,8 +201,42 @@ check-utilization: $(PLACED_DEF)
 	python3 scripts/utilization.py --def $(PLACED_DEF) $(foreach lef,$(UTILIZATION_LEFS),--lef $(lef)) \
 	  --max-percent $(UTILIZATION_MAX_PERCENT) | tee build/checks/utilization.txt
 
+# A shift through both scan chains of the routed netlist in four states, with test_mode and scan_en high and
+# the three clock pads in phase. The trace fails where the netlist's chains differ from the chain plan, and
+# the expected counts come from the plan.
+SCAN_PLAN = $(PNR_DIR)/scan_chains.json
+SCAN_ORDER = $(PNR_DIR)/scan_chains.tcl
+SCAN_BENCH = tests/scan_shift_tb.sv
+
+build/checks/scan.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(KIT_MODELS) build/checks/routed.v $(SCAN_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: check-scan
+check-scan: build/checks/scan.f build/checks/routed.v
+	@mkdir -p build/checks/scan
+	@rm -f build/checks/scan/expected.args build/checks/scan/shift.log
+	@failed=0; \
+	python3 scripts/scan_chains.py --netlist $(ROUTED_NETLIST) --top manapouri \
+	  $(foreach lib,$(TOOLS_SLOW_LIBS),--liberty $(lib)) --plan $(SCAN_PLAN) --order $(SCAN_ORDER) \
+	  --args build/checks/scan/expected.args --output-gate $(SCAN_OUT_GATE_CELL) | tee build/checks/scan/chains.txt \
+	  || failed=1; \
+	if [ -s build/checks/scan/expected.args ]; then \
+	  status=0; \
+	  $(call sim_gates_run,build/checks/scan/shift.log,build/checks/scan.f,scan_shift_tb,$$(cat build/checks/scan/expected.args)) \
+	    || status=$$?; \
+	  if [ $$status -eq 124 ]; then echo "check-scan: the simulation reached its limit of $(SIM_TIME_LIMIT) s"; fi; \
+	  if [ $$status -ne 0 ]; then failed=1; fi; \
+	  grep -h "^chain\|ERROR\|SCAN SHIFT" build/checks/scan/shift.log || failed=1; \
+	  grep -q "SCAN SHIFT: pass" build/checks/scan/shift.log || failed=1; \
+	else \
+	  echo "check-scan: no expected counts, so no shift was run"; failed=1; \
+	fi; \
+	test $$failed -eq 0
+
 # Every check runs even after a failure, and the target then fails.
-PROJECT_CHECKS = check-latency check-reset check-utilization check-power
+PROJECT_CHECKS = check-latency check-reset check-utilization check-clock-tree timing-report check-scan check-power
 
 .PHONY: checks
 checks:
@@ -209,15 +259,18 @@ signoff: $(FINAL_TARGET) checks
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = tools-check ci-signoff ci-place equiv-placed signoff-early ci-floorplan check-latency check-reset \
-           check-utilization
+CI_STEPS = tools-check ci-signoff ci-layout equiv-placed signoff-early ci-floorplan check-latency check-reset \
+           check-utilization check-clock-tree timing-report check-scan
 
-.PHONY: ci ci-signoff ci-place ci-floorplan
+.PHONY: ci ci-signoff ci-place ci-layout ci-floorplan
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_CHECKS) --out build/signoff-ci
 
 ci-place:
 	$(MAKE) --no-print-directory $(PLACE_TARGET)
+
+ci-layout:
+	$(MAKE) --no-print-directory $(FINAL_TARGET)
 
 ci-floorplan:
 	$(MAKE) --no-print-directory $(FLOORPLAN_CHECK_TARGET)

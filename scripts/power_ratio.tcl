@@ -1,10 +1,10 @@
-foreach name {POWER_LIBERTY POWER_NETLIST POWER_TOP POWER_SDC POWER_SCOPE IDLE_VCD WORKLOAD_VCD POWER_MAX_PERCENT} {
+foreach name {POWER_LIBERTY POWER_NETLIST POWER_SPEF POWER_TOP POWER_SDC POWER_SCOPE IDLE_VCD WORKLOAD_VCD POWER_MAX_PERCENT} {
   if {![info exists env($name)] || $env($name) eq ""} {
     puts "power: $name is not set"
     exit 1
   }
 }
-foreach file [concat $env(POWER_LIBERTY) $env(POWER_NETLIST) $env(POWER_SDC) $env(IDLE_VCD) $env(WORKLOAD_VCD)] {
+foreach file [concat $env(POWER_LIBERTY) $env(POWER_NETLIST) $env(POWER_SPEF) $env(POWER_SDC) $env(IDLE_VCD) $env(WORKLOAD_VCD)] {
   if {![file readable $file]} {
     puts "power: cannot read $file"
     exit 1
@@ -18,6 +18,8 @@ foreach library $env(POWER_LIBERTY) {
 read_verilog $env(POWER_NETLIST)
 link_design $env(POWER_TOP)
 read_sdc $env(POWER_SDC)
+set_propagated_clock [all_clocks]
+read_spef $env(POWER_SPEF)
 
 # Macros and pads are left out by their Liberty cells, as the power groups of the report do.
 set excluded {RM_IHPSG13_* sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* bondpad_*}
