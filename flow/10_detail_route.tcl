@@ -7,16 +7,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 propagate_clocks
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# ROW FILL
+# The rows are closed with decap cells, which carry more Activ and GatPoly than
+# plain fillers, and with fillers where a gap is too narrow for a decap cell.
+# They go in ahead of detailed routing, so that the router keeps clear of the
+# decap cells' Metal1. Put in after routing, decap cells break rule M1.b.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
 # DETAILED ROUTE
 detailed_route -output_drc [results route_drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}[detailed_route_options]
 check_antennas
-
-# FILLER CELLS
-# Decap cells break rule M1.b in IHP, so the rows are closed with plain fillers.
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 
 # ROUTE CHECKS
 route_checks

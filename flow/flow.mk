@@ -101,10 +101,13 @@ export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 10
 
 # DETAILED ROUTE AND FILLERS
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# The placer takes the widest cell that fits first, so no filler as wide as a decap cell is listed.
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 
 # METAL FILL, SEAL RING AND GDS
 export FILL_CONFIG = flow/fill_rules.json
+# Activ and GatPoly fill keeps 1.5 um from every cell, the largest spacing of the kit's fill rules (AFil.i).
+DEVICE_FILL_CLEARANCE = 1.5
 KLAYOUT ?= klayout
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 LAYOUT_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
@@ -164,7 +167,13 @@ $(PNR_DIR)/merged.gds: $(PNR_DIR)/final.def flow/merge_gds.py
 	  -rd allow_empty="$(LAYOUT_EMPTY)" -rd output=$@ > $(PNR_DIR)/merge_gds.log 2>&1 || { tail -5 $(PNR_DIR)/merge_gds.log; exit 1; }
 	@tail -1 $(PNR_DIR)/merge_gds.log
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/merged.gds
+# Activ and GatPoly fill goes in the top cell only, where no cell stands.
+$(PNR_DIR)/filled.gds: $(PNR_DIR)/merged.gds $(PNR_DIR)/plan.tcl flow/device_fill.py
+	$(KLAYOUT) -zz -r flow/device_fill.py -rd input_gds=$< -rd plan_file=$(PNR_DIR)/plan.json \
+	  -rd clearance=$(DEVICE_FILL_CLEARANCE) -rd output=$@ > $(PNR_DIR)/device_fill.log 2>&1 || { tail -5 $(PNR_DIR)/device_fill.log; exit 1; }
+	@tail -1 $(PNR_DIR)/device_fill.log
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/filled.gds
 	die=$$(python3 -c "import json; d = json.load(open('$(PNR_DIR)/plan.json'))['die']; print(d[2] - d[0], d[3] - d[1])"); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$${die% *} -rd height=$${die#* } -rd input=$< -rd output=$@ > $(PNR_DIR)/sealring.log 2>&1 || \

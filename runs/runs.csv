@@ -13,5 +13,6 @@ r9b,current netlist,clock tree (estimate),0.290,0.000,,,0.100,,not routed,,,,,,,
 r10,current netlist,detailed route (sign-off),-0.032,-0.121,,,-0.793,,0 router markers,,,,,,,,r10_routed_timing.rst,first routed layout
 r11,current netlist,whole sign-off,0.270,0.000,,,0.041,,12 density markers (0 router markers),624482,51.2,,,,,,r11_first_signoff.rst,shift mode repaired for hold and 0.3 ns of setup margin kept
 r12,current netlist,fill and GDS (sign-off),0.270,0.000,,,0.041,,0 router markers,624482,51.2,,,,,,r12_ports_and_fill.rst,signal ports moved to Metal5 and Metal1 and Metal2 fill fitted between the rails
+r13,current netlist,detailed route (stage report),0.412,0.000,,,0.046,,0 density markers (0 router markers),,,,,,,,r13_device_fill.rst,decap cells closing the rows before detailed routing and Activ and GatPoly tiles where no cell stands
 p1,current netlist,detailed placement,-0.279,-3.407,1.049,-0.279,-0.454,,not routed,,50.3,0.987,1.178,1.178,30.6,25.1,p1_scan_in_budget.rst,scan_in given a functional budget in place of a setup false path
 p2,current netlist,detailed placement,,,,,,,not routed,,,,,,,,p2_lockup_placement.rst,no synchronizer first stage in front of a lockup latch
