@@ -832,8 +832,15 @@ Size
 ----
 
 The estimate was about 31,000 cells with the window at 32 lines, and 16 to 32
-lines were accepted. The first synthesis of the full RTL at 32 lines, at the
-slow corner, gives:
+lines were accepted. The first synthesis of the full RTL at 32 lines gave
+30,382 cells (28,122 without buffers and ties), 5,047 flops, 3 clock gates
+and 476,370 um2 at the slow corner. The count lies on the estimate, so the
+planned size stands. We keep ``WINDOW_LINES`` at 32: after placement the
+window read stage has 1.00 ns of slack with the capture flops within 31 um of
+their DOUT pins (run r8), so the fallback to 256x64 macros, which would shrink
+the vertical range to about six lines either side, is not needed.
+
+The frozen RTL synthesizes to:
 
 .. list-table::
    :header-rows: 1
@@ -841,21 +848,32 @@ slow corner, gives:
    * - Figure
      - Value
    * - Standard cells
-     - 30,382
+     - 29,578
    * - Without buffers and ties
-     - 28,122
+     - 27,304
    * - Flip-flops
-     - 5,047
+     - 5,049
    * - Clock gates
-     - 3 (the root gates)
+     - 10 (3 root gates, 6 in the register file, 1 in the register FIFO)
    * - Standard-cell area
-     - 476,370 um2
+     - 471,067 um2
    * - Macro area
      - 1,803,420 um2
 
-The count lies on the estimate, so the planned size stands. We keep
-``WINDOW_LINES`` at 32: after placement the window read stage has 1.00 ns of
-slack with the capture flops within 31 um of their DOUT pins (run r8), so the
-fallback to 256x64 macros, which would shrink the vertical range to about six
-lines either side, is not needed. The placed cell area, with scan flops and
-buffers, is 589,424 um2 and gives 50.4% utilization of the 2179 um core.
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 693da78, the last one that changes ``rtl/``. From
+here an RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
+
+After routing, on the layout built from that commit, the standard cells take
+623,564 um2 without fillers (37,888 cells with scan flops, the clock trees
+and the repair buffers) and the macros 1,803,420 um2, 2,426,984 um2 together.
+A core that holds them at 53% measures 4,579,215 um2, or 2,140 um a side,
+which with the 30 um ring margin and the 320 um of pad, bond pad and seal
+ring band on each side is a die of 2,840 um. The pad ring needs 2,880 um,
+because the west and north edges carry 28 pads of 80 um between corners of
+180 um. The outline is therefore fixed at the pad-limited 2,880 x 2,880 um,
+with a core of 2179.20 x 2177.28 um. The cells and macros fill 50.3% of it
+after placement and 51.2% after routing.
