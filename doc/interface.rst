@@ -59,7 +59,7 @@ Pins
      - ``core_clk``
      - test controls and two scan chains; ``test_mode`` and ``scan_en`` are low
        in normal operation, ``scan_in`` is then held steady and ``scan_out``
-       has no defined value
+       is held low, in reset as well
 
 All outputs are active high. The status pins are quasi-static and meant to be
 read by the unit's monitor, not timed.

@@ -758,8 +758,10 @@ netlists:
 
 The bounds on ``rst_n`` and between the clock domains are ``set_max_delay``
 with ``-ignore_clock_latency`` and come with hold false paths. ``scan_in``
-and ``scan_out`` have short functional budgets (1.0 ns each), because the
-tester uses them only in shift, and take no exception.
+has a short functional budget (1.0 ns), because the tester holds it steady
+outside shift, and takes no exception. ``scan_out`` leaves through an AND gate
+with ``test_mode``, so it is held low in functional operation and has no
+functional path to time; in shift its budget is 4.0 ns.
 
 Test
 ----

@@ -22,8 +22,9 @@ module manapouri_tb;
   localparam int CHECK_ALARM    = 5;
   localparam int CHECK_LOCK     = 6;
   localparam int CHECK_UNKNOWN  = 7;
-  localparam int CHECK_END      = 8;
-  localparam int CHECK_KINDS    = 9;
+  localparam int CHECK_SCAN     = 8;
+  localparam int CHECK_END      = 9;
+  localparam int CHECK_KINDS    = 10;
 
   // PINS
   logic        core_clk   = 1'b0;
@@ -452,6 +453,13 @@ module manapouri_tb;
   endtask
 
   // STATUS PIN STABILITY
+  // With test_mode low the scan outputs are held low (interface specification, Pins), through
+  // reset as well. Every core_clk edge of the run is checked.
+  always @(posedge core_clk) begin
+    if (test_mode === 1'b0 && scan_out !== 2'b00)
+      report(CHECK_SCAN, $sformatf("scan_out %b with test_mode low", scan_out));
+  end
+
   // The status pins are timed over four core cycles, so after a change each
   // must hold for at least four cycles. Changes caused by rst_n are left out.
   logic [3:0] status_last    = '0;
@@ -598,10 +606,11 @@ module manapouri_tb;
     summary = {summary, $sformatf(", raster checked on %0d pixels, %0d hsync periods, %0d vsync intervals",
                                   raster_pixels, periods_checked, intervals_checked)};
     $display("%s", summary);
-    $display("checks failed: pixel %0d, zero %0d, raster %0d, interval %0d, timing %0d, alarm %0d, lock %0d, unknown %0d, end %0d",
+    $display("checks failed: pixel %0d, zero %0d, raster %0d, interval %0d, timing %0d, alarm %0d, lock %0d, unknown %0d, scan %0d, end %0d",
              check_fails[CHECK_PIXEL], check_fails[CHECK_ZERO], check_fails[CHECK_RASTER],
              check_fails[CHECK_INTERVAL], check_fails[CHECK_TIMING], check_fails[CHECK_ALARM],
-             check_fails[CHECK_LOCK], check_fails[CHECK_UNKNOWN], check_fails[CHECK_END]);
+             check_fails[CHECK_LOCK], check_fails[CHECK_UNKNOWN], check_fails[CHECK_SCAN],
+             check_fails[CHECK_END]);
 
     foreach (check_fails[i]) failed += check_fails[i];
     if (failed == 0) $display("BENCH PASS");
