@@ -34,13 +34,36 @@ proc standard_cell {instance} {
   return 1
 }
 
-# Unit of an instance: the first two levels of its flat name, such as u_core.u_vrx.
+# Unit of an instance: the first two levels of its flat name, such as u_core.u_vrx. Cells at the
+# top level are split into the clock tree buffers of each root (named after the root's net by the
+# tree builder, and counted under the instance that drives that net), the filler and decap cells,
+# and the rest.
+set tree_roots [dict create]
+proc tree_root {net} {
+  global tree_roots
+  if {![dict exists $tree_roots $net]} {
+    set root "unknown driver"
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $net]] {
+      if {[get_property $pin direction] eq "output"} {
+        set root [get_name [get_cells -of_objects $pin]]
+      }
+    }
+    dict set tree_roots $net $root
+  }
+  return [dict get $tree_roots $net]
+}
 proc unit_of {name} {
   set parts [split $name .]
   if {[llength $parts] > 2} {
     return [join [lrange $parts 0 1] .]
   }
-  return "top level"
+  if {[regexp {^clkbuf_.*?_(_[0-9]+_)$} $name -> net]} {
+    return "top level, tree of [tree_root $net]"
+  }
+  if {[string match FILLER_* $name]} {
+    return "top level, fillers"
+  }
+  return "top level, other"
 }
 
 # Reads one run's activity and returns the sum of the standard-cell groups with a table by unit.
@@ -86,12 +109,12 @@ proc run_power {label vcd} {
     lappend table [list $unit $power]
   }
   set table [lsort -real -decreasing -index 1 $table]
-  puts [format "%-24s %12s %8s" unit "power (mW)" share]
+  puts [format "%-58s %12s %8s" unit "power (mW)" share]
   foreach row $table {
-    puts [format "%-24s %12.4f %7.1f%%" [lindex $row 0] [expr {[lindex $row 1] * 1e3}] \
+    puts [format "%-58s %12.4f %7.1f%%" [lindex $row 0] [expr {[lindex $row 1] * 1e3}] \
             [expr {100.0 * [lindex $row 1] / $cells}]]
   }
-  puts [format "%-24s %12.4f" "standard cells" [expr {$cells * 1e3}]]
+  puts [format "%-58s %12.4f" "standard cells" [expr {$cells * 1e3}]]
   return $cells
 }
 
