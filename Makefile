@@ -254,8 +254,12 @@ signoff-design:
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PLACED_DEF) --out build/signoff-early
 
-signoff: $(FINAL_TARGET) checks
-	signoff run $(SIGNOFF_CONFIG) -j 4 -D layout=$(FINAL_LAYOUT) --out build/signoff-full
+# The whole sign-off run and the project checks both run, whichever fails, and either failure fails the target.
+signoff: $(FINAL_TARGET)
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 -D layout=$(FINAL_LAYOUT) --out build/signoff-full || { echo "signoff: sign-off run FAIL"; failed=1; }; \
+	$(MAKE) --no-print-directory checks || { echo "signoff: project checks FAIL"; failed=1; }; \
+	test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS = lock,design,bench,coverage,mutants
