@@ -121,16 +121,18 @@ layout check that covers it.
      - The disp_clk divider is the only falling-edge flop. Data and raster
        leave on the rising edge and keep the same output window. The skew
        check measures from the pad and lists the divider flop separately.
-     - routed run: insertion and skew check, display port slack at slow and
-       fast
+     - routed run r14: insertion 2.448 ns and skew 0.423 ns, divider flop at
+       4.167 ns; display port setup and hold slack 3.757 and 1.114 ns at
+       slow, 4.291 and 1.873 ns at fast
    * - R12
      - low
      - No budget covered the hold time of the macro inputs, which at slow
        reaches 1.05 ns for DIN and BM and 0.85 ns for ADDR.
      - Delay cells on the write trunk ahead of its branches and on the
        address paths, included in the cell area.
-     - routed run: hold slack at the macro inputs at all corners, count of
-       delay cells
+     - routed run r14: worst hold slack at a macro input 0.083, 0.067 and
+       0.042 ns at slow, typical and fast; 629 delay cells in the routed
+       netlist
    * - R13
      - noted, no change
      - The sign-off limit of 62,000 cells would pass a synthesis result of
