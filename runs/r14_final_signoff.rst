@@ -373,6 +373,29 @@ recorded figures were the same, and the mutant check had the same three
 survivors (11, 18 and 95). ``runs/signoff.csv`` holds the figures of this
 run.
 
+make signoff from a clean clone
+-------------------------------
+
+``make signoff`` ran in a fresh clone of commit 31821ae, with an empty build
+folder and an environment holding only ``PATH``, ``HOME``, ``PDK_ROOT`` and
+``FLOW_HOME``, in 82 min 27 s. It built the sealed GDS from synthesis on, ran
+the whole sign-off and then the project checks::
+
+   SIGNOFF PASS manapouri: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   clock tree check passed: insertion 2.448 ns (limit 3.50), skew 0.423 ns (limit 0.60)
+   result: 201 slacks over 3 corners, none negative, worst 0.042 ns (hold_wns_func_fast_ns)
+   power: FAIL, idle ratio 27.8% is above 15.0%
+   checks: check-power FAIL
+   signoff: project checks FAIL
+
+The ``record`` item, not applicable in the two runs above, passed 17 of 17
+against ``runs/signoff.csv``. Every other project check passed with the
+figures above, and the target exited 1 for the power check alone. Its GDS
+has the same length as the one in the working build, and a walk over both
+files' records found 405 that differ, every one a library or structure
+header (BGNLIB, BGNSTR), which hold the time of writing; all other records
+are the same byte for byte.
+
 Not checked
 -----------
 
@@ -380,6 +403,3 @@ Not checked
   not traced path by path.
 * The delay cells of hold repair were counted over the chip, not by the
   macro pin they serve.
-* ``make signoff`` itself was not run as one command in this session; its
-  parts were: ``make layout``, ``make checks`` and the whole sign-off run
-  with the same arguments.
