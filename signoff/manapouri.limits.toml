@@ -74,3 +74,8 @@ load_ff = 10000
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 2.0
+
+# Square die at 53% starting utilization: 2,840 um a side
+[[goal]]
+figure = "die_area_um2"
+max = 8065600.0
