@@ -565,6 +565,526 @@ about 0.46 of the clock power of a core flop, and receivers that hold a fifth
 of all flops would take about 9% by themselves. We budget 8% for the
 receivers, 5% for the ungated core logic and tree, and 2% for leakage.
 
+Run r14 measured 6.19 mW in idle against 22.30 mW of workload, or 27.8%. We
+rebuilt that layout from the frozen RTL and took the idle power apart cell by
+cell (typical corner, extracted wires). The rebuild gave the same clock tree
+figures and the same 6.189 mW. Its main findings:
+
+* Nearly all the power of an idle flop is clock pin power. A flop on the
+  ungated core clock takes 5.0 uW, and a link flop 2.3 uW. The 215 ungated
+  core flops take about 1.1 mW, and the 660 link flops about 1.7 mW.
+* The ungated part of the core_clk tree has 135 buffers and takes 1.39 mW.
+  Its flops sit 13 or 14 buffers below the pad, as deep as the gated flops
+  behind their gates, and 55 of its buffers (0.44 mW) are single-fanout
+  strings. Flops near the pads take long branches of their own. The output
+  stage lies along the east edge, the status flops at the south pads and the
+  video monitor at the west edge, 1.3 mm from the other ungated units.
+* Synthesis flattens the logic, so the 1.0 mW of top-level cells in r14
+  holds all combinational logic. Traced to the registers it feeds, 0.37 mW
+  of it is the fanout of ``pixel_step`` and ``line_load`` to the enables of
+  the coordinate engine's 608 registers. These strobes follow the
+  free-running raster while the engine's clock is gated. The two CRC trees
+  take 0.12 mW, because the bytes of every Idle word pass through them, and
+  the enable logic of the pixel-rate registers 0.07 mW. Comma search,
+  alignment and decoding take about 0.25 mW.
+* Hold cells take 0.025 mW in idle, 0.016 mW of it on the 40 link data
+  inputs. Repair buffers take 0.41 mW, 0.23 mW of it in the coordinate
+  engine's strobe fanout.
+
+The limit leaves room for about 3.3 mW against the r14 workload. Full load is
+being redefined at the production raster and will rise, so we plan for idle
+at 3.5 mW or less.
+
+Clock gating
+~~~~~~~~~~~~
+
+The frozen RTL has the clock structure described above, and this section
+plans its change. We close the remaining gap in three steps. Each link gets a clock gate for the
+part of its receiver that only works inside a frame, together with the write
+side of its buffer. The ungated core_clk logic is split by how often it
+really changes, with a gate for each group that changes rarely or at the
+pixel rate, and every core_clk branch, the always-on one included, starts
+from a gate at the clock root. Two groups of strobes and bytes that toggle
+gated logic in idle are held still. Gated registers keep their own update
+conditions, so an extra edge of a gated clock changes nothing, and every new
+gate is a ``clock_gate`` with ``scan_en`` on its test enable.
+
+Link frame gates
+^^^^^^^^^^^^^^^^
+
+Each receiver gets a gate ``u_frame_gate`` on its link clock, whose output
+``frame_clk`` clocks the following registers. They only change inside a
+frame, or one edge after it:
+
+* In ``link_rx``, ``crc``, ``word_count``, ``held_word``, ``sequence_ok``,
+  ``line_number``, ``line_open``, ``frame_lines``, ``frame_records``,
+  ``record_ok``, ``record_address``, the line stream (``line_begin``,
+  ``line_frame_start``, ``word_valid``, ``line_commit``, ``line_abort``) and
+  the record stream (``record_valid``, ``record_kind``).
+* In ``elastic_buf``, the write side and the slot tags (``write_count``,
+  ``write_gray``, ``write_active``, ``write_length``, ``overflow_toggle``,
+  ``tag_frame_start``, ``tag_line``, ``tag_length``) and the ``A_CLK`` pins of
+  both macros.
+
+That is 93 flops in ``u_vrx`` and 92 in ``u_vbuf`` on the video link, and 104
+in ``u_srx`` and 88 in ``u_sbuf`` on the symbology link, with two macro pins
+each. The capture, comma search and alignment flops, the sync state, the
+decoded group, the word assembly (``word_half``, ``half_ordered``,
+``half_bytes``), ``frame_state``, ``sofi3_seen``, ``start_pending``, the
+status toggles and the read-count synchronizers of the buffer stay on the
+free-running link clock, because they act on Idle words, on errors between
+frames and on loss of sync. The write side of the register FIFO stays on it as
+well. Its entries already have a gate of their own.
+
+The gate's enable is one flop, ``frame_clock``, on the free-running clock. Its
+next value is the OR of four terms:
+
+* ``sof_ahead`` is high when the decoders present a group with K28.5 in
+  character 0 and D21.5 in character 1, without a code or disparity error,
+  that will be passed on (in sync, or the group that completes acquisition).
+  That is the first half of an SOF, or of an EOF of the D21.5 form.
+* ``sof_start`` is high when the passed-on group in ``group_bytes`` is such a
+  first half (``start_group`` with ``group_bytes[7:0]`` equal to ``8'hB5``).
+* ``ordered_done & is_sof`` is high when the SOF is complete.
+* ``in_frame`` is high while ``frame_state`` is active.
+
+``frame_clock`` is set by reset, so the gate is open while its link is in
+reset and for the first edge after the release, as the register file's gates
+are. The ICG's latch takes the flop's value while the clock is low, so a
+value that the flop takes at edge n opens or closes edge n+1.
+
+The first gated stage is the frame parser, which presets ``crc`` and
+``word_count`` at the edge that completes the SOF. Number the link edges so
+that the SOF's first group is at the decoder outputs in the cycle that ends
+at edge A. The parser sees it in ``group_bytes`` in the cycle that ends at
+A+1, and the SOF is complete in the cycle that ends at A+2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - At the decoders before the edge
+     - In ``group_bytes`` before the edge
+     - ``frame_clock`` after the edge
+     - Gated edge
+   * - A
+     - SOF group 1
+     - last group of the Idle word or EOF before it
+     - 1 (``sof_ahead``)
+     - no
+   * - A+1
+     - SOF group 2
+     - SOF group 1
+     - 1 (``sof_start``)
+     - yes, nothing changes
+   * - A+2
+     - word 0, group 1
+     - SOF group 2
+     - 1 (SOF complete)
+     - yes, ``crc`` and ``word_count`` preset, frame kind stored
+   * - A+3 to X
+     - frame words
+     - frame words
+     - 1 (``in_frame``)
+     - yes
+   * - X
+     - next groups
+     - EOF group 2, or the group that drops the frame
+     - 1 (``in_frame`` before the edge)
+     - yes, ``line_commit``, ``line_abort`` and ``record_valid`` registered
+   * - X+1
+     -
+     -
+     - 0
+     - yes, the buffer's write side and the register FIFO take the pulses,
+       which clear
+   * - X+2
+     -
+     -
+     - 0
+     - no
+
+The SOF is first seen two edges before the first gated stage needs it, and
+the gate needs one, so it opens one edge early. The enable comes from the same
+decoded group as the parser's input, so the alignment offset delays both alike.
+The raw group holding the first bit of the K28.5 is captured at edge A-3 at
+every offset. At offset 0 it holds the whole aligned group, and at offsets 1
+to 19 the group ends in the next raw group, which is in ``group_previous`` in
+the same cycle. Word phase does not enter either, because a group with K28.5
+in character 0 always starts a word. These are the cases that do touch the
+opening:
+
+* An SOF whose K28.5 is the third comma of acquisition is passed on by
+  ``acquire_done``, which ``sof_ahead`` includes.
+* An SOF right after an EOF keeps the gate open, since ``sof_ahead`` and
+  ``sof_start`` follow the frame's last ``in_frame`` cycle directly.
+* With one Idle word between EOF and SOF the gate is closed for exactly one
+  edge (X+2) and opens at X+3, which is A+1 of the new frame.
+
+The gate closes at X+2 after every kind of frame end:
+
+* A good or bad EOF ends the frame at X.
+* An error drops the frame at X. A code or disparity error or a stray K
+  character in a frame drops it, and so do an SOF or an Idle inside a frame,
+  a bad header sequence count and a payload past 256 words. In the skip state
+  that follows, no gated register changes, so the gate stays closed. An error
+  between frames changes only ``error_toggle``, which is free-running.
+* A loss of sync in a frame reaches the parser as a faulted group with
+  ``group_lost`` and drops the frame in the same way. Out of sync nothing is
+  passed on, except the group that completes acquisition, so the gate stays
+  closed. Until the next SOFi3 the parser still runs line frames with the
+  gate open and sends no line.
+* A frame that never ends. A line frame is dropped when its payload passes
+  256 words. A container-header frame keeps extracting records for as long
+  as data words arrive, and the gate stays open while the gated logic works.
+  Its first Idle, SOF or error ends it, and a stopped link clock resets the
+  link.
+* A link reset clears every flop asynchronously, gated or not, and sets
+  ``frame_clock``. The gate is then open until the first edge after the
+  release, whether it was open or closed when the reset came. A line in
+  progress is lost, as the specification requires.
+* In scan shift ``scan_en`` opens the gate on its test enable. In
+  ``test_mode`` with ``scan_en`` low the gate follows ``frame_clock`` as loaded
+  by the chain, and ``rst_n`` low opens it through the reset value.
+
+The bytes into ``crc32_step`` are ANDed with ``frame_clock``, so the CRC tree
+no longer follows the Idle words. The CRC register loads only while
+``frame_clock`` is high, so nothing else changes.
+
+Core clock branches
+^^^^^^^^^^^^^^^^^^^
+
+Every core_clk branch starts from a gate at the clock root, at the south end
+of the spine, as the three root gates do now. The five new gates are placed in
+the clock and reset unit beside them. The always-on gate is an ordinary gate
+with its enable tied high. Its only job is to give the always-on flops a
+branch that starts with the same cell and delay as the others, so the tree
+builder balances the branches at their gates and not at the leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Registers behind it
+     - Flops
+   * - ``u_window_gate``, ``u_comp_gate``, ``u_coord_gate``
+     - ``video_present``, unchanged
+     - window, fetch unit and curve, compositor and buffer read sides,
+       coordinate engine
+     - 1,851 and 12 macro pins
+   * - ``u_pixel_gate``
+     - ``pixel_phase`` or the reset hold
+     - ``h``, ``v``, ``lock_state``, ``waiting``, ``wait_count``,
+       ``early_de``, ``early_hsync``, ``early_vsync`` and ``locked`` of
+       ``u_timing``, the three-stage delays and the pad registers of
+       ``u_out``
+     - 58
+   * - ``u_timer_gate``
+     - ``frame_mark``, or ``start_timer`` not 0, or ``~advance`` with ``h``
+       equal to ``H_ACTIVE``, or the reset hold
+     - ``start_timer``, ``eval_line``
+     - 25
+   * - ``u_vmon_gate``, ``u_smon_gate``
+     - ``sof_seen`` or ``line_start`` of its monitor, or the reset hold
+     - ``lines_without_sof``, ``frames_present``
+     - 12 each
+   * - ``u_always_gate``
+     - tied high
+     - everything else on core_clk, and the gates below
+     - about 100
+   * - ``u_regq.u_read_gate``, below the always-on gate
+     - ``rd_valid``, or a read-side reset hold
+     - ``read_pointer``, ``read_gray``
+     - 8
+   * - six register file gates, below the always-on gate
+     - unchanged
+     - register groups and the pending list
+     - 2,061
+
+Of the timing generator only ``h``, ``v``, the lock and wait state and the
+early raster bits change on the edges that end a cycle with ``pixel_phase``
+high, and of the output stage the delays and pad registers. The pixel gate
+opens only these edges, apart from the reset hold. Every other register of both units changes on other
+edges as well. ``pixel_phase`` toggles every cycle, the line strobes
+(``line_start``, ``frame_start``, ``line_load``, ``apply_registers``) and
+``alarm_event`` are one-cycle pulses that clear on the next edge,
+``pixel_step``, ``eval_start`` and ``eval_line`` change on the edges without
+``advance``, and ``start_timer`` loads on ``frame_mark`` at any edge. The
+falling-edge divider changes every cycle. In idle ``start_timer`` stays 0 and
+the timer gate opens once a line for ``eval_line``, and the monitor gates open
+once a line.
+
+The always-on gate keeps all synchronizers and reset synchronizers, the
+activity and hold logic of the clock and reset unit, the monitors' edge
+detectors and ``error_event``, the line strobes, ``pixel_phase``,
+``pixel_step``, ``eval_start``, the register file's list control, the status
+flops and the divider. One reset hold flop on the always-on branch, set by the
+core reset, serves the four new gates at the root. The monitors' registers also take
+the link read resets, which ``rst_n`` asserts as well, so the hold covers
+power-up. A link restart is a real edge of the reset net and needs no clock.
+
+The always-on units (``u_timing``, ``u_vmon``, ``u_smon``, ``u_status`` and the
+core-side flops of ``u_clk_rst``) are placed together in one region at the
+north end of the spine, next to the register file, instead of following their
+links and pads. The output stage stays along the east edge on the pixel
+branch.
+
+Two sets of strobes into gated logic are held still while that logic's clock
+is off. ``pixel_step``, ``line_load`` and ``eval_start`` reach the coordinate
+engine ANDed with ``video_present``, the enable of its gate. The engine only
+sees an edge when ``video_present`` was high in the cycle before it, so it
+reads the same values as now.
+
+Insertion and skew of the branches
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+All figures are at the slow corner from the input of the core_clk pad. Every
+branch must put its sinks inside the same window of 1.95 to 2.45 ns, which
+keeps skew to 0.50 ns (0.10 ns under the limit) and insertion 1.05 ns under
+the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Gate clock pin (ns)
+     - Sinks (ns)
+     - r14 (ns)
+   * - trunk from the pad to the eight gates at the root
+     - at most 0.65
+     -
+     - 0.58 at the root gates
+   * - window, compositor, coordinates
+     - at most 0.65
+     - 1.95 to 2.45
+     - 2.025 to 2.448
+   * - pixel, timer, monitors
+     - at most 0.65
+     - 1.95 to 2.45
+     - 2.160 to 2.357, as ungated flops
+   * - always-on
+     - at most 0.65
+     - 1.95 to 2.45
+     - 2.160 to 2.357
+   * - register file gates and the register FIFO read gate
+     - 1.3 to 1.8
+     - 1.95 to 2.45
+     - 2.220 to 2.346
+
+The always-on branch gets at most 45 clock buffers, with no single-fanout
+string longer than four buffers below its gate (r14 had 135 and strings of up
+to seven). The falling-edge divider hangs on the always-on branch and is still
+reported apart. Its insertion and that of the pad registers on the pixel
+branch may each move by at most 0.5 ns from r14, which keeps the display
+outputs inside their window (r14 setup and hold slack 3.757 and 1.114 ns at
+slow).
+
+On each link the free-running branch brings the clock to the 20 capture
+flops no later than in r14, 1.12 to 1.18 ns after the link clock's pad input
+(see below). The frame gate's clock pin is at most 0.45 ns from the pad, and
+the gated sinks lie within 0.3 ns of the free-running sinks that they exchange
+data with. There is no insertion limit on the link clocks.
+
+Cells that toggle in idle
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The repair and hold cells that toggle in idle are mostly not on the link
+inputs. The fanout buffers of the coordinate engine's strobes (0.23 mW) stop
+with the strobe isolation above. Those of ``pixel_phase`` stay, because the
+registers behind the pixel gate keep their pixel-phase condition, and the
+budget keeps their 0.07 mW.
+
+The 48 hold cells on the link data inputs take 0.016 mW. Hold repair put them
+there because the capture flops' clock arrives 1.12 to 1.18 ns after the link
+clock's pad input at slow, through six or seven buffers, while the data reach
+the flops 0.21 ns after theirs. The budget under Link inputs lets the clock
+path exceed the data path by 0.95 ns less the flop's hold time (0.24 ns at
+slow), or 0.71 ns, and r14 exceeds that by about 0.25 ns. Moving the capture
+flops to an earlier clock would only move these cells to the paths from the
+capture flops into the comma search, which toggle just as often. We keep the
+capture flops on the free-running branch and hold their clock to r14's, so
+that repair needs no more cells than now. With the gated sinks gone that
+branch becomes shallower, and a capture clock of 0.8 ns or less would make
+the cells unnecessary at slow.
+
+Clock tree check
+^^^^^^^^^^^^^^^^
+
+The clock tree check assigns every sink to its root, which is the nearest
+gate on its clock path, or the pad where there is none. It must count and
+hold:
+
+* On core_clk, the rising-edge flops and macro clock pins behind each gate,
+  against a table kept with the flow settings. Any sink with no gate on its
+  path fails, because every branch now starts at a gate.
+* The insertion window of each root, the clock pin of each gate and the
+  buffers of the always-on branch, against the budgets above. Insertion and
+  skew over all sinks are held to the limits as now.
+* On each link clock, the sinks behind the frame gate and on the
+  free-running branch, and the insertion of the 20 capture flops.
+
+.. list-table:: Sinks per root, from the r14 netlist
+   :header-rows: 1
+
+   * - Clock
+     - Root
+     - Sinks
+   * - core_clk
+     - window gate
+     - 663 flops, 8 macro pins
+   * - core_clk
+     - compositor gate
+     - 580 flops, 4 macro pins
+   * - core_clk
+     - coordinate gate
+     - 608
+   * - core_clk
+     - pixel gate
+     - 58
+   * - core_clk
+     - timer gate
+     - 25
+   * - core_clk
+     - each monitor gate
+     - 12
+   * - core_clk
+     - always-on gate
+     - about 100 flops, 7 gates, and the divider on the falling edge
+   * - core_clk
+     - register FIFO read gate
+     - 8
+   * - core_clk
+     - register file gates
+     - 992, 384, 384, 170, 100, 31
+   * - vlink_clk
+     - frame gate
+     - 185 flops, 2 macro pins
+   * - vlink_clk
+     - pad
+     - 132
+   * - slink_clk
+     - frame gate
+     - 192 flops, 2 macro pins
+   * - slink_clk
+     - pad
+     - 148, and the FIFO entry gate with 264
+
+The counts of the changed netlist replace these once it is synthesized. The
+clock tree stage fixes every gate of the clock and reset unit at the root,
+eight instead of three. The frame gates are placed by the placer near their
+loads.
+
+Tests
+^^^^^
+
+The gates change no output, so every bench run guards them. The runs that
+reach each case are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate or change
+     - Runs and checks
+   * - frame gates
+     - ``gate_start``, ``gate_phases``, ``gate_reset``, ``link_errors``,
+       ``vlink_restart``, ``slink_clock_stop``, ``registers``, the frame
+       gate probe, the scan check
+   * - pixel and always-on gates
+     - every run (raster, output timing and pixels), ``reset``
+   * - timer gate
+     - ``relock``, ``skew_lead``, every locked run
+   * - monitor gates
+     - ``link_absence``, ``slink_restart``, ``idle``
+   * - register FIFO read gate
+     - ``registers``, ``slink_restart``, ``slink_clock_stop``
+   * - strobe and CRC isolation
+     - every locked run, ``relock``, ``link_errors``
+
+``gate_start`` sends each link's first SOFi3 right after the Idle words of
+acquisition, so that its K28.5 completes sync, and sends frames back to back
+and one Idle word apart. ``gate_phases`` forces a loss of sync before each
+container and resumes the link at a new bit offset, so the frames start at
+every alignment offset across the run. ``gate_reset`` restarts each link once
+while its gate is closed and once while it is open. The frame gate probe runs
+these streams on the RTL and compares every edge of ``frame_clk`` with the
+enable above, computed from the receiver's own signals, so it checks both
+that no needed edge is missing and that the gate is closed between frames.
+
+The scan check shifts the routed netlist's chains with all three clocks in
+phase. For the new gates it must hold that every flop behind a gate is a scan
+flop on a chain, that its clock traces through the gate to its pad, so the
+chain's domain segments are right, and that each gate's test enable comes
+from the ``scan_en`` pad. A gate that follows its functional enable in shift
+would pass only the bits that happen to find it open. The check counts the
+gates of each clock pad against the expected numbers (15 on core_clk, 1 on
+vlink_clk and 2 on slink_clk after the change).
+
+Idle power budget
+^^^^^^^^^^^^^^^^^
+
+Figures for the planned change are estimates from the r14 breakdown, at the
+typical corner with extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - r14 (mW)
+     - Planned (mW)
+     - Reason
+   * - core_clk tree, always-on part and the branches to the gates
+     - 1.390
+     - 0.55
+     - pixel branch at half rate, timer, monitor and FIFO read branches
+       closed, no balance strings, always-on units in one region
+   * - other top-level cells (logic, repair and hold cells)
+     - 1.005
+     - 0.52
+     - coordinate strobes (0.37) and CRC bytes (0.12) held still
+   * - link receivers
+     - 1.207
+     - 0.76
+     - 197 flops behind the frame gates
+   * - link clock trees
+     - 0.817
+     - 0.45
+     - the gated subtrees, more than half of each tree's sinks, stop
+   * - display timing and output
+     - 0.468
+     - 0.21
+     - 58 flops at half rate, 25 behind the timer gate
+   * - link sides of the buffers
+     - 0.440
+     - 0.03
+     - only the read-count synchronizers stay free-running
+   * - monitors, resets, register file and FIFO, status
+     - 0.746
+     - 0.59
+     - 24 monitor flops and 8 FIFO read flops behind gates
+   * - fillers and decap cells
+     - 0.111
+     - 0.11
+     - unchanged
+   * - gated units and the gates themselves
+     - 0.007
+     - 0.02
+     - eight new gates at up to 1.7 uW each with their clock running
+   * - standard cells
+     - 6.189
+     - 3.24
+     -
+
+The least certain figure is the core_clk tree, which depends on where the
+tree builder puts its buffers. The change also takes about 1 mW from the
+workload, mostly through the frame gates between line frames, so against the
+r14 workload the ratio would still be about 15%. The plan therefore relies on
+the higher full load of the production raster, and keeps a reserve. The register
+file's list control (19 flops, 0.19 mW with its branch) can take a gate whose
+enable is a FIFO entry, a replay, a sealed list at ``apply``, ``slink_hold``,
+or one of its pulses (``write_valid``, ``alarm_event`` and the restart bits)
+still set.
+
 Timing budgets
 --------------
 
