@@ -149,6 +149,17 @@ def small_run(name, purpose, raster=SMALL, maps=None, **options):
     return scenario
 
 
+def small_run_after(name, purpose, video=True, symbology_lead_in=None, **options):
+    """A small run whose start-up lets the links come up as given."""
+    raster = SMALL
+    scenario = Scenario(name, purpose, raster, static_records(raster, identity_like(raster)), name,
+                        **options)
+    scenario.flags = FLAG_VSYNC_INTERVAL
+    scenario.startup(video=video, symbology_lead_in=symbology_lead_in)
+    scenario.next_start = scenario.first_lock_start()
+    return scenario
+
+
 def line_entry(scenario, frame_index, line, fraction):
     """Video entry a fraction of the way through the line frame of a frame."""
     start = scenario.next_start + frame_index * scenario.frame_entries
@@ -316,6 +327,69 @@ def run_registers():
     return scenario.simulate(end_after(scenario))
 
 
+def run_gate_start():
+    """Frame starts that leave the frame gates no spare groups."""
+    scenario = small_run_after(
+        "gate_start", "each link's first SOFi3 completes sync acquisition; container "
+        "headers directly followed by line 0; line frames back to back and one Idle "
+        "word apart", video_bit_offset=0, symbology_bit_offset=11,
+        video=False, symbology_lead_in=("silence",))
+    pairs = {3: 0, 9: 1, 15: 0, 22: 1, 27: 0}
+    scenario.frame(header_adjacent=True, adjacent_lines=pairs, video_lead_in=("silence",))
+    for _ in range(5):
+        scenario.frame(header_adjacent=True, adjacent_lines=pairs)
+    return scenario.simulate(end_after(scenario))
+
+
+# The two lists hold every bit offset once between them.
+GATE_VIDEO_OFFSETS = (0, 3, 6, 9, 12, 15, 18, 1, 10, 19)
+GATE_SYMBOLOGY_OFFSETS = (2, 5, 8, 11, 14, 17, 4, 7, 13, 16)
+
+
+def run_gate_phases():
+    """Each container starts at a new alignment offset, right after acquisition."""
+    scenario = small_run("gate_phases", "a burst of zero groups ends sync before each "
+                         "container, and the link resumes at a new bit offset with the "
+                         "header's K28.5 completing acquisition; every offset occurs",
+                         video_bit_offset=7, symbology_bit_offset=9)
+    for video_offset, symbology_offset in zip(GATE_VIDEO_OFFSETS, GATE_SYMBOLOGY_OFFSETS):
+        scenario.frame(header_adjacent=True, video_lead_in=("resync", video_offset),
+                       symbology_lead_in=("resync", symbology_offset))
+    return scenario.simulate(end_after(scenario))
+
+
+def gate_reset(name, purpose, inside):
+    """Link resets, by a stopped clock, with the frame gate closed and open."""
+    scenario = small_run(name, purpose, video_bit_offset=4, symbology_bit_offset=15)
+    stop = 40
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(video_line_stop=("gap", 10, stop))
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(video_line_stop=(inside, 12, stop))
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(symbology_line_stop=("gap", 10, stop))
+    scenario.frame()
+    scenario.frame(symbology_line_stop=(inside, 12, stop))
+    scenario.frame()
+    scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+def run_gate_reset():
+    # The video reset inside line 12 falls in the composition of line 11.
+    return gate_reset("gate_reset", "each link clock stopped once in the Idle gap after a "
+                      "line and once early inside a line frame", "inside")
+
+
+def run_gate_reset_late():
+    return gate_reset("gate_reset_late", "each link clock stopped once in the Idle gap "
+                      "after a line and once late inside a line frame, after the "
+                      "composition of the line before", "late")
+
+
 # Compared frames each run needs to serve its purpose (3 where not listed).
 MIN_COMPARED = {"workload": 4, "idle": 0}
 
@@ -332,6 +406,10 @@ RUNS = {
     "skew_lag": run_skew_lag,
     "relock": run_relock,
     "registers": run_registers,
+    "gate_start": run_gate_start,
+    "gate_phases": run_gate_phases,
+    "gate_reset": run_gate_reset,
+    "gate_reset_late": run_gate_reset_late,
 }
 
 

@@ -109,6 +109,17 @@ class Stream:
         while self.position < entry:
             self.ordered_set("idle")
 
+    def silence_until(self, entry):
+        """All-zero groups, as from a deserializer with no transmitter, keeping
+        the bit phase."""
+        if self.position < entry:
+            self._push_bits(0, 20 * (entry - self.position))
+
+    def resync(self, entries, bit_offset):
+        """All-zero groups, which hold no comma and no valid character, then as
+        many zero bits as move the next character to bit_offset of its entry."""
+        self._push_bits(0, 20 * entries + (bit_offset - self.pending_bits) % 20)
+
     def word(self, value, fault=None, fault_char=0):
         for index in range(4):
             byte = (value >> (24 - 8 * index)) & 0xFF

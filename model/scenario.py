@@ -16,6 +16,18 @@ DONT_CARE = 0x800
 # window, so that composition starts sit a quarter line from display line starts.
 STRETCH_PIXELS = 24
 
+# Zero groups that end sync before a resumed link, at least four whole groups
+# at any offset.
+RESYNC_ENTRIES = 6
+
+# Idle words between a line's EOF and a clock stop in the gap after it, well
+# past the two edges for which the frame gate stays open.
+GAP_STOP_IDLES = 8
+
+# Silent entries before a link's first Idle word, past the two entries that the
+# receiver's reset synchronizer takes after rst_n rises.
+STARTUP_SILENCE = 4
+
 FLAG_WORKLOAD = 1
 FLAG_VSYNC_INTERVAL = 2
 FLAG_NEVER_LOCK = 4
@@ -27,6 +39,11 @@ def record_words(records):
     for address, data in records:
         words += [(RECORD_TAG << 24) | address, data & 0xFFFFFF]
     return words
+
+
+def frame_entries(payload):
+    """Link entries of a frame: SOF, header, payload, CRC and EOF words."""
+    return 2 * (1 + 6 + len(payload) + 2)
 
 
 def raster_records(raster):
@@ -108,12 +125,19 @@ class Scenario:
         entry = (time - offset) / LINK_PERIOD_NS
         return int(math.ceil(entry / 2.0)) * 2
 
-    def startup(self, records=None):
-        """Sync on both links and the first container, which programs the chip."""
-        self.video.idle(SYNC_IDLES)
-        self.symbology.idle(SYNC_IDLES)
+    def startup(self, records=None, video=True, symbology_lead_in=None):
+        """Sync on both links and the first container, which programs the chip.
+        With video False the video link stays silent until its first frame, and
+        a symbology lead-in as in frame() replaces the Idle words before the
+        first container."""
+        if video:
+            self.video.idle(SYNC_IDLES)
         records = list(self.static_records if records is None else records)
         first, rest = records[:32], records[32:]
+        if symbology_lead_in is None:
+            self.symbology.idle(SYNC_IDLES)
+        else:
+            self._lead_in(self.symbology, STARTUP_SILENCE + 4, symbology_lead_in)
         self.symbology.frame("sofi3", fc_header(), record_words(first))
         if rest:
             self.symbology.idle_until(self.to_entry(1.3 * RESET_LINE_NS, "symbology"))
@@ -135,19 +159,33 @@ class Scenario:
     def frame(self, video=True, symbology=True, records=(), shift=0.0, video_faults=None,
               symbology_faults=None, symbology_stop=None, coverage=None, video_lines=None,
               symbology_lines=None, video_ancillary=0, symbology_second_header=None,
-              symbology_header=True):
+              symbology_header=True, header_adjacent=False, adjacent_lines=None,
+              video_lead_in=None, symbology_lead_in=None, video_line_stop=None,
+              symbology_line_stop=None):
         """Lay out one frame period on both links starting at self.next_start
         (video entries) moved by shift entries. Returns the video frame index or None.
         video_ancillary words of ancillary data lengthen the video container header,
         which then starts early enough to end where a plain one would.
         symbology_second_header sends a header frame without records that many
         line times after the symbology container start, and symbology_header
-        False leaves out the first one, so the lines come without an SOFi3."""
+        False leaves out the first one, so the lines come without an SOFi3.
+
+        header_adjacent ends each container header where its line 0 starts, with
+        no Idle between. adjacent_lines maps a line to the number of Idle words
+        after it, behind which the next line follows at once. A lead-in of
+        ("silence",) keeps the link silent until two Idle words before the
+        header, and ("resync", offset) ends sync with a burst of zero groups and
+        resumes at that bit offset two Idle words before the header, so that
+        the header's K28.5 completes acquisition. A line stop (where, line,
+        periods) stops the link clock for that many periods in the middle of
+        that line frame ("inside"), two payload words before its end ("late") or in
+        the Idle gap after it ("gap")."""
         start = self.next_start + shift
         self.next_start += self.frame_entries
         start_ns = start * LINK_PERIOD_NS
         video_faults = video_faults or {}
         symbology_faults = symbology_faults or {}
+        adjacent_lines = adjacent_lines or {}
         index = len(self.video_frames)
         lines = range(self.raster["v_active"])
 
@@ -156,19 +194,24 @@ class Scenario:
         if video:
             stream = self.video
             ancillary = [ancillary_word(index, self.seed) for index in range(video_ancillary)]
-            stream.idle_until(self.to_entry(start_ns - 2 * len(ancillary) * LINK_PERIOD_NS,
-                                            "video"))
-            stream.frame("sofi3", fc_header(), [0] * CONTAINER_HEADER_WORDS + ancillary,
-                         faults=video_faults.get("header"))
+            header = [0] * CONTAINER_HEADER_WORDS + ancillary
+            if header_adjacent:
+                header_entry = self.to_entry(start_ns + LINES_BEFORE_ACTIVE * self.line_ns,
+                                             "video") - frame_entries(header)
+            else:
+                header_entry = self.to_entry(start_ns - 2 * len(ancillary) * LINK_PERIOD_NS,
+                                             "video")
+            self._lead_in(stream, header_entry, video_lead_in)
+            stream.frame("sofi3", fc_header(), header, faults=video_faults.get("header"))
+            follow = 0 if header_adjacent else None
             for line in (video_lines if video_lines is not None else lines):
                 line_ns = start_ns + (LINES_BEFORE_ACTIVE + line) * self.line_ns
-                stream.idle_until(self.to_entry(line_ns, "video"))
+                self._line_start(stream, self.to_entry(line_ns, "video"), follow)
                 payload = self.words_of(self.video_line(index, line))
-                end = stream.frame("sofn3", fc_header(line + 1), payload,
-                                   "eoft" if line == self.raster["v_active"] - 1 else "eofn",
-                                   faults=video_faults.get(line))
+                end = self._line(stream, line, payload, video_faults.get(line), video_line_stop)
                 if line == 0:
                     eof_line0 = end
+                follow = adjacent_lines.get(line)
             if eof_line0 is None:
                 eof_line0 = self.to_entry(start_ns + (LINES_BEFORE_ACTIVE + 1) * self.line_ns,
                                           "video")
@@ -178,27 +221,70 @@ class Scenario:
         if symbology:
             stream = self.symbology
             sym_ns = start_ns - self.lead_ns
-            stream.idle_until(self.to_entry(sym_ns, "symbology"))
+            header = record_words(records)
+            if header_adjacent and symbology_header:
+                header_entry = self.to_entry(sym_ns + LINES_BEFORE_ACTIVE * self.line_ns,
+                                             "symbology") - frame_entries(header)
+            else:
+                header_entry = self.to_entry(sym_ns, "symbology")
+            self._lead_in(stream, header_entry, symbology_lead_in)
             if symbology_stop is not None:
                 words, periods = symbology_stop
-                stream.frame("sofi3", fc_header(), record_words(records), stop_after=words)
+                stream.frame("sofi3", fc_header(), header, stop_after=words)
                 stream.stop_clock(periods)
                 return index if video else None
+            follow = None
             if symbology_header:
-                stream.frame("sofi3", fc_header(), record_words(records),
+                stream.frame("sofi3", fc_header(), header,
                              faults=symbology_faults.get("header"))
+                follow = 0 if header_adjacent else None
             if symbology_second_header is not None:
                 stream.idle_until(self.to_entry(sym_ns + symbology_second_header * self.line_ns,
                                                 "symbology"))
                 stream.frame("sofi3", fc_header(), [])
             for line in (symbology_lines if symbology_lines is not None else lines):
                 line_ns = sym_ns + (LINES_BEFORE_ACTIVE + line) * self.line_ns
-                stream.idle_until(self.to_entry(line_ns, "symbology"))
+                self._line_start(stream, self.to_entry(line_ns, "symbology"), follow)
                 data = coverage(index, line) if coverage else self.coverage_line(index, line)
-                stream.frame("sofn3", fc_header(line + 1), self.words_of(data),
-                             "eoft" if line == self.raster["v_active"] - 1 else "eofn",
-                             faults=symbology_faults.get(line))
+                self._line(stream, line, self.words_of(data), symbology_faults.get(line),
+                           symbology_line_stop)
+                follow = adjacent_lines.get(line)
         return index if video else None
+
+    @staticmethod
+    def _lead_in(stream, header_entry, lead_in):
+        if lead_in is None:
+            stream.idle_until(header_entry)
+        elif lead_in[0] == "silence":
+            stream.silence_until(header_entry - 4)
+            stream.idle(2)
+        elif lead_in[0] == "resync":
+            stream.idle_until(header_entry - 12)
+            stream.resync(RESYNC_ENTRIES, lead_in[1])
+            stream.idle(2)
+        else:
+            raise ValueError(lead_in)
+
+    @staticmethod
+    def _line_start(stream, entry, follow):
+        if follow is None:
+            stream.idle_until(entry)
+        else:
+            stream.idle(follow)
+
+    def _line(self, stream, line, payload, faults, stop):
+        last = line == self.raster["v_active"] - 1
+        if stop is not None and stop[0] in ("inside", "late") and stop[1] == line:
+            words = len(payload) // 2 if stop[0] == "inside" else 6 + len(payload) - 2
+            stream.frame("sofn3", fc_header(line + 1), payload, stop_after=words)
+            stream.stop_clock(stop[2])
+            return None
+        end = stream.frame("sofn3", fc_header(line + 1), payload, "eoft" if last else "eofn",
+                           faults=faults)
+        if stop is not None and stop[0] == "gap" and stop[1] == line:
+            stream.idle(GAP_STOP_IDLES)
+            stream.stop_clock(stop[2])
+        return end
 
     def skip(self, periods=1.0):
         self.next_start += periods * self.frame_entries
