@@ -235,8 +235,34 @@ check-scan: build/checks/scan.f build/checks/routed.v
 	fi; \
 	test $$failed -eq 0
 
+# Runs of the sign-off testbench on the RTL for the starts and resets that the frame gates must survive. The
+# sign-off bench takes at most twelve runs, so these run here. GATE_RUNS_OPEN holds the runs that fail for a
+# reason listed as pending, which CI leaves out.
+BENCH = tb/manapouri_tb.sv
+GATE_RUNS = gate_start gate_phases gate_reset_late gate_reset
+GATE_RUNS_OPEN = gate_reset
+
+build/checks/bench.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(KIT_MODELS) $(RTL) $(BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: check-gate-runs ci-gate-runs
+check-gate-runs: build/checks/bench.f
+	@mkdir -p build/checks/runs
+	@failed=0; \
+	$(foreach test,$(GATE_RUNS), \
+	  $(call sim_run,build/checks/runs/$(test).log,build/checks/bench.f,manapouri_tb,+test=$(test)) || failed=1; \
+	  { grep "^SUMMARY\|^checks failed" build/checks/runs/$(test).log | sed "s/^/$(test): /"; } || true; \
+	  grep -q "^BENCH PASS" build/checks/runs/$(test).log || { echo "$(test): FAIL"; failed=1; };) \
+	test $$failed -eq 0
+
+ci-gate-runs:
+	$(MAKE) --no-print-directory check-gate-runs GATE_RUNS="$(filter-out $(GATE_RUNS_OPEN),$(GATE_RUNS))"
+
 # Every check runs even after a failure, and the target then fails.
-PROJECT_CHECKS = check-latency check-reset check-utilization check-clock-tree timing-report check-scan check-power
+PROJECT_CHECKS = check-latency check-reset check-utilization check-clock-tree timing-report check-scan check-power \
+                 check-gate-runs
 
 .PHONY: checks
 checks:
@@ -263,8 +289,8 @@ signoff: $(FINAL_TARGET)
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = tools-check ci-signoff ci-layout equiv-placed signoff-early ci-floorplan check-latency check-reset \
-           check-utilization check-clock-tree timing-report check-scan
+CI_STEPS = tools-check ci-signoff ci-gate-runs ci-layout equiv-placed signoff-early ci-floorplan check-latency \
+           check-reset check-utilization check-clock-tree timing-report check-scan
 
 .PHONY: ci ci-signoff ci-place ci-layout ci-floorplan
 ci-signoff:

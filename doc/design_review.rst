@@ -4,7 +4,8 @@ Manapouri-CMP design review
 The plan went through two reviews, in which concrete cases were worked
 through it and its budgets recomputed. Rows R1 to R13 come from the first and
 S1 to S4 from the second. Rows P1 to P4 are faults that we found ourselves
-while deriving the plan's margins. Each row names the case that fails, how severe it
+while deriving the plan's margins, and row G1 came up in the testbench runs
+written for the clock gating. Each row names the case that fails, how severe it
 is, what the plan now does about it (or why nothing), and the testbench run or
 layout check that covers it.
 
@@ -217,3 +218,18 @@ layout check that covers it.
        is written without an alarm. This stays listed as a weakness of the
        check.
      - not covered
+   * - G1
+     - low
+     - The video link was reset, by its clock stopping, while video line 11
+       was being composed. The compositor's clock stops with the video, so
+       the RTL holds the symbology line of the cut composition in its buffer
+       and releases it only when video returns, which frees a slot before
+       symbology line 0 of the next container arrives. The model frees that
+       slot when the composition would have ended, so its buffer is still
+       full of stale lines then. Symbology line 0 is dropped in the model and
+       blended in the RTL, and 104 pixels of display lines 0 to 2 and 29 to
+       31 differ. The specification does not say what happens to the
+       symbology line of a cut composition.
+     - None yet. The run keeps its failure and is listed as pending. The
+       same resets late in the line frame, after the composition, pass.
+     - ``gate_reset`` fails (video frame 6); ``gate_reset_late`` passes
