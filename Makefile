@@ -260,9 +260,36 @@ check-gate-runs: build/checks/bench.f
 ci-gate-runs:
 	$(MAKE) --no-print-directory check-gate-runs GATE_RUNS="$(filter-out $(GATE_RUNS_OPEN),$(GATE_RUNS))"
 
+# The frame gate of each link, edge by edge against its enable, which the bench computes from the receiver's own
+# signals. Some cases also set the least number of starts, offsets and resets that their stream must hold. The
+# frozen RTL has no frame gate, so the bench does not elaborate there and the check fails.
+GATE_BENCH = tests/link_gate_tb.sv
+GATE_CASES = gate_start gate_phases gate_reset gate_reset_late link_errors vlink_restart slink_clock_stop
+GATE_EXPECT_gate_start = +expect_acquisition_sof=2 +expect_sof_after_eof=2 +expect_sof_after_idle=2
+GATE_EXPECT_gate_phases = +expect_acquisition_sof=20 +expect_offsets=20
+GATE_EXPECT_gate_reset = +expect_reset_open=2 +expect_reset_closed=2
+GATE_EXPECT_gate_reset_late = +expect_reset_open=2 +expect_reset_closed=2
+
+build/checks/gate.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(KIT_MODELS) $(RTL) $(GATE_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: check-link-gate
+check-link-gate: build/checks/gate.f
+	@mkdir -p build/checks/gate
+	@failed=0; \
+	$(foreach test,$(GATE_CASES), \
+	  $(call sim_run,build/checks/gate/$(test).log,build/checks/gate.f,link_gate_tb,+test=$(test) $(GATE_EXPECT_$(test))) \
+	    || failed=1; \
+	  { grep -v warning build/checks/gate/$(test).log | grep "link:\|wanted\|ERROR\|error:\|FRAME GATE" \
+	    | sed "s/^/$(test): /"; } || true; \
+	  grep -q "FRAME GATE: pass" build/checks/gate/$(test).log || { echo "$(test): FAIL"; failed=1; };) \
+	test $$failed -eq 0
+
 # Every check runs even after a failure, and the target then fails.
 PROJECT_CHECKS = check-latency check-reset check-utilization check-clock-tree timing-report check-scan check-power \
-                 check-gate-runs
+                 check-gate-runs check-link-gate
 
 .PHONY: checks
 checks:
