@@ -202,11 +202,13 @@ check-utilization: $(PLACED_DEF)
 	  --max-percent $(UTILIZATION_MAX_PERCENT) | tee build/checks/utilization.txt
 
 # A shift through both scan chains of the routed netlist in four states, with test_mode and scan_en high and
-# the three clock pads in phase. The trace fails where the netlist's chains differ from the chain plan, and
-# the expected counts come from the plan.
+# the three clock pads in phase. The trace fails where the netlist's chains differ from the chain plan, where a
+# clock gate's test enable does not come from the scan_en pad, or where a clock has another number of gates than
+# SCAN_CLOCK_GATES, and the expected counts come from the plan.
 SCAN_PLAN = $(PNR_DIR)/scan_chains.json
 SCAN_ORDER = $(PNR_DIR)/scan_chains.tcl
 SCAN_BENCH = tests/scan_shift_tb.sv
+SCAN_CLOCK_GATES = core_clk=9 vlink_clk=0 slink_clk=1
 
 build/checks/scan.f: FORCE
 	@mkdir -p $(@D)
@@ -220,7 +222,8 @@ check-scan: build/checks/scan.f build/checks/routed.v
 	@failed=0; \
 	python3 scripts/scan_chains.py --netlist $(ROUTED_NETLIST) --top manapouri \
 	  $(foreach lib,$(TOOLS_SLOW_LIBS),--liberty $(lib)) --plan $(SCAN_PLAN) --order $(SCAN_ORDER) \
-	  --args build/checks/scan/expected.args --output-gate $(SCAN_OUT_GATE_CELL) | tee build/checks/scan/chains.txt \
+	  --args build/checks/scan/expected.args --output-gate $(SCAN_OUT_GATE_CELL) \
+	  $(foreach gates,$(SCAN_CLOCK_GATES),--clock-gates $(gates)) | tee build/checks/scan/chains.txt \
 	  || failed=1; \
 	if [ -s build/checks/scan/expected.args ]; then \
 	  status=0; \

@@ -13,6 +13,8 @@ parser.add_argument("--plan", required=True, help="chain summary (JSON)")
 parser.add_argument("--order", required=True, help="chain order for the stitch step (Tcl)")
 parser.add_argument("--args", required=True, help="plusargs for the testbench, written from the plan")
 parser.add_argument("--output-gate", required=True, help="cell of the gate in front of each scan_out pad")
+parser.add_argument("--clock-gates", action="append", default=[], metavar="PORT=COUNT",
+                    help="clock gates expected on the clock of a clock port")
 args = parser.parse_args()
 
 BUFFER = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
@@ -98,6 +100,66 @@ def element(name):
     if SCAN_FLOP.match(cell):
         return ("flop", name) + clock_of(single_net(name, "CLK"))
     return ("latch", name) + clock_of(single_net(name, "GATE_N"))
+
+
+# CLOCK GATES
+# In shift every clock gate must be opened by scan_en through buffers and inverter pairs alone. A gate that
+# follows its functional enable passes only the bits that happen to find it open.
+def gate_above(net):
+    """The nearest clock gate on the clock path of net, or None up to the pad."""
+    while net in drivers:
+        name, _ = drivers[net]
+        cell = instances[name][0]
+        if CLOCK_GATE.match(cell):
+            return name
+        if not (BUFFER.match(cell) or INVERTER.match(cell)):
+            return None
+        net = single_net(name, "A")
+    return None
+
+
+def source_through_buffers(net):
+    """The first driver of net that is neither a buffer nor an inverter, and whether the path inverts."""
+    inverted = False
+    while net in drivers:
+        name, _ = drivers[net]
+        cell = instances[name][0]
+        if not (BUFFER.match(cell) or INVERTER.match(cell)):
+            return name, inverted
+        inverted = inverted != bool(INVERTER.match(cell))
+        net = single_net(name, "A")
+    return None, inverted
+
+
+scan_en_pad = pad_of("scan_en")
+gate_flops = {}
+gates_by_pad = {}
+for name, (cell, pins) in sorted(instances.items()):
+    if CLOCK_GATE.match(cell):
+        root, _ = clock_of(single_net(name, "CLK"))
+        gates_by_pad[root] = gates_by_pad.get(root, 0) + 1
+        gate_flops.setdefault(name, 0)
+        test_nets = pins.get("SCE", [])
+        source, inverted = source_through_buffers(test_nets[0]) if len(test_nets) == 1 else (None, False)
+        if source != scan_en_pad or inverted:
+            where = f"{source} inverted" if inverted else (source or "no driver")
+            problem(f"clock gate {name}: its test enable comes from {where}, not the scan_en pad")
+    elif SCAN_FLOP.match(cell):
+        gate = gate_above(single_net(name, "CLK"))
+        if gate is not None:
+            gate_flops[gate] = gate_flops.get(gate, 0) + 1
+    elif cells.get(cell, {}).get("sequential") and not LATCH.match(cell) and not cell.startswith("RM_") \
+            and not cell.startswith("sg13g2_IOPad"):
+        problem(f"{name} is a {cell}, which no scan chain can hold")
+
+for gate, count in sorted(gate_flops.items()):
+    print(f"clock gate {gate}: {count} scan flops behind it")
+for expectation in args.clock_gates:
+    port, _, wanted = expectation.partition("=")
+    found = gates_by_pad.get(pad_of(port), 0)
+    print(f"clock gates on {port}: {found}, {wanted} expected")
+    if not wanted.isdigit() or found != int(wanted):
+        problem(f"{found} clock gates on {port}, {wanted} expected")
 
 
 # SHIFT CYCLES
