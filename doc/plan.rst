@@ -598,12 +598,12 @@ at 3.5 mW or less.
 Clock gating
 ~~~~~~~~~~~~
 
-The frozen RTL has the clock structure described above, and this section
-plans its change. We close the remaining gap in three steps. Each link gets a clock gate for the
-part of its receiver that only works inside a frame, together with the write
-side of its buffer. The ungated core_clk logic is split by how often it
-really changes, with a gate for each group that changes rarely or at the
-pixel rate, and every core_clk branch, the always-on one included, starts
+The frozen RTL has the clock structure described above, and this section plans
+its change. We close the remaining gap in three steps. Each link gets a clock
+gate for the part of its receiver that only works inside a frame, together
+with the write side of its buffer. The ungated core_clk logic is split by how
+often it really changes, with a gate for each group that changes rarely or at
+the pixel rate, and every core_clk branch, the always-on one included, starts
 from a gate at the clock root. Two groups of strobes and bytes that toggle
 gated logic in idle are held still. Gated registers keep their own update
 conditions, so an extra edge of a gated clock changes nothing, and every new
@@ -805,24 +805,25 @@ builder balances the branches at their gates and not at the leaves.
 Of the timing generator only ``h``, ``v``, the lock and wait state and the
 early raster bits change on the edges that end a cycle with ``pixel_phase``
 high, and of the output stage the delays and pad registers. The pixel gate
-opens only these edges, apart from the reset hold. Every other register of both units changes on other
-edges as well. ``pixel_phase`` toggles every cycle, the line strobes
-(``line_start``, ``frame_start``, ``line_load``, ``apply_registers``) and
-``alarm_event`` are one-cycle pulses that clear on the next edge,
-``pixel_step``, ``eval_start`` and ``eval_line`` change on the edges without
-``advance``, and ``start_timer`` loads on ``frame_mark`` at any edge. The
-falling-edge divider changes every cycle. In idle ``start_timer`` stays 0 and
-the timer gate opens once a line for ``eval_line``, and the monitor gates open
-once a line.
+opens only these edges, apart from the reset hold. Every other register of
+both units changes on other edges as well. ``pixel_phase`` toggles every
+cycle, the line strobes (``line_start``, ``frame_start``, ``line_load``,
+``apply_registers``) and ``alarm_event`` are one-cycle pulses that clear on
+the next edge, ``pixel_step``, ``eval_start`` and ``eval_line`` change on the
+edges without ``advance``, and ``start_timer`` loads on ``frame_mark`` at any
+edge. The falling-edge divider changes every cycle. In idle ``start_timer``
+stays 0 and the timer gate opens once a line for ``eval_line``, and the
+monitor gates open once a line.
 
 The always-on gate keeps all synchronizers and reset synchronizers, the
 activity and hold logic of the clock and reset unit, the monitors' edge
 detectors and ``error_event``, the line strobes, ``pixel_phase``,
 ``pixel_step``, ``eval_start``, the register file's list control, the status
 flops and the divider. One reset hold flop on the always-on branch, set by the
-core reset, serves the four new gates at the root. The monitors' registers also take
-the link read resets, which ``rst_n`` asserts as well, so the hold covers
-power-up. A link restart is a real edge of the reset net and needs no clock.
+core reset, serves the four new gates at the root. The monitors' registers
+also take the link read resets, which ``rst_n`` asserts as well, so the hold
+covers power-up. A link restart is a real edge of the reset net and needs no
+clock.
 
 The always-on units (``u_timing``, ``u_vmon``, ``u_smon``, ``u_status`` and the
 core-side flops of ``u_clk_rst``) are placed together in one region at the
@@ -987,9 +988,9 @@ reach each case are:
    * - Gate or change
      - Runs and checks
    * - frame gates
-     - ``gate_start``, ``gate_phases``, ``gate_reset``, ``link_errors``,
-       ``vlink_restart``, ``slink_clock_stop``, ``registers``, the frame
-       gate probe, the scan check
+     - ``gate_start``, ``gate_phases``, ``gate_reset_late``, ``gate_reset``,
+       ``link_errors``, ``vlink_restart``, ``slink_clock_stop``,
+       ``registers``, the frame gate check, the scan check
    * - pixel and always-on gates
      - every run (raster, output timing and pixels), ``reset``
    * - timer gate
@@ -1001,24 +1002,42 @@ reach each case are:
    * - strobe and CRC isolation
      - every locked run, ``relock``, ``link_errors``
 
+The sign-off bench takes at most twelve runs, so the four new runs play the
+same testbench on the RTL in a project check (``make check-gate-runs``).
 ``gate_start`` sends each link's first SOFi3 right after the Idle words of
 acquisition, so that its K28.5 completes sync, and sends frames back to back
 and one Idle word apart. ``gate_phases`` forces a loss of sync before each
-container and resumes the link at a new bit offset, so the frames start at
-every alignment offset across the run. ``gate_reset`` restarts each link once
-while its gate is closed and once while it is open. The frame gate probe runs
-these streams on the RTL and compares every edge of ``frame_clk`` with the
-enable above, computed from the receiver's own signals, so it checks both
-that no needed edge is missing and that the gate is closed between frames.
+container and resumes the link at a new bit offset, so that the ten video and
+ten symbology containers start at all 20 offsets, each completing
+acquisition with its K28.5. ``gate_reset_late`` stops each link clock once in
+the Idle gap after a line, with the gate closed, and once late in a line
+frame, with the gate open, which resets the link. ``gate_reset`` makes the
+same stops early in the line frame. There the video reset falls in a
+composition, and the run fails on the frozen RTL for a reason of its own
+(design review G1). The three other runs pass on the frozen RTL, and CI
+runs them.
+
+The frame gate check (``make check-link-gate``) plays these streams and those
+of ``link_errors``, ``vlink_restart`` and ``slink_clock_stop`` on the RTL.
+On each link it compares every edge of ``frame_clk`` with the enable above,
+computed from the receiver's own signals, so that it finds a needed edge that
+is missing as well as a gate that is open outside the enable. It also counts
+the cases each stream was made for (SOFs that complete acquisition, SOFs
+right after a frame end and one Idle word after it, offsets, resets with the
+gate open and closed) and fails where a stream lost them. The frozen RTL has
+no ``frame_clk``, so the check does not elaborate there and fails until the
+frame gates are in.
 
 The scan check shifts the routed netlist's chains with all three clocks in
 phase. For the new gates it must hold that every flop behind a gate is a scan
 flop on a chain, that its clock traces through the gate to its pad, so the
 chain's domain segments are right, and that each gate's test enable comes
 from the ``scan_en`` pad. A gate that follows its functional enable in shift
-would pass only the bits that happen to find it open. The check counts the
-gates of each clock pad against the expected numbers (15 on core_clk, 1 on
-vlink_clk and 2 on slink_clk after the change).
+would pass only the bits that happen to find it open. The scan check traces
+each gate's test enable back through buffers and inverter pairs to the
+``scan_en`` pad, lists the flops behind each gate, and counts the gates of
+each clock pad against the expected numbers. These are 9 on core_clk, none on
+vlink_clk and 1 on slink_clk now, and 15, 1 and 2 after the change.
 
 Idle power budget
 ^^^^^^^^^^^^^^^^^
