@@ -59,6 +59,14 @@ module cmp_core #(
   logic vlink_restart;
   logic slink_restart;
   logic video_present;
+  logic comp_events_pending;
+  logic comp_enable;
+
+  // The compositor's clock closes only after its one-cycle outputs have dropped, because the
+  // timing generator and status sample them on the ungated clock. The window keeps video_present
+  // alone: the extra edge carries no window write, since every such output is raised with the
+  // blend pipeline and its slots empty.
+  assign comp_enable = video_present | comp_events_pending;
 
   clk_rst u_clk_rst (
     .core_clk         (core_clk),
@@ -68,7 +76,7 @@ module cmp_core #(
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .window_enable    (video_present),
-    .comp_enable      (video_present),
+    .comp_enable      (comp_enable),
     .coord_enable     (video_present),
     .vlink_restart    (vlink_restart),
     .slink_restart    (slink_restart),
@@ -363,7 +371,8 @@ module cmp_core #(
     .compose_line            (compose_line),
     .frame_mark              (frame_mark),
     .missing_video_event     (missing_video_event),
-    .missing_symbology_event (missing_symbology_event)
+    .missing_symbology_event (missing_symbology_event),
+    .events_pending          (comp_events_pending)
   );
 
   // DISPLAY TIMING

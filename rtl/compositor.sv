@@ -42,7 +42,8 @@ module compositor #(
   output logic [9:0]                  compose_line,
   output logic                        frame_mark,
   output logic                        missing_video_event,
-  output logic                        missing_symbology_event
+  output logic                        missing_symbology_event,
+  output logic                        events_pending
 );
 
   // BLEND ARITHMETIC
@@ -143,6 +144,12 @@ module compositor #(
   assign last_issue = (issue_word[1:0] == 2'd3) & (issue_word[7:2] == job_last_word[7:2]);
   assign job_done = ~compose_start & ~issuing & ~stage_a_valid & ~stage_b_valid & ~stage_c_valid & (slot_full == 2'b00);
   assign write_accept = win_wr_valid & win_wr_ready;
+
+  // ONE-CYCLE OUTPUTS
+  // The root gate is held open while any of these is high, to give it the edge that clears it.
+  // None is raised on the edge after another, which limits the extension to one edge.
+  assign events_pending = compose_start | frame_mark | missing_video_event | missing_symbology_event
+                        | vbuf_head_release | sbuf_head_release;
 
   // SEQUENCER
   always_ff @(posedge clk or negedge rst_n) begin
