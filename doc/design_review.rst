@@ -213,7 +213,8 @@ layout check that covers it.
      - low
      - The writer-to-reader distance check fires only when a video line is a
        whole line late, while the fill margin is gone at 0.89 line.
-     - None yet. A line between 0.89 and one line late can be read before it
-       is written without an alarm. This stays listed as a weakness of the
-       check.
-     - not covered
+     - At a distance of 16 the check also raises the alarm when fewer than
+       4g + 6 core cycles are left before the next display line starts, for
+       a line of g groups of four words. That is 262 cycles for a full line,
+       where the fill margin ends at 0.89 line. Line 15 is counted to S.
+     - not yet covered by a testbench run

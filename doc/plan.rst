@@ -242,9 +242,33 @@ The writer-to-reader distance check compares the line being composed with the
 display line at each composition start. Line ``y + 16`` starts when display
 line ``y`` starts. The distance is 16 when the composition is on time or late
 and 17 when it is slightly early. Any other value means that ``e`` has reached
-a full line. Note that the fill margin is already used up at ``e`` = 0.89. A
-video line that comes between 0.89 and 1 line late can be read before it is
-written, and this check gives no alarm for it.
+a full line. At a distance of 16 the check also holds the fill margin, which
+is used up well before ``e`` reaches a full line.
+
+We count that margin in core cycles from the composition start of a line of
+``g`` groups of four words (64 for a full line). The words are issued in the
+``4g`` cycles after the start, the buffer read, capture and the two blend
+stages take 4 more, and the two window writes of the last group take up to 4
+more, because a read takes every second cycle of the port. Line ``y + 16`` is
+first read at pixel 0 of display line ``y + 1``, whose address reaches the
+macros on the third edge after that line starts. The last write has to land
+on an earlier edge::
+
+   line time, 2 x H_TOTAL                          2400 core cycles
+   - word issue, 4 x 64 words                       256
+   - buffer read, capture and blend                   4
+   - two window writes of the last group              4
+   + line start to the edge before the first read     2
+   = latest composition start in display line y    2138 (0.89 line)
+
+A composition at a distance of 16 must therefore start at least ``4g + 6``
+core cycles before the next display line starts, 262 for a full line, and
+the check raises the alarm when fewer are left. Lines 0 to 15 are composed in
+vertical blanking and first read at display line 0, which starts at ``S``.
+For line 15 the check counts the cycles to ``S``, because the trim or stretch
+moves ``S`` up to 128 pixels away from the end of the raster's last line.
+Lines 0 to 14 are held to the end of their own display line, at least a line
+earlier than they need.
 
 Trim and waiting
 ~~~~~~~~~~~~~~~~
