@@ -3,8 +3,8 @@ Manapouri-CMP design review
 
 The plan went through two reviews, in which concrete cases were worked
 through it and its budgets recomputed. Rows R1 to R13 come from the first and
-S1 to S4 from the second. Rows P1 to P4 are faults that we found ourselves
-while deriving the plan's margins, and row G1 came up in the testbench runs
+S1 to S4 from the second. Rows P1 to P5 are faults that we found ourselves,
+P1 to P4 while deriving the plan's margins and P5 in the testbench runs
 written for the clock gating. Each row names the case that fails, how severe it
 is, what the plan now does about it (or why nothing), and the testbench run or
 layout check that covers it.
@@ -214,11 +214,12 @@ layout check that covers it.
      - low
      - The writer-to-reader distance check fires only when a video line is a
        whole line late, while the fill margin is gone at 0.89 line.
-     - None yet. A line between 0.89 and one line late can be read before it
-       is written without an alarm. This stays listed as a weakness of the
-       check.
-     - not covered
-   * - G1
+     - At a distance of 16 the check also raises the alarm when fewer than
+       4g + 6 core cycles are left before the next display line starts, for
+       a line of g groups of four words. That is 262 cycles for a full line,
+       where the fill margin ends at 0.89 line. Line 15 is counted to S.
+     - not yet covered by a testbench run
+   * - P5
      - low
      - The video link was reset, by its clock stopping, while video line 11
        was being composed. The compositor's clock stops with the video, so

@@ -75,7 +75,7 @@ list, gave the same summaries and then failed its own run limit, so they stay
 out of that list.
 
 ``gate_reset`` fails on a disagreement between the model and the RTL that has
-nothing to do with gating (design review G1). Its video clock stops inside
+nothing to do with gating (design review P5). Its video clock stops inside
 line 12 of video frame 5, and the reset lands in the composition of line 11.
 A monitor of the compositor showed the next frame's line 0 composed with its
 symbology line::
