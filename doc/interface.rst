@@ -371,7 +371,10 @@ Compositor
 
 The compositor takes each video line ``n`` from the video buffer a fixed delay
 ``D`` = 1.5 x ``H_TOTAL`` core cycles (three quarters of a line) after the line
-is complete. It is composed with symbology line ``n`` if that line is complete
+is complete. A line whose delay runs out while the compositor is still busy
+with an earlier line or a blank fill starts as soon as that work ends, so
+lines that have backed up are composed back to back and not one delay apart.
+It is composed with symbology line ``n`` if that line is complete
 by then, else with coverage 0 and an alarm event. Symbology lines are kept in
 their buffer until the matching video line is composed. A symbology line whose
 number lies before ``n`` (by the signed 10-bit difference of the line numbers)
@@ -394,13 +397,37 @@ A symbology pixel beyond the symbology line's length counts as coverage 0.
 The blended line is written into window line ``n mod WINDOW_LINES``, columns 0
 to 4 x (video words) - 1. Other columns keep what they held.
 
+Line buffers
+~~~~~~~~~~~~
+
+Each link has a buffer of four line slots. A line asks for a slot when the
+sixth word of its header has arrived, and takes one if fewer than four lines
+are held at that moment. Otherwise the whole line is dropped, which is an
+alarm event, even if a slot is freed while the rest of it arrives. A slot is
+held until the composition that uses its line ends (the video line's own, or
+the one that a symbology line is paired with) or until the line is discarded.
+A line that is dropped for an error frees its slot at once, and a frame that
+fails before its header is complete takes none.
+
+The slot is taken after the header rather than at the SOF for two reasons.
+Each slot is tagged with the line number and the frame-start flag, which the
+receiver knows only once SEQ_CNT has arrived and been checked, so a frame with
+a bad SEQ_CNT never holds a slot. And a slot that is freed while a header
+arrives still serves that line, so a backed-up buffer loses fewer lines.
+
+Blank fills
+~~~~~~~~~~~
+
 A video line is new for the frame when it has the frame-start flag or its
 number is not above the last composed line. If video lines are missing, the
 compositor writes up to two of them, the ones just before ``n``, as 0 over all
 1024 columns before composing ``n``, with an alarm event. Further missing lines
 are left as they are. Missing lines at the end of a frame are not written.
 
-Writer-to-reader distance. When the compositor starts a video line ``n`` in
+Writer-to-reader distance
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the compositor starts a video line ``n`` in
 lock, the display is on line ``y`` (counted from the frame start, so negative
 in vertical blanking before line 0). ``n - y`` must be 16 or 17 (WINDOW_LINES/2
 or one more); anything else is an alarm event.
@@ -535,6 +562,9 @@ Requests that meet
      - Outcome
    * - two records to one address in one frame
      - the later one wins
+   * - a buffer slot freed while a line's header arrives
+     - the line takes the slot if it is free by the time the sixth header
+       word has arrived, and is dropped otherwise
    * - a record frame that ends at a display line start
      - the list is sealed on one cycle and replayed at the next update point;
        which one it is follows from the order of the two events in the core

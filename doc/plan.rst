@@ -185,10 +185,12 @@ Three quantities set the timing:
 Buffer slots and inter-link skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A slot is taken when a line frame starts and is freed when the composition of
-the video line with the same number ends. A video line therefore holds its
-slot for ``w + D + c`` = 0.48 + 0.75 + 0.11 = 1.34 lines, and the video buffer
-uses at most two of its four slots.
+A slot is taken once the header of a line frame is in and is freed when the
+composition of the video line with the same number ends (Manapouri-CMP
+interface, Line buffers). We count the time from the start of the line frame,
+which adds the SOF and the six header words and errs on the safe side. A video
+line therefore holds its slot for at most ``w + D + c`` = 0.48 + 0.75 + 0.11 =
+1.34 lines, and the video buffer uses at most two of its four slots.
 
 A symbology line that leads its video line by ``L`` lines holds its slot for
 ``L + w + D + c``. Four slots hold all lines in flight as long as this stays

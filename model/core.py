@@ -4,7 +4,7 @@ import itertools
 import numpy as np
 
 from . import pixels
-from .link import LINK_PERIOD_NS
+from .link import LINK_PERIOD_NS, HEADER_WORDS
 
 CORE_PERIOD_NS = 8.68
 TRIM_PIXELS = 128
@@ -12,9 +12,12 @@ STRETCH_PIXELS = 64
 # A symbology line further ahead than this can only be left over from an
 # earlier frame, since the accepted lead is two lines.
 SYMBOLOGY_LEAD_LIMIT = 3
-BLANK_FILL_CYCLES = 2 * 128
+# A blank fill writes 128 window words, one every second cycle, with the overhead of a line.
+BLANK_FILL_CYCLES = 2 * 128 + 16
 COMPOSE_OVERHEAD_CYCLES = 16
 BUFFER_SLOTS = 4
+# SOF and six header words, two link entries each
+SLOT_REQUEST_ENTRIES = 2 * (1 + HEADER_WORDS)
 START_TIME_MARGIN_CYCLES = 32
 
 # REGISTERS
@@ -130,8 +133,12 @@ class CoreModel:
             for info in events.lines:
                 complete = info["end"] * LINK_PERIOD_NS + offset + latency
                 self.post(complete, "line", Line(info, complete, link))
+            # A line asks for its slot once its header is in, when the receiver has its number.
             for index, (begin, dropped) in enumerate(events.line_begins):
-                self.post(begin * LINK_PERIOD_NS + offset, "line_begin", link, index, dropped)
+                if dropped is not None and dropped < begin + SLOT_REQUEST_ENTRIES:
+                    continue
+                self.post((begin + SLOT_REQUEST_ENTRIES) * LINK_PERIOD_NS + offset + latency,
+                          "line_begin", link, index, dropped)
             for entry in events.sofi3:
                 self.post(entry * LINK_PERIOD_NS + offset + self.timing["events"], "sofi3", link)
             for entry, kind in events.errors:

@@ -283,16 +283,17 @@ def run_relock():
     scenario.frame()
     scenario.frame()
     scenario.frame()
-    # Video stops after line 0 and returns at line 1 of the next frame, whose
+    # Video stops after line 0 and returns at line 2 of the next frame, whose
     # first line is then new for the frame although its number is higher than
-    # the last one composed, so line 0 is written as 0 again. The frame that
-    # loses its last line keeps line 1 in the first buffer slot. Only one blank
-    # fill, because two back the video buffer up at this raster and which line
-    # is then dropped depends on when a slot is taken.
+    # the last one composed, so lines 0 and 1 are written as 0. The two blank
+    # fills back the buffers up at this raster: line 6 finds four lines held
+    # when its header is in and is dropped, and the lines after it must start
+    # as soon as their delay has run out. The frame that loses its last line
+    # keeps line 1 in the first buffer slot.
     lines = scenario.raster["v_active"]
     scenario.frame(video_lines=range(lines - 1), symbology_lines=range(lines - 1))
     scenario.frame(video_lines=range(1), symbology_lines=range(1))
-    scenario.frame(video_lines=range(1, lines), symbology_lines=range(1, lines))
+    scenario.frame(video_lines=range(2, lines), symbology_lines=range(2, lines))
     return scenario.simulate(end_after(scenario))
 
 

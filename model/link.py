@@ -193,7 +193,7 @@ class LinkEvents:
         self.errors = []        # (entry, kind) in sync
         self.sofi3 = []         # entry of every SOFi3 received in sync
         self.lines = []         # dict per accepted line frame
-        self.line_begins = []   # (entry, dropped) for buffer slots
+        self.line_begins = []   # (SOF entry, end or drop entry) for buffer slots
         self.headers = []       # dict per container-header frame that ended
         self.final_sync = False
 
@@ -391,7 +391,12 @@ class Receiver:
         words = frame["words"]
         payload = words[HEADER_WORDS:-1]
         seq_cnt = words[3] & 0xFFFF
-        if seq_cnt == 0 or seq_cnt > 1024 or not payload or len(payload) > 256:
+        if seq_cnt == 0 or seq_cnt > 1024:
+            # A header with a bad SEQ_CNT never takes a slot.
+            self.events.line_begins[frame["slot"]][1] = frame["begin"]
+            self.events.errors.append((entry, "delimiter"))
+            return
+        if not payload or len(payload) > 256:
             self.events.errors.append((entry, "delimiter"))
             return
         self.events.line_begins[frame["slot"]][1] = None
