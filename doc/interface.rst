@@ -382,6 +382,17 @@ is discarded when video line ``n`` is composed, and so is one more than three
 lines after ``n``, which can only be left over from before a gap in the video.
 One to three lines after ``n`` is kept. Neither buffer is ever flushed.
 
+A symbology link reset does not touch the composition in progress. The video
+line being composed keeps the symbology line it was paired with up to its last
+pixel, whatever the cycle of the reset. Every video line that starts after the
+reset is composed with coverage 0, and the symbology returns with the first
+video line whose symbology line is received whole after the link's next
+SOFi3. The paired line is complete in its slot, and no new line can be
+written into the buffer before the next SOFi3 and a line header have arrived,
+long after the composition has ended, so finishing the line is safe. Cutting the line instead would make
+the picture depend on the cycle of the reset, and reading the buffer again
+after its read side has been reset would blend symbology of another line.
+
 The inter-link skew that this accepts is derived in the plan: symbology may
 lead the video by up to 2 lines and lag it by up to 0.5 lines. Symbology that
 is absent (clock lost or no frames) gives coverage 0 with an alarm event in
@@ -521,9 +532,9 @@ Resets
    * - symbology link
      - ``CONTROL`` bit 1, or the symbology clock lost
      - the symbology receiver, both sides of its buffer and register FIFO,
-       their crossings and its monitor, and the pending register list. The
-       compositor uses coverage 0 until lines arrive again after the next
-       SOFi3
+       their crossings and its monitor, and the pending register list. A
+       line being composed keeps its symbology line, and later lines get
+       coverage 0 until lines arrive again after the next SOFi3
 
 A link clock counts as lost when the core sees no edge of it for 32 core
 cycles. The link stays in reset until its clock runs again. A link reset holds
@@ -580,6 +591,9 @@ Requests that meet
    * - a link reset while a line is being received
      - the line is lost, and earlier complete lines are discarded with the
        read side
+   * - a symbology link reset while a video line is composed
+     - the line keeps its own symbology line to its last pixel, and the
+       lines after it get coverage 0 until the symbology returns
    * - both links reset in one cycle
      - the two resets are independent; each link starts again at its next
        SOFi3

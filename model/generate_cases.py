@@ -13,6 +13,7 @@ from model.scenario import (Scenario, raster_records, map_records, pixels_fixed,
                             FLAG_WORKLOAD, FLAG_VSYNC_INTERVAL, FLAG_NEVER_LOCK,
                             LINES_BEFORE_ACTIVE)
 from model.link import LINK_PERIOD_NS, D  # noqa: E402
+from model.chip import CLOCK_LOSS_CYCLES  # noqa: E402
 
 # RASTERS
 SMALL = {"h_active": 64, "h_sync_start": 72, "h_sync_end": 80, "h_total": 96,
@@ -317,6 +318,53 @@ def run_registers():
     return scenario.simulate(end_after(scenario))
 
 
+# SYMBOLOGY RESET DURING A COMPOSITION
+# Core cycles from the nominal start of the composition of video line 12 to the
+# loss of slink_clk, one value a frame. The model pairs line 12 in every timing
+# variant only from about 24 cycles on, and a 16-word line is read in about 24
+# cycles, so the steps of one link entry cover both sides of that point.
+SLINK_RESET_OFFSETS = (18, 20, 22, 24, 26, 28, 30, 32)
+SLINK_RESET_LINE = 12
+
+
+def slink_reset_frames(stops):
+    scenario = small_run("slink_reset_compose", "slink_clk lost while video line 12 is composed "
+                         "with its symbology line; the line keeps it, later lines get coverage "
+                         "0 until the next container")
+    scenario.frame()
+    scenario.frame()
+    for index, stop in enumerate(stops):
+        scenario.frame(symbology_lines=range(SLINK_RESET_LINE + 1))
+        if stop is None:
+            continue
+        entry, periods = stop
+        stream = scenario.symbology
+        stream.idle_until(entry - entry % 2)
+        # Half an Idle word gives the odd entries, and the link is reset anyway.
+        if entry % 2:
+            stream.char(D(28, 5), control=True)
+            stream.char(D(21, 4))
+        stream.stop_clock(periods)
+    scenario.frame()
+    scenario.frame()
+    return scenario
+
+
+def run_slink_reset_compose():
+    # A first pass without stops places the compositions of line 12.
+    probe = slink_reset_frames([None] * len(SLINK_RESET_OFFSETS))
+    probe.simulate(end_after(probe))
+    starts = [start for start, _, slot, _ in probe.run.models[0].writes
+              if slot == SLINK_RESET_LINE]
+    stops = []
+    for index, offset in enumerate(SLINK_RESET_OFFSETS):
+        loss = starts[2 + index] + (offset - CLOCK_LOSS_CYCLES) * core.CORE_PERIOD_NS
+        entry = int(round((loss - probe.offset_ns) / LINK_PERIOD_NS))
+        stops.append((entry, 16 if index % 2 == 0 else 48))
+    scenario = slink_reset_frames(stops)
+    return scenario.simulate(end_after(scenario))
+
+
 # Compared frames each run needs to serve its purpose (3 where not listed).
 MIN_COMPARED = {"workload": 4, "idle": 0}
 
@@ -333,6 +381,7 @@ RUNS = {
     "skew_lag": run_skew_lag,
     "relock": run_relock,
     "registers": run_registers,
+    "slink_reset_compose": run_slink_reset_compose,
 }
 
 
