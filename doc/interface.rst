@@ -435,6 +435,19 @@ compositor writes up to two of them, the ones just before ``n``, as 0 over all
 1024 columns before composing ``n``, with an alarm event. Further missing lines
 are left as they are. Missing lines at the end of a frame are not written.
 
+Loss of video
+~~~~~~~~~~~~~
+
+When video frames go absent, the compositor stops where it is and goes on from
+there when they return. Each of its events acts once, in the core cycle in
+which it is raised: the start of a composition or blank fill, the lock event,
+a line written as 0, a line composed without its symbology line, and the
+release of a buffer slot. An event raised in the last cycle before video
+frames go absent acts in that cycle or not at all, and never again when they
+return. A lock event cut off in this way therefore gives no start time after
+the return, and a slot release cut off in this way does not act on a buffer
+that has been reset in the meantime.
+
 Writer-to-reader distance
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -591,6 +604,9 @@ Requests that meet
    * - a link reset while a line is being received
      - the line is lost, and earlier complete lines are discarded with the
        read side
+   * - video frames going absent in the cycle of a compositor event
+     - the event acts in that cycle or not at all, and not again when video
+       returns
    * - a symbology link reset while a video line is composed
      - the line keeps its own symbology line to its last pixel, and the
        lines after it get coverage 0 until the symbology returns

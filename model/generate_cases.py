@@ -365,6 +365,48 @@ def run_slink_reset_compose():
     return scenario.simulate(end_after(scenario))
 
 
+# VIDEO LOST AT A COMPOSITOR EVENT
+# Each drop stops vlink_clk a number of link entries after the end of the last
+# video line sent in its frame, so that on the RTL the video clock counts as lost
+# in the very cycle of one compositor event. The counts were found by tracing
+# the RTL and hold for this layout only. Event, shift of the frame in link
+# entries, entries from the last line to the stop, video and symbology lines
+# sent in the frame.
+VIDEO_DROPS = (
+    ("lock event", 2, 58, range(1), range(1)),
+    ("composition start", 2, 58, range(6), range(6)),
+    ("slot release", 2, 69, range(6), range(6)),
+    ("blank fill", 2, 57, (0, 1, 2, 3, 4, 6), (0, 1, 2, 3, 4, 6)),
+    ("line without symbology", 2, 57, range(6), range(5)),
+)
+
+
+def run_video_drop():
+    scenario = small_run("video_drop", "vlink_clk lost in the cycle of each compositor event; "
+                         "no event acts again when video returns")
+    lines = scenario.raster["v_active"]
+    scenario.frame()
+    scenario.frame()
+    for event, shift, entries, video_lines, symbology_lines in VIDEO_DROPS:
+        scenario.frame(shift=shift, video_lines=video_lines, symbology_lines=symbology_lines)
+        stream = scenario.video
+        stop = stream.position + entries
+        stream.idle_until(stop - stop % 2)
+        if stop % 2:
+            stream.char(D(28, 5), control=True)
+            stream.char(D(21, 4))
+        stream.stop_clock(200)
+        if event == "lock event":
+            # Video returns without line 0 while the display waits at the end of
+            # a free-running frame, so only a start time carried over from the
+            # lost lock event could lock it before the next frame.
+            scenario.skip(0.2)
+            scenario.frame(video_lines=range(1, lines), symbology_lines=range(1, lines))
+        scenario.frame()
+        scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
 # Compared frames each run needs to serve its purpose (3 where not listed).
 MIN_COMPARED = {"workload": 4, "idle": 0}
 
@@ -382,6 +424,7 @@ RUNS = {
     "relock": run_relock,
     "registers": run_registers,
     "slink_reset_compose": run_slink_reset_compose,
+    "video_drop": run_video_drop,
 }
 
 

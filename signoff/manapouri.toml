@@ -177,4 +177,5 @@ top = "manapouri_tb"
 files = ["tb/manapouri_tb.sv"]
 plusargs = [
   "+test=slink_reset_compose",
+  "+test=video_drop",
 ]
