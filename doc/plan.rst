@@ -244,9 +244,10 @@ The writer-to-reader distance check compares the line being composed with the
 display line at each composition start. Line ``y + 16`` starts when display
 line ``y`` starts. The distance is 16 when the composition is on time or late
 and 17 when it is slightly early. Any other value means that ``e`` has reached
-a full line. Note that the fill margin is already used up at ``e`` = 0.89. A
-video line that comes between 0.89 and 1 line late can be read before it is
-written, and this check gives no alarm for it.
+a full line. Because the fill margin is already used up at ``e`` = 0.89, the
+check also fires at distance 16 once the display has passed pixel ``H_TOTAL``
+- ``H_ACTIVE``/8 of its line (1,072 at the reset raster), so a video line that
+comes between 0.89 and 1 line late raises the alarm as well.
 
 Trim and waiting
 ~~~~~~~~~~~~~~~~

@@ -405,18 +405,33 @@ class CoreModel:
 
     def _distance_check(self, time, number):
         total = self.regs[V_TOTAL]
-        lines = {self.v}
+        # At distance 16 the line must start early enough in display line n - 16
+        # for its composition, H_ACTIVE / 8 pixel times, to end before line
+        # n - 15 starts. The pixel counter stands at the last pixel during a wait.
+        latest = self.regs[H_TOTAL] - self.regs[H_ACTIVE] // 8
+        slack = START_TIME_MARGIN_CYCLES / 2
+        pixel = min((time - self.line_start) / self.cycles(2), self.regs[H_TOTAL] - 1)
+        positions = [(self.v, pixel)]
         if time - self.line_start < self.margin:
-            lines.add((self.v - 1) % total)
+            positions.append(((self.v - 1) % total, self.regs[H_TOTAL] - 1))
         if self.line_end - time < self.margin:
-            lines.add((self.v + 1) % total)
+            positions.append(((self.v + 1) % total, 0))
         # Blanking lines count negative from the next frame start. Where that
         # and the line difference modulo V_TOTAL disagree the event is unsure.
         readings = set()
-        for v in lines:
+        for v, h in positions:
             y = v if v < self.regs[V_ACTIVE] else v - total
-            readings.add(number - y in (16, 17))
-            readings.add((number - v) % total in (16, 17))
+            for distance in (number - y, (number - v) % total):
+                if distance == 17:
+                    readings.add(True)
+                elif distance != 16:
+                    readings.add(False)
+                elif h < latest - slack:
+                    readings.add(True)
+                elif h >= latest + slack:
+                    readings.add(False)
+                else:
+                    readings.update((True, False))
         if readings == {False}:
             self.alarm(time, "writer-to-reader distance")
         elif False in readings:

@@ -407,6 +407,63 @@ def run_video_drop():
     return scenario.simulate(end_after(scenario))
 
 
+# LOCK EVENT LOST IN LOCK
+def run_lock_line0_lost():
+    """Video line 0 lost twice while locked. The display waits its 64 pixels
+    for each missing start time and keeps lock. After the second loss the next
+    start time comes 60 pixels early as well, 76 pixels before the end of the
+    last line, and the frames after it return by 20 pixels a frame."""
+    scenario = small_run("lock_line0_lost", "video line 0 lost while locked; lock holds through "
+                         "the stretched frame and an early start time after it",
+                         video_bit_offset=11)
+    lines = scenario.raster["v_active"]
+    corrupt_sof = (D(21, 5), D(22, 3), D(22, 1))
+    pixel_entries = 2 * core.CORE_PERIOD_NS / LINK_PERIOD_NS
+
+    def entries(pixels):
+        return 2 * round(pixels * pixel_entries / 2)
+
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(video_faults={0: {"sof_chars": corrupt_sof}})
+    scenario.frame()
+    scenario.frame(video_lines=range(1, lines), symbology_lines=range(1, lines))
+    for pixels in (-60, -40, -20, 0):
+        scenario.frame(shift=entries(pixels))
+    return scenario.simulate(end_after(scenario))
+
+
+# DISTANCE CHECK AT THE FILL MARGIN
+# Video line 10 of one frame is sent late, and line 11 follows it at once. At
+# this raster a composition of H_ACTIVE pixels takes 64 pixel times, so the
+# check fires from pixel 536 of display line n - 16 (0.89 line). Lines 0 to 15
+# normally start about 24 pixels into that line.
+DISTANCE_RASTER = {"h_active": 512, "h_sync_start": 540, "h_sync_end": 560, "h_total": 600,
+                   "v_active": 32, "v_sync_start": 35, "v_sync_end": 38, "v_total": 50}
+DISTANCE_LINE = 10
+
+
+def distance_run(name, purpose, late_lines):
+    scenario = small_run(name, purpose, raster=DISTANCE_RASTER)
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(video_delays={DISTANCE_LINE: late_lines,
+                                 DISTANCE_LINE + 1: max(0.0, late_lines - 0.45)})
+    scenario.frame()
+    scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+def run_distance_trip():
+    return distance_run("distance_trip", "video line 10 composed 0.94 line late, past the fill "
+                        "margin of 0.89 line; the distance check raises the alarm", 0.90)
+
+
+def run_distance_inside():
+    return distance_run("distance_inside", "video line 10 composed 0.84 line late, inside the "
+                        "fill margin of 0.89 line; no alarm", 0.80)
+
+
 # Compared frames each run needs to serve its purpose (3 where not listed).
 MIN_COMPARED = {"workload": 4, "idle": 0}
 
@@ -425,6 +482,9 @@ RUNS = {
     "registers": run_registers,
     "slink_reset_compose": run_slink_reset_compose,
     "video_drop": run_video_drop,
+    "lock_line0_lost": run_lock_line0_lost,
+    "distance_trip": run_distance_trip,
+    "distance_inside": run_distance_inside,
 }
 
 

@@ -135,14 +135,15 @@ class Scenario:
     def frame(self, video=True, symbology=True, records=(), shift=0.0, video_faults=None,
               symbology_faults=None, symbology_stop=None, coverage=None, video_lines=None,
               symbology_lines=None, video_ancillary=0, symbology_second_header=None,
-              symbology_header=True):
+              symbology_header=True, video_delays=None):
         """Lay out one frame period on both links starting at self.next_start
         (video entries) moved by shift entries. Returns the video frame index or None.
         video_ancillary words of ancillary data lengthen the video container header,
         which then starts early enough to end where a plain one would.
         symbology_second_header sends a header frame without records that many
         line times after the symbology container start, and symbology_header
-        False leaves out the first one, so the lines come without an SOFi3."""
+        False leaves out the first one, so the lines come without an SOFi3.
+        video_delays sends the video lines it names that many line times late."""
         start = self.next_start + shift
         self.next_start += self.frame_entries
         start_ns = start * LINK_PERIOD_NS
@@ -162,6 +163,7 @@ class Scenario:
                          faults=video_faults.get("header"))
             for line in (video_lines if video_lines is not None else lines):
                 line_ns = start_ns + (LINES_BEFORE_ACTIVE + line) * self.line_ns
+                line_ns += (video_delays or {}).get(line, 0.0) * self.line_ns
                 stream.idle_until(self.to_entry(line_ns, "video"))
                 payload = self.words_of(self.video_line(index, line))
                 end = stream.frame("sofn3", fc_header(line + 1), payload,
