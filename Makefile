@@ -235,8 +235,31 @@ check-scan: build/checks/scan.f build/checks/routed.v
 	fi; \
 	test $$failed -eq 0
 
+# The bench's registers run in four states on the RTL. A compared pixel that is unknown counts as a mismatch,
+# so an unwritten window cell of weight 0 must not reach disp_video. The map of this run ends on the last
+# written column.
+FOURSTATE_CASES = registers
+BENCH_SOURCES = tb/manapouri_tb.sv
+
+build/checks/bench.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(KIT_MODELS) $(RTL) $(BENCH_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: check-fourstate
+check-fourstate: build/checks/bench.f
+	@mkdir -p build/checks/fourstate
+	@failed=0; \
+	for test in $(FOURSTATE_CASES); do \
+	  $(call sim_run,build/checks/fourstate/$$test.log,build/checks/bench.f,manapouri_tb,+test=$$test) || failed=1; \
+	  grep -h "^SUMMARY\|^checks failed" build/checks/fourstate/$$test.log || failed=1; \
+	  grep -q "^BENCH PASS" build/checks/fourstate/$$test.log || failed=1; \
+	done; \
+	test $$failed -eq 0
+
 # Every check runs even after a failure, and the target then fails.
-PROJECT_CHECKS = check-latency check-reset check-utilization check-clock-tree timing-report check-scan check-power
+PROJECT_CHECKS = check-latency check-reset check-utilization check-clock-tree timing-report check-scan check-power \
+                 check-fourstate
 
 .PHONY: checks
 checks:

@@ -4,7 +4,8 @@ Manapouri-CMP design review
 The plan went through two reviews, in which concrete cases were worked
 through it and its budgets recomputed. Rows R1 to R13 come from the first and
 S1 to S4 from the second. Rows P1 to P4 are faults that we found ourselves
-while deriving the plan's margins. Each row names the case that fails, how severe it
+while deriving the plan's margins, and rows F1 to F5 functional weaknesses
+that we settled after the RTL freeze, each with a run written first. Each row names the case that fails, how severe it
 is, what the plan now does about it (or why nothing), and the testbench run or
 layout check that covers it.
 
@@ -188,8 +189,7 @@ layout check that covers it.
        lost lock one frame after a single missing event.
      - The trim reaches 128 pixels and the stretch 64, so lock survives a
        missing event for d from -64 to 32 pixels.
-     - not yet covered by a testbench run (no run loses video line 0 while
-       the display is locked)
+     - ``lock_line0_lost`` (F4)
    * - P2
      - medium
      - While the video was absent the compositor's clock was gated, so the
@@ -213,7 +213,63 @@ layout check that covers it.
      - low
      - The writer-to-reader distance check fires only when a video line is a
        whole line late, while the fill margin is gone at 0.89 line.
-     - None yet. A line between 0.89 and one line late can be read before it
-       is written without an alarm. This stays listed as a weakness of the
-       check.
-     - not covered
+     - The check also fires at distance 16 once the display has passed
+       pixel ``H_TOTAL - H_ACTIVE/8`` of its line (F4).
+     - ``distance_trip``, ``distance_inside``
+   * - F1
+     - medium
+     - Two blank fills at a small raster back the video buffer up. The model
+       took a buffer slot at the SOF and the RTL after the header, so they
+       dropped different lines, and the relock case had been cut to one
+       fill. With two fills restored, the RTL also counts the delay ``D``
+       again for every line that backed up, from the moment the line reaches
+       the head of its buffer, and drops video line 11 as well.
+     - A line takes its slot once the sixth header word is in, because the
+       slot is tagged with the line number and a frame with a bad SEQ_CNT
+       then never holds one. A line whose delay has run out starts as soon
+       as the compositor is free. The model follows both, and the RTL must
+       count ``D`` from each line's completion.
+     - ``relock``, open until the RTL counts ``D`` from completion
+   * - F2
+     - high
+     - A symbology link reset during a composition (mutant 95). The
+       specification gave coverage 0 from the reset, the model kept the
+       paired line, and the RTL blanked the words read during the read-side
+       reset and then read slot 0 of the buffer, which can hold another line.
+     - The line being composed keeps its own symbology line to its last
+       pixel, and later lines get coverage 0 until the symbology returns with
+       the first line received after the next SOFi3. The RTL must keep the
+       slot and the read data of the paired line through the read-side reset.
+       The mutant then reaches no pin.
+     - ``slink_reset_compose``, open until the RTL keeps the paired line
+   * - F3
+     - high
+     - The compositor's events are flops on ``clk_comp`` and stay high while
+       the gate is closed, so an event raised in the cycle that video is lost
+       acts again when video returns. A lost lock event locks the display 16
+       lines after the return, and a lost slot release advances the read
+       count of the video buffer after its reset, so the compositor reads a
+       slot ahead of the link.
+     - Each compositor event acts once, in the cycle in which it is raised,
+       and never after the return.
+     - ``video_drop``, open until no event outlives its cycle
+   * - F4
+     - medium
+     - No run lost video line 0 in lock (P1), and the distance check fired
+       only a whole line late, while the fill margin is gone at 0.89 line
+       (P4).
+     - The check fires at distance 16 from pixel ``H_TOTAL - H_ACTIVE/8``
+       of display line ``n`` - 16, 1,072 at the reset raster. Lock already
+       holds through a lost line 0, which the new run confirms.
+     - ``lock_line0_lost``, ``distance_inside``; ``distance_trip``, open
+       until the RTL raises the alarm from that pixel
+   * - F5
+     - low
+     - Four-state runs show an unknown pixel at the last active column of the
+       registers run, where the identity map reads an unwritten neighbour of
+       weight 0 and the fetch multiplies it by 0.
+     - A neighbour of weight 0 is not read into the sample. The RTL must
+       select the other neighbour rather than multiply when ``fu`` or ``fv``
+       is 0.
+     - project check of the registers run in four states, open until the
+       fetch unit selects

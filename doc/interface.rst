@@ -516,6 +516,16 @@ hold. The window holds the lines from ``y`` - 14 to ``y`` + 15 while display
 line ``y`` is shown, so a map should keep ``vi`` within ``y`` - 14 and
 ``y`` + 14.
 
+A neighbour of weight 0 is not read into the sample: ``p01`` and ``p11`` when
+``fu`` is 0, ``p10`` and ``p11`` when ``fv`` is 0. The sample is then exactly
+the interpolation of the other neighbours, whatever the unused cells hold,
+including cells never written since power-up. A map that ends on the last
+written column (the identity map at ``x`` = ``H_ACTIVE`` - 1) therefore gives
+defined video. We require this rather than leaving it to the arithmetic,
+because in a four-state simulation a product with an unknown factor is
+unknown even when the weight is 0, and such an unknown would hide a real read
+of an unwritten cell.
+
 Intensity curve
 ~~~~~~~~~~~~~~~
 
