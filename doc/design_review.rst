@@ -239,8 +239,9 @@ layout check that covers it.
      - The line being composed keeps its own symbology line to its last
        pixel, and later lines get coverage 0 until the symbology returns with
        the first line received after the next SOFi3. The RTL must keep the
-       slot and the read data of the paired line through the read-side reset.
-       The mutant then reaches no pin.
+       slot and the read data of the paired line through the read-side reset,
+       after which the mutant's early release changes no data that the
+       compositor uses.
      - ``slink_reset_compose``, open until the RTL keeps the paired line
    * - F3
      - high
