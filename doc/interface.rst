@@ -389,9 +389,10 @@ reset is composed with coverage 0, and the symbology returns with the first
 video line whose symbology line is received whole after the link's next
 SOFi3. The paired line is complete in its slot, and no new line can be
 written into the buffer before the next SOFi3 and a line header have arrived,
-long after the composition has ended, so finishing the line is safe. Cutting the line instead would make
-the picture depend on the cycle of the reset, and reading the buffer again
-after its read side has been reset would blend symbology of another line.
+long after the composition has ended, so finishing the line is safe. Cutting
+the line instead would make the picture depend on the cycle of the reset, and
+reading the buffer again after its read side has been reset would blend
+symbology of another line.
 
 The inter-link skew that this accepts is derived in the plan: symbology may
 lead the video by up to 2 lines and lag it by up to 0.5 lines. Symbology that
@@ -453,9 +454,9 @@ Writer-to-reader distance
 
 When the compositor starts a video line ``n`` in lock, the display is on line
 ``y`` (counted from the frame start, so negative in vertical blanking before
-line 0) at pixel ``h``. The start is on time when ``n - y`` is 17 (WINDOW_LINES/2
-plus one), or when ``n - y`` is 16 and ``h`` is below ``H_TOTAL - H_ACTIVE/8``.
-Anything else is an alarm event. While the display waits at the end of a frame,
+line 0) at pixel ``h``. The start is accepted when ``n - y`` is 17
+(WINDOW_LINES/2 plus one), or when ``n - y`` is 16 and ``h`` is below
+``H_TOTAL - H_ACTIVE/8``. Anything else is an alarm event. While the display waits at the end of a frame,
 ``h`` stands at ``H_TOTAL`` - 1.
 
 The pixel limit is the fill margin that the plan derives. Display line
