@@ -290,9 +290,24 @@ check-link-gate: build/checks/gate.f
 	  grep -q "FRAME GATE: pass" build/checks/gate/$(test).log || { echo "$(test): FAIL"; failed=1; };) \
 	test $$failed -eq 0
 
+# The bench's registers run in four states on the RTL. A compared pixel that is unknown counts as a mismatch,
+# so an unwritten window cell of weight 0 must not reach disp_video. The map of this run ends on the last
+# written column.
+FOURSTATE_CASES = registers
+.PHONY: check-fourstate
+check-fourstate: build/checks/bench.f
+	@mkdir -p build/checks/fourstate
+	@failed=0; \
+	for test in $(FOURSTATE_CASES); do \
+	  $(call sim_run,build/checks/fourstate/$$test.log,build/checks/bench.f,manapouri_tb,+test=$$test) || failed=1; \
+	  grep -h "^SUMMARY\|^checks failed" build/checks/fourstate/$$test.log || failed=1; \
+	  grep -q "^BENCH PASS" build/checks/fourstate/$$test.log || failed=1; \
+	done; \
+	test $$failed -eq 0
+
 # Every check runs even after a failure, and the target then fails.
 PROJECT_CHECKS = check-latency check-reset check-utilization check-clock-tree timing-report check-scan check-power \
-                 check-gate-runs check-link-gate
+                 check-gate-runs check-link-gate check-fourstate
 
 .PHONY: checks
 checks:

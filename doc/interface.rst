@@ -371,13 +371,28 @@ Compositor
 
 The compositor takes each video line ``n`` from the video buffer a fixed delay
 ``D`` = 1.5 x ``H_TOTAL`` core cycles (three quarters of a line) after the line
-is complete. It is composed with symbology line ``n`` if that line is complete
+is complete. A line whose delay runs out while the compositor is still busy
+with an earlier line or a blank fill starts as soon as that work ends, so
+lines that have backed up are composed back to back and not one delay apart.
+It is composed with symbology line ``n`` if that line is complete
 by then, else with coverage 0 and an alarm event. Symbology lines are kept in
 their buffer until the matching video line is composed. A symbology line whose
 number lies before ``n`` (by the signed 10-bit difference of the line numbers)
 is discarded when video line ``n`` is composed, and so is one more than three
 lines after ``n``, which can only be left over from before a gap in the video.
 One to three lines after ``n`` is kept. Neither buffer is ever flushed.
+
+A symbology link reset does not touch the composition in progress. The video
+line being composed keeps the symbology line it was paired with up to its last
+pixel, whatever the cycle of the reset. Every video line that starts after the
+reset is composed with coverage 0, and the symbology returns with the first
+video line whose symbology line is received whole after the link's next
+SOFi3. The paired line is complete in its slot, and no new line can be
+written into the buffer before the next SOFi3 and a line header have arrived,
+long after the composition has ended, so finishing the line is safe. Cutting
+the line instead would make the picture depend on the cycle of the reset, and
+reading the buffer again after its read side has been reset would blend
+symbology of another line.
 
 The inter-link skew that this accepts is derived in the plan: symbology may
 lead the video by up to 2 lines and lag it by up to 0.5 lines. Symbology that
@@ -394,16 +409,62 @@ A symbology pixel beyond the symbology line's length counts as coverage 0.
 The blended line is written into window line ``n mod WINDOW_LINES``, columns 0
 to 4 x (video words) - 1. Other columns keep what they held.
 
+Line buffers
+~~~~~~~~~~~~
+
+Each link has a buffer of four line slots. A line asks for a slot when the
+sixth word of its header has arrived, and takes one if fewer than four lines
+are held at that moment. Otherwise the whole line is dropped, which is an
+alarm event, even if a slot is freed while the rest of it arrives. A slot is
+held until the composition that uses its line ends (the video line's own, or
+the one that a symbology line is paired with) or until the line is discarded.
+A line that is dropped for an error frees its slot at once, and a frame that
+fails before its header is complete takes none.
+
+The slot is taken after the header rather than at the SOF for two reasons.
+Each slot is tagged with the line number and the frame-start flag, which the
+receiver knows only once SEQ_CNT has arrived and been checked, so a frame with
+a bad SEQ_CNT never holds a slot. And a slot that is freed while a header
+arrives still serves that line, so a backed-up buffer loses fewer lines.
+
+Blank fills
+~~~~~~~~~~~
+
 A video line is new for the frame when it has the frame-start flag or its
 number is not above the last composed line. If video lines are missing, the
 compositor writes up to two of them, the ones just before ``n``, as 0 over all
 1024 columns before composing ``n``, with an alarm event. Further missing lines
 are left as they are. Missing lines at the end of a frame are not written.
 
-Writer-to-reader distance. When the compositor starts a video line ``n`` in
-lock, the display is on line ``y`` (counted from the frame start, so negative
-in vertical blanking before line 0). ``n - y`` must be 16 or 17 (WINDOW_LINES/2
-or one more); anything else is an alarm event.
+Loss of video
+~~~~~~~~~~~~~
+
+When video frames go absent, the compositor stops where it is and goes on from
+there when they return. Each of its events acts once, in the core cycle in
+which it is raised: the start of a composition or blank fill, the lock event,
+a line written as 0, a line composed without its symbology line, and the
+release of a buffer slot. An event raised in the last cycle before video
+frames go absent acts in that cycle or not at all, and never again when they
+return. A lock event cut off in this way therefore gives no start time after
+the return, and a slot release cut off in this way does not act on a buffer
+that has been reset in the meantime.
+
+Writer-to-reader distance
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the compositor starts a video line ``n`` in lock, the display is on line
+``y`` (counted from the frame start, so negative in vertical blanking before
+line 0) at pixel ``h``. The start is accepted when ``n - y`` is 17
+(WINDOW_LINES/2 plus one), or when ``n - y`` is 16 and ``h`` is below
+``H_TOTAL - H_ACTIVE/8``. Anything else is an alarm event. While the display waits at the end of a frame,
+``h`` stands at ``H_TOTAL`` - 1.
+
+The pixel limit is the fill margin that the plan derives. Display line
+``y + 1`` may read line ``n`` from its first pixel on, and a composition of
+``H_ACTIVE`` pixels writes one window word of eight pixels every second core
+cycle, so it takes ``H_ACTIVE``/8 pixel times. A line that starts later than
+that limit can be read before it is written. At the reset raster the limit is
+pixel 1,072, or 2,144 core cycles (0.89 line) into display line ``n`` - 16.
 
 Coordinates
 -----------
@@ -456,6 +517,16 @@ hold. The window holds the lines from ``y`` - 14 to ``y`` + 15 while display
 line ``y`` is shown, so a map should keep ``vi`` within ``y`` - 14 and
 ``y`` + 14.
 
+A neighbour of weight 0 is not read into the sample: ``p01`` and ``p11`` when
+``fu`` is 0, ``p10`` and ``p11`` when ``fv`` is 0. The sample is then exactly
+the interpolation of the other neighbours, whatever the unused cells hold,
+including cells never written since power-up. A map that ends on the last
+written column (the identity map at ``x`` = ``H_ACTIVE`` - 1) therefore gives
+defined video. We require this rather than leaving it to the arithmetic,
+because in a four-state simulation a product with an unknown factor is
+unknown even when the weight is 0, and such an unknown would hide a real read
+of an unwritten cell.
+
 Intensity curve
 ~~~~~~~~~~~~~~~
 
@@ -494,9 +565,9 @@ Resets
    * - symbology link
      - ``CONTROL`` bit 1, or the symbology clock lost
      - the symbology receiver, both sides of its buffer and register FIFO,
-       their crossings and its monitor, and the pending register list. The
-       compositor uses coverage 0 until lines arrive again after the next
-       SOFi3
+       their crossings and its monitor, and the pending register list. A
+       line being composed keeps its symbology line, and later lines get
+       coverage 0 until lines arrive again after the next SOFi3
 
 A link clock counts as lost when the core sees no edge of it for 32 core
 cycles. The link stays in reset until its clock runs again. A link reset holds
@@ -535,6 +606,9 @@ Requests that meet
      - Outcome
    * - two records to one address in one frame
      - the later one wins
+   * - a buffer slot freed while a line's header arrives
+     - the line takes the slot if it is free by the time the sixth header
+       word has arrived, and is dropped otherwise
    * - a record frame that ends at a display line start
      - the list is sealed on one cycle and replayed at the next update point;
        which one it is follows from the order of the two events in the core
@@ -550,6 +624,12 @@ Requests that meet
    * - a link reset while a line is being received
      - the line is lost, and earlier complete lines are discarded with the
        read side
+   * - video frames going absent in the cycle of a compositor event
+     - the event acts in that cycle or not at all, and not again when video
+       returns
+   * - a symbology link reset while a video line is composed
+     - the line keeps its own symbology line to its last pixel, and the
+       lines after it get coverage 0 until the symbology returns
    * - both links reset in one cycle
      - the two resets are independent; each link starts again at its next
        SOFi3

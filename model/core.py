@@ -4,7 +4,7 @@ import itertools
 import numpy as np
 
 from . import pixels
-from .link import LINK_PERIOD_NS
+from .link import LINK_PERIOD_NS, HEADER_WORDS
 
 CORE_PERIOD_NS = 8.68
 TRIM_PIXELS = 128
@@ -12,9 +12,12 @@ STRETCH_PIXELS = 64
 # A symbology line further ahead than this can only be left over from an
 # earlier frame, since the accepted lead is two lines.
 SYMBOLOGY_LEAD_LIMIT = 3
-BLANK_FILL_CYCLES = 2 * 128
+# A blank fill writes 128 window words, one every second cycle, with the overhead of a line.
+BLANK_FILL_CYCLES = 2 * 128 + 16
 COMPOSE_OVERHEAD_CYCLES = 16
 BUFFER_SLOTS = 4
+# SOF and six header words, two link entries each
+SLOT_REQUEST_ENTRIES = 2 * (1 + HEADER_WORDS)
 START_TIME_MARGIN_CYCLES = 32
 
 # REGISTERS
@@ -130,8 +133,12 @@ class CoreModel:
             for info in events.lines:
                 complete = info["end"] * LINK_PERIOD_NS + offset + latency
                 self.post(complete, "line", Line(info, complete, link))
+            # A line asks for its slot once its header is in, when the receiver has its number.
             for index, (begin, dropped) in enumerate(events.line_begins):
-                self.post(begin * LINK_PERIOD_NS + offset, "line_begin", link, index, dropped)
+                if dropped is not None and dropped < begin + SLOT_REQUEST_ENTRIES:
+                    continue
+                self.post((begin + SLOT_REQUEST_ENTRIES) * LINK_PERIOD_NS + offset + latency,
+                          "line_begin", link, index, dropped)
             for entry in events.sofi3:
                 self.post(entry * LINK_PERIOD_NS + offset + self.timing["events"], "sofi3", link)
             for entry, kind in events.errors:
@@ -398,18 +405,33 @@ class CoreModel:
 
     def _distance_check(self, time, number):
         total = self.regs[V_TOTAL]
-        lines = {self.v}
+        # At distance 16 the line must start early enough in display line n - 16
+        # for its composition, H_ACTIVE / 8 pixel times, to end before line
+        # n - 15 starts. The pixel counter stands at the last pixel during a wait.
+        latest = self.regs[H_TOTAL] - self.regs[H_ACTIVE] // 8
+        slack = START_TIME_MARGIN_CYCLES / 2
+        pixel = min((time - self.line_start) / self.cycles(2), self.regs[H_TOTAL] - 1)
+        positions = [(self.v, pixel)]
         if time - self.line_start < self.margin:
-            lines.add((self.v - 1) % total)
+            positions.append(((self.v - 1) % total, self.regs[H_TOTAL] - 1))
         if self.line_end - time < self.margin:
-            lines.add((self.v + 1) % total)
+            positions.append(((self.v + 1) % total, 0))
         # Blanking lines count negative from the next frame start. Where that
         # and the line difference modulo V_TOTAL disagree the event is unsure.
         readings = set()
-        for v in lines:
+        for v, h in positions:
             y = v if v < self.regs[V_ACTIVE] else v - total
-            readings.add(number - y in (16, 17))
-            readings.add((number - v) % total in (16, 17))
+            for distance in (number - y, (number - v) % total):
+                if distance == 17:
+                    readings.add(True)
+                elif distance != 16:
+                    readings.add(False)
+                elif h < latest - slack:
+                    readings.add(True)
+                elif h >= latest + slack:
+                    readings.add(False)
+                else:
+                    readings.update((True, False))
         if readings == {False}:
             self.alarm(time, "writer-to-reader distance")
         elif False in readings:

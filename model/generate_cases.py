@@ -13,6 +13,7 @@ from model.scenario import (Scenario, raster_records, map_records, pixels_fixed,
                             FLAG_WORKLOAD, FLAG_VSYNC_INTERVAL, FLAG_NEVER_LOCK,
                             LINES_BEFORE_ACTIVE)
 from model.link import LINK_PERIOD_NS, D  # noqa: E402
+from model.chip import CLOCK_LOSS_CYCLES  # noqa: E402
 
 # RASTERS
 SMALL = {"h_active": 64, "h_sync_start": 72, "h_sync_end": 80, "h_total": 96,
@@ -294,16 +295,17 @@ def run_relock():
     scenario.frame()
     scenario.frame()
     scenario.frame()
-    # Video stops after line 0 and returns at line 1 of the next frame, whose
+    # Video stops after line 0 and returns at line 2 of the next frame, whose
     # first line is then new for the frame although its number is higher than
-    # the last one composed, so line 0 is written as 0 again. The frame that
-    # loses its last line keeps line 1 in the first buffer slot. Only one blank
-    # fill, because two back the video buffer up at this raster and which line
-    # is then dropped depends on when a slot is taken.
+    # the last one composed, so lines 0 and 1 are written as 0. The two blank
+    # fills back the buffers up at this raster: line 6 finds four lines held
+    # when its header is in and is dropped, and the lines after it must start
+    # as soon as their delay has run out. The frame that loses its last line
+    # keeps line 1 in the first buffer slot.
     lines = scenario.raster["v_active"]
     scenario.frame(video_lines=range(lines - 1), symbology_lines=range(lines - 1))
     scenario.frame(video_lines=range(1), symbology_lines=range(1))
-    scenario.frame(video_lines=range(1, lines), symbology_lines=range(1, lines))
+    scenario.frame(video_lines=range(2, lines), symbology_lines=range(2, lines))
     return scenario.simulate(end_after(scenario))
 
 
@@ -378,6 +380,142 @@ def gate_reset(name, purpose, inside):
     return scenario.simulate(end_after(scenario))
 
 
+# SYMBOLOGY RESET DURING A COMPOSITION
+# Core cycles from the nominal start of the composition of video line 12 to the
+# loss of slink_clk, one value a frame. The model pairs line 12 in every timing
+# variant only from about 24 cycles on, and a 16-word line is read in about 24
+# cycles, so the steps of one link entry cover both sides of that point.
+SLINK_RESET_OFFSETS = (18, 20, 22, 24, 26, 28, 30, 32)
+SLINK_RESET_LINE = 12
+
+
+def slink_reset_frames(stops):
+    scenario = small_run("slink_reset_compose", "slink_clk lost while video line 12 is composed "
+                         "with its symbology line; the line keeps it, later lines get coverage "
+                         "0 until the next container")
+    scenario.frame()
+    scenario.frame()
+    for index, stop in enumerate(stops):
+        scenario.frame(symbology_lines=range(SLINK_RESET_LINE + 1))
+        if stop is None:
+            continue
+        entry, periods = stop
+        stream = scenario.symbology
+        stream.idle_until(entry - entry % 2)
+        # Half an Idle word gives the odd entries, and the link is reset anyway.
+        if entry % 2:
+            stream.char(D(28, 5), control=True)
+            stream.char(D(21, 4))
+        stream.stop_clock(periods)
+    scenario.frame()
+    scenario.frame()
+    return scenario
+
+
+def run_slink_reset_compose():
+    # A first pass without stops places the compositions of line 12.
+    probe = slink_reset_frames([None] * len(SLINK_RESET_OFFSETS))
+    probe.simulate(end_after(probe))
+    starts = [start for start, _, slot, _ in probe.run.models[0].writes
+              if slot == SLINK_RESET_LINE]
+    stops = []
+    for index, offset in enumerate(SLINK_RESET_OFFSETS):
+        loss = starts[2 + index] + (offset - CLOCK_LOSS_CYCLES) * core.CORE_PERIOD_NS
+        entry = int(round((loss - probe.offset_ns) / LINK_PERIOD_NS))
+        stops.append((entry, 16 if index % 2 == 0 else 48))
+    scenario = slink_reset_frames(stops)
+    return scenario.simulate(end_after(scenario))
+
+
+# VIDEO LOST AT A COMPOSITOR EVENT
+# Each drop stops vlink_clk a number of link entries after the end of the last
+# video line sent in its frame, so that on the RTL the video clock counts as lost
+# in the very cycle of one compositor event. The counts were found by tracing
+# the RTL and hold for this layout only. Event, shift of the frame in link
+# entries, entries from the last line to the stop, video and symbology lines
+# sent in the frame.
+VIDEO_DROPS = (
+    ("lock event", 2, 58, range(1), range(1)),
+    ("composition start", 2, 58, range(6), range(6)),
+    ("slot release", 2, 69, range(6), range(6)),
+    ("blank fill", 2, 57, (0, 1, 2, 3, 4, 6), (0, 1, 2, 3, 4, 6)),
+    ("line without symbology", 2, 57, range(6), range(5)),
+)
+
+
+def run_video_drop():
+    scenario = small_run("video_drop", "vlink_clk lost in the cycle of each compositor event; "
+                         "no event acts again when video returns")
+    lines = scenario.raster["v_active"]
+    scenario.frame()
+    scenario.frame()
+    for event, shift, entries, video_lines, symbology_lines in VIDEO_DROPS:
+        scenario.frame(shift=shift, video_lines=video_lines, symbology_lines=symbology_lines)
+        stream = scenario.video
+        stop = stream.position + entries
+        stream.idle_until(stop - stop % 2)
+        if stop % 2:
+            stream.char(D(28, 5), control=True)
+            stream.char(D(21, 4))
+        stream.stop_clock(200)
+        if event == "lock event":
+            # Video returns without line 0 while the display waits at the end of
+            # a free-running frame, so only a start time carried over from the
+            # lost lock event could lock it before the next frame.
+            scenario.skip(0.2)
+            scenario.frame(video_lines=range(1, lines), symbology_lines=range(1, lines))
+        scenario.frame()
+        scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+# LOCK EVENT LOST IN LOCK
+def run_lock_line0_lost():
+    """Video line 0 lost twice while locked. The display waits its 64 pixels
+    for each missing start time and keeps lock. After the second loss the next
+    start time comes 60 pixels early as well, 76 pixels before the end of the
+    last line, and the frames after it return by 20 pixels a frame."""
+    scenario = small_run("lock_line0_lost", "video line 0 lost while locked; lock holds through "
+                         "the stretched frame and an early start time after it",
+                         video_bit_offset=11)
+    lines = scenario.raster["v_active"]
+    corrupt_sof = (D(21, 5), D(22, 3), D(22, 1))
+    pixel_entries = 2 * core.CORE_PERIOD_NS / LINK_PERIOD_NS
+
+    def entries(pixels):
+        return 2 * round(pixels * pixel_entries / 2)
+
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(video_faults={0: {"sof_chars": corrupt_sof}})
+    scenario.frame()
+    scenario.frame(video_lines=range(1, lines), symbology_lines=range(1, lines))
+    for pixels in (-60, -40, -20, 0):
+        scenario.frame(shift=entries(pixels))
+    return scenario.simulate(end_after(scenario))
+
+
+# DISTANCE CHECK AT THE FILL MARGIN
+# Video line 10 of one frame is sent late, and line 11 follows it at once. At
+# this raster a composition of H_ACTIVE pixels takes 64 pixel times, so the
+# check fires from pixel 536 of display line n - 16 (0.89 line). Lines 0 to 15
+# normally start about 24 pixels into that line.
+DISTANCE_RASTER = {"h_active": 512, "h_sync_start": 540, "h_sync_end": 560, "h_total": 600,
+                   "v_active": 32, "v_sync_start": 35, "v_sync_end": 38, "v_total": 50}
+DISTANCE_LINE = 10
+
+
+def distance_run(name, purpose, late_lines):
+    scenario = small_run(name, purpose, raster=DISTANCE_RASTER)
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(video_delays={DISTANCE_LINE: late_lines,
+                                 DISTANCE_LINE + 1: max(0.0, late_lines - 0.45)})
+    scenario.frame()
+    scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
 def run_gate_reset():
     # The video reset inside line 12 falls in the composition of line 11.
     return gate_reset("gate_reset", "each link clock stopped once in the Idle gap after a "
@@ -388,6 +526,14 @@ def run_gate_reset_late():
     return gate_reset("gate_reset_late", "each link clock stopped once in the Idle gap "
                       "after a line and once late inside a line frame, after the "
                       "composition of the line before", "late")
+def run_distance_trip():
+    return distance_run("distance_trip", "video line 10 composed 0.94 line late, past the fill "
+                        "margin of 0.89 line; the distance check raises the alarm", 0.90)
+
+
+def run_distance_inside():
+    return distance_run("distance_inside", "video line 10 composed 0.84 line late, inside the "
+                        "fill margin of 0.89 line; no alarm", 0.80)
 
 
 # Compared frames each run needs to serve its purpose (3 where not listed).
@@ -410,6 +556,11 @@ RUNS = {
     "gate_phases": run_gate_phases,
     "gate_reset": run_gate_reset,
     "gate_reset_late": run_gate_reset_late,
+    "slink_reset_compose": run_slink_reset_compose,
+    "video_drop": run_video_drop,
+    "lock_line0_lost": run_lock_line0_lost,
+    "distance_trip": run_distance_trip,
+    "distance_inside": run_distance_inside,
 }
 
 

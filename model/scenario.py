@@ -161,7 +161,7 @@ class Scenario:
               symbology_lines=None, video_ancillary=0, symbology_second_header=None,
               symbology_header=True, header_adjacent=False, adjacent_lines=None,
               video_lead_in=None, symbology_lead_in=None, video_line_stop=None,
-              symbology_line_stop=None):
+              symbology_line_stop=None, video_delays=None):
         """Lay out one frame period on both links starting at self.next_start
         (video entries) moved by shift entries. Returns the video frame index or None.
         video_ancillary words of ancillary data lengthen the video container header,
@@ -179,7 +179,8 @@ class Scenario:
         the header's K28.5 completes acquisition. A line stop (where, line,
         periods) stops the link clock for that many periods in the middle of
         that line frame ("inside"), two payload words before its end ("late") or in
-        the Idle gap after it ("gap")."""
+        the Idle gap after it ("gap").
+        video_delays sends the video lines it names that many line times late."""
         start = self.next_start + shift
         self.next_start += self.frame_entries
         start_ns = start * LINK_PERIOD_NS
@@ -206,6 +207,7 @@ class Scenario:
             follow = 0 if header_adjacent else None
             for line in (video_lines if video_lines is not None else lines):
                 line_ns = start_ns + (LINES_BEFORE_ACTIVE + line) * self.line_ns
+                line_ns += (video_delays or {}).get(line, 0.0) * self.line_ns
                 self._line_start(stream, self.to_entry(line_ns, "video"), follow)
                 payload = self.words_of(self.video_line(index, line))
                 end = self._line(stream, line, payload, video_faults.get(line), video_line_stop)
