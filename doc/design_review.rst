@@ -214,8 +214,8 @@ layout check that covers it.
      - low
      - The writer-to-reader distance check fires only when a video line is a
        whole line late, while the fill margin is gone at 0.89 line.
-     - The check also fires at distance 16 once the display has passed
-       pixel ``H_TOTAL - H_ACTIVE/8`` of its line (F4).
+     - The check also fires at distance 16 from pixel
+       ``H_TOTAL - H_ACTIVE/8 - 3`` of the display line (F4).
      - ``distance_trip``, ``distance_inside``
    * - P5
      - low
@@ -275,11 +275,16 @@ layout check that covers it.
      - No run lost video line 0 in lock (P1), and the distance check fired
        only a whole line late, while the fill margin is gone at 0.89 line
        (P4).
-     - The check fires at distance 16 from pixel ``H_TOTAL - H_ACTIVE/8``
-       of display line ``n`` - 16, 1,072 at the reset raster. Lock already
-       holds through a lost line 0, which the new run confirms.
-     - ``lock_line0_lost``, ``distance_inside``; ``distance_trip``, open
-       until the RTL raises the alarm from that pixel
+     - The check fires at distance 16 from pixel
+       ``H_TOTAL - H_ACTIVE/8 - 3`` of display line ``n`` - 16, 1,069 at the
+       reset raster, which leaves the blend stages and the last window writes
+       their 3 pixel times. Lines 0 to 15 are held to the same pixel. The RTL
+       must take the limit from ``H_ACTIVE`` rather than from the line's own
+       length, refuse the limit pixel in both of its core cycles, and drop
+       its count to ``S`` for line 15. Lock already holds through a lost line 0, which
+       the new run confirms.
+     - ``lock_line0_lost``, ``distance_trip``, ``distance_inside``; no run
+       tells the RTL's present limit from this one
    * - F5
      - low
      - Four-state runs show an unknown pixel at the last active column of the

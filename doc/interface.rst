@@ -456,15 +456,17 @@ When the compositor starts a video line ``n`` in lock, the display is on line
 ``y`` (counted from the frame start, so negative in vertical blanking before
 line 0) at pixel ``h``. The start is accepted when ``n - y`` is 17
 (WINDOW_LINES/2 plus one), or when ``n - y`` is 16 and ``h`` is below
-``H_TOTAL - H_ACTIVE/8``. Anything else is an alarm event. While the display waits at the end of a frame,
-``h`` stands at ``H_TOTAL`` - 1.
+``H_TOTAL - H_ACTIVE/8 - 3``, with ``H_ACTIVE``/8 rounded down. Anything
+else is an alarm event. While the display waits at the end of a frame, ``h``
+stands at ``H_TOTAL`` - 1.
 
-The pixel limit is the fill margin that the plan derives. Display line
-``y + 1`` may read line ``n`` from its first pixel on, and a composition of
-``H_ACTIVE`` pixels writes one window word of eight pixels every second core
-cycle, so it takes ``H_ACTIVE``/8 pixel times. A line that starts later than
-that limit can be read before it is written. At the reset raster the limit is
-pixel 1,072, or 2,144 core cycles (0.89 line) into display line ``n`` - 16.
+The pixel limit is the fill margin. A line of ``H_ACTIVE`` pixels issues its
+words in ``H_ACTIVE``/8 pixel times, and the blend stages and its last window
+writes take 3 more up to the edge before display line ``y + 1`` first reads
+the window, so a line that starts later can be read before it is written. At
+the reset raster the limit is pixel 1,069, whose first core cycle, 2,138
+cycles (0.89 line) into the display line, is the latest start that the plan
+derives.
 
 Coordinates
 -----------

@@ -264,13 +264,20 @@ on an earlier edge::
    = latest composition start in display line y    2138 (0.89 line)
 
 A composition at a distance of 16 must therefore start at least ``4g + 6``
-core cycles before the next display line starts, 262 for a full line, and
-the check raises the alarm when fewer are left. Lines 0 to 15 are composed in
-vertical blanking and first read at display line 0, which starts at ``S``.
-For line 15 the check counts the cycles to ``S``, because the trim or stretch
-moves ``S`` up to 128 pixels away from the end of the raster's last line.
-Lines 0 to 14 are held to the end of their own display line, at least a line
-earlier than they need.
+core cycles before the next display line starts, 262 for a full line. The
+check takes the line length from ``H_ACTIVE``, so ``g`` is ``H_ACTIVE``/16
+and ``4g + 6`` cycles are ``H_ACTIVE``/8 + 3 pixels. It accepts a start at
+distance 16 only while the pixel counter is below
+``H_TOTAL - H_ACTIVE/8 - 3``, 1,069 at the reset raster, whose first cycle
+is cycle 2138 above.
+
+Lines 0 to 15 are composed in vertical blanking and are held to the same
+limit on their own display line, while display line 0 first reads them at
+``S``. For lines 0 to 14 that read comes a line or more after the limit. For
+line 15 the trim can bring ``S`` up to 128 pixels before the end of the
+raster's last line, so a line 15 that starts between 0.89 line and one line
+late against the lock event can pass the check with its fill margin short by
+up to 128 pixels. The stretch only adds margin.
 
 Trim and waiting
 ~~~~~~~~~~~~~~~~

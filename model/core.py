@@ -19,6 +19,8 @@ BUFFER_SLOTS = 4
 # SOF and six header words, two link entries each
 SLOT_REQUEST_ENTRIES = 2 * (1 + HEADER_WORDS)
 START_TIME_MARGIN_CYCLES = 32
+# Blend stages and the last window writes, less the lead of the first read
+FILL_PIPELINE_PIXELS = 3
 
 # REGISTERS
 CONTROL = 0x00
@@ -109,6 +111,7 @@ class CoreModel:
         self.register_history = []
         self.notes = []
         self.ambiguous = []
+        self.distance_starts = []
 
     # EVENT QUEUE
     def post(self, time, kind, *data):
@@ -405,12 +408,11 @@ class CoreModel:
 
     def _distance_check(self, time, number):
         total = self.regs[V_TOTAL]
-        # At distance 16 the line must start early enough in display line n - 16
-        # for its composition, H_ACTIVE / 8 pixel times, to end before line
-        # n - 15 starts. The pixel counter stands at the last pixel during a wait.
-        latest = self.regs[H_TOTAL] - self.regs[H_ACTIVE] // 8
+        # The pixel counter stands at the last pixel during a wait.
+        latest = self.regs[H_TOTAL] - self.regs[H_ACTIVE] // 8 - FILL_PIPELINE_PIXELS
         slack = START_TIME_MARGIN_CYCLES / 2
         pixel = min((time - self.line_start) / self.cycles(2), self.regs[H_TOTAL] - 1)
+        self.distance_starts.append((time, number, self.v, time - self.line_start, latest))
         positions = [(self.v, pixel)]
         if time - self.line_start < self.margin:
             positions.append(((self.v - 1) % total, self.regs[H_TOTAL] - 1))

@@ -497,12 +497,13 @@ def run_lock_line0_lost():
 
 # DISTANCE CHECK AT THE FILL MARGIN
 # Video line 10 of one frame is sent late, and line 11 follows it at once. At
-# this raster a composition of H_ACTIVE pixels takes 64 pixel times, so the
-# check fires from pixel 536 of display line n - 16 (0.89 line). Lines 0 to 15
-# normally start about 24 pixels into that line.
+# this raster the check fires from pixel 600 - 64 - 3 = 533 of display line
+# n - 16, 1,066 core cycles (0.89 line) into it. Lines 0 to 15 normally start
+# about 24 pixels into that line.
 DISTANCE_RASTER = {"h_active": 512, "h_sync_start": 540, "h_sync_end": 560, "h_total": 600,
                    "v_active": 32, "v_sync_start": 35, "v_sync_end": 38, "v_total": 50}
 DISTANCE_LINE = 10
+DISTANCE_FRAME = 2
 
 
 def distance_run(name, purpose, late_lines):
@@ -513,7 +514,22 @@ def distance_run(name, purpose, late_lines):
                                  DISTANCE_LINE + 1: max(0.0, late_lines - 0.45)})
     scenario.frame()
     scenario.frame()
-    return scenario.simulate(end_after(scenario))
+    scenario.simulate(end_after(scenario))
+
+    # composition start of the late line in each timing variant
+    first = scenario.video_frames[DISTANCE_FRAME]["eof"] * LINK_PERIOD_NS
+    last = first + (DISTANCE_LINE + 2) * scenario.line_ns
+    total = scenario.raster["v_total"]
+    for variant, model in zip(("nominal", "early", "late"), scenario.run.models):
+        for time, number, v, offset, latest in model.distance_starts:
+            if number == DISTANCE_LINE and first <= time <= last:
+                y = v if v < scenario.raster["v_active"] else v - total
+                cycles = offset / core.CORE_PERIOD_NS
+                scenario.details.append(
+                    "%s: line %d starts %.0f core cycles (pixel %.0f) into display line %d, "
+                    "distance %d, limit pixel %d (%d cycles)" % (
+                        variant, number, cycles, cycles / 2, y, number - y, latest, 2 * latest))
+    return scenario
 
 
 def run_gate_reset():
@@ -526,6 +542,8 @@ def run_gate_reset_late():
     return gate_reset("gate_reset_late", "each link clock stopped once in the Idle gap "
                       "after a line and once late inside a line frame, after the "
                       "composition of the line before", "late")
+
+
 def run_distance_trip():
     return distance_run("distance_trip", "video line 10 composed 0.94 line late, past the fill "
                         "margin of 0.89 line; the distance check raises the alarm", 0.90)
@@ -584,6 +602,8 @@ def main():
                   "".join(str(value) for value in summary["alarms"]), summary["dont_care"]))
         if summary["notes"]:
             print("  " + ", ".join(summary["notes"]))
+        for line in scenario.details:
+            print("  " + line)
         if summary["compared"] < MIN_COMPARED.get(name, 3):
             print("  too few compared frames for this run")
             status = 1

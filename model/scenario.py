@@ -96,6 +96,7 @@ class Scenario:
         self.next_start = None
         self.reset = None
         self.flags = 0
+        self.details = []
 
     @property
     def line_ns(self):
