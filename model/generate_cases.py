@@ -506,7 +506,7 @@ DISTANCE_LINE = 10
 DISTANCE_FRAME = 2
 
 
-def distance_run(name, purpose, late_lines):
+def distance_run(name, purpose, late_lines, past):
     scenario = small_run(name, purpose, raster=DISTANCE_RASTER)
     scenario.frame()
     scenario.frame()
@@ -525,6 +525,11 @@ def distance_run(name, purpose, late_lines):
             if number == DISTANCE_LINE and first <= time <= last:
                 y = v if v < scenario.raster["v_active"] else v - total
                 cycles = offset / core.CORE_PERIOD_NS
+                # clear of the model's 16-pixel band of doubt on the intended side
+                slack = core.START_TIME_MARGIN_CYCLES
+                if cycles < 2 * latest + slack if past else cycles > 2 * latest - slack:
+                    raise RuntimeError("%s: line %d starts at cycle %.0f against a limit of %d"
+                                       % (name, number, cycles, 2 * latest))
                 scenario.details.append(
                     "%s: line %d starts %.0f core cycles (pixel %.0f) into display line %d, "
                     "distance %d, limit pixel %d (%d cycles)" % (
@@ -546,12 +551,12 @@ def run_gate_reset_late():
 
 def run_distance_trip():
     return distance_run("distance_trip", "video line 10 composed 0.94 line late, past the fill "
-                        "margin of 0.89 line; the distance check raises the alarm", 0.90)
+                        "margin of 0.89 line; the distance check raises the alarm", 0.90, True)
 
 
 def run_distance_inside():
     return distance_run("distance_inside", "video line 10 composed 0.84 line late, inside the "
-                        "fill margin of 0.89 line; no alarm", 0.80)
+                        "fill margin of 0.89 line; no alarm", 0.80, False)
 
 
 # Compared frames each run needs to serve its purpose (3 where not listed).
