@@ -243,7 +243,7 @@ check-scan: build/checks/scan.f build/checks/routed.v
 # reason listed as pending, which CI leaves out.
 BENCH = tb/manapouri_tb.sv
 GATE_RUNS = gate_start gate_phases gate_reset_late gate_reset
-GATE_RUNS_OPEN = gate_reset
+GATE_RUNS_OPEN =
 
 build/checks/bench.f: FORCE
 	@mkdir -p $(@D)

@@ -229,9 +229,18 @@ layout check that covers it.
        blended in the RTL, and 104 pixels of display lines 0 to 2 and 29 to
        31 differ. The specification does not say what happens to the
        symbology line of a cut composition.
-     - None yet. The run keeps its failure and is listed as pending. The
-       same resets late in the line frame, after the composition, pass.
-     - ``gate_reset`` fails (video frame 6); ``gate_reset_late`` passes
+     - The specification adopts the RTL's behaviour (Loss of video): work
+       for a line that a video link reset cuts off ends when video returns,
+       and its symbology line keeps its slot until then and is released
+       before the compositor takes another line. The model follows. In
+       ``gate_reset`` the reset falls so near the end of the 32-cycle
+       composition that the timing variants disagree on whether it cut it,
+       so the 63 pixels are now don't care. The new run stops the video
+       clock half-way through a 272-cycle blank fill instead, where every
+       variant agrees.
+     - ``vlink_reset_compose``, in which the two readings differ in 65
+       pixels of video frame 3 and the RTL fails 67 pixels against the
+       earlier one; ``gate_reset``, ``gate_reset_late``
    * - F1
      - medium
      - Two blank fills at a small raster back the video buffer up. The model

@@ -449,6 +449,16 @@ return. A lock event cut off in this way therefore gives no start time after
 the return, and a slot release cut off in this way does not act on a buffer
 that has been reset in the meantime.
 
+A video link reset can cut off the work for video line ``n``, its blank fills
+or its composition. That work then ends only when video frames return, and
+symbology line ``n`` stays in its buffer slot until then. It is released when
+the compositor has finished the cut work, before the compositor takes another
+line. We keep the slot because the compositor is stopped while the video is
+absent, and the slot freed on the return then takes the first symbology line
+of the next container, which the lines received during the absence would
+otherwise crowd out. The window line being written when the reset came is
+undefined until it is written again.
+
 Writer-to-reader distance
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

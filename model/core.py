@@ -169,6 +169,8 @@ class CoreModel:
         self.slots = {"video": {}, "symbology": {}}
         self.busy_until = time
         self.compose_token = None
+        self.composition = None
+        self.cut_composition = None
         self.last_line = None
         self.present = {"video": False, "symbology": False}
         self.absent_since = {"video": time, "symbology": time}
@@ -259,6 +261,8 @@ class CoreModel:
         if not self.present[link]:
             self.present[link] = True
             self.absence[link].append((self.absent_since[link], time))
+            if link == "video":
+                self._resume_composition(time)
         self.last_sofi3[link] = time
         self.post(time + (self.regs[V_TOTAL] + 16) * self.line_ns, "presence_check", link, time)
         if link == "symbology":
@@ -293,6 +297,9 @@ class CoreModel:
                 start, end, slot, values = self.writes[-1]
                 self.writes[-1] = (start, end, slot, np.full_like(values, pixels.UNKNOWN))
                 self.notes.append((time, "video reset during composition"))
+                if self.composition is not None:
+                    self.cut_composition = (self.composition["symbology"], self.busy_until - time)
+                    self.composition = None
         else:
             self.symbology_queue = []
             self.pending_sealed = None
@@ -388,9 +395,27 @@ class CoreModel:
         self.last_line = number
         self.busy_until = end
         self.post(end, "release", "video", key)
-        if paired_key is not None:
-            self.post(end, "release", "symbology", paired_key)
+        self.composition = {"symbology": paired_key}
+        self.post(end, "composition_end", self.composition)
         self._schedule_compose(end)
+
+    def _on_composition_end(self, time, composition):
+        if composition is not self.composition:
+            return
+        self.composition = None
+        if composition["symbology"] is not None:
+            self.slots["symbology"].pop(composition["symbology"], None)
+
+    def _resume_composition(self, time):
+        # A composition cut by a video link reset runs out its remaining cycles
+        # when video returns, and only then frees its symbology line.
+        if self.cut_composition is None:
+            return
+        key, remaining = self.cut_composition
+        self.cut_composition = None
+        self.busy_until = max(self.busy_until, time + remaining)
+        if key is not None:
+            self.post(time + remaining, "release", "symbology", key)
 
     def _pair_symbology(self, number):
         while self.symbology_queue:

@@ -427,6 +427,44 @@ def run_slink_reset_compose():
     return scenario.simulate(end_after(scenario))
 
 
+# VIDEO RESET DURING THE WORK FOR A LINE
+# Video line 10 is not sent, so line 11 starts with a 272-cycle blank fill,
+# and vlink_clk is lost half-way through it. That is far longer than the
+# spread of the timing variants, which a 32-cycle composition alone is not.
+VLINK_RESET_LINE = 11
+
+
+def vlink_reset_frames(stop):
+    scenario = small_run("vlink_reset_compose", "vlink_clk lost during the blank fill ahead of "
+                         "video line 11; symbology line 11 keeps its slot until video returns, "
+                         "so symbology line 0 of the next container is blended")
+    scenario.frame()
+    scenario.frame()
+    sent = [line for line in range(VLINK_RESET_LINE + 1) if line != VLINK_RESET_LINE - 1]
+    scenario.frame(video_lines=sent)
+    if stop is not None:
+        stream = scenario.video
+        stream.idle_until(stop - stop % 2)
+        if stop % 2:
+            stream.char(D(28, 5), control=True)
+            stream.char(D(21, 4))
+        stream.stop_clock(200)
+    for _ in range(3):
+        scenario.frame()
+    return scenario
+
+
+def run_vlink_reset_compose():
+    # A first pass without the stop places the blank fill.
+    probe = vlink_reset_frames(None)
+    probe.simulate(end_after(probe))
+    starts = [start for start, _, slot, _ in probe.run.models[0].writes
+              if slot == VLINK_RESET_LINE - 1]
+    loss = starts[2] + (core.BLANK_FILL_CYCLES // 2 - CLOCK_LOSS_CYCLES) * core.CORE_PERIOD_NS
+    scenario = vlink_reset_frames(int(round(loss / LINK_PERIOD_NS)))
+    return scenario.simulate(end_after(scenario))
+
+
 # VIDEO LOST AT A COMPOSITOR EVENT
 # Each drop stops vlink_clk a number of link entries after the end of the last
 # video line sent in its frame, so that on the RTL the video clock counts as lost
@@ -581,6 +619,7 @@ RUNS = {
     "gate_reset_late": run_gate_reset_late,
     "slink_reset_compose": run_slink_reset_compose,
     "video_drop": run_video_drop,
+    "vlink_reset_compose": run_vlink_reset_compose,
     "lock_line0_lost": run_lock_line0_lost,
     "distance_trip": run_distance_trip,
     "distance_inside": run_distance_inside,

@@ -178,6 +178,7 @@ files = ["tb/manapouri_tb.sv"]
 plusargs = [
   "+test=slink_reset_compose",
   "+test=video_drop",
+  "+test=vlink_reset_compose",
   "+test=lock_line0_lost",
   "+test=distance_trip",
   "+test=distance_inside",
