@@ -5,7 +5,7 @@ The plan went through two reviews, in which concrete cases were worked
 through it and its budgets recomputed. Rows R1 to R13 come from the first and
 S1 to S4 from the second. Rows P1 to P5 are faults that we found ourselves,
 P1 to P4 while deriving the plan's margins and P5 in the testbench runs
-written for the clock gating. Rows F1 to F5 are functional weaknesses that we
+written for the clock gating. Rows F1 to F6 are functional weaknesses that we
 settled after the RTL freeze, each with a run written first. Each row names the case that fails, how severe it
 is, what the plan now does about it (or why nothing), and the testbench run or
 layout check that covers it.
@@ -304,3 +304,18 @@ layout check that covers it.
        is 0.
      - project check of the registers run in four states, open until the
        fetch unit selects
+   * - F6
+     - low
+     - Lock lost by a misplaced start time during active video. The video
+       stayed nonzero for 4 pixels after ``stat_frame_lock`` fell, where the
+       specification asked for 0 in every pixel with ``stat_frame_lock``
+       low, because the output stage blanks on the lock state delayed with
+       the pixels and the status pin has no such delay.
+     - Blanking follows the raster position of each pixel. ``disp_video`` is
+       0 from the fifth pixel sampled with ``stat_frame_lock`` low, and
+       ``disp_de``, ``disp_hsync`` and ``disp_vsync`` run on with the raster.
+       The RTL already does this, and its pixel pipeline and latency stay as
+       they are. The testbench checks the video against the lock state of 4
+       pixels before.
+     - ``lock_lost_active``, which fails on the RTL with the earlier check (4
+       pixels) and on a copy of the RTL that blanks a pixel later

@@ -331,11 +331,22 @@ counter ``v`` from 0 to ``V_TOTAL``-1 at one pixel every two core cycles.
 for ``H_SYNC_START <= h < H_SYNC_END`` and ``disp_vsync`` for
 ``V_SYNC_START <= v < V_SYNC_END``. All three change together, on the pixel they
 belong to. ``disp_video`` is 0 wherever ``disp_de`` is low, and in every pixel
-while ``stat_frame_lock`` is low.
+whose raster position the display reaches out of lock.
 
 ``disp_clk`` runs at half the core clock. Its rising edge comes 1.5 core cycles
 after the outputs change, so the projector samples in the middle of each
 pixel.
+
+A pixel leaves the pads 8 core cycles, 4 pixels, after its coordinate is
+issued (Latency), while ``stat_frame_lock`` follows the lock state without
+that delay, so it leads the pixels by 4. When lock is lost during active
+video, ``disp_video`` still carries the video of the locked frame in the 4
+pixels sampled with ``stat_frame_lock`` already low and is 0 from the fifth.
+``disp_de``, ``disp_hsync`` and ``disp_vsync`` follow the raster, which runs
+on out of lock, and are not blanked. We blank by the raster position rather
+than by the status pin because those 4 pixels were fetched while the display
+was in lock, and the status pin, which the monitor reads untimed, needs no
+alignment with the pixels.
 
 Frame lock
 ~~~~~~~~~~

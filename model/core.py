@@ -112,6 +112,7 @@ class CoreModel:
         self.notes = []
         self.ambiguous = []
         self.distance_starts = []
+        self.lock_losses = []
 
     # EVENT QUEUE
     def post(self, time, kind, *data):
@@ -535,6 +536,7 @@ class CoreModel:
     def _lose_lock(self, time, reason):
         self.locked = False
         self.alarm(time, "loss of lock: " + reason)
+        self.lock_losses.append((time, reason, self.v, (time - self.line_start) / self.cycles(2)))
         if self.frame_record is not None and self.frame_record["lock_lost"] is None:
             self.frame_record["lock_lost"] = time
         if self.mode == "trim":

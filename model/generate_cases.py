@@ -11,7 +11,7 @@ from model.link import fc_header  # noqa: E402
 from model.scenario import (Scenario, raster_records, map_records, pixels_fixed,  # noqa: E402
                             record_words,
                             FLAG_WORKLOAD, FLAG_VSYNC_INTERVAL, FLAG_NEVER_LOCK,
-                            LINES_BEFORE_ACTIVE)
+                            LINES_BEFORE_ACTIVE, STRETCH_PIXELS)
 from model.link import LINK_PERIOD_NS, D  # noqa: E402
 from model.chip import CLOCK_LOSS_CYCLES  # noqa: E402
 
@@ -533,6 +533,32 @@ def run_lock_line0_lost():
     return scenario.simulate(end_after(scenario))
 
 
+# LOCK LOST DURING ACTIVE VIDEO
+# One frame period is stretched by about a quarter, so the display waits its
+# 64 pixels for the missing start time, starts the next frame in lock, and
+# then meets S near pixel 20 of display line 12, where lock is lost. The
+# SOFi3 gap stays within V_TOTAL + 16 lines, so video stays present.
+def run_lock_lost_active():
+    scenario = small_run("lock_lost_active", "a start time late by a quarter frame breaks lock "
+                         "during active video; disp_video is blanked from the fifth pixel after "
+                         "stat_frame_lock falls")
+    raster = scenario.raster
+    line_pixels = raster["h_total"]
+    period_pixels = raster["v_total"] * line_pixels + STRETCH_PIXELS
+    late_pixels = 12 * line_pixels + 20 + core.STRETCH_PIXELS - STRETCH_PIXELS
+    scenario.frame()
+    scenario.frame()
+    scenario.skip(late_pixels / period_pixels)
+    for _ in range(4):
+        scenario.frame()
+    scenario.simulate(end_after(scenario))
+    for variant, model in zip(("nominal", "early", "late"), scenario.run.models):
+        for time, reason, v, pixel in model.lock_losses:
+            scenario.details.append("%s: %s at display line %d, pixel %.0f"
+                                    % (variant, reason, v, pixel))
+    return scenario
+
+
 # DISTANCE CHECK AT THE FILL MARGIN
 # Video line 10 of one frame is sent late, and line 11 follows it at once. At
 # this raster the check fires from pixel 600 - 64 - 3 = 533 of display line
@@ -621,6 +647,7 @@ RUNS = {
     "video_drop": run_video_drop,
     "vlink_reset_compose": run_vlink_reset_compose,
     "lock_line0_lost": run_lock_line0_lost,
+    "lock_lost_active": run_lock_lost_active,
     "distance_trip": run_distance_trip,
     "distance_inside": run_distance_inside,
 }

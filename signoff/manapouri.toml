@@ -180,6 +180,7 @@ plusargs = [
   "+test=video_drop",
   "+test=vlink_reset_compose",
   "+test=lock_line0_lost",
+  "+test=lock_lost_active",
   "+test=distance_trip",
   "+test=distance_inside",
 ]

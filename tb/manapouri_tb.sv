@@ -12,6 +12,7 @@ module manapouri_tb;
   localparam int      RESET_PERIODS = 24;
   localparam realtime TIME_SLACK    = 0.0005;
   localparam int      SHOW_LIMIT    = 8;       // detail lines printed per check
+  localparam int      LOCK_LEAD     = 4;       // pixels by which stat_frame_lock leads disp_video
 
   // CHECK KINDS
   localparam int CHECK_PIXEL    = 0;
@@ -110,6 +111,7 @@ module manapouri_tb;
   bit      vsync_seen       = 1'b0;
   bit      lock_since_vsync = 1'b0;
   int      vsync_rise_pixel = 0;
+  bit [LOCK_LEAD-1:0] lock_history = '0; // stat_frame_lock at the last LOCK_LEAD pixels, newest in bit 0
 
   bit      frame_open        = 1'b0;
   bit      frame_locked      = 1'b0;
@@ -356,6 +358,7 @@ module manapouri_tb;
       prev_de          = 1'b0;
       prev_vsync       = 1'b0;
       lock_since_vsync = 1'b0;
+      lock_history     = '0;
       period_armed     = 1'b0;
       prev_hsync       = 1'b0;
       hsync_seen       = 1'b0;
@@ -519,8 +522,12 @@ module manapouri_tb;
       report(CHECK_UNKNOWN, "raster or status pins unknown at disp_clk");
 
     // VIDEO ZERO OUTSIDE DE AND LOCK
-    if ((!de || !lock) && disp_video !== 10'd0)
-      report(CHECK_ZERO, $sformatf("disp_video %0d with disp_de %b and stat_frame_lock %b", disp_video, de, lock));
+    // A pixel was reached in lock if stat_frame_lock was high LOCK_LEAD pixels before it
+    // (interface specification, Display raster).
+    if ((!de || !lock_history[LOCK_LEAD-1]) && disp_video !== 10'd0)
+      report(CHECK_ZERO, $sformatf("disp_video %0d with disp_de %b and stat_frame_lock %b %0d pixels before",
+                                   disp_video, de, lock_history[LOCK_LEAD-1], LOCK_LEAD));
+    lock_history = {lock_history[LOCK_LEAD-2:0], lock};
 
     // FRAME PERIOD IN LOCK
     if (vsync && !prev_vsync) begin
