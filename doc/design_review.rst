@@ -278,7 +278,7 @@ layout check that covers it.
        slot ahead of the link.
      - Each compositor event acts once, in the cycle in which it is raised,
        and never after the return.
-     - ``video_drop``, open until no event outlives its cycle
+     - ``video_drop``, which passes on the RTL
    * - F4
      - medium
      - No run lost video line 0 in lock (P1), and the distance check fired
