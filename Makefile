@@ -246,6 +246,25 @@ checks:
 	done; \
 	test $$failed -eq 0
 
+# HAND-OFF VIEWS
+# The views of one routed layout go to build/handoff/NAME. Another design, such as an ECO, names its own
+# layout and folder. The frozen layout is the default.
+HANDOFF_NAME ?= manapouri
+HANDOFF_LAYOUT ?= $(FINAL_LAYOUT)
+HANDOFF_DIR ?= build/handoff/$(HANDOFF_NAME)
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+PACKAGE_LEADS = 100
+PAD_COUNT = 96
+
+# $(call handoff_step,LOG,COMMAND): runs a step into its log and shows the log's end when it fails.
+handoff_step = $(2) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+
+$(HANDOFF_DIR)/pads.csv: $(HANDOFF_LAYOUT).def flow/pad_list.py
+	@mkdir -p $(HANDOFF_WORK)
+	$(call handoff_step,$(HANDOFF_WORK)/pads.log,python3 flow/pad_list.py --def $< --lef $(IO_LEF) --lef $(BONDPAD_LEF) \
+	  --bondpad $(IO_BONDPAD_NAME) --leads $(PACKAGE_LEADS) --pads $(PAD_COUNT) --out $@)
+	@cat $(HANDOFF_WORK)/pads.log
+
 # SIGN-OFF
 .PHONY: signoff-design signoff-early signoff
 signoff-design:
@@ -255,7 +274,8 @@ signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PLACED_DEF) --out build/signoff-early
 
 # The whole sign-off run and the project checks both run, whichever fails, and either failure fails the target.
-signoff: $(FINAL_TARGET)
+# The run compares the committed pad list with the one built from the layout.
+signoff: $(FINAL_TARGET) $(HANDOFF_DIR)/pads.csv
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 -D layout=$(FINAL_LAYOUT) --out build/signoff-full || { echo "signoff: sign-off run FAIL"; failed=1; }; \
 	$(MAKE) --no-print-directory checks || { echo "signoff: project checks FAIL"; failed=1; }; \

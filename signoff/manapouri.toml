@@ -108,6 +108,12 @@ driver = "sg13g2_buf_4"
 name = ["*.g_16ma.u_cell/pad", "*.g_4ma.u_cell/pad"]
 reason = "board loads of 10 pF on the display pins and 5 pF on the status and scan pins, within the output pads' delay tables"
 
+# HAND-OFF
+# The committed pad list must equal the one that the hand-off writes from the layout.
+[[rebuilt]]
+committed = "doc/pads.csv"
+built = "build/handoff/manapouri/pads.csv"
+
 # STRUCTURE
 [[allow]]
 what = "latch"
