@@ -248,22 +248,142 @@ checks:
 
 # HAND-OFF VIEWS
 # The views of one routed layout go to build/handoff/NAME. Another design, such as an ECO, names its own
-# layout and folder. The frozen layout is the default.
+# layout, folder and power check. The frozen layout is the default.
 HANDOFF_NAME ?= manapouri
 HANDOFF_LAYOUT ?= $(FINAL_LAYOUT)
 HANDOFF_DIR ?= build/handoff/$(HANDOFF_NAME)
+HANDOFF_POWER_TARGET ?= check-power
+HANDOFF_POWER_REPORT ?= build/checks/power/power.txt
 HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_TOP = $(DESIGN_NAME)
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_SDC = $(SDC_FUNC) $(SHIFT_SDC_FILE) $(SDC_PORTS)
+HANDOFF_NETLISTS = $(HANDOFF_DIR)/netlist/$(HANDOFF_NAME).v $(HANDOFF_DIR)/netlist/$(HANDOFF_NAME)_physical.v
+HANDOFF_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_%.lib)
+HANDOFF_SPEF = $(HANDOFF_DIR)/spef/$(HANDOFF_NAME).spef
+HANDOFF_CHECKS = $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/check_flat_%.txt) \
+                 $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/check_model_%.txt) \
+                 $(HANDOFF_WORK)/check_lef.txt $(HANDOFF_WORK)/check_gds.txt
 PACKAGE_LEADS = 100
 PAD_COUNT = 96
 
+# The views are read back by the open tools, not by the one that wrote them.
+VIEW_CHECK_RUN = $(OPENROAD) -threads $(NUM_CORES) -exit
+
 # $(call handoff_step,LOG,COMMAND): runs a step into its log and shows the log's end when it fails.
 handoff_step = $(2) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+
+$(HANDOFF_DIR)/$(HANDOFF_NAME).gds: $(HANDOFF_LAYOUT).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF_DIR)/pads.csv: $(HANDOFF_LAYOUT).def flow/pad_list.py
 	@mkdir -p $(HANDOFF_WORK)
 	$(call handoff_step,$(HANDOFF_WORK)/pads.log,python3 flow/pad_list.py --def $< --lef $(IO_LEF) --lef $(BONDPAD_LEF) \
 	  --bondpad $(IO_BONDPAD_NAME) --leads $(PACKAGE_LEADS) --pads $(PAD_COUNT) --out $@)
 	@cat $(HANDOFF_WORK)/pads.log
+
+# Flat timing reports and the SPEF come from the timing report of the layout, run in the hand-off folder.
+$(HANDOFF_WORK)/timing/summary.txt: $(HANDOFF_LAYOUT).odb $(HANDOFF_SDC) flow/timing_extract.tcl flow/timing_report.tcl \
+                                    scripts/timing_summary.py
+	$(MAKE) --no-print-directory timing-report TIMING_LAYOUT=$(HANDOFF_LAYOUT) TIMING_DIR=$(HANDOFF_WORK)/timing
+
+$(HANDOFF_DIR)/timing/summary.txt: $(HANDOFF_WORK)/timing/summary.txt
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(HANDOFF_WORK)/timing/slow $(HANDOFF_WORK)/timing/fast $< $(@D)/
+
+# One extraction with the kit's rules serves all three corners, as in the flat timing report.
+$(HANDOFF_SPEF): $(HANDOFF_WORK)/timing/summary.txt
+	@mkdir -p $(@D)
+	cp $(HANDOFF_WORK)/timing/routed.spef $@
+
+$(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(HANDOFF_NETLISTS) &: $(HANDOFF_LAYOUT).odb flow/handoff_views.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	$(call handoff_step,$(HANDOFF_WORK)/views.log,HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_NAME=$(HANDOFF_NAME) $(PNR_RUN) flow/handoff_views.tcl)
+
+# The models are written from the functional constraints without the board's driving cells.
+$(HANDOFF_WORK)/model/$(notdir $(SDC_FUNC)): $(SDC_FUNC) $(SDC_PORTS)
+	@mkdir -p $(@D)
+	for file in $^; do grep -v '^set_driving_cell' $$file > $(@D)/$$(basename $$file); done
+	! grep -n 'set_driving_cell' $(@D)/*.sdc
+
+$(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_%.lib: $(HANDOFF_WORK)/model/$(notdir $(SDC_FUNC)) $(HANDOFF_SPEF) flow/handoff_model.tcl
+	@mkdir -p $(@D)
+	@test -n "$(TIMING_LIBS_$*)" || { echo "handoff: no Liberty for corner $*" >&2; exit 1; }
+	$(call handoff_step,$(HANDOFF_WORK)/model_$*.log,HANDOFF_LIB_FILES="$(TIMING_LIBS_$*)" \
+	  HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_MODEL_SDC=$< HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	  HANDOFF_LIBRARY=$(HANDOFF_NAME)_$* HANDOFF_MODEL=$@ $(PNR_RUN) flow/handoff_model.tcl)
+
+# CHECKS OF THE VIEWS
+# Each corner is timed again from the delivered netlist, SDC and SPEF, and from the delivered model in a test
+# top, and both must give the flat report's slacks. The LEF must hold the die and the pad list's bond pads.
+$(HANDOFF_WORK)/check_flat_%.txt: $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_SDC:constraints/%=$(HANDOFF_DIR)/sdc/%) \
+                                  flow/handoff_check_flat.tcl
+	$(call handoff_step,$@.log,HANDOFF_CORNER=$* HANDOFF_LIB_FILES="$(TIMING_LIBS_$*)" \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/$(HANDOFF_NAME)_physical.v HANDOFF_TOP=$(HANDOFF_TOP) \
+	  HANDOFF_FUNC_SDC=$(HANDOFF_DIR)/sdc/$(notdir $(SDC_FUNC)) HANDOFF_SHIFT_SDC=$(HANDOFF_DIR)/sdc/$(notdir $(SHIFT_SDC_FILE)) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_FIGURES=$(HANDOFF_WORK)/timing/$*/figures.txt $(STA) flow/handoff_check_flat.tcl)
+	grep -h '^check\|check .*: pass' $@.log > $@
+
+$(HANDOFF_WORK)/check_model_%.txt: $(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_%.lib $(HANDOFF_NETLISTS) \
+                                   $(HANDOFF_SDC:constraints/%=$(HANDOFF_DIR)/sdc/%) flow/handoff_check_model.tcl
+	$(call handoff_step,$@.log,HANDOFF_CORNER=$* HANDOFF_LIB_FILES="$(TIMING_LIBS_$*)" HANDOFF_MODEL=$< \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/$(HANDOFF_NAME).v HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_WORK=$(HANDOFF_WORK) \
+	  HANDOFF_FUNC_SDC=$(HANDOFF_DIR)/sdc/$(notdir $(SDC_FUNC)) HANDOFF_FIGURES=$(HANDOFF_WORK)/timing/$*/figures.txt \
+	  $(STA) flow/handoff_check_model.tcl)
+	grep -h '^check\|^value\|check .*: pass' $@.log > $@
+
+$(HANDOFF_WORK)/check_lef.txt: $(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(HANDOFF_DIR)/pads.csv flow/handoff_check_lef.tcl
+	$(call handoff_step,$@.log,HANDOFF_LEF=$< HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_PADS=$(HANDOFF_DIR)/pads.csv \
+	  HANDOFF_DEF=$(HANDOFF_LAYOUT).def $(VIEW_CHECK_RUN) flow/handoff_check_lef.tcl)
+	grep -h '^check\|check: pass' $@.log > $@
+
+$(HANDOFF_WORK)/check_gds.txt: $(HANDOFF_DIR)/$(HANDOFF_NAME).gds flow/handoff_check_gds.py
+	cmp $< $(HANDOFF_LAYOUT).gds
+	$(call handoff_step,$@.log,$(KLAYOUT) -zz -r flow/handoff_check_gds.py -rd gds_file=$< -rd def_file=$(HANDOFF_LAYOUT).def \
+	  -rd top=$(HANDOFF_TOP))
+	grep -h '^check\|check: pass' $@.log > $@
+
+# POWER RATIO
+# A power check that ends on its ratio verdict, pass or FAIL, is collected with it, and the summary ends on it, so a
+# ratio over its limit does not hold back the views. A run that ends any other way, or leaves an old report, stops
+# the hand-off.
+$(HANDOFF_DIR)/power.txt: FORCE
+	@mkdir -p $(HANDOFF_WORK)
+	@touch $(HANDOFF_WORK)/power.start
+	@status=0; $(MAKE) --no-print-directory $(HANDOFF_POWER_TARGET) > $(HANDOFF_WORK)/power.log 2>&1 || status=$$?; \
+	if [ ! $(HANDOFF_POWER_REPORT) -nt $(HANDOFF_WORK)/power.start ]; then \
+	  tail -20 $(HANDOFF_WORK)/power.log; echo "handoff: $(HANDOFF_POWER_TARGET) wrote no new $(HANDOFF_POWER_REPORT)" >&2; exit 1; \
+	fi; \
+	verdict=$$(tail -1 $(HANDOFF_POWER_REPORT)); \
+	case "$$status:$$verdict" in \
+	  "0:power: pass"|[1-9]*:"power: FAIL, idle ratio"*) ;; \
+	  *) tail -20 $(HANDOFF_WORK)/power.log; echo "handoff: $(HANDOFF_POWER_TARGET) ended without a ratio verdict" >&2; exit 1;; \
+	esac
+	cp $(HANDOFF_POWER_REPORT) $@
+
+# SUMMARY
+HANDOFF_VIEWS = $(HANDOFF_DIR)/$(HANDOFF_NAME).gds $(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(HANDOFF_LIBS) $(HANDOFF_NETLISTS) \
+                $(HANDOFF_SPEF) $(HANDOFF_SDC:constraints/%=$(HANDOFF_DIR)/sdc/%) $(HANDOFF_DIR)/timing/summary.txt \
+                $(HANDOFF_DIR)/power.txt $(HANDOFF_DIR)/pads.csv
+
+$(HANDOFF_DIR)/summary.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+	@{ echo "hand-off views of $(HANDOFF_LAYOUT), $(HANDOFF_NAME)"; \
+	  for view in $(HANDOFF_VIEWS); do printf '%12d  %s\n' $$(stat -c %s $$view) $${view#$(HANDOFF_DIR)/}; done; \
+	  echo; cat $(HANDOFF_CHECKS); echo; \
+	  grep -h '^result:' $(HANDOFF_DIR)/timing/summary.txt; \
+	  grep -h '^standard-cell power:\|^idle ratio:' $(HANDOFF_DIR)/power.txt; \
+	  tail -1 $(HANDOFF_DIR)/power.txt; } > $@
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/summary.txt
+	@cat $<
 
 # SIGN-OFF
 .PHONY: signoff-design signoff-early signoff
