@@ -591,9 +591,12 @@ figures and the same 6.189 mW. Its main findings:
   inputs. Repair buffers take 0.41 mW, 0.23 mW of it in the coordinate
   engine's strobe fanout.
 
-The limit leaves room for about 3.3 mW against the r14 workload. Full load is
-being redefined at the production raster and will rise, so we plan for idle
-at 3.5 mW or less.
+The gating below also takes about 1.0 mW from the workload, mostly through
+the frame gates between line frames, so full load falls to about 21.3 mW and
+the limit to 3.195 mW. A production raster does not restore it. Every raster
+at 57.6 MHz and 60 Hz has the same pixel and line-frame work per second, and
+only the small line-rate work grows. We therefore plan for idle at 3.0 mW or
+less, with idle and full load measured on the same changed netlist.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -708,10 +711,13 @@ The SOF is first seen two edges before the first gated stage needs it, and
 the gate needs one, so it opens one edge early. The enable comes from the same
 decoded group as the parser's input, so the alignment offset delays both alike.
 The raw group holding the first bit of the K28.5 is captured at edge A-3 at
-every offset. At offset 0 it holds the whole aligned group, and at offsets 1
-to 19 the group ends in the next raw group, which is in ``group_previous`` in
-the same cycle. Word phase does not enter either, because a group with K28.5
-in character 0 always starts a word. These are the cases that do touch the
+every offset. At offset 0 it holds the whole aligned group. At offsets 1 to 19
+the group ends in the next raw group, captured at A-2. In the cycle after A-2
+the capture register holds that later raw group and ``group_previous`` holds
+the one captured at A-3, and in the cycle that ends at A the two have moved on
+to ``group_previous`` and ``group_oldest``, where the decoders take them. Word
+phase does not enter either, because a group with K28.5 in character 0 always
+starts a word. These are the cases that do touch the
 opening:
 
 * An SOF whose K28.5 is the third comma of acquisition is passed on by
@@ -749,7 +755,10 @@ The gate closes at X+2 after every kind of frame end:
 
 The bytes into ``crc32_step`` are ANDed with ``frame_clock``, so the CRC tree
 no longer follows the Idle words. The CRC register loads only while
-``frame_clock`` is high, so nothing else changes.
+``frame_clock`` is high, so nothing else changes. The 16 AND gates are
+instances of a small isolation wrapper at the output of ``group_bytes``, kept
+through synthesis (dont_touch). Left as plain logic, the AND could be moved
+behind the XOR trees to their outputs, where it would save nothing.
 
 Core clock branches
 ^^^^^^^^^^^^^^^^^^^
@@ -792,11 +801,18 @@ builder balances the branches at their gates and not at the leaves.
    * - ``u_always_gate``
      - tied high
      - everything else on core_clk, and the gates below
-     - about 100
+     - about 80
    * - ``u_regq.u_read_gate``, below the always-on gate
      - ``rd_valid``, or a read-side reset hold
      - ``read_pointer``, ``read_gray``
      - 8
+   * - ``u_regs.u_control_gate``, below the always-on gate
+     - ``fifo_valid``, ``replaying``, ``apply`` with ``list_sealed``,
+       ``slink_hold``, ``write_valid``, ``alarm_event``, either restart
+       bit, or the register file's reset hold
+     - ``list_count``, ``list_sealed``, ``list_overflow``, ``replaying``,
+       ``replay_index``, ``alarm_event``, ``write_valid``, the restart bits
+     - 18
    * - six register file gates, below the always-on gate
      - unchanged
      - register groups and the pending list
@@ -818,9 +834,18 @@ once a line.
 The always-on gate keeps all synchronizers and reset synchronizers, the
 activity and hold logic of the clock and reset unit, the monitors' edge
 detectors and ``error_event``, the line strobes, ``pixel_phase``,
-``pixel_step``, ``eval_start``, the register file's list control, the status
-flops and the divider. One reset hold flop on the always-on branch, set by the
-core reset, serves the four new gates at the root. The monitors' registers also take
+``pixel_step``, ``eval_start``, the status flops, the divider and the reset
+hold of the register file. One reset hold flop on the always-on branch, set by the
+core reset, serves the four new gates at the root.
+
+The register file's list control takes a gate of its own below the always-on
+gate. Its 18 registers change only while a FIFO entry waits, during a replay,
+on ``apply`` with a sealed list, under ``slink_hold``, or on the edge after one
+of its pulses (``write_valid``, ``alarm_event`` and the restart bits), which
+clears it. The gate's enable is the OR of these conditions and the register
+file's reset hold, which stays on the always-on branch, so that it is cleared
+by a clock edge at power-up. In idle no entry arrives and the gate stays
+closed. The monitors' registers also take
 the link read resets, which ``rst_n`` asserts as well, so the hold covers
 power-up. A link restart is a real edge of the reset net and needs no clock.
 
@@ -834,7 +859,12 @@ Two sets of strobes into gated logic are held still while that logic's clock
 is off. ``pixel_step``, ``line_load`` and ``eval_start`` reach the coordinate
 engine ANDed with ``video_present``, the enable of its gate. The engine only
 sees an edge when ``video_present`` was high in the cycle before it, so it
-reads the same values as now.
+reads the same values as now. As for the CRC bytes, the three AND gates are
+instances of the isolation wrapper, kept through synthesis, at the outputs of
+the strobe flops. Left to synthesis, ``video_present`` would be folded into
+each of the 608 enable cones, and ``pixel_step`` and ``line_load`` would go
+on toggling all 608 loads. The idle run of the power check holds the outputs
+of all 35 isolation gates (16 a link and 3 strobes) to no toggle.
 
 Insertion and skew of the branches
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -874,17 +904,36 @@ the limit.
 
 The always-on branch gets at most 45 clock buffers, with no single-fanout
 string longer than four buffers below its gate (r14 had 135 and strings of up
-to seven). The falling-edge divider hangs on the always-on branch and is still
-reported apart. Its insertion and that of the pad registers on the pixel
-branch may each move by at most 0.5 ns from r14, which keeps the display
-outputs inside their window (r14 setup and hold slack 3.757 and 1.114 ns at
-slow).
+to seven).
+
+The falling-edge divider hangs on the always-on branch and is still reported
+apart. We count it as rising-edge-equivalent insertion, its latency from the
+falling edge at the pad input less the pad's extra delay for a falling edge,
+so that it can be compared with the rising-edge sinks. In r14 that is
+1.996 ns, and the 13 pad registers of the display outputs lie at 2.172 to
+2.358 ns, 0.176 to 0.362 ns after it. The display output hold and setup
+depend on this difference and not on either insertion alone. Bounds of 0.5 ns
+on each, moving in opposite directions, would leave only 0.114 ns of the
+1.114 ns output hold at slow, before OCV on the parts of the two clock paths
+that are not shared. Both are therefore held inside the window of 1.95 to
+2.45 ns, and the difference between each pad register and the divider is
+held within 0.25 ns of r14's, that is -0.074 to 0.612 ns. Output hold and
+setup of the display ports are checked again at slow and fast on the routed
+layout.
 
 On each link the free-running branch brings the clock to the 20 capture
-flops no later than in r14, 1.12 to 1.18 ns after the link clock's pad input
-(see below). The frame gate's clock pin is at most 0.45 ns from the pad, and
-the gated sinks lie within 0.3 ns of the free-running sinks that they exchange
-data with. There is no insertion limit on the link clocks.
+flops no later than in r14, at most 1.20 ns after the link clock's pad input
+(1.12 to 1.19 ns in r14, see below). Each frame gate is placed beside its
+clock pad by the placement script, as the root gates are beside the core_clk
+pad, and its clock pin is budgeted at 0.65 ns from the pad input, as theirs
+are. Below the pin the gate takes about 0.25 ns at slow and the tree to about
+190 sinks three or four buffers of about 0.11 ns, so the gated sinks arrive
+at about 1.35 ns at most. The free-running sinks that exchange data with them
+(the word assembly, frame state and decoded group into the parser, the
+parser's pulses and records into the buffer and FIFO write sides) arrive at
+1.12 to 1.20 ns in r14. We hold every gated sink within 0.3 ns of the range
+of the free-running sinks of its link, which keeps hold repair between the
+two branches small. There is no insertion limit on the link clocks.
 
 Cells that toggle in idle
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -921,8 +970,12 @@ hold:
 * The insertion window of each root, the clock pin of each gate and the
   buffers of the always-on branch, against the budgets above. Insertion and
   skew over all sinks are held to the limits as now.
+* The divider's rising-edge-equivalent insertion, in the same window, and
+  its difference to each pad register of the display outputs.
 * On each link clock, the sinks behind the frame gate and on the
-  free-running branch, and the insertion of the 20 capture flops.
+  free-running branch, the clock pin of the frame gate, the insertion of the
+  20 capture flops and the window of the gated sinks against the
+  free-running ones.
 
 .. list-table:: Sinks per root, from the r14 netlist
    :header-rows: 1
@@ -950,10 +1003,13 @@ hold:
      - 12
    * - core_clk
      - always-on gate
-     - about 100 flops, 7 gates, and the divider on the falling edge
+     - about 80 flops, 8 gates, and the divider on the falling edge
    * - core_clk
      - register FIFO read gate
      - 8
+   * - core_clk
+     - register file list-control gate
+     - 18
    * - core_clk
      - register file gates
      - 992, 384, 384, 170, 100, 31
@@ -972,8 +1028,7 @@ hold:
 
 The counts of the changed netlist replace these once it is synthesized. The
 clock tree stage fixes every gate of the clock and reset unit at the root,
-eight instead of three. The frame gates are placed by the placer near their
-loads.
+eight instead of three, and each frame gate beside its link clock pad.
 
 Tests
 ^^^^^
@@ -989,17 +1044,23 @@ reach each case are:
    * - frame gates
      - ``gate_start``, ``gate_phases``, ``gate_reset``, ``link_errors``,
        ``vlink_restart``, ``slink_clock_stop``, ``registers``, the frame
-       gate probe, the scan check
+       gate probe, the gating check, the scan check
    * - pixel and always-on gates
-     - every run (raster, output timing and pixels), ``reset``
+     - every run (raster, output timing and pixels), ``reset``, the gating
+       check
    * - timer gate
-     - ``relock``, ``skew_lead``, every locked run
+     - ``relock``, ``skew_lead``, every locked run, the gating check
    * - monitor gates
-     - ``link_absence``, ``slink_restart``, ``idle``
+     - ``link_absence``, ``slink_restart``, ``idle``, the gating check
    * - register FIFO read gate
-     - ``registers``, ``slink_restart``, ``slink_clock_stop``
+     - ``registers``, ``slink_restart``, ``slink_clock_stop``, the gating
+       check
+   * - register file list-control gate
+     - ``registers``, ``slink_restart``, ``slink_clock_stop``, the gating
+       check
    * - strobe and CRC isolation
-     - every locked run, ``relock``, ``link_errors``
+     - every locked run, ``relock``, ``link_errors``, the idle run of the
+       power check
 
 ``gate_start`` sends each link's first SOFi3 right after the Idle words of
 acquisition, so that its K28.5 completes sync, and sends frames back to back
@@ -1008,8 +1069,23 @@ container and resumes the link at a new bit offset, so the frames start at
 every alignment offset across the run. ``gate_reset`` restarts each link once
 while its gate is closed and once while it is open. The frame gate probe runs
 these streams on the RTL and compares every edge of ``frame_clk`` with the
-enable above, computed from the receiver's own signals, so it checks both
-that no needed edge is missing and that the gate is closed between frames.
+enable above, computed from the receiver's own signals. It shows that the
+gate is closed between frames, but it cannot show that no needed edge is
+missing, because it checks the enable against itself. A Gray encoder that
+registered ``write_count`` one edge after ``line_commit``, for example, would
+lose its edge when the gate closes at X+2, and the crossing would arrive a
+line late while the probe still passed. The core gates have no probe at all.
+
+The gating check covers every new gate. Two copies of the RTL run each
+bench stream side by side, one as designed and one with the enables of all
+new gates forced high, and after every edge of each source clock the check
+compares every register behind a new gate in the two copies. On an edge that
+a gate withholds, a register of the first copy then keeps its value while its
+twin takes the next one, so a withheld edge that was needed shows up as a
+difference on that edge. The macro pins behind the frame gates are checked
+the same way through their write enables, which must be low on every edge
+that the gate withholds. The check must be seen to fail on an enable that
+closes one edge early.
 
 The scan check shifts the routed netlist's chains with all three clocks in
 phase. For the new gates it must hold that every flop behind a gate is a scan
@@ -1017,7 +1093,7 @@ flop on a chain, that its clock traces through the gate to its pad, so the
 chain's domain segments are right, and that each gate's test enable comes
 from the ``scan_en`` pad. A gate that follows its functional enable in shift
 would pass only the bits that happen to find it open. The check counts the
-gates of each clock pad against the expected numbers (15 on core_clk, 1 on
+gates of each clock pad against the expected numbers (16 on core_clk, 1 on
 vlink_clk and 2 on slink_clk after the change).
 
 Idle power budget
@@ -1060,8 +1136,9 @@ typical corner with extracted wires.
      - only the read-count synchronizers stay free-running
    * - monitors, resets, register file and FIFO, status
      - 0.746
-     - 0.59
-     - 24 monitor flops and 8 FIFO read flops behind gates
+     - 0.40
+     - 24 monitor flops, 8 FIFO read flops and 18 list-control flops behind
+       gates
    * - fillers and decap cells
      - 0.111
      - 0.11
@@ -1069,21 +1146,19 @@ typical corner with extracted wires.
    * - gated units and the gates themselves
      - 0.007
      - 0.02
-     - eight new gates at up to 1.7 uW each with their clock running
+     - nine new gates at up to 1.7 uW each with their clock running
    * - standard cells
      - 6.189
-     - 3.24
+     - 3.05
      -
 
-The least certain figure is the core_clk tree, which depends on where the
-tree builder puts its buffers. The change also takes about 1 mW from the
-workload, mostly through the frame gates between line frames, so against the
-r14 workload the ratio would still be about 15%. The plan therefore relies on
-the higher full load of the production raster, and keeps a reserve. The register
-file's list control (19 flops, 0.19 mW with its branch) can take a gate whose
-enable is a FIFO entry, a replay, a sealed list at ``apply``, ``slink_hold``,
-or one of its pulses (``write_valid``, ``alarm_event`` and the restart bits)
-still set.
+The sum is 0.05 mW over the target of 3.0 mW. The least certain figure is
+the core_clk tree, which depends on where the tree builder puts its buffers,
+and it is also the one with room left: the 55 single-fanout buffers of r14
+alone took 0.44 mW. The target therefore rests on the always-on branch
+meeting its buffer budget. Against the changed workload of about 21.3 mW,
+3.0 mW is 14.1%, and the ratio is judged with idle and full load measured on
+the same changed netlist, not against a higher full load.
 
 Timing budgets
 --------------
