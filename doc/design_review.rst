@@ -4,7 +4,9 @@ Manapouri-CMP design review
 The plan went through two reviews, in which concrete cases were worked
 through it and its budgets recomputed. Rows R1 to R13 come from the first and
 S1 to S4 from the second. Rows P1 to P4 are faults that we found ourselves
-while deriving the plan's margins. Each row names the case that fails, how severe it
+while deriving the plan's margins. Rows G1 to G6 come from a review of the
+changed clocking and gating, in which concrete cases were worked through it
+in the same way. Each row names the case that fails, how severe it
 is, what the plan now does about it (or why nothing), and the testbench run or
 layout check that covers it.
 
@@ -217,3 +219,65 @@ layout check that covers it.
        is written without an alarm. This stays listed as a weakness of the
        check.
      - not covered
+   * - G1
+     - high
+     - The idle budget of 3.24 mW missed 15% against the changed workload.
+       The gating takes about 1.0 mW from full load, which leaves 21.3 mW
+       and a limit of 3.195 mW. The plan relied on the production raster to
+       raise full load, but every raster at 57.6 MHz and 60 Hz has the same
+       pixel and line-frame work per second, and only line-rate work grows.
+     - The register file's list control gets its own gate (18 flops, about
+       0.19 mW with its branch). Idle is targeted at 3.0 mW or less, with
+       idle and full load measured on the same changed netlist, and no
+       higher full load is assumed.
+     - not yet covered
+   * - G2
+     - medium
+     - The frame gate probe compared ``frame_clk`` with the enable recomputed
+       from the receiver's signals, which cannot show a missing edge. A Gray
+       encoder registering ``write_count`` one edge after ``line_commit``
+       would lose its edge when the gate closes at X+2, and the crossing
+       would arrive a line late. The core gates had no probe.
+     - A lockstep check runs every bench stream on the RTL as designed and
+       on a copy with the enables of all new gates forced high, and compares
+       every register behind a new gate after each edge of its source clock,
+       and the macro write enables behind the frame gates. It is listed for
+       each gate in the plan's tests, and must be seen to fail on an enable
+       that closes one edge early.
+     - not yet covered
+   * - G3
+     - medium
+     - Nothing kept the strobe and CRC isolation in place. Synthesis could
+       fold ``video_present`` into each of the 608 enable cones, leaving
+       ``pixel_step`` and ``line_load`` toggling 608 loads, and could move
+       the CRC AND to the outputs of the XOR trees.
+     - Each AND is an instance of an isolation wrapper at the strobe or byte
+       source, kept through synthesis (dont_touch). The idle run checks that
+       the outputs of these cells do not toggle.
+     - not yet covered
+   * - G4
+     - low
+     - The frame gate's clock pin budget of 0.45 ns was about the delay of
+       the link clock pad alone, and the gate was left to the placer.
+     - Each frame gate is placed beside its clock pad by script, as the
+       root gates are, with its pin budgeted at 0.65 ns. The window of the
+       gated sinks against the free-running sinks is derived from that.
+     - not yet covered
+   * - G5
+     - low
+     - The bounds on the display outputs and the divider were loose. Each
+       could move by 0.5 ns, and opposite moves would leave 0.114 ns of the
+       1.114 ns output hold at slow, before OCV on the paths that are not
+       shared. The divider was not bounded against the 3.5 ns limit.
+     - Both are held at 1.95 to 2.45 ns, the divider as rising-edge
+       equivalent insertion, and their difference within 0.25 ns of r14's.
+       Output hold is checked again at slow and fast.
+     - not yet covered
+   * - G6
+     - low
+     - The sentence on the alignment offset had the raw groups reversed. In
+       the cycle after A-2 the capture register holds the later raw group,
+       and ``group_previous`` holds the one captured at A-3.
+     - The sentence is corrected and follows the two groups on to the
+       decoders.
+     - plan text, no test
