@@ -35,6 +35,11 @@ read_sdc $sdc
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ sg13g2_IOPad*}]
 set_dont_touch [get_cells -hierarchical g_scan_out*u_gate]
 
+# The isolation gates must stay where the RTL puts them, at the strobe and byte sources, or their enable can be
+# folded into the logic behind them. The always-on clock gate has its enable tied high and would be removed.
+set_dont_touch [get_cells -hierarchical *_isolation.g_bit*u_cell]
+set_dont_touch [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1}]
+
 synthesize -stages $out/hints
 
 # RESULTS
