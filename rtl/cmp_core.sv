@@ -87,6 +87,7 @@ module cmp_core #(
   );
 
   // VIDEO LINK
+  logic        vrx_frame_clk;
   logic        vrx_line_begin;
   logic [9:0]  vrx_line_number;
   logic        vrx_line_frame_start;
@@ -102,7 +103,9 @@ module cmp_core #(
   link_rx u_vrx (
     .clk              (vlink_clk),
     .rst_n            (rst_vlink_n),
+    .scan_en          (scan_en),
     .data             (vlink_data),
+    .frame_clk        (vrx_frame_clk),
     .line_begin       (vrx_line_begin),
     .line_number      (vrx_line_number),
     .line_frame_start (vrx_line_frame_start),
@@ -129,6 +132,7 @@ module cmp_core #(
 
   elastic_buf u_vbuf (
     .wr_clk           (vlink_clk),
+    .wr_frame_clk     (vrx_frame_clk),
     .wr_rst_n         (rst_vlink_n),
     .line_begin       (vrx_line_begin),
     .line_number      (vrx_line_number),
@@ -173,6 +177,7 @@ module cmp_core #(
   assign video_present = vlink_frames_present & ~vlink_clock_lost;
 
   // SYMBOLOGY LINK
+  logic        srx_frame_clk;
   logic        srx_line_begin;
   logic [9:0]  srx_line_number;
   logic        srx_line_frame_start;
@@ -192,7 +197,9 @@ module cmp_core #(
   link_rx u_srx (
     .clk              (slink_clk),
     .rst_n            (rst_slink_n),
+    .scan_en          (scan_en),
     .data             (slink_data),
+    .frame_clk        (srx_frame_clk),
     .line_begin       (srx_line_begin),
     .line_number      (srx_line_number),
     .line_frame_start (srx_line_frame_start),
@@ -219,6 +226,7 @@ module cmp_core #(
 
   elastic_buf u_sbuf (
     .wr_clk           (slink_clk),
+    .wr_frame_clk     (srx_frame_clk),
     .wr_rst_n         (rst_slink_n),
     .line_begin       (srx_line_begin),
     .line_number      (srx_line_number),

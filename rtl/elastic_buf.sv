@@ -1,6 +1,7 @@
 // Four-line elastic buffer from a link clock to the core clock.
 module elastic_buf (
   input  logic        wr_clk,
+  input  logic        wr_frame_clk,      // wr_clk, running only in and just after a frame
   input  logic        wr_rst_n,
   input  logic        line_begin,
   input  logic [9:0]  line_number,
@@ -37,7 +38,7 @@ module elastic_buf (
   assign buffer_full      = (write_gray == (read_gray_wr ^ 3'b110));
   assign write_count_next = write_count + 3'd1;
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+  always_ff @(posedge wr_frame_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       write_count     <= 3'd0;
       write_gray      <= 3'd0;
@@ -70,7 +71,7 @@ module elastic_buf (
   logic [3:0][9:0]  tag_line;
   logic [3:0][8:0]  tag_length;
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+  always_ff @(posedge wr_frame_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       tag_frame_start <= '0;
       tag_line        <= '0;
@@ -98,7 +99,7 @@ module elastic_buf (
   assign read_address  = {read_slot[0], rd_word};
 
   sram_2p_512x32 u_mem0 (
-    .a_clk    (wr_clk),
+    .a_clk    (wr_frame_clk),
     .a_enable (write_enable & ~write_slot[1]),
     .a_addr   (write_address),
     .a_din    (word),
@@ -109,7 +110,7 @@ module elastic_buf (
   );
 
   sram_2p_512x32 u_mem1 (
-    .a_clk    (wr_clk),
+    .a_clk    (wr_frame_clk),
     .a_enable (write_enable & write_slot[1]),
     .a_addr   (write_address),
     .a_din    (word),

@@ -2,7 +2,9 @@
 module link_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [19:0] data,
+  output logic        frame_clk,
 
   output logic        line_begin,
   output logic [9:0]  line_number,
@@ -264,9 +266,45 @@ module link_rx (
   assign in_frame  = (frame_state == FRAME_ACTIVE);
   assign lines_out = frame_lines & sofi3_seen;
 
+  // FRAME CLOCK
+  // The gate opens one edge ahead of the first gated stage and closes two edges after the
+  // frame ends, so the pulses registered at the end still clear.
+  logic frame_clock;
+  logic sof_ahead;
+  logic sof_start;
+
+  assign sof_ahead = ((sync_state == SYNC_LOCKED) | acquire_done) & ~group_error
+                   & idle_comma & ~k1 & (byte1 == 8'hB5);
+  assign sof_start = start_group & (group_bytes[7:0] == 8'hB5);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      frame_clock <= 1'b1;
+    else
+      frame_clock <= sof_ahead | sof_start | (ordered_done & is_sof) | in_frame;
+  end
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_clock),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  // The bytes reach the CRC tree only inside a frame, where the register loads.
+  logic [15:0] crc_bytes;
+
+  isolation_and #(
+    .WIDTH (16)
+  ) u_crc_isolation (
+    .data   (group_bytes),
+    .enable (frame_clock),
+    .held   (crc_bytes)
+  );
+
   crc32_step u_crc (
     .crc_in  (crc),
-    .bytes   (group_bytes),
+    .bytes   (crc_bytes),
     .crc_out (crc_next)
   );
 
@@ -330,18 +368,8 @@ module link_rx (
       half_ordered   <= 1'b0;
       half_bytes     <= '0;
       frame_state    <= FRAME_IDLE;
-      frame_lines    <= 1'b0;
-      frame_records  <= 1'b0;
       sofi3_seen     <= 1'b0;
       start_pending  <= 1'b0;
-      line_open      <= 1'b0;
-      word_count     <= 9'd0;
-      crc            <= '1;
-      held_word      <= '0;
-      sequence_ok    <= 1'b0;
-      line_number    <= 10'd0;
-      record_ok      <= 1'b0;
-      record_address <= 7'd0;
     end else begin
 
       // word halves
@@ -358,6 +386,53 @@ module link_rx (
         half_ordered <= 1'b0;
         half_bytes   <= group_bytes;
       end
+
+      // frame state
+      if (group_valid & group_lost) begin
+        frame_state   <= FRAME_IDLE;
+        sofi3_seen    <= 1'b0;
+        start_pending <= 1'b0;
+      end else if (group_valid & group_fault) begin
+        frame_state <= FRAME_SKIP;
+      end else if (ordered_cut) begin
+        frame_state <= FRAME_SKIP;
+      end else if (ordered_done) begin
+        if (is_sof) begin
+          frame_state   <= FRAME_ACTIVE;
+          if (is_sofi3) begin
+            sofi3_seen    <= 1'b1;
+            start_pending <= 1'b1;
+          end
+        end else if (is_eof | is_idle) begin
+          frame_state <= FRAME_IDLE;
+        end else begin
+          frame_state <= FRAME_SKIP;
+        end
+      end else if (data_group & (frame_state == FRAME_IDLE)) begin
+        frame_state <= FRAME_SKIP;
+      end else if ((header_done & ~sequence_ok) | payload_over) begin
+        frame_state <= FRAME_SKIP;
+      end
+
+      if (frame_end & frame_good & line_open)
+        start_pending <= 1'b0;
+    end
+  end
+
+  // FRAME CONTENTS
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_lines    <= 1'b0;
+      frame_records  <= 1'b0;
+      line_open      <= 1'b0;
+      word_count     <= 9'd0;
+      crc            <= '1;
+      held_word      <= '0;
+      sequence_ok    <= 1'b0;
+      line_number    <= 10'd0;
+      record_ok      <= 1'b0;
+      record_address <= 7'd0;
+    end else begin
 
       // data words of a frame
       if (data_group & in_frame)
@@ -378,35 +453,12 @@ module link_rx (
         end
       end
 
-      // frame state
-      if (group_valid & group_lost) begin
-        frame_state   <= FRAME_IDLE;
-        sofi3_seen    <= 1'b0;
-        start_pending <= 1'b0;
-      end else if (group_valid & group_fault) begin
-        frame_state <= FRAME_SKIP;
-      end else if (ordered_cut) begin
-        frame_state <= FRAME_SKIP;
-      end else if (ordered_done) begin
-        if (is_sof) begin
-          frame_state   <= FRAME_ACTIVE;
-          frame_lines   <= is_sofn3;
-          frame_records <= is_sofi3;
-          word_count    <= 9'd0;
-          crc           <= '1;
-          if (is_sofi3) begin
-            sofi3_seen    <= 1'b1;
-            start_pending <= 1'b1;
-          end
-        end else if (is_eof | is_idle) begin
-          frame_state <= FRAME_IDLE;
-        end else begin
-          frame_state <= FRAME_SKIP;
-        end
-      end else if (data_group & (frame_state == FRAME_IDLE)) begin
-        frame_state <= FRAME_SKIP;
-      end else if ((header_done & ~sequence_ok) | payload_over) begin
-        frame_state <= FRAME_SKIP;
+      // frame start, which no other case of the frame state can meet
+      if (ordered_done & is_sof) begin
+        frame_lines   <= is_sofn3;
+        frame_records <= is_sofi3;
+        word_count    <= 9'd0;
+        crc           <= '1;
       end
 
       // line bookkeeping
@@ -414,13 +466,11 @@ module link_rx (
         line_open <= 1'b1;
       else if (frame_drop | frame_end)
         line_open <= 1'b0;
-      if (frame_end & frame_good & line_open)
-        start_pending <= 1'b0;
     end
   end
 
   // LINE STREAM
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_begin       <= 1'b0;
       line_frame_start <= 1'b0;
@@ -446,7 +496,7 @@ module link_rx (
 
   assign record_end = frame_records & (frame_end | (frame_drop & ~(ordered_done & is_sofi3)));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_valid <= 1'b0;
       record_kind  <= RECORD_WRITE;
