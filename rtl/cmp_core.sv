@@ -47,6 +47,15 @@ module cmp_core #(
   logic clk_window;
   logic clk_comp;
   logic clk_coord;
+  logic clk_pixel;
+  logic clk_timer;
+  logic clk_vmon;
+  logic clk_smon;
+  logic clk_always;
+  logic pixel_enable;
+  logic timer_enable;
+  logic vmon_enable;
+  logic smon_enable;
   logic rst_core_n;
   logic rst_vlink_n;
   logic rst_slink_n;
@@ -70,11 +79,20 @@ module cmp_core #(
     .window_enable    (video_present),
     .comp_enable      (video_present),
     .coord_enable     (video_present),
+    .pixel_enable     (pixel_enable),
+    .timer_enable     (timer_enable),
+    .vmon_enable      (vmon_enable),
+    .smon_enable      (smon_enable),
     .vlink_restart    (vlink_restart),
     .slink_restart    (slink_restart),
     .clk_window       (clk_window),
     .clk_comp         (clk_comp),
     .clk_coord        (clk_coord),
+    .clk_pixel        (clk_pixel),
+    .clk_timer        (clk_timer),
+    .clk_vmon         (clk_vmon),
+    .clk_smon         (clk_smon),
+    .clk_always       (clk_always),
     .rst_core_n       (rst_core_n),
     .rst_vlink_n      (rst_vlink_n),
     .rst_slink_n      (rst_slink_n),
@@ -160,7 +178,8 @@ module cmp_core #(
   logic vlink_synced_core;
 
   link_monitor u_vmon (
-    .clk                (core_clk),
+    .clk                (clk_always),
+    .count_clk          (clk_vmon),
     .rst_n              (rst_vread_n),
     .error_toggle       (vrx_error_toggle),
     .overflow_toggle    (vbuf_overflow_toggle),
@@ -171,7 +190,8 @@ module cmp_core #(
     .v_total            (v_total),
     .error_event        (vlink_error_event),
     .frames_present     (vlink_frames_present),
-    .synced_core        (vlink_synced_core)
+    .synced_core        (vlink_synced_core),
+    .count_enable       (vmon_enable)
   );
 
   assign video_present = vlink_frames_present & ~vlink_clock_lost;
@@ -259,7 +279,7 @@ module cmp_core #(
     .wr_valid        (srx_record_valid),
     .wr_data         ({srx_record_kind, srx_record_data}),
     .overflow_toggle (regq_overflow_toggle),
-    .rd_clk          (core_clk),
+    .rd_clk          (clk_always),
     .rd_rst_n        (rst_sread_n),
     .rd_valid        (regq_valid),
     .rd_data         (regq_data),
@@ -272,7 +292,8 @@ module cmp_core #(
   logic symbology_present;
 
   link_monitor u_smon (
-    .clk                (core_clk),
+    .clk                (clk_always),
+    .count_clk          (clk_smon),
     .rst_n              (rst_sread_n),
     .error_toggle       (srx_error_toggle),
     .overflow_toggle    (sbuf_overflow_toggle),
@@ -283,7 +304,8 @@ module cmp_core #(
     .v_total            (v_total),
     .error_event        (slink_error_event),
     .frames_present     (slink_frames_present),
-    .synced_core        (slink_synced_core)
+    .synced_core        (slink_synced_core),
+    .count_enable       (smon_enable)
   );
 
   assign symbology_present = slink_frames_present & ~slink_clock_lost;
@@ -293,7 +315,7 @@ module cmp_core #(
   logic              register_alarm;
 
   reg_file u_regs (
-    .clk             (core_clk),
+    .clk             (clk_always),
     .rst_n           (rst_core_n),
     .scan_en         (scan_en),
     .fifo_valid      (regq_valid),
@@ -390,7 +412,9 @@ module cmp_core #(
   disp_timing #(
     .WINDOW_LINES (WINDOW_LINES)
   ) u_timing (
-    .clk            (core_clk),
+    .clk            (clk_always),
+    .clk_pixel      (clk_pixel),
+    .clk_timer      (clk_timer),
     .rst_n          (rst_core_n),
     .h_active       (h_active),
     .h_sync_start   (h_sync_start),
@@ -417,23 +441,39 @@ module cmp_core #(
     .early_hsync    (early_hsync),
     .early_vsync    (early_vsync),
     .pixel_phase    (pixel_phase),
+    .timer_enable   (timer_enable),
     .alarm_event    (timing_alarm)
   );
 
+  assign pixel_enable = pixel_phase;
+
   // COORDINATES, WINDOW AND FETCH
+  // The strobes into the coordinate engine are held low while its clock is off, so that they
+  // stop toggling the engine's enable logic.
+  logic        coord_eval_start;
+  logic        coord_line_load;
+  logic        coord_pixel_step;
   logic        coord_valid;
   logic [23:0] coord_u;
   logic [23:0] coord_v;
+
+  isolation_and #(
+    .WIDTH (3)
+  ) u_strobe_isolation (
+    .data   ({eval_start, line_load, pixel_step}),
+    .enable (video_present),
+    .held   ({coord_eval_start, coord_line_load, coord_pixel_step})
+  );
 
   coord_engine u_coord (
     .clk         (clk_coord),
     .rst_n       (rst_core_n),
     .coef_u      (coef_u),
     .coef_v      (coef_v),
-    .eval_start  (eval_start),
+    .eval_start  (coord_eval_start),
     .eval_line   (eval_line),
-    .line_load   (line_load),
-    .pixel_step  (pixel_step),
+    .line_load   (coord_line_load),
+    .pixel_step  (coord_pixel_step),
     .coord_valid (coord_valid),
     .coord_u     (coord_u),
     .coord_v     (coord_v)
@@ -495,7 +535,8 @@ module cmp_core #(
   );
 
   disp_out u_out (
-    .clk         (core_clk),
+    .clk         (clk_always),
+    .clk_pixel   (clk_pixel),
     .rst_n       (rst_core_n),
     .locked      (locked),
     .video_valid (video_valid),
@@ -513,7 +554,7 @@ module cmp_core #(
 
   // STATUS
   status u_status (
-    .clk                     (core_clk),
+    .clk                     (clk_always),
     .rst_n                   (rst_core_n),
     .frame_start             (display_frame_start),
     .vlink_error_event       (vlink_error_event),

@@ -1,6 +1,7 @@
 // Pad registers for the projector port and the forwarded pixel clock.
 module disp_out (
   input  logic       clk,
+  input  logic       clk_pixel,         // clk on the edges that end a cycle with pixel_phase high
   input  logic       rst_n,
 
   input  logic       locked,
@@ -26,7 +27,7 @@ module disp_out (
   logic [2:0] vsync_delay;
   logic [2:0] locked_delay;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_pixel or negedge rst_n) begin
     if (!rst_n) begin
       de_delay <= '0;
       hsync_delay <= '0;
@@ -43,7 +44,7 @@ module disp_out (
   // PAD REGISTERS
   // video_valid is high only for pixels issued with DE, so it also blanks the
   // video outside the active area.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_pixel or negedge rst_n) begin
     if (!rst_n) begin
       disp_video <= '0;
       disp_hsync <= 1'b0;

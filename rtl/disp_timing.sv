@@ -3,6 +3,8 @@ module disp_timing #(
   parameter int WINDOW_LINES = 32
 ) (
   input  logic        clk,
+  input  logic        clk_pixel,        // clk on the edges that end a cycle with pixel_phase high
+  input  logic        clk_timer,        // clk while the start timer or eval_line can change
   input  logic        rst_n,
 
   input  logic [10:0] h_active,
@@ -32,6 +34,7 @@ module disp_timing #(
   output logic        early_hsync,
   output logic        early_vsync,
   output logic        pixel_phase,
+  output logic        timer_enable,
   output logic        alarm_event
 );
 
@@ -61,7 +64,7 @@ module disp_timing #(
 
   assign start_due = start_timer == TIMER_BITS'(1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_timer or negedge rst_n) begin
     if (!rst_n) begin
       start_timer <= '0;
     end else if (frame_mark) begin
@@ -143,7 +146,7 @@ module disp_timing #(
 
   assign lock_lost = lock_state & ~lock_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_pixel or negedge rst_n) begin
     if (!rst_n) begin
       h <= '0;
       v <= '0;
@@ -166,7 +169,7 @@ module disp_timing #(
 
   assign active = (h < h_active) && (v < v_active);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_pixel or negedge rst_n) begin
     if (!rst_n) begin
       early_de <= 1'b0;
       early_hsync <= 1'b0;
@@ -207,15 +210,22 @@ module disp_timing #(
     if (!rst_n) begin
       pixel_step <= 1'b0;
       eval_start <= 1'b0;
-      eval_line <= '0;
     end else begin
       pixel_step <= ~advance & active;
       eval_start <= ~advance & (h == h_active);
-      if (~advance && h == h_active) begin
-        eval_line <= (line_after < {1'b0, v_active}) ? line_after[9:0] : 10'd0;
-      end
     end
   end
+
+  always_ff @(posedge clk_timer or negedge rst_n) begin
+    if (!rst_n) begin
+      eval_line <= '0;
+    end else if (~advance && h == h_active) begin
+      eval_line <= (line_after < {1'b0, v_active}) ? line_after[9:0] : 10'd0;
+    end
+  end
+
+  // TIMER GATE
+  assign timer_enable = frame_mark | (start_timer != '0) | (~advance & (h == h_active));
 
   // WRITER-TO-READER DISTANCE
   logic [9:0] display_line;

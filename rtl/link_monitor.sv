@@ -1,6 +1,7 @@
 // Core-side view of one link's status toggles and sync level.
 module link_monitor (
   input  logic       clk,
+  input  logic       count_clk,         // clk on a frame start or a display line start
   input  logic       rst_n,
   input  logic       error_toggle,
   input  logic       overflow_toggle,
@@ -11,7 +12,8 @@ module link_monitor (
   input  logic [9:0] v_total,
   output logic       error_event,
   output logic       frames_present,
-  output logic       synced_core
+  output logic       synced_core,
+  output logic       count_enable
 );
 
   // SYNCHRONIZERS
@@ -84,9 +86,10 @@ module link_monitor (
   logic [10:0] lines_without_sof;
   logic [10:0] line_limit;
 
-  assign line_limit = 11'(v_total) + 11'd16;
+  assign line_limit   = 11'(v_total) + 11'd16;
+  assign count_enable = sof_seen | line_start;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       frames_present    <= 1'b0;
       lines_without_sof <= 11'd0;

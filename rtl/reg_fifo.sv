@@ -74,14 +74,33 @@ module reg_fifo (
   end
 
   // READ SIDE
+  // The read pointer moves only while an entry waits. Its gate is also open while the read side
+  // is held in reset, as the entry gate is on the write side.
   logic [3:0] read_pointer;
   logic [3:0] read_gray;
   logic [3:0] write_gray_rd;          // write pointer seen on the read side
   logic [3:0] read_pointer_next;
+  logic       clk_read;
+  logic       read_hold;
 
   assign read_pointer_next = read_pointer + 4'd1;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      read_hold <= 1'b1;
+    end else begin
+      read_hold <= 1'b0;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (rd_clk),
+    .enable      (rd_valid | read_hold),
+    .test_enable (scan_en),
+    .gated_clk   (clk_read)
+  );
+
+  always_ff @(posedge clk_read or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       read_pointer <= 4'd0;
       read_gray    <= 4'd0;

@@ -59,8 +59,37 @@ module reg_file (
   assign entry_kind = fifo_data[32:31];
   assign replay_last = (6'(replay_index) + 6'd1 == list_count);
 
-  // LIST CONTROL
+  // GATE RELEASE AFTER RESET
+  // Every gate below is also open while reset is applied. A register behind a closed gate
+  // would otherwise miss a reset that arrives without an edge, as at power-up in two-state
+  // simulation.
+  logic reset_hold;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_hold <= 1'b1;
+    end else begin
+      reset_hold <= 1'b0;
+    end
+  end
+
+  // LIST CONTROL
+  // The control registers change only while an entry waits, in a replay, when a sealed list
+  // meets apply, under slink_hold, or on the edge that clears one of the pulses.
+  logic clk_control;
+  logic control_enable;
+
+  assign control_enable = fifo_valid | replaying | (apply & list_sealed) | slink_hold
+                        | write_valid | alarm_event | vlink_restart | slink_restart;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable | reset_hold),
+    .test_enable (scan_en),
+    .gated_clk   (clk_control)
+  );
+
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       list_count <= '0;
       list_sealed <= 1'b0;
@@ -133,20 +162,6 @@ module reg_file (
     end
   end
 
-  // GATE RELEASE AFTER RESET
-  // Every gate below is also open while reset is applied. A register behind a closed gate
-  // would otherwise miss a reset that arrives without an edge, as at power-up in two-state
-  // simulation.
-  logic reset_hold;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_hold <= 1'b1;
-    end else begin
-      reset_hold <= 1'b0;
-    end
-  end
-
   // LIST STORAGE
   // The list holds its value on a clock that runs only in a cycle that pops the FIFO. The
   // gate's enable is decoded from core-side state alone, because the FIFO word itself comes
@@ -182,7 +197,7 @@ module reg_file (
     .gated_clk   (clk_replay)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
@@ -245,7 +260,7 @@ module reg_file (
   );
 
   // RESTART PULSES
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       vlink_restart <= 1'b0;
       slink_restart <= 1'b0;
