@@ -78,6 +78,46 @@ foreach inst $members {
 puts [format "unit fence: %d registers and %d cells of their fan-in, %.0f um2, in %.1f %.1f %.1f %.1f" \
   $registers [expr {[llength $members] - $registers}] $area $x1 $y_min $x2 $y2]
 
+# ALWAYS-ON REGION
+# The core_clk registers of the units on the always-on branch, with their
+# fan-in, go into a second region east of the fence. The branch then reaches
+# them in one short subtree instead of following each unit to its pads.
+set members {}
+foreach cell [all_registers -clock core_clk -cells] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {[regexp "\[./\]([join $::env(ALWAYS_ON_UNITS) |])\[./\]" [$inst getName]] && ![info exists fence_seen($inst)]} {
+    lappend members $inst
+    set fence_seen($inst) 1
+  }
+}
+set registers [llength $members]
+foreach inst [lrange $members 0 end] {
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] != "NULL" && ![[$input getNet] isSpecial]
+        && [[$input getMTerm] getName] ni {CLK RESET_B SCE}} {
+      lappend members {*}[fanin_cells [$input getNet] fence_seen]
+    }
+  }
+}
+set area 0.0
+foreach inst $members {
+  set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+}
+set side [expr {sqrt($area / $::env(FENCE_DENSITY))}]
+set east_x1 [expr {min($x2, $x_max - $side)}]
+set east_x2 [expr {min($x_max, $east_x1 + $side)}]
+set east_y2 [expr {min($y_max, $y_min + $area / $::env(FENCE_DENSITY) / ($east_x2 - $east_x1))}]
+set region [odb::dbRegion_create $block always_on]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($east_x1 * $dbu)}] [expr {round($y_min * $dbu)}] \
+  [expr {round($east_x2 * $dbu)}] [expr {round($east_y2 * $dbu)}]
+set group [odb::dbGroup_create $region always_on]
+foreach inst $members {
+  $group addInst $inst
+}
+puts [format "always-on region: %d registers and %d cells of their fan-in, %.0f um2, in %.1f %.1f %.1f %.1f" \
+  $registers [expr {[llength $members] - $registers}] $area $east_x1 $y_min $east_x2 $east_y2]
+
 # The first placement only orders the scan chains, so it is not timing driven.
 global_placement -density $::env(PLACE_DENSITY)
 

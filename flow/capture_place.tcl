@@ -120,3 +120,47 @@ foreach macro [$block getInsts] {
   }
 }
 puts "pin-side capture: $placed_clusters clusters placed, $skipped_clusters pins without a free cluster"
+
+# FRAME GATES
+# Each link's frame gate goes on the legal site nearest its clock pad, as the
+# root gates of core_clk go beside theirs, so that the gated branch starts at
+# the pad and not wherever the placer would pull the gate among its loads.
+set core [$block getCoreArea]
+foreach port $::env(LINK_CLOCK_PORTS) {
+  set gates {}
+  foreach iterm [[core_net_of_port $block $port] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] == $::env(ROOT_GATE_CELL) && [string match $::env(FRAME_GATE_PATTERN) [$inst getName]]} {
+      lappend gates $inst
+    }
+  }
+  if {[llength $gates] != 1} {
+    error "expected one frame gate on the $port pad, found [llength $gates]"
+  }
+  set gate [lindex $gates 0]
+  set width [[$gate getMaster] getWidth]
+  set pad [[$block findInst [pad_of_port $block $port]] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - $width, [$pad xCenter] - $width / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax], [$pad yCenter]))}]
+  set best {}
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    if {[$area xMin] > $x || [$area xMax] < $x + $width} {
+      continue
+    }
+    set cost [expr {abs(([$area yMin] + [$area yMax]) / 2 - $y)}]
+    if {$best == {} || $cost < [lindex $best 0]} {
+      set best [list $cost $row]
+    }
+  }
+  if {$best == {}} {
+    error "no row takes the frame gate of $port"
+  }
+  set row [lindex $best 1]
+  set area [$row getBBox]
+  set site [[$row getSite] getWidth]
+  $gate setOrient [$row getOrient]
+  $gate setLocation [expr {[$area xMin] + ($x - [$area xMin]) / $site * $site}] [$area yMin]
+  $gate setPlacementStatus FIRM
+  puts [format "frame gate %s at %.2f %.2f" [$gate getName] {*}[lmap value [$gate getLocation] {expr {$value / double($dbu)}}]]
+}

@@ -41,6 +41,7 @@ export SBUF_GAP = 60
 export CHANNEL_MOUTH = 30
 export FENCE_UNITS = u_coord
 export FENCE_DENSITY = 0.55
+export ALWAYS_ON_UNITS = u_timing u_vmon u_smon u_status u_clk_rst
 
 # POWER GRID
 export PDN_RING_WIDTH = 10

@@ -87,7 +87,9 @@ export EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP
 # CLOCK TREE
 export ROOT_GATE_CELL = sg13g2_slgcp_1
 export ROOT_GATE_INSET = 10
-export ROOT_GATE_PATTERN = u_core.u_clk_rst.*
+export CLOCK_ROOTS = flow/clock_roots.tcl
+export LINK_CLOCK_PORTS = vlink_clk slink_clk
+export FRAME_GATE_PATTERN = *.u_frame_gate.*
 export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
@@ -126,20 +128,30 @@ $(ROUTE_STAGES): private PNR := taskset -c $(ROUTE_CPUS) $(PNR)
 
 # CLOCK TREE AND REPAIR
 $(PNR_DIR)/8_clock_tree.odb: $(PNR_DIR)/7_detail_place.odb flow/8_clock_tree.tcl flow/post_place.tcl $(PNR_HOOKS) $(SHIFT_SDC_FILE) \
-                              $(PLACE_CHECKS)
+                              $(PLACE_CHECKS) $(CLOCK_ROOTS)
 	$(call stage,8_clock_tree)
 
 # CLOCK TREE CHECK
-# Insertion and skew of core_clk from its pad at the slow corner, over the
-# rising-edge flops and the macro clock pins.
+# Sinks per root against the table of clock roots, branch windows, and insertion
+# and skew of core_clk from its pad at the slow corner over the rising-edge flops
+# and the macro clock pins.
 CLOCK_CHECK_STAGE ?= 10_detail_route
 export CLOCK_CHECK_STAGE
 export CLOCK_INSERTION_LIMIT ?= 3.5
 export CLOCK_SKEW_LIMIT ?= 0.6
 export CLOCK_MACRO_PINS = 12
+export CLOCK_BRANCH_WINDOW = 1.95 2.45
+export CLOCK_ALWAYS_ON_ROOT = u_core.u_clk_rst.u_always_gate.u_cell
+export CLOCK_ALWAYS_ON_BUFFERS = 45
+export CLOCK_STRING_MAX = 4
+# Display registers after the divider, r14's 0.176 to 0.362 ns with 0.25 ns either way.
+export CLOCK_DIVIDER_DIFFERENCE = -0.074 0.612
+export LINK_CAPTURE_FLOPS = 20
+export LINK_CAPTURE_MAX = 1.20
+export LINK_GATED_MARGIN = 0.3
 
 .PHONY: check-clock-tree
-check-clock-tree: $(PNR_DIR)/$(CLOCK_CHECK_STAGE).odb flow/check_clock_tree.tcl
+check-clock-tree: $(PNR_DIR)/$(CLOCK_CHECK_STAGE).odb flow/check_clock_tree.tcl $(CLOCK_ROOTS)
 	$(PNR_RUN) flow/check_clock_tree.tcl 2>&1 | tee $(PNR_DIR)/check_clock_tree_$(CLOCK_CHECK_STAGE).log | \
 	  grep -E "^(figure|core_clk|CHECK|clock tree|  early|  late|Error)"
 
