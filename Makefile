@@ -235,8 +235,46 @@ check-scan: build/checks/scan.f build/checks/routed.v
 	fi; \
 	test $$failed -eq 0
 
+# Every bench stream runs on the RTL beside a twin whose new clock gates are held open, and every register behind
+# such a gate must agree in both after each edge of its source clock. Two broken copies of the RTL come first, one
+# with the frame gate closing an edge early and one with the timer gate blind to frame_mark, and the check must
+# fail on each of them before the RTL as it stands is judged.
+GATING_BENCH = tests/gating_check_tb.sv
+GATING_CASES = $(notdir $(wildcard tests/cases/*))
+
+build/checks/gating/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(KIT_MODELS) $(RTL) $(wildcard tb/*.sv) $(GATING_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call gating_mutant,NAME,FILE,CASE,EDIT): a copy of the RTL with one sed edit, on which the check must fail.
+define gating_mutant
+	@rm -rf build/checks/gating/$(1) && mkdir -p build/checks/gating/$(1)
+	@cp $(RTL) build/checks/gating/$(1)/
+	@sed -i '$(4)' build/checks/gating/$(1)/$(2)
+	@if cmp -s rtl/$(2) build/checks/gating/$(1)/$(2); then echo "check-gating: the edit of $(1) matches nothing"; exit 1; fi
+	@printf '%s\n' $(KIT_MODELS) $(addprefix build/checks/gating/$(1)/,$(notdir $(RTL))) $(wildcard tb/*.sv) \
+	  $(GATING_BENCH) > build/checks/gating/$(1)/rtl.f
+	@$(call sim_run,build/checks/gating/$(1)/$(3).log,build/checks/gating/$(1)/rtl.f,gating_check_tb,+test=$(3)) || true
+	@if grep -q "GATING CHECK $(3): FAIL" build/checks/gating/$(1)/$(3).log; then echo "mutant $(1): caught on $(3)"; \
+	else echo "check-gating: mutant $(1) was not caught on $(3)"; exit 1; fi
+endef
+
+.PHONY: check-gating
+check-gating: build/checks/gating/rtl.f
+	$(call gating_mutant,frame_early,link_rx.sv,link_errors,s/| (ordered_done \& is_sof) | in_frame;/| (ordered_done \& is_sof) | (in_frame \& ~(frame_end | frame_drop));/)
+	$(call gating_mutant,timer_blind,disp_timing.sv,relock,s/assign timer_enable = frame_mark | /assign timer_enable = /)
+	@failed=0; \
+	for test in $(GATING_CASES); do \
+	  $(call sim_run,build/checks/gating/$$test.log,build/checks/gating/rtl.f,gating_check_tb,+test=$$test) || failed=1; \
+	  grep -h "GATING CHECK" build/checks/gating/$$test.log || { echo "check-gating: $$test gave no verdict"; failed=1; }; \
+	  grep -q "GATING CHECK $$test: pass" build/checks/gating/$$test.log || failed=1; \
+	done; \
+	test $$failed -eq 0
+
 # Every check runs even after a failure, and the target then fails.
-PROJECT_CHECKS = check-latency check-reset check-utilization check-clock-tree timing-report check-scan check-power
+PROJECT_CHECKS = check-gating check-latency check-reset check-utilization check-clock-tree timing-report check-scan \
+                 check-power
 
 .PHONY: checks
 checks:
@@ -263,8 +301,8 @@ signoff: $(FINAL_TARGET)
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = tools-check ci-signoff ci-layout equiv-placed signoff-early ci-floorplan check-latency check-reset \
-           check-utilization check-clock-tree timing-report check-scan
+CI_STEPS = tools-check ci-signoff check-gating ci-layout equiv-placed signoff-early ci-floorplan check-latency \
+           check-reset check-utilization check-clock-tree timing-report check-scan
 
 .PHONY: ci ci-signoff ci-place ci-layout ci-floorplan
 ci-signoff:
