@@ -191,6 +191,19 @@ check-power: build/checks/power/idle.vcd build/checks/power/workload.vcd $(PNR_D
 	  || { tail -40 build/checks/power/power.txt; exit 1; }
 	tail -4 build/checks/power/power.txt
 
+# The isolation gates at the coordinate strobes and the CRC bytes must hold their outputs still through the idle
+# dump of the power check.
+ISOLATION_CELLS = *_isolation.g_bit*.u_cell
+ISOLATION_COUNT = 35
+
+.PHONY: check-isolation
+check-isolation: build/checks/power/idle.vcd
+	POWER_LIBERTY="$(KIT_TYPICAL_LIBS)" POWER_NETLIST=build/checks/routed.v POWER_TOP=manapouri POWER_SDC=$(SDC_FUNC) \
+	  POWER_SCOPE=link_stream_tb/dut IDLE_VCD=build/checks/power/idle.vcd ISOLATION_CELLS="$(ISOLATION_CELLS)" \
+	  ISOLATION_COUNT=$(ISOLATION_COUNT) $(STA) scripts/isolation_idle.tcl > build/checks/power/isolation.txt 2>&1 \
+	  || { grep -v "^Warning" build/checks/power/isolation.txt | tail -20; exit 1; }
+	grep -v "^Warning" build/checks/power/isolation.txt | grep "^u_core\|isolation"
+
 # Standard cells and macros over the core area of the placed design, against the 53% starting target.
 UTILIZATION_MAX_PERCENT = 53
 UTILIZATION_LEFS = $(SC_LEF) $(IO_LEF) $(BONDPAD_LEF) $(MACRO_LEFS)
@@ -274,7 +287,7 @@ check-gating: build/checks/gating/rtl.f
 
 # Every check runs even after a failure, and the target then fails.
 PROJECT_CHECKS = check-gating check-latency check-reset check-utilization check-clock-tree timing-report check-scan \
-                 check-power
+                 check-power check-isolation
 
 .PHONY: checks
 checks:
@@ -302,7 +315,7 @@ signoff: $(FINAL_TARGET)
 # CONTINUOUS INTEGRATION
 CI_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = tools-check ci-signoff check-gating ci-layout equiv-placed signoff-early ci-floorplan check-latency \
-           check-reset check-utilization check-clock-tree timing-report check-scan
+           check-reset check-utilization check-clock-tree timing-report check-scan check-isolation
 
 .PHONY: ci ci-signoff ci-place ci-layout ci-floorplan
 ci-signoff:
