@@ -230,7 +230,9 @@ layout check that covers it.
        0.19 mW with its branch). Idle is targeted at 3.0 mW or less, with
        idle and full load measured on the same changed netlist, and no
        higher full load is assumed.
-     - not yet covered
+     - run g1, ``make check-power``: 3.387 mW idle against 19.876 mW full
+       load on the same layout, 17.0%, still failing. Full load fell by
+       2.42 mW, not 1.0 mW, so the limit is 2.98 mW
    * - G2
      - medium
      - The frame gate probe compared ``frame_clk`` with the enable recomputed
@@ -244,7 +246,9 @@ layout check that covers it.
        and the macro write enables behind the frame gates. It is listed for
        each gate in the plan's tests, and must be seen to fail on an enable
        that closes one edge early.
-     - not yet covered
+     - ``make check-gating``: all twelve streams pass, and each run fails
+       first on a frame gate closing an edge early and on a timer gate blind
+       to ``frame_mark``
    * - G3
      - medium
      - Nothing kept the strobe and CRC isolation in place. Synthesis could
@@ -254,7 +258,8 @@ layout check that covers it.
      - Each AND is an instance of an isolation wrapper at the strobe or byte
        source, kept through synthesis (dont_touch). The idle run checks that
        the outputs of these cells do not toggle.
-     - not yet covered
+     - ``make check-isolation``: none of the 35 isolation outputs toggles in
+       the idle dump of run g1, while 3 inputs of each wrapper do
    * - G4
      - low
      - The frame gate's clock pin budget of 0.45 ns was about the delay of
@@ -262,7 +267,9 @@ layout check that covers it.
      - Each frame gate is placed beside its clock pad by script, as the
        root gates are, with its pin budgeted at 0.65 ns. The window of the
        gated sinks against the free-running sinks is derived from that.
-     - not yet covered
+     - ``make check-clock-tree``, run g1: frame gate pins at 0.292 and
+       0.409 ns, gated sinks within the window; the capture flops miss
+       their 1.20 ns (1.219 and 1.352 ns)
    * - G5
      - low
      - The bounds on the display outputs and the divider were loose. Each
@@ -272,7 +279,9 @@ layout check that covers it.
      - Both are held at 1.95 to 2.45 ns, the divider as rising-edge
        equivalent insertion, and their difference within 0.25 ns of r14's.
        Output hold is checked again at slow and fast.
-     - not yet covered
+     - ``make check-clock-tree`` and ``make timing-report``, run g1: divider
+       at 1.980 ns, pad registers 0.085 to 0.206 ns after it; output hold
+       1.339 ns at slow and 1.943 ns at fast
    * - G6
      - low
      - The sentence on the alignment offset had the raw groups reversed. In
