@@ -204,6 +204,13 @@ clock's pad input::
    figure display_registers_ns 2.065 to 2.186 over 13, 0.085 to 0.206 after the divider
    Error: check_clock_tree.tcl, 405 8 clock tree checks failed
 
+The tree builder made 807 buffers for core_clk, 75 for vlink_clk and 122
+for slink_clk (979, 64 and 125 in r14). At the clock tree stage, before
+routing, the same check read insertion 2.509 ns and skew 0.516 ns and failed
+on nine window items: the coordinate, timer and monitor gates' pins, the
+coordinate and pixel sinks (to 2.509 and 2.467 ns), the FIFO read gate's pin
+(1.873 ns) and the capture flops of both links (1.267 and 1.391 ns).
+
 Every sink count matches the table of clock roots (4,129 rising-edge flops,
 1 falling-edge flop and 12 macro pins on core_clk) and every core_clk sink
 has a gate on its path. The failing items are the plan's windows:
