@@ -191,6 +191,19 @@ check-power: build/checks/power/idle.vcd build/checks/power/workload.vcd $(PNR_D
 	  || { tail -40 build/checks/power/power.txt; exit 1; }
 	tail -4 build/checks/power/power.txt
 
+# The isolation gates at the coordinate strobes and the CRC bytes must hold their outputs still through the idle
+# dump of the power check.
+ISOLATION_CELLS = *_isolation.g_bit*.u_cell
+ISOLATION_COUNT = 35
+
+.PHONY: check-isolation
+check-isolation: build/checks/power/idle.vcd
+	POWER_LIBERTY="$(KIT_TYPICAL_LIBS)" POWER_NETLIST=build/checks/routed.v POWER_TOP=manapouri POWER_SDC=$(SDC_FUNC) \
+	  POWER_SCOPE=link_stream_tb/dut IDLE_VCD=build/checks/power/idle.vcd ISOLATION_CELLS="$(ISOLATION_CELLS)" \
+	  ISOLATION_COUNT=$(ISOLATION_COUNT) $(STA) scripts/isolation_idle.tcl > build/checks/power/isolation.txt 2>&1 \
+	  || { grep -v "^Warning" build/checks/power/isolation.txt | tail -20; exit 1; }
+	grep -v "^Warning" build/checks/power/isolation.txt | grep "^u_core\|isolation"
+
 # Standard cells and macros over the core area of the placed design, against the 53% starting target.
 UTILIZATION_MAX_PERCENT = 53
 UTILIZATION_LEFS = $(SC_LEF) $(IO_LEF) $(BONDPAD_LEF) $(MACRO_LEFS)
@@ -208,7 +221,7 @@ check-utilization: $(PLACED_DEF)
 SCAN_PLAN = $(PNR_DIR)/scan_chains.json
 SCAN_ORDER = $(PNR_DIR)/scan_chains.tcl
 SCAN_BENCH = tests/scan_shift_tb.sv
-SCAN_CLOCK_GATES = core_clk=9 vlink_clk=0 slink_clk=1
+SCAN_CLOCK_GATES = core_clk=16 vlink_clk=1 slink_clk=2
 
 build/checks/scan.f: FORCE
 	@mkdir -p $(@D)
@@ -305,9 +318,46 @@ check-fourstate: build/checks/bench.f
 	done; \
 	test $$failed -eq 0
 
+# Every bench stream runs on the RTL beside a twin whose new clock gates are held open, and every register behind
+# such a gate must agree in both after each edge of its source clock. Two broken copies of the RTL come first, one
+# with the frame gate closing an edge early and one with the timer gate blind to frame_mark, and the check must
+# fail on each of them before the RTL as it stands is judged.
+GATING_BENCH = tests/gating_check_tb.sv
+GATING_CASES = $(notdir $(wildcard tests/cases/*))
+
+build/checks/gating/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(KIT_MODELS) $(RTL) $(wildcard tb/*.sv) $(GATING_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call gating_mutant,NAME,FILE,CASE,EDIT): a copy of the RTL with one sed edit, on which the check must fail.
+define gating_mutant
+	@rm -rf build/checks/gating/$(1) && mkdir -p build/checks/gating/$(1)
+	@cp $(RTL) build/checks/gating/$(1)/
+	@sed -i '$(4)' build/checks/gating/$(1)/$(2)
+	@if cmp -s rtl/$(2) build/checks/gating/$(1)/$(2); then echo "check-gating: the edit of $(1) matches nothing"; exit 1; fi
+	@printf '%s\n' $(KIT_MODELS) $(addprefix build/checks/gating/$(1)/,$(notdir $(RTL))) $(wildcard tb/*.sv) \
+	  $(GATING_BENCH) > build/checks/gating/$(1)/rtl.f
+	@$(call sim_run,build/checks/gating/$(1)/$(3).log,build/checks/gating/$(1)/rtl.f,gating_check_tb,+test=$(3)) || true
+	@if grep -q "GATING CHECK $(3): FAIL" build/checks/gating/$(1)/$(3).log; then echo "mutant $(1): caught on $(3)"; \
+	else echo "check-gating: mutant $(1) was not caught on $(3)"; exit 1; fi
+endef
+
+.PHONY: check-gating
+check-gating: build/checks/gating/rtl.f
+	$(call gating_mutant,frame_early,link_rx.sv,link_errors,s/| (ordered_done \& is_sof) | in_frame;/| (ordered_done \& is_sof) | (in_frame \& ~(frame_end | frame_drop));/)
+	$(call gating_mutant,timer_blind,disp_timing.sv,relock,s/assign timer_enable = frame_mark | /assign timer_enable = /)
+	@failed=0; \
+	for test in $(GATING_CASES); do \
+	  $(call sim_run,build/checks/gating/$$test.log,build/checks/gating/rtl.f,gating_check_tb,+test=$$test) || failed=1; \
+	  grep -h "GATING CHECK" build/checks/gating/$$test.log || { echo "check-gating: $$test gave no verdict"; failed=1; }; \
+	  grep -q "GATING CHECK $$test: pass" build/checks/gating/$$test.log || failed=1; \
+	done; \
+	test $$failed -eq 0
+
 # Every check runs even after a failure, and the target then fails.
-PROJECT_CHECKS = check-latency check-reset check-utilization check-clock-tree timing-report check-scan check-power \
-                 check-gate-runs check-link-gate check-fourstate
+PROJECT_CHECKS = check-gating check-latency check-reset check-utilization check-clock-tree timing-report check-scan \
+                 check-power check-isolation check-gate-runs check-link-gate check-fourstate
 
 .PHONY: checks
 checks:
@@ -474,8 +524,8 @@ signoff: $(FINAL_TARGET) $(HANDOFF_DIR)/pads.csv
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = tools-check ci-signoff ci-gate-runs ci-layout equiv-placed signoff-early ci-floorplan check-latency \
-           check-reset check-utilization check-clock-tree timing-report check-scan
+CI_STEPS = tools-check ci-signoff ci-gate-runs check-gating ci-layout equiv-placed signoff-early ci-floorplan \
+           check-latency check-reset check-utilization check-clock-tree timing-report check-scan check-isolation
 
 .PHONY: ci ci-signoff ci-place ci-layout ci-floorplan
 ci-signoff:

@@ -5,8 +5,10 @@ The plan went through two reviews, in which concrete cases were worked
 through it and its budgets recomputed. Rows R1 to R13 come from the first and
 S1 to S4 from the second. Rows P1 to P5 are faults that we found ourselves,
 P1 to P4 while deriving the plan's margins and P5 in the testbench runs
-written for the clock gating. Rows F1 to F6 are functional weaknesses that we
-settled after the RTL freeze, each with a run written first. Each row names the case that fails, how severe it
+written for the clock gating. Rows G1 to G6 come from a review of the
+changed clocking and gating, in which concrete cases were worked through it
+in the same way. Rows F1 to F6 are functional weaknesses that we settled
+after the RTL freeze, each with a run written first. Each row names the case that fails, how severe it
 is, what the plan now does about it (or why nothing), and the testbench run or
 layout check that covers it.
 
@@ -319,3 +321,74 @@ layout check that covers it.
        pixels before.
      - ``lock_lost_active``, which fails on the RTL with the earlier check (4
        pixels) and on a copy of the RTL that blanks a pixel later
+   * - G1
+     - high
+     - The idle budget of 3.24 mW missed 15% against the changed workload.
+       The gating takes about 1.0 mW from full load, which leaves 21.3 mW
+       and a limit of 3.195 mW. The plan relied on the production raster to
+       raise full load, but every raster at 57.6 MHz and 60 Hz has the same
+       pixel and line-frame work per second, and only line-rate work grows.
+     - The register file's list control gets its own gate (18 flops, about
+       0.19 mW with its branch). Idle is targeted at 3.0 mW or less, with
+       idle and full load measured on the same changed netlist, and no
+       higher full load is assumed.
+     - run g1, ``make check-power``: 3.387 mW idle against 19.876 mW full
+       load on the same layout, 17.0%, still failing. Full load fell by
+       2.42 mW, not 1.0 mW, so the limit is 2.98 mW
+   * - G2
+     - medium
+     - The frame gate probe compared ``frame_clk`` with the enable recomputed
+       from the receiver's signals, which cannot show a missing edge. A Gray
+       encoder registering ``write_count`` one edge after ``line_commit``
+       would lose its edge when the gate closes at X+2, and the crossing
+       would arrive a line late. The core gates had no probe.
+     - A lockstep check runs every bench stream on the RTL as designed and
+       on a copy with the enables of all new gates forced high, and compares
+       every register behind a new gate after each edge of its source clock,
+       and the macro write enables behind the frame gates. It is listed for
+       each gate in the plan's tests, and must be seen to fail on an enable
+       that closes one edge early.
+     - ``make check-gating``: all twelve streams pass, and each run fails
+       first on a frame gate closing an edge early and on a timer gate blind
+       to ``frame_mark``
+   * - G3
+     - medium
+     - Nothing kept the strobe and CRC isolation in place. Synthesis could
+       fold ``video_present`` into each of the 608 enable cones, leaving
+       ``pixel_step`` and ``line_load`` toggling 608 loads, and could move
+       the CRC AND to the outputs of the XOR trees.
+     - Each AND is an instance of an isolation wrapper at the strobe or byte
+       source, kept through synthesis (dont_touch). The idle run checks that
+       the outputs of these cells do not toggle.
+     - ``make check-isolation``: none of the 35 isolation outputs toggles in
+       the idle dump of run g1, while 3 inputs of each wrapper do
+   * - G4
+     - low
+     - The frame gate's clock pin budget of 0.45 ns was about the delay of
+       the link clock pad alone, and the gate was left to the placer.
+     - Each frame gate is placed beside its clock pad by script, as the
+       root gates are, with its pin budgeted at 0.65 ns. The window of the
+       gated sinks against the free-running sinks is derived from that.
+     - ``make check-clock-tree``, run g1: frame gate pins at 0.292 and
+       0.409 ns, gated sinks within the window; the capture flops miss
+       their 1.20 ns (1.219 and 1.352 ns)
+   * - G5
+     - low
+     - The bounds on the display outputs and the divider were loose. Each
+       could move by 0.5 ns, and opposite moves would leave 0.114 ns of the
+       1.114 ns output hold at slow, before OCV on the paths that are not
+       shared. The divider was not bounded against the 3.5 ns limit.
+     - Both are held at 1.95 to 2.45 ns, the divider as rising-edge
+       equivalent insertion, and their difference within 0.25 ns of r14's.
+       Output hold is checked again at slow and fast.
+     - ``make check-clock-tree`` and ``make timing-report``, run g1: divider
+       at 1.980 ns, pad registers 0.085 to 0.206 ns after it; output hold
+       1.339 ns at slow and 1.943 ns at fast
+   * - G6
+     - low
+     - The sentence on the alignment offset had the raw groups reversed. In
+       the cycle after A-2 the capture register holds the later raw group,
+       and ``group_previous`` holds the one captured at A-3.
+     - The sentence is corrected and follows the two groups on to the
+       decoders.
+     - plan text, no test
