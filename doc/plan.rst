@@ -558,12 +558,64 @@ Idle power
 ~~~~~~~~~~
 
 The specification limits standard-cell power in idle (links idle, no video) to
-15% of the full-load workload's. In idle the three root gates are closed. What
-remains is the ungated core logic with its part of the tree, the two receivers
-decoding Idle words, and leakage. A receiver flop clocked at 53.125 MHz costs
-about 0.46 of the clock power of a core flop, and receivers that hold a fifth
-of all flops would take about 9% by themselves. We budget 8% for the
-receivers, 5% for the ungated core logic and tree, and 2% for leakage.
+15% of the power at full load. Both figures come from the routed netlist with
+its extracted wires at the typical corner, with the activity of a gate-level
+run of the chip, and both leave out the macros and the pads. The two states
+are defined below. The definitions stay as they are whatever ratio they give,
+and are not changed to meet the limit.
+
+Full load is the chip doing all of its work at the production settings:
+
+* the reset raster, 1024 x 768 active pixels in 1200 x 800, so a line takes
+  2,400 core cycles (20.83 us) and a frame 16.67 ms (60 Hz);
+* both links at the production line rate. A line of 256 payload words travels
+  in a line frame of 265 words or 530 groups (9.97 us), so each link sends one
+  line frame in every line time, 768 in every 800 line times, and Idle words
+  in the other 52% of the line time;
+* video of random bytes, and coverage that is non-zero in about 45% of the
+  pixels on plane 1 and 35% on plane 2, at random values, with both plane
+  levels set;
+* the window and the coordinate engine running a warp map that bends both
+  coordinates (the map of the workload run, which reads from 14 lines above
+  to 14 lines below the display line and crosses the column 511/512
+  boundary), and a gamma curve in the intensity curve;
+* measured over display lines 32 to 39 of the first locked frame, eight whole
+  lines or 19,200 core cycles (166.7 us). In these lines every unit runs at
+  its steady rate: the compositor composes lines 48 to 55, the links deliver
+  the lines just after them, and the fetch unit reads lines 18 to 54.
+
+This is the power of the active part of a frame. A whole frame averages a
+little less, because the fetch unit reads nothing in vertical blanking and
+the links and the compositor rest for 32 of every 800 line times.
+
+Idle at production settings is the chip waiting for video:
+
+* both links send only Idle words, with their clocks running at 53.125 MHz
+  and in code-group sync, and no SOFi3 arrives, so video frames are absent,
+  lock is low and the three root gates are closed;
+* the raster registers hold the production raster, which is their reset
+  value, and the display runs freely;
+* measured once the link monitors and the lock have settled. A link clock
+  counts as lost after 32 core cycles without an edge, sync takes a comma
+  and three aligned K28.5 groups and then a two-flop synchronizer, and video
+  frames count as absent ``V_TOTAL`` + 16 = 816 lines (17.0 ms) after the
+  last SOFi3, which also ends lock and closes the gates. From a chip reset
+  with Idle words only, frames are never present and both links are in sync
+  23 core cycles after the reset release. After video stops, the same state
+  is reached 816 lines after the last SOFi3;
+* measured from a chip reset, over display lines 4 to 11 of the first frame,
+  eight whole lines or 19,200 core cycles that start about 9,600 core cycles
+  after the release.
+
+Register contents are the one difference between idle after a reset and idle
+after video, and registers that hold their value add no switching.
+
+In idle the three root gates are closed. What remains is the ungated core
+logic with its part of the tree, the two receivers decoding Idle words, and
+leakage. A receiver flop clocked at 53.125 MHz costs about 0.46 of the clock
+power of a core flop, and receivers that hold a fifth of all flops would take
+about 9% by themselves. We budget 8% for the receivers, 5% for the ungated
+core logic and tree, and 2% for leakage.
 
 Timing budgets
 --------------
