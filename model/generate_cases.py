@@ -316,8 +316,34 @@ def run_registers():
     return scenario.simulate(end_after(scenario))
 
 
+# The full-load links send lines 0 to 71 only. That keeps the streams inside the bench's link depth and both
+# links busy up to display line 54 of the locked frame, since display line y shows while line y + 17 arrives.
+FULL_LOAD_LINES = 72
+
+
+def run_fullload():
+    """Production raster and line rate on both links up to the first locked
+    frame. Its streams hold about 950,000 entries a link, so it is written at
+    build time and is not among the committed runs."""
+    maps = workload_map()
+    scenario = Scenario("fullload", "production raster and line rate on both links, varied video "
+                        "and coverage, bicubic map, up to the first locked frame",
+                        RESET_RASTER, static_records(RESET_RASTER, maps, curve=gamma_curve()),
+                        "fullload", video_bit_offset=11, symbology_bit_offset=6)
+    scenario.flags = FLAG_VSYNC_INTERVAL
+    scenario.startup()
+    scenario.next_start = scenario.first_lock_start()
+    lines = range(FULL_LOAD_LINES)
+    scenario.frame(video_lines=lines, symbology_lines=lines)
+    return scenario.simulate(end_after(scenario, 0.2))
+
+
+# Runs written only when named, into a build folder.
+BUILD_RUNS = {"fullload": run_fullload}
+
+
 # Compared frames each run needs to serve its purpose (3 where not listed).
-MIN_COMPARED = {"workload": 4, "idle": 0}
+MIN_COMPARED = {"workload": 4, "idle": 0, "fullload": 1}
 
 RUNS = {
     "workload": run_workload,
@@ -345,7 +371,7 @@ def main():
     names = args.runs or list(RUNS)
     status = 0
     for name in names:
-        scenario = RUNS[name]()
+        scenario = dict(RUNS, **BUILD_RUNS)[name]()
         folder = pathlib.Path(args.out) / name
         summary = scenario.write(folder)
         print("%s: vlink %d  slink %d  frames %d  compared %d  run_cycles %d  "
