@@ -164,32 +164,56 @@ check-reset: build/checks/rtl.f build/checks/gates.f
 	done; \
 	test $$failed -eq 0
 
-# Idle against workload standard-cell power of the routed netlist with its extracted wires, from a dump of
-# that netlist in each case: cycles 2,000 to 12,000 of idle, and one whole locked frame of workload
-# (139,200 cycles from cycle 286,000). The clock tree counts with the cells it drives.
+# Idle against full load standard-cell power of the routed netlist with its extracted wires, from a dump of
+# that netlist over POWER_LINES whole display lines in each state, as the plan defines them (Idle power): display
+# lines 32 to 39 of the first locked frame of the fullload case, and lines 4 to 11 of the first frame of the
+# idle case. The fullload case is written into the build folder by the model, because its streams and frame
+# take 17 MB. The clock tree counts with the cells it drives.
 POWER_MAX_PERCENT = 15
-IDLE_DUMP = +test=idle +vcd=build/checks/power/idle.vcd +vcd_from=2000 +vcd_cycles=10000
-WORKLOAD_DUMP = +test=workload +vcd=build/checks/power/workload.vcd +vcd_from=286000 +vcd_cycles=139200
+POWER_LINES = 8
+POWER_LINE_CYCLES = 2400
+POWER_CASES = build/checks/power/cases/
+POWER_ROOT_GATES = u_core.u_clk_rst.u_window_gate.u_cell u_core.u_clk_rst.u_comp_gate.u_cell \
+                   u_core.u_clk_rst.u_coord_gate.u_cell
+# The idle case ends at cycle 12,000 in the sign-off bench, before its window, so the run is lengthened.
+IDLE_DUMP = +test=idle +vcd=build/checks/power/idle.vcd +vcd_line=4 +vcd_lines=$(POWER_LINES) +cycles=40000
+FULL_LOAD_DUMP = +test=fullload +cases=$(POWER_CASES) +vcd=build/checks/power/fullload.vcd +vcd_line=32 \
+                 +vcd_lines=$(POWER_LINES) +vcd_locked
+
+$(POWER_CASES)fullload/params.hex: $(wildcard model/*.py)
+	@mkdir -p $(POWER_CASES)
+	python3 model/generate_cases.py --out $(POWER_CASES) fullload | tee $(POWER_CASES)fullload.log
 
 build/checks/power/idle.vcd: build/checks/routed.f build/checks/routed.v $(STREAM_BENCH) $(wildcard tests/cases/idle/*)
 	@mkdir -p $(@D)
 	$(call sim_gates_run,$(@D)/idle.log,build/checks/routed.f,link_stream_tb,$(IDLE_DUMP))
-	grep -q "dump ends" $(@D)/idle.log
+	grep "dump ends" $(@D)/idle.log
 
-build/checks/power/workload.vcd: build/checks/routed.f build/checks/routed.v $(STREAM_BENCH) \
-                                 $(wildcard tests/cases/workload/*)
+build/checks/power/fullload.vcd: build/checks/routed.f build/checks/routed.v $(STREAM_BENCH) \
+                                 $(POWER_CASES)fullload/params.hex
 	@mkdir -p $(@D)
-	$(call sim_gates_run,$(@D)/workload.log,build/checks/routed.f,link_stream_tb,$(WORKLOAD_DUMP))
-	grep -q "dump ends" $(@D)/workload.log
+	$(call sim_gates_run,$(@D)/fullload.log,build/checks/routed.f,link_stream_tb,$(FULL_LOAD_DUMP))
+	grep "dump ends\|dump window\|PIXELS" $(@D)/fullload.log
 
 .PHONY: check-power
-check-power: build/checks/power/idle.vcd build/checks/power/workload.vcd $(PNR_DIR)/10_detail_route.odb
+check-power: build/checks/power/idle.vcd build/checks/power/fullload.vcd $(PNR_DIR)/10_detail_route.odb
 	POWER_LIBERTY="$(KIT_TYPICAL_LIBS)" POWER_NETLIST=build/checks/routed.v POWER_SPEF=$(ROUTED_SPEF) \
 	  POWER_TOP=manapouri POWER_SDC=$(SDC_FUNC) POWER_SCOPE=link_stream_tb/dut IDLE_VCD=build/checks/power/idle.vcd \
-	  WORKLOAD_VCD=build/checks/power/workload.vcd POWER_MAX_PERCENT=$(POWER_MAX_PERCENT) \
-	  $(STA) scripts/power_ratio.tcl > build/checks/power/power.txt 2>&1 \
-	  || { tail -40 build/checks/power/power.txt; exit 1; }
-	tail -4 build/checks/power/power.txt
+	  FULL_LOAD_VCD=build/checks/power/fullload.vcd POWER_LINES=$(POWER_LINES) POWER_LINE_CYCLES=$(POWER_LINE_CYCLES) \
+	  POWER_ROOT_GATES="$(POWER_ROOT_GATES)" POWER_MAX_PERCENT=$(POWER_MAX_PERCENT) $(STA) scripts/power_ratio.tcl \
+	  > build/checks/power/power.txt 2>&1 \
+	  || { grep -v "^Warning" build/checks/power/power.txt | tail -70; exit 1; }
+	sed -n '/^by unit/,$$p' build/checks/power/power.txt
+
+# What switches in idle outside the three root gates, by kind of cell and unit, with the busiest cells and nets.
+# It reads the idle dump of check-power and is not a check.
+.PHONY: power-idle-toggles
+power-idle-toggles: build/checks/power/idle.vcd $(PNR_DIR)/10_detail_route.odb
+	POWER_LIBERTY="$(KIT_TYPICAL_LIBS)" POWER_NETLIST=build/checks/routed.v POWER_SPEF=$(ROUTED_SPEF) \
+	  POWER_TOP=manapouri POWER_SDC=$(SDC_FUNC) POWER_SCOPE=link_stream_tb/dut IDLE_VCD=build/checks/power/idle.vcd \
+	  GATED_ROOTS="$(POWER_ROOT_GATES)" TOGGLE_ROWS=40 $(STA) scripts/idle_toggles.tcl \
+	  > build/checks/power/idle_toggles.txt 2>&1 || { tail -20 build/checks/power/idle_toggles.txt; exit 1; }
+	grep -v "^Warning" build/checks/power/idle_toggles.txt
 
 # Standard cells and macros over the core area of the placed design, against the 53% starting target.
 UTILIZATION_MAX_PERCENT = 53
