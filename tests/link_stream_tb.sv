@@ -144,12 +144,14 @@ module link_stream_tb;
 
   // DUMP WINDOW
   // +vcd=FILE dumps the chip over +vcd_lines=M whole display lines from the start of line +vcd_line=N of
-  // the first frame, or of the first locked frame with +vcd_locked, and then ends the run. The window is
-  // counted in disp_clk periods, two core cycles each, from the first pixel of line N, and ends where the
-  // first pixel of line N + M would be sampled.
+  // the first frame out of lock, or of the first locked frame with +vcd_locked, and then ends the run.
+  // +vcd_after=C takes the first such frame that opens after core cycle C. The window is counted in
+  // disp_clk periods, two core cycles each, from the first pixel of line N, and ends where the first pixel
+  // of line N + M would be sampled. Lock must hold its state through the window.
   string  vcd_file;
   int     vcd_line        = 0;
   int     vcd_lines       = 0;
+  int     vcd_after       = 0;
   bit     vcd_locked      = 1'b0;
   bit     want_window     = 1'b0;
   bit     in_window       = 1'b0;
@@ -173,6 +175,7 @@ module link_stream_tb;
   bit frame_compare = 1'b0;
   int frame_video   = -1;
   int frame_line    = 0;
+  int frame_cycle   = 0;   // core cycle where the frame opened
   int line_pixel    = 0;
 
   longint compared_pixels = 0;
@@ -196,6 +199,7 @@ module link_stream_tb;
     frames_seen++;
     frame_open    = 1'b1;
     frame_line    = 0;
+    frame_cycle   = cycles;
     frame_locked  = stat_frame_lock === 1'b1;
     frame_video   = frame_locked ? video_frame_at($realtime) : -1;
     frame_compare = frame_video >= 0 && frame_words[2 * frame_video + 1][0];
@@ -253,7 +257,8 @@ module link_stream_tb;
   task automatic line_started();
     if (in_window) begin
       window_lines++;
-    end else if (want_window && !window_done && frame_line == vcd_line && (frame_locked || !vcd_locked)) begin
+    end else if (want_window && !window_done && frame_line == vcd_line && frame_cycle > vcd_after
+                 && frame_locked == vcd_locked) begin
       in_window     = 1'b1;
       window_frame  = frames_seen - 1;
       window_lines  = 1;
@@ -267,7 +272,7 @@ module link_stream_tb;
     if (!in_window) return;
     window_pixels++;
     if (window_pixels < vcd_lines * h_total) begin
-      if (vcd_locked && !lock) window_bad = 1'b1;
+      if (lock != vcd_locked) window_bad = 1'b1;
       return;
     end
 
@@ -281,8 +286,8 @@ module link_stream_tb;
       $error("the dump window holds %0d line starts in frame %0d, not %0d lines of one frame",
              window_lines, frames_seen - 1, vcd_lines);
     if (window_bad)
-      $error("stat_frame_lock fell inside the dump window");
-    if (frame_count > 0) begin
+      $error("stat_frame_lock changed inside the dump window");
+    if (vcd_locked && frame_count > 0) begin
       $display("dump window: %0d pixels compared", window_compared);
       if (!frame_compare || window_compared == 0)
         $error("the dump window's frame is not compared against the model");
@@ -294,6 +299,7 @@ module link_stream_tb;
     if ($value$plusargs("vcd=%s", vcd_file)) begin
       void'($value$plusargs("vcd_line=%d", vcd_line));
       void'($value$plusargs("vcd_lines=%d", vcd_lines));
+      void'($value$plusargs("vcd_after=%d", vcd_after));
       vcd_locked  = $test$plusargs("vcd_locked");
       want_window = 1'b1;
       if (vcd_lines < 1) begin
