@@ -588,27 +588,28 @@ This is the power of the active part of a frame. A whole frame averages a
 little less, because the fetch unit reads nothing in vertical blanking and
 the links and the compositor rest for 32 of every 800 line times.
 
-Idle at production settings is the chip waiting for video:
+Idle at production settings is the chip waiting for video after a run at
+full load:
 
 * both links send only Idle words, with their clocks running at 53.125 MHz
-  and in code-group sync, and no SOFi3 arrives, so video frames are absent,
-  lock is low and the three root gates are closed;
-* the raster registers hold the production raster, which is their reset
-  value, and the display runs freely;
+  and in code-group sync, after the full-load lines have stopped. The
+  registers keep the production settings, and every unit keeps the state that
+  the last frame left;
 * measured once the link monitors and the lock have settled. A link clock
-  counts as lost after 32 core cycles without an edge, sync takes a comma
-  and three aligned K28.5 groups and then a two-flop synchronizer, and video
+  counts as lost after 32 core cycles without an edge, sync takes a comma and
+  three aligned K28.5 groups and then a two-flop synchronizer, and video
   frames count as absent ``V_TOTAL`` + 16 = 816 lines (17.0 ms) after the
-  last SOFi3, which also ends lock and closes the gates. From a chip reset
-  with Idle words only, frames are never present and both links are in sync
-  23 core cycles after the reset release. After video stops, the same state
-  is reached 816 lines after the last SOFi3;
-* measured from a chip reset, over display lines 4 to 11 of the first frame,
-  eight whole lines or 19,200 core cycles that start about 9,600 core cycles
-  after the release.
+  last SOFi3. Absence closes the three root gates and ends lock, and the
+  display then runs freely;
+* measured over display lines 4 to 11 of the first display frame that starts
+  after the presence timeout, the longest of these constants. That is eight
+  whole lines or 19,200 core cycles, which begin about 824 lines (17.2 ms)
+  after the last SOFi3.
 
-Register contents are the one difference between idle after a reset and idle
-after video, and registers that hold their value add no switching.
+Idle straight after a chip reset is a different state and is not used. The
+coordinate engine has then evaluated no line, so its step registers hold 0,
+and the next-state logic that the ungated pixel strobe keeps switching
+switches less. In run W1 it measured 0.52 mW below idle after video.
 
 In idle the three root gates are closed. What remains is the ungated core
 logic with its part of the tree, the two receivers decoding Idle words, and
