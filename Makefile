@@ -165,18 +165,20 @@ check-reset: build/checks/rtl.f build/checks/gates.f
 	test $$failed -eq 0
 
 # Idle against full load standard-cell power of the routed netlist with its extracted wires, from a dump of
-# that netlist over POWER_LINES whole display lines in each state, as the plan defines them (Idle power): display
-# lines 32 to 39 of the first locked frame of the fullload case, and lines 4 to 11 of the first frame of the
-# idle case. The fullload case is written into the build folder by the model, because its streams and frame
-# take 17 MB. The clock tree counts with the cells it drives.
+# that netlist over POWER_LINES whole display lines in each state, as the plan defines them (Idle power). Both
+# come from the fullload case, which the model writes into the build folder because its files take 17 MB.
+# Full load is display lines 32 to 39 of the first locked frame. Idle is lines 4 to 11 of the first display
+# frame after the presence timeout: the last SOFi3 comes at about core cycle 1,878,700, video frames count as
+# absent from about cycle 3,840,000, and the next frame opens at about cycle 3,847,000. The clock tree counts
+# with the cells it drives.
 POWER_MAX_PERCENT = 15
 POWER_LINES = 8
 POWER_LINE_CYCLES = 2400
 POWER_CASES = build/checks/power/cases/
 POWER_ROOT_GATES = u_core.u_clk_rst.u_window_gate.u_cell u_core.u_clk_rst.u_comp_gate.u_cell \
                    u_core.u_clk_rst.u_coord_gate.u_cell
-# The idle case ends at cycle 12,000 in the sign-off bench, before its window, so the run is lengthened.
-IDLE_DUMP = +test=idle +vcd=build/checks/power/idle.vcd +vcd_line=4 +vcd_lines=$(POWER_LINES) +cycles=40000
+IDLE_DUMP = +test=fullload +cases=$(POWER_CASES) +vcd=build/checks/power/idle.vcd +vcd_line=4 \
+            +vcd_lines=$(POWER_LINES) +vcd_after=3800000 +cycles=4000000
 FULL_LOAD_DUMP = +test=fullload +cases=$(POWER_CASES) +vcd=build/checks/power/fullload.vcd +vcd_line=32 \
                  +vcd_lines=$(POWER_LINES) +vcd_locked
 
@@ -184,10 +186,11 @@ $(POWER_CASES)fullload/params.hex: $(wildcard model/*.py)
 	@mkdir -p $(POWER_CASES)
 	python3 model/generate_cases.py --out $(POWER_CASES) fullload | tee $(POWER_CASES)fullload.log
 
-build/checks/power/idle.vcd: build/checks/routed.f build/checks/routed.v $(STREAM_BENCH) $(wildcard tests/cases/idle/*)
+build/checks/power/idle.vcd: build/checks/routed.f build/checks/routed.v $(STREAM_BENCH) \
+                             $(POWER_CASES)fullload/params.hex
 	@mkdir -p $(@D)
 	$(call sim_gates_run,$(@D)/idle.log,build/checks/routed.f,link_stream_tb,$(IDLE_DUMP))
-	grep "dump ends" $(@D)/idle.log
+	grep "dump ends\|PIXELS" $(@D)/idle.log
 
 build/checks/power/fullload.vcd: build/checks/routed.f build/checks/routed.v $(STREAM_BENCH) \
                                  $(POWER_CASES)fullload/params.hex
@@ -202,7 +205,8 @@ check-power: build/checks/power/idle.vcd build/checks/power/fullload.vcd $(PNR_D
 	  FULL_LOAD_VCD=build/checks/power/fullload.vcd POWER_LINES=$(POWER_LINES) POWER_LINE_CYCLES=$(POWER_LINE_CYCLES) \
 	  POWER_ROOT_GATES="$(POWER_ROOT_GATES)" POWER_MAX_PERCENT=$(POWER_MAX_PERCENT) $(STA) scripts/power_ratio.tcl \
 	  > build/checks/power/power.txt 2>&1 \
-	  || { grep -v "^Warning" build/checks/power/power.txt | tail -70; exit 1; }
+	  || { if grep -q "^by unit" build/checks/power/power.txt; then sed -n '/^by unit/,$$p' build/checks/power/power.txt; \
+	       else grep -v "^Warning" build/checks/power/power.txt | tail -20; fi; exit 1; }
 	sed -n '/^by unit/,$$p' build/checks/power/power.txt
 
 # What switches in idle outside the three root gates, by kind of cell and unit, with the busiest cells and nets.

@@ -395,7 +395,8 @@ module link_stream_tb;
 
     wait (rst_n === 1'b1);
     repeat (run_cycles) @(posedge core_clk);
-    if (want_window && !window_done) $error("the run ended before the dump window %s", in_window ? "closed" : "opened");
+    if (want_window && !window_done)
+      $error("the run ended before the dump window %s", in_window ? "closed" : "opened");
     finish_run(1'b0);
   end
 
