@@ -561,8 +561,7 @@ The specification limits standard-cell power in idle (links idle, no video) to
 15% of the power at full load. Both figures come from the routed netlist with
 its extracted wires at the typical corner, with the activity of a gate-level
 run of the chip, and both leave out the macros and the pads. The two states
-are defined below. The definitions stay as they are whatever ratio they give,
-and are not changed to meet the limit.
+are defined below, and neither definition is changed to meet the limit.
 
 Full load is the chip doing all of its work at the production settings:
 
