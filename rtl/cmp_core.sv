@@ -130,6 +130,8 @@ module cmp_core #(
   logic        vbuf_head_frame_start;
   logic [9:0]  vbuf_head_line;
   logic [8:0]  vbuf_head_length;
+  logic [1:0]  vbuf_head_slot;
+  logic [1:0]  vbuf_line_count;
   logic        vbuf_rd_enable;
   logic [7:0]  vbuf_rd_word;
   logic [31:0] vbuf_rd_data;
@@ -152,6 +154,8 @@ module cmp_core #(
     .head_frame_start (vbuf_head_frame_start),
     .head_line        (vbuf_head_line),
     .head_length      (vbuf_head_length),
+    .head_slot        (vbuf_head_slot),
+    .line_count       (vbuf_line_count),
     .rd_enable        (vbuf_rd_enable),
     .rd_word          (vbuf_rd_word),
     .rd_data          (vbuf_rd_data),
@@ -242,6 +246,8 @@ module cmp_core #(
     .head_frame_start (sbuf_head_frame_start),
     .head_line        (sbuf_head_line),
     .head_length      (sbuf_head_length),
+    .head_slot        (),
+    .line_count       (),
     .rd_enable        (sbuf_rd_enable),
     .rd_word          (sbuf_rd_word),
     .rd_data          (sbuf_rd_data),
@@ -344,6 +350,8 @@ module cmp_core #(
     .vbuf_head_frame_start   (vbuf_head_frame_start),
     .vbuf_head_line          (vbuf_head_line),
     .vbuf_head_length        (vbuf_head_length),
+    .vbuf_head_slot          (vbuf_head_slot),
+    .vbuf_line_count         (vbuf_line_count),
     .vbuf_rd_enable          (vbuf_rd_enable),
     .vbuf_rd_word            (vbuf_rd_word),
     .vbuf_rd_data            (vbuf_rd_data),

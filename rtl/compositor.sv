@@ -10,6 +10,8 @@ module compositor #(
   input  logic                        vbuf_head_frame_start,
   input  logic [9:0]                  vbuf_head_line,
   input  logic [8:0]                  vbuf_head_length,
+  input  logic [1:0]                  vbuf_head_slot,
+  input  logic [1:0]                  vbuf_line_count,
   output logic                        vbuf_rd_enable,
   output logic [7:0]                  vbuf_rd_word,
   input  logic [31:0]                 vbuf_rd_data,
@@ -76,7 +78,6 @@ module compositor #(
   } state_t;
 
   state_t      state;
-  logic [11:0] delay_count;
   logic [1:0]  settle_count;
   logic [9:0]  last_line;          // last received line composed, all ones after reset
   logic [9:0]  video_line;
@@ -153,11 +154,36 @@ module compositor #(
   assign events_pending = compose_start | frame_mark | missing_video_event | missing_symbology_event
                         | vbuf_head_release | sbuf_head_release;
 
+  // LINE DELAYS
+  // Each video slot counts D down from the cycle in which its line is seen complete, so a line that
+  // backed up behind earlier work starts as soon as the compositor is free. The seen count steps one
+  // line a cycle. After a read-side reset it steps round to zero through empty slots, and their
+  // loads have no effect.
+  logic [1:0]       seen_count;
+  logic [3:0][11:0] slot_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_count <= '0;
+      slot_delay <= '0;
+    end else begin
+      if (vbuf_line_count != seen_count) begin
+        seen_count <= seen_count + 2'd1;
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        if (vbuf_line_count != seen_count && seen_count == 2'(slot)) begin
+          slot_delay[slot] <= line_delay;
+        end else if (slot_delay[slot] != 12'd0) begin
+          slot_delay[slot] <= slot_delay[slot] - 12'd1;
+        end
+      end
+    end
+  end
+
   // SEQUENCER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      delay_count <= '0;
       settle_count <= '0;
       last_line <= '1;
       video_line <= '0;
@@ -195,7 +221,6 @@ module compositor #(
       case (state)
         IDLE: begin
           if (vbuf_head_valid) begin
-            delay_count <= line_delay;
             state <= WAIT;
           end
         end
@@ -203,11 +228,9 @@ module compositor #(
         WAIT: begin
           if (!vbuf_head_valid) begin
             state <= IDLE;
-          end else if (delay_count == 12'd0) begin
+          end else if (slot_delay[vbuf_head_slot] == 12'd0) begin
             video_lost <= 1'b0;
             state <= PLAN;
-          end else begin
-            delay_count <= delay_count - 12'd1;
           end
         end
 

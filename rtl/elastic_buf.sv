@@ -17,6 +17,8 @@ module elastic_buf (
   output logic        head_frame_start,
   output logic [9:0]  head_line,
   output logic [8:0]  head_length,
+  output logic [1:0]  head_slot,
+  output logic [1:0]  line_count,     // completed lines seen on the read side, modulo four
   input  logic        rd_enable,
   input  logic [7:0]  rd_word,
   output logic [31:0] rd_data,
@@ -142,6 +144,8 @@ module elastic_buf (
   assign head_frame_start = tag_frame_start[read_slot];
   assign head_line        = tag_line[read_slot];
   assign head_length      = tag_length[read_slot];
+  assign head_slot        = read_slot;
+  assign line_count       = {write_gray_rd[2] ^ write_gray_rd[1], ^write_gray_rd};
 
   // READ DATA CAPTURE
   // Both DOUT buses are captured every cycle next to the macro pins, and the macro read in
