@@ -133,6 +133,7 @@ module cmp_core #(
   logic [1:0]  vbuf_head_slot;
   logic [1:0]  vbuf_line_count;
   logic        vbuf_rd_enable;
+  logic [1:0]  vbuf_rd_slot;
   logic [7:0]  vbuf_rd_word;
   logic [31:0] vbuf_rd_data;
   logic        vbuf_head_release;
@@ -150,6 +151,7 @@ module cmp_core #(
     .overflow_toggle  (vbuf_overflow_toggle),
     .rd_clk           (clk_comp),
     .rd_rst_n         (rst_vread_n),
+    .capture_rst_n    (rst_vread_n),
     .head_valid       (vbuf_head_valid),
     .head_frame_start (vbuf_head_frame_start),
     .head_line        (vbuf_head_line),
@@ -157,6 +159,7 @@ module cmp_core #(
     .head_slot        (vbuf_head_slot),
     .line_count       (vbuf_line_count),
     .rd_enable        (vbuf_rd_enable),
+    .rd_slot          (vbuf_rd_slot),
     .rd_word          (vbuf_rd_word),
     .rd_data          (vbuf_rd_data),
     .head_release     (vbuf_head_release)
@@ -224,7 +227,9 @@ module cmp_core #(
   logic        sbuf_head_frame_start;
   logic [9:0]  sbuf_head_line;
   logic [8:0]  sbuf_head_length;
+  logic [1:0]  sbuf_head_slot;
   logic        sbuf_rd_enable;
+  logic [1:0]  sbuf_rd_slot;
   logic [7:0]  sbuf_rd_word;
   logic [31:0] sbuf_rd_data;
   logic        sbuf_head_release;
@@ -242,13 +247,15 @@ module cmp_core #(
     .overflow_toggle  (sbuf_overflow_toggle),
     .rd_clk           (clk_comp),
     .rd_rst_n         (rst_sread_n),
+    .capture_rst_n    (rst_core_n),     // paired line read whole through a link reset
     .head_valid       (sbuf_head_valid),
     .head_frame_start (sbuf_head_frame_start),
     .head_line        (sbuf_head_line),
     .head_length      (sbuf_head_length),
-    .head_slot        (),
+    .head_slot        (sbuf_head_slot),
     .line_count       (),
     .rd_enable        (sbuf_rd_enable),
+    .rd_slot          (sbuf_rd_slot),
     .rd_word          (sbuf_rd_word),
     .rd_data          (sbuf_rd_data),
     .head_release     (sbuf_head_release)
@@ -353,6 +360,7 @@ module cmp_core #(
     .vbuf_head_slot          (vbuf_head_slot),
     .vbuf_line_count         (vbuf_line_count),
     .vbuf_rd_enable          (vbuf_rd_enable),
+    .vbuf_rd_slot            (vbuf_rd_slot),
     .vbuf_rd_word            (vbuf_rd_word),
     .vbuf_rd_data            (vbuf_rd_data),
     .vbuf_head_release       (vbuf_head_release),
@@ -360,7 +368,9 @@ module cmp_core #(
     .sbuf_head_frame_start   (sbuf_head_frame_start),
     .sbuf_head_line          (sbuf_head_line),
     .sbuf_head_length        (sbuf_head_length),
+    .sbuf_head_slot          (sbuf_head_slot),
     .sbuf_rd_enable          (sbuf_rd_enable),
+    .sbuf_rd_slot            (sbuf_rd_slot),
     .sbuf_rd_word            (sbuf_rd_word),
     .sbuf_rd_data            (sbuf_rd_data),
     .sbuf_head_release       (sbuf_head_release),

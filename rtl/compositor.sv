@@ -13,6 +13,7 @@ module compositor #(
   input  logic [1:0]                  vbuf_head_slot,
   input  logic [1:0]                  vbuf_line_count,
   output logic                        vbuf_rd_enable,
+  output logic [1:0]                  vbuf_rd_slot,
   output logic [7:0]                  vbuf_rd_word,
   input  logic [31:0]                 vbuf_rd_data,
   output logic                        vbuf_head_release,
@@ -21,7 +22,9 @@ module compositor #(
   input  logic                        sbuf_head_frame_start,
   input  logic [9:0]                  sbuf_head_line,
   input  logic [8:0]                  sbuf_head_length,
+  input  logic [1:0]                  sbuf_head_slot,
   output logic                        sbuf_rd_enable,
+  output logic [1:0]                  sbuf_rd_slot,
   output logic [7:0]                  sbuf_rd_word,
   input  logic [31:0]                 sbuf_rd_data,
   output logic                        sbuf_head_release,
@@ -83,6 +86,7 @@ module compositor #(
   logic [9:0]  video_line;
   logic [7:0]  video_last_word;
   logic [7:0]  symbology_last_word;
+  logic [1:0]  symbology_slot;     // slot of the paired line, kept through a read-side reset
   logic [1:0]  fills_left;
   logic        video_lost;         // video head went away while held
   logic        symbology_lost;
@@ -189,6 +193,7 @@ module compositor #(
       video_line <= '0;
       video_last_word <= '0;
       symbology_last_word <= '0;
+      symbology_slot <= '0;
       fills_left <= '0;
       video_lost <= 1'b0;
       symbology_lost <= 1'b0;
@@ -264,6 +269,7 @@ module compositor #(
             job_real <= 1'b1;
             job_paired <= sbuf_head_valid & symbology_match;
             symbology_last_word <= 8'(sbuf_head_length - 9'd1);
+            symbology_slot <= sbuf_head_slot;
             symbology_lost <= 1'b0;
             compose_start <= 1'b1;
             compose_real <= 1'b1;
@@ -347,7 +353,11 @@ module compositor #(
     end
   end
 
+  // The video line stays at the head of its buffer while it is composed. The symbology line is read
+  // from the slot that it was paired in, which a symbology link reset does not move.
+  assign vbuf_rd_slot = vbuf_head_slot;
   assign vbuf_rd_word = issue_word;
+  assign sbuf_rd_slot = symbology_slot;
   assign sbuf_rd_word = issue_word;
 
   // BLEND PIPELINE

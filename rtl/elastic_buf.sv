@@ -13,6 +13,7 @@ module elastic_buf (
 
   input  logic        rd_clk,
   input  logic        rd_rst_n,
+  input  logic        capture_rst_n,  // read data capture
   output logic        head_valid,
   output logic        head_frame_start,
   output logic [9:0]  head_line,
@@ -20,6 +21,7 @@ module elastic_buf (
   output logic [1:0]  head_slot,
   output logic [1:0]  line_count,     // completed lines seen on the read side, modulo four
   input  logic        rd_enable,
+  input  logic [1:0]  rd_slot,
   input  logic [7:0]  rd_word,
   output logic [31:0] rd_data,
   input  logic        head_release
@@ -90,14 +92,13 @@ module elastic_buf (
   // MEMORIES
   logic        write_enable;
   logic [8:0]  write_address;
-  logic [1:0]  read_slot;
   logic [8:0]  read_address;
   logic [31:0] dout0;
   logic [31:0] dout1;
 
   assign write_enable  = word_valid & write_active;
   assign write_address = {write_slot[0], write_length[7:0]};
-  assign read_address  = {read_slot[0], rd_word};
+  assign read_address  = {rd_slot[0], rd_word};
 
   sram_2p_512x32 u_mem0 (
     .a_clk    (wr_clk),
@@ -105,7 +106,7 @@ module elastic_buf (
     .a_addr   (write_address),
     .a_din    (word),
     .b_clk    (rd_clk),
-    .b_enable (rd_enable & ~read_slot[1]),
+    .b_enable (rd_enable & ~rd_slot[1]),
     .b_addr   (read_address),
     .b_dout   (dout0)
   );
@@ -116,13 +117,14 @@ module elastic_buf (
     .a_addr   (write_address),
     .a_din    (word),
     .b_clk    (rd_clk),
-    .b_enable (rd_enable & read_slot[1]),
+    .b_enable (rd_enable & rd_slot[1]),
     .b_addr   (read_address),
     .b_dout   (dout1)
   );
 
   // READ SIDE
   logic [2:0] read_count;             // released lines
+  logic [1:0] read_slot;
   logic [2:0] read_gray;
   logic [2:0] write_gray_rd;          // write count seen on the read side
   logic [2:0] read_count_next;
@@ -149,14 +151,15 @@ module elastic_buf (
 
   // READ DATA CAPTURE
   // Both DOUT buses are captured every cycle next to the macro pins, and the macro read in
-  // the cycle before is selected afterwards.
+  // the cycle before is selected afterwards. The capture has its own reset, so that a line
+  // can be read to its end through a read-side reset.
   logic [31:0] capture0;
   logic [31:0] capture1;
   logic        read_macro;
   logic        capture_macro;
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
+  always_ff @(posedge rd_clk or negedge capture_rst_n) begin
+    if (!capture_rst_n) begin
       capture0      <= '0;
       capture1      <= '0;
       read_macro    <= 1'b0;
@@ -164,7 +167,7 @@ module elastic_buf (
     end else begin
       capture0      <= dout0;
       capture1      <= dout1;
-      read_macro    <= read_slot[1];
+      read_macro    <= rd_slot[1];
       capture_macro <= read_macro;
     end
   end
