@@ -263,14 +263,14 @@ on an earlier edge::
    + line start to the edge before the first read     2
    = latest composition start in display line y    2138 (0.89 line)
 
-A composition at a distance of 16 must therefore start at least ``4g + 6``
-core cycles before the next display line starts, 262 for a full line, and
-the check raises the alarm when fewer are left. Lines 0 to 15 are composed in
-vertical blanking and first read at display line 0, which starts at ``S``.
-For line 15 the check counts the cycles to ``S``, because the trim or stretch
-moves ``S`` up to 128 pixels away from the end of the raster's last line.
-Lines 0 to 14 are held to the end of their own display line, at least a line
-earlier than they need.
+A composition at a distance of 16 must therefore start before pixel
+``H_TOTAL - H_ACTIVE/8 - 3`` of display line ``y``, which is pixel 1,069 at
+the reset raster, and the check raises the alarm from that pixel on. The
+limit counts every line as a full one, so a shorter line keeps some margin.
+Lines 0 to 15 are composed in vertical blanking and first read at display
+line 0, which starts at ``S``. The check holds them to the same pixel of
+their own blanking line, and while the display waits for ``S`` at the end of
+a frame its pixel counter stands at ``H_TOTAL`` - 1, past the limit.
 
 Trim and waiting
 ~~~~~~~~~~~~~~~~

@@ -343,7 +343,6 @@ module cmp_core #(
   logic                        compose_start;
   logic                        compose_real;
   logic [9:0]                  compose_line;
-  logic [5:0]                  compose_last_group;
   logic                        frame_mark;
   logic                        missing_video_event;
   logic                        missing_symbology_event;
@@ -388,7 +387,6 @@ module cmp_core #(
     .compose_start           (compose_start),
     .compose_real            (compose_real),
     .compose_line            (compose_line),
-    .compose_last_group      (compose_last_group),
     .frame_mark              (frame_mark),
     .missing_video_event     (missing_video_event),
     .missing_symbology_event (missing_symbology_event),
@@ -426,7 +424,6 @@ module cmp_core #(
     .compose_start  (compose_start),
     .compose_real   (compose_real),
     .compose_line   (compose_line),
-    .compose_last_group (compose_last_group),
     .locked         (locked),
     .apply_registers(apply_registers),
     .line_start     (display_line_start),

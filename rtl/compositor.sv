@@ -45,7 +45,6 @@ module compositor #(
   output logic                        compose_start,
   output logic                        compose_real,
   output logic [9:0]                  compose_line,
-  output logic [5:0]                  compose_last_group,
   output logic                        frame_mark,
   output logic                        missing_video_event,
   output logic                        missing_symbology_event,
@@ -146,7 +145,6 @@ module compositor #(
   assign symbology_stale = symbology_offset[9] | (symbology_offset[8:2] != 7'd0);
   assign symbology_match = (symbology_offset == 10'd0);
   assign job_last_word = job_real ? video_last_word : 8'hFF;
-  assign compose_last_group = video_last_word[7:2];
 
   assign last_issue = (issue_word[1:0] == 2'd3) & (issue_word[7:2] == job_last_word[7:2]);
   assign job_done = ~compose_start & ~issuing & ~stage_a_valid & ~stage_b_valid & ~stage_c_valid & (slot_full == 2'b00);

@@ -19,7 +19,6 @@ module disp_timing #(
   input  logic        compose_start,
   input  logic        compose_real,
   input  logic [9:0]  compose_line,
-  input  logic [5:0]  compose_last_group,
 
   output logic        locked,
   output logic        apply_registers,
@@ -221,38 +220,35 @@ module disp_timing #(
   // WRITER-TO-READER DISTANCE
   // A composition is on time HALF_WINDOW lines ahead of the display and early one line more.
   // Blanking lines count negative from the next frame, so there v is compared with the line
-  // number plus V_TOTAL. Both sides come from registers, which leaves v a single compare.
-  logic       blanking;
-  logic [9:0] on_time_line;
-  logic [9:0] early_line;
-  logic       on_time;
-  logic       early;
+  // number plus V_TOTAL. Both sides come from registers, which leaves v a single compare. The
+  // sums carry an eleventh bit, so that no distance aliases to 16 or 17 modulo 1024.
+  logic        blanking;
+  logic [10:0] on_time_line;
+  logic [10:0] early_line;
+  logic        on_time;
+  logic        early;
 
   assign blanking = v >= v_active;
-  assign on_time_line = compose_line - 10'(HALF_WINDOW);
-  assign early_line = on_time_line - 10'd1;
-  assign on_time = blanking ? (v == on_time_line + v_total) : (v == on_time_line);
-  assign early = blanking ? (v == early_line + v_total) : (v == early_line);
+  assign on_time_line = {1'b0, compose_line} - 11'(HALF_WINDOW);
+  assign early_line = on_time_line - 11'd1;
+  assign on_time = blanking ? ({1'b0, v} == on_time_line + {1'b0, v_total}) : ({1'b0, v} == on_time_line);
+  assign early = blanking ? ({1'b0, v} == early_line + {1'b0, v_total}) : ({1'b0, v} == early_line);
 
   // FILL MARGIN
-  // An on-time line is first read three cycles after the next display line starts, and its last
-  // window write lands up to 4 x groups + 8 cycles after compose_start. It is late with fewer than
-  // 4 x groups + 6 cycles left, or 2 x groups + 3 pixels and one more in a pixel's second cycle.
-  // Line HALF_WINDOW - 1 is first read at S, which the trim or stretch moves off the end of the
-  // last line, so it counts down the start timer instead.
-  logic [7:0]  fill_pixels;
-  logic [11:0] fill_start;      // last h with time to spare, negative when none has
-  logic        late_on_raster;
-  logic        late_to_start;
-  logic        fill_late;
+  // An on-time start must come before pixel H_TOTAL - H_ACTIVE/8 - 3 of its display line. The
+  // limit follows the raster registers a cycle late, and h stands at H_TOTAL - 1 in a wait.
+  logic [10:0] fill_limit;
   logic        distance_ok;
 
-  assign fill_pixels = {1'b0, compose_last_group, 1'b0} + 8'd5 + 8'(pixel_phase);
-  assign fill_start = {1'b0, h_total} - {4'd0, fill_pixels};
-  assign late_on_raster = $signed({1'b0, h}) > $signed(fill_start);
-  assign late_to_start = start_timer < TIMER_BITS'(fill_pixels);
-  assign fill_late = (compose_line == 10'(HALF_WINDOW - 1) && start_timer != '0) ? late_to_start : late_on_raster;
-  assign distance_ok = (on_time && !fill_late) || early;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_limit <= '0;
+    end else begin
+      fill_limit <= h_total - {3'b000, h_active[10:3]} - 11'd3;
+    end
+  end
+
+  assign distance_ok = (on_time && h < fill_limit) || early;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
