@@ -140,11 +140,15 @@ module fetch_unit #(
   end
 
   // E3 NEIGHBOUR SELECT
+  // A neighbour of weight 0 is replaced by its partner on the other side, so a cell that does not
+  // count is never read into the sample. In four states an unwritten cell times 0 would be unknown.
   logic [7:0][7:0] pixel;        // lane picked in each macro
   logic [3:0][7:0] bank_pixel;
   logic [3:0]      macro_e2;
   logic [3:0][2:0] lane_e2;
   logic [1:0]      bank_p00;
+  logic [1:0]      column_step;  // bank of p01 relative to p00, none when fu is 0
+  logic [1:0]      line_step;    // bank of p10 relative to p00, none when fv is 0
   logic            valid_e3;
   logic [7:0]      p00;
   logic [7:0]      p01;
@@ -156,6 +160,8 @@ module fetch_unit #(
   assign macro_e2 = {macro_odd_e2, macro_even_e2, macro_odd_e2, macro_even_e2};
   assign lane_e2 = {lane_odd_e2, lane_even_e2, lane_odd_e2, lane_even_e2};
   assign bank_p00 = {line_swap_e2, column_swap_e2};
+  assign column_step = {1'b0, fu_e2 != 4'd0};
+  assign line_step = {fv_e2 != 4'd0, 1'b0};
 
   always_comb begin
     for (int macro = 0; macro < 8; macro++) begin
@@ -178,9 +184,9 @@ module fetch_unit #(
     end else begin
       valid_e3 <= valid_e2;
       p00 <= bank_pixel[bank_p00];
-      p01 <= bank_pixel[bank_p00 ^ 2'b01];
-      p10 <= bank_pixel[bank_p00 ^ 2'b10];
-      p11 <= bank_pixel[bank_p00 ^ 2'b11];
+      p01 <= bank_pixel[bank_p00 ^ column_step];
+      p10 <= bank_pixel[bank_p00 ^ line_step];
+      p11 <= bank_pixel[bank_p00 ^ column_step ^ line_step];
       fu_e3 <= fu_e2;
       fv_e3 <= fv_e2;
     end
