@@ -245,7 +245,7 @@ layout check that covers it.
        then never holds one. A line whose delay has run out starts as soon
        as the compositor is free. The model follows both, and the RTL must
        count ``D`` from each line's completion.
-     - ``relock``, open until the RTL counts ``D`` from completion
+     - ``relock``
    * - F2
      - high
      - A symbology link reset during a composition (mutant 95). The
@@ -258,7 +258,7 @@ layout check that covers it.
        slot and the read data of the paired line through the read-side reset,
        after which the mutant's early release changes no data that the
        compositor uses.
-     - ``slink_reset_compose``, open until the RTL keeps the paired line
+     - ``slink_reset_compose``
    * - F3
      - high
      - The compositor's events are flops on ``clk_comp`` and stay high while
@@ -269,7 +269,7 @@ layout check that covers it.
        slot ahead of the link.
      - Each compositor event acts once, in the cycle in which it is raised,
        and never after the return.
-     - ``video_drop``, open until no event outlives its cycle
+     - ``video_drop``
    * - F4
      - medium
      - No run lost video line 0 in lock (P1), and the distance check fired
@@ -288,5 +288,4 @@ layout check that covers it.
      - A neighbour of weight 0 is not read into the sample. The RTL must
        select the other neighbour rather than multiply when ``fu`` or ``fv``
        is 0.
-     - project check of the registers run in four states, open until the
-       fetch unit selects
+     - project check of the registers run in four states
