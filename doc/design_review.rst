@@ -256,7 +256,7 @@ layout check that covers it.
        then never holds one. A line whose delay has run out starts as soon
        as the compositor is free. The model follows both, and the RTL must
        count ``D`` from each line's completion.
-     - ``relock``, open until the RTL counts ``D`` from completion
+     - ``relock``
    * - F2
      - high
      - A symbology link reset during a composition (mutant 95). The
@@ -269,7 +269,7 @@ layout check that covers it.
        slot and the read data of the paired line through the read-side reset,
        after which the mutant's early release changes no data that the
        compositor uses.
-     - ``slink_reset_compose``, open until the RTL keeps the paired line
+     - ``slink_reset_compose``
    * - F3
      - high
      - The compositor's events are flops on ``clk_comp`` and stay high while
@@ -304,8 +304,7 @@ layout check that covers it.
      - A neighbour of weight 0 is not read into the sample. The RTL must
        select the other neighbour rather than multiply when ``fu`` or ``fv``
        is 0.
-     - project check of the registers run in four states, open until the
-       fetch unit selects
+     - project check of the registers run in four states
    * - F6
      - low
      - Lock lost by a misplaced start time during active video. The video

@@ -10,7 +10,10 @@ module compositor #(
   input  logic                        vbuf_head_frame_start,
   input  logic [9:0]                  vbuf_head_line,
   input  logic [8:0]                  vbuf_head_length,
+  input  logic [1:0]                  vbuf_head_slot,
+  input  logic [1:0]                  vbuf_line_count,
   output logic                        vbuf_rd_enable,
+  output logic [1:0]                  vbuf_rd_slot,
   output logic [7:0]                  vbuf_rd_word,
   input  logic [31:0]                 vbuf_rd_data,
   output logic                        vbuf_head_release,
@@ -19,7 +22,9 @@ module compositor #(
   input  logic                        sbuf_head_frame_start,
   input  logic [9:0]                  sbuf_head_line,
   input  logic [8:0]                  sbuf_head_length,
+  input  logic [1:0]                  sbuf_head_slot,
   output logic                        sbuf_rd_enable,
+  output logic [1:0]                  sbuf_rd_slot,
   output logic [7:0]                  sbuf_rd_word,
   input  logic [31:0]                 sbuf_rd_data,
   output logic                        sbuf_head_release,
@@ -40,7 +45,6 @@ module compositor #(
   output logic                        compose_start,
   output logic                        compose_real,
   output logic [9:0]                  compose_line,
-  output logic [5:0]                  compose_last_group,
   output logic                        frame_mark,
   output logic                        missing_video_event,
   output logic                        missing_symbology_event,
@@ -76,12 +80,12 @@ module compositor #(
   } state_t;
 
   state_t      state;
-  logic [11:0] delay_count;
   logic [1:0]  settle_count;
   logic [9:0]  last_line;          // last received line composed, all ones after reset
   logic [9:0]  video_line;
   logic [7:0]  video_last_word;
   logic [7:0]  symbology_last_word;
+  logic [1:0]  symbology_slot;     // slot of the paired line, kept through a read-side reset
   logic [1:0]  fills_left;
   logic        video_lost;         // video head went away while held
   logic        symbology_lost;
@@ -141,7 +145,6 @@ module compositor #(
   assign symbology_stale = symbology_offset[9] | (symbology_offset[8:2] != 7'd0);
   assign symbology_match = (symbology_offset == 10'd0);
   assign job_last_word = job_real ? video_last_word : 8'hFF;
-  assign compose_last_group = video_last_word[7:2];
 
   assign last_issue = (issue_word[1:0] == 2'd3) & (issue_word[7:2] == job_last_word[7:2]);
   assign job_done = ~compose_start & ~issuing & ~stage_a_valid & ~stage_b_valid & ~stage_c_valid & (slot_full == 2'b00);
@@ -153,16 +156,42 @@ module compositor #(
   assign events_pending = compose_start | frame_mark | missing_video_event | missing_symbology_event
                         | vbuf_head_release | sbuf_head_release;
 
+  // LINE DELAYS
+  // Each video slot counts D down from the cycle in which its line is seen complete, so a line that
+  // backed up behind earlier work starts as soon as the compositor is free. The seen count steps one
+  // line a cycle. After a read-side reset it steps round to zero through empty slots, and their
+  // loads have no effect.
+  logic [1:0]       seen_count;
+  logic [3:0][11:0] slot_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_count <= '0;
+      slot_delay <= '0;
+    end else begin
+      if (vbuf_line_count != seen_count) begin
+        seen_count <= seen_count + 2'd1;
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        if (vbuf_line_count != seen_count && seen_count == 2'(slot)) begin
+          slot_delay[slot] <= line_delay;
+        end else if (slot_delay[slot] != 12'd0) begin
+          slot_delay[slot] <= slot_delay[slot] - 12'd1;
+        end
+      end
+    end
+  end
+
   // SEQUENCER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      delay_count <= '0;
       settle_count <= '0;
       last_line <= '1;
       video_line <= '0;
       video_last_word <= '0;
       symbology_last_word <= '0;
+      symbology_slot <= '0;
       fills_left <= '0;
       video_lost <= 1'b0;
       symbology_lost <= 1'b0;
@@ -195,7 +224,6 @@ module compositor #(
       case (state)
         IDLE: begin
           if (vbuf_head_valid) begin
-            delay_count <= line_delay;
             state <= WAIT;
           end
         end
@@ -203,11 +231,9 @@ module compositor #(
         WAIT: begin
           if (!vbuf_head_valid) begin
             state <= IDLE;
-          end else if (delay_count == 12'd0) begin
+          end else if (slot_delay[vbuf_head_slot] == 12'd0) begin
             video_lost <= 1'b0;
             state <= PLAN;
-          end else begin
-            delay_count <= delay_count - 12'd1;
           end
         end
 
@@ -241,6 +267,7 @@ module compositor #(
             job_real <= 1'b1;
             job_paired <= sbuf_head_valid & symbology_match;
             symbology_last_word <= 8'(sbuf_head_length - 9'd1);
+            symbology_slot <= sbuf_head_slot;
             symbology_lost <= 1'b0;
             compose_start <= 1'b1;
             compose_real <= 1'b1;
@@ -324,7 +351,11 @@ module compositor #(
     end
   end
 
+  // The video line stays at the head of its buffer while it is composed. The symbology line is read
+  // from the slot that it was paired in, which a symbology link reset does not move.
+  assign vbuf_rd_slot = vbuf_head_slot;
   assign vbuf_rd_word = issue_word;
+  assign sbuf_rd_slot = symbology_slot;
   assign sbuf_rd_word = issue_word;
 
   // BLEND PIPELINE
