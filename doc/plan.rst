@@ -374,23 +374,23 @@ Pads
      - 21
      - 2
      - 2
-     - 2
      - 1
-     - 28
+     - 1
+     - 27
    * - North
      - 21
      - 2
      - 2
      - 1
-     - 2
-     - 28
+     - 1
+     - 27
    * - East
      - 14
      - 2
      - 2
-     - 2
-     - 2
-     - 22
+     - 3
+     - 3
+     - 24
    * - South
      - 12
      - 2
@@ -399,12 +399,54 @@ Pads
      - 1
      - 18
 
-Each edge has both kinds of supply. The east edge has two pads of each I/O
-supply, more than any other, because its 14 drivers switch 10 pF each at the
-pixel rate. A link clock pad is placed among its data pads at the centre of
-its edge, and ``core_clk`` is centred on the south edge. The ``disp_clk`` pad
-is the same 16 mA cell as the data, so the pad delays of clock and data track
-each other.
+Every edge has core and I/O supply pads, and no edge carries more than the
+27 pads that fit between the corners of the die (see Die and core). Each kind
+of supply is spread evenly along its edge on its own. A link clock pad is
+placed among its data pads at the centre of its edge, and ``core_clk`` is
+centred on the south edge. The ``disp_clk`` pad is the same 16 mA cell as the
+data, so the pad delays of clock and data track each other.
+
+The I/O supply pairs are set by the current that the output drivers draw when
+they switch together. The 13 display outputs other than ``disp_clk`` change
+on the same rising core edge, and ``disp_clk`` half a core cycle later. At the
+fast corner (3.6 V on the I/O supply) a ``sg13g2_IOPadOut16mA`` takes its
+10 pF from 10% to 90% in 1.73 ns, which is an edge current of about::
+
+   10 pF x 0.8 x 3.6 V / 1.73 ns = 16.6 mA an output
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Outputs
+     - Switching together
+     - I/O pairs
+     - Outputs a pair
+     - Edge current a pad
+   * - East
+     - 14 of 16 mA, 10 pF
+     - 13
+     - 3
+     - 4.7
+     - 72 mA
+   * - South
+     - 6 of 4 mA, 5 pF
+     - 6
+     - 1
+     - 6
+     - 26 mA
+   * - West, North
+     - none
+     -
+     - 1
+     -
+     - input receivers only
+
+A 4 mA pad into 5 pF takes 3.28 ns at the fast corner, about 4.4 mA. We hold
+a pair to five 16 mA outputs at most. With two pairs the east edge had seven
+(108 mA a pad), so it takes the I/O supply pads that the west and north edges
+give up, and has three pairs. The inputs of the link edges need only one pair
+each, since their receivers draw no load current from the I/O supply.
 
 Floorplan
 ---------
@@ -412,17 +454,22 @@ Floorplan
 Die and core
 ~~~~~~~~~~~~
 
-The die is square and pad-limited. The west and north edges carry 28 pads of
-80 um between two corners of 180 um. The 70 x 70 um bond pads sit outside the
-pad cells, and the seal ring with its spacing takes another 70 um::
+The die is square and set by the core. The routed layout of the frozen RTL
+holds 0.624 mm2 of standard cells and 1.803 mm2 of macros (see RTL freeze and
+outline), and the core is sized to hold them at the starting utilization of
+53%. Around the core a 30 um band holds the core supply ring, and outside it
+each side has a 320 um band of pad cells (180 um), bond pads (70 um) and the
+seal ring with its spacing (70 um)::
 
-   pad ring    28 x 80 + 2 x 180      = 2600 um
-   die         2600 + 2 x (70 + 70)   = 2880 um square (8.29 mm2)
-   inside pads 2600 - 2 x 180         = 2240 um
-   core        2240 - 2 x 20          = 2200 um square (4.84 mm2)
+   cells and macros  0.624 + 1.803                = 2.427 mm2
+   core at 53%       2.427 / 0.53                 = 4.579 mm2, 2140 um a side
+   die               2140 + 2 x 30 + 2 x 320      = 2840 um square (8.07 mm2)
+   between corners   2840 - 2 x (70 + 70 + 180)   = 2200 um
+   pads an edge      2200 / 80                    = 27 at most
 
-The 20 um band on each side keeps the rows clear of the pad cells. Once the
-edges are snapped to the site and row grid the core is 4.83 mm2.
+The pads then fit with 1 to 2 um between neighbours on the west and north
+edges, which carry 27 each. Once its edges are snapped to the site and row
+grid the core is 2139.36 x 2135.70 um (4.569 mm2).
 
 Macro and cell area
 ~~~~~~~~~~~~~~~~~~~
@@ -431,13 +478,14 @@ Macro and cell area
 
    window      8 x 784.48 x 191.34    = 1.201 mm2
    buffers     4 x 685.49 x 219.77    = 0.603 mm2
-   macros                             = 1.803 mm2 (37% of the core)
-   at 53%      0.53 x 4.83            = 2.560 mm2 of macros and cells
-   cells       2.560 - 1.803          = 0.757 mm2
+   macros                             = 1.803 mm2 (39.5% of the core)
+   at 53%      0.53 x 4.569           = 2.422 mm2 of macros and cells
+   cells       2.422 - 1.803          = 0.618 mm2
 
-Utilization is counted as cell and macro area over core area. The 0.76 mm2
-allows an average of 24 um2 a cell at about 31,000 cells. The outline is fixed
-by the pads. More cells raise the utilization and do not move the die.
+Utilization is counted as cell and macro area over core area. The 0.618 mm2
+allow an average of 16.3 um2 a cell at the 37,888 cells of the routed layout.
+The outline is fixed by this area. Cells added after the freeze raise the
+utilization above 53% and do not move the die.
 
 Placement
 ~~~~~~~~~
@@ -454,9 +502,58 @@ the channels::
                  + 2 x 20 (halos between pairs)     = 1029 um
 
 With each row on the 3.78 um cell-row grid the height becomes about 1038 um.
-The window's east edge is 180 um from the core edge and its west edge about
-300 um, which leaves room for the output stage on the east side and for the
-video receiver on the west.
+The window's east edge is kept 180 um from the core edge for the output
+stage, and the rest of the core width goes to the video receiver on the west.
+The video buffer stands 60 um above the window's west end, and the symbology
+buffer pair is centred below a 100 um band along the north edge of the core.
+Heights are given from the core's south edge, to the top of the video buffer
+and to the foot of the symbology buffer::
+
+   west band     2139.4 - 1719.0 - 180.3             = 240 um (220 um past the halo)
+   video buffer  1038.1 + 60 + 219.8 + 100 + 219.8   = 1638 um, 1641 um on the row grid
+   symbology     2135.7 - 100 - 219.8                = 1816 um, 1814 um on the row grid
+   between them  1814 - 1641                         = 173 um (133 um past the halos)
+
+The 40 um taken off the core width comes out of the west band (280 um before),
+and the 40 um taken off its height out of the room between the two buffers
+(215 um before). The macros are placed as follows (lower left corner, die
+coordinates in um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - x
+     - y
+     - Orientation
+   * - window bank 0 and 1, macro 0
+     - 590.40
+     - 351.54, 657.72
+     - MX, R0
+   * - window bank 0 and 1, macro 1
+     - 590.40
+     - 892.08, 1198.26
+     - MX, R0
+   * - window bank 2 and 3, macro 0
+     - 1524.96
+     - 351.54, 657.72
+     - MX, R0
+   * - window bank 2 and 3, macro 1
+     - 1524.96
+     - 892.08, 1198.26
+     - MX, R0
+   * - video buffer, macro 0 and 1
+     - 590.40
+     - 1451.52, 1772.82
+     - MX, R0
+   * - symbology buffer, macro 0 and 1
+     - 704.16, 1449.60
+     - 2165.94
+     - R0
+
+The video receiver's capture flops sit in the west band beside the
+``vlink_data`` pads (y 321 to 2519 um), and those of the symbology receiver in
+the north band beside the ``slink_data`` pads.
 
 .. list-table::
    :header-rows: 1
@@ -874,8 +971,9 @@ After routing, on the layout built from that commit, the standard cells take
 and the repair buffers) and the macros 1,803,420 um2, 2,426,984 um2 together.
 A core that holds them at 53% measures 4,579,215 um2, or 2,140 um a side,
 which with the 30 um ring margin and the 320 um of pad, bond pad and seal
-ring band on each side is a die of 2,840 um. The pad ring needs 2,880 um,
-because the west and north edges carry 28 pads of 80 um between corners of
-180 um. The outline is therefore fixed at the pad-limited 2,880 x 2,880 um,
-with a core of 2179.20 x 2177.28 um. The cells and macros fill 50.3% of it
-after placement and 51.2% after routing.
+ring band on each side is a die of 2,840 um. An edge of that die holds 27
+pads of 80 um between its corners of 180 um, and the west and north edges
+carried 28. Each of them gave one I/O supply pad to the east edge (see Pads),
+and the outline is fixed at 2,840 x 2,840 um with a core of
+2139.36 x 2135.70 um. On the layout of run r15 the cells and macros fill
+52.3% of it after placement and 53.0% after routing.

@@ -25,6 +25,8 @@ export IO_BONDPAD_NAME = bondpad_70x70
 export IO_SEALRING_OFFSET = 70
 export IO_CORNER = sg13g2_Corner
 export IO_FILLER_CELLS = sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+# Square die of the core that holds the routed cells and macros at 53%, with the ring band outside it.
+export DIE_SIZE = 2840
 export CORE_MARGIN = 30
 export UTILIZATION_TARGET = 53
 export UTILIZATION_TOLERANCE = 5

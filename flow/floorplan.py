@@ -26,17 +26,17 @@ PAD_PLAN = {
     "WEST": {
         "clock": "vlink_clk",
         "signals": bus("vlink_data", 20),
-        "supplies": {"VDD": 2, "VSS": 2, "IOVDD": 2, "IOVSS": 1},
+        "supplies": {"VDD": 2, "VSS": 2, "IOVDD": 1, "IOVSS": 1},
     },
     "NORTH": {
         "clock": "slink_clk",
         "signals": bus("slink_data", 20),
-        "supplies": {"VDD": 2, "VSS": 2, "IOVDD": 1, "IOVSS": 2},
+        "supplies": {"VDD": 2, "VSS": 2, "IOVDD": 1, "IOVSS": 1},
     },
     "EAST": {
         "clock": "disp_clk",
         "signals": bus("disp_video", 10) + ["disp_hsync", "disp_vsync", "disp_de"],
-        "supplies": {"VDD": 2, "VSS": 2, "IOVDD": 2, "IOVSS": 2},
+        "supplies": {"VDD": 2, "VSS": 2, "IOVDD": 3, "IOVSS": 3},
     },
     "SOUTH": {
         "clock": "core_clk",
@@ -80,13 +80,13 @@ def setting(name):
 
 # PAD SLOTS
 def edge_slots(edge, plan):
-    supplies = []
-    remaining = dict(plan["supplies"])
-    while any(remaining.values()):
-        for kind in SUPPLY_KINDS:
-            if remaining.get(kind):
-                supplies.append(kind)
-                remaining[kind] -= 1
+    # Each kind is spread over the edge on its own, so that the I/O pairs of
+    # the east edge sit among the drivers and not bunched at one end.
+    shares = []
+    for order, kind in enumerate(SUPPLY_KINDS):
+        count = plan["supplies"].get(kind, 0)
+        shares += [((index + 0.5) / count, order, kind) for index in range(count)]
+    supplies = [kind for share, order, kind in sorted(shares)]
     count = len(plan["signals"]) + 1 + len(supplies)
     supply_slots = [math.floor((index + 0.5) * count / len(supplies)) for index in range(len(supplies))]
     free = [slot for slot in range(count) if slot not in supply_slots]
@@ -122,12 +122,15 @@ def main():
     halo = float(setting("MACRO_PLACE_HALO"))
 
     # DIE AND CORE
-    # The longest edge sets the ring, so the die is pad-limited and square.
+    # The die is square and sized by the core that the cells need. The pads of
+    # the longest edge must fit between its corners.
     most_pads = max(len(plan["signals"]) + 1 + sum(plan["supplies"].values()) for plan in PAD_PLAN.values())
-    ring = most_pads * pad_width + 2 * corner_width
     io_offset = bondpad + sealring
-    die = ring + 2 * io_offset
+    die = float(setting("DIE_SIZE"))
+    ring = die - 2 * io_offset
     pad_row = ring - 2 * corner_width
+    if most_pads * pad_width > pad_row:
+        sys.exit(f"floorplan: {most_pads} pads of {pad_width:g} um do not fit the {pad_row:g} um between the corners")
     inner = io_offset + pad_height
     core_llx = snap_up(inner + core_margin, site_width)
     core_lly = snap_up(inner + core_margin, row_height)
@@ -260,7 +263,7 @@ def main():
     core_width = core_urx - core_llx
     core_height = core_ury - core_lly
     macro_area = sum(macro["width"] * macro["height"] for macro in macros)
-    print(f"pad ring        {ring:.1f} um ({most_pads} pads of {pad_width:.0f} um, corners of {corner_width:.0f} um)")
+    print(f"pad ring        {ring:.1f} um ({most_pads} pads of {pad_width:.0f} um in {pad_row:.0f} um, corners of {corner_width:.0f} um)")
     print(f"die             {die:.1f} x {die:.1f} um (bond pad {bondpad:.0f} um, seal ring offset {sealring:.0f} um)")
     print(f"core            {core_width:.2f} x {core_height:.2f} um, {core_width * core_height / 1e6:.3f} mm2")
     print(f"macros          {len(macros)}, {macro_area / 1e6:.3f} mm2, {100 * macro_area / (core_width * core_height):.1f}% of the core")
