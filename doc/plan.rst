@@ -587,6 +587,62 @@ the spine, and the coefficients stay out of the window. Only R0 and MX are
 used for macros. Each macro keeps a halo of 20 um or more, and soft blockages
 of 30 um hold the channel mouths open for routing.
 
+Spare cells
+~~~~~~~~~~~
+
+One late change to the fetch unit is known. A coordinate whose source line is
+not held in the 32-line window, or whose column lies outside ``H_ACTIVE``,
+must give a programmed border level instead of stale lines and raise
+``stat_alarm`` for that frame. The level is a 10-bit register written at line
+768 like the others. We size a set of spare gates beside the fetch unit from a
+rough count of that change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Gates
+     - Flops
+   * - source line against the held lines: 10-bit difference to the display
+       line and a test for -14 to +15
+     - 33
+     -
+   * - column against ``H_ACTIVE`` (11 bits) and the sign of ``u``
+     - 22
+     -
+   * - out-of-window flag, its OR and its pipeline to the output stage
+     - 2
+     - 7
+   * - 10-bit border multiplexer at the output stage
+     - 10
+     -
+   * - border level register with its address decode and write enable
+     - 14
+     - 10
+   * - alarm OR into the frame's alarm events
+     - 2
+     -
+   * - total
+     - 83
+     - 17
+
+The spare set holds 124 gates, 1.5 times the count, in four groups of 31:
+four each of ``nand2``, ``nor2``, ``xor2``, ``xnor2`` and ``mux2``, three each
+of ``inv``, ``a21oi`` and ``o21ai``, one ``nand3`` and one ``buf_2`` (all
+drive strength 1 but the buffer). The groups are created after global
+placement at the centres of the fetch unit's movable registers, taken in four
+bands along y, and legalized with the rest. Every input is tied low through
+a tie cell of its group (eight inputs a tie cell, 36 tie cells in all), and
+spares and tie cells are kept from repair. Together they take 1,604 um2.
+
+The set has no spare flops for now. A spare flop must be left free of
+dont_touch, because the tree builder stops on a kept flop. A trial with five
+more in each group (20 flops with D and clock tied low) passed the stage
+checks and the proof of the placed netlist, but its routed layout missed hold
+by 0.055 ns at two window write-data pins, which the flops are not on, and
+this was not traced (run r15). The 17 flops of the change therefore need new
+cells placed by an ECO, and only the gates can come from the spares.
+
 Power grid
 ----------
 

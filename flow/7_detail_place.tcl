@@ -3,6 +3,7 @@ source [results plan.tcl]
 load_stage 6_stitch
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 detailed_placement
 optimize_mirroring

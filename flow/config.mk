@@ -59,3 +59,9 @@ export SCAN_BALANCE = 4
 export LOCKUP_CELL = sg13g2_dllrq_1
 export SCAN_OUT_GATE_CELL = sg13g2_and2_1
 export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+
+# SPARE CELLS
+export SPARE_UNIT = u_fetch
+export SPARE_GROUPS = 4
+export SPARE_CELLS = sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_inv_1 3 sg13g2_xor2_1 4 sg13g2_xnor2_1 4 \
+                     sg13g2_a21oi_1 3 sg13g2_o21ai_1 3 sg13g2_mux2_1 4 sg13g2_nand3_1 1 sg13g2_buf_2 1

@@ -54,7 +54,7 @@ $(PNR_DIR)/scan_chains.tcl: $(PNR_DIR)/5_global_place.odb flow/scan_plan.py flow
 $(PNR_DIR)/6_stitch.odb: $(PNR_DIR)/scan_chains.tcl flow/6_stitch.tcl $(PLACE_CHECKS)
 	$(call stage,6_stitch)
 
-$(PNR_DIR)/7_detail_place.odb: $(PNR_DIR)/6_stitch.odb flow/7_detail_place.tcl $(PLACE_CHECKS)
+$(PNR_DIR)/7_detail_place.odb: $(PNR_DIR)/6_stitch.odb flow/7_detail_place.tcl flow/spare_cells.tcl $(PLACE_CHECKS)
 	$(call stage,7_detail_place)
 
 $(PNR_DIR)/placed.png: $(PNR_DIR)/7_detail_place.odb flow/image.tcl
