@@ -117,11 +117,10 @@ LAYOUT_EMPTY = RM_IHPSG13_1P_BITKIT RM_IHPSG13_2P_BITKIT
 
 # ROUTING STAGES
 # The stages after placement run on their own set of cores, so that routing
-# times do not depend on the other jobs on the machine.
-ROUTE_THREADS = 8
+# times do not depend on the other jobs on the machine. They keep the
+# NUM_CORES threads of the other stages.
 ROUTE_CPUS ?= 7-14
 ROUTE_STAGES = $(PNR_DIR)/8_clock_tree.odb $(PNR_DIR)/9_global_route.odb $(PNR_DIR)/10_detail_route.odb
-$(ROUTE_STAGES): private NUM_CORES = $(ROUTE_THREADS)
 $(ROUTE_STAGES): private PNR := taskset -c $(ROUTE_CPUS) $(PNR)
 
 # CLOCK TREE AND REPAIR
