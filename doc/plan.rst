@@ -707,6 +707,41 @@ At the slow corner a falling edge passes the ``core_clk`` input pad 0.5 to 0.7
 ns later than a rising one. Counted with the rest, the divider flop would use
 up the skew budget, and it is reported separately.
 
+The project's clock tree check and sign-off's port skew count different pins
+and measure them differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pins
+     - Measured
+     - r14
+     - r15
+   * - clock tree check
+     - every rising-edge flop on ``core_clk`` and the 12 macro clock pins
+       (4,139 pins), the divider flop apart
+     - latest less earliest, from the input of the ``core_clk`` pad
+     - 0.423 ns
+     - 0.388 ns
+   * - sign-off port skew
+     - the 18 registers on port paths in func: 13 display output registers,
+       4 status registers and the falling-edge divider of ``disp_clk``
+     - largest distance of one pin's clock arrival from their mean
+     - 0.287 ns
+     - 0.167 ns
+
+The 17 rising-edge port registers are among the check's pins, and on the r15
+layout they spread over 0.159 ns in the check's own timing (2.163 to
+2.322 ns). The extremes of the check are pins that sign-off does not count,
+the buffer and window macro clock pins at the early end (2.056 ns at
+``u_sbuf.u_mem1``) and the fetch unit's capture flops at the late end
+(2.445 ns). Sign-off's figure is set by the divider, which the check leaves
+out: at r15 sign-off puts it at 2.684 ns against a mean of 2.516 ns at the
+slow corner. Neither
+figure bounds the other, and each is held to its own limit (0.6 ns of spread,
+0.5 ns from the mean).
+
 Idle power
 ~~~~~~~~~~
 
@@ -915,6 +950,32 @@ has a short functional budget (1.0 ns), because the tester holds it steady
 outside shift, and takes no exception. ``scan_out`` leaves through an AND gate
 with ``test_mode``, so it is held low in functional operation and has no
 functional path to time; in shift its budget is 4.0 ns.
+
+Parasitics for repair
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow repairs setup and hold twice, after the clock tree on parasitics
+estimated from the placement and after the first global route on parasitics
+estimated from the route. It does not repair on the router's extraction of
+the detailed route, which only feeds the stage report. The routed layout is
+judged by the project's timing report, which extracts with the kit's rules
+and no Liberty loaded, and by sign-off.
+
+The reason is the pad pins. With the pads' Liberty loaded, the router's
+extraction counts the metal of each pad's own pin as wire, 1.64 pF on every
+port net, although the pad's Liberty already holds that metal as pin
+capacitance. Both estimates and the timing report leave it out (0.24 to
+0.27 pF on an input port net), and sign-off has no parasitics on port nets.
+The extra load lengthens the falling edge of ``core_clk`` at its pad most.
+The SDC's board driver then gives the pad a ramp of 2.35 ns instead of
+0.34 ns, and the input pad takes 2.32 ns to pass a falling edge instead of
+0.84 ns, while a rising edge still takes 0.13 ns. ``disp_clk`` is divided from
+that falling edge and the display outputs leave on the rising one, so the
+output hold of the display pins loses about 1.2 ns. On the layout of the
+frozen RTL this was the one path that missed hold in the stage report
+(``disp_de``, -0.031 ns at the slow corner, met by 1.184 ns without the pin
+metal). Repairing on that extraction would put another 1.2 ns of delay cells
+in front of each display output for a load that the pads do not have.
 
 Test
 ----
