@@ -17,3 +17,4 @@ r13,current netlist,detailed route (stage report),0.412,0.000,,,0.046,,0 density
 p1,current netlist,detailed placement,-0.279,-3.407,1.049,-0.279,-0.454,,not routed,,50.3,0.987,1.178,1.178,30.6,25.1,p1_scan_in_budget.rst,scan_in given a functional budget in place of a setup false path
 p2,current netlist,detailed placement,,,,,,,not routed,,,,,,,,p2_lockup_placement.rst,no synchronizer first stage in front of a lockup latch
 r14,frozen netlist,whole sign-off,0.656,0.000,,3.757,0.024,,0 markers (0 router markers),623564,51.2,0.947,1.315,1.150,,,r14_final_signoff.rst,same layout as r13 rebuilt from a clean build folder; whole sign-off run with SIGNOFF PASS and the flat timing report
+r15,frozen netlist,partial sign-off,0.881,0.000,,3.520,0.028,,0 markers (0 router markers),619832,53.0,0.990,1.210,1.237,30.6,25.1,r15_outline.rst,2840 um die with one I/O supply pad each moved from the west and north edges to the east; 124 spare gates beside the fetch unit; routing stages at four threads
