@@ -561,9 +561,10 @@ the north band beside the ``slink_data`` pads.
    * - Region
      - Contents
    * - window channels
-     - read capture flops under the ``DOUT`` pins, lane selects
+     - read capture flops under the ``DOUT`` pins, lane selects, two of the
+       four spare groups (second channel)
    * - spine
-     - bank-to-neighbour crossbar and interpolator, spare cells
+     - bank-to-neighbour crossbar and interpolator, two spare groups
    * - south end of the spine
      - clock root and root gates, next to the ``core_clk`` pad
    * - east strip (180 um)

@@ -25,7 +25,10 @@ Change
   registers and legalized with the rest.
 * The routing stages run with four threads (``NUM_CORES``) instead of eight.
 
-The floorplan script prints::
+The script's new stop was seen to work on a scratch run with ``DIE_SIZE =
+2790``, where it exits with ``floorplan: 27 pads of 80 um do not fit the
+2150 um between the corners``. At 2800 the pads fit with no gap. The
+floorplan script prints for 2840::
 
    pad ring        2560.0 um (27 pads of 80 um in 2200 um, corners of 180 um)
    die             2840.0 x 2840.0 um (bond pad 70 um, seal ring offset 70 um)
