@@ -54,7 +54,7 @@ $(PNR_DIR)/scan_chains.tcl: $(PNR_DIR)/5_global_place.odb flow/scan_plan.py flow
 $(PNR_DIR)/6_stitch.odb: $(PNR_DIR)/scan_chains.tcl flow/6_stitch.tcl $(PLACE_CHECKS)
 	$(call stage,6_stitch)
 
-$(PNR_DIR)/7_detail_place.odb: $(PNR_DIR)/6_stitch.odb flow/7_detail_place.tcl $(PLACE_CHECKS)
+$(PNR_DIR)/7_detail_place.odb: $(PNR_DIR)/6_stitch.odb flow/7_detail_place.tcl flow/spare_cells.tcl $(PLACE_CHECKS)
 	$(call stage,7_detail_place)
 
 $(PNR_DIR)/placed.png: $(PNR_DIR)/7_detail_place.odb flow/image.tcl
@@ -119,11 +119,10 @@ LAYOUT_EMPTY = RM_IHPSG13_1P_BITKIT RM_IHPSG13_2P_BITKIT
 
 # ROUTING STAGES
 # The stages after placement run on their own set of cores, so that routing
-# times do not depend on the other jobs on the machine.
-ROUTE_THREADS = 8
+# times do not depend on the other jobs on the machine. They keep the
+# NUM_CORES threads of the other stages.
 ROUTE_CPUS ?= 7-14
 ROUTE_STAGES = $(PNR_DIR)/8_clock_tree.odb $(PNR_DIR)/9_global_route.odb $(PNR_DIR)/10_detail_route.odb
-$(ROUTE_STAGES): private NUM_CORES = $(ROUTE_THREADS)
 $(ROUTE_STAGES): private PNR := taskset -c $(ROUTE_CPUS) $(PNR)
 
 # CLOCK TREE AND REPAIR
