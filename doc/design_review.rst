@@ -7,7 +7,7 @@ S1 to S4 from the second. Rows P1 to P5 are faults that we found ourselves,
 P1 to P4 while deriving the plan's margins and P5 in the testbench runs
 written for the clock gating. Rows G1 to G6 come from a review of the
 changed clocking and gating, in which concrete cases were worked through it
-in the same way. Rows F1 to F6 are functional weaknesses that we settled
+in the same way. Rows F1 to F7 are weaknesses that we settled
 after the RTL freeze, each with a run written first. Each row names the case that fails, how severe it
 is, what the plan now does about it (or why nothing), and the testbench run or
 layout check that covers it.
@@ -320,6 +320,18 @@ layout check that covers it.
        pixels before.
      - ``lock_lost_active``, which fails on the RTL with the earlier check (4
        pixels) and on a copy of the RTL that blanks a pixel later
+   * - F7
+     - low
+     - The plan placed spare cells in the spine, but the layout held none, so
+       the known late change to the fetch unit (the border level) would have
+       needed every gate as a new cell placed into a routed layout.
+     - A set of 124 spare gates in four groups is placed beside the fetch
+       unit, sized at 1.5 times a count of the change (Spare cells in the
+       plan). Spare flops are left out: a trial with 20 missed hold at two
+       window write-data pins for a reason not traced, so the change's flops
+       come as new cells.
+     - ``make check-floorplan``, ``make equiv-placed`` and the sign-off
+       layout checks of run r15
    * - G1
      - high
      - The idle budget of 3.24 mW missed 15% against the changed workload.
