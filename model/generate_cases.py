@@ -285,6 +285,23 @@ def run_skew_lag():
                     video_bit_offset=17)
 
 
+# ABSENCE WITH THE SYMBOLOGY AHEAD
+# The symbology runs two lines ahead, so its link goes absent two lines before
+# the end of the display frame that follows its last SOFi3, rather than on the
+# frame boundary as in link_absence. That frame's alarm then depends on the
+# exact count of V_TOTAL + 16 display lines.
+def run_absence_lead():
+    scenario = small_run("absence_lead", "symbology two lines ahead, then symbology lines without "
+                         "a container start", maps=vertical_limits(SMALL), symbology_lead_lines=2.0)
+    scenario.frame()
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(symbology_header=False, coverage=blank_coverage(scenario))
+    scenario.frame()
+    scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
 def run_relock():
     scenario = small_run("relock", "video frames stop and return at different display lines",
                    symbology_bit_offset=19)
@@ -676,6 +693,7 @@ RUNS = {
     "lock_lost_active": run_lock_lost_active,
     "distance_trip": run_distance_trip,
     "distance_inside": run_distance_inside,
+    "absence_lead": run_absence_lead,
 }
 
 

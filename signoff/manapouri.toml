@@ -189,4 +189,5 @@ plusargs = [
   "+test=lock_lost_active",
   "+test=distance_trip",
   "+test=distance_inside",
+  "+test=absence_lead",
 ]
