@@ -115,7 +115,8 @@ module link_gate_tb;
     .ordered_done  (dut.u_core.u_vrx.ordered_done),
     .is_sof        (dut.u_core.u_vrx.is_sof),
     .frame_state   (dut.u_core.u_vrx.frame_state),
-    .offset        (dut.u_core.u_vrx.offset)
+    .offset        (dut.u_core.u_vrx.offset),
+    .crc_bytes     (dut.u_core.u_vrx.crc_bytes)
   );
 
   frame_gate_probe symbology_probe (
@@ -135,7 +136,8 @@ module link_gate_tb;
     .ordered_done  (dut.u_core.u_srx.ordered_done),
     .is_sof        (dut.u_core.u_srx.is_sof),
     .frame_state   (dut.u_core.u_srx.frame_state),
-    .offset        (dut.u_core.u_srx.offset)
+    .offset        (dut.u_core.u_srx.offset),
+    .crc_bytes     (dut.u_core.u_srx.crc_bytes)
   );
 
   // CASE CONTENT
@@ -229,7 +231,8 @@ module frame_gate_probe (
   input logic        ordered_done,
   input logic        is_sof,
   input logic [1:0]  frame_state,
-  input logic [4:0]  offset
+  input logic [4:0]  offset,
+  input logic [15:0] crc_bytes
 );
 
   localparam logic [1:0] SYNC_LOCKED  = 2'b10;
@@ -268,6 +271,8 @@ module frame_gate_probe (
   int resets_open    = 0;
   int resets_closed  = 0;
   bit [19:0] offsets_seen = '0;
+  int held_closed    = 0;   // samples with the gate closed and a nonzero group at the isolation inputs
+  int leaked         = 0;
 
   // The reset at the start of a run is not counted.
   always @(negedge rst_n) begin
@@ -316,15 +321,28 @@ module frame_gate_probe (
     end
     gated_last = now_gated;
     have_last  = 1'b1;
+
+    // CRC ISOLATION
+    // The AND gates in front of the CRC step must hold their outputs low while the gate's enable is low.
+    if (!enable && rst_n && !scan_en) begin
+      if (group_bytes != 16'd0) held_closed++;
+      if (crc_bytes !== 16'd0) begin
+        leaked++;
+        if (leaked <= SHOW_LIMIT)
+          $display("ERROR %.2f ns: %m: CRC isolation output %h with the enable low", $realtime, crc_bytes);
+      end
+    end
   end
 
   function automatic bit failed();
-    return missing != 0 || extra != 0 || required == 0 || closed == 0;
+    return missing != 0 || extra != 0 || required == 0 || closed == 0 || leaked != 0 || held_closed == 0;
   endfunction
 
   task automatic summary(string link);
     $display("%s link: %0d edges, %0d gated, %0d closed, %0d needed, %0d needed and missing, %0d gated outside the enable",
              link, edges, gated, closed, required, missing, extra);
+    $display("%s link: %0d closed samples with a nonzero group, %0d with the CRC isolation output not low",
+             link, held_closed, leaked);
     $display("%s link: %0d SOFs completing acquisition, %0d right after a frame end, %0d one Idle word after, %0d offsets, %0d resets with the gate open, %0d closed",
              link, acquisition_sofs, sofs_after_eof, sofs_after_idle, $countones(offsets_seen), resets_open,
              resets_closed);
