@@ -5,13 +5,13 @@
 # and of its sinks (ns). An empty window is not checked here. Counts are those of the synthesized netlist.
 set clock_roots {
   {core_clk  u_core.u_clk_rst.u_window_gate.u_cell  pad  663  0  8  {0 0.65}    {1.95 2.45}}
-  {core_clk  u_core.u_clk_rst.u_comp_gate.u_cell    pad  580  0  4  {0 0.65}    {1.95 2.45}}
+  {core_clk  u_core.u_clk_rst.u_comp_gate.u_cell    pad  620  0  4  {0 0.65}    {1.95 2.45}}
   {core_clk  u_core.u_clk_rst.u_coord_gate.u_cell   pad  608  0  0  {0 0.65}    {1.95 2.45}}
   {core_clk  u_core.u_clk_rst.u_pixel_gate.u_cell   pad   58  0  0  {0 0.65}    {1.95 2.45}}
   {core_clk  u_core.u_clk_rst.u_timer_gate.u_cell   pad   25  0  0  {0 0.65}    {1.95 2.45}}
   {core_clk  u_core.u_clk_rst.u_vmon_gate.u_cell    pad   12  0  0  {0 0.65}    {1.95 2.45}}
   {core_clk  u_core.u_clk_rst.u_smon_gate.u_cell    pad   12  0  0  {0 0.65}    {1.95 2.45}}
-  {core_clk  u_core.u_clk_rst.u_always_gate.u_cell  pad   84  1  0  {0 0.65}    {1.95 2.45}}
+  {core_clk  u_core.u_clk_rst.u_always_gate.u_cell  pad   95  1  0  {0 0.65}    {1.95 2.45}}
   {core_clk  u_core.u_regq.u_read_gate.u_cell       u_core.u_clk_rst.u_always_gate.u_cell    8  0  0  {1.3 1.8}  {1.95 2.45}}
   {core_clk  u_core.u_regs.u_control_gate.u_cell    u_core.u_clk_rst.u_always_gate.u_cell   18  0  0  {1.3 1.8}  {1.95 2.45}}
   {core_clk  u_core.u_regs.u_list_gate.u_cell       u_core.u_clk_rst.u_always_gate.u_cell  992  0  0  {1.3 1.8}  {1.95 2.45}}
