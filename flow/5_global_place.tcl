@@ -82,10 +82,18 @@ puts [format "unit fence: %d registers and %d cells of their fan-in, %.0f um2, i
 # The core_clk registers of the units on the always-on branch, with their
 # fan-in, go into a second region east of the fence. The branch then reaches
 # them in one short subtree instead of following each unit to its pads.
+# The falling-edge divider joins them. It heads a scan chain, and left alone
+# it follows the scan input pad to the south-west corner, where the branch
+# takes a string of large buffers back down the spine for it.
+set falling {}
+foreach cell [all_registers -fall_clock core_clk -cells] {
+  lappend falling [get_full_name $cell]
+}
 set members {}
 foreach cell [all_registers -clock core_clk -cells] {
   set inst [$block findInst [get_full_name $cell]]
-  if {[regexp "\[./\]([join $::env(ALWAYS_ON_UNITS) |])\[./\]" [$inst getName]] && ![info exists fence_seen($inst)]} {
+  if {([regexp "\[./\]([join $::env(ALWAYS_ON_UNITS) |])\[./\]" [$inst getName]] || [$inst getName] in $falling)
+      && ![info exists fence_seen($inst)]} {
     lappend members $inst
     set fence_seen($inst) 1
   }
