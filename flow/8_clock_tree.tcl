@@ -10,12 +10,16 @@ estimate_parasitics -placement
 
 # ROOT CLOCK GATES
 # The root gates are those on the core_clk pad's own net, one for each branch of
-# the core clock, the always-on one included. The register file's own gates
-# stay beside their registers. The placer pulls the root gates toward their
-# loads, up to 1.5 mm up the spine, and the tree then carries core_clk up to
-# each gate and back down. They are fixed at the south end of the spine beside
-# the core_clk pad instead, in rows from its west edge, so that every branch
-# starts at the root.
+# the core clock, the always-on one included. The placer pulls the root gates
+# toward their loads, up to 1.5 mm up the spine, and the tree then carries
+# core_clk up to each gate and back down. They are fixed at the south end of
+# the spine beside the core_clk pad instead, in rows from its west edge, so
+# that every branch starts at the root.
+#
+# The gates below the always-on gate (register file and register FIFO) follow
+# in the next rows. Beside their registers in the north they took the
+# always-on branch, which runs in idle, over 500 um of the north end. At the
+# root that run lies behind gates that stay closed in idle.
 source $::env(CLOCK_ROOTS)
 set expected [llength [lsearch -all -inline -index 2 [lsearch -all -inline -index 0 $clock_roots core_clk] pad]]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,24 +33,33 @@ set last_x [expr {round([lindex $spine 2] * $dbu)}]
 set x $first_x
 set y [expr {[$core yMin] + $row_height}]
 set gates {}
-foreach iterm [[core_net_of_port $block core_clk] getITerms] {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] != $::env(ROOT_GATE_CELL)} {
-    continue
+set always_on [$block findInst $::env(CLOCK_ALWAYS_ON_ROOT)]
+set lower_net [[$always_on findITerm GCLK] getNet]
+foreach net [list [core_net_of_port $block core_clk] $lower_net] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] != $::env(ROOT_GATE_CELL) || [$iterm isOutputSignal]} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $last_x} {
+      set x $first_x
+      set y [expr {$y + 2 * $row_height}]
+    }
+    $inst setLocation $x $y
+    $inst setOrient R0
+    $inst setPlacementStatus PLACED
+    lappend gates $inst
+    set x [expr {$x + 8 * $site_width + $width}]
   }
-  set width [[$inst getMaster] getWidth]
-  if {$x + $width > $last_x} {
-    set x $first_x
-    set y [expr {$y + 2 * $row_height}]
+  if {$net != $lower_net && [llength $gates] != $expected} {
+    error "expected $expected root clock gates on the core_clk pad, found [llength $gates]"
   }
-  $inst setLocation $x $y
-  $inst setOrient R0
-  $inst setPlacementStatus PLACED
-  lappend gates $inst
-  set x [expr {$x + 8 * $site_width + $width}]
 }
-if {[llength $gates] != $expected} {
-  error "expected $expected root clock gates on the core_clk pad, found [llength $gates]"
+set lower [expr {[llength $gates] - $expected}]
+set expected [llength [lsearch -all -inline -index 2 $clock_roots $::env(CLOCK_ALWAYS_ON_ROOT)]]
+if {$lower != $expected} {
+  error "expected $expected clock gates below the always-on gate, found $lower"
 }
 detailed_placement
 foreach inst $gates {
