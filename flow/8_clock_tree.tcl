@@ -75,6 +75,46 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   {*}[clock_tree_options]
 global_connect
 
+# BRANCHES THAT RUN IN IDLE
+# The tree builder drives even a gate pin beside it with its largest buffer.
+# On the branches that keep running in idle (the trunk to the gates, the
+# always-on and pixel branches and the free-running link branches) each
+# buffer of that size takes 12 to 35 uW, so each size steps down, and a leaf
+# buffer, which drives at most 8 pins nearby, steps down once more.
+proc idle_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    lappend buffers $inst
+    lappend buffers {*}[idle_buffers [[$inst findITerm X] getNet]]
+  }
+  return $buffers
+}
+set idle_nets [lmap port [list core_clk {*}$::env(LINK_CLOCK_PORTS)] {core_net_of_port $block $port}]
+foreach name [list $::env(CLOCK_ALWAYS_ON_ROOT) u_core.u_clk_rst.u_pixel_gate.u_cell] {
+  lappend idle_nets [[[$block findInst $name] findITerm GCLK] getNet]
+}
+set swapped 0
+foreach net $idle_nets {
+  foreach inst [idle_buffers $net] {
+    set leaf 1
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+        set leaf 0
+      }
+    }
+    set size [lsearch -inline -index 0 $::env(IDLE_TREE_SIZES) [[$inst getMaster] getName]]
+    if {$size != {}} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $size [expr {$leaf ? 2 : 1}]]]
+      incr swapped
+    }
+  }
+}
+puts "clock buffers made smaller on the branches that run in idle: $swapped"
+
 # POST-TREE CONSTRAINTS
 # The port budgets follow the tree once it is built, so both SDCs are read
 # again. Reading them makes the clocks ideal, so they are propagated once more.

@@ -92,6 +92,10 @@ export LINK_CLOCK_PORTS = vlink_clk slink_clk
 export FRAME_GATE_PATTERN = *.u_frame_gate.*
 export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER = sg13g2_buf_16
+# Sizes that the buffers of the branches running in idle take once the tree
+# is built: cell, size inside the branch, size at a leaf.
+export IDLE_TREE_SIZES = {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4} \
+                         {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 600
 export SETUP_SLACK_MARGIN = 0.3
