@@ -1126,8 +1126,23 @@ power-up. A link restart is a real edge of the reset net and needs no clock.
 The always-on units (``u_timing``, ``u_vmon``, ``u_smon``, ``u_status`` and the
 core-side flops of ``u_clk_rst``) are placed together in one region at the
 north end of the spine, next to the register file, instead of following their
-links and pads. The output stage stays along the east edge on the pixel
+links and pads. The falling-edge divider joins them, because it heads a scan
+chain and the placer would otherwise pull it to the scan input pad, 1.5 mm
+from the region. The output stage stays along the east edge on the pixel
 branch.
+
+The register file's gates and the register FIFO's read gate are fixed at the
+root, in the rows above the root gates, and not beside their registers. In the
+north they drew the always-on branch over 500 um of the north end, which
+runs in idle. At the root that run lies behind gates that stay closed in
+idle.
+
+On the branches that run in idle (the trunk up to the gates, the always-on and
+pixel branches and the free-running link branches) the buffers are made
+smaller once the tree is built. The tree builder drives even a gate pin beside
+it with ``sg13g2_buf_16``, which takes 12 to 35 uW at the clock rate, so a
+``sg13g2_buf_16`` becomes a ``sg13g2_buf_8``, and a leaf ``sg13g2_buf_8`` or
+``sg13g2_buf_4`` becomes one size smaller again.
 
 Two sets of strobes into gated logic are held still while that logic's clock
 is off. ``pixel_step``, ``line_load`` and ``eval_start`` reach the coordinate
@@ -1155,26 +1170,36 @@ the limit.
      - Gate clock pin (ns)
      - Sinks (ns)
      - r14 (ns)
-   * - trunk from the pad to the eight gates at the root
-     - at most 0.65
+   * - trunk from the pad to the gates at the root
+     - at most 1.2
      -
      - 0.58 at the root gates
    * - window, compositor, coordinates
-     - at most 0.65
+     - at most 1.2
      - 1.95 to 2.45
      - 2.025 to 2.448
    * - pixel, timer, monitors
-     - at most 0.65
+     - at most 1.2
      - 1.95 to 2.45
      - 2.160 to 2.357, as ungated flops
    * - always-on
      - at most 0.65
      - 1.95 to 2.45
      - 2.160 to 2.357
-   * - register file gates and the register FIFO read gate
-     - 1.3 to 1.8
+   * - register file gates and the register FIFO read gate, at the root
+     - at most 1.2
      - 1.95 to 2.45
      - 2.220 to 2.346
+
+The gate pins of the short branches lie later than the always-on gate's,
+because the tree builder balances a short branch with buffers in front of its
+gate. We tried to give it that delay behind the gates instead. In run g2 a
+string of ``sg13g2_buf_1`` behind each gate before the tree was built (3 to 8
+a gate, as much as the builder had put in front of it) was kept, but the
+builder padded the trunk again, and every branch ended 0.35 ns later
+(insertion 2.797 ns, skew 0.526 ns, gate pins still 0.58 to 0.88 ns). The
+gate pins are therefore held at 1.2 ns, and the window of the sinks stays as
+it is.
 
 The always-on branch gets at most 45 clock buffers, with no single-fanout
 string longer than four buffers below its gate (r14 had 135 and strings of up
@@ -1251,7 +1276,7 @@ hold:
   20 capture flops and the window of the gated sinks against the
   free-running ones.
 
-.. list-table:: Sinks per root, from the r14 netlist
+.. list-table:: Sinks per root
    :header-rows: 1
 
    * - Clock
@@ -1262,7 +1287,7 @@ hold:
      - 663 flops, 8 macro pins
    * - core_clk
      - compositor gate
-     - 580 flops, 4 macro pins
+     - 620 flops, 4 macro pins
    * - core_clk
      - coordinate gate
      - 608
@@ -1277,7 +1302,7 @@ hold:
      - 12
    * - core_clk
      - always-on gate
-     - about 80 flops, 8 gates, and the divider on the falling edge
+     - 95 flops, 8 gates, and the divider on the falling edge
    * - core_clk
      - register FIFO read gate
      - 8
@@ -1300,9 +1325,10 @@ hold:
      - pad
      - 148, and the FIFO entry gate with 264
 
-The counts of the changed netlist replace these once it is synthesized. The
-clock tree stage fixes every gate of the clock and reset unit at the root,
-eight instead of three, and each frame gate beside its link clock pad.
+The compositor and always-on counts include the registers of rows F1 and F2.
+The clock tree stage fixes every gate of the clock and reset unit at the root,
+eight instead of three, the eight gates below the always-on gate in the rows
+above them, and each frame gate beside its link clock pad.
 
 Tests
 ^^^^^
