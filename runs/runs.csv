@@ -20,3 +20,4 @@ r14,frozen netlist,whole sign-off,0.656,0.000,,3.757,0.024,,0 markers (0 router 
 w1,frozen netlist,routed netlist power (typical),,,,,,,,,,,,,,,w1_power_definitions.rst,full load and idle defined in the plan; idle after video 6.723 mW against full load 23.537 mW (28.6%)
 g1,gated netlist,detailed route (project checks),0.841,0.000,,3.909,0.037,,0 router markers,,50.4,0.841,1.274,0.999,,,g1_clock_gating.rst,link frame gates and core clock branches with root gates at the pad; idle 3.387 mW against 19.876 mW (17.0%)
 r15,frozen netlist,partial sign-off,0.881,0.000,,3.520,0.028,,0 markers (0 router markers),619832,53.0,0.990,1.210,1.237,30.6,25.1,r15_outline.rst,2840 um die with one I/O supply pad each moved from the west and north edges to the east; 124 spare gates beside the fetch unit; routing stages at four threads
+g2,merged netlist,detailed route (project checks),0.496,0.000,,3.951,0.071,,0 router markers,,52.5,0.897,1.220,1.131,,,g2_idle_power.rst,divider in the always-on region; register file gates at the root; smaller buffers on the clock branches that run in idle; idle 3.168 mW against 21.291 mW (14.9%)
