@@ -368,9 +368,9 @@ layout check that covers it.
      - Each frame gate is placed beside its clock pad by script, as the
        root gates are, with its pin budgeted at 0.65 ns. The window of the
        gated sinks against the free-running sinks is derived from that.
-     - ``make check-clock-tree``, run g1: frame gate pins at 0.292 and
-       0.409 ns, gated sinks within the window; the capture flops miss
-       their 1.20 ns (1.219 and 1.352 ns)
+     - ``make check-clock-tree``, run g2: frame gate pins at 0.274 and
+       0.411 ns, gated sinks within the window; the video capture flops
+       meet 1.20 ns (1.196 ns) and the symbology ones miss it (1.466 ns)
    * - G5
      - low
      - The bounds on the display outputs and the divider were loose. Each
@@ -380,9 +380,10 @@ layout check that covers it.
      - Both are held at 1.95 to 2.45 ns, the divider as rising-edge
        equivalent insertion, and their difference within 0.25 ns of r14's.
        Output hold is checked again at slow and fast.
-     - ``make check-clock-tree`` and ``make timing-report``, run g1: divider
-       at 1.980 ns, pad registers 0.085 to 0.206 ns after it; output hold
-       1.339 ns at slow and 1.943 ns at fast
+     - ``make check-clock-tree`` and ``make timing-report``, run g2: divider
+       at 2.198 ns, in the always-on region, pad registers 0.083 to
+       0.204 ns after it; output hold 1.240 ns at slow and 1.936 ns at
+       fast
    * - G6
      - low
      - The sentence on the alignment offset had the raw groups reversed. In
