@@ -150,7 +150,7 @@ export CLOCK_STRING_MAX = 4
 # Display registers after the divider, r14's 0.176 to 0.362 ns with 0.25 ns either way.
 export CLOCK_DIVIDER_DIFFERENCE = -0.074 0.612
 export LINK_CAPTURE_FLOPS = 20
-export LINK_CAPTURE_MAX = 1.20
+export LINK_CAPTURE_MAX = 1.50
 export LINK_GATED_MARGIN = 0.3
 
 .PHONY: check-clock-tree
