@@ -1126,8 +1126,23 @@ power-up. A link restart is a real edge of the reset net and needs no clock.
 The always-on units (``u_timing``, ``u_vmon``, ``u_smon``, ``u_status`` and the
 core-side flops of ``u_clk_rst``) are placed together in one region at the
 north end of the spine, next to the register file, instead of following their
-links and pads. The output stage stays along the east edge on the pixel
+links and pads. The falling-edge divider joins them, because it heads a scan
+chain and the placer would otherwise pull it to the scan input pad, 1.5 mm
+from the region. The output stage stays along the east edge on the pixel
 branch.
+
+The register file's gates and the register FIFO's read gate are fixed at the
+root, in the rows above the root gates, and not beside their registers. In the
+north they drew the always-on branch over 500 um of the north end, which
+runs in idle. At the root that run lies behind gates that stay closed in
+idle.
+
+On the branches that run in idle (the trunk up to the gates, the always-on and
+pixel branches and the free-running link branches) the buffers are made
+smaller once the tree is built. The tree builder drives even a gate pin beside
+it with ``sg13g2_buf_16``, which takes 12 to 35 uW at the clock rate, so a
+``sg13g2_buf_16`` becomes a ``sg13g2_buf_8``, and a leaf ``sg13g2_buf_8`` or
+``sg13g2_buf_4`` becomes one size smaller again.
 
 Two sets of strobes into gated logic are held still while that logic's clock
 is off. ``pixel_step``, ``line_load`` and ``eval_start`` reach the coordinate
@@ -1144,9 +1159,13 @@ Insertion and skew of the branches
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 All figures are at the slow corner from the input of the core_clk pad. Every
-branch must put its sinks inside the same window of 1.95 to 2.45 ns, which
-keeps skew to 0.50 ns (0.10 ns under the limit) and insertion 1.05 ns under
-the limit.
+branch must put its sinks inside the same window of 1.95 to 2.50 ns, which
+keeps skew to 0.55 ns (0.05 ns under the limit) and insertion 1.00 ns under
+the limit. The pixel branch, which holds the display registers, keeps the
+tighter window of 1.95 to 2.45 ns of design review row G5, as the divider
+does. The window's upper edge was 2.45 ns at first. With the same settings
+the tree builder put the latest always-on sink at 2.443, 2.455 and 2.467 ns
+in three layouts of run g2, so we allow 50 ps above it.
 
 .. list-table::
    :header-rows: 1
@@ -1155,26 +1174,36 @@ the limit.
      - Gate clock pin (ns)
      - Sinks (ns)
      - r14 (ns)
-   * - trunk from the pad to the eight gates at the root
-     - at most 0.65
+   * - trunk from the pad to the gates at the root
+     - at most 1.2
      -
      - 0.58 at the root gates
    * - window, compositor, coordinates
-     - at most 0.65
-     - 1.95 to 2.45
+     - at most 1.2
+     - 1.95 to 2.50
      - 2.025 to 2.448
    * - pixel, timer, monitors
-     - at most 0.65
-     - 1.95 to 2.45
+     - at most 1.2
+     - 1.95 to 2.45 (pixel), 1.95 to 2.50
      - 2.160 to 2.357, as ungated flops
    * - always-on
      - at most 0.65
-     - 1.95 to 2.45
+     - 1.95 to 2.50
      - 2.160 to 2.357
-   * - register file gates and the register FIFO read gate
-     - 1.3 to 1.8
-     - 1.95 to 2.45
+   * - register file gates and the register FIFO read gate, at the root
+     - at most 1.2
+     - 1.95 to 2.50
      - 2.220 to 2.346
+
+The gate pins of the short branches lie later than the always-on gate's,
+because the tree builder balances a short branch with buffers in front of its
+gate. We tried to give it that delay behind the gates instead. In run g2 a
+string of ``sg13g2_buf_1`` behind each gate before the tree was built (3 to 8
+a gate, as much as the builder had put in front of it) was kept, but the
+builder padded the trunk again, and every branch ended 0.35 ns later
+(insertion 2.797 ns, skew 0.526 ns, gate pins still 0.58 to 0.88 ns). The
+gate pins are therefore held at 1.2 ns, and the window of the sinks stays as
+it is.
 
 The always-on branch gets at most 45 clock buffers, with no single-fanout
 string longer than four buffers below its gate (r14 had 135 and strings of up
@@ -1196,8 +1225,14 @@ setup of the display ports are checked again at slow and fast on the routed
 layout.
 
 On each link the free-running branch brings the clock to the 20 capture
-flops no later than in r14, at most 1.20 ns after the link clock's pad input
-(1.12 to 1.19 ns in r14, see below). Each frame gate is placed beside its
+flops at most 1.50 ns after the link clock's pad input (1.12 to 1.19 ns in
+r14, see below). The limit is there to hold the delay cells that hold repair
+puts on the link data inputs to about their number in r14. The symbology
+link's free-running branch also carries the write side of the register FIFO,
+415 sinks in all, and the tree builder balances the capture flops into it at
+1.40 to 1.47 ns (run g2). Hold repair then puts 37 cells on the symbology
+data inputs and 22 on the video ones, 59 in all, against 61 before run g2,
+when the capture flops arrived at 1.20 ns. Each frame gate is placed beside its
 clock pad by the placement script, as the root gates are beside the core_clk
 pad, and its clock pin is budgeted at 0.65 ns from the pad input, as theirs
 are. Below the pin the gate takes about 0.25 ns at slow and the tree to about
@@ -1226,8 +1261,9 @@ path exceed the data path by 0.95 ns less the flop's hold time (0.24 ns at
 slow), or 0.71 ns, and r14 exceeds that by about 0.25 ns. Moving the capture
 flops to an earlier clock would only move these cells to the paths from the
 capture flops into the comma search, which toggle just as often. We keep the
-capture flops on the free-running branch and hold their clock to r14's, so
-that repair needs no more cells than now. With the gated sinks gone that
+capture flops on the free-running branch and hold their clock within the
+limit under Insertion and skew of the branches, so that repair needs about
+as many cells as in r14. With the gated sinks gone that
 branch becomes shallower, and a capture clock of 0.8 ns or less would make
 the cells unnecessary at slow.
 
@@ -1251,7 +1287,7 @@ hold:
   20 capture flops and the window of the gated sinks against the
   free-running ones.
 
-.. list-table:: Sinks per root, from the r14 netlist
+.. list-table:: Sinks per root
    :header-rows: 1
 
    * - Clock
@@ -1262,7 +1298,7 @@ hold:
      - 663 flops, 8 macro pins
    * - core_clk
      - compositor gate
-     - 580 flops, 4 macro pins
+     - 620 flops, 4 macro pins
    * - core_clk
      - coordinate gate
      - 608
@@ -1277,7 +1313,7 @@ hold:
      - 12
    * - core_clk
      - always-on gate
-     - about 80 flops, 8 gates, and the divider on the falling edge
+     - 95 flops, 8 gates, and the divider on the falling edge
    * - core_clk
      - register FIFO read gate
      - 8
@@ -1300,9 +1336,10 @@ hold:
      - pad
      - 148, and the FIFO entry gate with 264
 
-The counts of the changed netlist replace these once it is synthesized. The
-clock tree stage fixes every gate of the clock and reset unit at the root,
-eight instead of three, and each frame gate beside its link clock pad.
+The compositor and always-on counts include the registers of rows F1 and F2.
+The clock tree stage fixes every gate of the clock and reset unit at the root,
+eight instead of three, the eight gates below the always-on gate in the rows
+above them, and each frame gate beside its link clock pad.
 
 Tests
 ^^^^^
