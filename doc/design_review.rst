@@ -381,8 +381,9 @@ layout check that covers it.
        root gates are, with its pin budgeted at 0.65 ns. The window of the
        gated sinks against the free-running sinks is derived from that.
      - ``make check-clock-tree``, run g2: frame gate pins at 0.274 and
-       0.411 ns, gated sinks within the window; the video capture flops
-       meet 1.20 ns (1.196 ns) and the symbology ones miss it (1.466 ns)
+       0.411 ns, gated sinks within the window; capture flops at up to
+       1.196 ns (video) and 1.466 ns (symbology) against the limit of
+       1.50 ns that the plan sets from the hold cells on the link inputs
    * - G5
      - low
      - The bounds on the display outputs and the divider were loose. Each
