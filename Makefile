@@ -552,7 +552,7 @@ signoff: $(FINAL_TARGET) $(HANDOFF_DIR)/pads.csv
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = tools-check ci-signoff ci-gate-runs check-link-gate check-gating ci-layout equiv-placed signoff-early ci-floorplan \
+CI_STEPS = tools-check ci-signoff ci-gate-runs check-link-gate check-fourstate check-gating ci-layout equiv-placed signoff-early ci-floorplan \
            check-latency check-reset check-utilization check-clock-tree timing-report check-scan check-isolation
 
 .PHONY: ci ci-signoff ci-place ci-layout ci-floorplan
