@@ -144,6 +144,30 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# FALLING-EDGE DIVIDER
+# A falling edge passes the core_clk pad about 0.8 ns after a rising one. On
+# a leaf of the always-on branch the divider sat 0.56 ns from the mean of the
+# port registers, over the 0.5 ns port skew limit, so the inverter in front
+# of it takes its clock from the net above its leaf buffer. The move comes
+# after repair and legalization, which then see the tree as it was built.
+foreach cell [all_registers -fall_clock core_clk -cells] {
+  set inst [$block findInst [get_full_name $cell]]
+  set inverter [[[$inst findITerm CLK] getNet] getFirstOutput]
+  set input [$inverter getInst]
+  if {[[$input getMaster] getName] ni $::env(DIVIDER_CLOCK_INVERTERS)} {
+    error "the clock of [$inst getName] does not come from an inverter"
+  }
+  set input [[$inverter getInst] findITerm A]
+  set leaf [[$input getNet] getFirstOutput]
+  if {$leaf == "NULL" || ![string match clkbuf_* [[$leaf getInst] getName]]} {
+    error "the inverter in front of [$inst getName] is not on a leaf of the tree"
+  }
+  set parent [[[$leaf getInst] findITerm A] getNet]
+  $input disconnect
+  $input connect $parent
+  puts "divider [$inst getName] clocked from [$parent getName] above [[$leaf getInst] getName]"
+}
+
 # REPORTS
 estimate_parasitics -placement
 report_scenes

@@ -151,6 +151,8 @@ export CLOCK_STRING_MAX = 4
 export CLOCK_DIVIDER_DIFFERENCE = -0.074 0.612
 export LINK_CAPTURE_FLOPS = 20
 export LINK_CAPTURE_MAX = 1.50
+# Cells that may drive the falling-edge divider's clock pin.
+export DIVIDER_CLOCK_INVERTERS = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export LINK_GATED_MARGIN = 0.3
 
 .PHONY: check-clock-tree
