@@ -1210,7 +1210,11 @@ string longer than four buffers below its gate (r14 had 135 and strings of up
 to seven).
 
 The falling-edge divider hangs on the always-on branch and is still reported
-apart. We count it as rising-edge-equivalent insertion, its latency from the
+apart. On a leaf of that branch its falling edge lay 0.559 ns from the mean of
+the 18 port registers at the slow corner, over the sign-off command's port
+skew limit of 0.5 ns (run r16). After repair and legalization the inverter in
+front of it therefore takes its clock from the net above its leaf buffer,
+about 0.11 ns earlier, which leaves the port skew at 0.455 ns. We count it as rising-edge-equivalent insertion, its latency from the
 falling edge at the pad input less the pad's extra delay for a falling edge,
 so that it can be compared with the rising-edge sinks. In r14 that is
 1.996 ns, and the 13 pad registers of the display outputs lie at 2.172 to
@@ -1824,3 +1828,10 @@ carried 28. Each of them gave one I/O supply pad to the east edge (see Pads),
 and the outline is fixed at 2,840 x 2,840 um with a core of
 2139.36 x 2135.70 um. On the layout of run r15 the cells and macros fill
 52.3% of it after placement and 53.0% after routing.
+
+After the freeze the RTL changed for the closure work, each change with its
+reason in its commit: the clock gating of the Clock gating section (design
+review rows G1 to G6) and the functional rows F1 to F6 and P5. The layout
+that closes that work is built from commit 31f06e2 (run r16). On it the
+cells and macros fill 52.5% of the core after placement and 53.3% after
+routing, with 633,015 um2 of standard cells.

@@ -1,16 +1,16 @@
 name,figure,value
 manapouri,bench_cycles_per_pixel,2
-manapouri,cell_area_um2,633015
+manapouri,cell_area_um2,630058
 manapouri,core_area_um2,4.56903e+06
 manapouri,die_area_um2,8.0656e+06
 manapouri,excepted_endpoints,12574
 manapouri,exceptions,20
-manapouri,hold_slack_ns,0.051227
+manapouri,hold_slack_ns,0.035566
 manapouri,max_delays_ns,36.68
 manapouri,multicycles,10
 manapouri,period_ns,8.68
-manapouri,power_mw,35.4486
-manapouri,setup_slack_ns,0.331625
+manapouri,power_mw,35.4362
+manapouri,setup_slack_ns,0.606328
 manapouri,synth_cells,30164
 manapouri,timed_endpoints,33341
-manapouri,wire_length_um,2.54845e+06
+manapouri,wire_length_um,2.53775e+06
