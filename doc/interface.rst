@@ -553,3 +553,132 @@ Requests that meet
    * - both links reset in one cycle
      - the two resets are independent; each link starts again at its next
        SOFi3
+
+ECO design: border level
+------------------------
+
+This section applies to the ECO design only, the late change of the fetch
+unit that follows the frozen design. The frozen design behaves as the sections
+above say, and a record to ``0x60`` has no effect on it. In the ECO design
+every section above still holds, except that this section replaces the
+paragraph on range checks under Bilinear fetch and adds a cause to the Alarm
+list.
+
+In the ECO design a neighbour that lies outside the lines held in the window
+or outside the active width reads a programmed border level in place of its
+window cell, and a frame that shows a pixel with such a neighbour raises the
+alarm.
+
+Border level register
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - ``0x60``
+     - ``BORDER_LEVEL``
+     - ``[7:0]``
+     - 0
+     - value of every outside neighbour, in the units of a window pixel
+       (0 to 255)
+   * - ``0x61`` to ``0x7F``
+     - reserved
+     -
+     -
+     - kept free for later changes
+
+``BORDER_LEVEL`` is written through records and replayed at the update point
+like every other register, so in lock a new level is loaded at the start of
+display line ``V_ACTIVE`` (768 at the reset raster) and is used from the next
+frame on. A level and a map written in the same record frame therefore take
+effect in the same frame. Only the low 8 bits of the record data are kept.
+
+The level enters the fetch as the value of a neighbour, ahead of the intensity
+curve. We chose this place for three reasons. A pixel with only some of its
+neighbours outside is then interpolated between picture and border like any
+other pixel, so the edge of the picture is as smooth as its content. The
+curve, which sets the display's intensity, dims the border together with the
+picture. The change also stays inside the fetch unit. A pixel whose four
+neighbours are all outside has ``sample`` = 4 x ``BORDER_LEVEL`` and leaves
+the curve as any other sample of that value.
+
+Outside lines and columns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The neighbours are those of Bilinear fetch, on lines ``vi`` and ``vi + 1``
+and columns ``ui`` and ``ui + 1``, where ``ui = u >>> 12`` and
+``vi = v >>> 12`` are the signed integer parts (-2048 to 2047) taken before
+any modulo. While display line ``y`` (0 to ``V_ACTIVE`` - 1) is shown, a
+source line ``L`` is held and a source column ``C`` is inside when::
+
+    first = max(0, y - 14)
+    last  = min(V_ACTIVE - 1, y + 15)
+    held   : first <= L <= last
+    inside : 0 <= C <= H_ACTIVE - 1
+
+A neighbour is outside when its line is not held or its column is not inside.
+Lines from ``y`` - 14 to ``y`` + 15 are those that the window holds while line
+``y`` is shown. Lines below 0 and above ``V_ACTIVE`` - 1 are outside as well,
+because no line of the video frame stands behind them. Their window slots hold
+lines of the previous frame, or lines 32 back in the current one.
+
+Each outside neighbour takes ``BORDER_LEVEL`` in place of its window cell, and
+the sample is then formed exactly as in Bilinear fetch::
+
+    q00 = BORDER_LEVEL if (vi, ui) is outside, else p00
+    q01 = BORDER_LEVEL if (vi, ui + 1) is outside, else p01
+    q10 = BORDER_LEVEL if (vi + 1, ui) is outside, else p10
+    q11 = BORDER_LEVEL if (vi + 1, ui + 1) is outside, else p11
+
+    h0     = q00 * (16 - fu) + q01 * fu
+    h1     = q10 * (16 - fu) + q11 * fu
+    s      = h0 * (16 - fv) + h1 * fv
+    sample = (s + 32) >> 6
+
+Neighbours that are not outside are read from the window as before, at line
+modulo ``WINDOW_LINES`` and column modulo 1024.
+
+A pixel is outside when a neighbour with a weight above zero is outside. The
+weights are ``(16 - fu) * (16 - fv)`` for ``p00``, ``fu * (16 - fv)`` for
+``p01``, ``(16 - fu) * fv`` for ``p10`` and ``fu * fv`` for ``p11``, and only
+the first is never zero. A pixel is therefore outside exactly when one of
+these holds:
+
+* ``vi`` is not held, or ``ui`` is not inside
+* ``fu`` is not 0 and ``ui + 1`` is above ``H_ACTIVE`` - 1
+* ``fv`` is not 0 and ``vi + 1`` is not held
+
+A neighbour with zero weight changes neither the sample nor the alarm. The
+identity map thus has no outside pixel, although its last column names column
+``H_ACTIVE`` and its last line names line ``V_ACTIVE``, both with weight 0.
+For example, at ``H_ACTIVE`` = 64 a coordinate with ``ui`` = 63 and
+``fu`` = 4 on a held line gives ``h0 = p00 * 12 + BORDER_LEVEL * 4``.
+
+Alarm cause
+~~~~~~~~~~~
+
+Each pixel that is shown (``disp_de`` and ``stat_frame_lock`` high) and is
+outside is an alarm event of the display frame that shows it. As with every
+other event, ``stat_alarm`` is loaded with it at the start of the next frame
+and holds it through that frame. One outside pixel is enough. The cause joins
+the others of the Alarm list, any one of which sets ``stat_alarm``:
+
+* a pixel shown with a coordinate that is outside (ECO design only).
+
+A frame without an outside pixel adds no event, so ``stat_alarm`` falls at the
+following frame start unless another cause holds it. Note that a map that
+reads outside in every frame keeps ``stat_alarm`` high and hides the other
+causes.
+
+Latency
+~~~~~~~
+
+A coordinate is still issued 8 core cycles before its pixel leaves the output
+registers. The outside test needs only the coordinate, the display line and
+the active sizes, so it is formed while the window is read, and the level is
+selected in place of the window data before the interpolation.

@@ -879,3 +879,32 @@ because the west and north edges carry 28 pads of 80 um between corners of
 180 um. The outline is therefore fixed at the pad-limited 2,880 x 2,880 um,
 with a core of 2179.20 x 2177.28 um. The cells and macros fill 50.3% of it
 after placement and 51.2% after routing.
+
+ECO: border level
+-----------------
+
+The border level of the ECO design (Manapouri-CMP interface, ECO design:
+border level) is added to the frozen layout as an ECO, with a sign-off
+configuration of its own. The following stays as frozen:
+
+* the outline of 2,880 x 2,880 um with its core, the 96 pads and their
+  places, and the 12 macros with their places and orientations
+* the coordinate-to-pad latency of exactly 8 core cycles (9 register stages
+  counting the issue register), so the raster outputs keep their delay
+* the netlist, of which at most 3% of the instances may change. They are
+  counted against the frozen routed netlist without fill, decap and tap
+  cells, and every instance added, removed, resized or reconnected counts
+
+The kit has no tap cells, and the whole sign-off run of the frozen layout
+counted 37,888 standard cells without fill and decap cells (run r14), so the
+budget is about 1,130 instances. The final count is taken on the two
+netlists.
+
+The change falls on three units. The fetch unit takes the display line, both
+active sizes and the level as new inputs, tests each neighbour beside the
+address and read stages (cycles 0 to 2 of the Latency table), and puts the
+level in place of the outside neighbours in the crossbar stage (cycle 3). The
+register file gains one 8-bit register in the group of the raster and level
+registers, replayed at display line 768 like the others (Register updates),
+and the status unit gains one alarm cause. No stage is added. The crossbar
+and interpolator sit in the spine, beside the spare cells.
