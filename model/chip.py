@@ -28,7 +28,9 @@ def stopped_ranges(entries):
 class ChipRun:
     """One run: streams in, per-variant core models and frame expectations out."""
 
-    def __init__(self, vlink, slink, slink_offset_ps, end_ns, h_total, reset=None):
+    def __init__(self, vlink, slink, slink_offset_ps, end_ns, h_total, reset=None, eco=False):
+        self.eco = eco
+        self.surveys = {}
         self.vlink = vlink
         self.slink = slink
         self.offset_ns = slink_offset_ps / 1000.0
@@ -68,7 +70,7 @@ class ChipRun:
                 video = Receiver().run(self.vlink, resets["video"])
                 symbology = Receiver(records=True).run(self.slink, resets["symbology"])
                 model = core.CoreModel(video, symbology, self.offset_ns, timing, self.end_ns,
-                                       chip_resets, clock_losses).run()
+                                       chip_resets, clock_losses, eco=self.eco).run()
                 found = [(link, round(time, 3)) for link, time in model.restarts]
                 if found == [(link, round(time, 3)) for link, time in restarts]:
                     break
@@ -77,8 +79,50 @@ class ChipRun:
                 raise RuntimeError("link restarts do not settle")
             model.video_events = video
             model.symbology_events = symbology
+            if self.eco:
+                self._border_events(model)
             self.models.append(model)
         return self
+
+    # BORDER LEVEL (ECO DESIGN)
+    def survey(self, regs):
+        """Outside pixels of a frame shown with these registers, by kind, and the first one."""
+        key = core.display_key(regs)
+        if key not in self.surveys:
+            self.surveys[key] = border_survey(regs)
+        return self.surveys[key]
+
+    def _border_events(self, model):
+        """An alarm event in every locked frame that shows an outside pixel."""
+        margin = model.margin
+        for index, record in enumerate(model.frames):
+            if record["start"] is None or not record["locked"]:
+                continue
+            end = model.end_ns
+            if index + 1 < len(model.frames):
+                following = model.frames[index + 1]
+                end = following["start"] if following["start"] is not None \
+                    else following["reset"]
+            if record["lock_lost"] is not None:
+                end = min(end, record["lock_lost"])
+            times = []
+            for regs in model.registers_during(record["start"] - margin,
+                                               record["start"] + margin):
+                _, first = self.survey(regs)
+                if first is None:
+                    times.append(None)
+                    continue
+                line, column = first
+                line_ns = 2 * regs[core.H_TOTAL] * core.CORE_PERIOD_NS
+                times.append(record["start"] + line * line_ns
+                             + 2 * column * core.CORE_PERIOD_NS)
+            shown = [time for time in times if time is not None and time < end - margin]
+            near = [time for time in times
+                    if time is not None and end - margin <= time < end + margin]
+            if shown and len(shown) == len(times):
+                model.alarm(min(shown), "outside pixel shown")
+            elif shown or near:
+                model.alarm(min(shown + near), "outside pixel shown", certain=False)
 
     # FRAMES OF ONE VARIANT
     @staticmethod
@@ -140,9 +184,31 @@ class ChipRun:
                                line_start + 2 * h_active * core.CORE_PERIOD_NS)
             u = pixels.forward_differences(pixels.line_coefficients(coef_u, y), h_active)
             v = pixels.forward_differences(pixels.line_coefficients(coef_v, y), h_active)
-            sample = pixels.fetch(window, u, v)
+            if self.eco:
+                sample, _ = pixels.fetch_border(window, u, v, y, h_active, v_active,
+                                                regs[core.BORDER_LEVEL])
+            else:
+                sample = pixels.fetch(window, u, v)
             image[y] = pixels.curve(sample, points)
         return image
+
+
+def border_survey(regs):
+    h_active = regs[core.H_ACTIVE]
+    v_active = regs[core.V_ACTIVE]
+    coef_u = pixels.coefficient_matrix([regs[core.COEF_U + k] for k in range(16)])
+    coef_v = pixels.coefficient_matrix([regs[core.COEF_V + k] for k in range(16)])
+    counts = {}
+    first = None
+    for y in range(v_active):
+        u = pixels.forward_differences(pixels.line_coefficients(coef_u, y), h_active)
+        v = pixels.forward_differences(pixels.line_coefficients(coef_v, y), h_active)
+        flags = pixels.neighbour_flags(u, v, y, h_active, v_active)
+        for name, mask in pixels.border_kinds(flags, y, h_active, v_active).items():
+            counts[name] = counts.get(name, 0) + int(mask.sum())
+            if name == "outside" and first is None and mask.any():
+                first = (y, int(np.argmax(mask)))
+    return counts, first
 
 
 def window_at(model, read_start, read_end):

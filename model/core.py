@@ -23,6 +23,7 @@ PLANE_LEVEL = 0x01
 H_ACTIVE, H_SYNC_START, H_SYNC_END, H_TOTAL = 0x08, 0x09, 0x0A, 0x0B
 V_ACTIVE, V_SYNC_START, V_SYNC_END, V_TOTAL = 0x0C, 0x0D, 0x0E, 0x0F
 COEF_U, COEF_V, CURVE = 0x20, 0x30, 0x40
+BORDER_LEVEL = 0x60  # ECO design only
 
 REGISTER_MASKS = {PLANE_LEVEL: 0xFFFF}
 for _address in range(H_ACTIVE, H_TOTAL + 1):
@@ -33,9 +34,10 @@ for _address in range(32):
     REGISTER_MASKS[COEF_U + _address] = 0xFFFFFF
 for _address in range(17):
     REGISTER_MASKS[CURVE + _address] = 0x3FF
+ECO_REGISTER_MASKS = {**REGISTER_MASKS, BORDER_LEVEL: 0xFF}
 
 
-def reset_registers():
+def reset_registers(eco=False):
     regs = {PLANE_LEVEL: 0x80FF, H_ACTIVE: 1024, H_SYNC_START: 1072, H_SYNC_END: 1136,
             H_TOTAL: 1200, V_ACTIVE: 768, V_SYNC_START: 771, V_SYNC_END: 777, V_TOTAL: 800}
     for index in range(16):
@@ -45,6 +47,8 @@ def reset_registers():
     regs[COEF_V + 1] = 0x400000
     for k in range(17):
         regs[CURVE + k] = min(64 * k, 1023)
+    if eco:
+        regs[BORDER_LEVEL] = 0
     return regs
 
 
@@ -87,7 +91,9 @@ class CoreModel:
     """Turns timed link events into window writes, displayed frames and alarm events."""
 
     def __init__(self, video, symbology, symbology_offset_ns, timing, end_ns,
-                 chip_resets=(), clock_losses=()):
+                 chip_resets=(), clock_losses=(), eco=False):
+        self.eco = eco
+        self.masks = ECO_REGISTER_MASKS if eco else REGISTER_MASKS
         self.video = video
         self.symbology = symbology
         self.symbology_offset_ns = symbology_offset_ns
@@ -104,6 +110,7 @@ class CoreModel:
         self.absence = {"video": [], "symbology": []}
         self.restarts = []
         self.register_history = []
+        self.seals = []
         self.notes = []
         self.ambiguous = []
 
@@ -151,7 +158,7 @@ class CoreModel:
 
     # STATE
     def _reset_core(self, time):
-        self.regs = reset_registers()
+        self.regs = reset_registers(self.eco)
         self.register_history.append((time, dict(self.regs)))
         self.pending_sealed = None
         self.video_queue = []
@@ -297,6 +304,7 @@ class CoreModel:
         if header["overflow"] is not None:
             return
         self.pending_sealed = list(header["records"])
+        self.seals.append((time, self.pending_sealed))
 
     def _on_overflow(self, time):
         self.alarm(time, "33rd record")
@@ -316,8 +324,8 @@ class CoreModel:
                 if data & 2:
                     self.restarts.append(("symbology", time))
                     self._on_link_reset(time, "symbology")
-            elif address in REGISTER_MASKS:
-                self.regs[address] = data & REGISTER_MASKS[address]
+            elif address in self.masks:
+                self.regs[address] = data & self.masks[address]
         self.register_history.append((time, dict(self.regs)))
 
     def registers_during(self, start, end):

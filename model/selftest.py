@@ -3,6 +3,8 @@ import random
 import sys
 import zlib
 
+import numpy as np
+
 if __package__ in (None, ""):
     sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
     __package__ = "model"
@@ -148,12 +150,61 @@ def test_coordinates(width=1024):
                 return
 
 
+# BORDER LEVEL (ECO DESIGN)
+def test_border_fetch():
+    level = 0xB4
+    window = np.arange(pixels.WINDOW_LINES * pixels.WINDOW_COLUMNS, dtype=np.int16)
+    window = (window * 37 % 251).reshape(pixels.WINDOW_LINES, pixels.WINDOW_COLUMNS)
+    check(pixels.held_lines(0, 32) == (0, 15), "held lines at display line 0")
+    check(pixels.held_lines(20, 32) == (6, 31), "held lines at display line 20 of 32")
+    check(pixels.held_lines(30, 64) == (16, 45), "held lines at display line 30 of 64")
+
+    def one(u, v, y, h_active=64, v_active=64):
+        sample, outside = pixels.fetch_border(window, [u], [v], y, h_active, v_active, level)
+        return int(sample[0]), bool(outside[0])
+
+    def cell(line, column):
+        return int(window[line % pixels.WINDOW_LINES, column % pixels.WINDOW_COLUMNS])
+
+    # Worked by hand from the interpolation with fu 4 and fv 0: column 64 is outside.
+    y = 30
+    expected = ((cell(y, 63) * 12 + level * 4) * 16 + 32) >> 6
+    check(one((63 << 12) + 4 * 256, y << 12, y) == (expected, True), "last column, fu 4")
+    # fu 0: column 64 has no weight, so the frozen fetch and no alarm
+    frozen = int(pixels.fetch(window, [(63 << 12) + 255], [y << 12])[0])
+    check(one((63 << 12) + 255, y << 12, y) == (frozen, False), "last column, fu 0")
+    # one count below line y-14: line y-15 outside with fv 15
+    v = ((y - 14) << 12) - 1
+    expected = (((level * 16) * 1 + (cell(y - 14, 10) * 16) * 15) + 32) >> 6
+    check(one(10 << 12, v, y) == (expected, True), "one count above the top edge line")
+    check(one(10 << 12, (y - 14) << 12, y)[1] is False, "top edge line exactly")
+    check(one(10 << 12, ((y + 15) << 12) + 255, y)[1] is False, "bottom edge line, fv 0")
+    check(one(10 << 12, ((y + 15) << 12) + 256, y)[1] is True, "bottom edge line, fv 1")
+    # lines above the frame are outside even inside the window's range
+    expected = ((level * 16) * 8 + (cell(0, 5) * 16) * 8 + 32) >> 6
+    check(one(5 << 12, -(1 << 12) + 8 * 256, 0) == (expected, True), "line -1 at display line 0")
+    check(one(5 << 12, 62 << 12, 50)[1] is False, "line 62 of 64 at display line 50")
+    check(one(5 << 12, 63 << 12 | 256, 50)[1] is True, "line 64 of 64 with fv 1")
+    check(one(-(40 << 12), 9 << 12, 9) == (4 * level, True), "all four neighbours outside")
+    check(one(-1, 9 << 12, 9)[1] is True, "one count left of column 0")
+    # inside the window and the active width, the frozen fetch
+    rng = random.Random("border")
+    for _ in range(500):
+        y = rng.randrange(14, 48)
+        u = rng.randrange(0, 63 << 12)
+        v = rng.randrange((y - 14) << 12, (y + 15) << 12)
+        sample, outside = one(u, v, y)
+        check(not outside and sample == int(pixels.fetch(window, [u], [v])[0]),
+              "inside coordinate u %d v %d y %d" % (u, v, y))
+
+
 def main():
     test_code_tables()
     test_crc()
     test_receiver()
     test_alternate_and_disparity()
     test_coordinates()
+    test_border_fetch()
     for message in failures[:20]:
         print("FAIL " + message)
     if failures:
