@@ -2,6 +2,8 @@ import argparse
 import pathlib
 import sys
 
+import numpy as np
+
 if __package__ in (None, ""):
     sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
     __package__ = "model"
@@ -316,6 +318,131 @@ def run_registers():
     return scenario.simulate(end_after(scenario))
 
 
+# BORDER LEVEL RUNS (ECO DESIGN)
+# TALL keeps both edge lines of the window inside the frame for display lines
+# 14 to 48. Video lines of BORDER_WIDTH pixels write columns beyond the active
+# width, so the frozen design reads known cells there.
+TALL = dict(SMALL, v_active=64, v_sync_start=67, v_sync_end=70, v_total=82)
+BORDER_WIDTH = 96
+LSB = 1  # one count of a coordinate, 1/4096 pixel
+STEP = 256  # one step of fu or fv, 1/16 pixel
+
+
+def border_run(name, purpose, raster, maps, level=None, curve=(), **options):
+    records = static_records(raster, maps, curve=curve)
+    if level is not None:
+        records.append((core.BORDER_LEVEL, level))
+    scenario = Scenario(name, "ECO design: " + purpose, raster, records, name, eco=True,
+                        **options)
+    scenario.flags = FLAG_VSYNC_INTERVAL
+    scenario.startup()
+    scenario.next_start = scenario.first_lock_start()
+    return scenario
+
+
+def run_border_vertical():
+    # v runs from 16.5 lines above the display line to 16.5 below it across the line.
+    maps = ({}, {(0, 0): pixels_fixed(-16.5), (1, 0): pixels_fixed(33.0 / 63 * 1024)})
+    scenario = border_run("border_vertical", "coordinates above and below the window and "
+                          "beyond the first and last line of the frame", TALL, maps, level=0xC8)
+    for _ in range(4):
+        scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+def run_border_horizontal():
+    maps = ({(0, 0): pixels_fixed(-4.25), (1, 0): pixels_fixed(72.0 / 63 * 1024)}, {})
+    scenario = border_run("border_horizontal", "coordinates left and right of the active width, "
+                          "video lines wider than the active width", SMALL, maps, level=0x3C,
+                          video_width=BORDER_WIDTH)
+    for _ in range(4):
+        scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+def edge_records(u_offset, v_offset, v_slope):
+    """u = x + u_offset, v = y + v_offset + v_slope * x, all in coordinate counts."""
+    return [(core.COEF_U + 0, u_offset & 0xFFFFFF), (core.COEF_V + 0, v_offset & 0xFFFFFF),
+            (core.COEF_V + 4, (v_slope * 1024) & 0xFFFFFF)]
+
+
+def run_border_edges():
+    # Each frame sets a boundary one count from where a neighbour's line or
+    # weight changes. Frame 0 reads column -1 with fu 15 at x 0, and line y-14
+    # with fv 0 up to x 31 and one count less (line y-15, fv 15) from x 32.
+    # Frame 1 reads column 64 with fu 1 at x 63, and line y+15 with fv 1 up to
+    # x 31 and fv 0 from x 32. Frame 2 has fu 0 at x 63, one count below fu 1,
+    # and reads line y+15 with weight 15/16. Frame 3 has v = y - 14 exactly.
+    first = ({(0, 0): -LSB}, {(0, 0): -14 * 4096 + 31 * LSB, (1, 0): -LSB * 1024})
+    later = [edge_records(STEP, 15 * 4096 + STEP + 31 * LSB, -LSB),
+             edge_records(STEP - LSB, 14 * 4096 + 15 * STEP, 0),
+             edge_records(0, -14 * 4096, 0)]
+    scenario = border_run("border_edges", "the window's edge lines and the first and last "
+                          "columns, one count either side of each boundary", TALL, first,
+                          level=0x9E, video_width=BORDER_WIDTH)
+    scenario.frame()
+    for records in later:
+        scenario.frame(records=records)
+    scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+def run_border_level():
+    # The level starts at its reset value. The symbology leads by two lines, so
+    # each new level is sealed while the display shows the last active lines,
+    # whose outside pixels must keep the old level.
+    maps = ({(0, 0): pixels_fixed(2.0)}, {})
+    scenario = border_run("border_level", "border level at reset, then written twice while the "
+                          "display shows outside pixels, taking effect at line V_ACTIVE",
+                          SMALL, maps, curve=gamma_curve(), video_width=BORDER_WIDTH,
+                          symbology_lead_lines=2.0)
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(records=[(core.BORDER_LEVEL, 0xABCD5A)])
+    scenario.frame()
+    scenario.frame(records=[(core.BORDER_LEVEL, 0x11), (core.BORDER_LEVEL, 0xE7)])
+    scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+def run_border_alarm():
+    # COEF_U[1][1] of 34 pixels moves only pixel 63 of line 31 past u = 63 + 1/16.
+    single = [(core.COEF_U + 5, pixels_fixed(34.0))]
+    scenario = border_run("border_alarm", "stat_alarm after a frame with one outside pixel and "
+                          "after one with many, clear in the frames that follow", SMALL, ({}, {}),
+                          level=0x5A, video_width=BORDER_WIDTH)
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(records=single)
+    scenario.frame(records=[(core.COEF_U + 5, 0)])
+    scenario.frame()
+    scenario.frame(records=[(core.COEF_U + 0, pixels_fixed(3.0))])
+    scenario.frame(records=[(core.COEF_U + 0, 0)])
+    scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+BORDER_RUNS = {
+    "border_vertical": run_border_vertical,
+    "border_horizontal": run_border_horizontal,
+    "border_edges": run_border_edges,
+    "border_level": run_border_level,
+    "border_alarm": run_border_alarm,
+}
+
+# Kinds of pixel (model.pixels.border_kinds) that each run must show in its
+# compared frames.
+BORDER_KINDS = {
+    "border_vertical": ("window_above", "window_below", "frame_top", "frame_bottom",
+                        "top_edge_line", "bottom_edge_line", "mixed"),
+    "border_horizontal": ("left", "right", "first_column_mixed", "last_column_mixed"),
+    "border_edges": ("first_column_mixed", "last_column_mixed", "last_column_unweighted",
+                     "top_edge_line", "bottom_edge_line", "mixed"),
+    "border_level": ("right",),
+    "border_alarm": ("right",),
+}
+
+
 # Compared frames each run needs to serve its purpose (3 where not listed).
 MIN_COMPARED = {"workload": 4, "idle": 0}
 
@@ -335,17 +462,160 @@ RUNS = {
 }
 
 
+# ECO REPORT
+def compare_models(eco, frozen):
+    """Per video frame, pixels where the two models decide differently, and both alarms."""
+    rows = []
+    for index, new in enumerate(eco.images):
+        old = frozen.images[index]
+        differ = decided = 0
+        if new is not None:
+            old_known = (old >= 0) if old is not None else np.zeros(new.shape, dtype=bool)
+            differ = int(((new >= 0) & old_known & (new != old)).sum())
+            decided = int(((new >= 0) & ~old_known).sum())
+        rows.append({"compared": new is not None, "differ": differ, "decided": decided,
+                     "alarm": eco.alarms[index], "frozen_alarm": frozen.alarms[index]})
+    return rows
+
+
+def same_expectations(eco, frozen):
+    if eco.alarms != frozen.alarms:
+        return False
+    for new, old in zip(eco.images, frozen.images):
+        if (new is None) != (old is None) or (new is not None and not np.array_equal(new, old)):
+            return False
+    return True
+
+
+def level_changes(scenario):
+    """Failures of the level run: each new level is sealed inside the active lines of a
+    frame that keeps the old level, and shows from the next frame."""
+    failures = []
+    model = scenario.run.models[0]
+    v_active = scenario.raster["v_active"]
+    for time, records in model.seals:
+        levels = [data & 0xFF for address, data in records if address == core.BORDER_LEVEL]
+        if not levels:
+            continue
+        shown = [index for index, start in enumerate(scenario.frame_starts)
+                 if start is not None and start <= time]
+        if not shown or shown[-1] + 1 >= len(scenario.levels):
+            failures.append("level %02x sealed outside the compared frames" % levels[-1])
+            continue
+        index = shown[-1]
+        line = int((time - scenario.frame_starts[index]) // scenario.line_ns)
+        before, after = scenario.levels[index], scenario.levels[index + 1]
+        print("  level %02x sealed at display line %d of frame %d, frame %d shows %s, "
+              "frame %d shows %s" % (levels[-1], line, index, index, fmt(before), index + 1,
+                                      fmt(after)))
+        if line > v_active - 2:
+            failures.append("level %02x sealed after the last active line but one" % levels[-1])
+        if before == levels[-1] or after != levels[-1]:
+            failures.append("level %02x does not change at the next frame" % levels[-1])
+    if len({level for level in scenario.levels if level is not None}) < 3:
+        failures.append("fewer than three border levels shown")
+    return failures
+
+
+def alarm_follows_outside(scenario, rows):
+    """Failures of the alarm run: stat_alarm is 1 exactly after the frames with an outside
+    pixel, one frame holds a single one, and the alarm clears twice after the first frame."""
+    failures = []
+    counts = [survey["outside"] if survey else None for survey in scenario.surveys]
+    for index in range(1, len(rows)):
+        alarm = rows[index]["alarm"]
+        if alarm == 2 or counts[index - 1] is None:
+            failures.append("frame %d: alarm or outside count undecided" % index)
+            continue
+        if alarm != (counts[index - 1] > 0):
+            failures.append("frame %d: alarm %d after %d outside pixels"
+                            % (index, alarm, counts[index - 1]))
+        if alarm and rows[index]["frozen_alarm"] != 0:
+            failures.append("frame %d: the frozen design raises the alarm too" % index)
+    if 1 not in counts:
+        failures.append("no frame with exactly one outside pixel")
+    clears = [index for index in range(2, len(rows))
+              if rows[index - 1]["alarm"] == 1 and rows[index]["alarm"] == 0]
+    if len(clears) < 2:
+        failures.append("the alarm clears after fewer than two alarms")
+    return failures
+
+
+def fmt(level):
+    return "undecided" if level is None else "%02x" % level
+
+
+def report_border(name, scenario, frozen):
+    """Print what each frame holds under the ECO model against the frozen model. Returns the
+    failures of a border run."""
+    rows = compare_models(scenario, frozen)
+    for index, row in enumerate(rows):
+        survey = scenario.surveys[index]
+        if survey is None:
+            kinds = "undecided"
+        else:
+            kinds = "outside %d" % survey["outside"]
+            named = ["%s %d" % (kind, count) for kind, count in survey.items()
+                     if count and kind != "outside"]
+            if named:
+                kinds += " (%s)" % ", ".join(named)
+        print("  frame %d%s: %s; alarm %d, frozen %d; pixels differing %d, decided only "
+              "here %d" % (index, "" if row["compared"] else " (not compared)", kinds,
+                           row["alarm"], row["frozen_alarm"], row["differ"], row["decided"]))
+    if name not in BORDER_RUNS:
+        print("  %s under the ECO model" % ("unchanged" if same_expectations(scenario, frozen)
+                                            else "CHANGED"))
+        return []
+    failures = []
+    compared = [index for index, row in enumerate(rows) if row["compared"]]
+    for kind in BORDER_KINDS[name]:
+        if any(scenario.surveys[index] is None for index in compared):
+            failures.append("outside count undecided in a compared frame")
+            break
+        if sum(scenario.surveys[index][kind] for index in compared) == 0:
+            failures.append("no %s pixel in a compared frame" % kind)
+    if sum(row["differ"] for row in rows) == 0:
+        failures.append("no pixel differs from the frozen design where both are decided")
+    if not any(row["alarm"] in (0, 1) and row["frozen_alarm"] in (0, 1)
+               and row["alarm"] != row["frozen_alarm"] for row in rows):
+        failures.append("stat_alarm never differs from the frozen design")
+    if name == "border_level":
+        failures += level_changes(scenario)
+    if name == "border_alarm":
+        failures += alarm_follows_outside(scenario, rows)
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Write the test case folders from the reference model.")
-    parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent
-                                             / "tests" / "cases"))
+    default_out = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+    parser.add_argument("--out", default=str(default_out))
+    parser.add_argument("--eco", action="store_true",
+                        help="model the ECO design with its border level; without run names "
+                        "write the border runs, and with frozen run names compare them")
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
-    names = args.runs or list(RUNS)
+    names = args.runs or list(BORDER_RUNS if args.eco else RUNS)
     status = 0
     for name in names:
-        scenario = RUNS[name]()
+        frozen = None
+        if name in BORDER_RUNS:
+            if not args.eco:
+                print("%s: a border run needs --eco" % name)
+                return 1
+            scenario = BORDER_RUNS[name]()
+            frozen = scenario.remodel(False)
+        elif args.eco:
+            # Frozen runs under the ECO model must never replace the frozen cases.
+            if pathlib.Path(args.out).resolve() == default_out:
+                print("%s: give --out for frozen runs under the ECO model" % name)
+                return 1
+            frozen = RUNS[name]()
+            scenario = frozen.remodel(True)
+            scenario.purpose += " (ECO model)"
+        else:
+            scenario = RUNS[name]()
         folder = pathlib.Path(args.out) / name
         summary = scenario.write(folder)
         print("%s: vlink %d  slink %d  frames %d  compared %d  run_cycles %d  "
@@ -358,6 +628,12 @@ def main():
         if summary["compared"] < MIN_COMPARED.get(name, 3):
             print("  too few compared frames for this run")
             status = 1
+        if frozen is not None:
+            failures = report_border(name, scenario, frozen)
+            for failure in failures:
+                print("  FAIL " + failure)
+            if failures:
+                status = 1
     return status
 
 
