@@ -321,7 +321,9 @@ def run_registers():
 # BORDER LEVEL RUNS (ECO DESIGN)
 # TALL keeps both edge lines of the window inside the frame for display lines
 # 14 to 48. Video lines of BORDER_WIDTH pixels write columns beyond the active
-# width, so the frozen design reads known cells there.
+# width, so the frozen design reads known cells there. They also keep column
+# H_ACTIVE written where the last column reads it with weight 0, because a
+# four-state simulation carries an unwritten cell through that zero weight.
 TALL = dict(SMALL, v_active=64, v_sync_start=67, v_sync_end=70, v_total=82)
 BORDER_WIDTH = 96
 LSB = 1  # one count of a coordinate, 1/4096 pixel
@@ -344,7 +346,8 @@ def run_border_vertical():
     # v runs from 16.5 lines above the display line to 16.5 below it across the line.
     maps = ({}, {(0, 0): pixels_fixed(-16.5), (1, 0): pixels_fixed(33.0 / 63 * 1024)})
     scenario = border_run("border_vertical", "coordinates above and below the window and "
-                          "beyond the first and last line of the frame", TALL, maps, level=0xC8)
+                          "beyond the first and last line of the frame", TALL, maps, level=0xC8,
+                          video_width=BORDER_WIDTH)
     for _ in range(4):
         scenario.frame()
     return scenario.simulate(end_after(scenario))
