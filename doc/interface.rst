@@ -557,17 +557,17 @@ Requests that meet
 ECO design: border level
 ------------------------
 
-This section applies to the ECO design only, the late change of the fetch
-unit that follows the frozen design. The frozen design behaves as the sections
-above say, and a record to ``0x60`` has no effect on it. In the ECO design
-every section above still holds, except that this section replaces the
-paragraph on range checks under Bilinear fetch and adds a cause to the Alarm
-list.
+This section applies to the ECO design only, the late change that follows the
+frozen design. The frozen design behaves as the sections above say, and a
+record to ``0x60`` has no effect on it. In the ECO design every section above
+still holds, except that this section replaces the paragraph on range checks
+under Bilinear fetch and adds three causes to the Alarm list.
 
-In the ECO design a neighbour that lies outside the lines held in the window
-or outside the active width reads a programmed border level in place of its
-window cell, and a frame that shows a pixel with such a neighbour raises the
-alarm.
+In the ECO design a neighbour that lies outside the source picture, or on a
+line that the window does not hold, reads a programmed border level in place
+of its window cell. A frame that shows a pixel with such a neighbour of weight
+above zero raises the alarm. The alarm also covers a source that leaves part
+of the picture unwritten, which the border does not.
 
 Border level register
 ~~~~~~~~~~~~~~~~~~~~~
@@ -593,28 +593,42 @@ Border level register
      - kept free for later changes
 
 ``BORDER_LEVEL`` is written through records and replayed at the update point
-like every other register, so in lock a new level is loaded at the start of
-display line ``V_ACTIVE`` (768 at the reset raster) and is used from the next
-frame on. A level and a map written in the same record frame therefore take
-effect in the same frame. Only the low 8 bits of the record data are kept.
+like every other register, and only the low 8 bits of the record data are
+kept. In lock a new level is loaded at the start of display line ``V_ACTIVE``
+(768 at the reset raster) and is used from the next frame on, so a level and a
+map written in the same record frame take effect in the same frame.
+
+The same holds when lock is regained. The display starts line 0 in lock at
+``S`` (Frame lock), so the start of that line is no update point. A list
+sealed after the display began its last repeat of line ``V_TOTAL`` - 1 is
+therefore replayed at line ``V_ACTIVE`` of the first locked frame, as for
+every register, unless an SOFi3 arrives before that line and empties it with
+an alarm event (Ancillary data and register records).
 
 The level enters the fetch as the value of a neighbour, ahead of the intensity
-curve. We chose this place for three reasons. A pixel with only some of its
+curve. We chose this place for two reasons. A pixel with only some of its
 neighbours outside is then interpolated between picture and border like any
 other pixel, so the edge of the picture is as smooth as its content. The
-curve, which sets the display's intensity, dims the border together with the
-picture. The change also stays inside the fetch unit. A pixel whose four
-neighbours are all outside has ``sample`` = 4 x ``BORDER_LEVEL`` and leaves
-the curve as any other sample of that value.
+curve, which sets the display's intensity, also dims the border together with
+the picture. A pixel whose four neighbours are all outside has ``sample`` =
+4 x ``BORDER_LEVEL`` and leaves the curve as any other sample of that value.
 
-Outside lines and columns
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Source picture and held lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The source picture is the active raster: columns 0 to ``H_ACTIVE`` - 1 of
+video lines 0 to ``V_ACTIVE`` - 1. The maps are meant to read inside it, and
+the window ties video line ``n`` to display line ``n`` - 16 in any case.
+Columns and lines beyond the picture are outside, whatever the video link
+sends there. A source that is wider or taller than the raster is thus cut at
+``H_ACTIVE`` and ``V_ACTIVE``, and a map that reads its further columns or
+lines gets the border level and raises the alarm.
 
 The neighbours are those of Bilinear fetch, on lines ``vi`` and ``vi + 1``
-and columns ``ui`` and ``ui + 1``, where ``ui = u >>> 12`` and
-``vi = v >>> 12`` are the signed integer parts (-2048 to 2047) taken before
-any modulo. While display line ``y`` (0 to ``V_ACTIVE`` - 1) is shown, a
-source line ``L`` is held and a source column ``C`` is inside when::
+and columns ``ui`` and ``ui + 1``. ``ui = u >>> 12`` and ``vi = v >>> 12``
+are the signed integer parts (-2048 to 2047) of the 24-bit coordinates, taken
+before any modulo. While display line ``y`` (0 to ``V_ACTIVE`` - 1) is shown,
+a source line ``L`` is held and a source column ``C`` is inside when::
 
     first = max(0, y - 14)
     last  = min(V_ACTIVE - 1, y + 15)
@@ -622,10 +636,18 @@ source line ``L`` is held and a source column ``C`` is inside when::
     inside : 0 <= C <= H_ACTIVE - 1
 
 A neighbour is outside when its line is not held or its column is not inside.
-Lines from ``y`` - 14 to ``y`` + 15 are those that the window holds while line
-``y`` is shown. Lines below 0 and above ``V_ACTIVE`` - 1 are outside as well,
-because no line of the video frame stands behind them. Their window slots hold
-lines of the previous frame, or lines 32 back in the current one.
+Lines ``y`` - 14 to ``y`` + 15 are those that the window holds while line
+``y`` is shown. The window slots of lines before 0 or after ``V_ACTIVE`` - 1
+hold lines of the previous frame, or lines 32 back in the current one, and
+columns from ``H_ACTIVE`` on hold whatever the video lines wrote there.
+
+The test applies to the coordinate as the engine gives it, that is modulo
+4096 pixels. A map whose value leaves the range from -2048 to +2048 pixels
+wraps (Coordinates) and can land inside with neither border nor alarm, so
+every map must keep ``u`` and ``v`` within that range.
+
+Border samples
+~~~~~~~~~~~~~~
 
 Each outside neighbour takes ``BORDER_LEVEL`` in place of its window cell, and
 the sample is then formed exactly as in Bilinear fetch::
@@ -659,21 +681,59 @@ identity map thus has no outside pixel, although its last column names column
 For example, at ``H_ACTIVE`` = 64 a coordinate with ``ui`` = 63 and
 ``fu`` = 4 on a held line gives ``h0 = p00 * 12 + BORDER_LEVEL * 4``.
 
-Alarm cause
-~~~~~~~~~~~
+Stale content
+~~~~~~~~~~~~~
 
-Each pixel that is shown (``disp_de`` and ``stat_frame_lock`` high) and is
-outside is an alarm event of the display frame that shows it. As with every
-other event, ``stat_alarm`` is loaded with it at the start of the next frame
-and holds it through that frame. One outside pixel is enough. The cause joins
-the others of the Alarm list, any one of which sets ``stat_alarm``:
+The test looks at line numbers and the raster, not at what the window holds.
+A cell on a held line and inside the active width is read from the window even
+where the current frame did not write it, and it is never bordered. The alarm
+covers these cases instead:
 
-* a pixel shown with a coordinate that is outside (ECO design only).
+* A video line with fewer than ``H_ACTIVE`` pixels leaves the columns from
+  4 x (video words) to ``H_ACTIVE`` - 1 with what they held. The short-line
+  cause below raises the alarm.
+* A frame that ends before line ``V_ACTIVE`` - 1, or a locked frame for which
+  no video frame arrives, leaves the later lines of an earlier frame in the
+  window. The frame-end cause below raises the alarm.
+* Of the lines missing inside a frame, the two before the next received line
+  are written as 0 (Compositor), and any further ones keep the lines 32 back.
+  The frame already raises the event of a video line written as 0.
 
-A frame without an outside pixel adds no event, so ``stat_alarm`` falls at the
-following frame start unless another cause holds it. Note that a map that
-reads outside in every frame keeps ``stat_alarm`` high and hides the other
-causes.
+A video line that comes between 0.89 and 1 line late can still be read before
+it is written without an alarm, as in the frozen design (Manapouri-CMP plan,
+Window lead and margins).
+
+Alarm causes
+~~~~~~~~~~~~
+
+The ECO design adds three causes to the Alarm list, any one of which sets
+``stat_alarm``:
+
+* a pixel shown with a coordinate that is outside;
+* a short line, which is a video line numbered below ``V_ACTIVE`` and
+  composed with fewer than ``H_ACTIVE`` pixels;
+* a frame end, when in lock no composition of a video line numbered
+  ``V_ACTIVE`` - 1 or above has started between the frame start and the start
+  of display line ``V_ACTIVE``. The test is made before the replay at that
+  line.
+
+The outside flag is formed only for a coordinate issued with the display
+enable and lock high, that is for a pixel of an active line of a locked frame.
+Coordinates in blanking are never flagged, whatever lines or columns the map
+names there. The flag travels with its pixel to the output registers and is an
+alarm event in the cycle in which the pixel leaves them with ``disp_de`` high.
+It thus belongs to the display frame that shows the pixel, so the first pixels
+of line 0 count in their own frame and never in the one before. One outside
+pixel is enough.
+
+The other two causes belong to the frame in which they occur, as the frozen
+events do. Video lines 0 to 15 are composed before the display frame that
+shows them starts, so a short line among them counts in the frame before. As
+with every other event, ``stat_alarm`` is loaded at the start of the next
+frame and holds the event through that frame. A frame without an event adds nothing, so ``stat_alarm``
+falls at the following frame start unless another cause holds it. Note that a
+map that reads outside in every frame keeps ``stat_alarm`` high and hides the
+other causes.
 
 Latency
 ~~~~~~~
@@ -681,4 +741,5 @@ Latency
 A coordinate is still issued 8 core cycles before its pixel leaves the output
 registers. The outside test needs only the coordinate, the display line and
 the active sizes, so it is formed while the window is read, and the level is
-selected in place of the window data before the interpolation.
+selected in place of the window data before the interpolation. The outside
+flag then moves with the pixel through the remaining stages.
