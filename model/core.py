@@ -113,6 +113,8 @@ class CoreModel:
         self.seals = []
         self.notes = []
         self.ambiguous = []
+        self.lock_pending = []
+        self.line_starts = []
 
     # EVENT QUEUE
     def post(self, time, kind, *data):
@@ -171,6 +173,7 @@ class CoreModel:
         self.absent_since = {"video": time, "symbology": time}
         self.last_sofi3 = {"video": None, "symbology": None}
         self.locked = False
+        self.tail_composed = None
         self.display_token = 0
         self.mode = "run"
         self.mode_since = time
@@ -372,6 +375,8 @@ class CoreModel:
             count = min(len(paired), len(coverage))
             coverage[:count] = paired[:count]
         end = current + self.cycles(line.words + COMPOSE_OVERHEAD_CYCLES)
+        if self.eco:
+            self._source_extent(current, number, line.words)
         levels = {regs[PLANE_LEVEL] for regs in
                   self.registers_during(current - self.margin, end + self.margin)}
         values = None
@@ -404,6 +409,13 @@ class CoreModel:
             break
         return None, None
 
+    def _source_extent(self, time, number, words):
+        """Events of a video line that leaves part of the active raster unwritten."""
+        if number < self.regs[V_ACTIVE] and 4 * words < self.regs[H_ACTIVE]:
+            self.alarm(time, "video line shorter than H_ACTIVE")
+        if number >= self.regs[V_ACTIVE] - 1:
+            self.tail_composed = time
+
     def _distance_check(self, time, number):
         total = self.regs[V_TOTAL]
         lines = {self.v}
@@ -425,9 +437,12 @@ class CoreModel:
 
     # DISPLAY
     def _start_line(self, v, time, waiting=False):
+        self.line_starts.append(time)
         self.display_token += 1
         self.v = v
         self.line_start = time
+        if self.eco and self.locked and v == self.regs[V_ACTIVE] and not waiting:
+            self._frame_complete(time)
         if not self.locked or v == self.regs[V_ACTIVE]:
             self._update_point(time)
         self.line_end = time + self.line_ns
@@ -437,6 +452,12 @@ class CoreModel:
         if v == 0 and not waiting:
             self._frame_start(time)
         self.post(self.line_end, "line_end", self.display_token)
+
+    def _frame_complete(self, time):
+        """In lock, the last active line must have started composing in this frame."""
+        start = self.frame_record["start"] if self.frame_record else None
+        if start is None or self.tail_composed is None or self.tail_composed < start:
+            self.alarm(time, "frame ended before line V_ACTIVE - 1")
 
     def _frame_start(self, time):
         record = {"start": time, "locked": self.locked, "lock_lost": None}
@@ -489,6 +510,8 @@ class CoreModel:
                 self._lose_lock(time, "start time outside the trim window")
         elif self.mode == "wait" and self.present["video"]:
             self.locked = True
+            if self.pending_sealed is not None:
+                self.lock_pending.append((time, self.pending_sealed))
             self._start_line(0, time)
 
     def _lose_lock(self, time, reason):

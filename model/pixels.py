@@ -104,6 +104,7 @@ def curve(sample, points):
 # BORDER LEVEL (ECO DESIGN)
 LINES_HELD_ABOVE = 14
 LINES_HELD_BELOW = 15
+FAR_PIXELS = 1024  # a coordinate this far out is named far in the border runs
 
 
 def held_lines(y, v_active):
@@ -182,6 +183,10 @@ def border_kinds(flags, y, h_active, v_active):
     kinds["frame_bottom"] = any_line(lambda line: line > v_active - 1)
     kinds["left"] = any_column(lambda column: column < 0)
     kinds["right"] = any_column(lambda column: column > h_active - 1)
+    kinds["far_left"] = any_column(lambda column: column <= -FAR_PIXELS)
+    kinds["far_right"] = any_column(lambda column: column >= FAR_PIXELS)
+    kinds["far_lines"] = any_line(lambda line: (line <= -FAR_PIXELS) | (line >= FAR_PIXELS))
+    kinds["first_line"] = outside & (y == 0)
 
     # an outside pixel that still reads a window cell
     first, last = flags["first"], flags["last"]

@@ -198,6 +198,34 @@ def test_border_fetch():
               "inside coordinate u %d v %d y %d" % (u, v, y))
 
 
+def test_border_wrap():
+    level = 0x3C
+    window = np.zeros((pixels.WINDOW_LINES, pixels.WINDOW_COLUMNS), dtype=np.int16)
+    y = 20
+    lines = [y << 12] * 64
+
+    # A map value of 4101 pixels wraps to 5 and reads inside without an alarm.
+    c = [(4096 + 5) << 12, 1 << 22, 0, 0]
+    u = pixels.forward_differences(c, 64)
+    check(u[0] == 5 << 12, "a map value of 4101 pixels wraps to 5")
+    check(all(u[x] == pixels.direct_coordinate(c, x) for x in range(64)), "wrapped steps")
+    _, outside = pixels.fetch_border(window, u, lines, y, 64, 64, level)
+    check(not outside[:59].any() and outside[59:].all(), "wrapped map inside up to x 58")
+
+    # x + 2040 crosses +2048 at x 8 and lands at -2048, outside on both sides
+    u = pixels.forward_differences([2040 << 12, 1 << 22, 0, 0], 64)
+    flags = pixels.neighbour_flags(u, lines, y, 64, 64)
+    check(int(flags["ui"][7]) == 2047 and int(flags["ui"][8]) == -2048, "wrap at +2048 pixels")
+    sample, outside = pixels.fetch_border(window, u, lines, y, 64, 64, level)
+    check(outside.all() and (sample == 4 * level).all(), "far columns on both sides of the wrap")
+
+    # the whole 12-bit integer part counts, so -2043 is not column 5
+    flags = pixels.neighbour_flags([-(2043 << 12)], [y << 12], y, 64, 64)
+    check(bool(flags["columns_out"][0][0]), "column -2043 outside")
+    flags = pixels.neighbour_flags([5 << 12], [(y - 2048) << 12], y, 64, 64)
+    check(bool(flags["lines_out"][0][0]), "line y - 2048 outside")
+
+
 def main():
     test_code_tables()
     test_crc()
@@ -205,6 +233,7 @@ def main():
     test_alternate_and_disparity()
     test_coordinates()
     test_border_fetch()
+    test_border_wrap()
     for message in failures[:20]:
         print("FAIL " + message)
     if failures:
