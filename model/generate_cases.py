@@ -8,7 +8,7 @@ if __package__ in (None, ""):
     sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
     __package__ = "model"
 
-from model import core  # noqa: E402
+from model import core, pixels  # noqa: E402
 from model.link import fc_header  # noqa: E402
 from model.scenario import (Scenario, raster_records, map_records, pixels_fixed,  # noqa: E402
                             record_words,
@@ -422,6 +422,107 @@ def run_border_alarm():
     scenario.frame(records=[(core.COEF_U + 0, pixels_fixed(3.0))])
     scenario.frame(records=[(core.COEF_U + 0, 0)])
     scenario.frame()
+    # v one step above y reads line -1 on line 0 only, from the frame's first pixel on
+    scenario.frame(records=[(core.COEF_V + 0, -STEP & 0xFFFFFF)])
+    scenario.frame(records=[(core.COEF_V + 0, 0)])
+    scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+# Two blank fills and a line fit in one line time of SOURCE, so the lines after
+# a gap of three are not held up in the video buffer.
+SOURCE = dict(SMALL, h_total=160)
+SHORT_LINES = range(20, 24)
+SHORT_LENGTH = 48
+EARLY_END = 24
+GAP_LINES = (20, 21, 22)
+# Frame: (cause, display lines and columns that show an older frame's line, frozen alarm after)
+SOURCE_FAULTS = {2: ("short lines", SHORT_LINES, range(SHORT_LENGTH, 64), 0),
+                 4: ("early end", range(EARLY_END, 32), range(64), 0),
+                 6: ("gap of three", GAP_LINES[:1], range(64), 1)}
+
+
+def run_border_source():
+    scenario = border_run("border_source", "video lines shorter than the active width, a frame "
+                          "that ends early and a gap of three lines, shown without border",
+                          SOURCE, ({}, {}), level=0x5A, video_width=BORDER_WIDTH)
+    gap = [line for line in range(SOURCE["v_active"]) if line not in GAP_LINES]
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(video_lengths={line: SHORT_LENGTH for line in SHORT_LINES})
+    scenario.frame()
+    scenario.frame(video_lines=range(EARLY_END), symbology_lines=range(EARLY_END))
+    scenario.frame()
+    scenario.frame(video_lines=gap, symbology_lines=gap)
+    scenario.frame()
+    scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+# A list still pending at S waits for line V_ACTIVE, and the next container's
+# SOFi3 comes about V_TOTAL - 20 lines after S. Six more blank lines than SMALL
+# keep that SOFi3 from emptying the list first.
+RELOCK_RASTER = dict(SMALL, v_total=56)
+RELOCK_GAP = 2.0
+RELOCK_LEVEL = 0xD2
+RELOCK_RECORDS = [(core.BORDER_LEVEL, RELOCK_LEVEL), (core.COEF_U + 0, pixels_fixed(3.0))]
+RECORD_LATENCY_NS = 60.0
+FRAME_WORDS = 9  # SOF, FC header, CRC and EOF around the payload
+
+
+def relock_layout(seal_ns=None):
+    maps = ({(0, 0): pixels_fixed(2.0)}, {})
+    scenario = border_run("border_relock", "level and map sealed after the display began its "
+                          "last wait for lock, replayed at line V_ACTIVE of the first locked "
+                          "frame", RELOCK_RASTER, maps, level=0x5A, video_width=BORDER_WIDTH)
+    scenario.frame()
+    scenario.frame()
+    scenario.skip(RELOCK_GAP)
+    scenario.frame(symbology=False)
+    if seal_ns is not None:
+        words = record_words(RELOCK_RECORDS)
+        length = 2 * (len(words) + FRAME_WORDS)
+        stream = scenario.symbology
+        stream.idle_until(scenario.to_entry(seal_ns - RECORD_LATENCY_NS, "symbology") - length)
+        stream.frame("sofi3", fc_header(), words)
+    for _ in range(3):
+        scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+def relock_start(model):
+    """Start of the first locked frame after lock was regained, and the display line start
+    before it."""
+    gains = [record["start"] for previous, record in zip(model.frames, model.frames[1:])
+             if previous.get("start") is not None and not previous["locked"]
+             and record["start"] is not None and record["locked"]]
+    if len(gains) < 2:
+        raise RuntimeError("border_relock: lock is not regained after the gap")
+    start = gains[1]
+    return start, max(time for time in model.line_starts if time < start)
+
+
+def run_border_relock():
+    # The records are sealed between the last line start before S and S itself.
+    # The timing variants move the seal against the display by up to a quarter of
+    # a line early and three sixteenths late, hence a 32nd of a line past the centre.
+    trial = relock_layout()
+    start, last = relock_start(trial.run.models[0])
+    seal = (start + last) / 2 + trial.line_ns / 32
+    return relock_layout(seal)
+
+
+def run_border_far():
+    scenario = border_run("border_far", "coordinates near plus and minus 2048 pixels and "
+                          "across the wrap at +2048", SMALL, ({}, {}), level=0xA5,
+                          video_width=BORDER_WIDTH)
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(records=[(core.COEF_U + 0, pixels_fixed(2040.0))])
+    scenario.frame(records=[(core.COEF_U + 0, 0),
+                            (core.COEF_V + 0, pixels_fixed(-2040.0) & 0xFFFFFF)])
+    scenario.frame(records=[(core.COEF_V + 0, 0)])
+    scenario.frame()
     return scenario.simulate(end_after(scenario))
 
 
@@ -431,6 +532,9 @@ BORDER_RUNS = {
     "border_edges": run_border_edges,
     "border_level": run_border_level,
     "border_alarm": run_border_alarm,
+    "border_source": run_border_source,
+    "border_relock": run_border_relock,
+    "border_far": run_border_far,
 }
 
 # Kinds of pixel (model.pixels.border_kinds) that each run must show in its
@@ -442,8 +546,13 @@ BORDER_KINDS = {
     "border_edges": ("first_column_mixed", "last_column_mixed", "last_column_unweighted",
                      "top_edge_line", "bottom_edge_line", "mixed"),
     "border_level": ("right",),
-    "border_alarm": ("right",),
+    "border_alarm": ("right", "first_line", "last_column_unweighted"),
+    "border_source": (),
+    "border_relock": ("right",),
+    "border_far": ("far_left", "far_right", "far_lines"),
 }
+# Runs that show no outside pixel, so both models give the same picture.
+BORDER_SAME_PICTURE = ("border_source",)
 
 
 # Compared frames each run needs to serve its purpose (3 where not listed).
@@ -537,10 +646,99 @@ def alarm_follows_outside(scenario, rows):
             failures.append("frame %d: the frozen design raises the alarm too" % index)
     if 1 not in counts:
         failures.append("no frame with exactly one outside pixel")
+    if not any(survey and survey["outside"] and survey["outside"] == survey["first_line"]
+               for survey in scenario.surveys):
+        failures.append("no frame whose outside pixels all lie on line 0")
     clears = [index for index in range(2, len(rows))
               if rows[index - 1]["alarm"] == 1 and rows[index]["alarm"] == 0]
     if len(clears) < 2:
         failures.append("the alarm clears after fewer than two alarms")
+    return failures
+
+
+def displayed_line(scenario, frame, line):
+    """What the identity map and the reset curve show of a composed video line."""
+    width = scenario.raster["h_active"]
+    video = np.frombuffer(scenario.video_line(frame, line)[:width], dtype=np.uint8)
+    coverage = np.frombuffer(scenario.coverage_line(frame, line), dtype=np.uint8)
+    window = pixels.blend(video, coverage, LEVELS & 0xFF, LEVELS >> 8)
+    points = [core.reset_registers()[core.CURVE + k] for k in range(17)]
+    return pixels.curve(4 * window, points)
+
+
+def source_faults(scenario, rows):
+    """Failures of the source run: each fault frame shows the older frame's lines where
+    its own are missing, and stat_alarm is 1 exactly in the frame after each fault."""
+    failures = []
+    for index in range(1, len(rows)):
+        fault = SOURCE_FAULTS.get(index - 1)
+        expected = 1 if fault else 0
+        frozen_expected = fault[3] if fault else 0
+        if rows[index]["alarm"] != expected:
+            failures.append("frame %d: alarm %d, expected %d" % (index, rows[index]["alarm"],
+                                                                   expected))
+        if rows[index]["frozen_alarm"] != frozen_expected:
+            failures.append("frame %d: frozen alarm %d, expected %d"
+                            % (index, rows[index]["frozen_alarm"], frozen_expected))
+    for index, (cause, lines, columns, _) in SOURCE_FAULTS.items():
+        image = scenario.images[index]
+        if image is None:
+            failures.append("%s: frame %d not compared" % (cause, index))
+            continue
+        older = own = 0
+        for line in lines:
+            shown = image[line, list(columns)]
+            older += int((shown == displayed_line(scenario, index - 1, line)[list(columns)]).sum())
+            own += int((shown == displayed_line(scenario, index, line)[list(columns)]).sum())
+        total = len(lines) * len(columns)
+        print("  %s: frame %d shows %d of %d stale pixels from frame %d" % (
+            cause, index, older, total, index - 1))
+        if older != total or own == total:
+            failures.append("%s: frame %d does not show frame %d there" % (cause, index,
+                                                                           index - 1))
+    return failures
+
+
+def relock_follows(scenario):
+    """Failures of the relock run: the records are still pending when lock is regained in
+    every timing variant, and level and map change together one frame later."""
+    failures = []
+    for model in scenario.run.models:
+        if not any(core.BORDER_LEVEL in dict(records) for _, records in model.lock_pending):
+            failures.append("the level is not pending when lock is regained")
+    start, last = relock_start(scenario.run.models[0])
+    print("  lock regained %.2f line times after the last line start" % (
+        (start - last) / scenario.line_ns))
+    first = [index for index, time in enumerate(scenario.frame_starts) if time == start]
+    if not first or first[0] + 1 >= len(scenario.surveys):
+        return failures + ["no compared frame after lock is regained"]
+    index = first[0]
+    shown = [(scenario.levels[frame], (scenario.surveys[frame] or {}).get("outside"))
+             for frame in (index, index + 1)]
+    print("  frames %d and %d show level and outside pixels %s" % (index, index + 1, shown))
+    if shown != [(0x5A, 64), (RELOCK_LEVEL, 96)]:
+        failures.append("level and map do not change together after the first locked frame")
+    return failures
+
+
+def far_bordered(scenario):
+    """Failures of the far run: a frame with far coordinates shows the border everywhere."""
+    failures = []
+    raster = scenario.raster
+    level = scenario.levels
+    far = 0
+    for index, survey in enumerate(scenario.surveys):
+        if not survey or not (survey["far_left"] or survey["far_right"] or survey["far_lines"]):
+            continue
+        far += 1
+        image = scenario.images[index]
+        expected = pixels.curve(np.array([4 * level[index]]),
+                                [core.reset_registers()[core.CURVE + k] for k in range(17)])[0]
+        if survey["outside"] != raster["h_active"] * raster["v_active"] or image is None \
+                or not (image == expected).all():
+            failures.append("frame %d: far coordinates not bordered everywhere" % index)
+    if far < 2:
+        failures.append("fewer than two frames with far coordinates")
     return failures
 
 
@@ -577,7 +775,13 @@ def report_border(name, scenario, frozen):
             break
         if sum(scenario.surveys[index][kind] for index in compared) == 0:
             failures.append("no %s pixel in a compared frame" % kind)
-    if sum(row["differ"] for row in rows) == 0:
+    differ = sum(row["differ"] + row["decided"] for row in rows)
+    if name in BORDER_SAME_PICTURE:
+        if differ:
+            failures.append("%d pixels differ from the frozen design" % differ)
+        if any(survey is None or survey["outside"] for survey in scenario.surveys):
+            failures.append("an outside pixel or an undecided count")
+    elif sum(row["differ"] for row in rows) == 0:
         failures.append("no pixel differs from the frozen design where both are decided")
     if not any(row["alarm"] in (0, 1) and row["frozen_alarm"] in (0, 1)
                and row["alarm"] != row["frozen_alarm"] for row in rows):
@@ -586,6 +790,30 @@ def report_border(name, scenario, frozen):
         failures += level_changes(scenario)
     if name == "border_alarm":
         failures += alarm_follows_outside(scenario, rows)
+    if name == "border_source":
+        failures += source_faults(scenario, rows)
+    if name == "border_relock":
+        failures += relock_follows(scenario)
+    if name == "border_far":
+        failures += far_bordered(scenario)
+    return failures
+
+
+def read_rows(path):
+    """Rows of a case file after its two comment lines."""
+    with open(path) as handle:
+        return handle.read().splitlines()[2:]
+
+
+def stimulus_failures(scenario, folder):
+    """The frozen case that the ECO expectations link to must hold the same streams."""
+    failures = []
+    for link, entries in (("vlink.hex", scenario.vlink), ("slink.hex", scenario.slink)):
+        path = folder / link
+        if not path.is_file():
+            failures.append("%s missing, so there is no stimulus to link to" % path)
+        elif read_rows(path) != ["%06x" % value for value in entries]:
+            failures.append("%s differs from the run's streams" % path)
     return failures
 
 
@@ -595,32 +823,36 @@ def main():
     default_out = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
     parser.add_argument("--out", default=str(default_out))
     parser.add_argument("--eco", action="store_true",
-                        help="model the ECO design with its border level; without run names "
-                        "write the border runs, and with frozen run names compare them")
+                        help="model the ECO design: write the border runs, and the expected "
+                        "outputs of the frozen runs under eco/")
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
-    names = args.runs or list(BORDER_RUNS if args.eco else RUNS)
+    names = args.runs or (list(BORDER_RUNS) + list(RUNS) if args.eco else list(RUNS))
+    out = pathlib.Path(args.out)
     status = 0
     for name in names:
         frozen = None
+        stimulus = None
+        failures = []
         if name in BORDER_RUNS:
             if not args.eco:
                 print("%s: a border run needs --eco" % name)
                 return 1
             scenario = BORDER_RUNS[name]()
             frozen = scenario.remodel(False)
+            folder = out / name
         elif args.eco:
-            # Frozen runs under the ECO model must never replace the frozen cases.
-            if pathlib.Path(args.out).resolve() == default_out:
-                print("%s: give --out for frozen runs under the ECO model" % name)
-                return 1
+            # The streams stay in the frozen run's folder, which the links point to.
             frozen = RUNS[name]()
             scenario = frozen.remodel(True)
             scenario.purpose += " (ECO model)"
+            folder = out / "eco" / name
+            stimulus = "../../" + name
+            failures += stimulus_failures(scenario, out / name)
         else:
             scenario = RUNS[name]()
-        folder = pathlib.Path(args.out) / name
-        summary = scenario.write(folder)
+            folder = out / name
+        summary = scenario.write(folder, stimulus)
         print("%s: vlink %d  slink %d  frames %d  compared %d  run_cycles %d  "
               "flags %x  alarms %s  dont_care %d" % (
                   folder, summary["vlink"], summary["slink"], summary["frames"],
@@ -632,11 +864,11 @@ def main():
             print("  too few compared frames for this run")
             status = 1
         if frozen is not None:
-            failures = report_border(name, scenario, frozen)
-            for failure in failures:
-                print("  FAIL " + failure)
-            if failures:
-                status = 1
+            failures += report_border(name, scenario, frozen)
+        for failure in failures:
+            print("  FAIL " + failure)
+        if failures:
+            status = 1
     return status
 
 
