@@ -1,0 +1,1 @@
+../../idle/vlink.hex

@@ -1,0 +1,1 @@
+../../link_absence/slink.hex

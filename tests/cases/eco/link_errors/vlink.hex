@@ -1,0 +1,1 @@
+../../link_errors/vlink.hex

@@ -1,0 +1,1 @@
+../../registers/slink.hex

@@ -1,0 +1,1 @@
+../../relock/slink.hex

@@ -1,0 +1,1 @@
+../../relock/vlink.hex

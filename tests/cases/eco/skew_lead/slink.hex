@@ -1,0 +1,1 @@
+../../skew_lead/slink.hex

@@ -1,0 +1,1 @@
+../../slink_clock_stop/vlink.hex

@@ -1,0 +1,1 @@
+../../slink_restart/vlink.hex

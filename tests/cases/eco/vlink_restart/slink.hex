@@ -1,0 +1,1 @@
+../../vlink_restart/slink.hex

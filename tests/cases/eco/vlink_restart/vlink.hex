@@ -1,0 +1,1 @@
+../../vlink_restart/vlink.hex

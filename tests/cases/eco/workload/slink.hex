@@ -1,0 +1,1 @@
+../../workload/slink.hex
