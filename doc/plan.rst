@@ -900,11 +900,72 @@ counted 37,888 standard cells without fill and decap cells (run r14), so the
 budget is about 1,130 instances. The final count is taken on the two
 netlists.
 
-The change falls on three units. The fetch unit takes the display line, both
-active sizes and the level as new inputs, tests each neighbour beside the
-address and read stages (cycles 0 to 2 of the Latency table), and puts the
-level in place of the outside neighbours in the crossbar stage (cycle 3). The
-register file gains one 8-bit register in the group of the raster and level
-registers, replayed at display line 768 like the others (Register updates),
-and the status unit gains one alarm cause. No stage is added. The crossbar
-and interpolator sit in the spine, beside the spare cells.
+The change touches seven units and the wiring of ``cmp_core`` between them.
+No stage is added, and the outside flag takes the same eight cycles as its
+pixel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``u_regs``
+     - ``BORDER_LEVEL``, 8 bits in the group of the raster and level
+       registers, replayed at display line 768 like the others (Register
+       updates)
+   * - ``u_timing``
+     - display line, display enable and lock to the fetch with each
+       coordinate, and the frame-end check at the start of line ``V_ACTIVE``, one flop and a
+       comparison of the composed line number
+   * - ``u_comp``
+     - short-line event, a comparison of the line's word count with
+       ``H_ACTIVE``
+   * - ``u_fetch``
+     - the display line, both active sizes and the level as new inputs, the
+       outside test of each neighbour beside the address and read stages
+       (cycles 0 to 2 of the Latency table), the level in place of the
+       outside neighbours in the crossbar stage (cycle 3), and the pixel's
+       flag carried through cycles 4 and 5
+   * - ``u_curve``
+     - the flag carried through cycles 6 and 7
+   * - ``u_out``
+     - the flag in the output register stage (cycle 8), counted only with
+       ``disp_de``
+   * - ``u_status``
+     - the three new alarm causes
+
+The crossbar and interpolator sit in the spine, beside the spare cells. The
+short-line and frame-end events need a few tens of cells, and the larger part
+of the change is the four neighbour tests with their 12-bit comparisons, the
+8-bit multiplexers of the four neighbours and the flag's pipeline. The count
+on the two netlists decides whether it fits the budget.
+
+Content that the source left stale inside the active raster raises the alarm
+but keeps its window value. Bordering it too would need a tag for each of the
+32 window slots with its line number and length, about 18 bits, and two
+32-way multiplexers to read the tags of both neighbour lines. That is some 576
+flops and 1,100 multiplexer cells, more than the whole budget.
+
+Frozen runs under the ECO design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every frozen run except idle changes under the ECO design, because the maps of
+all of them read lines before line 0 or after the last line of the frame:
+
+* reset, vlink_restart, slink_restart, slink_clock_stop, link_absence,
+  link_errors and relock read from 2 lines above to 2.5 lines below the
+  display line, so the first two lines read lines before 0 and the last three
+  read lines after 31
+* skew_lead, skew_lag and workload read from 14 lines above to 14.9 lines
+  below, past both ends of the frame
+* registers reads line 32 with its cubic term in ``v`` and its later ``v``
+  offset, and column 64 with its later ``u`` offset
+
+Those pixels take the border level where the frozen design shows lines of the
+previous frame or lines 32 back, and the alarm is high in every frame whose
+alarm the model decides (87 of the 92 frames), which hides the causes that the
+runs were written for. The relock run also
+raises the frame-end cause in its frame without the last line and in the one
+with line 0 only. idle never locks and is unchanged. The model writes the ECO
+design's expected outputs for all twelve stimuli to ``tests/cases/eco/``, and
+the ECO's sign-off plays every one of them as well as the eight border runs.
