@@ -4,7 +4,9 @@ Manapouri-CMP design review
 The plan went through two reviews, in which concrete cases were worked
 through it and its budgets recomputed. Rows R1 to R13 come from the first and
 S1 to S4 from the second. Rows P1 to P4 are faults that we found ourselves
-while deriving the plan's margins. Each row names the case that fails, how severe it
+while deriving the plan's margins. Rows B1 to B5 come from a review of the
+border-level change of the ECO design, in which concrete cases were worked
+through it. Each row names the case that fails, how severe it
 is, what the plan now does about it (or why nothing), and the testbench run or
 layout check that covers it.
 
@@ -217,3 +219,70 @@ layout check that covers it.
        is written without an alarm. This stays listed as a weakness of the
        check.
      - not covered
+   * - B1
+     - medium
+     - The border test looked at the programmed raster, not at what the
+       window holds, so stale content was shown with neither border nor
+       alarm. At the reset raster with lines of 200 words and the identity
+       map, pixel (900, 400) showed an old column 900. A source frame of 700
+       lines left slot 16 holding line 688 at display line 720. In a gap of
+       three or more lines, the lines beyond the two written as 0 stayed 32
+       lines old. The other way, a 1024-pixel source at ``H_ACTIVE`` 800 had
+       its real columns 800 to 1023 bordered and alarmed in every frame.
+     - The source picture is the active raster, so a wider source is cut at
+       ``H_ACTIVE``. Stale content inside it is alarmed but not bordered,
+       because tags for the window slots would take more than the 3% budget.
+       Two causes are added: a video line below ``V_ACTIVE`` composed with
+       fewer than ``H_ACTIVE`` pixels, and a locked frame in which no line
+       from ``V_ACTIVE`` - 1 on started composing before display line
+       ``V_ACTIVE``. A longer gap already raises the event of a line written
+       as 0. A line between 0.89 and 1 line late stays without an alarm (P4).
+     - ``border_source``, ``border_horizontal`` (wider source)
+   * - B2
+     - low
+     - When lock is regained, a list sealed after the display began its last
+       repeat of line ``V_TOTAL`` - 1 could be replayed at ``S`` or at line
+       ``V_ACTIVE`` of the first locked frame, and either reading was taken to
+       break the rule that a level and a map written together take effect in
+       the same frame.
+     - No change to the rule, which settles it. The display starts line 0 in
+       lock at ``S`` (Manapouri-CMP interface, Frame lock), and the update
+       point in lock is line ``V_ACTIVE`` (Ancillary data and register
+       records), so
+       the list is replayed at line ``V_ACTIVE`` of the first locked frame,
+       level and map together. The frozen RTL and the model do the same. The
+       ECO section now says so, and that an SOFi3 arriving before that line
+       empties the list with an alarm, which 18 blank lines allow.
+     - ``border_relock``
+   * - B3
+     - low
+     - The outside flag was neither limited to shown pixels nor tied to the
+       frame that shows them. With the identity map, coordinates of blanking
+       line 780 would flag every blanking pixel, and a flag ready at cycle 3
+       could count the first three pixels of line 0 in the frame before.
+     - The flag is formed only for coordinates issued with the display enable
+       and lock, travels with its pixel to the output registers, and counts
+       with ``disp_de`` there, in the frame that shows the pixel.
+     - ``border_alarm`` (identity-map frames stay clear, a frame whose
+       outside pixels all lie on line 0 alarms the next frame)
+   * - B4
+     - low
+     - Coordinates wrap at plus and minus 2048 pixels, so a far-out map value
+       could land inside with neither border nor alarm.
+     - The test applies to the coordinate modulo 4096 pixels, and every map
+       must keep ``u`` and ``v`` within plus and minus 2048 pixels.
+     - ``border_far`` (near both limits and across the wrap at +2048); a wrap
+       that lands inside needs ``x`` or ``y`` near 1024 and is checked only by
+       the model's self-test
+   * - B5
+     - low
+     - The introduction said that any outside neighbour raises the alarm,
+       against the rule for neighbours of weight 0, such as the right
+       neighbour of the identity map's last column. It also said that the
+       change stays inside the fetch unit, while it adds a register to the
+       register file, causes to the status unit and the display line to the
+       fetch.
+     - The introduction names neighbours of weight above zero, and the plan
+       lists the seven units that the ECO touches.
+     - ``border_alarm``, ``border_edges`` (weight 0); the list of units has no
+       test
