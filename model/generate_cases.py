@@ -429,8 +429,9 @@ def run_border_alarm():
     return scenario.simulate(end_after(scenario))
 
 
-# Two blank fills and a line fit in one line time of SOURCE, so the lines after
-# a gap of three are not held up in the video buffer.
+# The two blank fills of a gap of three delay the next line by 512 core cycles.
+# With the 320-cycle line of SOURCE the lines after it are less than a line late
+# and the video buffer does not overflow. At SMALL they would back up for longer.
 SOURCE = dict(SMALL, h_total=160)
 SHORT_LINES = range(20, 24)
 SHORT_LENGTH = 48
