@@ -617,8 +617,7 @@ Source picture and held lines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The source picture is the active raster: columns 0 to ``H_ACTIVE`` - 1 of
-video lines 0 to ``V_ACTIVE`` - 1. The maps are meant to read inside it, and
-the window ties video line ``n`` to display line ``n`` - 16 in any case.
+video lines 0 to ``V_ACTIVE`` - 1, and the maps are meant to read inside it.
 Columns and lines beyond the picture are outside, whatever the video link
 sends there. A source that is wider or taller than the raster is thus cut at
 ``H_ACTIVE`` and ``V_ACTIVE``, and a map that reads its further columns or
