@@ -164,32 +164,73 @@ check-reset: build/checks/rtl.f build/checks/gates.f
 	done; \
 	test $$failed -eq 0
 
-# Idle against workload standard-cell power of the routed netlist with its extracted wires, from a dump of
-# that netlist in each case: cycles 2,000 to 12,000 of idle, and one whole locked frame of workload
-# (139,200 cycles from cycle 286,000). The clock tree counts with the cells it drives.
+# Idle against full load standard-cell power of the routed netlist with its extracted wires, from a dump of
+# that netlist over POWER_LINES whole display lines in each state, as the plan defines them (Idle power). Both
+# come from the fullload case, which the model writes into the build folder because its files take 17 MB.
+# Full load is display lines 32 to 39 of the first locked frame. Idle is lines 4 to 11 of the first display
+# frame after the presence timeout: the last SOFi3 comes at about core cycle 1,878,700, video frames count as
+# absent from about cycle 3,840,000, and the next frame opens at about cycle 3,847,000. The clock tree counts
+# with the cells it drives.
 POWER_MAX_PERCENT = 15
-IDLE_DUMP = +test=idle +vcd=build/checks/power/idle.vcd +vcd_from=2000 +vcd_cycles=10000
-WORKLOAD_DUMP = +test=workload +vcd=build/checks/power/workload.vcd +vcd_from=286000 +vcd_cycles=139200
+POWER_LINES = 8
+POWER_LINE_CYCLES = 2400
+POWER_CASES = build/checks/power/cases/
+POWER_ROOT_GATES = u_core.u_clk_rst.u_window_gate.u_cell u_core.u_clk_rst.u_comp_gate.u_cell \
+                   u_core.u_clk_rst.u_coord_gate.u_cell
+IDLE_DUMP = +test=fullload +cases=$(POWER_CASES) +vcd=build/checks/power/idle.vcd +vcd_line=4 \
+            +vcd_lines=$(POWER_LINES) +vcd_after=3800000 +cycles=4000000
+FULL_LOAD_DUMP = +test=fullload +cases=$(POWER_CASES) +vcd=build/checks/power/fullload.vcd +vcd_line=32 \
+                 +vcd_lines=$(POWER_LINES) +vcd_locked
 
-build/checks/power/idle.vcd: build/checks/routed.f build/checks/routed.v $(STREAM_BENCH) $(wildcard tests/cases/idle/*)
+$(POWER_CASES)fullload/params.hex: $(wildcard model/*.py)
+	@mkdir -p $(POWER_CASES)
+	python3 model/generate_cases.py --out $(POWER_CASES) fullload | tee $(POWER_CASES)fullload.log
+
+build/checks/power/idle.vcd: build/checks/routed.f build/checks/routed.v $(STREAM_BENCH) \
+                             $(POWER_CASES)fullload/params.hex
 	@mkdir -p $(@D)
 	$(call sim_gates_run,$(@D)/idle.log,build/checks/routed.f,link_stream_tb,$(IDLE_DUMP))
-	grep -q "dump ends" $(@D)/idle.log
+	grep "dump ends\|PIXELS" $(@D)/idle.log
 
-build/checks/power/workload.vcd: build/checks/routed.f build/checks/routed.v $(STREAM_BENCH) \
-                                 $(wildcard tests/cases/workload/*)
+build/checks/power/fullload.vcd: build/checks/routed.f build/checks/routed.v $(STREAM_BENCH) \
+                                 $(POWER_CASES)fullload/params.hex
 	@mkdir -p $(@D)
-	$(call sim_gates_run,$(@D)/workload.log,build/checks/routed.f,link_stream_tb,$(WORKLOAD_DUMP))
-	grep -q "dump ends" $(@D)/workload.log
+	$(call sim_gates_run,$(@D)/fullload.log,build/checks/routed.f,link_stream_tb,$(FULL_LOAD_DUMP))
+	grep "dump ends\|dump window\|PIXELS" $(@D)/fullload.log
 
 .PHONY: check-power
-check-power: build/checks/power/idle.vcd build/checks/power/workload.vcd $(PNR_DIR)/10_detail_route.odb
+check-power: build/checks/power/idle.vcd build/checks/power/fullload.vcd $(PNR_DIR)/10_detail_route.odb
 	POWER_LIBERTY="$(KIT_TYPICAL_LIBS)" POWER_NETLIST=build/checks/routed.v POWER_SPEF=$(ROUTED_SPEF) \
 	  POWER_TOP=manapouri POWER_SDC=$(SDC_FUNC) POWER_SCOPE=link_stream_tb/dut IDLE_VCD=build/checks/power/idle.vcd \
-	  WORKLOAD_VCD=build/checks/power/workload.vcd POWER_MAX_PERCENT=$(POWER_MAX_PERCENT) \
-	  $(STA) scripts/power_ratio.tcl > build/checks/power/power.txt 2>&1 \
-	  || { tail -40 build/checks/power/power.txt; exit 1; }
-	tail -4 build/checks/power/power.txt
+	  FULL_LOAD_VCD=build/checks/power/fullload.vcd POWER_LINES=$(POWER_LINES) POWER_LINE_CYCLES=$(POWER_LINE_CYCLES) \
+	  POWER_ROOT_GATES="$(POWER_ROOT_GATES)" POWER_MAX_PERCENT=$(POWER_MAX_PERCENT) $(STA) scripts/power_ratio.tcl \
+	  > build/checks/power/power.txt 2>&1 \
+	  || { if grep -q "^by unit" build/checks/power/power.txt; then sed -n '/^by unit/,$$p' build/checks/power/power.txt; \
+	       else grep -v "^Warning" build/checks/power/power.txt | tail -20; fi; exit 1; }
+	sed -n '/^by unit/,$$p' build/checks/power/power.txt
+
+# What switches in idle outside the three root gates, by kind of cell and unit, with the busiest cells and nets.
+# It reads the idle dump of check-power and is not a check.
+.PHONY: power-idle-toggles
+power-idle-toggles: build/checks/power/idle.vcd $(PNR_DIR)/10_detail_route.odb
+	POWER_LIBERTY="$(KIT_TYPICAL_LIBS)" POWER_NETLIST=build/checks/routed.v POWER_SPEF=$(ROUTED_SPEF) \
+	  POWER_TOP=manapouri POWER_SDC=$(SDC_FUNC) POWER_SCOPE=link_stream_tb/dut IDLE_VCD=build/checks/power/idle.vcd \
+	  GATED_ROOTS="$(POWER_ROOT_GATES)" TOGGLE_ROWS=40 $(STA) scripts/idle_toggles.tcl \
+	  > build/checks/power/idle_toggles.txt 2>&1 || { tail -20 build/checks/power/idle_toggles.txt; exit 1; }
+	grep -v "^Warning" build/checks/power/idle_toggles.txt
+
+# The isolation gates at the coordinate strobes and the CRC bytes must hold their outputs still through the idle
+# dump of the power check.
+ISOLATION_CELLS = *_isolation.g_bit*.u_cell
+ISOLATION_COUNT = 35
+
+.PHONY: check-isolation
+check-isolation: build/checks/power/idle.vcd
+	POWER_LIBERTY="$(KIT_TYPICAL_LIBS)" POWER_NETLIST=build/checks/routed.v POWER_TOP=manapouri POWER_SDC=$(SDC_FUNC) \
+	  POWER_SCOPE=link_stream_tb/dut IDLE_VCD=build/checks/power/idle.vcd ISOLATION_CELLS="$(ISOLATION_CELLS)" \
+	  ISOLATION_COUNT=$(ISOLATION_COUNT) $(STA) scripts/isolation_idle.tcl > build/checks/power/isolation.txt 2>&1 \
+	  || { grep -v "^Warning" build/checks/power/isolation.txt | tail -20; exit 1; }
+	grep -v "^Warning" build/checks/power/isolation.txt | grep "^u_core\|isolation"
 
 # Standard cells and macros over the core area of the placed design, against the 53% starting target.
 UTILIZATION_MAX_PERCENT = 53
@@ -202,11 +243,13 @@ check-utilization: $(PLACED_DEF)
 	  --max-percent $(UTILIZATION_MAX_PERCENT) | tee build/checks/utilization.txt
 
 # A shift through both scan chains of the routed netlist in four states, with test_mode and scan_en high and
-# the three clock pads in phase. The trace fails where the netlist's chains differ from the chain plan, and
-# the expected counts come from the plan.
+# the three clock pads in phase. The trace fails where the netlist's chains differ from the chain plan, where a
+# clock gate's test enable does not come from the scan_en pad, or where a clock has another number of gates than
+# SCAN_CLOCK_GATES, and the expected counts come from the plan.
 SCAN_PLAN = $(PNR_DIR)/scan_chains.json
 SCAN_ORDER = $(PNR_DIR)/scan_chains.tcl
 SCAN_BENCH = tests/scan_shift_tb.sv
+SCAN_CLOCK_GATES = core_clk=16 vlink_clk=1 slink_clk=2
 
 build/checks/scan.f: FORCE
 	@mkdir -p $(@D)
@@ -220,7 +263,8 @@ check-scan: build/checks/scan.f build/checks/routed.v
 	@failed=0; \
 	python3 scripts/scan_chains.py --netlist $(ROUTED_NETLIST) --top manapouri \
 	  $(foreach lib,$(TOOLS_SLOW_LIBS),--liberty $(lib)) --plan $(SCAN_PLAN) --order $(SCAN_ORDER) \
-	  --args build/checks/scan/expected.args --output-gate $(SCAN_OUT_GATE_CELL) | tee build/checks/scan/chains.txt \
+	  --args build/checks/scan/expected.args --output-gate $(SCAN_OUT_GATE_CELL) \
+	  $(foreach gates,$(SCAN_CLOCK_GATES),--clock-gates $(gates)) | tee build/checks/scan/chains.txt \
 	  || failed=1; \
 	if [ -s build/checks/scan/expected.args ]; then \
 	  status=0; \
@@ -235,8 +279,113 @@ check-scan: build/checks/scan.f build/checks/routed.v
 	fi; \
 	test $$failed -eq 0
 
+# Runs of the sign-off testbench on the RTL for the starts and resets that the frame gates must survive. The
+# sign-off bench takes at most twelve runs, so these run here. GATE_RUNS_OPEN holds the runs that fail for a
+# reason listed as pending, which CI leaves out.
+BENCH = tb/manapouri_tb.sv
+GATE_RUNS = gate_start gate_phases gate_reset_late gate_reset
+GATE_RUNS_OPEN =
+
+build/checks/bench.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(KIT_MODELS) $(RTL) $(BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: check-gate-runs ci-gate-runs
+check-gate-runs: build/checks/bench.f
+	@mkdir -p build/checks/runs
+	@failed=0; \
+	$(foreach test,$(GATE_RUNS), \
+	  $(call sim_run,build/checks/runs/$(test).log,build/checks/bench.f,manapouri_tb,+test=$(test)) || failed=1; \
+	  { grep "^SUMMARY\|^checks failed" build/checks/runs/$(test).log | sed "s/^/$(test): /"; } || true; \
+	  grep -q "^BENCH PASS" build/checks/runs/$(test).log || { echo "$(test): FAIL"; failed=1; };) \
+	test $$failed -eq 0
+
+ci-gate-runs:
+	$(MAKE) --no-print-directory check-gate-runs GATE_RUNS="$(filter-out $(GATE_RUNS_OPEN),$(GATE_RUNS))"
+
+# The frame gate of each link, edge by edge against its enable, which the bench computes from the receiver's own
+# signals. Some cases also set the least number of starts, offsets and resets that their stream must hold. The
+# frozen RTL has no frame gate, so the bench does not elaborate there and the check fails.
+GATE_BENCH = tests/link_gate_tb.sv
+GATE_CASES = gate_start gate_phases gate_reset gate_reset_late link_errors vlink_restart slink_clock_stop
+GATE_EXPECT_gate_start = +expect_acquisition_sof=2 +expect_sof_after_eof=2 +expect_sof_after_idle=2
+GATE_EXPECT_gate_phases = +expect_acquisition_sof=20 +expect_offsets=20
+GATE_EXPECT_gate_reset = +expect_reset_open=2 +expect_reset_closed=2
+GATE_EXPECT_gate_reset_late = +expect_reset_open=2 +expect_reset_closed=2
+
+build/checks/gate.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(KIT_MODELS) $(RTL) $(GATE_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: check-link-gate
+check-link-gate: build/checks/gate.f
+	@mkdir -p build/checks/gate
+	@failed=0; \
+	$(foreach test,$(GATE_CASES), \
+	  $(call sim_run,build/checks/gate/$(test).log,build/checks/gate.f,link_gate_tb,+test=$(test) $(GATE_EXPECT_$(test))) \
+	    || failed=1; \
+	  { grep -v warning build/checks/gate/$(test).log | grep "link:\|wanted\|ERROR\|error:\|FRAME GATE" \
+	    | sed "s/^/$(test): /"; } || true; \
+	  grep -q "FRAME GATE: pass" build/checks/gate/$(test).log || { echo "$(test): FAIL"; failed=1; };) \
+	test $$failed -eq 0
+
+# The bench's registers run in four states on the RTL. A compared pixel that is unknown counts as a mismatch,
+# so an unwritten window cell of weight 0 must not reach disp_video. The map of this run ends on the last
+# written column.
+FOURSTATE_CASES = registers
+.PHONY: check-fourstate
+check-fourstate: build/checks/bench.f
+	@mkdir -p build/checks/fourstate
+	@failed=0; \
+	for test in $(FOURSTATE_CASES); do \
+	  $(call sim_run,build/checks/fourstate/$$test.log,build/checks/bench.f,manapouri_tb,+test=$$test) || failed=1; \
+	  grep -h "^SUMMARY\|^checks failed" build/checks/fourstate/$$test.log || failed=1; \
+	  grep -q "^BENCH PASS" build/checks/fourstate/$$test.log || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Every bench stream runs on the RTL beside a twin whose new clock gates are held open, and every register behind
+# such a gate must agree in both after each edge of its source clock. Two broken copies of the RTL come first, one
+# with the frame gate closing an edge early and one with the timer gate blind to frame_mark, and the check must
+# fail on each of them before the RTL as it stands is judged.
+GATING_BENCH = tests/gating_check_tb.sv
+GATING_CASES = $(notdir $(wildcard tests/cases/*))
+
+build/checks/gating/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(KIT_MODELS) $(RTL) $(wildcard tb/*.sv) $(GATING_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call gating_mutant,NAME,FILE,CASE,EDIT): a copy of the RTL with one sed edit, on which the check must fail.
+define gating_mutant
+	@rm -rf build/checks/gating/$(1) && mkdir -p build/checks/gating/$(1)
+	@cp $(RTL) build/checks/gating/$(1)/
+	@sed -i '$(4)' build/checks/gating/$(1)/$(2)
+	@if cmp -s rtl/$(2) build/checks/gating/$(1)/$(2); then echo "check-gating: the edit of $(1) matches nothing"; exit 1; fi
+	@printf '%s\n' $(KIT_MODELS) $(addprefix build/checks/gating/$(1)/,$(notdir $(RTL))) $(wildcard tb/*.sv) \
+	  $(GATING_BENCH) > build/checks/gating/$(1)/rtl.f
+	@$(call sim_run,build/checks/gating/$(1)/$(3).log,build/checks/gating/$(1)/rtl.f,gating_check_tb,+test=$(3)) || true
+	@if grep -q "GATING CHECK $(3): FAIL" build/checks/gating/$(1)/$(3).log; then echo "mutant $(1): caught on $(3)"; \
+	else echo "check-gating: mutant $(1) was not caught on $(3)"; exit 1; fi
+endef
+
+.PHONY: check-gating
+check-gating: build/checks/gating/rtl.f
+	$(call gating_mutant,frame_early,link_rx.sv,link_errors,s/| (ordered_done \& is_sof) | in_frame;/| (ordered_done \& is_sof) | (in_frame \& ~(frame_end | frame_drop));/)
+	$(call gating_mutant,timer_blind,disp_timing.sv,relock,s/assign timer_enable = frame_mark | /assign timer_enable = /)
+	@failed=0; \
+	for test in $(GATING_CASES); do \
+	  $(call sim_run,build/checks/gating/$$test.log,build/checks/gating/rtl.f,gating_check_tb,+test=$$test) || failed=1; \
+	  grep -h "GATING CHECK" build/checks/gating/$$test.log || { echo "check-gating: $$test gave no verdict"; failed=1; }; \
+	  grep -q "GATING CHECK $$test: pass" build/checks/gating/$$test.log || failed=1; \
+	done; \
+	test $$failed -eq 0
+
 # Every check runs even after a failure, and the target then fails.
-PROJECT_CHECKS = check-latency check-reset check-utilization check-clock-tree timing-report check-scan check-power
+PROJECT_CHECKS = check-gating check-latency check-reset check-utilization check-clock-tree timing-report check-scan \
+                 check-power check-isolation check-gate-runs check-link-gate check-fourstate
 
 .PHONY: checks
 checks:
@@ -245,6 +394,145 @@ checks:
 	  $(MAKE) --no-print-directory $$check || { echo "checks: $$check FAIL"; failed=1; }; \
 	done; \
 	test $$failed -eq 0
+
+# HAND-OFF VIEWS
+# The views of one routed layout go to build/handoff/NAME. Another design, such as an ECO, names its own
+# layout, folder and power check. The frozen layout is the default.
+HANDOFF_NAME ?= manapouri
+HANDOFF_LAYOUT ?= $(FINAL_LAYOUT)
+HANDOFF_DIR ?= build/handoff/$(HANDOFF_NAME)
+HANDOFF_POWER_TARGET ?= check-power
+HANDOFF_POWER_REPORT ?= build/checks/power/power.txt
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_TOP = $(DESIGN_NAME)
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_SDC = $(SDC_FUNC) $(SHIFT_SDC_FILE) $(SDC_PORTS)
+HANDOFF_NETLISTS = $(HANDOFF_DIR)/netlist/$(HANDOFF_NAME).v $(HANDOFF_DIR)/netlist/$(HANDOFF_NAME)_physical.v
+HANDOFF_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_%.lib)
+HANDOFF_SPEF = $(HANDOFF_DIR)/spef/$(HANDOFF_NAME).spef
+HANDOFF_CHECKS = $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/check_flat_%.txt) \
+                 $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/check_model_%.txt) \
+                 $(HANDOFF_WORK)/check_lef.txt $(HANDOFF_WORK)/check_gds.txt
+PACKAGE_LEADS = 100
+PAD_COUNT = 96
+
+# The views are read back by the open tools, not by the one that wrote them.
+VIEW_CHECK_RUN = $(OPENROAD) -threads $(NUM_CORES) -exit
+
+# $(call handoff_step,LOG,COMMAND): runs a step into its log and shows the log's end when it fails.
+handoff_step = $(2) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+
+$(HANDOFF_DIR)/$(HANDOFF_NAME).gds: $(HANDOFF_LAYOUT).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/pads.csv: $(HANDOFF_LAYOUT).def flow/pad_list.py
+	@mkdir -p $(HANDOFF_WORK)
+	$(call handoff_step,$(HANDOFF_WORK)/pads.log,python3 flow/pad_list.py --def $< --lef $(IO_LEF) --lef $(BONDPAD_LEF) \
+	  --bondpad $(IO_BONDPAD_NAME) --leads $(PACKAGE_LEADS) --pads $(PAD_COUNT) --out $@)
+	@cat $(HANDOFF_WORK)/pads.log
+
+# Flat timing reports and the SPEF come from the timing report of the layout, run in the hand-off folder.
+$(HANDOFF_WORK)/timing/summary.txt: $(HANDOFF_LAYOUT).odb $(HANDOFF_SDC) flow/timing_extract.tcl flow/timing_report.tcl \
+                                    scripts/timing_summary.py
+	$(MAKE) --no-print-directory timing-report TIMING_LAYOUT=$(HANDOFF_LAYOUT) TIMING_DIR=$(HANDOFF_WORK)/timing
+
+$(HANDOFF_DIR)/timing/summary.txt: $(HANDOFF_WORK)/timing/summary.txt
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(HANDOFF_WORK)/timing/slow $(HANDOFF_WORK)/timing/fast $< $(@D)/
+
+# One extraction with the kit's rules serves all three corners, as in the flat timing report.
+$(HANDOFF_SPEF): $(HANDOFF_WORK)/timing/summary.txt
+	@mkdir -p $(@D)
+	cp $(HANDOFF_WORK)/timing/routed.spef $@
+
+$(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(HANDOFF_NETLISTS) &: $(HANDOFF_LAYOUT).odb flow/handoff_views.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	$(call handoff_step,$(HANDOFF_WORK)/views.log,HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_NAME=$(HANDOFF_NAME) $(PNR_RUN) flow/handoff_views.tcl)
+
+# The models are written from the functional constraints without the board's driving cells.
+$(HANDOFF_WORK)/model/$(notdir $(SDC_FUNC)): $(SDC_FUNC) $(SDC_PORTS)
+	@mkdir -p $(@D)
+	for file in $^; do grep -v '^set_driving_cell' $$file > $(@D)/$$(basename $$file); done
+	! grep -n 'set_driving_cell' $(@D)/*.sdc
+
+$(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_%.lib: $(HANDOFF_WORK)/model/$(notdir $(SDC_FUNC)) $(HANDOFF_SPEF) flow/handoff_model.tcl
+	@mkdir -p $(@D)
+	@test -n "$(TIMING_LIBS_$*)" || { echo "handoff: no Liberty for corner $*" >&2; exit 1; }
+	$(call handoff_step,$(HANDOFF_WORK)/model_$*.log,HANDOFF_LIB_FILES="$(TIMING_LIBS_$*)" \
+	  HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_MODEL_SDC=$< HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	  HANDOFF_LIBRARY=$(HANDOFF_NAME)_$* HANDOFF_MODEL=$@ $(PNR_RUN) flow/handoff_model.tcl)
+
+# CHECKS OF THE VIEWS
+# Each corner is timed again from the delivered netlist, SDC and SPEF, and from the delivered model in a test
+# top, and both must give the flat report's slacks. The LEF must hold the die and the pad list's bond pads.
+$(HANDOFF_WORK)/check_flat_%.txt: $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_SDC:constraints/%=$(HANDOFF_DIR)/sdc/%) \
+                                  flow/handoff_check_flat.tcl
+	$(call handoff_step,$@.log,HANDOFF_CORNER=$* HANDOFF_LIB_FILES="$(TIMING_LIBS_$*)" \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/$(HANDOFF_NAME)_physical.v HANDOFF_TOP=$(HANDOFF_TOP) \
+	  HANDOFF_FUNC_SDC=$(HANDOFF_DIR)/sdc/$(notdir $(SDC_FUNC)) HANDOFF_SHIFT_SDC=$(HANDOFF_DIR)/sdc/$(notdir $(SHIFT_SDC_FILE)) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_FIGURES=$(HANDOFF_WORK)/timing/$*/figures.txt $(STA) flow/handoff_check_flat.tcl)
+	grep -h '^check\|check .*: pass' $@.log > $@
+
+$(HANDOFF_WORK)/check_model_%.txt: $(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_%.lib $(HANDOFF_NETLISTS) \
+                                   $(HANDOFF_SDC:constraints/%=$(HANDOFF_DIR)/sdc/%) flow/handoff_check_model.tcl
+	$(call handoff_step,$@.log,HANDOFF_CORNER=$* HANDOFF_LIB_FILES="$(TIMING_LIBS_$*)" HANDOFF_MODEL=$< \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/$(HANDOFF_NAME).v HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_WORK=$(HANDOFF_WORK) \
+	  HANDOFF_FUNC_SDC=$(HANDOFF_DIR)/sdc/$(notdir $(SDC_FUNC)) HANDOFF_FIGURES=$(HANDOFF_WORK)/timing/$*/figures.txt \
+	  $(STA) flow/handoff_check_model.tcl)
+	grep -h '^check\|^value\|check .*: pass' $@.log > $@
+
+$(HANDOFF_WORK)/check_lef.txt: $(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(HANDOFF_DIR)/pads.csv flow/handoff_check_lef.tcl
+	$(call handoff_step,$@.log,HANDOFF_LEF=$< HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_PADS=$(HANDOFF_DIR)/pads.csv \
+	  HANDOFF_DEF=$(HANDOFF_LAYOUT).def $(VIEW_CHECK_RUN) flow/handoff_check_lef.tcl)
+	grep -h '^check\|check: pass' $@.log > $@
+
+$(HANDOFF_WORK)/check_gds.txt: $(HANDOFF_DIR)/$(HANDOFF_NAME).gds flow/handoff_check_gds.py
+	cmp $< $(HANDOFF_LAYOUT).gds
+	$(call handoff_step,$@.log,$(KLAYOUT) -zz -r flow/handoff_check_gds.py -rd gds_file=$< -rd def_file=$(HANDOFF_LAYOUT).def \
+	  -rd top=$(HANDOFF_TOP))
+	grep -h '^check\|check: pass' $@.log > $@
+
+# POWER RATIO
+# A power check that ends on its ratio verdict, pass or FAIL, is collected with it, and the summary ends on it, so a
+# ratio over its limit does not hold back the views. A run that ends any other way, or leaves an old report, stops
+# the hand-off.
+$(HANDOFF_DIR)/power.txt: FORCE
+	@mkdir -p $(HANDOFF_WORK)
+	@touch $(HANDOFF_WORK)/power.start
+	@status=0; $(MAKE) --no-print-directory $(HANDOFF_POWER_TARGET) > $(HANDOFF_WORK)/power.log 2>&1 || status=$$?; \
+	if [ ! $(HANDOFF_POWER_REPORT) -nt $(HANDOFF_WORK)/power.start ]; then \
+	  tail -20 $(HANDOFF_WORK)/power.log; echo "handoff: $(HANDOFF_POWER_TARGET) wrote no new $(HANDOFF_POWER_REPORT)" >&2; exit 1; \
+	fi; \
+	verdict=$$(tail -1 $(HANDOFF_POWER_REPORT)); \
+	case "$$status:$$verdict" in \
+	  "0:power: pass"|[1-9]*:"power: FAIL, idle ratio"*) ;; \
+	  *) tail -20 $(HANDOFF_WORK)/power.log; echo "handoff: $(HANDOFF_POWER_TARGET) ended without a ratio verdict" >&2; exit 1;; \
+	esac
+	cp $(HANDOFF_POWER_REPORT) $@
+
+# SUMMARY
+HANDOFF_VIEWS = $(HANDOFF_DIR)/$(HANDOFF_NAME).gds $(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(HANDOFF_LIBS) $(HANDOFF_NETLISTS) \
+                $(HANDOFF_SPEF) $(HANDOFF_SDC:constraints/%=$(HANDOFF_DIR)/sdc/%) $(HANDOFF_DIR)/timing/summary.txt \
+                $(HANDOFF_DIR)/power.txt $(HANDOFF_DIR)/pads.csv
+
+$(HANDOFF_DIR)/summary.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+	@{ echo "hand-off views of $(HANDOFF_LAYOUT), $(HANDOFF_NAME)"; \
+	  for view in $(HANDOFF_VIEWS); do printf '%12d  %s\n' $$(stat -c %s $$view) $${view#$(HANDOFF_DIR)/}; done; \
+	  echo; cat $(HANDOFF_CHECKS); echo; \
+	  grep -h '^result:' $(HANDOFF_DIR)/timing/summary.txt; \
+	  grep -h '^standard-cell power:\|^idle ratio:' $(HANDOFF_DIR)/power.txt; \
+	  tail -1 $(HANDOFF_DIR)/power.txt; } > $@
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/summary.txt
+	@cat $<
 
 # SIGN-OFF
 .PHONY: signoff-design signoff-early signoff
@@ -255,7 +543,8 @@ signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PLACED_DEF) --out build/signoff-early
 
 # The whole sign-off run and the project checks both run, whichever fails, and either failure fails the target.
-signoff: $(FINAL_TARGET)
+# The run compares the committed pad list with the one built from the layout.
+signoff: $(FINAL_TARGET) $(HANDOFF_DIR)/pads.csv
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 -D layout=$(FINAL_LAYOUT) --out build/signoff-full || { echo "signoff: sign-off run FAIL"; failed=1; }; \
 	$(MAKE) --no-print-directory checks || { echo "signoff: project checks FAIL"; failed=1; }; \
@@ -263,8 +552,8 @@ signoff: $(FINAL_TARGET)
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = tools-check ci-signoff ci-layout equiv-placed signoff-early ci-floorplan check-latency check-reset \
-           check-utilization check-clock-tree timing-report check-scan
+CI_STEPS = tools-check ci-signoff ci-gate-runs check-link-gate check-gating ci-layout equiv-placed signoff-early ci-floorplan \
+           check-latency check-reset check-utilization check-clock-tree timing-report check-scan check-isolation
 
 .PHONY: ci ci-signoff ci-place ci-layout ci-floorplan
 ci-signoff:

@@ -3,10 +3,14 @@ Manapouri-CMP design review
 
 The plan went through two reviews, in which concrete cases were worked
 through it and its budgets recomputed. Rows R1 to R13 come from the first and
-S1 to S4 from the second. Rows P1 to P4 are faults that we found ourselves
-while deriving the plan's margins. Rows B1 to B5 come from a review of the
-border-level change of the ECO design, in which concrete cases were worked
-through it. Each row names the case that fails, how severe it
+S1 to S4 from the second. Rows P1 to P5 are faults that we found ourselves,
+P1 to P4 while deriving the plan's margins and P5 in the testbench runs
+written for the clock gating. Rows G1 to G6 come from a review of the
+changed clocking and gating, in which concrete cases were worked through it
+in the same way. Rows F1 to F6 are functional weaknesses that we settled
+after the RTL freeze, each with a run written first. Rows B1 to B5 come from
+a review of the border-level change of the ECO design, held in the same way.
+Each row names the case that fails, how severe it
 is, what the plan now does about it (or why nothing), and the testbench run or
 layout check that covers it.
 
@@ -190,8 +194,7 @@ layout check that covers it.
        lost lock one frame after a single missing event.
      - The trim reaches 128 pixels and the stretch 64, so lock survives a
        missing event for d from -64 to 32 pixels.
-     - not yet covered by a testbench run (no run loses video line 0 while
-       the display is locked)
+     - ``lock_line0_lost`` (F4)
    * - P2
      - medium
      - While the video was absent the compositor's clock was gated, so the
@@ -215,10 +218,181 @@ layout check that covers it.
      - low
      - The writer-to-reader distance check fires only when a video line is a
        whole line late, while the fill margin is gone at 0.89 line.
-     - None yet. A line between 0.89 and one line late can be read before it
-       is written without an alarm. This stays listed as a weakness of the
-       check.
-     - not covered
+     - The check also fires at distance 16 from pixel
+       ``H_TOTAL - H_ACTIVE/8 - 3`` of the display line (F4).
+     - ``distance_trip``, ``distance_inside``
+   * - P5
+     - low
+     - The video link was reset, by its clock stopping, while video line 11
+       was being composed. The compositor's clock stops with the video, so
+       the RTL holds the symbology line of the cut composition in its buffer
+       and releases it only when video returns, which frees a slot before
+       symbology line 0 of the next container arrives. The model frees that
+       slot when the composition would have ended, so its buffer is still
+       full of stale lines then. Symbology line 0 is dropped in the model and
+       blended in the RTL, and 104 pixels of display lines 0 to 2 and 29 to
+       31 differ. The specification does not say what happens to the
+       symbology line of a cut composition.
+     - The specification adopts the RTL's behaviour (Loss of video): work
+       for a line that a video link reset cuts off ends when video returns,
+       and its symbology line keeps its slot until then and is released
+       before the compositor takes another line. The model follows. In
+       ``gate_reset`` the reset falls so near the end of the 32-cycle
+       composition that the timing variants disagree on whether it cut it,
+       so the 63 pixels are now don't care. The new run stops the video
+       clock half-way through a 272-cycle blank fill instead, where every
+       variant agrees.
+     - ``vlink_reset_compose``, in which the two readings differ in 65
+       pixels of video frame 3 and the RTL fails 67 pixels against the
+       earlier one; ``gate_reset``, ``gate_reset_late``
+   * - F1
+     - medium
+     - Two blank fills at a small raster back the video buffer up. The model
+       took a buffer slot at the SOF and the RTL after the header, so they
+       dropped different lines, and the relock case had been cut to one
+       fill. With two fills restored, the RTL also counts the delay ``D``
+       again for every line that backed up, from the moment the line reaches
+       the head of its buffer, and drops video line 11 as well.
+     - A line takes its slot once the sixth header word is in, because the
+       slot is tagged with the line number and a frame with a bad SEQ_CNT
+       then never holds one. A line whose delay has run out starts as soon
+       as the compositor is free. The model follows both, and the RTL must
+       count ``D`` from each line's completion.
+     - ``relock``
+   * - F2
+     - high
+     - A symbology link reset during a composition (mutant 95). The
+       specification gave coverage 0 from the reset, the model kept the
+       paired line, and the RTL blanked the words read during the read-side
+       reset and then read slot 0 of the buffer, which can hold another line.
+     - The line being composed keeps its own symbology line to its last
+       pixel, and later lines get coverage 0 until the symbology returns with
+       the first line received after the next SOFi3. The RTL must keep the
+       slot and the read data of the paired line through the read-side reset,
+       after which the mutant's early release changes no data that the
+       compositor uses.
+     - ``slink_reset_compose``
+   * - F3
+     - high
+     - The compositor's events are flops on ``clk_comp`` and stay high while
+       the gate is closed, so an event raised in the cycle that video is lost
+       acts again when video returns. A lost lock event locks the display 16
+       lines after the return, and a lost slot release advances the read
+       count of the video buffer after its reset, so the compositor reads a
+       slot ahead of the link.
+     - Each compositor event acts once, in the cycle in which it is raised,
+       and never after the return.
+     - ``video_drop``, which passes on the RTL
+   * - F4
+     - medium
+     - No run lost video line 0 in lock (P1), and the distance check fired
+       only a whole line late, while the fill margin is gone at 0.89 line
+       (P4).
+     - The check fires at distance 16 from pixel
+       ``H_TOTAL - H_ACTIVE/8 - 3`` of display line ``n`` - 16, 1,069 at the
+       reset raster, which leaves the blend stages and the last window writes
+       their 3 pixel times. Lines 0 to 15 are held to the same pixel. The RTL
+       must take the limit from ``H_ACTIVE`` rather than from the line's own
+       length, refuse the limit pixel in both of its core cycles, and drop
+       its count to ``S`` for line 15. Lock already holds through a lost line 0, which
+       the new run confirms.
+     - ``lock_line0_lost``, ``distance_trip``, ``distance_inside``; no run
+       tells the RTL's present limit from this one
+   * - F5
+     - low
+     - Four-state runs show an unknown pixel at the last active column of the
+       registers run, where the identity map reads an unwritten neighbour of
+       weight 0 and the fetch multiplies it by 0.
+     - A neighbour of weight 0 is not read into the sample. The RTL must
+       select the other neighbour rather than multiply when ``fu`` or ``fv``
+       is 0.
+     - project check of the registers run in four states
+   * - F6
+     - low
+     - Lock lost by a misplaced start time during active video. The video
+       stayed nonzero for 4 pixels after ``stat_frame_lock`` fell, where the
+       specification asked for 0 in every pixel with ``stat_frame_lock``
+       low, because the output stage blanks on the lock state delayed with
+       the pixels and the status pin has no such delay.
+     - Blanking follows the raster position of each pixel. ``disp_video`` is
+       0 from the fifth pixel sampled with ``stat_frame_lock`` low, and
+       ``disp_de``, ``disp_hsync`` and ``disp_vsync`` run on with the raster.
+       The RTL already does this, and its pixel pipeline and latency stay as
+       they are. The testbench checks the video against the lock state of 4
+       pixels before.
+     - ``lock_lost_active``, which fails on the RTL with the earlier check (4
+       pixels) and on a copy of the RTL that blanks a pixel later
+   * - G1
+     - high
+     - The idle budget of 3.24 mW missed 15% against the changed workload.
+       The gating takes about 1.0 mW from full load, which leaves 21.3 mW
+       and a limit of 3.195 mW. The plan relied on the production raster to
+       raise full load, but every raster at 57.6 MHz and 60 Hz has the same
+       pixel and line-frame work per second, and only line-rate work grows.
+     - The register file's list control gets its own gate (18 flops, about
+       0.19 mW with its branch). Idle is targeted at 3.0 mW or less, with
+       idle and full load measured on the same changed netlist, and no
+       higher full load is assumed.
+     - run g1, ``make check-power``: 3.387 mW idle against 19.876 mW full
+       load on the same layout, 17.0%, still failing. Full load fell by
+       2.42 mW, not 1.0 mW, so the limit is 2.98 mW
+   * - G2
+     - medium
+     - The frame gate probe compared ``frame_clk`` with the enable recomputed
+       from the receiver's signals, which cannot show a missing edge. A Gray
+       encoder registering ``write_count`` one edge after ``line_commit``
+       would lose its edge when the gate closes at X+2, and the crossing
+       would arrive a line late. The core gates had no probe.
+     - A lockstep check runs every bench stream on the RTL as designed and
+       on a copy with the enables of all new gates forced high, and compares
+       every register behind a new gate after each edge of its source clock,
+       and the macro write enables behind the frame gates. It is listed for
+       each gate in the plan's tests, and must be seen to fail on an enable
+       that closes one edge early.
+     - ``make check-gating``: all twelve streams pass, and each run fails
+       first on a frame gate closing an edge early and on a timer gate blind
+       to ``frame_mark``
+   * - G3
+     - medium
+     - Nothing kept the strobe and CRC isolation in place. Synthesis could
+       fold ``video_present`` into each of the 608 enable cones, leaving
+       ``pixel_step`` and ``line_load`` toggling 608 loads, and could move
+       the CRC AND to the outputs of the XOR trees.
+     - Each AND is an instance of an isolation wrapper at the strobe or byte
+       source, kept through synthesis (dont_touch). The idle run checks that
+       the outputs of these cells do not toggle.
+     - ``make check-isolation``: none of the 35 isolation outputs toggles in
+       the idle dump of run g1, while 3 inputs of each wrapper do
+   * - G4
+     - low
+     - The frame gate's clock pin budget of 0.45 ns was about the delay of
+       the link clock pad alone, and the gate was left to the placer.
+     - Each frame gate is placed beside its clock pad by script, as the
+       root gates are, with its pin budgeted at 0.65 ns. The window of the
+       gated sinks against the free-running sinks is derived from that.
+     - ``make check-clock-tree``, run g1: frame gate pins at 0.292 and
+       0.409 ns, gated sinks within the window; the capture flops miss
+       their 1.20 ns (1.219 and 1.352 ns)
+   * - G5
+     - low
+     - The bounds on the display outputs and the divider were loose. Each
+       could move by 0.5 ns, and opposite moves would leave 0.114 ns of the
+       1.114 ns output hold at slow, before OCV on the paths that are not
+       shared. The divider was not bounded against the 3.5 ns limit.
+     - Both are held at 1.95 to 2.45 ns, the divider as rising-edge
+       equivalent insertion, and their difference within 0.25 ns of r14's.
+       Output hold is checked again at slow and fast.
+     - ``make check-clock-tree`` and ``make timing-report``, run g1: divider
+       at 1.980 ns, pad registers 0.085 to 0.206 ns after it; output hold
+       1.339 ns at slow and 1.943 ns at fast
+   * - G6
+     - low
+     - The sentence on the alignment offset had the raw groups reversed. In
+       the cycle after A-2 the capture register holds the later raw group,
+       and ``group_previous`` holds the one captured at A-3.
+     - The sentence is corrected and follows the two groups on to the
+       decoders.
+     - plan text, no test
    * - B1
      - medium
      - The border test looked at the programmed raster, not at what the
@@ -236,7 +410,10 @@ layout check that covers it.
        fewer than ``H_ACTIVE`` pixels, and a locked frame in which no line
        from ``V_ACTIVE`` - 1 on started composing before display line
        ``V_ACTIVE``. A longer gap already raises the event of a line written
-       as 0. A line between 0.89 and 1 line late stays without an alarm (P4).
+       as 0. A line that starts at distance 16 after pixel
+       ``H_TOTAL - H_ACTIVE/8 - 3`` raises the distance event (P4, F4), and
+       only a late line 15 can pass that check with its fill margin short
+       by up to 128 pixels.
      - ``border_source``, ``border_horizontal`` (wider source)
    * - B2
      - low

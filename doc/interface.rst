@@ -331,11 +331,22 @@ counter ``v`` from 0 to ``V_TOTAL``-1 at one pixel every two core cycles.
 for ``H_SYNC_START <= h < H_SYNC_END`` and ``disp_vsync`` for
 ``V_SYNC_START <= v < V_SYNC_END``. All three change together, on the pixel they
 belong to. ``disp_video`` is 0 wherever ``disp_de`` is low, and in every pixel
-while ``stat_frame_lock`` is low.
+whose raster position the display reaches out of lock.
 
 ``disp_clk`` runs at half the core clock. Its rising edge comes 1.5 core cycles
 after the outputs change, so the projector samples in the middle of each
 pixel.
+
+A pixel leaves the pads 8 core cycles, 4 pixels, after its coordinate is
+issued (Latency), while ``stat_frame_lock`` follows the lock state without
+that delay, so it leads the pixels by 4. When lock is lost during active
+video, ``disp_video`` still carries the video of the locked frame in the 4
+pixels sampled with ``stat_frame_lock`` already low and is 0 from the fifth.
+``disp_de``, ``disp_hsync`` and ``disp_vsync`` follow the raster, which runs
+on out of lock, and are not blanked. We blank by the raster position rather
+than by the status pin because those 4 pixels were fetched while the display
+was in lock, and the status pin, which the monitor reads untimed, needs no
+alignment with the pixels.
 
 Frame lock
 ~~~~~~~~~~
@@ -371,13 +382,28 @@ Compositor
 
 The compositor takes each video line ``n`` from the video buffer a fixed delay
 ``D`` = 1.5 x ``H_TOTAL`` core cycles (three quarters of a line) after the line
-is complete. It is composed with symbology line ``n`` if that line is complete
+is complete. A line whose delay runs out while the compositor is still busy
+with an earlier line or a blank fill starts as soon as that work ends, so
+lines that have backed up are composed back to back and not one delay apart.
+It is composed with symbology line ``n`` if that line is complete
 by then, else with coverage 0 and an alarm event. Symbology lines are kept in
 their buffer until the matching video line is composed. A symbology line whose
 number lies before ``n`` (by the signed 10-bit difference of the line numbers)
 is discarded when video line ``n`` is composed, and so is one more than three
 lines after ``n``, which can only be left over from before a gap in the video.
 One to three lines after ``n`` is kept. Neither buffer is ever flushed.
+
+A symbology link reset does not touch the composition in progress. The video
+line being composed keeps the symbology line it was paired with up to its last
+pixel, whatever the cycle of the reset. Every video line that starts after the
+reset is composed with coverage 0, and the symbology returns with the first
+video line whose symbology line is received whole after the link's next
+SOFi3. The paired line is complete in its slot, and no new line can be
+written into the buffer before the next SOFi3 and a line header have arrived,
+long after the composition has ended, so finishing the line is safe. Cutting
+the line instead would make the picture depend on the cycle of the reset, and
+reading the buffer again after its read side has been reset would blend
+symbology of another line.
 
 The inter-link skew that this accepts is derived in the plan: symbology may
 lead the video by up to 2 lines and lag it by up to 0.5 lines. Symbology that
@@ -394,16 +420,74 @@ A symbology pixel beyond the symbology line's length counts as coverage 0.
 The blended line is written into window line ``n mod WINDOW_LINES``, columns 0
 to 4 x (video words) - 1. Other columns keep what they held.
 
+Line buffers
+~~~~~~~~~~~~
+
+Each link has a buffer of four line slots. A line asks for a slot when the
+sixth word of its header has arrived, and takes one if fewer than four lines
+are held at that moment. Otherwise the whole line is dropped, which is an
+alarm event, even if a slot is freed while the rest of it arrives. A slot is
+held until the composition that uses its line ends (the video line's own, or
+the one that a symbology line is paired with) or until the line is discarded.
+A line that is dropped for an error frees its slot at once, and a frame that
+fails before its header is complete takes none.
+
+The slot is taken after the header rather than at the SOF for two reasons.
+Each slot is tagged with the line number and the frame-start flag, which the
+receiver knows only once SEQ_CNT has arrived and been checked, so a frame with
+a bad SEQ_CNT never holds a slot. And a slot that is freed while a header
+arrives still serves that line, so a backed-up buffer loses fewer lines.
+
+Blank fills
+~~~~~~~~~~~
+
 A video line is new for the frame when it has the frame-start flag or its
 number is not above the last composed line. If video lines are missing, the
 compositor writes up to two of them, the ones just before ``n``, as 0 over all
 1024 columns before composing ``n``, with an alarm event. Further missing lines
 are left as they are. Missing lines at the end of a frame are not written.
 
-Writer-to-reader distance. When the compositor starts a video line ``n`` in
-lock, the display is on line ``y`` (counted from the frame start, so negative
-in vertical blanking before line 0). ``n - y`` must be 16 or 17 (WINDOW_LINES/2
-or one more); anything else is an alarm event.
+Loss of video
+~~~~~~~~~~~~~
+
+When video frames go absent, the compositor stops where it is and goes on from
+there when they return. Each of its events acts once, in the core cycle in
+which it is raised: the start of a composition or blank fill, the lock event,
+a line written as 0, a line composed without its symbology line, and the
+release of a buffer slot. An event raised in the last cycle before video
+frames go absent acts in that cycle or not at all, and never again when they
+return. A lock event cut off in this way therefore gives no start time after
+the return, and a slot release cut off in this way does not act on a buffer
+that has been reset in the meantime.
+
+A video link reset can cut off the work for video line ``n``, its blank fills
+or its composition. That work then ends only when video frames return, and
+symbology line ``n`` stays in its buffer slot until then. It is released when
+the compositor has finished the cut work, before the compositor takes another
+line. We keep the slot because the compositor is stopped while the video is
+absent, and the slot freed on the return then takes the first symbology line
+of the next container, which the lines received during the absence would
+otherwise crowd out. The window line being written when the reset came is
+undefined until it is written again.
+
+Writer-to-reader distance
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the compositor starts a video line ``n`` in lock, the display is on line
+``y`` (counted from the frame start, so negative in vertical blanking before
+line 0) at pixel ``h``. The start is accepted when ``n - y`` is 17
+(WINDOW_LINES/2 plus one), or when ``n - y`` is 16 and ``h`` is below
+``H_TOTAL - H_ACTIVE/8 - 3``, with ``H_ACTIVE``/8 rounded down. Anything
+else is an alarm event. While the display waits at the end of a frame, ``h``
+stands at ``H_TOTAL`` - 1.
+
+The pixel limit is the fill margin. A line of ``H_ACTIVE`` pixels issues its
+words in ``H_ACTIVE``/8 pixel times, and the blend stages and its last window
+writes take 3 more up to the edge before display line ``y + 1`` first reads
+the window, so a line that starts later can be read before it is written. At
+the reset raster the limit is pixel 1,069, whose first core cycle, 2,138
+cycles (0.89 line) into the display line, is the latest start that the plan
+derives.
 
 Coordinates
 -----------
@@ -456,6 +540,16 @@ hold. The window holds the lines from ``y`` - 14 to ``y`` + 15 while display
 line ``y`` is shown, so a map should keep ``vi`` within ``y`` - 14 and
 ``y`` + 14.
 
+A neighbour of weight 0 is not read into the sample: ``p01`` and ``p11`` when
+``fu`` is 0, ``p10`` and ``p11`` when ``fv`` is 0. The sample is then exactly
+the interpolation of the other neighbours, whatever the unused cells hold,
+including cells never written since power-up. A map that ends on the last
+written column (the identity map at ``x`` = ``H_ACTIVE`` - 1) therefore gives
+defined video. We require this rather than leaving it to the arithmetic,
+because in a four-state simulation a product with an unknown factor is
+unknown even when the weight is 0, and such an unknown would hide a real read
+of an unwritten cell.
+
 Intensity curve
 ~~~~~~~~~~~~~~~
 
@@ -494,9 +588,9 @@ Resets
    * - symbology link
      - ``CONTROL`` bit 1, or the symbology clock lost
      - the symbology receiver, both sides of its buffer and register FIFO,
-       their crossings and its monitor, and the pending register list. The
-       compositor uses coverage 0 until lines arrive again after the next
-       SOFi3
+       their crossings and its monitor, and the pending register list. A
+       line being composed keeps its symbology line, and later lines get
+       coverage 0 until lines arrive again after the next SOFi3
 
 A link clock counts as lost when the core sees no edge of it for 32 core
 cycles. The link stays in reset until its clock runs again. A link reset holds
@@ -535,6 +629,9 @@ Requests that meet
      - Outcome
    * - two records to one address in one frame
      - the later one wins
+   * - a buffer slot freed while a line's header arrives
+     - the line takes the slot if it is free by the time the sixth header
+       word has arrived, and is dropped otherwise
    * - a record frame that ends at a display line start
      - the list is sealed on one cycle and replayed at the next update point;
        which one it is follows from the order of the two events in the core
@@ -550,6 +647,12 @@ Requests that meet
    * - a link reset while a line is being received
      - the line is lost, and earlier complete lines are discarded with the
        read side
+   * - video frames going absent in the cycle of a compositor event
+     - the event acts in that cycle or not at all, and not again when video
+       returns
+   * - a symbology link reset while a video line is composed
+     - the line keeps its own symbology line to its last pixel, and the
+       lines after it get coverage 0 until the symbology returns
    * - both links reset in one cycle
      - the two resets are independent; each link starts again at its next
        SOFi3
@@ -695,12 +798,13 @@ covers these cases instead:
   no video frame arrives, leaves the later lines of an earlier frame in the
   window. The frame-end cause below raises the alarm.
 * Of the lines missing inside a frame, the two before the next received line
-  are written as 0 (Compositor), and any further ones keep the lines 32 back.
-  The frame already raises the event of a video line written as 0.
+  are written as 0 (Blank fills), and any further ones keep the lines 32
+  back. The frame already raises the event of a video line written as 0.
 
-A video line that comes between 0.89 and 1 line late can still be read before
-it is written without an alarm, as in the frozen design (Manapouri-CMP plan,
-Window lead and margins).
+A video line that starts too late to be written before it is read raises the
+writer-to-reader distance event, as in the frozen design (Writer-to-reader
+distance). Only a late line 15 can pass that check, with its fill margin short
+by up to 128 pixels (Manapouri-CMP plan, Window lead and margins).
 
 Alarm causes
 ~~~~~~~~~~~~

@@ -185,10 +185,12 @@ Three quantities set the timing:
 Buffer slots and inter-link skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A slot is taken when a line frame starts and is freed when the composition of
-the video line with the same number ends. A video line therefore holds its
-slot for ``w + D + c`` = 0.48 + 0.75 + 0.11 = 1.34 lines, and the video buffer
-uses at most two of its four slots.
+A slot is taken once the header of a line frame is in and is freed when the
+composition of the video line with the same number ends (Manapouri-CMP
+interface, Line buffers). We count the time from the start of the line frame,
+which adds the SOF and the six header words and errs on the safe side. A video
+line therefore holds its slot for at most ``w + D + c`` = 0.48 + 0.75 + 0.11 =
+1.34 lines, and the video buffer uses at most two of its four slots.
 
 A symbology line that leads its video line by ``L`` lines holds its slot for
 ``L + w + D + c``. Four slots hold all lines in flight as long as this stays
@@ -242,9 +244,40 @@ The writer-to-reader distance check compares the line being composed with the
 display line at each composition start. Line ``y + 16`` starts when display
 line ``y`` starts. The distance is 16 when the composition is on time or late
 and 17 when it is slightly early. Any other value means that ``e`` has reached
-a full line. Note that the fill margin is already used up at ``e`` = 0.89. A
-video line that comes between 0.89 and 1 line late can be read before it is
-written, and this check gives no alarm for it.
+a full line. At a distance of 16 the check also holds the fill margin, which
+is used up well before ``e`` reaches a full line.
+
+We count that margin in core cycles from the composition start of a line of
+``g`` groups of four words (64 for a full line). The words are issued in the
+``4g`` cycles after the start, the buffer read, capture and the two blend
+stages take 4 more, and the two window writes of the last group take up to 4
+more, because a read takes every second cycle of the port. Line ``y + 16`` is
+first read at pixel 0 of display line ``y + 1``, whose address reaches the
+macros on the third edge after that line starts. The last write has to land
+on an earlier edge::
+
+   line time, 2 x H_TOTAL                          2400 core cycles
+   - word issue, 4 x 64 words                       256
+   - buffer read, capture and blend                   4
+   - two window writes of the last group              4
+   + line start to the edge before the first read     2
+   = latest composition start in display line y    2138 (0.89 line)
+
+A composition at a distance of 16 must therefore start at least ``4g + 6``
+core cycles before the next display line starts, 262 for a full line. The
+check takes the line length from ``H_ACTIVE``, so ``g`` is ``H_ACTIVE``/16
+and ``4g + 6`` cycles are ``H_ACTIVE``/8 + 3 pixels. It accepts a start at
+distance 16 only while the pixel counter is below
+``H_TOTAL - H_ACTIVE/8 - 3``, 1,069 at the reset raster, whose first cycle
+is cycle 2138 above.
+
+Lines 0 to 15 are composed in vertical blanking and are held to the same
+limit on their own display line, while display line 0 first reads them at
+``S``. For lines 0 to 14 that read comes a line or more after the limit. For
+line 15 the trim can bring ``S`` up to 128 pixels before the end of the
+raster's last line, so a line 15 that starts between 0.89 line and one line
+late against the lock event can pass the check with its fill margin short by
+up to 128 pixels. The stretch only adds margin.
 
 Trim and waiting
 ~~~~~~~~~~~~~~~~
@@ -374,23 +407,23 @@ Pads
      - 21
      - 2
      - 2
-     - 2
      - 1
-     - 28
+     - 1
+     - 27
    * - North
      - 21
      - 2
      - 2
      - 1
-     - 2
-     - 28
+     - 1
+     - 27
    * - East
      - 14
      - 2
      - 2
-     - 2
-     - 2
-     - 22
+     - 3
+     - 3
+     - 24
    * - South
      - 12
      - 2
@@ -399,12 +432,54 @@ Pads
      - 1
      - 18
 
-Each edge has both kinds of supply. The east edge has two pads of each I/O
-supply, more than any other, because its 14 drivers switch 10 pF each at the
-pixel rate. A link clock pad is placed among its data pads at the centre of
-its edge, and ``core_clk`` is centred on the south edge. The ``disp_clk`` pad
-is the same 16 mA cell as the data, so the pad delays of clock and data track
-each other.
+Every edge has core and I/O supply pads, and no edge carries more than the
+27 pads that fit between the corners of the die (see Die and core). Each kind
+of supply is spread evenly along its edge on its own. A link clock pad is
+placed among its data pads at the centre of its edge, and ``core_clk`` is
+centred on the south edge. The ``disp_clk`` pad is the same 16 mA cell as the
+data, so the pad delays of clock and data track each other.
+
+The I/O supply pairs are set by the current that the output drivers draw when
+they switch together. The 13 display outputs other than ``disp_clk`` change
+on the same rising core edge, and ``disp_clk`` half a core cycle later. At the
+fast corner (3.6 V on the I/O supply) a ``sg13g2_IOPadOut16mA`` takes its
+10 pF from 10% to 90% in 1.73 ns, which is an edge current of about::
+
+   10 pF x 0.8 x 3.6 V / 1.73 ns = 16.6 mA an output
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Outputs
+     - Switching together
+     - I/O pairs
+     - Outputs a pair
+     - Edge current a pad
+   * - East
+     - 14 of 16 mA, 10 pF
+     - 13
+     - 3
+     - 4.7
+     - 72 mA
+   * - South
+     - 6 of 4 mA, 5 pF
+     - 6
+     - 1
+     - 6
+     - 26 mA
+   * - West, North
+     - none
+     -
+     - 1
+     -
+     - input receivers only
+
+A 4 mA pad into 5 pF takes 3.28 ns at the fast corner, about 4.4 mA. We hold
+a pair to five 16 mA outputs at most. With two pairs the east edge had seven
+(108 mA a pad), so it takes the I/O supply pads that the west and north edges
+give up, and has three pairs. The inputs of the link edges need only one pair
+each, since their receivers draw no load current from the I/O supply.
 
 Floorplan
 ---------
@@ -412,17 +487,22 @@ Floorplan
 Die and core
 ~~~~~~~~~~~~
 
-The die is square and pad-limited. The west and north edges carry 28 pads of
-80 um between two corners of 180 um. The 70 x 70 um bond pads sit outside the
-pad cells, and the seal ring with its spacing takes another 70 um::
+The die is square and set by the core. The routed layout of the frozen RTL
+holds 0.624 mm2 of standard cells and 1.803 mm2 of macros (see RTL freeze and
+outline), and the core is sized to hold them at the starting utilization of
+53%. Around the core a 30 um band holds the core supply ring, and outside it
+each side has a 320 um band of pad cells (180 um), bond pads (70 um) and the
+seal ring with its spacing (70 um)::
 
-   pad ring    28 x 80 + 2 x 180      = 2600 um
-   die         2600 + 2 x (70 + 70)   = 2880 um square (8.29 mm2)
-   inside pads 2600 - 2 x 180         = 2240 um
-   core        2240 - 2 x 20          = 2200 um square (4.84 mm2)
+   cells and macros  0.624 + 1.803                = 2.427 mm2
+   core at 53%       2.427 / 0.53                 = 4.579 mm2, 2140 um a side
+   die               2140 + 2 x 30 + 2 x 320      = 2840 um square (8.07 mm2)
+   between corners   2840 - 2 x (70 + 70 + 180)   = 2200 um
+   pads an edge      2200 / 80                    = 27 at most
 
-The 20 um band on each side keeps the rows clear of the pad cells. Once the
-edges are snapped to the site and row grid the core is 4.83 mm2.
+The pads then fit with 1 to 2 um between neighbours on the west and north
+edges, which carry 27 each. Once its edges are snapped to the site and row
+grid the core is 2139.36 x 2135.70 um (4.569 mm2).
 
 Macro and cell area
 ~~~~~~~~~~~~~~~~~~~
@@ -431,13 +511,14 @@ Macro and cell area
 
    window      8 x 784.48 x 191.34    = 1.201 mm2
    buffers     4 x 685.49 x 219.77    = 0.603 mm2
-   macros                             = 1.803 mm2 (37% of the core)
-   at 53%      0.53 x 4.83            = 2.560 mm2 of macros and cells
-   cells       2.560 - 1.803          = 0.757 mm2
+   macros                             = 1.803 mm2 (39.5% of the core)
+   at 53%      0.53 x 4.569           = 2.422 mm2 of macros and cells
+   cells       2.422 - 1.803          = 0.618 mm2
 
-Utilization is counted as cell and macro area over core area. The 0.76 mm2
-allows an average of 24 um2 a cell at about 31,000 cells. The outline is fixed
-by the pads. More cells raise the utilization and do not move the die.
+Utilization is counted as cell and macro area over core area. The 0.618 mm2
+allow an average of 16.3 um2 a cell at the 37,888 cells of the routed layout.
+The outline is fixed by this area. Cells added after the freeze raise the
+utilization above 53% and do not move the die.
 
 Placement
 ~~~~~~~~~
@@ -454,9 +535,58 @@ the channels::
                  + 2 x 20 (halos between pairs)     = 1029 um
 
 With each row on the 3.78 um cell-row grid the height becomes about 1038 um.
-The window's east edge is 180 um from the core edge and its west edge about
-300 um, which leaves room for the output stage on the east side and for the
-video receiver on the west.
+The window's east edge is kept 180 um from the core edge for the output
+stage, and the rest of the core width goes to the video receiver on the west.
+The video buffer stands 60 um above the window's west end, and the symbology
+buffer pair is centred below a 100 um band along the north edge of the core.
+Heights are given from the core's south edge, to the top of the video buffer
+and to the foot of the symbology buffer::
+
+   west band     2139.4 - 1719.0 - 180.3             = 240 um (220 um past the halo)
+   video buffer  1038.1 + 60 + 219.8 + 100 + 219.8   = 1638 um, 1641 um on the row grid
+   symbology     2135.7 - 100 - 219.8                = 1816 um, 1814 um on the row grid
+   between them  1814 - 1641                         = 173 um (133 um past the halos)
+
+The 40 um taken off the core width comes out of the west band (280 um before),
+and the 40 um taken off its height out of the room between the two buffers
+(215 um before). The macros are placed as follows (lower left corner, die
+coordinates in um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - x
+     - y
+     - Orientation
+   * - window bank 0 and 1, macro 0
+     - 590.40
+     - 351.54, 657.72
+     - MX, R0
+   * - window bank 0 and 1, macro 1
+     - 590.40
+     - 892.08, 1198.26
+     - MX, R0
+   * - window bank 2 and 3, macro 0
+     - 1524.96
+     - 351.54, 657.72
+     - MX, R0
+   * - window bank 2 and 3, macro 1
+     - 1524.96
+     - 892.08, 1198.26
+     - MX, R0
+   * - video buffer, macro 0 and 1
+     - 590.40
+     - 1451.52, 1772.82
+     - MX, R0
+   * - symbology buffer, macro 0 and 1
+     - 704.16, 1449.60
+     - 2165.94
+     - R0
+
+The video receiver's capture flops sit in the west band beside the
+``vlink_data`` pads (y 321 to 2519 um), and those of the symbology receiver in
+the north band beside the ``slink_data`` pads.
 
 .. list-table::
    :header-rows: 1
@@ -464,9 +594,10 @@ video receiver on the west.
    * - Region
      - Contents
    * - window channels
-     - read capture flops under the ``DOUT`` pins, lane selects
+     - read capture flops under the ``DOUT`` pins, lane selects, two of the
+       four spare groups (second channel)
    * - spine
-     - bank-to-neighbour crossbar and interpolator, spare cells
+     - bank-to-neighbour crossbar and interpolator, two spare groups
    * - south end of the spine
      - clock root and root gates, next to the ``core_clk`` pad
    * - east strip (180 um)
@@ -489,6 +620,62 @@ The write bus and the coordinates enter the window through the north end of
 the spine, and the coefficients stay out of the window. Only R0 and MX are
 used for macros. Each macro keeps a halo of 20 um or more, and soft blockages
 of 30 um hold the channel mouths open for routing.
+
+Spare cells
+~~~~~~~~~~~
+
+One late change to the fetch unit is known. A coordinate whose source line is
+not held in the 32-line window, or whose column lies outside ``H_ACTIVE``,
+must give a programmed border level instead of stale lines and raise
+``stat_alarm`` for that frame. The level is a 10-bit register written at line
+768 like the others. We size a set of spare gates beside the fetch unit from a
+rough count of that change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Gates
+     - Flops
+   * - source line against the held lines: 10-bit difference to the display
+       line and a test for -14 to +15
+     - 33
+     -
+   * - column against ``H_ACTIVE`` (11 bits) and the sign of ``u``
+     - 22
+     -
+   * - out-of-window flag, its OR and its pipeline to the output stage
+     - 2
+     - 7
+   * - 10-bit border multiplexer at the output stage
+     - 10
+     -
+   * - border level register with its address decode and write enable
+     - 14
+     - 10
+   * - alarm OR into the frame's alarm events
+     - 2
+     -
+   * - total
+     - 83
+     - 17
+
+The spare set holds 124 gates, 1.5 times the count, in four groups of 31:
+four each of ``nand2``, ``nor2``, ``xor2``, ``xnor2`` and ``mux2``, three each
+of ``inv``, ``a21oi`` and ``o21ai``, one ``nand3`` and one ``buf_2`` (all
+drive strength 1 but the buffer). The groups are created after global
+placement at the centres of the fetch unit's movable registers, taken in four
+bands along y, and legalized with the rest. Every input is tied low through
+a tie cell of its group (eight inputs a tie cell, 36 tie cells in all), and
+spares and tie cells are kept from repair. Together they take 1,604 um2.
+
+The set has no spare flops for now. A spare flop must be left free of
+dont_touch, because the tree builder stops on a kept flop. A trial with five
+more in each group (20 flops with D and clock tied low) passed the stage
+checks and the proof of the placed netlist, but its routed layout missed hold
+by 0.055 ns at two window write-data pins, which the flops are not on, and
+this was not traced (run r15). The 17 flops of the change therefore need new
+cells placed by an ECO, and only the gates can come from the spares.
 
 Power grid
 ----------
@@ -554,16 +741,710 @@ At the slow corner a falling edge passes the ``core_clk`` input pad 0.5 to 0.7
 ns later than a rising one. Counted with the rest, the divider flop would use
 up the skew budget, and it is reported separately.
 
+The project's clock tree check and sign-off's port skew count different pins
+and measure them differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pins
+     - Measured
+     - r14
+     - r15
+   * - clock tree check
+     - every rising-edge flop on ``core_clk`` and the 12 macro clock pins
+       (4,139 pins), the divider flop apart
+     - latest less earliest, from the input of the ``core_clk`` pad
+     - 0.423 ns
+     - 0.388 ns
+   * - sign-off port skew
+     - the 18 registers on port paths in func: 13 display output registers,
+       4 status registers and the falling-edge divider of ``disp_clk``
+     - largest distance of one pin's clock arrival from their mean
+     - 0.287 ns
+     - 0.167 ns
+
+The 17 rising-edge port registers are among the check's pins, and on the r15
+layout they spread over 0.159 ns in the check's own timing (2.163 to
+2.322 ns). The extremes of the check are pins that sign-off does not count,
+the buffer and window macro clock pins at the early end (2.056 ns at
+``u_sbuf.u_mem1``) and the fetch unit's capture flops at the late end
+(2.445 ns). Sign-off's figure is set by the divider, which the check leaves
+out: at r15 sign-off puts it at 2.684 ns against a mean of 2.516 ns at the
+slow corner. Neither
+figure bounds the other, and each is held to its own limit (0.6 ns of spread,
+0.5 ns from the mean).
+
 Idle power
 ~~~~~~~~~~
 
 The specification limits standard-cell power in idle (links idle, no video) to
-15% of the full-load workload's. In idle the three root gates are closed. What
-remains is the ungated core logic with its part of the tree, the two receivers
-decoding Idle words, and leakage. A receiver flop clocked at 53.125 MHz costs
-about 0.46 of the clock power of a core flop, and receivers that hold a fifth
-of all flops would take about 9% by themselves. We budget 8% for the
-receivers, 5% for the ungated core logic and tree, and 2% for leakage.
+15% of the power at full load. Both figures come from the routed netlist with
+its extracted wires at the typical corner, with the activity of a gate-level
+run of the chip, and both leave out the macros and the pads. The two states
+are defined below, and neither definition is changed to meet the limit.
+
+Full load is the chip doing all of its work at the production settings:
+
+* the reset raster, 1024 x 768 active pixels in 1200 x 800, so a line takes
+  2,400 core cycles (20.83 us) and a frame 16.67 ms (60 Hz);
+* both links at the production line rate. A line of 256 payload words travels
+  in a line frame of 265 words or 530 groups (9.97 us), so each link sends one
+  line frame in every line time, 768 in every 800 line times, and Idle words
+  in the other 52% of the line time;
+* video of random bytes, and coverage that is non-zero in about 45% of the
+  pixels on plane 1 and 35% on plane 2, at random values, with both plane
+  levels set;
+* the window and the coordinate engine running a warp map that bends both
+  coordinates (the map of the workload run, which reads from 14 lines above
+  to 14 lines below the display line and crosses the column 511/512
+  boundary), and a gamma curve in the intensity curve;
+* measured over display lines 32 to 39 of the first locked frame, eight whole
+  lines or 19,200 core cycles (166.7 us). In these lines every unit runs at
+  its steady rate: the compositor composes lines 48 to 55, the links deliver
+  the lines just after them, and the fetch unit reads lines 18 to 54.
+
+This is the power of the active part of a frame. A whole frame averages a
+little less, because the fetch unit reads nothing in vertical blanking and
+the links and the compositor rest for 32 of every 800 line times.
+
+Idle at production settings is the chip waiting for video after a run at
+full load:
+
+* both links send only Idle words, with their clocks running at 53.125 MHz
+  and in code-group sync, after the full-load lines have stopped. The
+  registers keep the production settings, and every unit keeps the state that
+  the last frame left;
+* measured once the link monitors and the lock have settled. A link clock
+  counts as lost after 32 core cycles without an edge, sync takes a comma and
+  three aligned K28.5 groups and then a two-flop synchronizer, and video
+  frames count as absent ``V_TOTAL`` + 16 = 816 lines (17.0 ms) after the
+  last SOFi3. Absence closes the three root gates and ends lock, and the
+  display then runs freely;
+* measured over display lines 4 to 11 of the first display frame that starts
+  after the presence timeout, the longest of these constants. That is eight
+  whole lines or 19,200 core cycles, which begin about 824 lines (17.2 ms)
+  after the last SOFi3.
+
+Idle straight after a chip reset is a different state and is not used. The
+coordinate engine has then evaluated no line, so its step registers hold 0,
+and the next-state logic that the ungated pixel strobe keeps switching
+switches less. In run W1 it measured 0.52 mW below idle after video.
+
+In idle the three root gates are closed. What remains is the ungated core
+logic with its part of the tree, the two receivers decoding Idle words, and
+leakage. A receiver flop clocked at 53.125 MHz costs about 0.46 of the clock
+power of a core flop, and receivers that hold a fifth of all flops would take
+about 9% by themselves. We budget 8% for the receivers, 5% for the ungated
+core logic and tree, and 2% for leakage.
+
+Run r14 measured 6.19 mW in idle against 22.30 mW of workload, or 27.8%. We
+rebuilt that layout from the frozen RTL and took the idle power apart cell by
+cell (typical corner, extracted wires). The rebuild gave the same clock tree
+figures and the same 6.189 mW. Its main findings:
+
+* Nearly all the power of an idle flop is clock pin power. A flop on the
+  ungated core clock takes 5.0 uW, and a link flop 2.3 uW. The 215 ungated
+  core flops take about 1.1 mW, and the 660 link flops about 1.7 mW.
+* The ungated part of the core_clk tree has 135 buffers and takes 1.39 mW.
+  Its flops sit 13 or 14 buffers below the pad, as deep as the gated flops
+  behind their gates, and 55 of its buffers (0.44 mW) are single-fanout
+  strings. Flops near the pads take long branches of their own. The output
+  stage lies along the east edge, the status flops at the south pads and the
+  video monitor at the west edge, 1.3 mm from the other ungated units.
+* Synthesis flattens the logic, so the 1.0 mW of top-level cells in r14
+  holds all combinational logic. Traced to the registers it feeds, 0.37 mW
+  of it is the fanout of ``pixel_step`` and ``line_load`` to the enables of
+  the coordinate engine's 608 registers. These strobes follow the
+  free-running raster while the engine's clock is gated. The two CRC trees
+  take 0.12 mW, because the bytes of every Idle word pass through them, and
+  the enable logic of the pixel-rate registers 0.07 mW. Comma search,
+  alignment and decoding take about 0.25 mW.
+* Hold cells take 0.025 mW in idle, 0.016 mW of it on the 40 link data
+  inputs. Repair buffers take 0.41 mW, 0.23 mW of it in the coordinate
+  engine's strobe fanout.
+
+The gating below also takes about 1.0 mW from the workload, mostly through
+the frame gates between line frames, so full load falls to about 21.3 mW and
+the limit to 3.195 mW. A production raster does not restore it. Every raster
+at 57.6 MHz and 60 Hz has the same pixel and line-frame work per second, and
+only the small line-rate work grows. We therefore plan for idle at 3.0 mW or
+less, with idle and full load measured on the same changed netlist.
+
+Clock gating
+~~~~~~~~~~~~
+
+The frozen RTL has the clock structure described above, and this section plans
+its change. We close the remaining gap in three steps. Each link gets a clock
+gate for the part of its receiver that only works inside a frame, together
+with the write side of its buffer. The ungated core_clk logic is split by how
+often it really changes, with a gate for each group that changes rarely or at
+the pixel rate, and every core_clk branch, the always-on one included, starts
+from a gate at the clock root. Two groups of strobes and bytes that toggle
+gated logic in idle are held still. Gated registers keep their own update
+conditions, so an extra edge of a gated clock changes nothing, and every new
+gate is a ``clock_gate`` with ``scan_en`` on its test enable.
+
+Link frame gates
+^^^^^^^^^^^^^^^^
+
+Each receiver gets a gate ``u_frame_gate`` on its link clock, whose output
+``frame_clk`` clocks the following registers. They only change inside a
+frame, or one edge after it:
+
+* In ``link_rx``, ``crc``, ``word_count``, ``held_word``, ``sequence_ok``,
+  ``line_number``, ``line_open``, ``frame_lines``, ``frame_records``,
+  ``record_ok``, ``record_address``, the line stream (``line_begin``,
+  ``line_frame_start``, ``word_valid``, ``line_commit``, ``line_abort``) and
+  the record stream (``record_valid``, ``record_kind``).
+* In ``elastic_buf``, the write side and the slot tags (``write_count``,
+  ``write_gray``, ``write_active``, ``write_length``, ``overflow_toggle``,
+  ``tag_frame_start``, ``tag_line``, ``tag_length``) and the ``A_CLK`` pins of
+  both macros.
+
+That is 93 flops in ``u_vrx`` and 92 in ``u_vbuf`` on the video link, and 104
+in ``u_srx`` and 88 in ``u_sbuf`` on the symbology link, with two macro pins
+each. The capture, comma search and alignment flops, the sync state, the
+decoded group, the word assembly (``word_half``, ``half_ordered``,
+``half_bytes``), ``frame_state``, ``sofi3_seen``, ``start_pending``, the
+status toggles and the read-count synchronizers of the buffer stay on the
+free-running link clock, because they act on Idle words, on errors between
+frames and on loss of sync. The write side of the register FIFO stays on it as
+well. Its entries already have a gate of their own.
+
+The gate's enable is one flop, ``frame_clock``, on the free-running clock. Its
+next value is the OR of four terms:
+
+* ``sof_ahead`` is high when the decoders present a group with K28.5 in
+  character 0 and D21.5 in character 1, without a code or disparity error,
+  that will be passed on (in sync, or the group that completes acquisition).
+  That is the first half of an SOF, or of an EOF of the D21.5 form.
+* ``sof_start`` is high when the passed-on group in ``group_bytes`` is such a
+  first half (``start_group`` with ``group_bytes[7:0]`` equal to ``8'hB5``).
+* ``ordered_done & is_sof`` is high when the SOF is complete.
+* ``in_frame`` is high while ``frame_state`` is active.
+
+``frame_clock`` is set by reset, so the gate is open while its link is in
+reset and for the first edge after the release, as the register file's gates
+are. The ICG's latch takes the flop's value while the clock is low, so a
+value that the flop takes at edge n opens or closes edge n+1.
+
+The first gated stage is the frame parser, which presets ``crc`` and
+``word_count`` at the edge that completes the SOF. Number the link edges so
+that the SOF's first group is at the decoder outputs in the cycle that ends
+at edge A. The parser sees it in ``group_bytes`` in the cycle that ends at
+A+1, and the SOF is complete in the cycle that ends at A+2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - At the decoders before the edge
+     - In ``group_bytes`` before the edge
+     - ``frame_clock`` after the edge
+     - Gated edge
+   * - A
+     - SOF group 1
+     - last group of the Idle word or EOF before it
+     - 1 (``sof_ahead``)
+     - no
+   * - A+1
+     - SOF group 2
+     - SOF group 1
+     - 1 (``sof_start``)
+     - yes, nothing changes
+   * - A+2
+     - word 0, group 1
+     - SOF group 2
+     - 1 (SOF complete)
+     - yes, ``crc`` and ``word_count`` preset, frame kind stored
+   * - A+3 to X
+     - frame words
+     - frame words
+     - 1 (``in_frame``)
+     - yes
+   * - X
+     - next groups
+     - EOF group 2, or the group that drops the frame
+     - 1 (``in_frame`` before the edge)
+     - yes, ``line_commit``, ``line_abort`` and ``record_valid`` registered
+   * - X+1
+     -
+     -
+     - 0
+     - yes, the buffer's write side and the register FIFO take the pulses,
+       which clear
+   * - X+2
+     -
+     -
+     - 0
+     - no
+
+The SOF is first seen two edges before the first gated stage needs it, and
+the gate needs one, so it opens one edge early. The enable comes from the same
+decoded group as the parser's input, so the alignment offset delays both alike.
+The raw group holding the first bit of the K28.5 is captured at edge A-3 at
+every offset. At offset 0 it holds the whole aligned group. At offsets 1 to 19
+the group ends in the next raw group, captured at A-2. In the cycle after A-2
+the capture register holds that later raw group and ``group_previous`` holds
+the one captured at A-3, and in the cycle that ends at A the two have moved on
+to ``group_previous`` and ``group_oldest``, where the decoders take them. Word
+phase does not enter either, because a group with K28.5 in character 0 always
+starts a word. These are the cases that do touch the
+opening:
+
+* An SOF whose K28.5 is the third comma of acquisition is passed on by
+  ``acquire_done``, which ``sof_ahead`` includes.
+* An SOF right after an EOF keeps the gate open, since ``sof_ahead`` and
+  ``sof_start`` follow the frame's last ``in_frame`` cycle directly.
+* With one Idle word between EOF and SOF the gate is closed for exactly one
+  edge (X+2) and opens at X+3, which is A+1 of the new frame.
+
+The gate closes at X+2 after every kind of frame end:
+
+* A good or bad EOF ends the frame at X.
+* An error drops the frame at X. A code or disparity error or a stray K
+  character in a frame drops it, and so do an SOF or an Idle inside a frame,
+  a bad header sequence count and a payload past 256 words. In the skip state
+  that follows, no gated register changes, so the gate stays closed. An error
+  between frames changes only ``error_toggle``, which is free-running.
+* A loss of sync in a frame reaches the parser as a faulted group with
+  ``group_lost`` and drops the frame in the same way. Out of sync nothing is
+  passed on, except the group that completes acquisition, so the gate stays
+  closed. Until the next SOFi3 the parser still runs line frames with the
+  gate open and sends no line.
+* A frame that never ends. A line frame is dropped when its payload passes
+  256 words. A container-header frame keeps extracting records for as long
+  as data words arrive, and the gate stays open while the gated logic works.
+  Its first Idle, SOF or error ends it, and a stopped link clock resets the
+  link.
+* A link reset clears every flop asynchronously, gated or not, and sets
+  ``frame_clock``. The gate is then open until the first edge after the
+  release, whether it was open or closed when the reset came. A line in
+  progress is lost, as the specification requires.
+* In scan shift ``scan_en`` opens the gate on its test enable. In
+  ``test_mode`` with ``scan_en`` low the gate follows ``frame_clock`` as loaded
+  by the chain, and ``rst_n`` low opens it through the reset value.
+
+The bytes into ``crc32_step`` are ANDed with ``frame_clock``, so the CRC tree
+no longer follows the Idle words. The CRC register loads only while
+``frame_clock`` is high, so nothing else changes. The 16 AND gates are
+instances of a small isolation wrapper at the output of ``group_bytes``, kept
+through synthesis (dont_touch). Left as plain logic, the AND could be moved
+behind the XOR trees to their outputs, where it would save nothing.
+
+Core clock branches
+^^^^^^^^^^^^^^^^^^^
+
+Every core_clk branch starts from a gate at the clock root, at the south end
+of the spine, as the three root gates do now. The five new gates are placed in
+the clock and reset unit beside them. The always-on gate is an ordinary gate
+with its enable tied high. Its only job is to give the always-on flops a
+branch that starts with the same cell and delay as the others, so the tree
+builder balances the branches at their gates and not at the leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Registers behind it
+     - Flops
+   * - ``u_window_gate``, ``u_comp_gate``, ``u_coord_gate``
+     - ``video_present``, unchanged
+     - window, fetch unit and curve, compositor and buffer read sides,
+       coordinate engine
+     - 1,851 and 12 macro pins
+   * - ``u_pixel_gate``
+     - ``pixel_phase`` or the reset hold
+     - ``h``, ``v``, ``lock_state``, ``waiting``, ``wait_count``,
+       ``early_de``, ``early_hsync``, ``early_vsync`` and ``locked`` of
+       ``u_timing``, the three-stage delays and the pad registers of
+       ``u_out``
+     - 58
+   * - ``u_timer_gate``
+     - ``frame_mark``, or ``start_timer`` not 0, or ``~advance`` with ``h``
+       equal to ``H_ACTIVE``, or the reset hold
+     - ``start_timer``, ``eval_line``
+     - 25
+   * - ``u_vmon_gate``, ``u_smon_gate``
+     - ``sof_seen`` or ``line_start`` of its monitor, or the reset hold
+     - ``lines_without_sof``, ``frames_present``
+     - 12 each
+   * - ``u_always_gate``
+     - tied high
+     - everything else on core_clk, and the gates below
+     - about 80
+   * - ``u_regq.u_read_gate``, below the always-on gate
+     - ``rd_valid``, or a read-side reset hold
+     - ``read_pointer``, ``read_gray``
+     - 8
+   * - ``u_regs.u_control_gate``, below the always-on gate
+     - ``fifo_valid``, ``replaying``, ``apply`` with ``list_sealed``,
+       ``slink_hold``, ``write_valid``, ``alarm_event``, either restart
+       bit, or the register file's reset hold
+     - ``list_count``, ``list_sealed``, ``list_overflow``, ``replaying``,
+       ``replay_index``, ``alarm_event``, ``write_valid``, the restart bits
+     - 18
+   * - six register file gates, below the always-on gate
+     - unchanged
+     - register groups and the pending list
+     - 2,061
+
+Of the timing generator only ``h``, ``v``, the lock and wait state and the
+early raster bits change on the edges that end a cycle with ``pixel_phase``
+high, and of the output stage the delays and pad registers. The pixel gate
+opens only these edges, apart from the reset hold. Every other register of
+both units changes on other edges as well. ``pixel_phase`` toggles every
+cycle, the line strobes (``line_start``, ``frame_start``, ``line_load``,
+``apply_registers``) and ``alarm_event`` are one-cycle pulses that clear on
+the next edge, ``pixel_step``, ``eval_start`` and ``eval_line`` change on the
+edges without ``advance``, and ``start_timer`` loads on ``frame_mark`` at any
+edge. The falling-edge divider changes every cycle. In idle ``start_timer``
+stays 0 and the timer gate opens once a line for ``eval_line``, and the
+monitor gates open once a line.
+
+The always-on gate keeps all synchronizers and reset synchronizers, the
+activity and hold logic of the clock and reset unit, the monitors' edge
+detectors and ``error_event``, the line strobes, ``pixel_phase``,
+``pixel_step``, ``eval_start``, the status flops, the divider and the reset
+hold of the register file. One reset hold flop on the always-on branch, set by the
+core reset, serves the four new gates at the root.
+
+The register file's list control takes a gate of its own below the always-on
+gate. Its 18 registers change only while a FIFO entry waits, during a replay,
+on ``apply`` with a sealed list, under ``slink_hold``, or on the edge after one
+of its pulses (``write_valid``, ``alarm_event`` and the restart bits), which
+clears it. The gate's enable is the OR of these conditions and the register
+file's reset hold, which stays on the always-on branch, so that it is cleared
+by a clock edge at power-up. In idle no entry arrives and the gate stays
+closed. The monitors' registers also take
+the link read resets, which ``rst_n`` asserts as well, so the hold covers
+power-up. A link restart is a real edge of the reset net and needs no clock.
+
+The always-on units (``u_timing``, ``u_vmon``, ``u_smon``, ``u_status`` and the
+core-side flops of ``u_clk_rst``) are placed together in one region at the
+north end of the spine, next to the register file, instead of following their
+links and pads. The output stage stays along the east edge on the pixel
+branch.
+
+Two sets of strobes into gated logic are held still while that logic's clock
+is off. ``pixel_step``, ``line_load`` and ``eval_start`` reach the coordinate
+engine ANDed with ``video_present``, the enable of its gate. The engine only
+sees an edge when ``video_present`` was high in the cycle before it, so it
+reads the same values as now. As for the CRC bytes, the three AND gates are
+instances of the isolation wrapper, kept through synthesis, at the outputs of
+the strobe flops. Left to synthesis, ``video_present`` would be folded into
+each of the 608 enable cones, and ``pixel_step`` and ``line_load`` would go
+on toggling all 608 loads. The idle run of the power check holds the outputs
+of all 35 isolation gates (16 a link and 3 strobes) to no toggle.
+
+Insertion and skew of the branches
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+All figures are at the slow corner from the input of the core_clk pad. Every
+branch must put its sinks inside the same window of 1.95 to 2.45 ns, which
+keeps skew to 0.50 ns (0.10 ns under the limit) and insertion 1.05 ns under
+the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Gate clock pin (ns)
+     - Sinks (ns)
+     - r14 (ns)
+   * - trunk from the pad to the eight gates at the root
+     - at most 0.65
+     -
+     - 0.58 at the root gates
+   * - window, compositor, coordinates
+     - at most 0.65
+     - 1.95 to 2.45
+     - 2.025 to 2.448
+   * - pixel, timer, monitors
+     - at most 0.65
+     - 1.95 to 2.45
+     - 2.160 to 2.357, as ungated flops
+   * - always-on
+     - at most 0.65
+     - 1.95 to 2.45
+     - 2.160 to 2.357
+   * - register file gates and the register FIFO read gate
+     - 1.3 to 1.8
+     - 1.95 to 2.45
+     - 2.220 to 2.346
+
+The always-on branch gets at most 45 clock buffers, with no single-fanout
+string longer than four buffers below its gate (r14 had 135 and strings of up
+to seven).
+
+The falling-edge divider hangs on the always-on branch and is still reported
+apart. We count it as rising-edge-equivalent insertion, its latency from the
+falling edge at the pad input less the pad's extra delay for a falling edge,
+so that it can be compared with the rising-edge sinks. In r14 that is
+1.996 ns, and the 13 pad registers of the display outputs lie at 2.172 to
+2.358 ns, 0.176 to 0.362 ns after it. The display output hold and setup
+depend on this difference and not on either insertion alone. Bounds of 0.5 ns
+on each, moving in opposite directions, would leave only 0.114 ns of the
+1.114 ns output hold at slow, before OCV on the parts of the two clock paths
+that are not shared. Both are therefore held inside the window of 1.95 to
+2.45 ns, and the difference between each pad register and the divider is
+held within 0.25 ns of r14's, that is -0.074 to 0.612 ns. Output hold and
+setup of the display ports are checked again at slow and fast on the routed
+layout.
+
+On each link the free-running branch brings the clock to the 20 capture
+flops no later than in r14, at most 1.20 ns after the link clock's pad input
+(1.12 to 1.19 ns in r14, see below). Each frame gate is placed beside its
+clock pad by the placement script, as the root gates are beside the core_clk
+pad, and its clock pin is budgeted at 0.65 ns from the pad input, as theirs
+are. Below the pin the gate takes about 0.25 ns at slow and the tree to about
+190 sinks three or four buffers of about 0.11 ns, so the gated sinks arrive
+at about 1.35 ns at most. The free-running sinks that exchange data with them
+(the word assembly, frame state and decoded group into the parser, the
+parser's pulses and records into the buffer and FIFO write sides) arrive at
+1.12 to 1.20 ns in r14. We hold every gated sink within 0.3 ns of the range
+of the free-running sinks of its link, which keeps hold repair between the
+two branches small. There is no insertion limit on the link clocks.
+
+Cells that toggle in idle
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The repair and hold cells that toggle in idle are mostly not on the link
+inputs. The fanout buffers of the coordinate engine's strobes (0.23 mW) stop
+with the strobe isolation above. Those of ``pixel_phase`` stay, because the
+registers behind the pixel gate keep their pixel-phase condition, and the
+budget keeps their 0.07 mW.
+
+The 48 hold cells on the link data inputs take 0.016 mW. Hold repair put them
+there because the capture flops' clock arrives 1.12 to 1.18 ns after the link
+clock's pad input at slow, through six or seven buffers, while the data reach
+the flops 0.21 ns after theirs. The budget under Link inputs lets the clock
+path exceed the data path by 0.95 ns less the flop's hold time (0.24 ns at
+slow), or 0.71 ns, and r14 exceeds that by about 0.25 ns. Moving the capture
+flops to an earlier clock would only move these cells to the paths from the
+capture flops into the comma search, which toggle just as often. We keep the
+capture flops on the free-running branch and hold their clock to r14's, so
+that repair needs no more cells than now. With the gated sinks gone that
+branch becomes shallower, and a capture clock of 0.8 ns or less would make
+the cells unnecessary at slow.
+
+Clock tree check
+^^^^^^^^^^^^^^^^
+
+The clock tree check assigns every sink to its root, which is the nearest
+gate on its clock path, or the pad where there is none. It must count and
+hold:
+
+* On core_clk, the rising-edge flops and macro clock pins behind each gate,
+  against a table kept with the flow settings. Any sink with no gate on its
+  path fails, because every branch now starts at a gate.
+* The insertion window of each root, the clock pin of each gate and the
+  buffers of the always-on branch, against the budgets above. Insertion and
+  skew over all sinks are held to the limits as now.
+* The divider's rising-edge-equivalent insertion, in the same window, and
+  its difference to each pad register of the display outputs.
+* On each link clock, the sinks behind the frame gate and on the
+  free-running branch, the clock pin of the frame gate, the insertion of the
+  20 capture flops and the window of the gated sinks against the
+  free-running ones.
+
+.. list-table:: Sinks per root, from the r14 netlist
+   :header-rows: 1
+
+   * - Clock
+     - Root
+     - Sinks
+   * - core_clk
+     - window gate
+     - 663 flops, 8 macro pins
+   * - core_clk
+     - compositor gate
+     - 580 flops, 4 macro pins
+   * - core_clk
+     - coordinate gate
+     - 608
+   * - core_clk
+     - pixel gate
+     - 58
+   * - core_clk
+     - timer gate
+     - 25
+   * - core_clk
+     - each monitor gate
+     - 12
+   * - core_clk
+     - always-on gate
+     - about 80 flops, 8 gates, and the divider on the falling edge
+   * - core_clk
+     - register FIFO read gate
+     - 8
+   * - core_clk
+     - register file list-control gate
+     - 18
+   * - core_clk
+     - register file gates
+     - 992, 384, 384, 170, 100, 31
+   * - vlink_clk
+     - frame gate
+     - 185 flops, 2 macro pins
+   * - vlink_clk
+     - pad
+     - 132
+   * - slink_clk
+     - frame gate
+     - 192 flops, 2 macro pins
+   * - slink_clk
+     - pad
+     - 148, and the FIFO entry gate with 264
+
+The counts of the changed netlist replace these once it is synthesized. The
+clock tree stage fixes every gate of the clock and reset unit at the root,
+eight instead of three, and each frame gate beside its link clock pad.
+
+Tests
+^^^^^
+
+The gates change no output, so every bench run guards them. The runs that
+reach each case are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate or change
+     - Runs and checks
+   * - frame gates
+     - ``gate_start``, ``gate_phases``, ``gate_reset_late``, ``gate_reset``,
+       ``link_errors``, ``vlink_restart``, ``slink_clock_stop``,
+       ``registers``, the frame gate check, the gating check, the scan check
+   * - pixel and always-on gates
+     - every run (raster, output timing and pixels), ``reset``, the gating
+       check
+   * - timer gate
+     - ``relock``, ``skew_lead``, every locked run, the gating check
+   * - monitor gates
+     - ``link_absence``, ``slink_restart``, ``idle``, the gating check
+   * - register FIFO read gate
+     - ``registers``, ``slink_restart``, ``slink_clock_stop``, the gating
+       check
+   * - register file list-control gate
+     - ``registers``, ``slink_restart``, ``slink_clock_stop``, the gating
+       check
+   * - strobe and CRC isolation
+     - every locked run, ``relock``, ``link_errors``, the idle run of the
+       power check
+
+The sign-off bench takes at most twelve runs, so the four new runs play the
+same testbench on the RTL in a project check (``make check-gate-runs``).
+``gate_start`` sends each link's first SOFi3 right after the Idle words of
+acquisition, so that its K28.5 completes sync, and sends frames back to back
+and one Idle word apart. ``gate_phases`` forces a loss of sync before each
+container and resumes the link at a new bit offset, so that the ten video and
+ten symbology containers start at all 20 offsets, each completing
+acquisition with its K28.5. ``gate_reset_late`` stops each link clock once in
+the Idle gap after a line, with the gate closed, and once late in a line
+frame, with the gate open, which resets the link. ``gate_reset`` makes the
+same stops early in the line frame. There the video reset falls near the end of a
+composition (design review P5). CI runs all four.
+
+The frame gate check (``make check-link-gate``) plays these streams and those
+of ``link_errors``, ``vlink_restart`` and ``slink_clock_stop`` on the RTL.
+On each link it compares every edge of ``frame_clk`` with the enable above,
+computed from the receiver's own signals, so that it finds a needed edge that
+is missing as well as a gate that is open outside the enable. It also counts
+the cases each stream was made for (SOFs that complete acquisition, SOFs
+right after a frame end and one Idle word after it, offsets, resets with the
+gate open and closed) and fails where a stream lost them. Because it checks the
+gate against the planned enable, it cannot show that the enable covers
+every edge that a register behind the gate needs.
+
+The gating check covers every new gate. Two copies of the RTL run each
+bench stream side by side, one as designed and one with the enables of all
+new gates forced high, and after every edge of each source clock the check
+compares every register behind a new gate in the two copies. On an edge that
+a gate withholds, a register of the first copy then keeps its value while its
+twin takes the next one, so a withheld edge that was needed shows up as a
+difference on that edge. The macro pins behind the frame gates are checked
+the same way through their write enables, which must be low on every edge
+that the gate withholds. The check must be seen to fail on an enable that
+closes one edge early.
+
+The scan check shifts the routed netlist's chains with all three clocks in
+phase. For the new gates it must hold that every flop behind a gate is a scan
+flop on a chain, that its clock traces through the gate to its pad, so the
+chain's domain segments are right, and that each gate's test enable comes
+from the ``scan_en`` pad. A gate that follows its functional enable in shift
+would pass only the bits that happen to find it open. The scan check traces
+each gate's test enable back through buffers and inverter pairs to the
+``scan_en`` pad, lists the flops behind each gate, and counts the gates of
+each clock pad against the expected numbers. These are 16 on core_clk, 1 on vlink_clk
+and 2 on slink_clk.
+
+Idle power budget
+^^^^^^^^^^^^^^^^^
+
+Figures for the planned change are estimates from the r14 breakdown, at the
+typical corner with extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - r14 (mW)
+     - Planned (mW)
+     - Reason
+   * - core_clk tree, always-on part and the branches to the gates
+     - 1.390
+     - 0.55
+     - pixel branch at half rate, timer, monitor and FIFO read branches
+       closed, no balance strings, always-on units in one region
+   * - other top-level cells (logic, repair and hold cells)
+     - 1.005
+     - 0.52
+     - coordinate strobes (0.37) and CRC bytes (0.12) held still
+   * - link receivers
+     - 1.207
+     - 0.76
+     - 197 flops behind the frame gates
+   * - link clock trees
+     - 0.817
+     - 0.45
+     - the gated subtrees, more than half of each tree's sinks, stop
+   * - display timing and output
+     - 0.468
+     - 0.21
+     - 58 flops at half rate, 25 behind the timer gate
+   * - link sides of the buffers
+     - 0.440
+     - 0.03
+     - only the read-count synchronizers stay free-running
+   * - monitors, resets, register file and FIFO, status
+     - 0.746
+     - 0.40
+     - 24 monitor flops, 8 FIFO read flops and 18 list-control flops behind
+       gates
+   * - fillers and decap cells
+     - 0.111
+     - 0.11
+     - unchanged
+   * - gated units and the gates themselves
+     - 0.007
+     - 0.02
+     - nine new gates at up to 1.7 uW each with their clock running
+   * - standard cells
+     - 6.189
+     - 3.05
+     -
+
+The sum is 0.05 mW over the target of 3.0 mW. The least certain figure is
+the core_clk tree, which depends on where the tree builder puts its buffers,
+and it is also the one with room left: the 55 single-fanout buffers of r14
+alone took 0.44 mW. The target therefore rests on the always-on branch
+meeting its buffer budget. Against the changed workload of about 21.3 mW,
+3.0 mW is 14.1%, and the ratio is judged with idle and full load measured on
+the same changed netlist, not against a higher full load.
 
 Timing budgets
 --------------
@@ -763,6 +1644,32 @@ outside shift, and takes no exception. ``scan_out`` leaves through an AND gate
 with ``test_mode``, so it is held low in functional operation and has no
 functional path to time; in shift its budget is 4.0 ns.
 
+Parasitics for repair
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow repairs setup and hold twice, after the clock tree on parasitics
+estimated from the placement and after the first global route on parasitics
+estimated from the route. It does not repair on the router's extraction of
+the detailed route, which only feeds the stage report. The routed layout is
+judged by the project's timing report, which extracts with the kit's rules
+and no Liberty loaded, and by sign-off.
+
+The reason is the pad pins. With the pads' Liberty loaded, the router's
+extraction counts the metal of each pad's own pin as wire, 1.64 pF on every
+port net, although the pad's Liberty already holds that metal as pin
+capacitance. Both estimates and the timing report leave it out (0.24 to
+0.27 pF on an input port net), and sign-off has no parasitics on port nets.
+The extra load lengthens the falling edge of ``core_clk`` at its pad most.
+The SDC's board driver then gives the pad a ramp of 2.35 ns instead of
+0.34 ns, and the input pad takes 2.32 ns to pass a falling edge instead of
+0.84 ns, while a rising edge still takes 0.13 ns. ``disp_clk`` is divided from
+that falling edge and the display outputs leave on the rising one, so the
+output hold of the display pins loses about 1.2 ns. On the layout of the
+frozen RTL this was the one path that missed hold in the stage report
+(``disp_de``, -0.031 ns at the slow corner, met by 1.184 ns without the pin
+metal). Repairing on that extraction would put another 1.2 ns of delay cells
+in front of each display output for a load that the pads do not have.
+
 Test
 ----
 
@@ -874,11 +1781,12 @@ After routing, on the layout built from that commit, the standard cells take
 and the repair buffers) and the macros 1,803,420 um2, 2,426,984 um2 together.
 A core that holds them at 53% measures 4,579,215 um2, or 2,140 um a side,
 which with the 30 um ring margin and the 320 um of pad, bond pad and seal
-ring band on each side is a die of 2,840 um. The pad ring needs 2,880 um,
-because the west and north edges carry 28 pads of 80 um between corners of
-180 um. The outline is therefore fixed at the pad-limited 2,880 x 2,880 um,
-with a core of 2179.20 x 2177.28 um. The cells and macros fill 50.3% of it
-after placement and 51.2% after routing.
+ring band on each side is a die of 2,840 um. An edge of that die holds 27
+pads of 80 um between its corners of 180 um, and the west and north edges
+carried 28. Each of them gave one I/O supply pad to the east edge (see Pads),
+and the outline is fixed at 2,840 x 2,840 um with a core of
+2139.36 x 2135.70 um. On the layout of run r15 the cells and macros fill
+52.3% of it after placement and 53.0% after routing.
 
 ECO: border level
 -----------------
@@ -887,7 +1795,7 @@ The border level of the ECO design (Manapouri-CMP interface, ECO design:
 border level) is added to the frozen layout as an ECO, with a sign-off
 configuration of its own. The following stays as frozen:
 
-* the outline of 2,880 x 2,880 um with its core, the 96 pads and their
+* the outline of 2,840 x 2,840 um with its core, the 96 pads and their
   places, and the 12 macros with their places and orientations
 * the coordinate-to-pad latency of exactly 8 core cycles (9 register stages
   counting the issue register), so the raster outputs keep their delay
@@ -895,9 +1803,9 @@ configuration of its own. The following stays as frozen:
   counted against the frozen routed netlist without fill, decap and tap
   cells, and every instance added, removed, resized or reconnected counts
 
-The kit has no tap cells, and the whole sign-off run of the frozen layout
-counted 37,888 standard cells without fill and decap cells (run r14), so the
-budget is about 1,130 instances. The final count is taken on the two
+The kit has no tap cells, and the sign-off run of the layout on the 2,840 um
+outline counted 37,876 standard cells without fill and decap cells (run r15),
+so the budget is about 1,136 instances. The final count is taken on the two
 netlists.
 
 The change touches seven units and the wiring of ``cmp_core`` between them.
@@ -953,9 +1861,12 @@ Every frozen run except idle changes under the ECO design, because the maps of
 all of them read lines before line 0 or after the last line of the frame:
 
 * reset, vlink_restart, slink_restart, slink_clock_stop, link_absence,
-  link_errors and relock read from 2 lines above to 2.5 lines below the
-  display line, so the first two lines read lines before 0 and the last three
-  read lines after 31
+  link_errors, relock, the four runs of the frame gates, slink_reset_compose,
+  video_drop, vlink_reset_compose, lock_line0_lost and lock_lost_active read
+  from 2 lines above to 2.5 lines below the display line, so the first two
+  lines read lines before 0 and the last three read lines after the last
+* distance_trip and distance_inside use the same map on their 512 x 32
+  raster
 * skew_lead, skew_lag and workload read from 14 lines above to 14.9 lines
   below, past both ends of the frame
 * registers reads line 32 with its cubic term in ``v`` and its later ``v``
@@ -963,9 +1874,9 @@ all of them read lines before line 0 or after the last line of the frame:
 
 Those pixels take the border level where the frozen design shows lines of the
 previous frame or lines 32 back, and the alarm is high in every frame whose
-alarm the model decides (87 of the 92 frames), which hides the causes that the
-runs were written for. The relock run also
-raises the frame-end cause in its frame without the last line and in the one
-with line 0 only. idle never locks and is unchanged. The model writes the ECO
-design's expected outputs for all twelve stimuli to ``tests/cases/eco/``, and
-the ECO's sign-off plays every one of them as well as the eight border runs.
+alarm the model decides (178 of the 195 frames), which hides the causes that
+the runs were written for. The relock run also raises the frame-end cause in
+its frame without the last line and in the one with line 0 only. idle never
+locks and is unchanged. The model writes the ECO design's expected outputs for
+all 23 frozen stimuli to ``tests/cases/eco/``, and the ECO's sign-off plays
+every one of them as well as the eight border runs.

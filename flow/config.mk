@@ -25,6 +25,8 @@ export IO_BONDPAD_NAME = bondpad_70x70
 export IO_SEALRING_OFFSET = 70
 export IO_CORNER = sg13g2_Corner
 export IO_FILLER_CELLS = sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+# Square die of the core that holds the routed cells and macros at 53%, with the ring band outside it.
+export DIE_SIZE = 2840
 export CORE_MARGIN = 30
 export UTILIZATION_TARGET = 53
 export UTILIZATION_TOLERANCE = 5
@@ -41,6 +43,7 @@ export SBUF_GAP = 60
 export CHANNEL_MOUTH = 30
 export FENCE_UNITS = u_coord
 export FENCE_DENSITY = 0.55
+export ALWAYS_ON_UNITS = u_timing u_vmon u_smon u_status u_clk_rst
 
 # POWER GRID
 export PDN_RING_WIDTH = 10
@@ -57,3 +60,9 @@ export SCAN_BALANCE = 4
 export LOCKUP_CELL = sg13g2_dllrq_1
 export SCAN_OUT_GATE_CELL = sg13g2_and2_1
 export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+
+# SPARE CELLS
+export SPARE_UNIT = u_fetch
+export SPARE_GROUPS = 4
+export SPARE_CELLS = sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_inv_1 3 sg13g2_xor2_1 4 sg13g2_xnor2_1 4 \
+                     sg13g2_a21oi_1 3 sg13g2_o21ai_1 3 sg13g2_mux2_1 4 sg13g2_nand3_1 1 sg13g2_buf_2 1

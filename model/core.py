@@ -4,7 +4,7 @@ import itertools
 import numpy as np
 
 from . import pixels
-from .link import LINK_PERIOD_NS
+from .link import LINK_PERIOD_NS, HEADER_WORDS
 
 CORE_PERIOD_NS = 8.68
 TRIM_PIXELS = 128
@@ -12,10 +12,15 @@ STRETCH_PIXELS = 64
 # A symbology line further ahead than this can only be left over from an
 # earlier frame, since the accepted lead is two lines.
 SYMBOLOGY_LEAD_LIMIT = 3
-BLANK_FILL_CYCLES = 2 * 128
+# A blank fill writes 128 window words, one every second cycle, with the overhead of a line.
+BLANK_FILL_CYCLES = 2 * 128 + 16
 COMPOSE_OVERHEAD_CYCLES = 16
 BUFFER_SLOTS = 4
+# SOF and six header words, two link entries each
+SLOT_REQUEST_ENTRIES = 2 * (1 + HEADER_WORDS)
 START_TIME_MARGIN_CYCLES = 32
+# Blend stages and the last window writes, less the lead of the first read
+FILL_PIPELINE_PIXELS = 3
 
 # REGISTERS
 CONTROL = 0x00
@@ -115,6 +120,8 @@ class CoreModel:
         self.ambiguous = []
         self.lock_pending = []
         self.line_starts = []
+        self.distance_starts = []
+        self.lock_losses = []
 
     # EVENT QUEUE
     def post(self, time, kind, *data):
@@ -139,8 +146,12 @@ class CoreModel:
             for info in events.lines:
                 complete = info["end"] * LINK_PERIOD_NS + offset + latency
                 self.post(complete, "line", Line(info, complete, link))
+            # A line asks for its slot once its header is in, when the receiver has its number.
             for index, (begin, dropped) in enumerate(events.line_begins):
-                self.post(begin * LINK_PERIOD_NS + offset, "line_begin", link, index, dropped)
+                if dropped is not None and dropped < begin + SLOT_REQUEST_ENTRIES:
+                    continue
+                self.post((begin + SLOT_REQUEST_ENTRIES) * LINK_PERIOD_NS + offset + latency,
+                          "line_begin", link, index, dropped)
             for entry in events.sofi3:
                 self.post(entry * LINK_PERIOD_NS + offset + self.timing["events"], "sofi3", link)
             for entry, kind in events.errors:
@@ -168,6 +179,8 @@ class CoreModel:
         self.slots = {"video": {}, "symbology": {}}
         self.busy_until = time
         self.compose_token = None
+        self.composition = None
+        self.cut_composition = None
         self.last_line = None
         self.present = {"video": False, "symbology": False}
         self.absent_since = {"video": time, "symbology": time}
@@ -259,6 +272,8 @@ class CoreModel:
         if not self.present[link]:
             self.present[link] = True
             self.absence[link].append((self.absent_since[link], time))
+            if link == "video":
+                self._resume_composition(time)
         self.last_sofi3[link] = time
         self.post(time + (self.regs[V_TOTAL] + 16) * self.line_ns, "presence_check", link, time)
         if link == "symbology":
@@ -293,6 +308,9 @@ class CoreModel:
                 start, end, slot, values = self.writes[-1]
                 self.writes[-1] = (start, end, slot, np.full_like(values, pixels.UNKNOWN))
                 self.notes.append((time, "video reset during composition"))
+                if self.composition is not None:
+                    self.cut_composition = (self.composition["symbology"], self.busy_until - time)
+                    self.composition = None
         else:
             self.symbology_queue = []
             self.pending_sealed = None
@@ -391,9 +409,27 @@ class CoreModel:
         self.last_line = number
         self.busy_until = end
         self.post(end, "release", "video", key)
-        if paired_key is not None:
-            self.post(end, "release", "symbology", paired_key)
+        self.composition = {"symbology": paired_key}
+        self.post(end, "composition_end", self.composition)
         self._schedule_compose(end)
+
+    def _on_composition_end(self, time, composition):
+        if composition is not self.composition:
+            return
+        self.composition = None
+        if composition["symbology"] is not None:
+            self.slots["symbology"].pop(composition["symbology"], None)
+
+    def _resume_composition(self, time):
+        # A composition cut by a video link reset runs out its remaining cycles
+        # when video returns, and only then frees its symbology line.
+        if self.cut_composition is None:
+            return
+        key, remaining = self.cut_composition
+        self.cut_composition = None
+        self.busy_until = max(self.busy_until, time + remaining)
+        if key is not None:
+            self.post(time + remaining, "release", "symbology", key)
 
     def _pair_symbology(self, number):
         while self.symbology_queue:
@@ -418,18 +454,32 @@ class CoreModel:
 
     def _distance_check(self, time, number):
         total = self.regs[V_TOTAL]
-        lines = {self.v}
+        # The pixel counter stands at the last pixel during a wait.
+        latest = self.regs[H_TOTAL] - self.regs[H_ACTIVE] // 8 - FILL_PIPELINE_PIXELS
+        slack = START_TIME_MARGIN_CYCLES / 2
+        pixel = min((time - self.line_start) / self.cycles(2), self.regs[H_TOTAL] - 1)
+        self.distance_starts.append((time, number, self.v, time - self.line_start, latest))
+        positions = [(self.v, pixel)]
         if time - self.line_start < self.margin:
-            lines.add((self.v - 1) % total)
+            positions.append(((self.v - 1) % total, self.regs[H_TOTAL] - 1))
         if self.line_end - time < self.margin:
-            lines.add((self.v + 1) % total)
+            positions.append(((self.v + 1) % total, 0))
         # Blanking lines count negative from the next frame start. Where that
         # and the line difference modulo V_TOTAL disagree the event is unsure.
         readings = set()
-        for v in lines:
+        for v, h in positions:
             y = v if v < self.regs[V_ACTIVE] else v - total
-            readings.add(number - y in (16, 17))
-            readings.add((number - v) % total in (16, 17))
+            for distance in (number - y, (number - v) % total):
+                if distance == 17:
+                    readings.add(True)
+                elif distance != 16:
+                    readings.add(False)
+                elif h < latest - slack:
+                    readings.add(True)
+                elif h >= latest + slack:
+                    readings.add(False)
+                else:
+                    readings.update((True, False))
         if readings == {False}:
             self.alarm(time, "writer-to-reader distance")
         elif False in readings:
@@ -517,6 +567,7 @@ class CoreModel:
     def _lose_lock(self, time, reason):
         self.locked = False
         self.alarm(time, "loss of lock: " + reason)
+        self.lock_losses.append((time, reason, self.v, (time - self.line_start) / self.cycles(2)))
         if self.frame_record is not None and self.frame_record["lock_lost"] is None:
             self.frame_record["lock_lost"] = time
         if self.mode == "trim":

@@ -13,8 +13,9 @@ from model.link import fc_header  # noqa: E402
 from model.scenario import (Scenario, raster_records, map_records, pixels_fixed,  # noqa: E402
                             record_words,
                             FLAG_WORKLOAD, FLAG_VSYNC_INTERVAL, FLAG_NEVER_LOCK,
-                            LINES_BEFORE_ACTIVE)
+                            LINES_BEFORE_ACTIVE, STRETCH_PIXELS)
 from model.link import LINK_PERIOD_NS, D  # noqa: E402
+from model.chip import CLOCK_LOSS_CYCLES  # noqa: E402
 
 # RASTERS
 SMALL = {"h_active": 64, "h_sync_start": 72, "h_sync_end": 80, "h_total": 96,
@@ -147,6 +148,17 @@ def small_run(name, purpose, raster=SMALL, maps=None, **options):
     scenario = Scenario(name, purpose, raster, static_records(raster, maps), name, **options)
     scenario.flags = FLAG_VSYNC_INTERVAL
     scenario.startup()
+    scenario.next_start = scenario.first_lock_start()
+    return scenario
+
+
+def small_run_after(name, purpose, video=True, symbology_lead_in=None, **options):
+    """A small run whose start-up lets the links come up as given."""
+    raster = SMALL
+    scenario = Scenario(name, purpose, raster, static_records(raster, identity_like(raster)), name,
+                        **options)
+    scenario.flags = FLAG_VSYNC_INTERVAL
+    scenario.startup(video=video, symbology_lead_in=symbology_lead_in)
     scenario.next_start = scenario.first_lock_start()
     return scenario
 
@@ -285,16 +297,17 @@ def run_relock():
     scenario.frame()
     scenario.frame()
     scenario.frame()
-    # Video stops after line 0 and returns at line 1 of the next frame, whose
+    # Video stops after line 0 and returns at line 2 of the next frame, whose
     # first line is then new for the frame although its number is higher than
-    # the last one composed, so line 0 is written as 0 again. The frame that
-    # loses its last line keeps line 1 in the first buffer slot. Only one blank
-    # fill, because two back the video buffer up at this raster and which line
-    # is then dropped depends on when a slot is taken.
+    # the last one composed, so lines 0 and 1 are written as 0. The two blank
+    # fills back the buffers up at this raster: line 6 finds four lines held
+    # when its header is in and is dropped, and the lines after it must start
+    # as soon as their delay has run out. The frame that loses its last line
+    # keeps line 1 in the first buffer slot.
     lines = scenario.raster["v_active"]
     scenario.frame(video_lines=range(lines - 1), symbology_lines=range(lines - 1))
     scenario.frame(video_lines=range(1), symbology_lines=range(1))
-    scenario.frame(video_lines=range(1, lines), symbology_lines=range(1, lines))
+    scenario.frame(video_lines=range(2, lines), symbology_lines=range(2, lines))
     return scenario.simulate(end_after(scenario))
 
 
@@ -556,8 +569,328 @@ BORDER_KINDS = {
 BORDER_SAME_PICTURE = ("border_source",)
 
 
+def run_gate_start():
+    """Frame starts that leave the frame gates no spare groups."""
+    scenario = small_run_after(
+        "gate_start", "each link's first SOFi3 completes sync acquisition; container "
+        "headers directly followed by line 0; line frames back to back and one Idle "
+        "word apart", video_bit_offset=0, symbology_bit_offset=11,
+        video=False, symbology_lead_in=("silence",))
+    pairs = {3: 0, 9: 1, 15: 0, 22: 1, 27: 0}
+    scenario.frame(header_adjacent=True, adjacent_lines=pairs, video_lead_in=("silence",))
+    for _ in range(5):
+        scenario.frame(header_adjacent=True, adjacent_lines=pairs)
+    return scenario.simulate(end_after(scenario))
+
+
+# The two lists hold every bit offset once between them.
+GATE_VIDEO_OFFSETS = (0, 3, 6, 9, 12, 15, 18, 1, 10, 19)
+GATE_SYMBOLOGY_OFFSETS = (2, 5, 8, 11, 14, 17, 4, 7, 13, 16)
+
+
+def run_gate_phases():
+    """Each container starts at a new alignment offset, right after acquisition."""
+    scenario = small_run("gate_phases", "a burst of zero groups ends sync before each "
+                         "container, and the link resumes at a new bit offset with the "
+                         "header's K28.5 completing acquisition; every offset occurs",
+                         video_bit_offset=7, symbology_bit_offset=9)
+    for video_offset, symbology_offset in zip(GATE_VIDEO_OFFSETS, GATE_SYMBOLOGY_OFFSETS):
+        scenario.frame(header_adjacent=True, video_lead_in=("resync", video_offset),
+                       symbology_lead_in=("resync", symbology_offset))
+    return scenario.simulate(end_after(scenario))
+
+
+def gate_reset(name, purpose, inside):
+    """Link resets, by a stopped clock, with the frame gate closed and open."""
+    scenario = small_run(name, purpose, video_bit_offset=4, symbology_bit_offset=15)
+    stop = 40
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(video_line_stop=("gap", 10, stop))
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(video_line_stop=(inside, 12, stop))
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(symbology_line_stop=("gap", 10, stop))
+    scenario.frame()
+    scenario.frame(symbology_line_stop=(inside, 12, stop))
+    scenario.frame()
+    scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+# SYMBOLOGY RESET DURING A COMPOSITION
+# Core cycles from the nominal start of the composition of video line 12 to the
+# loss of slink_clk, one value a frame. The model pairs line 12 in every timing
+# variant only from about 24 cycles on, and a 16-word line is read in about 24
+# cycles, so the steps of one link entry cover both sides of that point.
+SLINK_RESET_OFFSETS = (18, 20, 22, 24, 26, 28, 30, 32)
+SLINK_RESET_LINE = 12
+
+
+def slink_reset_frames(stops):
+    scenario = small_run("slink_reset_compose", "slink_clk lost while video line 12 is composed "
+                         "with its symbology line; the line keeps it, later lines get coverage "
+                         "0 until the next container")
+    scenario.frame()
+    scenario.frame()
+    for index, stop in enumerate(stops):
+        scenario.frame(symbology_lines=range(SLINK_RESET_LINE + 1))
+        if stop is None:
+            continue
+        entry, periods = stop
+        stream = scenario.symbology
+        stream.idle_until(entry - entry % 2)
+        # Half an Idle word gives the odd entries, and the link is reset anyway.
+        if entry % 2:
+            stream.char(D(28, 5), control=True)
+            stream.char(D(21, 4))
+        stream.stop_clock(periods)
+    scenario.frame()
+    scenario.frame()
+    return scenario
+
+
+def run_slink_reset_compose():
+    # A first pass without stops places the compositions of line 12.
+    probe = slink_reset_frames([None] * len(SLINK_RESET_OFFSETS))
+    probe.simulate(end_after(probe))
+    starts = [start for start, _, slot, _ in probe.run.models[0].writes
+              if slot == SLINK_RESET_LINE]
+    stops = []
+    for index, offset in enumerate(SLINK_RESET_OFFSETS):
+        loss = starts[2 + index] + (offset - CLOCK_LOSS_CYCLES) * core.CORE_PERIOD_NS
+        entry = int(round((loss - probe.offset_ns) / LINK_PERIOD_NS))
+        stops.append((entry, 16 if index % 2 == 0 else 48))
+    scenario = slink_reset_frames(stops)
+    return scenario.simulate(end_after(scenario))
+
+
+# VIDEO RESET DURING THE WORK FOR A LINE
+# Video line 10 is not sent, so line 11 starts with a 272-cycle blank fill,
+# and vlink_clk is lost half-way through it. That is far longer than the
+# spread of the timing variants, which a 32-cycle composition alone is not.
+VLINK_RESET_LINE = 11
+
+
+def vlink_reset_frames(stop):
+    scenario = small_run("vlink_reset_compose", "vlink_clk lost during the blank fill ahead of "
+                         "video line 11; symbology line 11 keeps its slot until video returns, "
+                         "so symbology line 0 of the next container is blended")
+    scenario.frame()
+    scenario.frame()
+    sent = [line for line in range(VLINK_RESET_LINE + 1) if line != VLINK_RESET_LINE - 1]
+    scenario.frame(video_lines=sent)
+    if stop is not None:
+        stream = scenario.video
+        stream.idle_until(stop - stop % 2)
+        if stop % 2:
+            stream.char(D(28, 5), control=True)
+            stream.char(D(21, 4))
+        stream.stop_clock(200)
+    for _ in range(3):
+        scenario.frame()
+    return scenario
+
+
+def run_vlink_reset_compose():
+    # A first pass without the stop places the blank fill.
+    probe = vlink_reset_frames(None)
+    probe.simulate(end_after(probe))
+    starts = [start for start, _, slot, _ in probe.run.models[0].writes
+              if slot == VLINK_RESET_LINE - 1]
+    loss = starts[2] + (core.BLANK_FILL_CYCLES // 2 - CLOCK_LOSS_CYCLES) * core.CORE_PERIOD_NS
+    scenario = vlink_reset_frames(int(round(loss / LINK_PERIOD_NS)))
+    return scenario.simulate(end_after(scenario))
+
+
+# VIDEO LOST AT A COMPOSITOR EVENT
+# Each drop stops vlink_clk a number of link entries after the end of the last
+# video line sent in its frame, so that on the RTL the video clock counts as lost
+# in the very cycle of one compositor event. The counts were found by tracing
+# the RTL and hold for this layout only. Event, shift of the frame in link
+# entries, entries from the last line to the stop, video and symbology lines
+# sent in the frame.
+VIDEO_DROPS = (
+    ("lock event", 2, 58, range(1), range(1)),
+    ("composition start", 2, 58, range(6), range(6)),
+    ("slot release", 2, 69, range(6), range(6)),
+    ("blank fill", 2, 57, (0, 1, 2, 3, 4, 6), (0, 1, 2, 3, 4, 6)),
+    ("line without symbology", 2, 57, range(6), range(5)),
+)
+
+
+def run_video_drop():
+    scenario = small_run("video_drop", "vlink_clk lost in the cycle of each compositor event; "
+                         "no event acts again when video returns")
+    lines = scenario.raster["v_active"]
+    scenario.frame()
+    scenario.frame()
+    for event, shift, entries, video_lines, symbology_lines in VIDEO_DROPS:
+        scenario.frame(shift=shift, video_lines=video_lines, symbology_lines=symbology_lines)
+        stream = scenario.video
+        stop = stream.position + entries
+        stream.idle_until(stop - stop % 2)
+        if stop % 2:
+            stream.char(D(28, 5), control=True)
+            stream.char(D(21, 4))
+        stream.stop_clock(200)
+        if event == "lock event":
+            # Video returns without line 0 while the display waits at the end of
+            # a free-running frame, so only a start time carried over from the
+            # lost lock event could lock it before the next frame.
+            scenario.skip(0.2)
+            scenario.frame(video_lines=range(1, lines), symbology_lines=range(1, lines))
+        scenario.frame()
+        scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+# LOCK EVENT LOST IN LOCK
+def run_lock_line0_lost():
+    """Video line 0 lost twice while locked. The display waits its 64 pixels
+    for each missing start time and keeps lock. After the second loss the next
+    start time comes 60 pixels early as well, 76 pixels before the end of the
+    last line, and the frames after it return by 20 pixels a frame."""
+    scenario = small_run("lock_line0_lost", "video line 0 lost while locked; lock holds through "
+                         "the stretched frame and an early start time after it",
+                         video_bit_offset=11)
+    lines = scenario.raster["v_active"]
+    corrupt_sof = (D(21, 5), D(22, 3), D(22, 1))
+    pixel_entries = 2 * core.CORE_PERIOD_NS / LINK_PERIOD_NS
+
+    def entries(pixels):
+        return 2 * round(pixels * pixel_entries / 2)
+
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(video_faults={0: {"sof_chars": corrupt_sof}})
+    scenario.frame()
+    scenario.frame(video_lines=range(1, lines), symbology_lines=range(1, lines))
+    for pixels in (-60, -40, -20, 0):
+        scenario.frame(shift=entries(pixels))
+    return scenario.simulate(end_after(scenario))
+
+
+# LOCK LOST DURING ACTIVE VIDEO
+# One frame period is stretched by about a quarter, so the display waits its
+# 64 pixels for the missing start time, starts the next frame in lock, and
+# then meets S near pixel 20 of display line 12, where lock is lost. The
+# SOFi3 gap stays within V_TOTAL + 16 lines, so video stays present.
+def run_lock_lost_active():
+    scenario = small_run("lock_lost_active", "a start time late by a quarter frame breaks lock "
+                         "during active video; disp_video is blanked from the fifth pixel after "
+                         "stat_frame_lock falls")
+    raster = scenario.raster
+    line_pixels = raster["h_total"]
+    period_pixels = raster["v_total"] * line_pixels + STRETCH_PIXELS
+    late_pixels = 12 * line_pixels + 20 + core.STRETCH_PIXELS - STRETCH_PIXELS
+    scenario.frame()
+    scenario.frame()
+    scenario.skip(late_pixels / period_pixels)
+    for _ in range(4):
+        scenario.frame()
+    scenario.simulate(end_after(scenario))
+    for variant, model in zip(("nominal", "early", "late"), scenario.run.models):
+        for time, reason, v, pixel in model.lock_losses:
+            scenario.details.append("%s: %s at display line %d, pixel %.0f"
+                                    % (variant, reason, v, pixel))
+    return scenario
+
+
+# DISTANCE CHECK AT THE FILL MARGIN
+# Video line 10 of one frame is sent late, and line 11 follows it at once. At
+# this raster the check fires from pixel 600 - 64 - 3 = 533 of display line
+# n - 16, 1,066 core cycles (0.89 line) into it. Lines 0 to 15 normally start
+# about 24 pixels into that line.
+DISTANCE_RASTER = {"h_active": 512, "h_sync_start": 540, "h_sync_end": 560, "h_total": 600,
+                   "v_active": 32, "v_sync_start": 35, "v_sync_end": 38, "v_total": 50}
+DISTANCE_LINE = 10
+DISTANCE_FRAME = 2
+
+
+def distance_run(name, purpose, late_lines, past):
+    scenario = small_run(name, purpose, raster=DISTANCE_RASTER)
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(video_delays={DISTANCE_LINE: late_lines,
+                                 DISTANCE_LINE + 1: max(0.0, late_lines - 0.45)})
+    scenario.frame()
+    scenario.frame()
+    scenario.simulate(end_after(scenario))
+
+    # composition start of the late line in each timing variant
+    first = scenario.video_frames[DISTANCE_FRAME]["eof"] * LINK_PERIOD_NS
+    last = first + (DISTANCE_LINE + 2) * scenario.line_ns
+    total = scenario.raster["v_total"]
+    for variant, model in zip(("nominal", "early", "late"), scenario.run.models):
+        for time, number, v, offset, latest in model.distance_starts:
+            if number == DISTANCE_LINE and first <= time <= last:
+                y = v if v < scenario.raster["v_active"] else v - total
+                cycles = offset / core.CORE_PERIOD_NS
+                # clear of the model's 16-pixel band of doubt on the intended side
+                slack = core.START_TIME_MARGIN_CYCLES
+                if cycles < 2 * latest + slack if past else cycles > 2 * latest - slack:
+                    raise RuntimeError("%s: line %d starts at cycle %.0f against a limit of %d"
+                                       % (name, number, cycles, 2 * latest))
+                scenario.details.append(
+                    "%s: line %d starts %.0f core cycles (pixel %.0f) into display line %d, "
+                    "distance %d, limit pixel %d (%d cycles)" % (
+                        variant, number, cycles, cycles / 2, y, number - y, latest, 2 * latest))
+    return scenario
+
+
+def run_gate_reset():
+    # The video reset inside line 12 falls in the composition of line 11.
+    return gate_reset("gate_reset", "each link clock stopped once in the Idle gap after a "
+                      "line and once early inside a line frame", "inside")
+
+
+def run_gate_reset_late():
+    return gate_reset("gate_reset_late", "each link clock stopped once in the Idle gap "
+                      "after a line and once late inside a line frame, after the "
+                      "composition of the line before", "late")
+
+
+def run_distance_trip():
+    return distance_run("distance_trip", "video line 10 composed 0.94 line late, past the fill "
+                        "margin of 0.89 line; the distance check raises the alarm", 0.90, True)
+
+
+def run_distance_inside():
+    return distance_run("distance_inside", "video line 10 composed 0.84 line late, inside the "
+                        "fill margin of 0.89 line; no alarm", 0.80, False)
+
+
+# The full-load links send lines 0 to 71 only. That keeps the streams inside the bench's link depth and both
+# links busy up to display line 54 of the locked frame, since display line y shows while line y + 17 arrives.
+FULL_LOAD_LINES = 72
+
+
+def run_fullload():
+    """Production raster and line rate on both links up to the first locked
+    frame. Its streams hold about 950,000 entries a link, so it is written at
+    build time and is not among the committed runs."""
+    maps = workload_map()
+    scenario = Scenario("fullload", "production raster and line rate on both links, varied video "
+                        "and coverage, bicubic map, up to the first locked frame",
+                        RESET_RASTER, static_records(RESET_RASTER, maps, curve=gamma_curve()),
+                        "fullload", video_bit_offset=11, symbology_bit_offset=6)
+    scenario.flags = FLAG_VSYNC_INTERVAL
+    scenario.startup()
+    scenario.next_start = scenario.first_lock_start()
+    lines = range(FULL_LOAD_LINES)
+    scenario.frame(video_lines=lines, symbology_lines=lines)
+    return scenario.simulate(end_after(scenario, 0.2))
+
+
+# Runs written only when named, into a build folder.
+BUILD_RUNS = {"fullload": run_fullload}
+
+
 # Compared frames each run needs to serve its purpose (3 where not listed).
-MIN_COMPARED = {"workload": 4, "idle": 0}
+MIN_COMPARED = {"workload": 4, "idle": 0, "fullload": 1}
 
 RUNS = {
     "workload": run_workload,
@@ -572,6 +905,17 @@ RUNS = {
     "skew_lag": run_skew_lag,
     "relock": run_relock,
     "registers": run_registers,
+    "gate_start": run_gate_start,
+    "gate_phases": run_gate_phases,
+    "gate_reset": run_gate_reset,
+    "gate_reset_late": run_gate_reset_late,
+    "slink_reset_compose": run_slink_reset_compose,
+    "video_drop": run_video_drop,
+    "vlink_reset_compose": run_vlink_reset_compose,
+    "lock_line0_lost": run_lock_line0_lost,
+    "lock_lost_active": run_lock_lost_active,
+    "distance_trip": run_distance_trip,
+    "distance_inside": run_distance_inside,
 }
 
 
@@ -843,6 +1187,9 @@ def main():
             frozen = scenario.remodel(False)
             folder = out / name
         elif args.eco:
+            if name not in RUNS:
+                print("%s: only the committed frozen runs have ECO expectations" % name)
+                return 1
             # The streams stay in the frozen run's folder, which the links point to.
             frozen = RUNS[name]()
             scenario = frozen.remodel(True)
@@ -851,7 +1198,7 @@ def main():
             stimulus = "../../" + name
             failures += stimulus_failures(scenario, out / name)
         else:
-            scenario = RUNS[name]()
+            scenario = dict(RUNS, **BUILD_RUNS)[name]()
             folder = out / name
         summary = scenario.write(folder, stimulus)
         print("%s: vlink %d  slink %d  frames %d  compared %d  run_cycles %d  "
@@ -861,6 +1208,8 @@ def main():
                   "".join(str(value) for value in summary["alarms"]), summary["dont_care"]))
         if summary["notes"]:
             print("  " + ", ".join(summary["notes"]))
+        for line in scenario.details:
+            print("  " + line)
         if summary["compared"] < MIN_COMPARED.get(name, 3):
             print("  too few compared frames for this run")
             status = 1

@@ -109,6 +109,17 @@ class Stream:
         while self.position < entry:
             self.ordered_set("idle")
 
+    def silence_until(self, entry):
+        """All-zero groups, as from a deserializer with no transmitter, keeping
+        the bit phase."""
+        if self.position < entry:
+            self._push_bits(0, 20 * (entry - self.position))
+
+    def resync(self, entries, bit_offset):
+        """All-zero groups, which hold no comma and no valid character, then as
+        many zero bits as move the next character to bit_offset of its entry."""
+        self._push_bits(0, 20 * entries + (bit_offset - self.pending_bits) % 20)
+
     def word(self, value, fault=None, fault_char=0):
         for index in range(4):
             byte = (value >> (24 - 8 * index)) & 0xFF
@@ -193,7 +204,7 @@ class LinkEvents:
         self.errors = []        # (entry, kind) in sync
         self.sofi3 = []         # entry of every SOFi3 received in sync
         self.lines = []         # dict per accepted line frame
-        self.line_begins = []   # (entry, dropped) for buffer slots
+        self.line_begins = []   # (SOF entry, end or drop entry) for buffer slots
         self.headers = []       # dict per container-header frame that ended
         self.final_sync = False
 
@@ -391,7 +402,12 @@ class Receiver:
         words = frame["words"]
         payload = words[HEADER_WORDS:-1]
         seq_cnt = words[3] & 0xFFFF
-        if seq_cnt == 0 or seq_cnt > 1024 or not payload or len(payload) > 256:
+        if seq_cnt == 0 or seq_cnt > 1024:
+            # A header with a bad SEQ_CNT never takes a slot.
+            self.events.line_begins[frame["slot"]][1] = frame["begin"]
+            self.events.errors.append((entry, "delimiter"))
+            return
+        if not payload or len(payload) > 256:
             self.events.errors.append((entry, "delimiter"))
             return
         self.events.line_begins[frame["slot"]][1] = None

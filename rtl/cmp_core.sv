@@ -47,6 +47,15 @@ module cmp_core #(
   logic clk_window;
   logic clk_comp;
   logic clk_coord;
+  logic clk_pixel;
+  logic clk_timer;
+  logic clk_vmon;
+  logic clk_smon;
+  logic clk_always;
+  logic pixel_enable;
+  logic timer_enable;
+  logic vmon_enable;
+  logic smon_enable;
   logic rst_core_n;
   logic rst_vlink_n;
   logic rst_slink_n;
@@ -59,6 +68,14 @@ module cmp_core #(
   logic vlink_restart;
   logic slink_restart;
   logic video_present;
+  logic comp_events_pending;
+  logic comp_enable;
+
+  // The compositor's clock closes only after its one-cycle outputs have dropped, because the
+  // timing generator and status sample them on the ungated clock. The window keeps video_present
+  // alone: the extra edge carries no window write, since every such output is raised with the
+  // blend pipeline and its slots empty.
+  assign comp_enable = video_present | comp_events_pending;
 
   clk_rst u_clk_rst (
     .core_clk         (core_clk),
@@ -68,13 +85,22 @@ module cmp_core #(
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .window_enable    (video_present),
-    .comp_enable      (video_present),
+    .comp_enable      (comp_enable),
     .coord_enable     (video_present),
+    .pixel_enable     (pixel_enable),
+    .timer_enable     (timer_enable),
+    .vmon_enable      (vmon_enable),
+    .smon_enable      (smon_enable),
     .vlink_restart    (vlink_restart),
     .slink_restart    (slink_restart),
     .clk_window       (clk_window),
     .clk_comp         (clk_comp),
     .clk_coord        (clk_coord),
+    .clk_pixel        (clk_pixel),
+    .clk_timer        (clk_timer),
+    .clk_vmon         (clk_vmon),
+    .clk_smon         (clk_smon),
+    .clk_always       (clk_always),
     .rst_core_n       (rst_core_n),
     .rst_vlink_n      (rst_vlink_n),
     .rst_slink_n      (rst_slink_n),
@@ -87,6 +113,7 @@ module cmp_core #(
   );
 
   // VIDEO LINK
+  logic        vrx_frame_clk;
   logic        vrx_line_begin;
   logic [9:0]  vrx_line_number;
   logic        vrx_line_frame_start;
@@ -102,7 +129,9 @@ module cmp_core #(
   link_rx u_vrx (
     .clk              (vlink_clk),
     .rst_n            (rst_vlink_n),
+    .scan_en          (scan_en),
     .data             (vlink_data),
+    .frame_clk        (vrx_frame_clk),
     .line_begin       (vrx_line_begin),
     .line_number      (vrx_line_number),
     .line_frame_start (vrx_line_frame_start),
@@ -122,13 +151,17 @@ module cmp_core #(
   logic        vbuf_head_frame_start;
   logic [9:0]  vbuf_head_line;
   logic [8:0]  vbuf_head_length;
+  logic [1:0]  vbuf_head_slot;
+  logic [1:0]  vbuf_line_count;
   logic        vbuf_rd_enable;
+  logic [1:0]  vbuf_rd_slot;
   logic [7:0]  vbuf_rd_word;
   logic [31:0] vbuf_rd_data;
   logic        vbuf_head_release;
 
   elastic_buf u_vbuf (
     .wr_clk           (vlink_clk),
+    .wr_frame_clk     (vrx_frame_clk),
     .wr_rst_n         (rst_vlink_n),
     .line_begin       (vrx_line_begin),
     .line_number      (vrx_line_number),
@@ -140,11 +173,15 @@ module cmp_core #(
     .overflow_toggle  (vbuf_overflow_toggle),
     .rd_clk           (clk_comp),
     .rd_rst_n         (rst_vread_n),
+    .capture_rst_n    (rst_vread_n),
     .head_valid       (vbuf_head_valid),
     .head_frame_start (vbuf_head_frame_start),
     .head_line        (vbuf_head_line),
     .head_length      (vbuf_head_length),
+    .head_slot        (vbuf_head_slot),
+    .line_count       (vbuf_line_count),
     .rd_enable        (vbuf_rd_enable),
+    .rd_slot          (vbuf_rd_slot),
     .rd_word          (vbuf_rd_word),
     .rd_data          (vbuf_rd_data),
     .head_release     (vbuf_head_release)
@@ -156,7 +193,8 @@ module cmp_core #(
   logic vlink_synced_core;
 
   link_monitor u_vmon (
-    .clk                (core_clk),
+    .clk                (clk_always),
+    .count_clk          (clk_vmon),
     .rst_n              (rst_vread_n),
     .error_toggle       (vrx_error_toggle),
     .overflow_toggle    (vbuf_overflow_toggle),
@@ -167,12 +205,14 @@ module cmp_core #(
     .v_total            (v_total),
     .error_event        (vlink_error_event),
     .frames_present     (vlink_frames_present),
-    .synced_core        (vlink_synced_core)
+    .synced_core        (vlink_synced_core),
+    .count_enable       (vmon_enable)
   );
 
   assign video_present = vlink_frames_present & ~vlink_clock_lost;
 
   // SYMBOLOGY LINK
+  logic        srx_frame_clk;
   logic        srx_line_begin;
   logic [9:0]  srx_line_number;
   logic        srx_line_frame_start;
@@ -192,7 +232,9 @@ module cmp_core #(
   link_rx u_srx (
     .clk              (slink_clk),
     .rst_n            (rst_slink_n),
+    .scan_en          (scan_en),
     .data             (slink_data),
+    .frame_clk        (srx_frame_clk),
     .line_begin       (srx_line_begin),
     .line_number      (srx_line_number),
     .line_frame_start (srx_line_frame_start),
@@ -212,13 +254,16 @@ module cmp_core #(
   logic        sbuf_head_frame_start;
   logic [9:0]  sbuf_head_line;
   logic [8:0]  sbuf_head_length;
+  logic [1:0]  sbuf_head_slot;
   logic        sbuf_rd_enable;
+  logic [1:0]  sbuf_rd_slot;
   logic [7:0]  sbuf_rd_word;
   logic [31:0] sbuf_rd_data;
   logic        sbuf_head_release;
 
   elastic_buf u_sbuf (
     .wr_clk           (slink_clk),
+    .wr_frame_clk     (srx_frame_clk),
     .wr_rst_n         (rst_slink_n),
     .line_begin       (srx_line_begin),
     .line_number      (srx_line_number),
@@ -230,11 +275,15 @@ module cmp_core #(
     .overflow_toggle  (sbuf_overflow_toggle),
     .rd_clk           (clk_comp),
     .rd_rst_n         (rst_sread_n),
+    .capture_rst_n    (rst_core_n),     // paired line read whole through a link reset
     .head_valid       (sbuf_head_valid),
     .head_frame_start (sbuf_head_frame_start),
     .head_line        (sbuf_head_line),
     .head_length      (sbuf_head_length),
+    .head_slot        (sbuf_head_slot),
+    .line_count       (),
     .rd_enable        (sbuf_rd_enable),
+    .rd_slot          (sbuf_rd_slot),
     .rd_word          (sbuf_rd_word),
     .rd_data          (sbuf_rd_data),
     .head_release     (sbuf_head_release)
@@ -251,7 +300,7 @@ module cmp_core #(
     .wr_valid        (srx_record_valid),
     .wr_data         ({srx_record_kind, srx_record_data}),
     .overflow_toggle (regq_overflow_toggle),
-    .rd_clk          (core_clk),
+    .rd_clk          (clk_always),
     .rd_rst_n        (rst_sread_n),
     .rd_valid        (regq_valid),
     .rd_data         (regq_data),
@@ -264,7 +313,8 @@ module cmp_core #(
   logic symbology_present;
 
   link_monitor u_smon (
-    .clk                (core_clk),
+    .clk                (clk_always),
+    .count_clk          (clk_smon),
     .rst_n              (rst_sread_n),
     .error_toggle       (srx_error_toggle),
     .overflow_toggle    (sbuf_overflow_toggle),
@@ -275,7 +325,8 @@ module cmp_core #(
     .v_total            (v_total),
     .error_event        (slink_error_event),
     .frames_present     (slink_frames_present),
-    .synced_core        (slink_synced_core)
+    .synced_core        (slink_synced_core),
+    .count_enable       (smon_enable)
   );
 
   assign symbology_present = slink_frames_present & ~slink_clock_lost;
@@ -285,7 +336,7 @@ module cmp_core #(
   logic              register_alarm;
 
   reg_file u_regs (
-    .clk             (core_clk),
+    .clk             (clk_always),
     .rst_n           (rst_core_n),
     .scan_en         (scan_en),
     .fifo_valid      (regq_valid),
@@ -335,7 +386,10 @@ module cmp_core #(
     .vbuf_head_frame_start   (vbuf_head_frame_start),
     .vbuf_head_line          (vbuf_head_line),
     .vbuf_head_length        (vbuf_head_length),
+    .vbuf_head_slot          (vbuf_head_slot),
+    .vbuf_line_count         (vbuf_line_count),
     .vbuf_rd_enable          (vbuf_rd_enable),
+    .vbuf_rd_slot            (vbuf_rd_slot),
     .vbuf_rd_word            (vbuf_rd_word),
     .vbuf_rd_data            (vbuf_rd_data),
     .vbuf_head_release       (vbuf_head_release),
@@ -343,7 +397,9 @@ module cmp_core #(
     .sbuf_head_frame_start   (sbuf_head_frame_start),
     .sbuf_head_line          (sbuf_head_line),
     .sbuf_head_length        (sbuf_head_length),
+    .sbuf_head_slot          (sbuf_head_slot),
     .sbuf_rd_enable          (sbuf_rd_enable),
+    .sbuf_rd_slot            (sbuf_rd_slot),
     .sbuf_rd_word            (sbuf_rd_word),
     .sbuf_rd_data            (sbuf_rd_data),
     .sbuf_head_release       (sbuf_head_release),
@@ -363,7 +419,8 @@ module cmp_core #(
     .compose_line            (compose_line),
     .frame_mark              (frame_mark),
     .missing_video_event     (missing_video_event),
-    .missing_symbology_event (missing_symbology_event)
+    .missing_symbology_event (missing_symbology_event),
+    .events_pending          (comp_events_pending)
   );
 
   // DISPLAY TIMING
@@ -382,7 +439,9 @@ module cmp_core #(
   disp_timing #(
     .WINDOW_LINES (WINDOW_LINES)
   ) u_timing (
-    .clk            (core_clk),
+    .clk            (clk_always),
+    .clk_pixel      (clk_pixel),
+    .clk_timer      (clk_timer),
     .rst_n          (rst_core_n),
     .h_active       (h_active),
     .h_sync_start   (h_sync_start),
@@ -409,23 +468,39 @@ module cmp_core #(
     .early_hsync    (early_hsync),
     .early_vsync    (early_vsync),
     .pixel_phase    (pixel_phase),
+    .timer_enable   (timer_enable),
     .alarm_event    (timing_alarm)
   );
 
+  assign pixel_enable = pixel_phase;
+
   // COORDINATES, WINDOW AND FETCH
+  // The strobes into the coordinate engine are held low while its clock is off, so that they
+  // stop toggling the engine's enable logic.
+  logic        coord_eval_start;
+  logic        coord_line_load;
+  logic        coord_pixel_step;
   logic        coord_valid;
   logic [23:0] coord_u;
   logic [23:0] coord_v;
+
+  isolation_and #(
+    .WIDTH (3)
+  ) u_strobe_isolation (
+    .data   ({eval_start, line_load, pixel_step}),
+    .enable (video_present),
+    .held   ({coord_eval_start, coord_line_load, coord_pixel_step})
+  );
 
   coord_engine u_coord (
     .clk         (clk_coord),
     .rst_n       (rst_core_n),
     .coef_u      (coef_u),
     .coef_v      (coef_v),
-    .eval_start  (eval_start),
+    .eval_start  (coord_eval_start),
     .eval_line   (eval_line),
-    .line_load   (line_load),
-    .pixel_step  (pixel_step),
+    .line_load   (coord_line_load),
+    .pixel_step  (coord_pixel_step),
     .coord_valid (coord_valid),
     .coord_u     (coord_u),
     .coord_v     (coord_v)
@@ -487,7 +562,8 @@ module cmp_core #(
   );
 
   disp_out u_out (
-    .clk         (core_clk),
+    .clk         (clk_always),
+    .clk_pixel   (clk_pixel),
     .rst_n       (rst_core_n),
     .locked      (locked),
     .video_valid (video_valid),
@@ -505,7 +581,7 @@ module cmp_core #(
 
   // STATUS
   status u_status (
-    .clk                     (core_clk),
+    .clk                     (clk_always),
     .rst_n                   (rst_core_n),
     .frame_start             (display_frame_start),
     .vlink_error_event       (vlink_error_event),

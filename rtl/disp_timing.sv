@@ -3,6 +3,8 @@ module disp_timing #(
   parameter int WINDOW_LINES = 32
 ) (
   input  logic        clk,
+  input  logic        clk_pixel,        // clk on the edges that end a cycle with pixel_phase high
+  input  logic        clk_timer,        // clk while the start timer or eval_line can change
   input  logic        rst_n,
 
   input  logic [10:0] h_active,
@@ -32,6 +34,7 @@ module disp_timing #(
   output logic        early_hsync,
   output logic        early_vsync,
   output logic        pixel_phase,
+  output logic        timer_enable,
   output logic        alarm_event
 );
 
@@ -61,7 +64,7 @@ module disp_timing #(
 
   assign start_due = start_timer == TIMER_BITS'(1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_timer or negedge rst_n) begin
     if (!rst_n) begin
       start_timer <= '0;
     end else if (frame_mark) begin
@@ -143,7 +146,7 @@ module disp_timing #(
 
   assign lock_lost = lock_state & ~lock_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_pixel or negedge rst_n) begin
     if (!rst_n) begin
       h <= '0;
       v <= '0;
@@ -166,7 +169,7 @@ module disp_timing #(
 
   assign active = (h < h_active) && (v < v_active);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_pixel or negedge rst_n) begin
     if (!rst_n) begin
       early_de <= 1'b0;
       early_hsync <= 1'b0;
@@ -207,24 +210,55 @@ module disp_timing #(
     if (!rst_n) begin
       pixel_step <= 1'b0;
       eval_start <= 1'b0;
-      eval_line <= '0;
     end else begin
       pixel_step <= ~advance & active;
       eval_start <= ~advance & (h == h_active);
-      if (~advance && h == h_active) begin
-        eval_line <= (line_after < {1'b0, v_active}) ? line_after[9:0] : 10'd0;
-      end
     end
   end
 
-  // WRITER-TO-READER DISTANCE
-  logic [9:0] display_line;
-  logic [9:0] distance;
-  logic       distance_ok;
+  always_ff @(posedge clk_timer or negedge rst_n) begin
+    if (!rst_n) begin
+      eval_line <= '0;
+    end else if (~advance && h == h_active) begin
+      eval_line <= (line_after < {1'b0, v_active}) ? line_after[9:0] : 10'd0;
+    end
+  end
 
-  assign display_line = (v < v_active) ? v : v - v_total;
-  assign distance = compose_line - display_line;
-  assign distance_ok = (distance == 10'(HALF_WINDOW)) || (distance == 10'(HALF_WINDOW + 1));
+  // TIMER GATE
+  assign timer_enable = frame_mark | (start_timer != '0) | (~advance & (h == h_active));
+
+  // WRITER-TO-READER DISTANCE
+  // A composition is on time HALF_WINDOW lines ahead of the display and early one line more.
+  // Blanking lines count negative from the next frame, so there v is compared with the line
+  // number plus V_TOTAL. Both sides come from registers, which leaves v a single compare. The
+  // sums carry an eleventh bit, so that no distance aliases to 16 or 17 modulo 1024.
+  logic        blanking;
+  logic [10:0] on_time_line;
+  logic [10:0] early_line;
+  logic        on_time;
+  logic        early;
+
+  assign blanking = v >= v_active;
+  assign on_time_line = {1'b0, compose_line} - 11'(HALF_WINDOW);
+  assign early_line = on_time_line - 11'd1;
+  assign on_time = blanking ? ({1'b0, v} == on_time_line + {1'b0, v_total}) : ({1'b0, v} == on_time_line);
+  assign early = blanking ? ({1'b0, v} == early_line + {1'b0, v_total}) : ({1'b0, v} == early_line);
+
+  // FILL MARGIN
+  // An on-time start must come before pixel H_TOTAL - H_ACTIVE/8 - 3 of its display line. The
+  // limit follows the raster registers a cycle late, and h stands at H_TOTAL - 1 in a wait.
+  logic [10:0] fill_limit;
+  logic        distance_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_limit <= '0;
+    end else begin
+      fill_limit <= h_total - {3'b000, h_active[10:3]} - 11'd3;
+    end
+  end
+
+  assign distance_ok = (on_time && h < fill_limit) || early;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -108,6 +108,12 @@ driver = "sg13g2_buf_4"
 name = ["*.g_16ma.u_cell/pad", "*.g_4ma.u_cell/pad"]
 reason = "board loads of 10 pF on the display pins and 5 pF on the status and scan pins, within the output pads' delay tables"
 
+# HAND-OFF
+# The committed pad list must equal the one that the hand-off writes from the layout.
+[[rebuilt]]
+committed = "doc/pads.csv"
+built = "build/handoff/manapouri/pads.csv"
+
 # STRUCTURE
 [[allow]]
 what = "latch"
@@ -168,3 +174,19 @@ reason = "register FIFO storage, read only at entries that the synchronized writ
 scheme = "qualified"
 from = ["u_core.u_vbuf.tag_line", "u_core.u_vbuf.tag_frame_start", "u_core.u_vbuf.tag_length", "u_core.u_sbuf.tag_line", "u_core.u_sbuf.tag_length"]
 reason = "line tags, written with the line and read only after its Gray count has crossed"
+
+# FURTHER RUNS
+# The bench check takes twelve runs from the design description, so later runs of the same bench are listed
+# here, where coverage and mutants run them too.
+[[extra_bench]]
+top = "manapouri_tb"
+files = ["tb/manapouri_tb.sv"]
+plusargs = [
+  "+test=slink_reset_compose",
+  "+test=video_drop",
+  "+test=vlink_reset_compose",
+  "+test=lock_line0_lost",
+  "+test=lock_lost_active",
+  "+test=distance_trip",
+  "+test=distance_inside",
+]

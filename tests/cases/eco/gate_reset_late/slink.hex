@@ -1,0 +1,1 @@
+../../gate_reset_late/slink.hex

@@ -1,0 +1,1 @@
+../../lock_lost_active/vlink.hex

@@ -1,0 +1,1 @@
+../../slink_reset_compose/slink.hex

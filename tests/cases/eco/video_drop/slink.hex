@@ -1,0 +1,1 @@
+../../video_drop/slink.hex
