@@ -581,3 +581,7 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ECO
+# The border-level ECO's patch, synthesis, bench runs and layout stage.
+include eco/eco.mk

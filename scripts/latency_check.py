@@ -11,6 +11,7 @@ parser.add_argument("--liberty", action="append", required=True)
 parser.add_argument("--source", required=True, help="pattern of the issue register's cells")
 parser.add_argument("--port", required=True, help="pattern of the output ports")
 parser.add_argument("--max-cycles", type=int, required=True)
+parser.add_argument("--exact-cycles", type=int, help="register stages that a changed design must keep exactly")
 args = parser.parse_args()
 
 cells = read_liberty(args.liberty)
@@ -60,5 +61,8 @@ stages = len(chain)
 print(f"latency: {stages} register stages, {stages - 1} clock edges after issue (limit {args.max_cycles} cycles)")
 if stages > args.max_cycles:
     print(f"latency: FAIL, {stages} cycles is above {args.max_cycles}")
+    sys.exit(1)
+if args.exact_cycles is not None and stages != args.exact_cycles:
+    print(f"latency: FAIL, {stages} cycles where {args.exact_cycles} must stay")
     sys.exit(1)
 print("latency: pass")
