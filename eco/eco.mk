@@ -69,3 +69,56 @@ check-eco-latency: $(ECO_NETLIST)
 	  $(foreach lib,$(TOOLS_SLOW_LIBS),--liberty $(lib)) \
 	  --source '^u_core\.u_coord\.coord_(u|v)\[' --port 'disp_video\[[0-9]+\]' \
 	  --max-cycles $(LATENCY_MAX_CYCLES) --exact-cycles $(ECO_LATENCY_STAGES) | tee $(ECO_DIR)/checks/latency.txt
+
+# BENCH RUNS
+# The border runs and the ECO expectations of the frozen stimuli must pass on the patched RTL. The frozen RTL
+# must fail every border run first, or the runs do not tell the two designs apart.
+ECO_BORDER_RUNS = $(notdir $(wildcard tests/cases/border_*))
+ECO_FROZEN_RUNS = $(filter-out eco $(ECO_BORDER_RUNS),$(notdir $(wildcard tests/cases/*)))
+ECO_RUNS = $(ECO_BORDER_RUNS) $(addprefix eco/,$(ECO_FROZEN_RUNS))
+# Frozen runs whose outputs the ECO design leaves as they are (the model's report of generate_cases.py --eco).
+ECO_UNCHANGED_RUNS = idle
+
+$(ECO_DIR)/bench/rtl.f: $(ECO_SRC)/applied FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(KIT_MODELS) $(ECO_RTL) $(ECO_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call eco_bench_run,FILE_LIST,CASE,LOG): one run of the bench, ending in its verdict line.
+eco_bench_run = $(call sim_run,$(3),$(1),manapouri_tb,+test=$(2)); grep -h "^BENCH" $(3) | tail -1
+
+.PHONY: eco-bench eco-frozen-runs
+eco-bench: $(ECO_DIR)/bench/rtl.f build/checks/bench.f
+	@mkdir -p $(ECO_DIR)/bench/frozen_rtl
+	@failed=0; \
+	for test in $(ECO_BORDER_RUNS); do \
+	  verdict=$$($(call eco_bench_run,build/checks/bench.f,$$test,$(ECO_DIR)/bench/frozen_rtl/$$test.log) || true); \
+	  if [ "$$verdict" = "BENCH FAIL" ]; then echo "frozen RTL $$test: fails, as it must"; \
+	  else echo "eco-bench: the frozen RTL gave '$$verdict' on $$test"; failed=1; fi; \
+	done; \
+	for test in $(ECO_RUNS); do \
+	  log=$(ECO_DIR)/bench/$$(echo $$test | tr / _).log; \
+	  verdict=$$($(call eco_bench_run,$(ECO_DIR)/bench/rtl.f,$$test,$$log) || true); \
+	  grep -h "^SUMMARY" $$log || true; \
+	  echo "ECO RTL $$test: $${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# The frozen expectations on the patched RTL: the runs the ECO leaves unchanged must pass and every other one
+# must fail, since its pixels or alarms change.
+eco-frozen-runs: $(ECO_DIR)/bench/rtl.f
+	@mkdir -p $(ECO_DIR)/bench/frozen_cases
+	@failed=0; \
+	for test in $(ECO_FROZEN_RUNS); do \
+	  log=$(ECO_DIR)/bench/frozen_cases/$$test.log; \
+	  verdict=$$($(call eco_bench_run,$(ECO_DIR)/bench/rtl.f,$$test,$$log) || true); \
+	  checks=$$(grep -h "^checks failed" $$log | sed 's/checks failed: //'); \
+	  case " $(ECO_UNCHANGED_RUNS) " in \
+	    *" $$test "*) want="BENCH PASS";; \
+	    *) want="BENCH FAIL";; \
+	  esac; \
+	  if [ "$$verdict" = "$$want" ]; then result="as expected"; else result=UNEXPECTED; failed=1; fi; \
+	  echo "$$test: $${verdict:-no verdict} ($$checks), $$result"; \
+	done; \
+	test $$failed -eq 0
