@@ -122,3 +122,82 @@ eco-frozen-runs: $(ECO_DIR)/bench/rtl.f
 	  echo "$$test: $${verdict:-no verdict} ($$checks), $$result"; \
 	done; \
 	test $$failed -eq 0
+
+# LAYOUT
+# The ECO starts from the frozen routed database and writes its own under build/eco/pnr. The patch is worked out
+# from the start's DEF and the patched netlist, and the router then places, routes and fills it.
+ECO_START ?= $(PNR_DIR)/final
+ECO_START_DIR = $(dir $(ECO_START))
+ECO_PNR = $(ECO_DIR)/pnr
+ECO_LIBERTY = $(SLOW_LIB_FILES)
+ECO_LEFS = $(TECH_LEF) $(SC_LEF) $(IO_LEF) $(BONDPAD_LEF) $(MACRO_LEFS)
+comma = ,
+space = $(subst ,, )
+
+# The start is taken as it stands and never rebuilt from here, since it is the frozen database. A stamp of its
+# files reruns the ECO when they change.
+$(ECO_PNR)/start.sha: FORCE
+	@test -f $(ECO_START).odb -a -f $(ECO_START).def || { echo "eco: no start database $(ECO_START).odb and .def"; exit 1; }
+	$(call stamp,$(ECO_START).odb $(ECO_START).def $(ECO_START_DIR)plan.tcl $(ECO_START_DIR)plan.json,$(PNR_VERSION))
+
+$(ECO_PNR)/patch.tcl: $(ECO_PNR)/start.sha $(ECO_NETLIST) flow/eco_patch.py flow/layout_db.py scripts/netlist_graph.py
+	@mkdir -p $(@D)
+	python3 flow/eco_patch.py --start-def $(ECO_START).def --netlist $(ECO_NETLIST) --top $(DESIGN_NAME) \
+	  $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+	  --hold scan_en=0 --ignore-pin SCD --ignore-pin SCE --ignore-instance 'g_scan_out' \
+	  --region fence_above_window=$(subst $(space),$(comma),$(FENCE_UNITS)) \
+	  --region always_on=$(subst $(space),$(comma),$(ALWAYS_ON_UNITS)) \
+	  --tcl $@ --report $(ECO_PNR)/patch.json | tee $(ECO_PNR)/patch.txt
+
+$(ECO_PNR)/final.odb $(ECO_PNR)/final.def $(ECO_PNR)/eco_route.v &: $(ECO_PNR)/patch.tcl flow/eco_route.tcl \
+                                                                 flow/post_place.tcl $(PNR_HOOKS)
+	cp $(ECO_START_DIR)plan.tcl $(ECO_START_DIR)plan.json $(ECO_PNR)/
+	@echo eco_route
+	@start=$$(date +%s); status=0; \
+	PNR_DIR=$(ECO_PNR) ECO_START=$(ECO_START) ECO_START_DIR=$(ECO_START_DIR) ECO_PATCH_TCL=$(ECO_PNR)/patch.tcl \
+	  SDC_FILE=$(SDC_FILE) $(PNR_RUN) flow/eco_route.tcl > $(ECO_PNR)/eco_route.log 2>&1 || status=$$?; \
+	  echo "eco_route $$(( $$(date +%s) - start )) s" >> $(ECO_PNR)/stage_times.txt; \
+	  if [ $$status -ne 0 ]; then tail -20 $(ECO_PNR)/eco_route.log; exit $$status; fi
+
+# The GDS steps of the layout run on the ECO's folder, from its final DEF on. In that call the layout's own rules
+# name the same file, so this one stands aside.
+ifneq ($(PNR_DIR),$(ECO_PNR))
+$(ECO_PNR)/final.gds: $(ECO_PNR)/final.def
+	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) -o $(ECO_PNR)/final.def -o $(ECO_PNR)/plan.tcl $@
+endif
+
+.PHONY: eco-patch eco-layout
+eco-patch: $(ECO_PNR)/patch.tcl
+eco-layout: $(ECO_PNR)/final.gds
+
+# INSTANCE COUNT
+# Every instance added, removed, resized (another master) or reconnected (another net on any pin) counts, between
+# the routed netlists of the start and of the ECO, without filler, decap, I/O filler and tap cells.
+ECO_MAX_PERCENT = 3
+ECO_COUNT_SKIP = sg13g2_fill_* sg13g2_decap_* sg13g2_Filler* *tap*
+ECO_FROZEN_NETLIST ?= $(ECO_PNR)/start.v
+ECO_ROUTED_NETLIST ?= $(ECO_PNR)/eco_route.v
+
+.PHONY: check-eco-count
+check-eco-count: $(ECO_ROUTED_NETLIST)
+	@mkdir -p $(ECO_DIR)/checks
+	python3 scripts/eco_count.py --frozen $(ECO_FROZEN_NETLIST) --eco $(ECO_ROUTED_NETLIST) --top $(DESIGN_NAME) \
+	  $(foreach pattern,$(ECO_COUNT_SKIP),--skip '$(pattern)') --max-percent $(ECO_MAX_PERCENT) \
+	  --list $(ECO_DIR)/checks/changed_instances.txt | tee $(ECO_DIR)/checks/eco_count.txt
+
+# EQUIVALENCE OF THE ECO LAYOUT AND THE PATCHED NETLIST
+# As for the frozen layout, both sides are copies with scan_en held low behind its pad.
+$(ECO_DIR)/synth/equiv-layout.sha: $(ECO_NETLIST) $(ECO_ROUTED_NETLIST) FORCE
+	$(call stamp,$(ECO_RTL) $(ECO_NETLIST) $(ECO_ROUTED_NETLIST) $(EQUIV_SCRIPTS),$(SYNTH_VERSION) $(EQUIV_VERSION))
+
+$(ECO_DIR)/synth/equiv-layout/pass: $(ECO_DIR)/synth/equiv-layout.sha $(ECO_DIR)/synth/equiv-synth/pass
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(call equiv_copy,$(ECO_NETLIST),$(@D)/in/synth.v)
+	$(call equiv_copy,$(ECO_ROUTED_NETLIST),$(@D)/in/routed.v)
+	$(call equiv_job,$(@D)/job.yaml,$(@D)/in/synth.v,$(@D)/in/routed.v)
+	$(call equiv,$(@D),$(@D)/job.yaml)
+	touch $@
+
+.PHONY: eco-equiv-layout
+eco-equiv-layout: $(ECO_DIR)/synth/equiv-layout/pass

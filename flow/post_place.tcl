@@ -43,6 +43,10 @@ proc detailed_route_options {} {
 proc route_checks {} {
 }
 
+proc eco_repair_options {} {
+  return {}
+}
+
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) != ""} {
   source $::env(PNR_HOOKS)
 }
