@@ -421,6 +421,8 @@ def main():
     parser.add_argument("--tap-reach", type=float, default=150.0,
                         help="um from a driver of the layout to its farthest new load without a tap buffer")
     parser.add_argument("--region", action="append", default=[], help="REGION=unit,unit: units placed in it")
+    parser.add_argument("--clock-cluster", type=int, default=8, help="new registers on one new leaf buffer")
+    parser.add_argument("--clock-reach", type=float, default=80.0, help="um from a new leaf buffer to its registers")
     parser.add_argument("--width", type=int, default=8192)
     parser.add_argument("--seed", default="eco")
     parser.add_argument("--solver", default="z3", help="SMT solver that reads SMT-LIB 2 on its input (-in -smt2)")
@@ -991,6 +993,54 @@ def main():
         added.append([gate, "sg13g2_buf_1", {"A": net, "X": tap}, net_location(net)])
     reconnected = [(name, pin, old_net, tapped.get(target, target)) for name, pin, old_net, target in reconnected]
 
+    # CLOCKS
+    # New registers get leaf buffers of their own, each for up to the tree's cluster size of registers
+    # near one another, driven from the net that feeds the nearest leaf buffer of the same clock. The
+    # leaves of the layout then keep their loads, and with them the clock arrival of their registers.
+    clusters = []
+    for record in sorted(anchor_records, key=lambda item: item[3]):
+        name, cell, connections, place = record
+        if "CLK" not in connections:
+            continue
+        extra_loads[connections["CLK"]] -= 1
+        signature = new_value[new.instances[name][1]["CLK"]]
+        for cluster in clusters:
+            x, y = cluster["place"]
+            if cluster["signature"] == signature and cluster["region"] == region_of.get(name) \
+                    and len(cluster["records"]) < args.clock_cluster \
+                    and abs(x - place[0]) + abs(y - place[1]) <= args.clock_reach:
+                cluster["records"].append(record)
+                count = len(cluster["records"])
+                cluster["place"] = ((x * (count - 1) + place[0]) / count, (y * (count - 1) + place[1]) / count)
+                break
+        else:
+            clusters.append({"signature": signature, "region": region_of.get(name), "records": [record],
+                             "place": place, "net": new.instances[name][1]["CLK"]})
+    for cluster in clusters:
+        leaves = [net for net in candidates_of(cluster["net"]) if clock_leaf(net)]
+        if not leaves:
+            sys.exit(f"eco patch: no leaf of the clock tree carries the clock of {cluster['records'][0][0]}")
+        parents = []
+        for leaf in leaves:
+            driver = old.driver[leaf][0]
+            cell, pins = old.instances[driver]
+            feed = [net for pin, net in pins.items() if cells[cell]["pins"].get(pin_base(pin)) == "input"]
+            if len(feed) == 1 and loads_of(feed[0]) < args.max_fanout:
+                x, y = location(driver)
+                distance = abs(x - cluster["place"][0]) + abs(y - cluster["place"][1])
+                parents.append((distance, feed[0], cell))
+        if not parents:
+            sys.exit(f"eco patch: no net feeding a leaf buffer near {cluster['records'][0][0]} has room")
+        _, parent, master = min(parents)
+        counter["gate"] += 1
+        gate = f"eco_clock_{counter['gate']}"
+        leaf = new_net()
+        extra_loads[parent] = extra_loads.get(parent, 0) + 1
+        added.append([gate, master, {"A": parent, "X": leaf}, cluster["place"]])
+        region_of[gate] = cluster["region"]
+        for record in cluster["records"]:
+            record[2]["CLK"] = leaf
+
     # SITES
     # With the filler cells out, the rows are free exactly where they stood. Each new cell takes the free
     # sites nearest its place, in its region or outside every region, so that no two new cells are sent
@@ -1084,8 +1134,9 @@ def main():
                 unloaded.append(driver[0])
 
     # ROUTER SCRIPT
+    # The database keeps the brackets of a flattened name escaped, as the DEF writes them.
     def brace(text):
-        return "{" + text + "}"
+        return "{" + text.replace("[", "\\[").replace("]", "\\]") + "}"
 
     lines = ["set block [ord::get_db_block]", "set db [ord::get_db]", ""]
     lines.append("# NETS")

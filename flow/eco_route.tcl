@@ -142,7 +142,7 @@ foreach name $eco_new_cells {
   if {$inst == "NULL" || ![[$inst getMaster] isSequential]} {
     continue
   }
-  set pin [get_pins [string map {[ \\[ ] \\]} $name]/D]
+  set pin [get_pins [$inst getName]/D]
   if {[get_property $pin slack_max] < $::env(SETUP_SLACK_MARGIN)} {
     foreach cell [lsort -unique [layout_fanin [[$inst findITerm D] getNet] $statuses 64]] {
       if {[$cell isDoNotTouch] && [lsearch -exact $kept_cells $cell] >= 0} {
