@@ -392,6 +392,21 @@ layout, its folder and its power check:
 file it writes. The views go to ``build/handoff/manapouri_eco``. A missing
 layout file or a power check that writes no new report stops the build.
 
+For the border-level ECO the layout is ``build/eco/pnr/final``, written by
+``make eco-layout``, the power check is ``eco-check-power`` and its report
+``build/eco/checks/power/power.txt``. ``make eco-handoff`` builds the ECO
+layout if needed and calls ``make handoff`` with these four settings:
+
+.. code-block:: sh
+
+   make handoff HANDOFF_NAME=manapouri_eco HANDOFF_LAYOUT=build/eco/pnr/final \
+     HANDOFF_POWER_TARGET=eco-check-power \
+     HANDOFF_POWER_REPORT=build/eco/checks/power/power.txt
+
+The ECO keeps the pads, the pins and the die, so its pad list must equal
+``doc/pads.csv`` as the frozen design's does, which the ECO's sign-off
+configuration compares.
+
 Open items
 ----------
 

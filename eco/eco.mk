@@ -149,8 +149,9 @@ $(ECO_PNR)/patch.tcl: $(ECO_PNR)/start.sha $(ECO_NETLIST) flow/eco_patch.py flow
 	  --region always_on=$(subst $(space),$(comma),$(ALWAYS_ON_UNITS)) \
 	  --tcl $@ --report $(ECO_PNR)/patch.json | tee $(ECO_PNR)/patch.txt
 
-$(ECO_PNR)/final.odb $(ECO_PNR)/final.def $(ECO_PNR)/eco_route.v &: $(ECO_PNR)/patch.tcl flow/eco_route.tcl \
-                                                                 flow/post_place.tcl $(PNR_HOOKS)
+ECO_ROUTE_OUTPUTS = $(addprefix $(ECO_PNR)/,final.odb final.def eco_route.v eco_route.spef)
+
+$(ECO_ROUTE_OUTPUTS) &: $(ECO_PNR)/patch.tcl flow/eco_route.tcl flow/post_place.tcl $(PNR_HOOKS)
 	cp $(ECO_START_DIR)plan.tcl $(ECO_START_DIR)plan.json $(ECO_PNR)/
 	@echo eco_route
 	@start=$$(date +%s); status=0; \
@@ -201,3 +202,53 @@ $(ECO_DIR)/synth/equiv-layout/pass: $(ECO_DIR)/synth/equiv-layout.sha $(ECO_DIR)
 
 .PHONY: eco-equiv-layout
 eco-equiv-layout: $(ECO_DIR)/synth/equiv-layout/pass
+
+# POWER
+# The project's power check on the ECO layout's routed netlist and wires, in a folder of its own, from the same
+# full-load case as the frozen layout's check. make handoff takes it as its power target for the ECO's views.
+ECO_CHECKS = $(ECO_DIR)/checks
+ECO_SPEF = $(ECO_PNR)/eco_route.spef
+ECO_IDLE_DUMP = $(subst +vcd=build/checks/power/,+vcd=$(ECO_CHECKS)/power/,$(IDLE_DUMP))
+ECO_FULL_LOAD_DUMP = $(subst +vcd=build/checks/power/,+vcd=$(ECO_CHECKS)/power/,$(FULL_LOAD_DUMP))
+
+$(ECO_CHECKS)/routed.v: $(ECO_ROUTED_NETLIST)
+	@mkdir -p $(@D)
+	python3 tools/strip_netlist.py --top manapouri $(foreach cell,$(EQUIV_PHYSICAL_CELLS),--cell $(cell)) \
+	  $(ECO_ROUTED_NETLIST) $@ > $@.log
+
+$(ECO_CHECKS)/routed.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(KIT_MODELS) $(ECO_CHECKS)/routed.v $(STREAM_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_CHECKS)/power/idle.vcd: $(ECO_CHECKS)/routed.f $(ECO_CHECKS)/routed.v $(STREAM_BENCH) \
+                              $(POWER_CASES)fullload/params.hex
+	@mkdir -p $(@D)
+	$(call sim_gates_run,$(@D)/idle.log,$(ECO_CHECKS)/routed.f,link_stream_tb,$(ECO_IDLE_DUMP))
+	grep "dump ends\|PIXELS" $(@D)/idle.log
+
+$(ECO_CHECKS)/power/fullload.vcd: $(ECO_CHECKS)/routed.f $(ECO_CHECKS)/routed.v $(STREAM_BENCH) \
+                                  $(POWER_CASES)fullload/params.hex
+	@mkdir -p $(@D)
+	$(call sim_gates_run,$(@D)/fullload.log,$(ECO_CHECKS)/routed.f,link_stream_tb,$(ECO_FULL_LOAD_DUMP))
+	grep "dump ends\|dump window\|PIXELS" $(@D)/fullload.log
+
+.PHONY: eco-check-power
+eco-check-power: $(ECO_CHECKS)/power/idle.vcd $(ECO_CHECKS)/power/fullload.vcd
+	POWER_LIBERTY="$(KIT_TYPICAL_LIBS)" POWER_NETLIST=$(ECO_CHECKS)/routed.v POWER_SPEF=$(ECO_SPEF) \
+	  POWER_TOP=manapouri POWER_SDC=$(SDC_FUNC) POWER_SCOPE=link_stream_tb/dut IDLE_VCD=$(ECO_CHECKS)/power/idle.vcd \
+	  FULL_LOAD_VCD=$(ECO_CHECKS)/power/fullload.vcd POWER_LINES=$(POWER_LINES) POWER_LINE_CYCLES=$(POWER_LINE_CYCLES) \
+	  POWER_ROOT_GATES="$(POWER_ROOT_GATES)" POWER_MAX_PERCENT=$(POWER_MAX_PERCENT) $(STA) scripts/power_ratio.tcl \
+	  > $(ECO_CHECKS)/power/power.txt 2>&1 \
+	  || { if grep -q "^by unit" $(ECO_CHECKS)/power/power.txt; then sed -n '/^by unit/,$$p' $(ECO_CHECKS)/power/power.txt; \
+	       else grep -v "^Warning" $(ECO_CHECKS)/power/power.txt | tail -20; fi; exit 1; }
+	sed -n '/^by unit/,$$p' $(ECO_CHECKS)/power/power.txt
+
+# HAND-OFF
+# make eco-handoff writes the ECO design's views as make handoff does the frozen design's.
+ECO_HANDOFF = HANDOFF_NAME=manapouri_eco HANDOFF_LAYOUT=$(ECO_PNR)/final HANDOFF_POWER_TARGET=eco-check-power \
+              HANDOFF_POWER_REPORT=$(ECO_CHECKS)/power/power.txt
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_PNR)/final.gds $(ECO_SPEF)
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
