@@ -1,0 +1,221 @@
+include = "signoff/manapouri.limits.toml"
+design = "designs/manapouri_eco.json"
+
+[vars]
+layout = "build/eco/pnr/final"
+frozen = "build/pnr/final"
+
+[files]
+synth = "build/eco/synth/manapouri.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# FROZEN LAYOUT
+# The ECO starts from the frozen routed database and may not touch its outline, ports or pad pins.
+[frozen]
+start = "$frozen.def"
+keep = ["outline", "ports", "pins", "pin_order"]
+reason = "the border-level ECO adds logic beside the fetch unit to the frozen layout, whose die, core, pad ring and pins stay as they are"
+
+# The ECO may change at most 3% of the 39,360 instances of the frozen routed netlist without filler, decap and
+# tap cells (the layout built from main in run e1). The command counts the cells added, removed and resized but
+# not those reconnected, so this bound is the part it can hold; make check-eco-count counts all four.
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_removed + cells_resized"
+max = 1180
+
+# PLATFORM
+# The kit's lists lack the pads and bond pads of the ring, so the views are named in full.
+[platform]
+lef = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+gds = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds",
+]
+netlist = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl",
+]
+
+# CORNERS
+# Each locked corner adds the pads' Liberty of the same corner.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/manapouri_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/manapouri_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into two chains after global placement"
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["stat_*"]
+output_ns = [0.0, 4.0]
+load_ff = 5000
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 4.0]
+load_ff = 5000
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.5, 1.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [2.0, 8.0]
+
+# The link and display budgets hold in shift as well, where the tester drives the same pins.
+[[timing.port]]
+name = ["vlink_data*", "slink_data*"]
+modes = ["shift"]
+input_ns = [1.0, 8.5]
+
+[[timing.port]]
+name = ["disp_video*", "disp_hsync", "disp_vsync", "disp_de"]
+modes = ["shift"]
+output_ns = [-1.5, 7.8]
+
+# Every input, clocks included, is driven on the board by a gate no stronger than this cell.
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+
+# The output pads drive board loads above their Liberty limits (2.2 pF for 16 mA, 0.6 pF for 4 mA) but inside
+# their tables, which reach 10 pF.
+[[timing.macro_pin]]
+name = ["*.g_16ma.u_cell/pad", "*.g_4ma.u_cell/pad"]
+reason = "board loads of 10 pF on the display pins and 5 pF on the status and scan pins, within the output pads' delay tables"
+
+# HAND-OFF
+# The committed pad list must equal the one that the hand-off writes from the layout.
+[[rebuilt]]
+committed = "doc/pads.csv"
+built = "build/handoff/manapouri_eco/pads.csv"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain; they pass data only while scan_en shifts"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so rst_n reaches every flop directly under the tester's control"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+modes = ["shift"]
+reason = "in shift the tester drives the three clock pads in phase at 25 MHz, and the chains change domain only through lockup latches"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "outside pin, asserted asynchronously and released through one reset synchronizer per clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clk_rst.u_vlink.hold", "u_core.u_clk_rst.u_slink.hold", "u_core.u_clk_rst.u_vlink.u_link_reset.stage2", "u_core.u_clk_rst.u_slink.u_link_reset.stage2"]
+modes = ["func"]
+reason = "link reset handshake, in which the core holds a link in reset and releases its read side only once it has seen the link side in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_vbuf.write_gray", "u_core.u_vbuf.read_gray", "u_core.u_sbuf.write_gray", "u_core.u_sbuf.read_gray", "u_core.u_regq.write_gray", "u_core.u_regq.read_gray"]
+reason = "Gray-coded line counts of the elastic buffers and pointers of the register FIFO, one bit changing a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_vrx.error_toggle", "u_core.u_srx.error_toggle", "u_core.u_vrx.sof_toggle", "u_core.u_srx.sof_toggle", "u_core.u_vbuf.overflow_toggle", "u_core.u_sbuf.overflow_toggle", "u_core.u_regq.overflow_toggle"]
+reason = "event toggles of the link side, each held until the next event, which comes at most once a link word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clk_rst.u_vlink.activity", "u_core.u_clk_rst.u_slink.activity"]
+reason = "link clock activity toggles, sampled by the core's clock-loss counters"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_vrx.sync_state[1]", "u_core.u_srx.sync_state[1]"]
+reason = "receiver sync state, quasi-static, brought to the core for the status pins"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regq.entries"]
+reason = "register FIFO storage, read only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_vbuf.tag_line", "u_core.u_vbuf.tag_frame_start", "u_core.u_vbuf.tag_length", "u_core.u_sbuf.tag_line", "u_core.u_sbuf.tag_length"]
+reason = "line tags, written with the line and read only after its Gray count has crossed"
+
+# FURTHER RUNS
+# The bench check takes twelve runs from the design description: the eight border runs and four ECO
+# expectations of the frozen stimuli. The other ECO expectations are listed here, where coverage and mutants
+# run them too, and the project's ECO bench target runs all of them.
+[[extra_bench]]
+top = "manapouri_tb"
+files = ["build/eco/src/tb/manapouri_tb.sv"]
+plusargs = [
+  "+test=eco/gate_start",
+  "+test=eco/gate_phases",
+  "+test=eco/gate_reset",
+  "+test=eco/gate_reset_late",
+  "+test=eco/idle",
+  "+test=eco/link_absence",
+  "+test=eco/link_errors",
+  "+test=eco/lock_line0_lost",
+  "+test=eco/lock_lost_active",
+  "+test=eco/skew_lag",
+  "+test=eco/skew_lead",
+  "+test=eco/slink_clock_stop",
+  "+test=eco/slink_reset_compose",
+  "+test=eco/slink_restart",
+  "+test=eco/video_drop",
+  "+test=eco/vlink_reset_compose",
+  "+test=eco/vlink_restart",
+  "+test=eco/distance_trip",
+  "+test=eco/distance_inside",
+]
