@@ -1803,10 +1803,14 @@ configuration of its own. The following stays as frozen:
   counted against the frozen routed netlist without fill, decap and tap
   cells, and every instance added, removed, resized or reconnected counts
 
-The kit has no tap cells, and the sign-off run of the layout on the 2,840 um
-outline counted 37,876 standard cells without fill and decap cells (run r15),
-so the budget is about 1,136 instances. The final count is taken on the two
-netlists.
+The count compares the routed netlist of the frozen layout with that of the
+ECO, both as the router writes them from their databases. Filler, decap and
+pad filler cells are left out of both (the kit has no tap cells). An instance
+is added or removed when its name is in one netlist only, resized when its
+cell changes, and reconnected when any of its pins is on another net than
+before. Each changed instance counts once. Pads, bond pads, macros and tie
+cells count like any other instance. On the layout built from main (run e1)
+the frozen netlist holds 39,360 such instances, so 3% allows 1,180.
 
 The change touches seven units and the wiring of ``cmp_core`` between them.
 No stage is added, and the outside flag takes the same eight cycles as its
@@ -1841,12 +1845,38 @@ pixel:
        ``disp_de``
    * - ``u_status``
      - the three new alarm causes
+   * - ``u_coord``
+     - no change to its RTL, but the outside test reads all 12 integer bits
+       of both coordinates. Synthesis left the top 2 bits of ``u`` and the top
+       7 of ``v`` out of the frozen netlist, since the window reads only the
+       bits below them, and the ECO builds these 9 bits again with their
+       accumulator and line-start bits
 
 The crossbar and interpolator sit in the spine, beside the spare cells. The
 short-line and frame-end events need a few tens of cells, and the larger part
 of the change is the four neighbour tests with their 12-bit comparisons, the
-8-bit multiplexers of the four neighbours and the flag's pipeline. The count
-on the two netlists decides whether it fits the budget.
+8-bit multiplexers of the four neighbours and the flag's pipeline.
+
+The spare set was sized for about 83 gates and 17 flops (Spare cells). The
+patched netlist has 53 more registers than the frozen one: 24 for the
+change itself and 29 coordinate bits that the frozen netlist had left out.
+Its comparisons need about 560 new gates where the frozen logic cannot be
+reused, and the routed ECO adds tap, clock leaf and repair buffers on top. On
+run e1 the ECO changes 946 instances (2.40%): 841 added, 29 resized and 76
+reconnected, none removed. 40 of the reconnected cells are spares that now
+carry logic.
+
+The patch is worked out from the synthesized netlist of the patched RTL.
+Registers, macros, pads and clock gates keep their names, every net of the
+new netlist that the frozen layout already carries is taken from it once a
+solver has proved the two equal, and the rest is copied in. A changed
+register input that keeps its old function under a new condition, such as a
+neighbour that takes the level, gets one gate that joins its old net to the
+new one. New registers get clock leaf buffers of their own, so the leaves of
+the frozen tree keep their loads. Cells of the frozen layout stay in place:
+only resized ones may move, by the width they gained. The routed netlist of
+the ECO is proved equal to the patched netlist, and that one to the patched
+RTL.
 
 Content that the source left stale inside the active raster raises the alarm
 but keeps its window value. Bordering it too would need a tag for each of the
@@ -1879,4 +1909,6 @@ the runs were written for. The relock run also raises the frame-end cause in
 its frame without the last line and in the one with line 0 only. idle never
 locks and is unchanged. The model writes the ECO design's expected outputs for
 all 23 frozen stimuli to ``tests/cases/eco/``, and the ECO's sign-off plays
-every one of them as well as the eight border runs.
+every one of them as well as the eight border runs. The patched RTL passes all
+31 and fails the frozen expectations of the 22 runs that change, while the
+frozen RTL fails every border run (run e1).
