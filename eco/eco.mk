@@ -208,8 +208,14 @@ eco-equiv-layout: $(ECO_DIR)/synth/equiv-layout/pass
 # full-load case as the frozen layout's check. make handoff takes it as its power target for the ECO's views.
 ECO_CHECKS = $(ECO_DIR)/checks
 ECO_SPEF = $(ECO_PNR)/eco_route.spef
-ECO_IDLE_DUMP = $(subst +vcd=build/checks/power/,+vcd=$(ECO_CHECKS)/power/,$(IDLE_DUMP))
-ECO_FULL_LOAD_DUMP = $(subst +vcd=build/checks/power/,+vcd=$(ECO_CHECKS)/power/,$(FULL_LOAD_DUMP))
+# The stream bench checks the pixels of the full-load case, so the ECO layout plays it against the ECO design's
+# expected frames, which the model writes beside the frozen case.
+ECO_POWER_RUN = +test=eco/fullload
+ECO_IDLE_DUMP = $(subst +test=fullload,$(ECO_POWER_RUN),$(subst +vcd=build/checks/power/,+vcd=$(ECO_CHECKS)/power/,$(IDLE_DUMP)))
+ECO_FULL_LOAD_DUMP = $(subst +test=fullload,$(ECO_POWER_RUN),$(subst +vcd=build/checks/power/,+vcd=$(ECO_CHECKS)/power/,$(FULL_LOAD_DUMP)))
+
+$(POWER_CASES)eco/fullload/params.hex: $(POWER_CASES)fullload/params.hex $(wildcard model/*.py)
+	python3 model/generate_cases.py --eco --out $(POWER_CASES) fullload | tee $(POWER_CASES)eco_fullload.log
 
 $(ECO_CHECKS)/routed.v: $(ECO_ROUTED_NETLIST)
 	@mkdir -p $(@D)
@@ -222,13 +228,13 @@ $(ECO_CHECKS)/routed.f: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_CHECKS)/power/idle.vcd: $(ECO_CHECKS)/routed.f $(ECO_CHECKS)/routed.v $(STREAM_BENCH) \
-                              $(POWER_CASES)fullload/params.hex
+                              $(POWER_CASES)eco/fullload/params.hex
 	@mkdir -p $(@D)
 	$(call sim_gates_run,$(@D)/idle.log,$(ECO_CHECKS)/routed.f,link_stream_tb,$(ECO_IDLE_DUMP))
 	grep "dump ends\|PIXELS" $(@D)/idle.log
 
 $(ECO_CHECKS)/power/fullload.vcd: $(ECO_CHECKS)/routed.f $(ECO_CHECKS)/routed.v $(STREAM_BENCH) \
-                                  $(POWER_CASES)fullload/params.hex
+                                  $(POWER_CASES)eco/fullload/params.hex
 	@mkdir -p $(@D)
 	$(call sim_gates_run,$(@D)/fullload.log,$(ECO_CHECKS)/routed.f,link_stream_tb,$(ECO_FULL_LOAD_DUMP))
 	grep "dump ends\|dump window\|PIXELS" $(@D)/fullload.log

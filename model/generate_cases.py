@@ -1187,11 +1187,9 @@ def main():
             frozen = scenario.remodel(False)
             folder = out / name
         elif args.eco:
-            if name not in RUNS:
-                print("%s: only the committed frozen runs have ECO expectations" % name)
-                return 1
-            # The streams stay in the frozen run's folder, which the links point to.
-            frozen = RUNS[name]()
+            # The streams stay in the frozen run's folder, which the links point to. A build run's
+            # frozen folder must be written first into the same output folder.
+            frozen = dict(RUNS, **BUILD_RUNS)[name]()
             scenario = frozen.remodel(True)
             scenario.purpose += " (ECO model)"
             folder = out / "eco" / name
