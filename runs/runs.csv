@@ -20,3 +20,4 @@ r14,frozen netlist,whole sign-off,0.656,0.000,,3.757,0.024,,0 markers (0 router 
 w1,frozen netlist,routed netlist power (typical),,,,,,,,,,,,,,,w1_power_definitions.rst,full load and idle defined in the plan; idle after video 6.723 mW against full load 23.537 mW (28.6%)
 g1,gated netlist,detailed route (project checks),0.841,0.000,,3.909,0.037,,0 router markers,,50.4,0.841,1.274,0.999,,,g1_clock_gating.rst,link frame gates and core clock branches with root gates at the pad; idle 3.387 mW against 19.876 mW (17.0%)
 r15,frozen netlist,partial sign-off,0.881,0.000,,3.520,0.028,,0 markers (0 router markers),619832,53.0,0.990,1.210,1.237,30.6,25.1,r15_outline.rst,2840 um die with one I/O supply pad each moved from the west and north edges to the east; 124 spare gates beside the fetch unit; routing stages at four threads
+e1,ECO netlist (border level),partial sign-off,-0.331,-0.651,,3.285,0.032,,not run,645854,,1.015,1.212,1.096,,,e1_border_eco.rst,border-level ECO on the routed layout of main: 946 of 39360 instances changed (2.40%); sign-off setup misses on the outside test; project flat timing setup +0.070 ns
