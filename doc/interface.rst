@@ -656,3 +656,193 @@ Requests that meet
    * - both links reset in one cycle
      - the two resets are independent; each link starts again at its next
        SOFi3
+
+ECO design: border level
+------------------------
+
+This section applies to the ECO design only, the late change that follows the
+frozen design. The frozen design behaves as the sections above say, and a
+record to ``0x60`` has no effect on it. In the ECO design every section above
+still holds, except that this section replaces the paragraph on range checks
+under Bilinear fetch and adds three causes to the Alarm list.
+
+In the ECO design a neighbour that lies outside the source picture, or on a
+line that the window does not hold, reads a programmed border level in place
+of its window cell. A frame that shows a pixel with such a neighbour of weight
+above zero raises the alarm. The alarm also covers a source that leaves part
+of the picture unwritten, which the border does not.
+
+Border level register
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - ``0x60``
+     - ``BORDER_LEVEL``
+     - ``[7:0]``
+     - 0
+     - value of every outside neighbour, in the units of a window pixel
+       (0 to 255)
+   * - ``0x61`` to ``0x7F``
+     - reserved
+     -
+     -
+     - kept free for later changes
+
+``BORDER_LEVEL`` is written through records and replayed at the update point
+like every other register, and only the low 8 bits of the record data are
+kept. In lock a new level is loaded at the start of display line ``V_ACTIVE``
+(768 at the reset raster) and is used from the next frame on, so a level and a
+map written in the same record frame take effect in the same frame.
+
+The same holds when lock is regained. The display starts line 0 in lock at
+``S`` (Frame lock), so the start of that line is no update point. A list
+sealed after the display began its last repeat of line ``V_TOTAL`` - 1 is
+therefore replayed at line ``V_ACTIVE`` of the first locked frame, as for
+every register, unless an SOFi3 arrives before that line and empties it with
+an alarm event (Ancillary data and register records).
+
+The level enters the fetch as the value of a neighbour, ahead of the intensity
+curve. We chose this place for two reasons. A pixel with only some of its
+neighbours outside is then interpolated between picture and border like any
+other pixel, so the edge of the picture is as smooth as its content. The
+curve, which sets the display's intensity, also dims the border together with
+the picture. A pixel whose four neighbours are all outside has ``sample`` =
+4 x ``BORDER_LEVEL`` and leaves the curve as any other sample of that value.
+
+Source picture and held lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The source picture is the active raster: columns 0 to ``H_ACTIVE`` - 1 of
+video lines 0 to ``V_ACTIVE`` - 1, and the maps are meant to read inside it.
+Columns and lines beyond the picture are outside, whatever the video link
+sends there. A source that is wider or taller than the raster is thus cut at
+``H_ACTIVE`` and ``V_ACTIVE``, and a map that reads its further columns or
+lines gets the border level and raises the alarm.
+
+The neighbours are those of Bilinear fetch, on lines ``vi`` and ``vi + 1``
+and columns ``ui`` and ``ui + 1``. ``ui = u >>> 12`` and ``vi = v >>> 12``
+are the signed integer parts (-2048 to 2047) of the 24-bit coordinates, taken
+before any modulo. While display line ``y`` (0 to ``V_ACTIVE`` - 1) is shown,
+a source line ``L`` is held and a source column ``C`` is inside when::
+
+    first = max(0, y - 14)
+    last  = min(V_ACTIVE - 1, y + 15)
+    held   : first <= L <= last
+    inside : 0 <= C <= H_ACTIVE - 1
+
+A neighbour is outside when its line is not held or its column is not inside.
+Lines ``y`` - 14 to ``y`` + 15 are those that the window holds while line
+``y`` is shown. The window slots of lines before 0 or after ``V_ACTIVE`` - 1
+hold lines of the previous frame, or lines 32 back in the current one, and
+columns from ``H_ACTIVE`` on hold whatever the video lines wrote there.
+
+The test applies to the coordinate as the engine gives it, that is modulo
+4096 pixels. A map whose value leaves the range from -2048 to +2048 pixels
+wraps (Coordinates) and can land inside with neither border nor alarm, so
+every map must keep ``u`` and ``v`` within that range.
+
+Border samples
+~~~~~~~~~~~~~~
+
+Each outside neighbour takes ``BORDER_LEVEL`` in place of its window cell, and
+the sample is then formed exactly as in Bilinear fetch::
+
+    q00 = BORDER_LEVEL if (vi, ui) is outside, else p00
+    q01 = BORDER_LEVEL if (vi, ui + 1) is outside, else p01
+    q10 = BORDER_LEVEL if (vi + 1, ui) is outside, else p10
+    q11 = BORDER_LEVEL if (vi + 1, ui + 1) is outside, else p11
+
+    h0     = q00 * (16 - fu) + q01 * fu
+    h1     = q10 * (16 - fu) + q11 * fu
+    s      = h0 * (16 - fv) + h1 * fv
+    sample = (s + 32) >> 6
+
+Neighbours that are not outside are read from the window as before, at line
+modulo ``WINDOW_LINES`` and column modulo 1024.
+
+A pixel is outside when a neighbour with a weight above zero is outside. The
+weights are ``(16 - fu) * (16 - fv)`` for ``p00``, ``fu * (16 - fv)`` for
+``p01``, ``(16 - fu) * fv`` for ``p10`` and ``fu * fv`` for ``p11``, and only
+the first is never zero. A pixel is therefore outside exactly when one of
+these holds:
+
+* ``vi`` is not held, or ``ui`` is not inside
+* ``fu`` is not 0 and ``ui + 1`` is above ``H_ACTIVE`` - 1
+* ``fv`` is not 0 and ``vi + 1`` is not held
+
+A neighbour with zero weight changes neither the sample nor the alarm. The
+identity map thus has no outside pixel, although its last column names column
+``H_ACTIVE`` and its last line names line ``V_ACTIVE``, both with weight 0.
+For example, at ``H_ACTIVE`` = 64 a coordinate with ``ui`` = 63 and
+``fu`` = 4 on a held line gives ``h0 = p00 * 12 + BORDER_LEVEL * 4``.
+
+Stale content
+~~~~~~~~~~~~~
+
+The test looks at line numbers and the raster, not at what the window holds.
+A cell on a held line and inside the active width is read from the window even
+where the current frame did not write it, and it is never bordered. The alarm
+covers these cases instead:
+
+* A video line with fewer than ``H_ACTIVE`` pixels leaves the columns from
+  4 x (video words) to ``H_ACTIVE`` - 1 with what they held. The short-line
+  cause below raises the alarm.
+* A frame that ends before line ``V_ACTIVE`` - 1, or a locked frame for which
+  no video frame arrives, leaves the later lines of an earlier frame in the
+  window. The frame-end cause below raises the alarm.
+* Of the lines missing inside a frame, the two before the next received line
+  are written as 0 (Blank fills), and any further ones keep the lines 32
+  back. The frame already raises the event of a video line written as 0.
+
+A video line that starts too late to be written before it is read raises the
+writer-to-reader distance event, as in the frozen design (Writer-to-reader
+distance). Only a late line 15 can pass that check, with its fill margin short
+by up to 128 pixels (Manapouri-CMP plan, Window lead and margins).
+
+Alarm causes
+~~~~~~~~~~~~
+
+The ECO design adds three causes to the Alarm list, any one of which sets
+``stat_alarm``:
+
+* a pixel shown with a coordinate that is outside;
+* a short line, which is a video line numbered below ``V_ACTIVE`` and
+  composed with fewer than ``H_ACTIVE`` pixels;
+* a frame end, when in lock no composition of a video line numbered
+  ``V_ACTIVE`` - 1 or above has started between the frame start and the start
+  of display line ``V_ACTIVE``. The test is made before the replay at that
+  line.
+
+The outside flag is formed only for a coordinate issued with the display
+enable and lock high, that is for a pixel of an active line of a locked frame.
+Coordinates in blanking are never flagged, whatever lines or columns the map
+names there. The flag travels with its pixel to the output registers and is an
+alarm event in the cycle in which the pixel leaves them with ``disp_de`` high.
+It thus belongs to the display frame that shows the pixel, so the first pixels
+of line 0 count in their own frame and never in the one before. One outside
+pixel is enough.
+
+The other two causes belong to the frame in which they occur, as the frozen
+events do. Video lines 0 to 15 are composed before the display frame that
+shows them starts, so a short line among them counts in the frame before. As
+with every other event, ``stat_alarm`` is loaded at the start of the next
+frame and holds the event through that frame. A frame without an event adds nothing, so ``stat_alarm``
+falls at the following frame start unless another cause holds it. Note that a
+map that reads outside in every frame keeps ``stat_alarm`` high and hides the
+other causes.
+
+Latency
+~~~~~~~
+
+A coordinate is still issued 8 core cycles before its pixel leaves the output
+registers. The outside test needs only the coordinate, the display line and
+the active sizes, so it is formed while the window is read, and the level is
+selected in place of the window data before the interpolation. The outside
+flag then moves with the pixel through the remaining stages.

@@ -1824,3 +1824,128 @@ carried 28. Each of them gave one I/O supply pad to the east edge (see Pads),
 and the outline is fixed at 2,840 x 2,840 um with a core of
 2139.36 x 2135.70 um. On the layout of run r15 the cells and macros fill
 52.3% of it after placement and 53.0% after routing.
+
+ECO: border level
+-----------------
+
+The border level of the ECO design (Manapouri-CMP interface, ECO design:
+border level) is added to the frozen layout as an ECO, with a sign-off
+configuration of its own. The following stays as frozen:
+
+* the outline of 2,840 x 2,840 um with its core, the 96 pads and their
+  places, and the 12 macros with their places and orientations
+* the coordinate-to-pad latency of exactly 8 core cycles (9 register stages
+  counting the issue register), so the raster outputs keep their delay
+* the netlist, of which at most 3% of the instances may change. They are
+  counted against the frozen routed netlist without fill, decap and tap
+  cells, and every instance added, removed, resized or reconnected counts
+
+The count compares the routed netlist of the frozen layout with that of the
+ECO, both as the router writes them from their databases. Filler, decap and
+pad filler cells are left out of both (the kit has no tap cells). An instance
+is added or removed when its name is in one netlist only, resized when its
+cell changes, and reconnected when any of its pins is on another net than
+before. Each changed instance counts once. Pads, bond pads, macros and tie
+cells count like any other instance. On the layout built from main (run e1)
+the frozen netlist holds 39,360 such instances, so 3% allows 1,180.
+
+The change touches seven units and the wiring of ``cmp_core`` between them.
+No stage is added, and the outside flag takes the same eight cycles as its
+pixel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``u_regs``
+     - ``BORDER_LEVEL``, 8 bits in the group of the raster and level
+       registers, replayed at display line 768 like the others (Register
+       updates)
+   * - ``u_timing``
+     - display line, display enable and lock to the fetch with each
+       coordinate, and the frame-end check at the start of line ``V_ACTIVE``, one flop and a
+       comparison of the composed line number
+   * - ``u_comp``
+     - short-line event, a comparison of the line's word count with
+       ``H_ACTIVE``
+   * - ``u_fetch``
+     - the display line, both active sizes and the level as new inputs, the
+       outside test of each neighbour beside the address and read stages
+       (cycles 0 to 2 of the Latency table), the level in place of the
+       outside neighbours in the crossbar stage (cycle 3), and the pixel's
+       flag carried through cycles 4 and 5
+   * - ``u_curve``
+     - the flag carried through cycles 6 and 7
+   * - ``u_out``
+     - the flag in the output register stage (cycle 8), counted only with
+       ``disp_de``
+   * - ``u_status``
+     - the three new alarm causes
+   * - ``u_coord``
+     - no change to its RTL, but the outside test reads all 12 integer bits
+       of both coordinates. Synthesis left the top 2 bits of ``u`` and the top
+       7 of ``v`` out of the frozen netlist, since the window reads only the
+       bits below them, and the ECO builds these 9 bits again with their
+       accumulator and line-start bits
+
+The crossbar and interpolator sit in the spine, beside the spare cells. The
+short-line and frame-end events need a few tens of cells, and the larger part
+of the change is the four neighbour tests with their 12-bit comparisons, the
+8-bit multiplexers of the four neighbours and the flag's pipeline.
+
+The spare set was sized for about 83 gates and 17 flops (Spare cells). The
+patched netlist has 53 more registers than the frozen one: 24 for the
+change itself and 29 coordinate bits that the frozen netlist had left out.
+Its comparisons need about 560 new gates where the frozen logic cannot be
+reused, and the routed ECO adds tap, clock leaf and repair buffers on top. On
+run e1 the ECO changes 946 instances (2.40%): 841 added, 29 resized and 76
+reconnected, none removed. 40 of the reconnected cells are spares that now
+carry logic.
+
+The patch is worked out from the synthesized netlist of the patched RTL.
+Registers, macros, pads and clock gates keep their names, every net of the
+new netlist that the frozen layout already carries is taken from it once a
+solver has proved the two equal, and the rest is copied in. A changed
+register input that keeps its old function under a new condition, such as a
+neighbour that takes the level, gets one gate that joins its old net to the
+new one. New registers get clock leaf buffers of their own, so the leaves of
+the frozen tree keep their loads. Cells of the frozen layout stay in place:
+only resized ones may move, by the width they gained. The routed netlist of
+the ECO is proved equal to the patched netlist, and that one to the patched
+RTL.
+
+Content that the source left stale inside the active raster raises the alarm
+but keeps its window value. Bordering it too would need a tag for each of the
+32 window slots with its line number and length, about 18 bits, and two
+32-way multiplexers to read the tags of both neighbour lines. That is some 576
+flops and 1,100 multiplexer cells, more than the whole budget.
+
+Frozen runs under the ECO design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every frozen run except idle changes under the ECO design, because the maps of
+all of them read lines before line 0 or after the last line of the frame:
+
+* reset, vlink_restart, slink_restart, slink_clock_stop, link_absence,
+  link_errors, relock, the four runs of the frame gates, slink_reset_compose,
+  video_drop, vlink_reset_compose, lock_line0_lost and lock_lost_active read
+  from 2 lines above to 2.5 lines below the display line, so the first two
+  lines read lines before 0 and the last three read lines after the last
+* distance_trip and distance_inside use the same map on their 512 x 32
+  raster
+* skew_lead, skew_lag and workload read from 14 lines above to 14.9 lines
+  below, past both ends of the frame
+* registers reads line 32 with its cubic term in ``v`` and its later ``v``
+  offset, and column 64 with its later ``u`` offset
+
+Those pixels take the border level where the frozen design shows lines of the
+previous frame or lines 32 back, and the alarm is high in every frame whose
+alarm the model decides (178 of the 195 frames), which hides the causes that
+the runs were written for. The relock run also raises the frame-end cause in
+its frame without the last line and in the one with line 0 only. idle never
+locks and is unchanged. The model writes the ECO design's expected outputs for
+all 23 frozen stimuli to ``tests/cases/eco/``, and the ECO's sign-off plays
+every one of them as well as the eight border runs. The patched RTL passes all
+31 and fails the frozen expectations of the 22 runs that change, while the
+frozen RTL fails every border run (run e1).

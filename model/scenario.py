@@ -1,4 +1,6 @@
+import copy
 import math
+import pathlib
 import random
 
 import numpy as np
@@ -79,8 +81,10 @@ def pixels_fixed(value):
 class Scenario:
     def __init__(self, name, purpose, raster, static_records, seed,
                  slink_offset_ps=7310, symbology_lead_lines=0.0, symbology_bit_offset=0,
-                 video_bit_offset=0, video_disparity=-1):
+                 video_bit_offset=0, video_disparity=-1, video_width=None, eco=False):
         self.name = name
+        self.eco = eco
+        self.video_width = video_width or raster["h_active"]
         self.purpose = purpose
         self.raster = raster
         self.static_records = static_records
@@ -103,9 +107,9 @@ class Scenario:
         return 2 * self.raster["h_total"] * core.CORE_PERIOD_NS
 
     # CONTENT
-    def video_line(self, frame, line):
+    def video_line(self, frame, line, length=None):
         rng = random.Random("%s video %d %d" % (self.seed, frame, line))
-        return bytes(rng.randrange(256) for _ in range(self.raster["h_active"]))
+        return bytes(rng.randrange(256) for _ in range(length or self.video_width))
 
     def coverage_line(self, frame, line, length=None):
         rng = random.Random("%s coverage %d %d" % (self.seed, frame, line))
@@ -152,7 +156,7 @@ class Scenario:
             after_ns = 2 * RESET_LINE_NS
         wait = after_ns + (self.raster["v_total"] - 2) * self.line_ns
         target = wait + 3 * self.line_ns
-        line_frame_ns = (18 + self.raster["h_active"] // 2) * LINK_PERIOD_NS
+        line_frame_ns = (18 + self.video_width // 2) * LINK_PERIOD_NS
         start = target - 16.75 * self.line_ns - line_frame_ns \
             - LINES_BEFORE_ACTIVE * self.line_ns
         return start / LINK_PERIOD_NS
@@ -162,7 +166,7 @@ class Scenario:
               symbology_lines=None, video_ancillary=0, symbology_second_header=None,
               symbology_header=True, header_adjacent=False, adjacent_lines=None,
               video_lead_in=None, symbology_lead_in=None, video_line_stop=None,
-              symbology_line_stop=None, video_delays=None):
+              symbology_line_stop=None, video_delays=None, video_lengths=None):
         """Lay out one frame period on both links starting at self.next_start
         (video entries) moved by shift entries. Returns the video frame index or None.
         video_ancillary words of ancillary data lengthen the video container header,
@@ -181,7 +185,8 @@ class Scenario:
         periods) stops the link clock for that many periods in the middle of
         that line frame ("inside"), two payload words before its end ("late") or in
         the Idle gap after it ("gap").
-        video_delays sends the video lines it names that many line times late."""
+        video_delays sends the video lines it names that many line times late,
+        and video_lengths gives the pixels of some video lines by line number."""
         start = self.next_start + shift
         self.next_start += self.frame_entries
         start_ns = start * LINK_PERIOD_NS
@@ -210,7 +215,8 @@ class Scenario:
                 line_ns = start_ns + (LINES_BEFORE_ACTIVE + line) * self.line_ns
                 line_ns += (video_delays or {}).get(line, 0.0) * self.line_ns
                 self._line_start(stream, self.to_entry(line_ns, "video"), follow)
-                payload = self.words_of(self.video_line(index, line))
+                length = (video_lengths or {}).get(line)
+                payload = self.words_of(self.video_line(index, line, length))
                 end = self._line(stream, line, payload, video_faults.get(line), video_line_stop)
                 if line == 0:
                     eof_line0 = end
@@ -299,9 +305,18 @@ class Scenario:
         slink = self.symbology.finish()
         self.vlink, self.slink = vlink, slink
         self.run = ChipRun(vlink, slink, self.slink_offset_ps, end_ns, self.raster["h_total"],
-                           self.reset).simulate()
+                           self.reset, eco=self.eco).simulate()
         self._expectations()
         return self
+
+    def remodel(self, eco):
+        """The same streams through the frozen (eco False) or the ECO model."""
+        other = copy.copy(self)
+        other.eco = eco
+        other.run = ChipRun(self.vlink, self.slink, self.slink_offset_ps, self.end_ns,
+                            self.raster["h_total"], self.reset, eco=eco).simulate()
+        other._expectations()
+        return other
 
     def _expectations(self):
         h_active = self.raster["h_active"]
@@ -312,12 +327,18 @@ class Scenario:
         unsure_alarm = set()
         self.images = []
         self.alarms = []
+        self.surveys = []
+        self.levels = []
+        self.frame_starts = []
         for frame_index, video_frame in enumerate(self.video_frames):
             t_f = video_frame["eof"] * LINK_PERIOD_NS
             low = t_f + 16 * line_ns
             high = t_f + 18.5 * line_ns
             image = None
             alarm_values = set()
+            surveys = set()
+            levels = set()
+            starts = []
             compare = video_frame["compare"]
             margin = self.run.models[0].margin
             if any(low - 2 * margin <= time <= high + 2 * margin for time in ambiguous):
@@ -336,6 +357,13 @@ class Scenario:
                     continue
                 frame = inside[0]
                 alarm_values.add(frame["alarm"])
+                starts.append(frame["start"])
+                if self.eco:
+                    for regs in model.registers_during(frame["start"] - margin,
+                                                       frame["start"] + margin):
+                        counts, _ = self.run.survey(regs)
+                        surveys.add(tuple(sorted(counts.items())))
+                        levels.add(regs[core.BORDER_LEVEL])
                 if not compare:
                     continue
                 rendered = self.run.render(model, frame)
@@ -349,6 +377,9 @@ class Scenario:
             else:
                 self.images.append(None)
             self.alarms.append(alarm_values.pop() if len(alarm_values) == 1 else 2)
+            self.surveys.append(dict(surveys.pop()) if len(surveys) == 1 else None)
+            self.levels.append(levels.pop() if len(levels) == 1 else None)
+            self.frame_starts.append(starts[0] if starts else None)
         for frame_index in unsure_alarm:
             if frame_index < len(self.alarms):
                 self.alarms[frame_index] = 2
@@ -362,9 +393,12 @@ class Scenario:
         ssync = {model.symbology_events.final_sync for model in self.run.models}
         return locked, vsync, ssync
 
-    def write(self, folder):
+    def write(self, folder, stimulus=None):
+        """Write the case files. With stimulus, a folder relative to this one, the link
+        streams are links to the files there."""
         folder.mkdir(parents=True, exist_ok=True)
-        header = "// generated by model/generate_cases.py from model/ (do not edit)\n"
+        command = "model/generate_cases.py --eco" if self.eco else "model/generate_cases.py"
+        header = "// generated by %s from model/ (do not edit)\n" % command
         header += "// %s\n" % self.purpose
         locked, vsync, ssync = self.final_states()
         if len(vsync) != 1 or len(ssync) != 1:
@@ -382,8 +416,14 @@ class Scenario:
                   self.slink_offset_ps, int(math.ceil(self.end_ns / core.CORE_PERIOD_NS)),
                   flags, int(vsync.pop()), int(ssync.pop())]
         write_lines(folder / "params.hex", header, ["%08x" % value for value in params])
-        write_lines(folder / "vlink.hex", header, ["%06x" % value for value in self.vlink])
-        write_lines(folder / "slink.hex", header, ["%06x" % value for value in self.slink])
+        for link, entries in (("vlink.hex", self.vlink), ("slink.hex", self.slink)):
+            path = folder / link
+            if path.is_symlink() or path.exists():
+                path.unlink()
+            if stimulus is None:
+                write_lines(path, header, ["%06x" % value for value in entries])
+            else:
+                path.symlink_to(pathlib.PurePosixPath(stimulus) / link)
         rows = []
         for frame, image, alarm in zip(self.video_frames, self.images, self.alarms):
             rows.append("%08x" % frame["eof"])

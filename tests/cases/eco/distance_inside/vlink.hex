@@ -1,0 +1,1 @@
+../../distance_inside/vlink.hex
