@@ -28,6 +28,7 @@ PLANE_LEVEL = 0x01
 H_ACTIVE, H_SYNC_START, H_SYNC_END, H_TOTAL = 0x08, 0x09, 0x0A, 0x0B
 V_ACTIVE, V_SYNC_START, V_SYNC_END, V_TOTAL = 0x0C, 0x0D, 0x0E, 0x0F
 COEF_U, COEF_V, CURVE = 0x20, 0x30, 0x40
+BORDER_LEVEL = 0x60  # ECO design only
 
 REGISTER_MASKS = {PLANE_LEVEL: 0xFFFF}
 for _address in range(H_ACTIVE, H_TOTAL + 1):
@@ -38,9 +39,10 @@ for _address in range(32):
     REGISTER_MASKS[COEF_U + _address] = 0xFFFFFF
 for _address in range(17):
     REGISTER_MASKS[CURVE + _address] = 0x3FF
+ECO_REGISTER_MASKS = {**REGISTER_MASKS, BORDER_LEVEL: 0xFF}
 
 
-def reset_registers():
+def reset_registers(eco=False):
     regs = {PLANE_LEVEL: 0x80FF, H_ACTIVE: 1024, H_SYNC_START: 1072, H_SYNC_END: 1136,
             H_TOTAL: 1200, V_ACTIVE: 768, V_SYNC_START: 771, V_SYNC_END: 777, V_TOTAL: 800}
     for index in range(16):
@@ -50,6 +52,8 @@ def reset_registers():
     regs[COEF_V + 1] = 0x400000
     for k in range(17):
         regs[CURVE + k] = min(64 * k, 1023)
+    if eco:
+        regs[BORDER_LEVEL] = 0
     return regs
 
 
@@ -92,7 +96,9 @@ class CoreModel:
     """Turns timed link events into window writes, displayed frames and alarm events."""
 
     def __init__(self, video, symbology, symbology_offset_ns, timing, end_ns,
-                 chip_resets=(), clock_losses=()):
+                 chip_resets=(), clock_losses=(), eco=False):
+        self.eco = eco
+        self.masks = ECO_REGISTER_MASKS if eco else REGISTER_MASKS
         self.video = video
         self.symbology = symbology
         self.symbology_offset_ns = symbology_offset_ns
@@ -109,8 +115,11 @@ class CoreModel:
         self.absence = {"video": [], "symbology": []}
         self.restarts = []
         self.register_history = []
+        self.seals = []
         self.notes = []
         self.ambiguous = []
+        self.lock_pending = []
+        self.line_starts = []
         self.distance_starts = []
         self.lock_losses = []
 
@@ -162,7 +171,7 @@ class CoreModel:
 
     # STATE
     def _reset_core(self, time):
-        self.regs = reset_registers()
+        self.regs = reset_registers(self.eco)
         self.register_history.append((time, dict(self.regs)))
         self.pending_sealed = None
         self.video_queue = []
@@ -177,6 +186,7 @@ class CoreModel:
         self.absent_since = {"video": time, "symbology": time}
         self.last_sofi3 = {"video": None, "symbology": None}
         self.locked = False
+        self.tail_composed = None
         self.display_token = 0
         self.mode = "run"
         self.mode_since = time
@@ -315,6 +325,7 @@ class CoreModel:
         if header["overflow"] is not None:
             return
         self.pending_sealed = list(header["records"])
+        self.seals.append((time, self.pending_sealed))
 
     def _on_overflow(self, time):
         self.alarm(time, "33rd record")
@@ -334,8 +345,8 @@ class CoreModel:
                 if data & 2:
                     self.restarts.append(("symbology", time))
                     self._on_link_reset(time, "symbology")
-            elif address in REGISTER_MASKS:
-                self.regs[address] = data & REGISTER_MASKS[address]
+            elif address in self.masks:
+                self.regs[address] = data & self.masks[address]
         self.register_history.append((time, dict(self.regs)))
 
     def registers_during(self, start, end):
@@ -382,6 +393,8 @@ class CoreModel:
             count = min(len(paired), len(coverage))
             coverage[:count] = paired[:count]
         end = current + self.cycles(line.words + COMPOSE_OVERHEAD_CYCLES)
+        if self.eco:
+            self._source_extent(current, number, line.words)
         levels = {regs[PLANE_LEVEL] for regs in
                   self.registers_during(current - self.margin, end + self.margin)}
         values = None
@@ -432,6 +445,13 @@ class CoreModel:
             break
         return None, None
 
+    def _source_extent(self, time, number, words):
+        """Events of a video line that leaves part of the active raster unwritten."""
+        if number < self.regs[V_ACTIVE] and 4 * words < self.regs[H_ACTIVE]:
+            self.alarm(time, "video line shorter than H_ACTIVE")
+        if number >= self.regs[V_ACTIVE] - 1:
+            self.tail_composed = time
+
     def _distance_check(self, time, number):
         total = self.regs[V_TOTAL]
         # The pixel counter stands at the last pixel during a wait.
@@ -467,9 +487,12 @@ class CoreModel:
 
     # DISPLAY
     def _start_line(self, v, time, waiting=False):
+        self.line_starts.append(time)
         self.display_token += 1
         self.v = v
         self.line_start = time
+        if self.eco and self.locked and v == self.regs[V_ACTIVE] and not waiting:
+            self._frame_complete(time)
         if not self.locked or v == self.regs[V_ACTIVE]:
             self._update_point(time)
         self.line_end = time + self.line_ns
@@ -479,6 +502,12 @@ class CoreModel:
         if v == 0 and not waiting:
             self._frame_start(time)
         self.post(self.line_end, "line_end", self.display_token)
+
+    def _frame_complete(self, time):
+        """In lock, the last active line must have started composing in this frame."""
+        start = self.frame_record["start"] if self.frame_record else None
+        if start is None or self.tail_composed is None or self.tail_composed < start:
+            self.alarm(time, "frame ended before line V_ACTIVE - 1")
 
     def _frame_start(self, time):
         record = {"start": time, "locked": self.locked, "lock_lost": None}
@@ -531,6 +560,8 @@ class CoreModel:
                 self._lose_lock(time, "start time outside the trim window")
         elif self.mode == "wait" and self.present["video"]:
             self.locked = True
+            if self.pending_sealed is not None:
+                self.lock_pending.append((time, self.pending_sealed))
             self._start_line(0, time)
 
     def _lose_lock(self, time, reason):

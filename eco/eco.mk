@@ -1,0 +1,260 @@
+# ECO: BORDER LEVEL
+# The frozen RTL, bench and layout scripts stay as they are. The ECO design is the frozen RTL and bench with
+# the patch applied, in a copy under build/eco, and its layout starts from the frozen routed database.
+ECO_PATCH = eco/border_level.patch
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_BENCH = $(ECO_SRC)/$(BENCH)
+ECO_NETLIST = $(ECO_DIR)/synth/manapouri.v
+
+# PATCHED COPY
+# The patch must apply exactly: a rejected hunk, fuzz or a moved hunk stops the target, since it means the frozen
+# files are no longer those the patch was made against.
+$(ECO_SRC)/applied: $(ECO_PATCH) $(RTL) $(wildcard tb/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --fuzz=0 --forward --no-backup-if-mismatch --reject-file=- < $(ECO_PATCH) \
+	  > $(ECO_SRC)/patch.log 2>&1 || { cat $(ECO_SRC)/patch.log; echo "eco-rtl: $(ECO_PATCH) does not apply"; exit 1; }
+	@if grep -q "offset\|fuzz\|FAILED" $(ECO_SRC)/patch.log; then \
+	  cat $(ECO_SRC)/patch.log; echo "eco-rtl: $(ECO_PATCH) does not apply cleanly"; exit 1; fi
+	@cat $(ECO_SRC)/patch.log
+	touch $@
+
+$(ECO_RTL) $(ECO_BENCH): $(ECO_SRC)/applied
+	@test -f $@
+
+.PHONY: eco-rtl
+eco-rtl: $(ECO_SRC)/applied
+
+# SYNTHESIS
+# The same script and settings as the frozen design, on the patched copy.
+$(ECO_DIR)/synth/inputs.sha: $(ECO_SRC)/applied FORCE
+	$(call stamp,$(ECO_RTL) $(SDC_FUNC) $(SDC_PORTS) tools/synth.tcl tools/tools.mk tools/cell_summary.py,$(SYNTH_VERSION))
+
+$(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha
+	rm -rf $(ECO_DIR)/synth/hints
+	$(call synthesize,$(ECO_DIR)/synth,$(SDC_FUNC),$(ECO_RTL))
+	python3 tools/cell_summary.py $(ECO_DIR)/synth/cell_usage.txt | tee $(ECO_DIR)/synth/summary.txt
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+# EQUIVALENCE OF THE PATCHED NETLIST AND THE PATCHED RTL
+$(ECO_DIR)/synth/equiv-synth.sha: $(ECO_NETLIST) FORCE
+	$(call stamp,$(ECO_RTL) $(ECO_NETLIST) $(EQUIV_SCRIPTS),$(SYNTH_VERSION) $(EQUIV_VERSION))
+
+$(ECO_DIR)/synth/equiv-synth/pass: $(ECO_DIR)/synth/equiv-synth.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(call synth_reference,$(@D)/in/ref.v,$(ECO_RTL))
+	cp -r $(ECO_NETLIST) $(ECO_DIR)/synth/hints $(@D)/in/
+	$(call equiv_job,$(@D)/job.yaml,$(@D)/in/ref.v,$(@D)/in/manapouri.v,$(@D)/in/ref.v.boxes,$(@D)/in/hints)
+	$(call equiv,$(@D),$(@D)/job.yaml)
+	touch $@
+
+.PHONY: eco-equiv-synth
+eco-equiv-synth: $(ECO_DIR)/synth/equiv-synth/pass
+
+# LATENCY
+# The ECO keeps the frozen count of register stages from the coordinate issue register to the pads exactly, so
+# that the raster outputs keep their delay.
+ECO_LATENCY_STAGES = 9
+
+.PHONY: check-eco-latency
+check-eco-latency: $(ECO_NETLIST)
+	@mkdir -p $(ECO_DIR)/checks
+	python3 scripts/latency_check.py --netlist $(ECO_NETLIST) --top manapouri \
+	  $(foreach lib,$(TOOLS_SLOW_LIBS),--liberty $(lib)) \
+	  --source '^u_core\.u_coord\.coord_(u|v)\[' --port 'disp_video\[[0-9]+\]' \
+	  --max-cycles $(LATENCY_MAX_CYCLES) --exact-cycles $(ECO_LATENCY_STAGES) | tee $(ECO_DIR)/checks/latency.txt
+
+# BENCH RUNS
+# The border runs and the ECO expectations of the frozen stimuli must pass on the patched RTL. The frozen RTL
+# must fail every border run first, or the runs do not tell the two designs apart.
+ECO_BORDER_RUNS = $(notdir $(wildcard tests/cases/border_*))
+ECO_FROZEN_RUNS = $(filter-out eco $(ECO_BORDER_RUNS),$(notdir $(wildcard tests/cases/*)))
+ECO_RUNS = $(ECO_BORDER_RUNS) $(addprefix eco/,$(ECO_FROZEN_RUNS))
+# Frozen runs whose outputs the ECO design leaves as they are (the model's report of generate_cases.py --eco).
+ECO_UNCHANGED_RUNS = idle
+
+$(ECO_DIR)/bench/rtl.f: $(ECO_SRC)/applied FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(KIT_MODELS) $(ECO_RTL) $(ECO_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call eco_bench_run,FILE_LIST,CASE,LOG): one run of the bench, ending in its verdict line.
+eco_bench_run = $(call sim_run,$(3),$(1),manapouri_tb,+test=$(2)); grep -h "^BENCH" $(3) | tail -1
+
+.PHONY: eco-bench eco-frozen-runs
+eco-bench: $(ECO_DIR)/bench/rtl.f build/checks/bench.f
+	@mkdir -p $(ECO_DIR)/bench/frozen_rtl
+	@failed=0; \
+	for test in $(ECO_BORDER_RUNS); do \
+	  verdict=$$($(call eco_bench_run,build/checks/bench.f,$$test,$(ECO_DIR)/bench/frozen_rtl/$$test.log) || true); \
+	  if [ "$$verdict" = "BENCH FAIL" ]; then echo "frozen RTL $$test: fails, as it must"; \
+	  else echo "eco-bench: the frozen RTL gave '$$verdict' on $$test"; failed=1; fi; \
+	done; \
+	for test in $(ECO_RUNS); do \
+	  log=$(ECO_DIR)/bench/$$(echo $$test | tr / _).log; \
+	  verdict=$$($(call eco_bench_run,$(ECO_DIR)/bench/rtl.f,$$test,$$log) || true); \
+	  grep -h "^SUMMARY" $$log || true; \
+	  echo "ECO RTL $$test: $${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# The frozen expectations on the patched RTL: the runs the ECO leaves unchanged must pass and every other one
+# must fail, since its pixels or alarms change.
+eco-frozen-runs: $(ECO_DIR)/bench/rtl.f
+	@mkdir -p $(ECO_DIR)/bench/frozen_cases
+	@failed=0; \
+	for test in $(ECO_FROZEN_RUNS); do \
+	  log=$(ECO_DIR)/bench/frozen_cases/$$test.log; \
+	  verdict=$$($(call eco_bench_run,$(ECO_DIR)/bench/rtl.f,$$test,$$log) || true); \
+	  checks=$$(grep -h "^checks failed" $$log | sed 's/checks failed: //'); \
+	  case " $(ECO_UNCHANGED_RUNS) " in \
+	    *" $$test "*) want="BENCH PASS";; \
+	    *) want="BENCH FAIL";; \
+	  esac; \
+	  if [ "$$verdict" = "$$want" ]; then result="as expected"; else result=UNEXPECTED; failed=1; fi; \
+	  echo "$$test: $${verdict:-no verdict} ($$checks), $$result"; \
+	done; \
+	test $$failed -eq 0
+
+# LAYOUT
+# The ECO starts from the frozen routed database and writes its own under build/eco/pnr. The patch is worked out
+# from the start's DEF and the patched netlist, and the router then places, routes and fills it.
+ECO_START ?= $(PNR_DIR)/final
+ECO_START_DIR = $(dir $(ECO_START))
+ECO_PNR = $(ECO_DIR)/pnr
+ECO_LIBERTY = $(SLOW_LIB_FILES)
+ECO_LEFS = $(TECH_LEF) $(SC_LEF) $(IO_LEF) $(BONDPAD_LEF) $(MACRO_LEFS)
+comma = ,
+space = $(subst ,, )
+
+# The start is taken as it stands and never rebuilt from here, since it is the frozen database. A stamp of its
+# files reruns the ECO when they change.
+$(ECO_PNR)/start.sha: FORCE
+	@test -f $(ECO_START).odb -a -f $(ECO_START).def || { echo "eco: no start database $(ECO_START).odb and .def"; exit 1; }
+	$(call stamp,$(ECO_START).odb $(ECO_START).def $(ECO_START_DIR)plan.tcl $(ECO_START_DIR)plan.json,$(PNR_VERSION))
+
+$(ECO_PNR)/patch.tcl: $(ECO_PNR)/start.sha $(ECO_NETLIST) flow/eco_patch.py flow/layout_db.py scripts/netlist_graph.py
+	@mkdir -p $(@D)
+	python3 flow/eco_patch.py --start-def $(ECO_START).def --netlist $(ECO_NETLIST) --top $(DESIGN_NAME) \
+	  $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+	  --hold scan_en=0 --ignore-pin SCD --ignore-pin SCE --ignore-instance 'g_scan_out' \
+	  --region fence_above_window=$(subst $(space),$(comma),$(FENCE_UNITS)) \
+	  --region always_on=$(subst $(space),$(comma),$(ALWAYS_ON_UNITS)) \
+	  --tcl $@ --report $(ECO_PNR)/patch.json | tee $(ECO_PNR)/patch.txt
+
+ECO_ROUTE_OUTPUTS = $(addprefix $(ECO_PNR)/,final.odb final.def eco_route.v eco_route.spef)
+
+$(ECO_ROUTE_OUTPUTS) &: $(ECO_PNR)/patch.tcl flow/eco_route.tcl flow/post_place.tcl $(PNR_HOOKS)
+	cp $(ECO_START_DIR)plan.tcl $(ECO_START_DIR)plan.json $(ECO_PNR)/
+	@echo eco_route
+	@start=$$(date +%s); status=0; \
+	PNR_DIR=$(ECO_PNR) ECO_START=$(ECO_START) ECO_START_DIR=$(ECO_START_DIR) ECO_PATCH_TCL=$(ECO_PNR)/patch.tcl \
+	  SDC_FILE=$(SDC_FILE) $(PNR_RUN) flow/eco_route.tcl > $(ECO_PNR)/eco_route.log 2>&1 || status=$$?; \
+	  echo "eco_route $$(( $$(date +%s) - start )) s" >> $(ECO_PNR)/stage_times.txt; \
+	  if [ $$status -ne 0 ]; then tail -20 $(ECO_PNR)/eco_route.log; exit $$status; fi
+
+# The GDS steps of the layout run on the ECO's folder, from its final DEF on. In that call the layout's own rules
+# name the same file, so this one stands aside.
+ifneq ($(PNR_DIR),$(ECO_PNR))
+$(ECO_PNR)/final.gds: $(ECO_PNR)/final.def
+	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) -o $(ECO_PNR)/final.def -o $(ECO_PNR)/plan.tcl $@
+endif
+
+.PHONY: eco-patch eco-layout
+eco-patch: $(ECO_PNR)/patch.tcl
+eco-layout: $(ECO_PNR)/final.gds
+
+# INSTANCE COUNT
+# Every instance added, removed, resized (another master) or reconnected (another net on any pin) counts, between
+# the routed netlists of the start and of the ECO, without filler, decap, I/O filler and tap cells.
+ECO_MAX_PERCENT = 3
+ECO_COUNT_SKIP = sg13g2_fill_* sg13g2_decap_* sg13g2_Filler* *tap*
+ECO_FROZEN_NETLIST ?= $(ECO_PNR)/start.v
+ECO_ROUTED_NETLIST ?= $(ECO_PNR)/eco_route.v
+
+.PHONY: check-eco-count
+check-eco-count: $(ECO_ROUTED_NETLIST)
+	@mkdir -p $(ECO_DIR)/checks
+	python3 scripts/eco_count.py --frozen $(ECO_FROZEN_NETLIST) --eco $(ECO_ROUTED_NETLIST) --top $(DESIGN_NAME) \
+	  $(foreach pattern,$(ECO_COUNT_SKIP),--skip '$(pattern)') --max-percent $(ECO_MAX_PERCENT) \
+	  --list $(ECO_DIR)/checks/changed_instances.txt | tee $(ECO_DIR)/checks/eco_count.txt
+
+# EQUIVALENCE OF THE ECO LAYOUT AND THE PATCHED NETLIST
+# As for the frozen layout, both sides are copies with scan_en held low behind its pad.
+$(ECO_DIR)/synth/equiv-layout.sha: $(ECO_NETLIST) $(ECO_ROUTED_NETLIST) FORCE
+	$(call stamp,$(ECO_RTL) $(ECO_NETLIST) $(ECO_ROUTED_NETLIST) $(EQUIV_SCRIPTS),$(SYNTH_VERSION) $(EQUIV_VERSION))
+
+$(ECO_DIR)/synth/equiv-layout/pass: $(ECO_DIR)/synth/equiv-layout.sha $(ECO_DIR)/synth/equiv-synth/pass
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(call equiv_copy,$(ECO_NETLIST),$(@D)/in/synth.v)
+	$(call equiv_copy,$(ECO_ROUTED_NETLIST),$(@D)/in/routed.v)
+	$(call equiv_job,$(@D)/job.yaml,$(@D)/in/synth.v,$(@D)/in/routed.v)
+	$(call equiv,$(@D),$(@D)/job.yaml)
+	touch $@
+
+.PHONY: eco-equiv-layout
+eco-equiv-layout: $(ECO_DIR)/synth/equiv-layout/pass
+
+# POWER
+# The project's power check on the ECO layout's routed netlist and wires, in a folder of its own, from the same
+# full-load case as the frozen layout's check. make handoff takes it as its power target for the ECO's views.
+ECO_CHECKS = $(ECO_DIR)/checks
+ECO_SPEF = $(ECO_PNR)/eco_route.spef
+# The stream bench checks the pixels of the full-load case, so the ECO layout plays it against the ECO design's
+# expected frames, which the model writes beside the frozen case.
+ECO_POWER_RUN = +test=eco/fullload
+ECO_IDLE_DUMP = $(subst +test=fullload,$(ECO_POWER_RUN),$(subst +vcd=build/checks/power/,+vcd=$(ECO_CHECKS)/power/,$(IDLE_DUMP)))
+ECO_FULL_LOAD_DUMP = $(subst +test=fullload,$(ECO_POWER_RUN),$(subst +vcd=build/checks/power/,+vcd=$(ECO_CHECKS)/power/,$(FULL_LOAD_DUMP)))
+
+$(POWER_CASES)eco/fullload/params.hex: $(POWER_CASES)fullload/params.hex $(wildcard model/*.py)
+	python3 model/generate_cases.py --eco --out $(POWER_CASES) fullload | tee $(POWER_CASES)eco_fullload.log
+
+$(ECO_CHECKS)/routed.v: $(ECO_ROUTED_NETLIST)
+	@mkdir -p $(@D)
+	python3 tools/strip_netlist.py --top manapouri $(foreach cell,$(EQUIV_PHYSICAL_CELLS),--cell $(cell)) \
+	  $(ECO_ROUTED_NETLIST) $@ > $@.log
+
+$(ECO_CHECKS)/routed.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(KIT_MODELS) $(ECO_CHECKS)/routed.v $(STREAM_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_CHECKS)/power/idle.vcd: $(ECO_CHECKS)/routed.f $(ECO_CHECKS)/routed.v $(STREAM_BENCH) \
+                              $(POWER_CASES)eco/fullload/params.hex
+	@mkdir -p $(@D)
+	$(call sim_gates_run,$(@D)/idle.log,$(ECO_CHECKS)/routed.f,link_stream_tb,$(ECO_IDLE_DUMP))
+	grep "dump ends\|PIXELS" $(@D)/idle.log
+
+$(ECO_CHECKS)/power/fullload.vcd: $(ECO_CHECKS)/routed.f $(ECO_CHECKS)/routed.v $(STREAM_BENCH) \
+                                  $(POWER_CASES)eco/fullload/params.hex
+	@mkdir -p $(@D)
+	$(call sim_gates_run,$(@D)/fullload.log,$(ECO_CHECKS)/routed.f,link_stream_tb,$(ECO_FULL_LOAD_DUMP))
+	grep "dump ends\|dump window\|PIXELS" $(@D)/fullload.log
+
+.PHONY: eco-check-power
+eco-check-power: $(ECO_CHECKS)/power/idle.vcd $(ECO_CHECKS)/power/fullload.vcd
+	POWER_LIBERTY="$(KIT_TYPICAL_LIBS)" POWER_NETLIST=$(ECO_CHECKS)/routed.v POWER_SPEF=$(ECO_SPEF) \
+	  POWER_TOP=manapouri POWER_SDC=$(SDC_FUNC) POWER_SCOPE=link_stream_tb/dut IDLE_VCD=$(ECO_CHECKS)/power/idle.vcd \
+	  FULL_LOAD_VCD=$(ECO_CHECKS)/power/fullload.vcd POWER_LINES=$(POWER_LINES) POWER_LINE_CYCLES=$(POWER_LINE_CYCLES) \
+	  POWER_ROOT_GATES="$(POWER_ROOT_GATES)" POWER_MAX_PERCENT=$(POWER_MAX_PERCENT) $(STA) scripts/power_ratio.tcl \
+	  > $(ECO_CHECKS)/power/power.txt 2>&1 \
+	  || { if grep -q "^by unit" $(ECO_CHECKS)/power/power.txt; then sed -n '/^by unit/,$$p' $(ECO_CHECKS)/power/power.txt; \
+	       else grep -v "^Warning" $(ECO_CHECKS)/power/power.txt | tail -20; fi; exit 1; }
+	sed -n '/^by unit/,$$p' $(ECO_CHECKS)/power/power.txt
+
+# HAND-OFF
+# make eco-handoff writes the ECO design's views as make handoff does the frozen design's.
+ECO_HANDOFF = HANDOFF_NAME=manapouri_eco HANDOFF_LAYOUT=$(ECO_PNR)/final HANDOFF_POWER_TARGET=eco-check-power \
+              HANDOFF_POWER_REPORT=$(ECO_CHECKS)/power/power.txt
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_PNR)/final.gds $(ECO_SPEF)
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)

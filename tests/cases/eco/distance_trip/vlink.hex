@@ -1,0 +1,1 @@
+../../distance_trip/vlink.hex

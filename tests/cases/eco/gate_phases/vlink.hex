@@ -1,0 +1,1 @@
+../../gate_phases/vlink.hex

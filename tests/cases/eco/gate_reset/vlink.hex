@@ -1,0 +1,1 @@
+../../gate_reset/vlink.hex

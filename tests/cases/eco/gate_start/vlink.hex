@@ -1,0 +1,1 @@
+../../gate_start/vlink.hex

@@ -1,0 +1,1 @@
+../../lock_line0_lost/vlink.hex

@@ -1,0 +1,1 @@
+../../vlink_reset_compose/slink.hex
