@@ -122,5 +122,37 @@ repair left it.
 Whole sign-off
 --------------
 
-The whole sign-off ran from a clean clone of commit e7c510a with an empty
-build folder, through ``make signoff`` (below).
+``make signoff`` from a clean clone of commit e7c510a with an empty build
+folder built the layout of 31f06e2 (the commits between change no layout
+input) and finished the whole sign-off about 65 minutes after its start::
+
+   SIGNOFF FAIL manapouri (not signed off): 29 passed; failed: clocks; open: mutants; not applicable: frozen, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+   * - clocks
+     - fail: port_skew/func/slow_1p08V_125C/core_clk 0.5586 ns (at most
+       0.5), ``u_core.u_out.disp_clk$_DFF_NN0_/CLK`` at 3.022, mean 2.464;
+       fixed in e96b54b, where clocks and slack pass (0.455 ns)
+   * - mutants (open, on the pending list)
+     - all 80% (24 of 30, 3 others proved equivalent), control 80%
+   * - coverage
+     - lines 97.3%, branches 96.6%
+   * - drc
+     - 863 KLayout rules with density, 0 markers; 1,160 Pad.fR markers
+       inside the kit's pad black boxes not counted
+   * - lvs
+     - 25 of 25 items
+   * - ir
+     - 0.424% at most (limit 3%)
+   * - gatesim, equiv, rtl, crossings, structure, antenna, macros, grid
+     - pass
+   * - rebuilt, record, goals
+     - pass (pad list, 17 recorded figures, die area)
+
+The whole run has not been repeated on e96b54b. Its layout differs from the
+one above in the net that clocks the divider and in what routing made of
+that change, so DRC, LVS and gate-level simulation stand unchecked on it.
