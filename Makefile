@@ -351,7 +351,7 @@ check-fourstate: build/checks/bench.f
 # with the frame gate closing an edge early and one with the timer gate blind to frame_mark, and the check must
 # fail on each of them before the RTL as it stands is judged.
 GATING_BENCH = tests/gating_check_tb.sv
-GATING_CASES = $(notdir $(wildcard tests/cases/*))
+GATING_CASES = $(notdir $(patsubst %/params.hex,%,$(wildcard tests/cases/*/params.hex)))
 
 build/checks/gating/rtl.f: FORCE
 	@mkdir -p $(@D)
