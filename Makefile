@@ -544,9 +544,11 @@ signoff-early: $(PLACED_DEF)
 
 # The whole sign-off run and the project checks both run, whichever fails, and either failure fails the target.
 # The run compares the committed pad list with the one built from the layout.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL_TARGET) $(HANDOFF_DIR)/pads.csv
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 -D layout=$(FINAL_LAYOUT) --out build/signoff-full || { echo "signoff: sign-off run FAIL"; failed=1; }; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 -D layout=$(FINAL_LAYOUT) --out build/signoff-full $(SIGNOFF_FLAGS) || { echo "signoff: sign-off run FAIL"; failed=1; }; \
 	$(MAKE) --no-print-directory checks || { echo "signoff: project checks FAIL"; failed=1; }; \
 	test $$failed -eq 0
 
