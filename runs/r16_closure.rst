@@ -153,6 +153,40 @@ input) and finished the whole sign-off about 65 minutes after its start::
    * - rebuilt, record, goals
      - pass (pad list, 17 recorded figures, die area)
 
-The whole run has not been repeated on e96b54b. Its layout differs from the
-one above in the net that clocks the divider and in what routing made of
-that change, so DRC, LVS and gate-level simulation stand unchecked on it.
+The layout of e96b54b differs from the one above in the net that clocks the
+divider and in what routing made of that change.
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 4015928
+with an empty build folder built the layout of e96b54b again (the commits
+between change no layout input) and ran the whole sign-off and every project
+check in 69 min 8 s, with make's exit status 0::
+
+   SIGNOFF OPEN manapouri (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+   * - slack, clocks
+     - pass; setup +0.606 ns, hold +0.036 ns
+   * - mutants (open, on the pending list)
+     - all 80% (24 of 30, 3 others proved equivalent), control 80%; by the
+       design's own bench alone, which binds at a release, 73.3% and 80.0%
+   * - coverage
+     - lines 97.3%, branches 96.6% (97.2% and 96.4% by the design's own
+       bench alone)
+   * - ir
+     - 0.371% at most (limit 3%)
+   * - drc, lvs, gatesim, equiv, rtl, crossings, structure, antenna,
+       macros, grid, power, routing, rebuilt, goals
+     - pass
+   * - record
+     - the 15 figures written to ``runs/signoff.csv`` equal the committed
+       ones
+
+Every project check then passed in the same clone: gating (32 streams),
+latency (8 cycles), reset, utilization (52.5%), clock tree (insertion 2.460
+ns, skew 0.441 ns over 21 roots), flat timing (201 slacks, worst 0.055 ns),
+scan (2 x 2,552 flops, shift passes), power (14.9%), isolation, gate runs,
+frame gates and four-state runs.

@@ -21,5 +21,5 @@ w1,frozen netlist,routed netlist power (typical),,,,,,,,,,,,,,,w1_power_definiti
 g1,gated netlist,detailed route (project checks),0.841,0.000,,3.909,0.037,,0 router markers,,50.4,0.841,1.274,0.999,,,g1_clock_gating.rst,link frame gates and core clock branches with root gates at the pad; idle 3.387 mW against 19.876 mW (17.0%)
 r15,frozen netlist,partial sign-off,0.881,0.000,,3.520,0.028,,0 markers (0 router markers),619832,53.0,0.990,1.210,1.237,30.6,25.1,r15_outline.rst,2840 um die with one I/O supply pad each moved from the west and north edges to the east; 124 spare gates beside the fetch unit; routing stages at four threads
 g2,merged netlist,detailed route (project checks),0.496,0.000,,3.951,0.071,,0 router markers,,52.5,0.897,1.220,1.131,,,g2_idle_power.rst,divider in the always-on region; register file gates at the root; smaller buffers on the clock branches that run in idle; idle 3.168 mW against 21.291 mW (14.9%)
-r16,closure netlist,sign-off (recorded checks) and project checks,0.606,0.000,,3.927,0.036,,0 markers on e7c510a,630058,52.5,,,,,,r16_closure.rst,layout of g2 with the divider clocked one tree level up (commit e96b54b); every project check passes; idle 14.9%; port skew 0.455 ns
+r16,closure netlist,sign-off (recorded checks) and project checks,0.606,0.000,,3.927,0.036,,0 markers on 4015928,630058,52.5,,,,,,r16_closure.rst,layout of g2 with the divider clocked one tree level up (commit e96b54b); every project check passes; idle 14.9%; port skew 0.455 ns
 e1,ECO netlist (border level),partial sign-off,-0.331,-0.651,,3.285,0.032,,not run,645854,,1.015,1.212,1.096,,,e1_border_eco.rst,border-level ECO on the routed layout of main: 946 of 39360 instances changed (2.40%); sign-off setup misses on the outside test; project flat timing setup +0.070 ns
