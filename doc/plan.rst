@@ -1882,8 +1882,11 @@ pixel:
        ``H_ACTIVE``
    * - ``u_fetch``
      - the display line, both active sizes and the level as new inputs, the
-       outside test of each neighbour beside the address and read stages
-       (cycles 0 to 2 of the Latency table), the level in place of the
+       bounds of the held lines and the last column in registers renewed
+       every cycle from them, the outside test of each neighbour beside the
+       address stage (cycle 0) as signed comparisons with those bounds and
+       carried through the read stages (cycles 1 and 2 of the Latency
+       table), the level in place of the
        outside neighbours in the crossbar stage (cycle 3), and the pixel's
        flag carried through cycles 4 and 5
    * - ``u_curve``
@@ -1904,6 +1907,18 @@ The crossbar and interpolator sit in the spine, beside the spare cells. The
 short-line and frame-end events need a few tens of cells, and the larger part
 of the change is the four neighbour tests with their 12-bit comparisons, the
 8-bit multiplexers of the four neighbours and the flag's pipeline.
+
+The held lines for display line y run from max(y - 14, 0) to
+min(y + 15, V_ACTIVE - 1). Three 12-bit registers hold the line before the
+first, the last held line and ``H_ACTIVE - 1``, renewed every cycle of the
+window clock. The display line changes at the end of a line's blanking, two
+core cycles before its first pixel, so the bounds are current for every pixel
+although they trail the display line by a cycle. The second neighbour in each
+axis is one line (column) further on, so it is inside when the first would be
+inside one step lower. This leaves a pair of signed comparisons for each
+axis in cycle 0, in place of the three 13-bit differences to the display line
+and both active sizes that run e1 took there, which missed setup by 0.331 ns
+at sign-off. The bounds cost 36 registers.
 
 The spare set was sized for about 83 gates and 17 flops (Spare cells). The
 patched netlist has 53 more registers than the frozen one: 24 for the

@@ -57,6 +57,6 @@ for kind in kinds:
 print(f"changed                {len(changes)} ({percent:.2f}% of the frozen instances)")
 limit = len(frozen) * args.max_percent / 100.0
 if len(changes) > limit:
-    print(f"eco count: FAIL, {len(changes)} changed instances, more than {args.max_percent:g}% ({limit:.0f})")
+    print(f"eco count: FAIL, {len(changes)} changed instances, more than {args.max_percent:g}% ({limit:.1f})")
     sys.exit(1)
-print(f"eco count: pass, at most {args.max_percent:g}% ({limit:.0f})")
+print(f"eco count: pass, at most {args.max_percent:g}% ({limit:.1f})")

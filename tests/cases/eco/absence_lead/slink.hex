@@ -1,0 +1,1 @@
+../../absence_lead/slink.hex

@@ -1,0 +1,1 @@
+../../absence_lead/vlink.hex
