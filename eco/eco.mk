@@ -146,7 +146,7 @@ $(ECO_PNR)/patch.tcl: $(ECO_PNR)/start.sha $(ECO_NETLIST) flow/eco_patch.py flow
 	  $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
 	  --hold scan_en=0 --ignore-pin SCD --ignore-pin SCE --ignore-instance 'g_scan_out' \
 	  --region fence_above_window=$(subst $(space),$(comma),$(FENCE_UNITS)) \
-	  --region always_on=$(subst $(space),$(comma),$(ALWAYS_ON_UNITS)) \
+	  --region always_on=$(subst $(space),$(comma),$(ALWAYS_ON_UNITS)) $(ECO_PATCH_SCAN) \
 	  --tcl $@ --report $(ECO_PNR)/patch.json | tee $(ECO_PNR)/patch.txt
 
 ECO_ROUTE_OUTPUTS = $(addprefix $(ECO_PNR)/,final.odb final.def eco_route.v eco_route.spef)
@@ -170,6 +170,36 @@ endif
 .PHONY: eco-patch eco-layout
 eco-patch: $(ECO_PNR)/patch.tcl
 eco-layout: $(ECO_PNR)/final.gds
+
+# SCAN
+# The new registers are placed as the scan flops that the frozen scan swap takes, and each chain takes one piece
+# of them between two of its flops near where they stand. The ECO writes its own chain order and summary.
+ECO_SCAN_TWINS = sg13g2_dfrbp_1=sg13g2_sdfrbp_1 sg13g2_dfrbp_2=sg13g2_sdfrbp_2 \
+                 sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2
+ECO_PATCH_SCAN = $(foreach twin,$(ECO_SCAN_TWINS),--scan-twin $(twin))
+ECO_START_ORDER = $(ECO_START_DIR)scan_chains.tcl
+ECO_SCAN_STITCH = $(ECO_PNR)/scan_stitch.tcl
+ECO_SCAN_OUTPUTS = $(ECO_SCAN_STITCH) $(ECO_PNR)/scan_chains.tcl $(ECO_PNR)/scan_chains.json
+
+# The start's chain order is stamped, not made a prerequisite, since the layout's own rules would rebuild it.
+$(ECO_PNR)/scan_start.sha: FORCE
+	@test -f $(ECO_START_ORDER) || { echo "eco: no chain order $(ECO_START_ORDER) beside the start database"; exit 1; }
+	$(call stamp,$(ECO_START_ORDER),chain order of the start)
+
+# The GDS call of the layout's rules on the ECO's folder names the same chain order, so this rule stands aside there.
+ifneq ($(PNR_DIR),$(ECO_PNR))
+$(ECO_SCAN_OUTPUTS) &: $(ECO_PNR)/patch.tcl $(ECO_PNR)/scan_start.sha flow/eco_scan.py flow/scan_plan.py flow/layout_db.py
+	python3 flow/eco_scan.py --start-def $(ECO_START).def --start-order $(ECO_START_ORDER) --patch $(ECO_PNR)/patch.tcl \
+	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --balance $(SCAN_BALANCE) --tcl $(ECO_SCAN_STITCH) \
+	  --order $(ECO_PNR)/scan_chains.tcl --json $(ECO_PNR)/scan_chains.json | tee $(ECO_PNR)/scan_plan.txt
+endif
+
+# The ECO stage sources the stitch right after the patch.
+$(ECO_ROUTE_OUTPUTS): $(ECO_SCAN_STITCH)
+$(ECO_ROUTE_OUTPUTS): export ECO_SCAN_TCL = $(ECO_SCAN_STITCH)
+
+.PHONY: eco-scan
+eco-scan: $(ECO_SCAN_OUTPUTS)
 
 # INSTANCE COUNT
 # Every instance added, removed, resized (another master) or reconnected (another net on any pin) counts, between

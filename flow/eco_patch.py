@@ -421,6 +421,9 @@ def main():
     parser.add_argument("--tap-reach", type=float, default=150.0,
                         help="um from a driver of the layout to its farthest new load without a tap buffer")
     parser.add_argument("--region", action="append", default=[], help="REGION=unit,unit: units placed in it")
+    parser.add_argument("--scan-twin", action="append", default=[],
+                        help="CELL=SCAN_CELL: a new register of CELL is placed as SCAN_CELL, whose scan pins the "
+                             "stitch connects")
     parser.add_argument("--clock-cluster", type=int, default=8, help="new registers on one new leaf buffer")
     parser.add_argument("--clock-reach", type=float, default=80.0, help="um from a new leaf buffer to its registers")
     parser.add_argument("--width", type=int, default=8192)
@@ -834,8 +837,11 @@ def main():
             buses.setdefault((bus.group(1), bus.group(3)), []).append((int(bus.group(2)), name))
     anchor_records = []
     sliced = set()
+    twins = dict(item.split("=") for item in args.scan_twin)
     for name in added_anchors:
         cell, pins = new.instances[name]
+        # The scan cell is taken here, before the sites are found, because it is wider.
+        cell = twins.get(cell, cell)
         region_of[name] = next((region for region, units in region_units.items()
                                 if re.search(r"[./](%s)[./]" % "|".join(units), name)), None)
         bus = re.match(r"(.*)\[(\d+)\](\$.*)$", name)
@@ -1191,6 +1197,7 @@ def main():
         "compared_anchors": len(new_anchors & old_anchors),
         "changed_pins": len(changed),
         "registers_added": len(anchor_records),
+        "registers_as_scan_cells": sum(1 for record in anchor_records if record[1] in twins.values()),
         "gates_added": len(added) - len(used_spares),
         "spares_used": len(used_spares),
         "cells_left_unloaded": len(unloaded),
@@ -1211,9 +1218,9 @@ def main():
         units[unit] = units.get(unit, 0) + 1
     report["reconnected_pins_by_unit"] = units
     pathlib.Path(args.report).write_text(json.dumps(report, indent=2, sort_keys=True) + "\n")
-    for key in ("compared_anchors", "changed_pins", "registers_added", "gates_added", "spares_used",
-                "cells_left_unloaded", "cells_reconnected", "nets_added", "nets_touched", "largest_move_um",
-                "mean_move_um"):
+    for key in ("compared_anchors", "changed_pins", "registers_added", "registers_as_scan_cells", "gates_added",
+                "spares_used", "cells_left_unloaded", "cells_reconnected", "nets_added", "nets_touched",
+                "largest_move_um", "mean_move_um"):
         print(f"{key} {report[key]}")
     print("reconnected pins by unit: " + ", ".join(f"{unit} {count}" for unit, count in sorted(units.items())))
     return 0

@@ -74,6 +74,7 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 source $::env(ECO_PATCH_TCL)
+source $::env(ECO_SCAN_TCL)
 global_connect
 
 # PLACEMENT
