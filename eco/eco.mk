@@ -201,6 +201,41 @@ $(ECO_ROUTE_OUTPUTS): export ECO_SCAN_TCL = $(ECO_SCAN_STITCH)
 .PHONY: eco-scan
 eco-scan: $(ECO_SCAN_OUTPUTS)
 
+# A shift through both chains of the ECO's routed netlist, as check-scan runs it on the frozen layout, against the
+# ECO's chain order. The ECO adds no clock gate.
+ECO_SCAN_PLAN ?= $(ECO_PNR)/scan_chains.json
+ECO_SCAN_ORDER ?= $(ECO_PNR)/scan_chains.tcl
+ECO_SCAN_CLOCK_GATES = $(SCAN_CLOCK_GATES)
+ECO_SCAN_CHECKS = $(ECO_DIR)/checks/scan
+
+$(ECO_DIR)/checks/scan.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(KIT_MODELS) $(ECO_DIR)/checks/routed.v $(SCAN_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: eco-check-scan
+eco-check-scan: $(ECO_DIR)/checks/scan.f $(ECO_DIR)/checks/routed.v
+	@mkdir -p $(ECO_SCAN_CHECKS)
+	@rm -f $(ECO_SCAN_CHECKS)/expected.args $(ECO_SCAN_CHECKS)/shift.log
+	@failed=0; \
+	python3 scripts/scan_chains.py --netlist $(ECO_ROUTED_NETLIST) --top manapouri \
+	  $(foreach lib,$(TOOLS_SLOW_LIBS),--liberty $(lib)) --plan $(ECO_SCAN_PLAN) --order $(ECO_SCAN_ORDER) \
+	  --args $(ECO_SCAN_CHECKS)/expected.args --output-gate $(SCAN_OUT_GATE_CELL) \
+	  $(foreach gates,$(ECO_SCAN_CLOCK_GATES),--clock-gates $(gates)) | tee $(ECO_SCAN_CHECKS)/chains.txt \
+	  || failed=1; \
+	if [ -s $(ECO_SCAN_CHECKS)/expected.args ]; then \
+	  status=0; \
+	  $(call sim_gates_run,$(ECO_SCAN_CHECKS)/shift.log,$(ECO_DIR)/checks/scan.f,scan_shift_tb,$$(cat $(ECO_SCAN_CHECKS)/expected.args)) \
+	    || status=$$?; \
+	  if [ $$status -eq 124 ]; then echo "eco-check-scan: the simulation reached its limit of $(SIM_TIME_LIMIT) s"; fi; \
+	  if [ $$status -ne 0 ]; then failed=1; fi; \
+	  grep -h "^chain\|ERROR\|SCAN SHIFT" $(ECO_SCAN_CHECKS)/shift.log || failed=1; \
+	  grep -q "SCAN SHIFT: pass" $(ECO_SCAN_CHECKS)/shift.log || failed=1; \
+	else \
+	  echo "eco-check-scan: no expected counts, so no shift was run"; failed=1; \
+	fi; \
+	test $$failed -eq 0
+
 # INSTANCE COUNT
 # Every instance added, removed, resized (another master) or reconnected (another net on any pin) counts, between
 # the routed netlists of the start and of the ECO, without filler, decap, I/O filler and tap cells.
