@@ -246,6 +246,11 @@ of cycle n + 2524 on both chains. The project's shift check passed on the
 routed netlist in run R14, with no mismatch in 10,096 bits a chain. No
 capture patterns have been generated, so the test coverage is not known.
 
+The border-level ECO puts its new registers on the same two chains, which
+then hold 2,578 and 2,579 flops with the same clock domains and lockup
+latches. In the ECO design a bit driven in cycle n appears at the strobe of
+cycle n + 2577 on chain 0 and n + 2579 on chain 1.
+
 Package and pad list
 --------------------
 

@@ -1926,6 +1926,20 @@ only resized ones may move, by the width they gained. The routed netlist of
 the ECO is proved equal to the patched netlist, and that one to the patched
 RTL.
 
+Every new register is placed as the scan flop with reset that the frozen
+design uses for its kind, and the ECO puts it on the existing chains without
+restitching them. The new registers of one clock and edge are cut into one
+piece for each chain, sized so that the chain lengths stay within the spread
+of 4 flops that the frozen chains are held to. Each piece goes in between two
+neighbours of the same clock and edge where it adds the least wire, and is
+ordered by location along the shortest path through it. No lockup latch is
+added and the chain ends stay as frozen, so the rules of the Test section
+hold. The flop after each piece is the only frozen cell whose pin changes,
+which adds two instances to the count. A new flop takes its scan enable from
+the net of the nearest frozen scan flop that has room below a fanout of 8.
+The ECO writes its own chain order and summary, and its routed netlist gets
+the same chain trace and shift check as the frozen layout.
+
 Content that the source left stale inside the active raster raises the alarm
 but keeps its window value. Bordering it too would need a tag for each of the
 32 window slots with its line number and length, about 18 bits, and two
