@@ -146,7 +146,7 @@ $(ECO_PNR)/patch.tcl: $(ECO_PNR)/start.sha $(ECO_NETLIST) flow/eco_patch.py flow
 	  $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
 	  --hold scan_en=0 --ignore-pin SCD --ignore-pin SCE --ignore-instance 'g_scan_out' \
 	  --region fence_above_window=$(subst $(space),$(comma),$(FENCE_UNITS)) \
-	  --region always_on=$(subst $(space),$(comma),$(ALWAYS_ON_UNITS)) \
+	  --region always_on=$(subst $(space),$(comma),$(ALWAYS_ON_UNITS)) $(ECO_PATCH_SCAN) \
 	  --tcl $@ --report $(ECO_PNR)/patch.json | tee $(ECO_PNR)/patch.txt
 
 ECO_ROUTE_OUTPUTS = $(addprefix $(ECO_PNR)/,final.odb final.def eco_route.v eco_route.spef)
@@ -170,6 +170,71 @@ endif
 .PHONY: eco-patch eco-layout
 eco-patch: $(ECO_PNR)/patch.tcl
 eco-layout: $(ECO_PNR)/final.gds
+
+# SCAN
+# The new registers are placed as the scan flops that the frozen scan swap takes, and each chain takes one piece
+# of them between two of its flops near where they stand. The ECO writes its own chain order and summary.
+ECO_SCAN_TWINS = sg13g2_dfrbp_1=sg13g2_sdfrbp_1 sg13g2_dfrbp_2=sg13g2_sdfrbp_2 \
+                 sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2
+ECO_PATCH_SCAN = $(foreach twin,$(ECO_SCAN_TWINS),--scan-twin $(twin))
+ECO_START_ORDER = $(ECO_START_DIR)scan_chains.tcl
+ECO_SCAN_STITCH = $(ECO_PNR)/scan_stitch.tcl
+ECO_SCAN_OUTPUTS = $(ECO_SCAN_STITCH) $(ECO_PNR)/scan_chains.tcl $(ECO_PNR)/scan_chains.json
+
+# The start's chain order is stamped, not made a prerequisite, since the layout's own rules would rebuild it.
+$(ECO_PNR)/scan_start.sha: FORCE
+	@test -f $(ECO_START_ORDER) || { echo "eco: no chain order $(ECO_START_ORDER) beside the start database"; exit 1; }
+	$(call stamp,$(ECO_START_ORDER),chain order of the start)
+
+# The GDS call of the layout's rules on the ECO's folder names the same chain order, so this rule stands aside there.
+ifneq ($(PNR_DIR),$(ECO_PNR))
+$(ECO_SCAN_OUTPUTS) &: $(ECO_PNR)/patch.tcl $(ECO_PNR)/scan_start.sha flow/eco_scan.py flow/scan_plan.py flow/layout_db.py
+	python3 flow/eco_scan.py --start-def $(ECO_START).def --start-order $(ECO_START_ORDER) --patch $(ECO_PNR)/patch.tcl \
+	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --balance $(SCAN_BALANCE) --tcl $(ECO_SCAN_STITCH) \
+	  --order $(ECO_PNR)/scan_chains.tcl --json $(ECO_PNR)/scan_chains.json | tee $(ECO_PNR)/scan_plan.txt
+endif
+
+# The ECO stage sources the stitch right after the patch.
+$(ECO_ROUTE_OUTPUTS): $(ECO_SCAN_STITCH)
+$(ECO_ROUTE_OUTPUTS): export ECO_SCAN_TCL = $(ECO_SCAN_STITCH)
+
+.PHONY: eco-scan
+eco-scan: $(ECO_SCAN_OUTPUTS)
+
+# A shift through both chains of the ECO's routed netlist, as check-scan runs it on the frozen layout, against the
+# ECO's chain order. The ECO adds no clock gate.
+ECO_SCAN_PLAN ?= $(ECO_PNR)/scan_chains.json
+ECO_SCAN_ORDER ?= $(ECO_PNR)/scan_chains.tcl
+ECO_SCAN_CLOCK_GATES = $(SCAN_CLOCK_GATES)
+ECO_SCAN_CHECKS = $(ECO_DIR)/checks/scan
+
+$(ECO_DIR)/checks/scan.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(KIT_MODELS) $(ECO_DIR)/checks/routed.v $(SCAN_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: eco-check-scan
+eco-check-scan: $(ECO_DIR)/checks/scan.f $(ECO_DIR)/checks/routed.v
+	@mkdir -p $(ECO_SCAN_CHECKS)
+	@rm -f $(ECO_SCAN_CHECKS)/expected.args $(ECO_SCAN_CHECKS)/shift.log
+	@failed=0; \
+	python3 scripts/scan_chains.py --netlist $(ECO_ROUTED_NETLIST) --top manapouri \
+	  $(foreach lib,$(TOOLS_SLOW_LIBS),--liberty $(lib)) --plan $(ECO_SCAN_PLAN) --order $(ECO_SCAN_ORDER) \
+	  --args $(ECO_SCAN_CHECKS)/expected.args --output-gate $(SCAN_OUT_GATE_CELL) \
+	  $(foreach gates,$(ECO_SCAN_CLOCK_GATES),--clock-gates $(gates)) | tee $(ECO_SCAN_CHECKS)/chains.txt \
+	  || failed=1; \
+	if [ -s $(ECO_SCAN_CHECKS)/expected.args ]; then \
+	  status=0; \
+	  $(call sim_gates_run,$(ECO_SCAN_CHECKS)/shift.log,$(ECO_DIR)/checks/scan.f,scan_shift_tb,$$(cat $(ECO_SCAN_CHECKS)/expected.args)) \
+	    || status=$$?; \
+	  if [ $$status -eq 124 ]; then echo "eco-check-scan: the simulation reached its limit of $(SIM_TIME_LIMIT) s"; fi; \
+	  if [ $$status -ne 0 ]; then failed=1; fi; \
+	  grep -h "^chain\|ERROR\|SCAN SHIFT" $(ECO_SCAN_CHECKS)/shift.log || failed=1; \
+	  grep -q "SCAN SHIFT: pass" $(ECO_SCAN_CHECKS)/shift.log || failed=1; \
+	else \
+	  echo "eco-check-scan: no expected counts, so no shift was run"; failed=1; \
+	fi; \
+	test $$failed -eq 0
 
 # INSTANCE COUNT
 # Every instance added, removed, resized (another master) or reconnected (another net on any pin) counts, between
