@@ -315,7 +315,7 @@ index 24a50d3..7dc93d8 100644
    end
  
 diff --git a/rtl/fetch_unit.sv b/rtl/fetch_unit.sv
-index cc1583b..fe3a4f8 100644
+index cc1583b..bac012b 100644
 --- a/rtl/fetch_unit.sv
 +++ b/rtl/fetch_unit.sv
 @@ -9,6 +9,13 @@ module fetch_unit #(
@@ -342,101 +342,89 @@ index cc1583b..fe3a4f8 100644
  );
  
    localparam int SLOT_BITS = WINDOW_ADDR_BITS - 5;
-@@ -43,6 +51,69 @@ module fetch_unit #(
+@@ -43,6 +51,54 @@ module fetch_unit #(
    assign rd_addr[3] = {slot_odd, column_odd[7:3]};
    assign rd_macro = {column_odd[8], column_even[8], column_odd[8], column_even[8]};
  
 +  // HELD-LINE BOUNDS
 +  // The lines held for display line y run from y - 14 to y + 15, within 0 and V_ACTIVE - 1. The bounds
-+  // are registered, so the outside test is only compares, and their inputs are registered here first,
-+  // since the raster and the register file lie far away. The bounds trail display_line by two cycles,
-+  // which is when the first pixel of its line comes.
++  // are registered, so the outside test is only compares, and display_line is registered here before
++  // the sums, since the raster lies far away. The bounds then trail display_line by two cycles, which
++  // is when the first pixel of its line comes.
 +  logic [9:0]         line_now;
++  logic signed [11:0] held_before;   // y - 15
++  logic signed [11:0] held_last;     // y + 15
 +  logic signed [11:0] shown_last;    // V_ACTIVE - 1
-+  logic signed [11:0] line_top;      // first held line less one
-+  logic signed [11:0] line_bottom;   // last held line
 +  logic signed [11:0] column_last;   // H_ACTIVE - 1
-+  logic signed [11:0] top_next;
-+  logic signed [11:0] bottom_next;
-+
-+  assign top_next = (line_now < 10'd15) ? -12'sd1 : $signed({2'b00, line_now - 10'd15});
-+  assign bottom_next = ($signed({2'b00, line_now}) + 12'sd15 > shown_last) ? shown_last
-+                                                                          : $signed({2'b00, line_now}) + 12'sd15;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      line_now <= '0;
++      held_before <= -12'sd15;
++      held_last <= 12'sd15;
 +      shown_last <= -12'sd1;
-+      line_top <= -12'sd1;
-+      line_bottom <= -12'sd1;
 +      column_last <= -12'sd1;
 +    end else begin
 +      line_now <= display_line;
++      held_before <= $signed({2'b00, line_now}) - 12'sd15;
++      held_last <= $signed({2'b00, line_now}) + 12'sd15;
 +      shown_last <= $signed({2'b00, v_active}) - 12'sd1;
-+      line_top <= top_next;
-+      line_bottom <= bottom_next;
 +      column_last <= $signed({1'b0, h_active}) - 12'sd1;
 +    end
 +  end
 +
 +  // E0 OUTSIDE TEST
 +  // The integer parts are signed, so that a coordinate left of column 0 or above line 0 is
-+  // outside before the window's modulo. The second neighbour is one column (line) further, so its
-+  // bounds are one lower. A neighbour of weight 0 takes the test of its partner, as it takes its
-+  // pixel below. The test is kept only for a pixel of a shown line in lock.
++  // outside before the window's modulo. The second neighbour is one column (line) further on, so
++  // each of its bounds is one lower. Only the comparisons are made here, and the flags are
++  // combined for each neighbour in the next cycle.
 +  logic signed [11:0] column;
 +  logic signed [11:0] line;
-+  logic               column_out_first;
-+  logic               column_out_second;
-+  logic               line_out_first;
-+  logic               line_out_second;
-+  logic               column_out_used;
-+  logic               line_out_used;
++  logic [5:0]         outside;  // line past the end, line before the start, column; first and second neighbour each
 +  logic               shown;
-+  logic [3:0]         neighbour_out;  // p11, p10, p01, p00
 +
 +  assign column = coord_u[23:12];
 +  assign line = coord_v[23:12];
 +
-+  assign column_out_first = (column < 12'sd0) | (column > column_last);
-+  assign column_out_second = (column < -12'sd1) | (column >= column_last);
-+  assign line_out_first = (line <= line_top) | (line > line_bottom);
-+  assign line_out_second = (line < line_top) | (line >= line_bottom);
-+
-+  assign column_out_used = (coord_u[11:8] == 4'd0) ? column_out_first : column_out_second;
-+  assign line_out_used = (coord_v[11:8] == 4'd0) ? line_out_first : line_out_second;
++  assign outside[0] = (line > held_last) | (line > shown_last);
++  assign outside[1] = (line >= held_last) | (line >= shown_last);
++  assign outside[2] = (line < 12'sd0) | (line <= held_before);
++  assign outside[3] = (line < -12'sd1) | (line < held_before);
++  assign outside[4] = (column < 12'sd0) | (column > column_last);
++  assign outside[5] = (column < -12'sd1) | (column >= column_last);
 +  assign shown = display_enable & display_locked;
-+  assign neighbour_out = {4{shown}} & {line_out_used | column_out_used, line_out_used | column_out_first,
-+                                       line_out_first | column_out_used, line_out_first | column_out_first};
 +
    // E1 MACRO ACCESS
    logic       valid_e1;
    logic [2:0] lane_even_e1;
-@@ -53,6 +124,7 @@ module fetch_unit #(
+@@ -53,6 +109,8 @@ module fetch_unit #(
    logic       line_swap_e1;    // vi odd
    logic [3:0] fu_e1;
    logic [3:0] fv_e1;
-+  logic [3:0] neighbour_out_e1;
++  logic [5:0] outside_e1;
++  logic       shown_e1;
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -65,6 +137,7 @@ module fetch_unit #(
+@@ -65,6 +123,8 @@ module fetch_unit #(
        line_swap_e1 <= 1'b0;
        fu_e1 <= '0;
        fv_e1 <= '0;
-+      neighbour_out_e1 <= '0;
++      outside_e1 <= '0;
++      shown_e1 <= 1'b0;
      end else begin
        valid_e1 <= coord_valid;
        lane_even_e1 <= column_even[2:0];
-@@ -75,6 +148,7 @@ module fetch_unit #(
+@@ -75,6 +135,8 @@ module fetch_unit #(
        line_swap_e1 <= coord_v[12];
        fu_e1 <= coord_u[11:8];
        fv_e1 <= coord_v[11:8];
-+      neighbour_out_e1 <= neighbour_out;
++      outside_e1 <= outside;
++      shown_e1 <= shown;
      end
    end
  
-@@ -93,6 +167,7 @@ module fetch_unit #(
+@@ -93,9 +155,29 @@ module fetch_unit #(
    logic             line_swap_e2;
    logic [3:0]       fu_e2;
    logic [3:0]       fv_e2;
@@ -444,7 +432,29 @@ index cc1583b..fe3a4f8 100644
  
    assign macro_e1 = {macro_odd_e1, macro_even_e1, macro_odd_e1, macro_even_e1};
  
-@@ -126,6 +201,7 @@ module fetch_unit #(
++  // A neighbour of weight 0 takes the test of its partner, as it takes its pixel below. The test is
++  // kept only for a pixel of a shown line in lock.
++  logic       line_out_first;
++  logic       line_out_second;
++  logic       column_out_first;
++  logic       column_out_second;
++  logic       line_out_used;
++  logic       column_out_used;
++  logic [3:0] neighbour_out_e1;  // p11, p10, p01, p00
++
++  assign line_out_first = outside_e1[0] | outside_e1[2];
++  assign line_out_second = outside_e1[1] | outside_e1[3];
++  assign column_out_first = outside_e1[4];
++  assign column_out_second = outside_e1[5];
++  assign line_out_used = (fv_e1 == 4'd0) ? line_out_first : line_out_second;
++  assign column_out_used = (fu_e1 == 4'd0) ? column_out_first : column_out_second;
++  assign neighbour_out_e1 = {4{shown_e1}} & {line_out_used | column_out_used, line_out_used | column_out_first,
++                                             line_out_first | column_out_used, line_out_first | column_out_first};
++
+   always_comb begin
+     for (int bank = 0; bank < 4; bank++) begin
+       capture[2*bank] = valid_e1 & ~macro_e1[bank];
+@@ -126,6 +208,7 @@ module fetch_unit #(
        line_swap_e2 <= 1'b0;
        fu_e2 <= '0;
        fv_e2 <= '0;
@@ -452,7 +462,7 @@ index cc1583b..fe3a4f8 100644
      end else begin
        valid_e2 <= valid_e1;
        lane_even_e2 <= lane_even_e1;
-@@ -136,12 +212,14 @@ module fetch_unit #(
+@@ -136,12 +219,14 @@ module fetch_unit #(
        line_swap_e2 <= line_swap_e1;
        fu_e2 <= fu_e1;
        fv_e2 <= fv_e1;
@@ -467,7 +477,7 @@ index cc1583b..fe3a4f8 100644
    logic [7:0][7:0] pixel;        // lane picked in each macro
    logic [3:0][7:0] bank_pixel;
    logic [3:0]      macro_e2;
-@@ -156,6 +234,7 @@ module fetch_unit #(
+@@ -156,6 +241,7 @@ module fetch_unit #(
    logic [7:0]      p11;
    logic [3:0]      fu_e3;
    logic [3:0]      fv_e3;
@@ -475,7 +485,7 @@ index cc1583b..fe3a4f8 100644
  
    assign macro_e2 = {macro_odd_e2, macro_even_e2, macro_odd_e2, macro_even_e2};
    assign lane_e2 = {lane_odd_e2, lane_even_e2, lane_odd_e2, lane_even_e2};
-@@ -181,14 +260,16 @@ module fetch_unit #(
+@@ -181,14 +267,16 @@ module fetch_unit #(
        p11 <= '0;
        fu_e3 <= '0;
        fv_e3 <= '0;
@@ -496,7 +506,7 @@ index cc1583b..fe3a4f8 100644
      end
    end
  
-@@ -202,6 +283,7 @@ module fetch_unit #(
+@@ -202,6 +290,7 @@ module fetch_unit #(
    logic [11:0]        h0;
    logic [11:0]        h1;
    logic [3:0]         fv_e4;
@@ -504,7 +514,7 @@ index cc1583b..fe3a4f8 100644
  
    assign step0 = $signed({1'b0, p01}) - $signed({1'b0, p00});
    assign step1 = $signed({1'b0, p11}) - $signed({1'b0, p10});
-@@ -214,11 +296,13 @@ module fetch_unit #(
+@@ -214,11 +303,13 @@ module fetch_unit #(
        h0 <= '0;
        h1 <= '0;
        fv_e4 <= '0;
@@ -518,7 +528,7 @@ index cc1583b..fe3a4f8 100644
      end
    end
  
-@@ -233,9 +317,11 @@ module fetch_unit #(
+@@ -233,9 +324,11 @@ module fetch_unit #(
      if (!rst_n) begin
        sample_valid <= 1'b0;
        sample <= '0;

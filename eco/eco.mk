@@ -161,9 +161,11 @@ $(ECO_ROUTE_OUTPUTS) &: $(ECO_PNR)/patch.tcl flow/eco_route.tcl flow/post_place.
 	  if [ $$status -ne 0 ]; then tail -20 $(ECO_PNR)/eco_route.log; exit $$status; fi
 
 # The GDS steps of the layout run on the ECO's folder, from its final DEF on. In that call the layout's own rules
-# name the same file, so this one stands aside.
+# name the same file, so this one stands aside. That call takes the DEF as old, so the GDS files of an earlier
+# ECO are removed first, or they would stand as up to date.
 ifneq ($(PNR_DIR),$(ECO_PNR))
 $(ECO_PNR)/final.gds: $(ECO_PNR)/final.def
+	rm -f $(ECO_PNR)/merged.gds $(ECO_PNR)/filled.gds $(ECO_PNR)/final.gds
 	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) -o $(ECO_PNR)/final.def -o $(ECO_PNR)/plan.tcl $@
 endif
 

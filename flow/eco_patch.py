@@ -424,6 +424,10 @@ def main():
     parser.add_argument("--scan-twin", action="append", default=[],
                         help="CELL=SCAN_CELL: a new register of CELL is placed as SCAN_CELL, whose scan pins the "
                              "stitch connects")
+    parser.add_argument("--reset-reach", type=float, default=150.0,
+                        help="um from a new reset buffer to its registers")
+    parser.add_argument("--reset-buffer-um", type=float, default=300.0,
+                        help="um of wire taken as worth one buffer of the reset tree, in choosing a feed")
     parser.add_argument("--clock-cluster", type=int, default=8, help="new registers on one new leaf buffer")
     parser.add_argument("--clock-reach", type=float, default=80.0, help="um from a new leaf buffer to its registers")
     parser.add_argument("--width", type=int, default=8192)
@@ -960,6 +964,66 @@ def main():
                 best = (distance, spare)
         if best:
             used_spares[gate] = best[1]
+
+    # RESETS
+    # New registers take their reset through buffers of their own, each for up to the fanout limit of
+    # registers near one another, fed from the copy of the reset that is quickest to reach: fewest buffers
+    # behind it, then nearest. The copy nearest a new register can end a chain of 30 buffers from the
+    # reset synchronizer, which left the new registers without recovery margin.
+    def buffer_depth(net):
+        depth = 0
+        while depth < 100:
+            driver = old.driver.get(net)
+            if not driver or driver[0] == "PIN":
+                break
+            cell, pins = old.instances[driver[0]]
+            if not cell.startswith("sg13g2_buf_"):
+                break
+            net = next(input_net for pin, input_net in pins.items()
+                       if cells[cell]["pins"].get(pin_base(pin)) == "input")
+            depth += 1
+        return depth
+
+    reset_clusters = []
+    for record in sorted(anchor_records, key=lambda item: item[3] or (0.0, 0.0)):
+        name, cell, connections, place = record
+        if "RESET_B" not in connections or place is None:
+            continue
+        net = new.instances[name][1]["RESET_B"]
+        if not candidates_of(net):
+            continue
+        extra_loads[connections["RESET_B"]] -= 1
+        for cluster in reset_clusters:
+            x, y = cluster["place"]
+            if cluster["net"] == net and cluster["region"] == region_of.get(name) \
+                    and len(cluster["records"]) < args.max_fanout \
+                    and abs(x - place[0]) + abs(y - place[1]) <= args.reset_reach:
+                cluster["records"].append(record)
+                count = len(cluster["records"])
+                cluster["place"] = ((x * (count - 1) + place[0]) / count, (y * (count - 1) + place[1]) / count)
+                break
+        else:
+            reset_clusters.append({"net": net, "region": region_of.get(name), "records": [record],
+                                   "place": place})
+    for cluster in reset_clusters:
+        def reach(net):
+            where = net_location(net)
+            distance = abs(where[0] - cluster["place"][0]) + abs(where[1] - cluster["place"][1]) \
+                if where else 1e9
+            return buffer_depth(net) + distance / args.reset_buffer_um
+        roomy = [net for net in candidates_of(cluster["net"]) if loads_of(net) < args.max_fanout]
+        if not roomy:
+            sys.exit(f"eco patch: no copy of the reset of {cluster['records'][0][0]} has room")
+        parent = min(roomy, key=reach)
+        counter["gate"] += 1
+        gate = f"eco_reset_{counter['gate']}"
+        leaf = new_net()
+        extra_loads[parent] = extra_loads.get(parent, 0) + 1
+        added.append([gate, "sg13g2_buf_4", {"A": parent, "X": leaf}, cluster["place"]])
+        region_of[gate] = cluster["region"]
+        for record in cluster["records"]:
+            record[2]["RESET_B"] = leaf
+    print(f"reset_buffers {len(reset_clusters)}")
 
     # TAPS
     # A net of the layout that the new loads take past the fanout limit, or that they reach far from its
