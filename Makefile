@@ -8,7 +8,8 @@ include tools/tools.mk
 include tools/checks.mk
 
 # DESIGN
-RTL = $(sort $(wildcard rtl/*.sv))
+RTL_DIR = rtl
+RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
 SDC_FUNC = constraints/manapouri_func.sdc
 SDC_PORTS = constraints/manapouri_ports.sdc
 SIGNOFF_CONFIG = signoff/manapouri.toml
@@ -92,7 +93,10 @@ equiv-placed: build/synth/equiv-placed/pass
 
 # PROJECT CHECKS
 # Targets that the sign-off command does not measure. Each check writes to build/checks and fails where its
-# inputs are missing or its run ends early.
+# inputs are missing or its run ends early. The ECO's checks run several of them again with CHECKS_DIR, RTL_DIR,
+# BENCH_DIR and RESET_CASE_DIR naming folders of the ECO. The routed netlist, the power dumps, latency and scan
+# keep build/checks, since the ECO has targets of its own for them.
+CHECKS_DIR = build/checks
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_TYPICAL_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                    $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
@@ -108,12 +112,12 @@ KIT_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v 
 STREAM_BENCH = tests/link_stream_tb.sv
 
 # A file list is rewritten only when its text changes, as a stamp is.
-build/checks/rtl.f: FORCE
+$(CHECKS_DIR)/rtl.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(KIT_MODELS) $(RTL) $(STREAM_BENCH) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-build/checks/gates.f: FORCE
+$(CHECKS_DIR)/gates.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(KIT_MODELS) $(NETLIST) $(STREAM_BENCH) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -148,19 +152,20 @@ check-latency: $(NETLIST)
 # No control output may be unknown once reset has acted, in four states, with the links idle (case idle) and
 # running (case workload). The netlist runs the workload case up to RESET_GATES_CYCLES, past the first lock.
 RESET_CASES = idle workload
+RESET_CASE_DIR = tests/cases/
 RESET_GATES_CYCLES = 200000
 
 .PHONY: check-reset
-check-reset: build/checks/rtl.f build/checks/gates.f
-	@mkdir -p build/checks/reset
+check-reset: $(CHECKS_DIR)/rtl.f $(CHECKS_DIR)/gates.f
+	@mkdir -p $(CHECKS_DIR)/reset
 	@failed=0; \
 	for test in $(RESET_CASES); do \
-	  $(call sim_run,build/checks/reset/rtl_$$test.log,build/checks/rtl.f,link_stream_tb,+test=$$test) || failed=1; \
-	  grep -h "UNKNOWN OUTPUTS\|ERROR" build/checks/reset/rtl_$$test.log | sed "s/^/rtl $$test: /" || failed=1; \
+	  $(call sim_run,$(CHECKS_DIR)/reset/rtl_$$test.log,$(CHECKS_DIR)/rtl.f,link_stream_tb,+test=$$test +cases=$(RESET_CASE_DIR)) || failed=1; \
+	  grep -h "UNKNOWN OUTPUTS\|ERROR" $(CHECKS_DIR)/reset/rtl_$$test.log | sed "s/^/rtl $$test: /" || failed=1; \
 	  limit=; if [ $$test = workload ]; then limit=+cycles=$(RESET_GATES_CYCLES); fi; \
-	  $(call sim_gates_run,build/checks/reset/gates_$$test.log,build/checks/gates.f,link_stream_tb,+test=$$test $$limit) \
+	  $(call sim_gates_run,$(CHECKS_DIR)/reset/gates_$$test.log,$(CHECKS_DIR)/gates.f,link_stream_tb,+test=$$test +cases=$(RESET_CASE_DIR) $$limit) \
 	    || failed=1; \
-	  grep -h "UNKNOWN OUTPUTS\|ERROR" build/checks/reset/gates_$$test.log | sed "s/^/gates $$test: /" || failed=1; \
+	  grep -h "UNKNOWN OUTPUTS\|ERROR" $(CHECKS_DIR)/reset/gates_$$test.log | sed "s/^/gates $$test: /" || failed=1; \
 	done; \
 	test $$failed -eq 0
 
@@ -225,12 +230,12 @@ ISOLATION_CELLS = *_isolation.g_bit*.u_cell
 ISOLATION_COUNT = 35
 
 .PHONY: check-isolation
-check-isolation: build/checks/power/idle.vcd
-	POWER_LIBERTY="$(KIT_TYPICAL_LIBS)" POWER_NETLIST=build/checks/routed.v POWER_TOP=manapouri POWER_SDC=$(SDC_FUNC) \
-	  POWER_SCOPE=link_stream_tb/dut IDLE_VCD=build/checks/power/idle.vcd ISOLATION_CELLS="$(ISOLATION_CELLS)" \
-	  ISOLATION_COUNT=$(ISOLATION_COUNT) $(STA) scripts/isolation_idle.tcl > build/checks/power/isolation.txt 2>&1 \
-	  || { grep -v "^Warning" build/checks/power/isolation.txt | tail -20; exit 1; }
-	grep -v "^Warning" build/checks/power/isolation.txt | grep "^u_core\|isolation"
+check-isolation: $(CHECKS_DIR)/power/idle.vcd
+	POWER_LIBERTY="$(KIT_TYPICAL_LIBS)" POWER_NETLIST=$(CHECKS_DIR)/routed.v POWER_TOP=manapouri POWER_SDC=$(SDC_FUNC) \
+	  POWER_SCOPE=link_stream_tb/dut IDLE_VCD=$(CHECKS_DIR)/power/idle.vcd ISOLATION_CELLS="$(ISOLATION_CELLS)" \
+	  ISOLATION_COUNT=$(ISOLATION_COUNT) $(STA) scripts/isolation_idle.tcl > $(CHECKS_DIR)/power/isolation.txt 2>&1 \
+	  || { grep -v "^Warning" $(CHECKS_DIR)/power/isolation.txt | tail -20; exit 1; }
+	grep -v "^Warning" $(CHECKS_DIR)/power/isolation.txt | grep "^u_core\|isolation"
 
 # Standard cells and macros over the core area of the placed design, against the 53% starting target.
 UTILIZATION_MAX_PERCENT = 53
@@ -238,9 +243,9 @@ UTILIZATION_LEFS = $(SC_LEF) $(IO_LEF) $(BONDPAD_LEF) $(MACRO_LEFS)
 
 .PHONY: check-utilization
 check-utilization: $(PLACED_DEF)
-	@mkdir -p build/checks
+	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/utilization.py --def $(PLACED_DEF) $(foreach lef,$(UTILIZATION_LEFS),--lef $(lef)) \
-	  --max-percent $(UTILIZATION_MAX_PERCENT) | tee build/checks/utilization.txt
+	  --max-percent $(UTILIZATION_MAX_PERCENT) | tee $(CHECKS_DIR)/utilization.txt
 
 # A shift through both scan chains of the routed netlist in four states, with test_mode and scan_en high and
 # the three clock pads in phase. The trace fails where the netlist's chains differ from the chain plan, where a
@@ -282,23 +287,24 @@ check-scan: build/checks/scan.f build/checks/routed.v
 # Runs of the sign-off testbench on the RTL for the starts and resets that the frame gates must survive. The
 # sign-off bench takes at most twelve runs, so these run here. GATE_RUNS_OPEN holds the runs that fail for a
 # reason listed as pending, which CI leaves out.
-BENCH = tb/manapouri_tb.sv
+BENCH_DIR = tb
+BENCH = $(BENCH_DIR)/manapouri_tb.sv
 GATE_RUNS = gate_start gate_phases gate_reset_late gate_reset
 GATE_RUNS_OPEN =
 
-build/checks/bench.f: FORCE
+$(CHECKS_DIR)/bench.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(KIT_MODELS) $(RTL) $(BENCH) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: check-gate-runs ci-gate-runs
-check-gate-runs: build/checks/bench.f
-	@mkdir -p build/checks/runs
+check-gate-runs: $(CHECKS_DIR)/bench.f
+	@mkdir -p $(CHECKS_DIR)/runs
 	@failed=0; \
 	$(foreach test,$(GATE_RUNS), \
-	  $(call sim_run,build/checks/runs/$(test).log,build/checks/bench.f,manapouri_tb,+test=$(test)) || failed=1; \
-	  { grep "^SUMMARY\|^checks failed" build/checks/runs/$(test).log | sed "s/^/$(test): /"; } || true; \
-	  grep -q "^BENCH PASS" build/checks/runs/$(test).log || { echo "$(test): FAIL"; failed=1; };) \
+	  $(call sim_run,$(CHECKS_DIR)/runs/$(test).log,$(CHECKS_DIR)/bench.f,manapouri_tb,+test=$(test)) || failed=1; \
+	  { grep "^SUMMARY\|^checks failed" $(CHECKS_DIR)/runs/$(test).log | sed "s/^/$(test): /"; } || true; \
+	  grep -q "^BENCH PASS" $(CHECKS_DIR)/runs/$(test).log || { echo "$(test): FAIL"; failed=1; };) \
 	test $$failed -eq 0
 
 ci-gate-runs:
@@ -314,21 +320,21 @@ GATE_EXPECT_gate_phases = +expect_acquisition_sof=20 +expect_offsets=20
 GATE_EXPECT_gate_reset = +expect_reset_open=2 +expect_reset_closed=2
 GATE_EXPECT_gate_reset_late = +expect_reset_open=2 +expect_reset_closed=2
 
-build/checks/gate.f: FORCE
+$(CHECKS_DIR)/gate.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(KIT_MODELS) $(RTL) $(GATE_BENCH) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: check-link-gate
-check-link-gate: build/checks/gate.f
-	@mkdir -p build/checks/gate
+check-link-gate: $(CHECKS_DIR)/gate.f
+	@mkdir -p $(CHECKS_DIR)/gate
 	@failed=0; \
 	$(foreach test,$(GATE_CASES), \
-	  $(call sim_run,build/checks/gate/$(test).log,build/checks/gate.f,link_gate_tb,+test=$(test) $(GATE_EXPECT_$(test))) \
+	  $(call sim_run,$(CHECKS_DIR)/gate/$(test).log,$(CHECKS_DIR)/gate.f,link_gate_tb,+test=$(test) $(GATE_EXPECT_$(test))) \
 	    || failed=1; \
-	  { grep -v warning build/checks/gate/$(test).log | grep "link:\|wanted\|ERROR\|error:\|FRAME GATE" \
+	  { grep -v warning $(CHECKS_DIR)/gate/$(test).log | grep "link:\|wanted\|ERROR\|error:\|FRAME GATE" \
 	    | sed "s/^/$(test): /"; } || true; \
-	  grep -q "FRAME GATE: pass" build/checks/gate/$(test).log || { echo "$(test): FAIL"; failed=1; };) \
+	  grep -q "FRAME GATE: pass" $(CHECKS_DIR)/gate/$(test).log || { echo "$(test): FAIL"; failed=1; };) \
 	test $$failed -eq 0
 
 # The bench's registers run in four states on the RTL. A compared pixel that is unknown counts as a mismatch,
@@ -336,13 +342,13 @@ check-link-gate: build/checks/gate.f
 # written column.
 FOURSTATE_CASES = registers
 .PHONY: check-fourstate
-check-fourstate: build/checks/bench.f
-	@mkdir -p build/checks/fourstate
+check-fourstate: $(CHECKS_DIR)/bench.f
+	@mkdir -p $(CHECKS_DIR)/fourstate
 	@failed=0; \
 	for test in $(FOURSTATE_CASES); do \
-	  $(call sim_run,build/checks/fourstate/$$test.log,build/checks/bench.f,manapouri_tb,+test=$$test) || failed=1; \
-	  grep -h "^SUMMARY\|^checks failed" build/checks/fourstate/$$test.log || failed=1; \
-	  grep -q "^BENCH PASS" build/checks/fourstate/$$test.log || failed=1; \
+	  $(call sim_run,$(CHECKS_DIR)/fourstate/$$test.log,$(CHECKS_DIR)/bench.f,manapouri_tb,+test=$$test) || failed=1; \
+	  grep -h "^SUMMARY\|^checks failed" $(CHECKS_DIR)/fourstate/$$test.log || failed=1; \
+	  grep -q "^BENCH PASS" $(CHECKS_DIR)/fourstate/$$test.log || failed=1; \
 	done; \
 	test $$failed -eq 0
 
@@ -353,33 +359,33 @@ check-fourstate: build/checks/bench.f
 GATING_BENCH = tests/gating_check_tb.sv
 GATING_CASES = $(notdir $(patsubst %/params.hex,%,$(wildcard tests/cases/*/params.hex)))
 
-build/checks/gating/rtl.f: FORCE
+$(CHECKS_DIR)/gating/rtl.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(KIT_MODELS) $(RTL) $(wildcard tb/*.sv) $(GATING_BENCH) > $@.new
+	@printf '%s\n' $(KIT_MODELS) $(RTL) $(wildcard $(BENCH_DIR)/*.sv) $(GATING_BENCH) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # $(call gating_mutant,NAME,FILE,CASE,EDIT): a copy of the RTL with one sed edit, on which the check must fail.
 define gating_mutant
-	@rm -rf build/checks/gating/$(1) && mkdir -p build/checks/gating/$(1)
-	@cp $(RTL) build/checks/gating/$(1)/
-	@sed -i '$(4)' build/checks/gating/$(1)/$(2)
-	@if cmp -s rtl/$(2) build/checks/gating/$(1)/$(2); then echo "check-gating: the edit of $(1) matches nothing"; exit 1; fi
-	@printf '%s\n' $(KIT_MODELS) $(addprefix build/checks/gating/$(1)/,$(notdir $(RTL))) $(wildcard tb/*.sv) \
-	  $(GATING_BENCH) > build/checks/gating/$(1)/rtl.f
-	@$(call sim_run,build/checks/gating/$(1)/$(3).log,build/checks/gating/$(1)/rtl.f,gating_check_tb,+test=$(3)) || true
-	@if grep -q "GATING CHECK $(3): FAIL" build/checks/gating/$(1)/$(3).log; then echo "mutant $(1): caught on $(3)"; \
+	@rm -rf $(CHECKS_DIR)/gating/$(1) && mkdir -p $(CHECKS_DIR)/gating/$(1)
+	@cp $(RTL) $(CHECKS_DIR)/gating/$(1)/
+	@sed -i '$(4)' $(CHECKS_DIR)/gating/$(1)/$(2)
+	@if cmp -s $(RTL_DIR)/$(2) $(CHECKS_DIR)/gating/$(1)/$(2); then echo "check-gating: the edit of $(1) matches nothing"; exit 1; fi
+	@printf '%s\n' $(KIT_MODELS) $(addprefix $(CHECKS_DIR)/gating/$(1)/,$(notdir $(RTL))) $(wildcard $(BENCH_DIR)/*.sv) \
+	  $(GATING_BENCH) > $(CHECKS_DIR)/gating/$(1)/rtl.f
+	@$(call sim_run,$(CHECKS_DIR)/gating/$(1)/$(3).log,$(CHECKS_DIR)/gating/$(1)/rtl.f,gating_check_tb,+test=$(3)) || true
+	@if grep -q "GATING CHECK $(3): FAIL" $(CHECKS_DIR)/gating/$(1)/$(3).log; then echo "mutant $(1): caught on $(3)"; \
 	else echo "check-gating: mutant $(1) was not caught on $(3)"; exit 1; fi
 endef
 
 .PHONY: check-gating
-check-gating: build/checks/gating/rtl.f
+check-gating: $(CHECKS_DIR)/gating/rtl.f
 	$(call gating_mutant,frame_early,link_rx.sv,link_errors,s/| (ordered_done \& is_sof) | in_frame;/| (ordered_done \& is_sof) | (in_frame \& ~(frame_end | frame_drop));/)
 	$(call gating_mutant,timer_blind,disp_timing.sv,relock,s/assign timer_enable = frame_mark | /assign timer_enable = /)
 	@failed=0; \
 	for test in $(GATING_CASES); do \
-	  $(call sim_run,build/checks/gating/$$test.log,build/checks/gating/rtl.f,gating_check_tb,+test=$$test) || failed=1; \
-	  grep -h "GATING CHECK" build/checks/gating/$$test.log || { echo "check-gating: $$test gave no verdict"; failed=1; }; \
-	  grep -q "GATING CHECK $$test: pass" build/checks/gating/$$test.log || failed=1; \
+	  $(call sim_run,$(CHECKS_DIR)/gating/$$test.log,$(CHECKS_DIR)/gating/rtl.f,gating_check_tb,+test=$$test) || failed=1; \
+	  grep -h "GATING CHECK" $(CHECKS_DIR)/gating/$$test.log || { echo "check-gating: $$test gave no verdict"; failed=1; }; \
+	  grep -q "GATING CHECK $$test: pass" $(CHECKS_DIR)/gating/$$test.log || failed=1; \
 	done; \
 	test $$failed -eq 0
 
