@@ -258,3 +258,74 @@ ECO_HANDOFF = HANDOFF_NAME=manapouri_eco HANDOFF_LAYOUT=$(ECO_PNR)/final HANDOFF
 .PHONY: eco-handoff
 eco-handoff: $(ECO_PNR)/final.gds $(ECO_SPEF)
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
+
+# CHECKS
+# make eco-checks runs the project's checks on the ECO design and, as make checks does, goes on through a failure
+# and fails at the end. A frozen check runs again in a make of its own, with the ECO's sources, netlist, layout and
+# folder in place of the frozen ones. Latency and power are the ECO's own targets above. eco-check-scan belongs to
+# the SCAN section, and while make has no such target the list fails on it.
+ECO_PROJECT_CHECKS = eco-check-gating check-eco-latency eco-check-reset eco-check-utilization eco-check-clock-tree \
+                     eco-timing-report eco-check-scan eco-check-power eco-check-isolation eco-check-gate-runs \
+                     eco-check-link-gate eco-check-fourstate
+ECO_CHECK_SOURCES = RTL_DIR=$(ECO_SRC)/rtl BENCH_DIR=$(ECO_SRC)/tb CHECKS_DIR=$(ECO_CHECKS)
+
+# The model writes the power check's cases into the ECO's folder too. Run alone, eco-check-power and
+# eco-check-isolation keep them in build/checks/power/cases.
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) --no-print-directory checks PROJECT_CHECKS="$(ECO_PROJECT_CHECKS)" POWER_CASES=$(ECO_CHECKS)/power/cases/
+
+# The gating and frame gate checks judge only their own probes, so they play the frozen stimuli and the border
+# runs, which the ECO's cases share. The reset, gate and four-state runs compare pixels and take the ECO design's
+# expectations in tests/cases/eco.
+.PHONY: eco-check-gating eco-check-link-gate eco-check-reset eco-check-fourstate eco-check-gate-runs
+eco-check-gating eco-check-link-gate: eco-check-%: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory check-$* $(ECO_CHECK_SOURCES)
+
+# The netlist goes by its full path. Under its own name the frozen synthesis rule would be a second rule for it,
+# and -o keeps that rule from running.
+eco-check-reset: $(ECO_SRC)/applied $(ECO_NETLIST)
+	$(MAKE) --no-print-directory check-reset $(ECO_CHECK_SOURCES) NETLIST=$(abspath $(ECO_NETLIST)) \
+	  RESET_CASE_DIR=tests/cases/eco/ -o $(abspath $(ECO_NETLIST))
+
+# A case in a folder logs into a folder of the same name, which the frozen check does not make.
+eco-check-fourstate: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_CHECKS)/fourstate/eco
+	$(MAKE) --no-print-directory check-fourstate $(ECO_CHECK_SOURCES) FOURSTATE_CASES="$(addprefix eco/,$(FOURSTATE_CASES))"
+
+# The frozen gate runs put the case name into a sed prefix, which the slash of eco/NAME breaks. These runs use the
+# bench runs above instead, with the frozen check's cases, lines and verdict.
+eco-check-gate-runs: $(ECO_DIR)/bench/rtl.f
+	@mkdir -p $(ECO_CHECKS)/runs
+	@failed=0; \
+	for test in $(GATE_RUNS); do \
+	  log=$(ECO_CHECKS)/runs/$$test.log; \
+	  verdict=$$($(call eco_bench_run,$(ECO_DIR)/bench/rtl.f,eco/$$test,$$log) || true); \
+	  { grep -h "^SUMMARY\|^checks failed" $$log | sed "s/^/$$test: /"; } || true; \
+	  [ "$$verdict" = "BENCH PASS" ] || { echo "$$test: FAIL"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+# The frozen check counts the placed design. The ECO places and routes in one stage, so its routed DEF is counted,
+# with the clock tree buffers, repair buffers and hold cells that the frozen count comes before.
+.PHONY: eco-check-utilization eco-check-clock-tree eco-timing-report eco-check-isolation
+eco-check-utilization: $(ECO_PNR)/final.odb
+	$(MAKE) --no-print-directory check-utilization PLACED_DEF=$(ECO_PNR)/eco_route.def CHECKS_DIR=$(ECO_CHECKS)
+
+# The clock tree check reads its stage from PNR_DIR and writes its log and extraction there, so it runs in a
+# folder of its own with a link to the routed database before metal fill. Its table has the ECO's sinks.
+ECO_CLOCK_ROOTS = eco/clock_roots.tcl
+ECO_CLOCK_DIR = $(ECO_CHECKS)/clock_tree
+
+eco-check-clock-tree: $(ECO_PNR)/final.odb $(ECO_CLOCK_ROOTS)
+	@mkdir -p $(ECO_CLOCK_DIR)
+	ln -sfn $(abspath $(ECO_PNR))/eco_route.odb $(ECO_CLOCK_DIR)/eco_route.odb
+	$(MAKE) --no-print-directory check-clock-tree PNR_DIR=$(ECO_CLOCK_DIR) CLOCK_CHECK_STAGE=eco_route \
+	  CLOCK_ROOTS=$(ECO_CLOCK_ROOTS) ECO_START=$(ECO_START)
+
+eco-timing-report: $(ECO_PNR)/final.odb
+	$(MAKE) --no-print-directory timing-report TIMING_LAYOUT=$(ECO_PNR)/final TIMING_DIR=$(ECO_CHECKS)/timing
+
+# The isolation check reads the idle dump and routed netlist of the ECO's power check.
+eco-check-isolation: $(ECO_CHECKS)/power/idle.vcd
+	$(MAKE) --no-print-directory check-isolation CHECKS_DIR=$(ECO_CHECKS)
