@@ -330,8 +330,9 @@ eco-handoff: $(ECO_PNR)/final.gds $(ECO_SPEF)
 # make eco-checks runs the project's checks on the ECO design and, as make checks does, goes on through a failure
 # and fails at the end. A frozen check runs again in a make of its own, with the ECO's sources, netlist, layout and
 # folder in place of the frozen ones. Latency and power are the ECO's own targets above. eco-check-scan belongs to
-# the SCAN section, and while make has no such target the list fails on it.
-ECO_PROJECT_CHECKS = eco-check-gating check-eco-latency eco-check-reset eco-check-utilization eco-check-clock-tree \
+# the SCAN section. The utilization check stays out of the list: starting utilization belongs to the frozen
+# placement, which the ECO keeps with its outline, and eco-check-utilization only reports the routed figure.
+ECO_PROJECT_CHECKS = eco-check-gating check-eco-latency eco-check-reset eco-check-clock-tree \
                      eco-timing-report eco-check-scan eco-check-power eco-check-isolation eco-check-gate-runs \
                      eco-check-link-gate eco-check-fourstate
 ECO_CHECK_SOURCES = RTL_DIR=$(ECO_SRC)/rtl BENCH_DIR=$(ECO_SRC)/tb CHECKS_DIR=$(ECO_CHECKS)
@@ -374,7 +375,8 @@ eco-check-gate-runs: $(ECO_DIR)/bench/rtl.f
 	test $$failed -eq 0
 
 # The frozen check counts the placed design. The ECO places and routes in one stage, so its routed DEF is counted,
-# with the clock tree buffers, repair buffers and hold cells that the frozen count comes before.
+# with the clock tree buffers, repair buffers and hold cells that the frozen count comes before, and the figure
+# compares only with the frozen routed DEF counted the same way.
 .PHONY: eco-check-utilization eco-check-clock-tree eco-timing-report eco-check-isolation
 eco-check-utilization: $(ECO_PNR)/final.odb
 	$(MAKE) --no-print-directory check-utilization PLACED_DEF=$(ECO_PNR)/eco_route.def CHECKS_DIR=$(ECO_CHECKS)
@@ -396,3 +398,22 @@ eco-timing-report: $(ECO_PNR)/final.odb
 # The isolation check reads the idle dump and routed netlist of the ECO's power check.
 eco-check-isolation: $(ECO_CHECKS)/power/idle.vcd
 	$(MAKE) --no-print-directory check-isolation CHECKS_DIR=$(ECO_CHECKS)
+
+# SIGN-OFF
+# The whole sign-off run of the ECO design and the project's checks on it, as make signoff does for the frozen
+# design. The frozen start is the one the ECO was laid out on. The pad list comes from the hand-off's own rule,
+# in a make with the ECO's hand-off settings, where this rule stands aside.
+ECO_PADS = build/handoff/manapouri_eco/pads.csv
+
+ifneq ($(HANDOFF_NAME),manapouri_eco)
+$(ECO_PADS): $(ECO_PNR)/final.def flow/pad_list.py
+	$(MAKE) --no-print-directory $@ $(ECO_HANDOFF)
+endif
+
+.PHONY: eco-signoff
+eco-signoff: $(ECO_PNR)/final.gds $(ECO_NETLIST) $(ECO_PADS)
+	@failed=0; \
+	signoff run signoff/manapouri_eco.toml -j 4 -D frozen=$(ECO_START) --out build/signoff-eco-full $(SIGNOFF_FLAGS) \
+	  || { echo "eco-signoff: sign-off run FAIL"; failed=1; }; \
+	$(MAKE) --no-print-directory eco-checks || { echo "eco-signoff: project checks FAIL"; failed=1; }; \
+	test $$failed -eq 0
