@@ -10,12 +10,6 @@ proc detailed_route_options {} {
   return {-droute_time_limit 3000}
 }
 
-# ECO REPAIR
-# laypnr's repair moves cells along late paths by default, which would shift cells of the frozen layout.
-proc eco_repair_options {} {
-  return {-skip_cell_moves}
-}
-
 # ROUTE CHECKS
 # The checker writes an empty report for a clean route.
 proc route_checks {} {

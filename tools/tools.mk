@@ -24,6 +24,8 @@ synth_reference = gatesyn ref --top manapouri --all-boxes $(foreach lib,$(TOOLS_
 PNR = laypnr
 # Options and checks of the router's own, used by the stages after placement.
 export PNR_HOOKS = tools/pnr_hooks.tcl
+# Options of the router's own for the ECO stage alone, so that the frozen layout's hooks stay as they were.
+export ECO_HOOKS = tools/eco_hooks.tcl
 
 # Pictures come from the open tool, because the router draws none.
 OPENROAD = openroad
