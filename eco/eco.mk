@@ -151,7 +151,7 @@ $(ECO_PNR)/patch.tcl: $(ECO_PNR)/start.sha $(ECO_NETLIST) flow/eco_patch.py flow
 
 ECO_ROUTE_OUTPUTS = $(addprefix $(ECO_PNR)/,final.odb final.def eco_route.v eco_route.spef)
 
-$(ECO_ROUTE_OUTPUTS) &: $(ECO_PNR)/patch.tcl flow/eco_route.tcl flow/post_place.tcl $(PNR_HOOKS)
+$(ECO_ROUTE_OUTPUTS) &: $(ECO_PNR)/patch.tcl flow/eco_route.tcl flow/post_place.tcl $(PNR_HOOKS) $(ECO_HOOKS)
 	cp $(ECO_START_DIR)plan.tcl $(ECO_START_DIR)plan.json $(ECO_PNR)/
 	@echo eco_route
 	@start=$$(date +%s); status=0; \

@@ -1,5 +1,13 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] post_place.tcl]
+
+proc eco_repair_options {} {
+  return {}
+}
+
+if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) != ""} {
+  source $::env(ECO_HOOKS)
+}
 source $::env(ECO_START_DIR)/plan.tcl
 read_db $::env(ECO_START).odb
 write_verilog [results start.v]

@@ -43,10 +43,6 @@ proc detailed_route_options {} {
 proc route_checks {} {
 }
 
-proc eco_repair_options {} {
-  return {}
-}
-
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) != ""} {
   source $::env(PNR_HOOKS)
 }
