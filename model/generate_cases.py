@@ -557,6 +557,48 @@ def run_border_far():
     return scenario.simulate(end_after(scenario))
 
 
+# SYMBOLOGY ABSENCE UNDER THE BORDER
+# absence_lead reads lines outside the held window in every frame, so on the
+# ECO design the outside cause keeps stat_alarm high and hides the alarm of
+# the frame in which the symbology goes absent. This run plays the same
+# absence with a map that stays inside. The frozen design would pass it as
+# well, so once the links are back one frame moves the map's last columns past
+# the active width, which raises the outside alarm in the frame after it only.
+def inside_limits(raster):
+    """Map that reads 14 lines below the display line at the top of the frame and 13 to 14
+    above it at the bottom, and stays inside the held lines and the active width."""
+    width = raster["h_active"]
+    height = raster["v_active"]
+    u = {(0, 0): pixels_fixed(2.0), (1, 0): pixels_fixed((width - 5) / (width - 1) * 1024),
+         (0, 1): pixels_fixed(0.4 / (height - 1) * 1024)}
+    v = {(0, 0): pixels_fixed(14.0), (1, 0): pixels_fixed(0.75 / (width - 1) * 1024),
+         (0, 1): pixels_fixed(3.25 / (height - 1) * 1024)}
+    return u, v
+
+
+def run_border_absence():
+    scenario = border_run("border_absence", "symbology two lines ahead, then symbology lines "
+                          "without a container start, with a map inside the held lines; "
+                          "one later frame reads past the active width",
+                          SMALL, inside_limits(SMALL), level=0x69, video_width=BORDER_WIDTH,
+                          symbology_lead_lines=2.0)
+    scenario.frame()
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(symbology_header=False, coverage=blank_coverage(scenario))
+    scenario.frame()
+    scenario.frame()
+
+    # u reaches 64.4, so the last two pixels of each line read column 64
+    scenario.frame(records=[(core.COEF_U + 0, pixels_fixed(5.0))])
+    scenario.frame(records=[(core.COEF_U + 0, pixels_fixed(2.0))])
+    scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+ABSENCE_OUTSIDE_FRAME = 6
+
+
 BORDER_RUNS = {
     "border_vertical": run_border_vertical,
     "border_horizontal": run_border_horizontal,
@@ -566,6 +608,7 @@ BORDER_RUNS = {
     "border_source": run_border_source,
     "border_relock": run_border_relock,
     "border_far": run_border_far,
+    "border_absence": run_border_absence,
 }
 
 # Kinds of pixel (model.pixels.border_kinds) that each run must show in its
@@ -581,6 +624,7 @@ BORDER_KINDS = {
     "border_source": (),
     "border_relock": ("right",),
     "border_far": ("far_left", "far_right", "far_lines"),
+    "border_absence": ("right",),
 }
 # Runs that show no outside pixel, so both models give the same picture.
 BORDER_SAME_PICTURE = ("border_source",)
@@ -1105,6 +1149,26 @@ def far_bordered(scenario):
     return failures
 
 
+def absence_seen(scenario, rows):
+    """Failures of the absence run: only the frame with the wider map shows outside pixels,
+    and stat_alarm follows the frozen model in every other frame, absence alarms included."""
+    failures = []
+    for index, survey in enumerate(scenario.surveys):
+        if index == ABSENCE_OUTSIDE_FRAME:
+            continue
+        if survey is None or survey["outside"]:
+            failures.append("frame %d: outside pixels or an undecided count" % index)
+    for index, row in enumerate(rows):
+        if index == ABSENCE_OUTSIDE_FRAME + 1:
+            continue
+        if row["alarm"] == 2 or row["alarm"] != row["frozen_alarm"]:
+            failures.append("frame %d: alarm %d, frozen %d" % (index, row["alarm"],
+                                                               row["frozen_alarm"]))
+    if not any(row["alarm"] == 1 for row in rows[1:ABSENCE_OUTSIDE_FRAME + 1]):
+        failures.append("no alarm while the symbology is absent")
+    return failures
+
+
 def fmt(level):
     return "undecided" if level is None else "%02x" % level
 
@@ -1159,6 +1223,8 @@ def report_border(name, scenario, frozen):
         failures += relock_follows(scenario)
     if name == "border_far":
         failures += far_bordered(scenario)
+    if name == "border_absence":
+        failures += absence_seen(scenario, rows)
     return failures
 
 
