@@ -192,9 +192,9 @@ from = ["u_core.u_vbuf.tag_line", "u_core.u_vbuf.tag_frame_start", "u_core.u_vbu
 reason = "line tags, written with the line and read only after its Gray count has crossed"
 
 # FURTHER RUNS
-# The bench check takes twelve runs from the design description: the eight border runs and four ECO
-# expectations of the frozen stimuli. The other ECO expectations are listed here, where coverage and mutants
-# run them too, and the project's ECO bench target runs all of them.
+# The bench check takes twelve runs from the design description: eight border runs and four ECO expectations
+# of the frozen stimuli. The other ECO expectations and border_absence are listed here, where coverage and
+# mutants run them too, in lists of twelve runs at most. The project's ECO bench target runs all of them.
 [[extra_bench]]
 top = "manapouri_tb"
 files = ["build/eco/src/tb/manapouri_tb.sv"]
@@ -211,6 +211,12 @@ plusargs = [
   "+test=eco/skew_lag",
   "+test=eco/skew_lead",
   "+test=eco/slink_clock_stop",
+]
+
+[[extra_bench]]
+top = "manapouri_tb"
+files = ["build/eco/src/tb/manapouri_tb.sv"]
+plusargs = [
   "+test=eco/slink_reset_compose",
   "+test=eco/slink_restart",
   "+test=eco/video_drop",
@@ -219,4 +225,5 @@ plusargs = [
   "+test=eco/distance_trip",
   "+test=eco/distance_inside",
   "+test=eco/absence_lead",
+  "+test=border_absence",
 ]
