@@ -1989,3 +1989,9 @@ all 23 frozen stimuli to ``tests/cases/eco/``, and the ECO's sign-off plays
 every one of them as well as the eight border runs. The patched RTL passes all
 31 and fails the frozen expectations of the 22 runs that change, while the
 frozen RTL fails every border run (run e1).
+
+For the same reason the alarm of the symbology absence in absence_lead is
+hidden on the ECO design. A ninth border run, border_absence, plays that
+absence again with a map that stays inside the held lines and the active
+width, and only one frame after it reads outside. The frozen RTL fails it on
+that frame, and the patched RTL passes it.

@@ -565,8 +565,8 @@ def run_border_far():
 # well, so once the links are back one frame moves the map's last columns past
 # the active width, which raises the outside alarm in the frame after it only.
 def inside_limits(raster):
-    """Map that reads 14 lines below the display line at the top of the frame and 13 to 14
-    above it at the bottom, and stays inside the held lines and the active width."""
+    """Map that reads 14 to 14.75 lines below the display line at the top of the frame and
+    13 to 13.75 above it at the bottom, and stays inside the held lines and the active width."""
     width = raster["h_active"]
     height = raster["v_active"]
     u = {(0, 0): pixels_fixed(2.0), (1, 0): pixels_fixed((width - 5) / (width - 1) * 1024),
