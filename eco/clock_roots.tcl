@@ -1,8 +1,11 @@
 # SINKS PER CLOCK ROOT OF THE ECO DESIGN
-# The frozen design's table with the 53 registers that the patched RTL adds, counted in its synthesized netlist.
-# New registers hang from leaf buffers of their own below the frozen tree, so roots, parents and windows stay.
-#   u_window_gate  +13  the fetch unit's neighbour flags, outside_e3, outside_e4 and sample_outside (11) and the
-#                       curve's outside_e6 and video_outside (2)
+# The frozen design's table with the 114 registers that the patched RTL adds, counted per root in the synthesized
+# netlists of the frozen and the patched RTL. New registers hang from leaf buffers of their own below the frozen
+# tree, so roots, parents and windows stay.
+#   u_window_gate  +74  the fetch unit's held-line bounds and last column (held_before, held_last, shown_last,
+#                       column_last, 12 each), display line (10), outside tests and flags (outside_e1 6,
+#                       neighbour_out_e2 4, shown_e1, outside_e3, outside_e4, sample_outside) and the curve's
+#                       outside_e6 and video_outside
 #   u_comp_gate     +1  short_line_event
 #   u_coord_gate   +29  the top 2 bits of u and 7 of v with their accumulator and line-start bits, which the
 #                       frozen netlist had left out
@@ -10,7 +13,7 @@
 #   u_always_gate   +1  tail_started of the display timing
 #   u_raster_gate   +8  BORDER_LEVEL
 set clock_roots {
-  {core_clk  u_core.u_clk_rst.u_window_gate.u_cell  pad  676  0  8  {0 1.2}     {1.95 2.50}}
+  {core_clk  u_core.u_clk_rst.u_window_gate.u_cell  pad  737  0  8  {0 1.2}     {1.95 2.50}}
   {core_clk  u_core.u_clk_rst.u_comp_gate.u_cell    pad  621  0  4  {0 1.2}     {1.95 2.50}}
   {core_clk  u_core.u_clk_rst.u_coord_gate.u_cell   pad  637  0  0  {0 1.2}     {1.95 2.50}}
   {core_clk  u_core.u_clk_rst.u_pixel_gate.u_cell   pad   59  0  0  {0 1.2}     {1.95 2.45}}
