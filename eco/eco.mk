@@ -140,9 +140,17 @@ $(ECO_PNR)/start.sha: FORCE
 	@test -f $(ECO_START).odb -a -f $(ECO_START).def || { echo "eco: no start database $(ECO_START).odb and .def"; exit 1; }
 	$(call stamp,$(ECO_START).odb $(ECO_START).def $(ECO_START_DIR)plan.tcl $(ECO_START_DIR)plan.json,$(PNR_VERSION))
 
-$(ECO_PNR)/patch.tcl: $(ECO_PNR)/start.sha $(ECO_NETLIST) flow/eco_patch.py flow/layout_db.py scripts/netlist_graph.py
+# The clock arrivals of the start, by which the patch chooses where the new registers' clock buffers join the
+# tree. New registers are aimed inside the tighter of the clock tree check's branch windows.
+$(ECO_PNR)/start_clocks.txt: $(ECO_PNR)/start.sha flow/eco_start_clocks.tcl
+	ECO_START=$(ECO_START) ECO_START_CLOCKS=$@ SDC_FILE=$(SDC_FILE) $(PNR_RUN) flow/eco_start_clocks.tcl \
+	  > $(ECO_PNR)/start_clocks.log 2>&1 || { tail -20 $(ECO_PNR)/start_clocks.log; exit 1; }
+
+$(ECO_PNR)/patch.tcl: $(ECO_PNR)/start.sha $(ECO_PNR)/start_clocks.txt $(ECO_NETLIST) flow/eco_patch.py flow/layout_db.py \
+                      scripts/netlist_graph.py
 	@mkdir -p $(@D)
 	python3 flow/eco_patch.py --start-def $(ECO_START).def --netlist $(ECO_NETLIST) --top $(DESIGN_NAME) \
+	  --clock-arrivals $(ECO_PNR)/start_clocks.txt --clock-latest $(word 2,$(CLOCK_BRANCH_WINDOW)) \
 	  $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
 	  --hold scan_en=0 --ignore-pin SCD --ignore-pin SCE --ignore-instance 'g_scan_out' \
 	  --region fence_above_window=$(subst $(space),$(comma),$(FENCE_UNITS)) \

@@ -429,7 +429,30 @@ def main():
     parser.add_argument("--reset-buffer-um", type=float, default=300.0,
                         help="um of wire taken as worth one buffer of the reset tree, in choosing a feed")
     parser.add_argument("--clock-cluster", type=int, default=8, help="new registers on one new leaf buffer")
-    parser.add_argument("--clock-reach", type=float, default=80.0, help="um from a new leaf buffer to its registers")
+    parser.add_argument("--clock-reach", type=float, default=80.0,
+                        help="um between the registers of one new leaf buffer")
+    parser.add_argument("--clock-tap-reach", type=float, default=150.0,
+                        help="um from a new leaf buffer at its tap to its registers, beyond which a branch buffer "
+                             "feeds it")
+    parser.add_argument("--clock-branch-reach", type=float, default=400.0,
+                        help="um between the leaf buffers of one new branch buffer")
+    parser.add_argument("--clock-arrivals", required=True,
+                        help="slow arrival of the rising clock edge at each pin of the layout's clock nets, as "
+                             "INSTANCE PIN NS lines")
+    parser.add_argument("--clock-latest", type=float, required=True,
+                        help="latest clock arrival in ns allowed for a new register and for the registers behind "
+                             "a tapped net")
+    parser.add_argument("--clock-tap-margin", type=float, default=0.03,
+                        help="ns that the registers behind a tapped net stay inside the latest arrival")
+    parser.add_argument("--clock-wire-delay", type=float, default=0.00035,
+                        help="ns that a new register's clock arrives later for each um from its tap")
+    parser.add_argument("--clock-tap-drive", type=int, default=8,
+                        help="least drive of the buffer in front of a net of the layout that a new buffer taps")
+    parser.add_argument("--clock-leaf-cell", default="sg13g2_buf_4")
+    parser.add_argument("--clock-branch-cells", nargs="+", default=["sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16"],
+                        help="cells for a new branch buffer, smallest first")
+    parser.add_argument("--clock-branch-leaves", type=int, default=8,
+                        help="new leaf buffers on one new branch buffer")
     parser.add_argument("--width", type=int, default=8192)
     parser.add_argument("--seed", default="eco")
     parser.add_argument("--solver", default="z3", help="SMT solver that reads SMT-LIB 2 on its input (-in -smt2)")
@@ -1063,54 +1086,6 @@ def main():
         added.append([gate, "sg13g2_buf_1", {"A": net, "X": tap}, net_location(net)])
     reconnected = [(name, pin, old_net, tapped.get(target, target)) for name, pin, old_net, target in reconnected]
 
-    # CLOCKS
-    # New registers get leaf buffers of their own, each for up to the tree's cluster size of registers
-    # near one another, driven from the net that feeds the nearest leaf buffer of the same clock. The
-    # leaves of the layout then keep their loads, and with them the clock arrival of their registers.
-    clusters = []
-    for record in sorted(anchor_records, key=lambda item: item[3]):
-        name, cell, connections, place = record
-        if "CLK" not in connections:
-            continue
-        extra_loads[connections["CLK"]] -= 1
-        signature = new_value[new.instances[name][1]["CLK"]]
-        for cluster in clusters:
-            x, y = cluster["place"]
-            if cluster["signature"] == signature and cluster["region"] == region_of.get(name) \
-                    and len(cluster["records"]) < args.clock_cluster \
-                    and abs(x - place[0]) + abs(y - place[1]) <= args.clock_reach:
-                cluster["records"].append(record)
-                count = len(cluster["records"])
-                cluster["place"] = ((x * (count - 1) + place[0]) / count, (y * (count - 1) + place[1]) / count)
-                break
-        else:
-            clusters.append({"signature": signature, "region": region_of.get(name), "records": [record],
-                             "place": place, "net": new.instances[name][1]["CLK"]})
-    for cluster in clusters:
-        leaves = [net for net in candidates_of(cluster["net"]) if clock_leaf(net)]
-        if not leaves:
-            sys.exit(f"eco patch: no leaf of the clock tree carries the clock of {cluster['records'][0][0]}")
-        parents = []
-        for leaf in leaves:
-            driver = old.driver[leaf][0]
-            cell, pins = old.instances[driver]
-            feed = [net for pin, net in pins.items() if cells[cell]["pins"].get(pin_base(pin)) == "input"]
-            if len(feed) == 1 and loads_of(feed[0]) < args.max_fanout:
-                x, y = location(driver)
-                distance = abs(x - cluster["place"][0]) + abs(y - cluster["place"][1])
-                parents.append((distance, feed[0], cell))
-        if not parents:
-            sys.exit(f"eco patch: no net feeding a leaf buffer near {cluster['records'][0][0]} has room")
-        _, parent, master = min(parents)
-        counter["gate"] += 1
-        gate = f"eco_clock_{counter['gate']}"
-        leaf = new_net()
-        extra_loads[parent] = extra_loads.get(parent, 0) + 1
-        added.append([gate, master, {"A": parent, "X": leaf}, cluster["place"]])
-        region_of[gate] = cluster["region"]
-        for record in cluster["records"]:
-            record[2]["CLK"] = leaf
-
     # SITES
     # With the filler cells out, the rows are free exactly where they stood. Each new cell takes the free
     # sites nearest its place, in its region or outside every region, so that no two new cells are sent
@@ -1148,9 +1123,8 @@ def main():
     site = 0.48
     orient_of = {}
     displacement = []
-    for record in anchor_records + added:
-        if record[0] in used_spares:
-            continue
+
+    def take_site(record):
         width = masters[record[1]]["size"][0]
         region = region_of.get(record[0])
         x, y = record[3]
@@ -1184,6 +1158,206 @@ def main():
         record[3] = (left, piece[0])
         orient_of[record[0]] = piece[3]
         displacement.append(distance)
+
+    # Registers take their sites first, so that the clock buffers can be placed by them.
+    for record in anchor_records:
+        take_site(record)
+
+    # CLOCKS
+    # New registers get leaf buffers of their own, each for up to the tree's cluster size of registers near
+    # one another, so that the leaves of the layout keep their loads. Each leaf buffer stands beside a pin of
+    # the net above a leaf of its clock and takes the clock there. A cluster with no such net within reach
+    # joins a group whose leaf buffers stand among their registers behind a branch buffer of their own, which
+    # stands beside a pin of a net one level higher. Either way a new register has as many buffers behind
+    # its tap as the registers of the layout behind that net, and the net of the layout gains one input pin
+    # and a short stub. With each leaf buffer among its registers, nets of the layout took up to 1.1 mm of
+    # new wire and five new loads, and the registers behind them arrived up to 0.29 ns later.
+    clusters = []
+    for record in sorted(anchor_records, key=lambda item: item[3]):
+        name, cell, connections, place = record
+        if "CLK" not in connections:
+            continue
+        # The leaf that the clock was first resolved to is left as it was, wire and all.
+        extra_loads[connections["CLK"]] -= 1
+        if not extra_loads[connections["CLK"]]:
+            del extra_loads[connections["CLK"]]
+        signature = new_value[new.instances[name][1]["CLK"]]
+        for cluster in clusters:
+            x, y = cluster["place"]
+            if cluster["signature"] == signature and cluster["region"] == region_of.get(name) \
+                    and len(cluster["records"]) < args.clock_cluster \
+                    and abs(x - place[0]) + abs(y - place[1]) <= args.clock_reach:
+                cluster["records"].append(record)
+                count = len(cluster["records"])
+                cluster["place"] = ((x * (count - 1) + place[0]) / count, (y * (count - 1) + place[1]) / count)
+                break
+        else:
+            clusters.append({"signature": signature, "region": region_of.get(name), "records": [record],
+                             "place": place, "net": new.instances[name][1]["CLK"]})
+
+    # TREE OF THE LAYOUT
+    def strength(cell):
+        match = re.match(r"sg13g2_buf_(\d+)$", cell)
+        return int(match.group(1)) if match else 0
+
+    def drive(net):
+        return strength(old.instances[old.driver[net][0]][0])
+
+    def feed_of(inst):
+        cell, pins = old.instances[inst]
+        if not cell.startswith("sg13g2_buf_"):
+            return None
+        return next(net for pin, net in pins.items() if cells[cell]["pins"].get(pin_base(pin)) == "input")
+
+    def above(net):
+        nets = []
+        while True:
+            driver = old.driver.get(net)
+            net = feed_of(driver[0]) if driver and driver[0] != "PIN" else None
+            if net is None:
+                return nets
+            nets.append(net)
+
+    def span(ends, place):
+        return min((abs(where[0] - place[0]) + abs(where[1] - place[1]) for _, where in ends), default=1e9)
+
+    # Each net of a clock with its depth in buffers below its gate or pad and the places of its pins.
+    def clock_nets(net):
+        nets = {}
+        for other in candidates_of(net):
+            ends = [load for load, _ in old.loads.get(other, []) if load != "PIN"]
+            if other in old.driver and old.driver[other][0] != "PIN":
+                ends.append(old.driver[other][0])
+            nets[other] = (len(above(other)), [(end, location(end)) for end in ends if location(end)])
+        return nets
+
+    arrivals = {}
+    for line in open(args.clock_arrivals):
+        inst, pin, arrival = line.split()
+        arrivals[inst.replace("\\", ""), pin] = float(arrival)
+    latest = {}
+
+    # The latest rising-edge register behind a net, through buffers.
+    def latest_behind(net):
+        if net not in latest:
+            latest[net] = 0.0
+            for load, pin in old.loads.get(net, []):
+                if load == "PIN":
+                    continue
+                cell = old.instances[load][0]
+                if cell.startswith("sg13g2_buf_"):
+                    output = next(other for other_pin, other in old.instances[load][1].items()
+                                  if cells[cell]["pins"].get(pin_base(other_pin)) == "output")
+                    latest[net] = max(latest[net], latest_behind(output))
+                elif kind(cell) == "state" and pin == "CLK":
+                    latest[net] = max(latest[net], arrivals.get((load, pin), 0.0))
+        return latest[net]
+
+    # TAPS
+    # A branch buffer is the smallest that drives its wire and leaf buffers, at about 15 fF of load for each
+    # unit of drive and 0.2 fF for each um of wire.
+    def branch_cell(distance, leaves):
+        load = 0.2 * distance + 4.0 * leaves
+        for cell in args.clock_branch_cells:
+            if load <= 15.0 * strength(cell):
+                return cell
+        return args.clock_branch_cells[-1]
+
+    # A new register is taken to arrive as late as the latest register of the layout behind its tap, plus its
+    # wire from the tap. A tap is fit where that stays inside the latest arrival allowed, and the registers
+    # behind it stay a margin inside, since the new load makes them a little later. Fit taps come first,
+    # then drivers at least as strong as the new buffer and the tree's leaf buffers, then nets on no path
+    # from the root that another tap is on, then the nearest. A weaker driver ranks by how much stronger the
+    # new buffer is, and a tap that is not fit by its arrival.
+    taps = {}
+
+    def best_tap(nets, place, reach, leaves=0):
+        tapped_paths = {other for tap in taps for other in [tap] + above(tap)}
+        options = []
+        for tap, ends in nets.items():
+            if loads_of(tap) >= args.max_fanout:
+                continue
+            behind = latest_behind(tap)
+            shared = tap in tapped_paths or bool(set(above(tap)) & set(taps))
+            for end, where in ends:
+                distance = abs(where[0] - place[0]) + abs(where[1] - place[1])
+                if distance > reach:
+                    continue
+                cell = branch_cell(distance, leaves) if leaves else args.clock_leaf_cell
+                arrival = behind + distance * args.clock_wire_delay
+                fit = arrival <= args.clock_latest and behind <= args.clock_latest - args.clock_tap_margin
+                weak = 0.0 if drive(tap) >= max(args.clock_tap_drive, strength(cell)) \
+                    else strength(cell) / max(drive(tap), 1)
+                options.append((not fit, weak, shared, distance if fit else arrival, arrival, cell, tap, end))
+        return min(options) if options else None
+
+    def clock_buffer(cell, feed, place, region):
+        counter["gate"] += 1
+        gate = f"eco_clock_{counter['gate']}"
+        output = new_net()
+        extra_loads[feed] = extra_loads.get(feed, 0) + 1
+        added.append([gate, cell, {"A": feed, "X": output}, place])
+        region_of[gate] = region
+        take_site(added[-1])
+        return output
+
+    far = []
+    expected = []
+    for cluster in clusters:
+        nets = clock_nets(cluster["net"])
+        leaves = {net: item for net, item in nets.items() if clock_leaf(net)}
+        if not leaves:
+            sys.exit(f"eco patch: no leaf of the clock tree carries the clock of {cluster['records'][0][0]}")
+        leaf_depth = min(leaves.values(), key=lambda item: span(item[1], cluster["place"]))[0]
+        parents = {net: ends for net, (level, ends) in nets.items() if level == leaf_depth - 1}
+        branches = {net: ends for net, (level, ends) in nets.items() if level == leaf_depth - 2}
+        tap = best_tap(parents, cluster["place"], args.clock_tap_reach)
+        if tap and (not any(tap[:3]) or not branches):
+            *_, arrival, _, net, end = tap
+            taps[net] = taps.get(net, 0) + 1
+            expected.append(arrival)
+            leaf = clock_buffer(args.clock_leaf_cell, net, location(end), member_of.get(end))
+            for record in cluster["records"]:
+                record[2]["CLK"] = leaf
+        else:
+            far.append((cluster, branches))
+
+    groups = []
+    for cluster, branches in far:
+        for group in groups:
+            x, y = group["place"]
+            if group["signature"] == cluster["signature"] and len(group["clusters"]) < args.clock_branch_leaves \
+                    and abs(x - cluster["place"][0]) + abs(y - cluster["place"][1]) <= args.clock_branch_reach:
+                group["clusters"].append(cluster)
+                count = len(group["clusters"])
+                group["place"] = ((x * (count - 1) + cluster["place"][0]) / count,
+                                  (y * (count - 1) + cluster["place"][1]) / count)
+                break
+        else:
+            groups.append({"signature": cluster["signature"], "clusters": [cluster], "place": cluster["place"],
+                           "branches": branches})
+    for group in groups:
+        tap = best_tap(group["branches"], group["place"], math.inf, len(group["clusters"]))
+        if tap is None:
+            sys.exit(f"eco patch: no net above the leaves near {group['clusters'][0]['records'][0][0]} has room")
+        *_, arrival, cell, net, end = tap
+        taps[net] = taps.get(net, 0) + 1
+        expected.append(arrival)
+        branch = clock_buffer(cell, net, location(end), member_of.get(end))
+        for cluster in group["clusters"]:
+            leaf = clock_buffer(args.clock_leaf_cell, branch, cluster["place"], cluster["region"])
+            for record in cluster["records"]:
+                record[2]["CLK"] = leaf
+    weak = sum(1 for tap in taps if drive(tap) < args.clock_tap_drive)
+    print(f"clock_leaf_buffers {len(clusters)}, {len(far)} of them behind {len(groups)} branch buffers, on "
+          f"{len(taps)} nets of the layout ({weak} driven below {args.clock_tap_drive}), at most "
+          f"{max(taps.values(), default=0)} a net, new registers expected at up to "
+          f"{max(expected, default=0):.3f} ns")
+
+    # The other new cells take their sites after the clock buffers, which stand beside their taps.
+    for record in added:
+        if record[0] not in used_spares and record[0] not in orient_of:
+            take_site(record)
 
     # LOADS THAT MOVE
     # A cell of the layout whose loads all move to new nets stays where it is with its output unloaded,
