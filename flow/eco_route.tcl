@@ -187,7 +187,9 @@ check_placement -verbose
 
 # ROUTING
 # The wires of every net whose pins changed are destroyed, and the incremental route takes those nets
-# and the new ones.
+# and the new ones. A clock net of the layout that gained a new clock buffer keeps its wire, and the router
+# only joins the new pin to it. Routed anew, such a net took another path and new neighbours, and the
+# registers behind it moved by up to 20 ps more than the new load alone explains.
 set destroyed 0
 foreach name $eco_touched_nets {
   set net [$block findNet $name]
@@ -195,12 +197,175 @@ foreach name $eco_touched_nets {
     continue
   }
   set wire [$net getWire]
-  if {$wire != "NULL"} {
+  if {$wire != "NULL" && [$net getSigType] != "CLOCK"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
 puts "wires destroyed on touched nets: $destroyed"
+
+# TRACKS BESIDE CLOCK WIRES
+# New wires on the free tracks beside the clock wires of the layout made frozen sinks up to 52 ps later
+# through their coupling, and still up to 20 ps from two tracks away. While the router runs, the free
+# parts of the two tracks on either side of each clock wire are blocked. A blocked part keeps the layer's
+# spacing from every shape, ends a pitch short of any shape across it, and stays off the lowest routing
+# layer above a cell whose pins are still to be routed, since the router reaches those pins through it.
+# Nets with a spacing rule of their own are left out: blocking beside them made the router move them.
+set tech [[ord::get_db] getTech]
+set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+array set track_rule {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] == "ROUTING" && [$layer getRoutingLevel] >= $lowest && [$layer getRoutingLevel] <= $highest} {
+    set track_rule([$layer getName]) [list [expr {[$layer getDirection] == "HORIZONTAL"}] [$layer getPitch] \
+      [$layer getWidth] [$layer getSpacing]]
+  }
+}
+set pin_layer [$tech findRoutingLayer $lowest]
+
+# Shapes are kept in bins of one pitch across the track direction, as {across_low across_high along_low along_high}.
+proc occupy {layer x0 y0 x1 y1} {
+  if {![info exists ::track_rule($layer)]} {
+    return
+  }
+  lassign $::track_rule($layer) horizontal pitch width spacing
+  if {$horizontal} {
+    lassign [list $y0 $y1 $x0 $x1] low high start end
+  } else {
+    lassign [list $x0 $x1 $y0 $y1] low high start end
+  }
+  for {set bin [expr {($low - $spacing) / $pitch}]} {$bin <= ($high + $spacing) / $pitch} {incr bin} {
+    lappend ::occupied($layer,$bin) [list $low $high $start $end]
+  }
+}
+
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set boxes [expr {$via == "NULL" ? [[$shape getVia] getBoxes] : [$via getBoxes]}]
+        lassign [$shape getViaXY] x y
+        foreach box $boxes {
+          if {[$box getTechLayer] != "NULL"} {
+            occupy [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+          }
+        }
+      } else {
+        occupy [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        foreach part [$box getViaBoxes] {
+          if {[$part getTechLayer] != "NULL"} {
+            occupy [[$part getTechLayer] getName] [$part xMin] [$part yMin] [$part xMax] [$part yMax]
+          }
+        }
+      } else {
+        occupy [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+}
+# Macros and pads are taken whole on every routing layer, with a margin, and so are the few cells that have
+# shapes above Metal1.
+set margin [expr {2 * $dbu}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set whole [expr {[$master getType] == "BLOCK" || [string match PAD* [$master getType]]}]
+  if {!$whole && ![info exists upper_shapes([$master getName])]} {
+    set upper_shapes([$master getName]) 0
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend boxes {*}[$mpin getGeometry]
+      }
+    }
+    foreach box $boxes {
+      if {[$box getTechLayer] != "NULL" && [info exists track_rule([[$box getTechLayer] getName])]} {
+        set upper_shapes([$master getName]) 1
+      }
+    }
+  }
+  set box [$inst getBBox]
+  lassign [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
+    [expr {[$box yMax] + $margin}]] x0 y0 x1 y1
+  if {$whole || $upper_shapes([$master getName])} {
+    foreach layer [array names track_rule] {
+      occupy $layer $x0 $y0 $x1 $y1
+    }
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] == "NULL"} {
+      occupy [$pin_layer getName] $x0 $y0 $x1 $y1
+      break
+    }
+  }
+}
+
+set blockers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK" || [$net getWire] == "NULL" || [$net getNonDefaultRule] != "NULL"} {
+    continue
+  }
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia] || ![info exists track_rule([[$shape getTechLayer] getName])]} {
+      continue
+    }
+    set layer [[$shape getTechLayer] getName]
+    lassign $track_rule($layer) horizontal pitch width spacing
+    if {$horizontal} {
+      lassign [list [$shape yMin] [$shape yMax] [$shape xMin] [$shape xMax]] low high start end
+    } else {
+      lassign [list [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]] low high start end
+    }
+    if {$end - $start < 2 * $pitch || $high - $low > $end - $start} {
+      continue
+    }
+    foreach track {-2 -1 1 2} {
+      set middle [expr {($low + $high) / 2 + $track * $pitch}]
+      set band_low [expr {$middle - $width / 2}]
+      set band_high [expr {$band_low + $width}]
+      set taken {}
+      for {set bin [expr {($band_low - $spacing) / $pitch}]} {$bin <= ($band_high + $spacing) / $pitch} {incr bin} {
+        if {![info exists occupied($layer,$bin)]} {
+          continue
+        }
+        foreach item $occupied($layer,$bin) {
+          lassign $item other_low other_high other_start other_end
+          if {$other_high + $spacing > $band_low && $other_low - $spacing < $band_high
+              && $other_end + $pitch > $start && $other_start - $pitch < $end} {
+            lappend taken [list [expr {$other_start - $pitch}] [expr {$other_end + $pitch}]]
+          }
+        }
+      }
+      set from $start
+      foreach interval [concat [lsort -integer -index 0 $taken] [list [list $end $end]]] {
+        lassign $interval taken_start taken_end
+        if {$taken_start - $from >= $pitch} {
+          set box [expr {$horizontal ? [list $from $band_low $taken_start $band_high]
+                                     : [list $band_low $from $band_high $taken_start]}]
+          lappend blockers [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
+        }
+        set from [expr {max($from, $taken_end)}]
+      }
+    }
+  }
+}
+array unset occupied
+puts "tracks beside clock wires blocked while routing: [llength $blockers] pieces"
+
 global_route -end_incremental -congestion_report_file [results congestion.rpt]
 
 filler_placement $::env(FILL_CELLS)
@@ -208,6 +373,9 @@ global_connect
 check_placement -verbose
 detailed_route -output_drc [results route_drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}[detailed_route_options]
+foreach blocker $blockers {
+  odb::dbObstruction_destroy $blocker
+}
 check_antennas
 route_checks
 
