@@ -206,11 +206,12 @@ puts "wires destroyed on touched nets: $destroyed"
 
 # TRACKS BESIDE CLOCK WIRES
 # New wires on the free tracks beside the clock wires of the layout made frozen sinks up to 52 ps later
-# through their coupling, and still up to 20 ps from two tracks away. While the router runs, the free
-# parts of the two tracks on either side of each clock wire are blocked. A blocked part keeps the layer's
-# spacing from every shape, ends a pitch short of any shape across it, and stays off the lowest routing
-# layer above a cell whose pins are still to be routed, since the router reaches those pins through it.
-# Nets with a spacing rule of their own are left out: blocking beside them made the router move them.
+# through their coupling. While the router runs, the free part of the track on either side of each clock
+# wire is blocked. A blocked part keeps the layer's spacing from every shape, ends a pitch short of any
+# shape across it, and stays off the lowest routing layer above a cell whose pins are still to be routed,
+# since the router reaches those pins through it. Nets with a spacing rule of their own are left out,
+# because blocking beside them made the router move 21 of them. Two tracks on either side gained little
+# on the frozen sinks, and the sign-off setup slack of the outside test fell from -0.45 to -1.31 ns.
 set tech [[ord::get_db] getTech]
 set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
 set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
@@ -333,7 +334,7 @@ foreach net [$block getNets] {
     if {$end - $start < 2 * $pitch || $high - $low > $end - $start} {
       continue
     }
-    foreach track {-2 -1 1 2} {
+    foreach track {-1 1} {
       set middle [expr {($low + $high) / 2 + $track * $pitch}]
       set band_low [expr {$middle - $width / 2}]
       set band_high [expr {$band_low + $width}]
