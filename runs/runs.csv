@@ -24,3 +24,4 @@ g2,merged netlist,detailed route (project checks),0.496,0.000,,3.951,0.071,,0 ro
 r16,closure netlist,sign-off (recorded checks) and project checks,0.606,0.000,,3.927,0.036,,0 markers on e7c510a,630058,52.5,,,,,,r16_closure.rst,layout of g2 with the divider clocked one tree level up (commit e96b54b); every project check passes; idle 14.9%; port skew 0.455 ns
 e1,ECO netlist (border level),partial sign-off,-0.331,-0.651,,3.285,0.032,,not run,645854,,1.015,1.212,1.096,,,e1_border_eco.rst,border-level ECO on the routed layout of main: 946 of 39360 instances changed (2.40%); sign-off setup misses on the outside test; project flat timing setup +0.070 ns
 e2,ECO netlist (border level),ECO stage report and eco-check-scan,-0.038,-0.115,,,0.054,,0 router markers,,,,,,,,e2_eco_scan.rst,the 53 new registers as scan flops in one piece a chain (2578 and 2579 flops); 986 of 38953 instances changed (2.53%); shift passes on the routed netlist
+e3,ECO netlist (border level),sign-off slack and clocks,-0.452,-0.864,,,0.032,,0 router markers,,,,,,,,e3_eco_clock_tree.rst,new clock buffers beside their taps chosen by the start's clock arrivals and one blocked track beside frozen clock wires; clock tree check passes (skew 0.464 ns); 1164 of 38953 instances changed (2.99%); sign-off setup misses on the outside test
