@@ -1250,7 +1250,9 @@ def main():
                                   if cells[cell]["pins"].get(pin_base(other_pin)) == "output")
                     latest[net] = max(latest[net], latest_behind(output))
                 elif kind(cell) == "state" and pin == "CLK":
-                    latest[net] = max(latest[net], arrivals.get((load, pin), 0.0))
+                    if (load, pin) not in arrivals:
+                        sys.exit(f"eco patch: {args.clock_arrivals} has no clock arrival at {load}/{pin}")
+                    latest[net] = max(latest[net], arrivals[load, pin])
         return latest[net]
 
     # TAPS
