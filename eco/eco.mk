@@ -157,6 +157,9 @@ $(ECO_PNR)/patch.tcl: $(ECO_PNR)/start.sha $(ECO_PNR)/start_clocks.txt $(ECO_NET
 	  --region always_on=$(subst $(space),$(comma),$(ALWAYS_ON_UNITS)) $(ECO_PATCH_SCAN) \
 	  --tcl $@ --report $(ECO_PNR)/patch.json | tee $(ECO_PNR)/patch.txt
 
+# The post-route sizing reads the routed wires at the slow corner's capacitance, which sign-off takes from the
+# kit flow's largest RC: 12% over nominal.
+export ECO_SLOW_WIRE_SCALE = 1.12
 ECO_ROUTE_OUTPUTS = $(addprefix $(ECO_PNR)/,final.odb final.def eco_route.v eco_route.spef)
 
 $(ECO_ROUTE_OUTPUTS) &: $(ECO_PNR)/patch.tcl flow/eco_route.tcl flow/post_place.tcl $(PNR_HOOKS) $(ECO_HOOKS)
@@ -333,6 +336,12 @@ ECO_HANDOFF = HANDOFF_NAME=manapouri_eco HANDOFF_LAYOUT=$(ECO_PNR)/final HANDOFF
 .PHONY: eco-handoff
 eco-handoff: $(ECO_PNR)/final.gds $(ECO_SPEF)
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
+
+# make handoff builds the views of both designs, the frozen one first.
+ifeq ($(HANDOFF_NAME),manapouri)
+handoff: eco-handoff
+eco-handoff: $(HANDOFF_DIR)/summary.txt
+endif
 
 # CHECKS
 # make eco-checks runs the project's checks on the ECO design and, as make checks does, goes on through a failure

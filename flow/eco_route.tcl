@@ -388,25 +388,174 @@ foreach blocker $blockers {
 check_antennas
 route_checks
 
+# The same fill as the final stage of the layout, over the same area.
+proc metal_fill {} {
+  global plan
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set inset [expr {($plan(io_offset) + $plan(pad_height)) * $dbu + 1}]
+  set area [list [expr {[$die xMin] + $inset}] [expr {[$die yMin] + $inset}] [expr {[$die xMax] - $inset}] \
+    [expr {[$die yMax] - $inset}]]
+  density_fill -rules $::env(FILL_CONFIG) -area [lmap value $area {expr {$value / double($dbu)}}]
+}
+
+# POST-ROUTE SIZING
+# Placement repair works from estimates that take the vias at the platform's 2 ohms, a tenth of the
+# technology LEF's figure, and from nominal wires, while sign-off times the slow corner with the kit's
+# largest RC (12% more capacitance, the C_UNIT of its SPEF). New cells on long new wires then came out too
+# small, and the outside test that met timing here missed by 0.45 ns at sign-off. The routed wires are
+# extracted with the LEF's cut resistances and the metal fill in place, and read at that capacitance, and
+# the new cells alone are sized again. No cell is added, so the instance count stays, and the nets of the
+# resized cells are routed again before the fill is drawn anew.
+set current ""
+set cut 0
+set lef [open $::env(TECH_LEF)]
+foreach line [split [read $lef] "\n"] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+    set current $name
+    set cut 0
+  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set cut 1
+  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name == $current} {
+    set current ""
+  } elseif {$cut && $current != "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+    [$tech findLayer $current] setResistance $ohms
+  }
+}
+close $lef
+
+proc read_routed_wires {name scale} {
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+  write_spef [results $name.spef]
+  if {$scale == 1} {
+    read_spef [results $name.spef]
+    return
+  }
+  set file [open [results $name.spef]]
+  set text [read $file]
+  close $file
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+    error "eco: no C_UNIT line of 1 PF in [results $name.spef]"
+  }
+  set file [open [results ${name}_slow.spef] w]
+  puts -nonewline $file $text
+  close $file
+  read_spef [results ${name}_slow.spef]
+}
+
+metal_fill
+read_routed_wires eco_sizing $::env(ECO_SLOW_WIRE_SCALE)
+set masters [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $statuses [$inst getName]]} {
+    $inst setDoNotTouch 1
+  } else {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+puts "setup slack before post-route sizing: [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
+global_route -start_incremental
+
+# The repair command estimates its wires again, so the new cells on each path short of the margin are
+# sized up here, one drive step a round, on the extracted wires.
+proc larger_cell {master} {
+  if {![regexp {^(.*_)([0-9]+)$} $master -> stem drive]} {
+    return ""
+  }
+  foreach step {2 4 8 16} {
+    if {$step > $drive && [llength [get_lib_cells -quiet */$stem$step]] > 0 \
+        && [lsearch -exact $::env(DONT_USE_CELLS) $stem$step] < 0} {
+      return $stem$step
+    }
+  }
+  return ""
+}
+
+set margin [expr {$::env(SETUP_SLACK_MARGIN) * 1e-9}]
+for {set round 1} {$round <= 12} {incr round} {
+  set upsized [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                      -slack_max $margin -sort_by_slack] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      set name [get_full_name $inst]
+      if {![dict exists $masters $name] || [dict exists $upsized $name] || ![$pin is_driver]} {
+        continue
+      }
+      set cell [larger_cell [get_name [$inst liberty_cell]]]
+      if {$cell != ""} {
+        replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+        dict set upsized $name 1
+      }
+    }
+  }
+  puts "post-route sizing round $round: [dict size $upsized] cells up, worst setup slack\
+    [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
+  if {[dict size $upsized] == 0} {
+    break
+  }
+}
+set resized {}
+dict for {name master} $masters {
+  set inst [$block findInst $name]
+  if {$inst != "NULL" && [[$inst getMaster] getName] != $master} {
+    lappend resized $inst
+  }
+}
+puts "new cells resized after routing: [llength $resized]"
+puts "setup slack after post-route sizing: [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[dict exists $statuses [$inst getName]] && [dict get $statuses [$inst getName]] in {PLACED FIRM}} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $statuses [$inst getName]]} {
+    $inst setDoNotTouch 0
+    if {[dict get $statuses [$inst getName]] in {PLACED FIRM}} {
+      $inst setPlacementStatus [dict get $statuses [$inst getName]]
+    }
+  }
+}
+global_connect
+set rerouted 0
+foreach inst $resized {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+puts "nets routed again after sizing: $rerouted"
+global_route -end_incremental
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+detailed_route -output_drc [results route_drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}[detailed_route_options]
+check_antennas
+route_checks
+
 set legal_stage 1
 source [file join [file dirname [info script]] checks.tcl]
 save_stage eco_route
 write_verilog [results eco_route.v]
 
 # METAL FILL
-# The same fill as the final stage of the layout, over the same area.
-set die [$block getDieArea]
-set inset [expr {($plan(io_offset) + $plan(pad_height)) * $dbu + 1}]
-set area [list [expr {[$die xMin] + $inset}] [expr {[$die yMin] + $inset}] [expr {[$die xMax] - $inset}] \
-  [expr {[$die yMax] - $inset}]]
-density_fill -rules $::env(FILL_CONFIG) -area [lmap value $area {expr {$value / double($dbu)}}]
+metal_fill
 puts "metal fill: [llength [$block getFills]] shapes"
 write_db [results final.odb]
 write_def [results final.def]
 
 # ROUTED TIMING
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-write_spef [results eco_route.spef]
-read_spef [results eco_route.spef]
+read_routed_wires eco_route 1
 puts "timing on extracted wires"
 report_scenes
