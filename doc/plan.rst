@@ -1882,8 +1882,11 @@ pixel:
        ``H_ACTIVE``
    * - ``u_fetch``
      - the display line, both active sizes and the level as new inputs, the
-       outside test of each neighbour beside the address and read stages
-       (cycles 0 to 2 of the Latency table), the level in place of the
+       bounds of the held lines and the last column in registers renewed
+       every cycle from them, the outside test of each neighbour beside the
+       address stage (cycle 0) as signed comparisons with those bounds and
+       carried through the read stages (cycles 1 and 2 of the Latency
+       table), the level in place of the
        outside neighbours in the crossbar stage (cycle 3), and the pixel's
        flag carried through cycles 4 and 5
    * - ``u_curve``
@@ -1905,6 +1908,18 @@ short-line and frame-end events need a few tens of cells, and the larger part
 of the change is the four neighbour tests with their 12-bit comparisons, the
 8-bit multiplexers of the four neighbours and the flag's pipeline.
 
+The held lines for display line y run from max(y - 14, 0) to
+min(y + 15, V_ACTIVE - 1). Three 12-bit registers hold the line before the
+first, the last held line and ``H_ACTIVE - 1``, renewed every cycle of the
+window clock. The display line changes at the end of a line's blanking, two
+core cycles before its first pixel, so the bounds are current for every pixel
+although they trail the display line by a cycle. The second neighbour in each
+axis is one line (column) further on, so it is inside when the first would be
+inside one step lower. This leaves a pair of signed comparisons for each
+axis in cycle 0, in place of the three 13-bit differences to the display line
+and both active sizes that run e1 took there, which missed setup by 0.331 ns
+at sign-off. The bounds cost 36 registers.
+
 The spare set was sized for about 83 gates and 17 flops (Spare cells). The
 patched netlist has 53 more registers than the frozen one: 24 for the
 change itself and 29 coordinate bits that the frozen netlist had left out.
@@ -1925,6 +1940,20 @@ the frozen tree keep their loads. Cells of the frozen layout stay in place:
 only resized ones may move, by the width they gained. The routed netlist of
 the ECO is proved equal to the patched netlist, and that one to the patched
 RTL.
+
+Every new register is placed as the scan flop with reset that the frozen
+design uses for its kind, and the ECO puts it on the existing chains without
+restitching them. The new registers of one clock and edge are cut into one
+piece for each chain, sized so that the chain lengths stay within the spread
+of 4 flops that the frozen chains are held to. Each piece goes in between two
+neighbours of the same clock and edge where it adds the least wire, and is
+ordered by location along the shortest path through it. No lockup latch is
+added and the chain ends stay as frozen, so the rules of the Test section
+hold. The flop after each piece is the only frozen cell whose pin changes,
+which adds two instances to the count. A new flop takes its scan enable from
+the net of the nearest frozen scan flop that has room below a fanout of 8.
+The ECO writes its own chain order and summary, and its routed netlist gets
+the same chain trace and shift check as the frozen layout.
 
 Content that the source left stale inside the active raster raises the alarm
 but keeps its window value. Bordering it too would need a tag for each of the
@@ -1960,3 +1989,9 @@ all 23 frozen stimuli to ``tests/cases/eco/``, and the ECO's sign-off plays
 every one of them as well as the eight border runs. The patched RTL passes all
 31 and fails the frozen expectations of the 22 runs that change, while the
 frozen RTL fails every border run (run e1).
+
+For the same reason the alarm of the symbology absence in absence_lead is
+hidden on the ECO design. A ninth border run, border_absence, plays that
+absence again with a map that stays inside the held lines and the active
+width, and only one frame after it reads outside. The frozen RTL fails it on
+that frame, and the patched RTL passes it.

@@ -140,18 +140,29 @@ $(ECO_PNR)/start.sha: FORCE
 	@test -f $(ECO_START).odb -a -f $(ECO_START).def || { echo "eco: no start database $(ECO_START).odb and .def"; exit 1; }
 	$(call stamp,$(ECO_START).odb $(ECO_START).def $(ECO_START_DIR)plan.tcl $(ECO_START_DIR)plan.json,$(PNR_VERSION))
 
-$(ECO_PNR)/patch.tcl: $(ECO_PNR)/start.sha $(ECO_NETLIST) flow/eco_patch.py flow/layout_db.py scripts/netlist_graph.py
+# The clock arrivals of the start, by which the patch chooses where the new registers' clock buffers join the
+# tree. New registers are aimed inside the tighter of the clock tree check's branch windows.
+$(ECO_PNR)/start_clocks.txt: $(ECO_PNR)/start.sha flow/eco_start_clocks.tcl
+	ECO_START=$(ECO_START) ECO_START_CLOCKS=$@ SDC_FILE=$(SDC_FILE) $(PNR_RUN) flow/eco_start_clocks.tcl \
+	  > $(ECO_PNR)/start_clocks.log 2>&1 || { tail -20 $(ECO_PNR)/start_clocks.log; exit 1; }
+
+$(ECO_PNR)/patch.tcl: $(ECO_PNR)/start.sha $(ECO_PNR)/start_clocks.txt $(ECO_NETLIST) flow/eco_patch.py flow/layout_db.py \
+                      scripts/netlist_graph.py
 	@mkdir -p $(@D)
 	python3 flow/eco_patch.py --start-def $(ECO_START).def --netlist $(ECO_NETLIST) --top $(DESIGN_NAME) \
+	  --clock-arrivals $(ECO_PNR)/start_clocks.txt --clock-latest $(word 2,$(CLOCK_BRANCH_WINDOW)) \
 	  $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
 	  --hold scan_en=0 --ignore-pin SCD --ignore-pin SCE --ignore-instance 'g_scan_out' \
 	  --region fence_above_window=$(subst $(space),$(comma),$(FENCE_UNITS)) \
-	  --region always_on=$(subst $(space),$(comma),$(ALWAYS_ON_UNITS)) \
+	  --region always_on=$(subst $(space),$(comma),$(ALWAYS_ON_UNITS)) $(ECO_PATCH_SCAN) \
 	  --tcl $@ --report $(ECO_PNR)/patch.json | tee $(ECO_PNR)/patch.txt
 
+# The post-route sizing reads the routed wires at the slow corner's capacitance, which sign-off takes from the
+# kit flow's largest RC: 12% over nominal.
+export ECO_SLOW_WIRE_SCALE = 1.12
 ECO_ROUTE_OUTPUTS = $(addprefix $(ECO_PNR)/,final.odb final.def eco_route.v eco_route.spef)
 
-$(ECO_ROUTE_OUTPUTS) &: $(ECO_PNR)/patch.tcl flow/eco_route.tcl flow/post_place.tcl $(PNR_HOOKS)
+$(ECO_ROUTE_OUTPUTS) &: $(ECO_PNR)/patch.tcl flow/eco_route.tcl flow/post_place.tcl $(PNR_HOOKS) $(ECO_HOOKS)
 	cp $(ECO_START_DIR)plan.tcl $(ECO_START_DIR)plan.json $(ECO_PNR)/
 	@echo eco_route
 	@start=$$(date +%s); status=0; \
@@ -161,15 +172,82 @@ $(ECO_ROUTE_OUTPUTS) &: $(ECO_PNR)/patch.tcl flow/eco_route.tcl flow/post_place.
 	  if [ $$status -ne 0 ]; then tail -20 $(ECO_PNR)/eco_route.log; exit $$status; fi
 
 # The GDS steps of the layout run on the ECO's folder, from its final DEF on. In that call the layout's own rules
-# name the same file, so this one stands aside.
+# name the same file, so this one stands aside. That call takes the DEF as old, so the GDS files of an earlier
+# ECO are removed first, or they would stand as up to date.
 ifneq ($(PNR_DIR),$(ECO_PNR))
 $(ECO_PNR)/final.gds: $(ECO_PNR)/final.def
+	rm -f $(ECO_PNR)/merged.gds $(ECO_PNR)/filled.gds $(ECO_PNR)/final.gds
 	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) -o $(ECO_PNR)/final.def -o $(ECO_PNR)/plan.tcl $@
 endif
 
 .PHONY: eco-patch eco-layout
 eco-patch: $(ECO_PNR)/patch.tcl
 eco-layout: $(ECO_PNR)/final.gds
+
+# SCAN
+# The new registers are placed as the scan flops that the frozen scan swap takes, and each chain takes one piece
+# of them between two of its flops near where they stand. The ECO writes its own chain order and summary.
+ECO_SCAN_TWINS = sg13g2_dfrbp_1=sg13g2_sdfrbp_1 sg13g2_dfrbp_2=sg13g2_sdfrbp_2 \
+                 sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2
+ECO_PATCH_SCAN = $(foreach twin,$(ECO_SCAN_TWINS),--scan-twin $(twin))
+ECO_START_ORDER = $(ECO_START_DIR)scan_chains.tcl
+ECO_SCAN_STITCH = $(ECO_PNR)/scan_stitch.tcl
+ECO_SCAN_OUTPUTS = $(ECO_SCAN_STITCH) $(ECO_PNR)/scan_chains.tcl $(ECO_PNR)/scan_chains.json
+
+# The start's chain order is stamped, not made a prerequisite, since the layout's own rules would rebuild it.
+$(ECO_PNR)/scan_start.sha: FORCE
+	@test -f $(ECO_START_ORDER) || { echo "eco: no chain order $(ECO_START_ORDER) beside the start database"; exit 1; }
+	$(call stamp,$(ECO_START_ORDER),chain order of the start)
+
+# The GDS call of the layout's rules on the ECO's folder names the same chain order, so this rule stands aside there.
+ifneq ($(PNR_DIR),$(ECO_PNR))
+$(ECO_SCAN_OUTPUTS) &: $(ECO_PNR)/patch.tcl $(ECO_PNR)/scan_start.sha flow/eco_scan.py flow/scan_plan.py flow/layout_db.py
+	python3 flow/eco_scan.py --start-def $(ECO_START).def --start-order $(ECO_START_ORDER) --patch $(ECO_PNR)/patch.tcl \
+	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --balance $(SCAN_BALANCE) --tcl $(ECO_SCAN_STITCH) \
+	  --order $(ECO_PNR)/scan_chains.tcl --json $(ECO_PNR)/scan_chains.json | tee $(ECO_PNR)/scan_plan.txt
+endif
+
+# The ECO stage sources the stitch right after the patch.
+$(ECO_ROUTE_OUTPUTS): $(ECO_SCAN_STITCH)
+$(ECO_ROUTE_OUTPUTS): export ECO_SCAN_TCL = $(ECO_SCAN_STITCH)
+
+.PHONY: eco-scan
+eco-scan: $(ECO_SCAN_OUTPUTS)
+
+# A shift through both chains of the ECO's routed netlist, as check-scan runs it on the frozen layout, against the
+# ECO's chain order. The ECO adds no clock gate.
+ECO_SCAN_PLAN ?= $(ECO_PNR)/scan_chains.json
+ECO_SCAN_ORDER ?= $(ECO_PNR)/scan_chains.tcl
+ECO_SCAN_CLOCK_GATES = $(SCAN_CLOCK_GATES)
+ECO_SCAN_CHECKS = $(ECO_DIR)/checks/scan
+
+$(ECO_DIR)/checks/scan.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(KIT_MODELS) $(ECO_DIR)/checks/routed.v $(SCAN_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: eco-check-scan
+eco-check-scan: $(ECO_DIR)/checks/scan.f $(ECO_DIR)/checks/routed.v
+	@mkdir -p $(ECO_SCAN_CHECKS)
+	@rm -f $(ECO_SCAN_CHECKS)/expected.args $(ECO_SCAN_CHECKS)/shift.log
+	@failed=0; \
+	python3 scripts/scan_chains.py --netlist $(ECO_ROUTED_NETLIST) --top manapouri \
+	  $(foreach lib,$(TOOLS_SLOW_LIBS),--liberty $(lib)) --plan $(ECO_SCAN_PLAN) --order $(ECO_SCAN_ORDER) \
+	  --args $(ECO_SCAN_CHECKS)/expected.args --output-gate $(SCAN_OUT_GATE_CELL) \
+	  $(foreach gates,$(ECO_SCAN_CLOCK_GATES),--clock-gates $(gates)) | tee $(ECO_SCAN_CHECKS)/chains.txt \
+	  || failed=1; \
+	if [ -s $(ECO_SCAN_CHECKS)/expected.args ]; then \
+	  status=0; \
+	  $(call sim_gates_run,$(ECO_SCAN_CHECKS)/shift.log,$(ECO_DIR)/checks/scan.f,scan_shift_tb,$$(cat $(ECO_SCAN_CHECKS)/expected.args)) \
+	    || status=$$?; \
+	  if [ $$status -eq 124 ]; then echo "eco-check-scan: the simulation reached its limit of $(SIM_TIME_LIMIT) s"; fi; \
+	  if [ $$status -ne 0 ]; then failed=1; fi; \
+	  grep -h "^chain\|ERROR\|SCAN SHIFT" $(ECO_SCAN_CHECKS)/shift.log || failed=1; \
+	  grep -q "SCAN SHIFT: pass" $(ECO_SCAN_CHECKS)/shift.log || failed=1; \
+	else \
+	  echo "eco-check-scan: no expected counts, so no shift was run"; failed=1; \
+	fi; \
+	test $$failed -eq 0
 
 # INSTANCE COUNT
 # Every instance added, removed, resized (another master) or reconnected (another net on any pin) counts, between
@@ -258,3 +336,101 @@ ECO_HANDOFF = HANDOFF_NAME=manapouri_eco HANDOFF_LAYOUT=$(ECO_PNR)/final HANDOFF
 .PHONY: eco-handoff
 eco-handoff: $(ECO_PNR)/final.gds $(ECO_SPEF)
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
+
+# make handoff builds the views of both designs, the frozen one first.
+ifeq ($(HANDOFF_NAME),manapouri)
+handoff: eco-handoff
+eco-handoff: $(HANDOFF_DIR)/summary.txt
+endif
+
+# CHECKS
+# make eco-checks runs the project's checks on the ECO design and, as make checks does, goes on through a failure
+# and fails at the end. A frozen check runs again in a make of its own, with the ECO's sources, netlist, layout and
+# folder in place of the frozen ones. Latency and power are the ECO's own targets above. eco-check-scan belongs to
+# the SCAN section. The utilization check stays out of the list: starting utilization belongs to the frozen
+# placement, which the ECO keeps with its outline, and eco-check-utilization only reports the routed figure.
+ECO_PROJECT_CHECKS = eco-check-gating check-eco-latency eco-check-reset eco-check-clock-tree \
+                     eco-timing-report eco-check-scan eco-check-power eco-check-isolation eco-check-gate-runs \
+                     eco-check-link-gate eco-check-fourstate
+ECO_CHECK_SOURCES = RTL_DIR=$(ECO_SRC)/rtl BENCH_DIR=$(ECO_SRC)/tb CHECKS_DIR=$(ECO_CHECKS)
+
+# The model writes the power check's cases into the ECO's folder too. Run alone, eco-check-power and
+# eco-check-isolation keep them in build/checks/power/cases.
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) --no-print-directory checks PROJECT_CHECKS="$(ECO_PROJECT_CHECKS)" POWER_CASES=$(ECO_CHECKS)/power/cases/
+
+# The gating and frame gate checks judge only their own probes, so they play the frozen stimuli and the border
+# runs, which the ECO's cases share. The reset, gate and four-state runs compare pixels and take the ECO design's
+# expectations in tests/cases/eco.
+.PHONY: eco-check-gating eco-check-link-gate eco-check-reset eco-check-fourstate eco-check-gate-runs
+eco-check-gating eco-check-link-gate: eco-check-%: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory check-$* $(ECO_CHECK_SOURCES)
+
+# The netlist goes by its full path. Under its own name the frozen synthesis rule would be a second rule for it,
+# and -o keeps that rule from running.
+eco-check-reset: $(ECO_SRC)/applied $(ECO_NETLIST)
+	$(MAKE) --no-print-directory check-reset $(ECO_CHECK_SOURCES) NETLIST=$(abspath $(ECO_NETLIST)) \
+	  RESET_CASE_DIR=tests/cases/eco/ -o $(abspath $(ECO_NETLIST))
+
+# A case in a folder logs into a folder of the same name, which the frozen check does not make.
+eco-check-fourstate: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_CHECKS)/fourstate/eco
+	$(MAKE) --no-print-directory check-fourstate $(ECO_CHECK_SOURCES) FOURSTATE_CASES="$(addprefix eco/,$(FOURSTATE_CASES))"
+
+# The frozen gate runs put the case name into a sed prefix, which the slash of eco/NAME breaks. These runs use the
+# bench runs above instead, with the frozen check's cases, lines and verdict.
+eco-check-gate-runs: $(ECO_DIR)/bench/rtl.f
+	@mkdir -p $(ECO_CHECKS)/runs
+	@failed=0; \
+	for test in $(GATE_RUNS); do \
+	  log=$(ECO_CHECKS)/runs/$$test.log; \
+	  verdict=$$($(call eco_bench_run,$(ECO_DIR)/bench/rtl.f,eco/$$test,$$log) || true); \
+	  { grep -h "^SUMMARY\|^checks failed" $$log | sed "s/^/$$test: /"; } || true; \
+	  [ "$$verdict" = "BENCH PASS" ] || { echo "$$test: FAIL"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+# The frozen check counts the placed design. The ECO places and routes in one stage, so its routed DEF is counted,
+# with the clock tree buffers, repair buffers and hold cells that the frozen count comes before, and the figure
+# compares only with the frozen routed DEF counted the same way.
+.PHONY: eco-check-utilization eco-check-clock-tree eco-timing-report eco-check-isolation
+eco-check-utilization: $(ECO_PNR)/final.odb
+	$(MAKE) --no-print-directory check-utilization PLACED_DEF=$(ECO_PNR)/eco_route.def CHECKS_DIR=$(ECO_CHECKS)
+
+# The clock tree check reads its stage from PNR_DIR and writes its log and extraction there, so it runs in a
+# folder of its own with a link to the routed database before metal fill. Its table has the ECO's sinks.
+ECO_CLOCK_ROOTS = eco/clock_roots.tcl
+ECO_CLOCK_DIR = $(ECO_CHECKS)/clock_tree
+
+eco-check-clock-tree: $(ECO_PNR)/final.odb $(ECO_CLOCK_ROOTS)
+	@mkdir -p $(ECO_CLOCK_DIR)
+	ln -sfn $(abspath $(ECO_PNR))/eco_route.odb $(ECO_CLOCK_DIR)/eco_route.odb
+	$(MAKE) --no-print-directory check-clock-tree PNR_DIR=$(ECO_CLOCK_DIR) CLOCK_CHECK_STAGE=eco_route \
+	  CLOCK_ROOTS=$(ECO_CLOCK_ROOTS) ECO_START=$(ECO_START)
+
+eco-timing-report: $(ECO_PNR)/final.odb
+	$(MAKE) --no-print-directory timing-report TIMING_LAYOUT=$(ECO_PNR)/final TIMING_DIR=$(ECO_CHECKS)/timing
+
+# The isolation check reads the idle dump and routed netlist of the ECO's power check.
+eco-check-isolation: $(ECO_CHECKS)/power/idle.vcd
+	$(MAKE) --no-print-directory check-isolation CHECKS_DIR=$(ECO_CHECKS)
+
+# SIGN-OFF
+# The whole sign-off run of the ECO design and the project's checks on it, as make signoff does for the frozen
+# design. The frozen start is the one the ECO was laid out on. The pad list comes from the hand-off's own rule,
+# in a make with the ECO's hand-off settings, where this rule stands aside.
+ECO_PADS = build/handoff/manapouri_eco/pads.csv
+
+ifneq ($(HANDOFF_NAME),manapouri_eco)
+$(ECO_PADS): $(ECO_PNR)/final.def flow/pad_list.py
+	$(MAKE) --no-print-directory $@ $(ECO_HANDOFF)
+endif
+
+.PHONY: eco-signoff
+eco-signoff: $(ECO_PNR)/final.gds $(ECO_NETLIST) $(ECO_PADS)
+	@failed=0; \
+	signoff run signoff/manapouri_eco.toml -j 4 -D frozen=$(ECO_START) --out build/signoff-eco-full $(SIGNOFF_FLAGS) \
+	  || { echo "eco-signoff: sign-off run FAIL"; failed=1; }; \
+	$(MAKE) --no-print-directory eco-checks || { echo "eco-signoff: project checks FAIL"; failed=1; }; \
+	test $$failed -eq 0

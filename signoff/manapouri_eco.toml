@@ -17,13 +17,13 @@ start = "$frozen.def"
 keep = ["outline", "ports", "pins", "pin_order"]
 reason = "the border-level ECO adds logic beside the fetch unit to the frozen layout, whose die, core, pad ring and pins stay as they are"
 
-# The ECO may change at most 3% of the 39,360 instances of the frozen routed netlist without filler, decap and
-# tap cells (the layout built from main in run e1). The command counts the cells added, removed and resized but
-# not those reconnected, so this bound is the part it can hold; make check-eco-count counts all four.
+# The ECO may change at most 3% of the 38,953 instances of the frozen routed netlist without filler, decap and
+# tap cells. The command counts the cells added, removed and resized but not those reconnected, so this bound is
+# the part it can hold; make check-eco-count counts all four.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized"
-max = 1180
+max = 1168
 
 # PLATFORM
 # The kit's lists lack the pads and bond pads of the ring, so the views are named in full.
@@ -192,9 +192,9 @@ from = ["u_core.u_vbuf.tag_line", "u_core.u_vbuf.tag_frame_start", "u_core.u_vbu
 reason = "line tags, written with the line and read only after its Gray count has crossed"
 
 # FURTHER RUNS
-# The bench check takes twelve runs from the design description: the eight border runs and four ECO
-# expectations of the frozen stimuli. The other ECO expectations are listed here, where coverage and mutants
-# run them too, and the project's ECO bench target runs all of them.
+# The bench check takes twelve runs from the design description: eight border runs and four ECO expectations
+# of the frozen stimuli. The other ECO expectations and border_absence are listed here, where coverage and
+# mutants run them too, in lists of twelve runs at most. The project's ECO bench target runs all of them.
 [[extra_bench]]
 top = "manapouri_tb"
 files = ["build/eco/src/tb/manapouri_tb.sv"]
@@ -211,6 +211,12 @@ plusargs = [
   "+test=eco/skew_lag",
   "+test=eco/skew_lead",
   "+test=eco/slink_clock_stop",
+]
+
+[[extra_bench]]
+top = "manapouri_tb"
+files = ["build/eco/src/tb/manapouri_tb.sv"]
+plusargs = [
   "+test=eco/slink_reset_compose",
   "+test=eco/slink_restart",
   "+test=eco/video_drop",
@@ -218,4 +224,6 @@ plusargs = [
   "+test=eco/vlink_restart",
   "+test=eco/distance_trip",
   "+test=eco/distance_inside",
+  "+test=eco/absence_lead",
+  "+test=border_absence",
 ]
