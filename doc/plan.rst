@@ -1857,8 +1857,8 @@ pad filler cells are left out of both (the kit has no tap cells). An instance
 is added or removed when its name is in one netlist only, resized when its
 cell changes, and reconnected when any of its pins is on another net than
 before. Each changed instance counts once. Pads, bond pads, macros and tie
-cells count like any other instance. On the layout built from main (run e1)
-the frozen netlist holds 39,360 such instances, so 3% allows 1,180.
+cells count like any other instance. The closed frozen layout (run r16)
+holds 38,953 such instances, so 3% allows 1,168.
 
 The change touches seven units and the wiring of ``cmp_core`` between them.
 No stage is added, and the outside flag takes the same eight cycles as its
@@ -1883,10 +1883,10 @@ pixel:
    * - ``u_fetch``
      - the display line, both active sizes and the level as new inputs, the
        bounds of the held lines and the last column in registers renewed
-       every cycle from them, the outside test of each neighbour beside the
-       address stage (cycle 0) as signed comparisons with those bounds and
-       carried through the read stages (cycles 1 and 2 of the Latency
-       table), the level in place of the
+       every cycle from them, the outside test as signed comparisons with
+       those bounds beside the address stage (cycle 0 of the Latency table)
+       and combined for each neighbour in cycle 1, carried through cycle 2,
+       the level in place of the
        outside neighbours in the crossbar stage (cycle 3), and the pixel's
        flag carried through cycles 4 and 5
    * - ``u_curve``
@@ -1909,25 +1909,28 @@ of the change is the four neighbour tests with their 12-bit comparisons, the
 8-bit multiplexers of the four neighbours and the flag's pipeline.
 
 The held lines for display line y run from max(y - 14, 0) to
-min(y + 15, V_ACTIVE - 1). Three 12-bit registers hold the line before the
-first, the last held line and ``H_ACTIVE - 1``, renewed every cycle of the
-window clock. The display line changes at the end of a line's blanking, two
-core cycles before its first pixel, so the bounds are current for every pixel
-although they trail the display line by a cycle. The second neighbour in each
-axis is one line (column) further on, so it is inside when the first would be
-inside one step lower. This leaves a pair of signed comparisons for each
-axis in cycle 0, in place of the three 13-bit differences to the display line
-and both active sizes that run e1 took there, which missed setup by 0.331 ns
-at sign-off. The bounds cost 36 registers.
+min(y + 15, V_ACTIVE - 1). The fetch unit registers the display line, and
+from that register y - 15 and y + 15, together with ``V_ACTIVE - 1`` and
+``H_ACTIVE - 1``, in 12-bit registers renewed every cycle of the window
+clock. The display line changes at the end of a line's blanking, two core
+cycles before its first pixel, which is when the bounds, two registers on,
+are current. The second neighbour in each axis is one line (column) further
+on, so each of its bounds is one lower. Cycle 0 then holds only six signed
+comparisons of the coordinate's integer parts with these registers, and
+cycle 1 combines their flags for each neighbour with the fractions and the
+shown-pixel flag. Run e1 had taken three 13-bit differences to the display
+line and both active sizes in cycle 0, which missed setup by 0.331 ns at
+sign-off, and the raster and register file lie far from the fetch unit. The
+bounds cost 58 registers and the split 3.
 
 The spare set was sized for about 83 gates and 17 flops (Spare cells). The
-patched netlist has 53 more registers than the frozen one: 24 for the
-change itself and 29 coordinate bits that the frozen netlist had left out.
-Its comparisons need about 560 new gates where the frozen logic cannot be
-reused, and the routed ECO adds tap, clock leaf and repair buffers on top. On
-run e1 the ECO changes 946 instances (2.40%): 841 added, 29 resized and 76
-reconnected, none removed. 40 of the reconnected cells are spares that now
-carry logic.
+patched netlist has 114 more registers than the frozen one: 24 for the
+change itself, 61 for the bounds and the split test, and 29 coordinate bits
+that the frozen netlist had left out. Its comparisons need several hundred
+new gates where the frozen logic cannot be reused, and the routed ECO adds
+tap, clock, reset and repair buffers on top. On the closed frozen layout
+(run e4) the ECO changes 1,164 instances (2.99%): 1,118 added and 46
+reconnected, none removed or resized. The spares serve 8 of the new gates.
 
 The patch is worked out from the synthesized netlist of the patched RTL.
 Registers, macros, pads and clock gates keep their names, every net of the
