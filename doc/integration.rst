@@ -171,24 +171,25 @@ timed. The output pads drive these loads above their Liberty limits (2.2 pF
 for the 16 mA cell, 0.6 pF for the 4 mA cell) but inside their delay tables,
 which reach 10 pF. A heavier board load lies outside what the timing covers.
 
-Run R14 timed the frozen layout flat at all three corners. The slacks at the
-pins, worst over the ports of each group in the functional mode, were:
+Run r16 timed the frozen layout (commit e96b54b) flat at all three corners.
+The slacks at the pins, worst over the ports of each group in the functional
+mode, were:
 
-.. list-table:: Worst slack at the pins (ns), slow / typical / fast
+.. list-table:: Worst slack at the pins (ns), slow / typical / fast, run r16
    :header-rows: 1
 
    * - Ports
      - Setup
      - Hold
    * - display outputs
-     - 3.757 / 4.128 / 4.291
-     - 1.114 / 1.554 / 1.873
+     - 3.927 / 4.219 / 4.340
+     - 1.327 / 1.693 / 1.975
    * - ``vlink_data``
-     - 8.749 / 9.133 / 9.362
-     - 0.426 / 0.614 / 0.722
+     - 8.654 / 9.065 / 9.303
+     - 0.524 / 0.682 / 0.777
    * - ``slink_data``
-     - 8.668 / 9.073 / 9.313
-     - 0.454 / 0.637 / 0.749
+     - 8.568 / 9.014 / 9.271
+     - 0.461 / 0.642 / 0.760
 
 Register programming
 --------------------
@@ -230,7 +231,7 @@ Test mode and scan
 ------------------
 
 Every flop is on one of two scan chains, from ``scan_in[1:0]`` to
-``scan_out[1:0]``, of 2,525 and 2,524 flops. Chain 0 holds only ``core_clk``
+``scan_out[1:0]``, of 2,552 flops each. Chain 0 holds only ``core_clk``
 flops and starts with the falling-edge ``disp_clk`` divider. Chain 1 runs
 through the two link domains and then ``core_clk``, with a lockup latch at
 each change of domain. For shift the tester:
@@ -242,9 +243,11 @@ each change of domain. For shift the tester:
   there is no test clock multiplexer.
 
 A bit driven on ``scan_in`` in cycle n appears on ``scan_out`` at the strobe
-of cycle n + 2524 on both chains. The project's shift check passed on the
-routed netlist in run R14, with no mismatch in 10,096 bits a chain. No
-capture patterns have been generated, so the test coverage is not known.
+of cycle n + 2551 on chain 0 and n + 2552 on chain 1. Chain 0 is one cycle
+shorter because its first flop, the divider, takes the bit on the falling
+edge. The project's shift check passed on the routed netlist in run r16, with
+no mismatch in 10,204 bits on chain 0 and 10,208 bits on chain 1. No capture
+patterns have been generated, so the test coverage is not known.
 
 The border-level ECO puts its new registers on the same two chains, which
 then hold 2,578 and 2,579 flops with the same clock domains and lockup
@@ -287,9 +290,10 @@ list over the committed one and commit it with the layout change.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of the frozen layout into
-``build/handoff/manapouri`` and ends by printing ``summary.txt`` there, with
-the size of each view, each check and its result, and the power ratio.
+``make handoff`` builds every view of the frozen layout (commit e96b54b, run
+r16) into ``build/handoff/manapouri`` and ends by printing ``summary.txt``
+there, with the size of each view, each check and its result, and the power
+ratio.
 
 .. list-table::
    :header-rows: 1
@@ -349,9 +353,9 @@ the extracted wires. Three limits of the models were seen:
   model must apply the multicycle paths of the display and status outputs
   from the SDC.
 * The bound on ``rst_n`` ignores clock latency in flat timing, while the
-  model's setup values subtract the clock tree. At the slow corner the model
-  gives 5.524 ns where flat timing gives 3.805 ns, so the model must not be
-  used to judge that bound.
+  model's setup values subtract the clock tree. At the slow corner of run r16
+  the model gives 4.951 ns where flat timing gives 3.074 ns, so the model
+  must not be used to judge that bound.
 * The model's voltage map gives ``IOVDD`` the core voltage of its corner.
 
 Checks of the views
@@ -362,16 +366,19 @@ when a check fails:
 
 * OpenSTA reads the physical netlist, both SDCs and the SPEF at each corner.
   Every loaded net must have parasitics, and the worst setup and hold slack of
-  each mode must lie within 50 ps of the flat report. All agree within 1 ps
-  except the functional setup slack at the typical and fast corners (34 ps and
-  21 ps). There the worst path is the recovery path into the falling-edge
-  ``disp_clk`` divider, to which the two timers give different clock
-  reconvergence credit (0.084 against 0.049 ns at the typical corner).
+  each mode must lie within 50 ps of the flat report. In run r16 all agree
+  within 2 ps except the functional setup slack at the typical and fast
+  corners (34 ps and 21 ps). There the worst path is the recovery path into
+  the falling-edge ``disp_clk`` divider, to which the two timers give
+  different clock reconvergence credit (0.084 against 0.049 ns at the typical
+  corner in run r14). The flat report of run r16 credits 0.149 ns on that
+  path at the typical corner.
 * OpenSTA reads each model as one instance in a test top with the delivered
   functional SDC. Every port must have its pin, and the setup and hold slack
   of the display outputs and both link inputs must lie within 50 ps of the
-  flat report. The model reads up to 28 ps worse. The slow model checked at
-  the fast corner misses by up to 0.7 ns.
+  flat report. In run r16 the models read at most 11 ps worse (display hold
+  at the typical corner). The slow model checked at the fast corner missed by up
+  to 0.7 ns in run r14.
 * OpenROAD reads the LEF. Its size must be the die of the DEF, and each pin
   must stand on exactly the bond pads that the pad list gives it.
 * KLayout reads the GDS, which must have the one top cell ``manapouri`` and
@@ -415,12 +422,13 @@ configuration compares.
 Open items
 ----------
 
-* The idle-to-full power ratio fails its limit, 27.8% against 15% (6.19 mW
-  against 22.30 mW of standard-cell power, typical corner). ``make handoff``
-  collects that report with its FAIL verdict and still delivers the views,
-  and the summary ends on that verdict. The same layout drew 38.38 mW for the
-  workload in the sign-off command's power check, of which 15.53 mW in the
-  pads and 3.50 mW in the macros (run R14).
+* The idle-to-full power ratio meets its limit by only 0.1 point in run r16,
+  14.9% against 15% (3.171 mW against 21.280 mW of standard-cell power,
+  typical corner). ``make handoff`` collects that report with its verdict,
+  still delivers the views when the verdict is FAIL, and ends the summary on
+  it. The same layout drew 35.44 mW for the workload in the sign-off
+  command's power check (38.38 mW in run r14, of which 15.53 mW in the pads
+  and 3.50 mW in the macros).
 * There is no SPEF of the minimum and maximum wire corners, and no model of
   the shift mode.
 * The supply order and the reset width are not specified.
