@@ -249,10 +249,11 @@ edge. The project's shift check passed on the routed netlist in run r16, with
 no mismatch in 10,204 bits on chain 0 and 10,208 bits on chain 1. No capture
 patterns have been generated, so the test coverage is not known.
 
-The border-level ECO puts its new registers on the same two chains, which
-then hold 2,578 and 2,579 flops with the same clock domains and lockup
+The border-level ECO puts its 114 new registers on the same two chains,
+which then hold 2,609 flops each with the same clock domains and lockup
 latches. In the ECO design a bit driven in cycle n appears at the strobe of
-cycle n + 2577 on chain 0 and n + 2579 on chain 1.
+cycle n + 2608 on chain 0 and n + 2609 on chain 1, and the shift check passed
+on its routed netlist in run e4 with no mismatch.
 
 Package and pad list
 --------------------
@@ -407,7 +408,8 @@ layout file or a power check that writes no new report stops the build.
 For the border-level ECO the layout is ``build/eco/pnr/final``, written by
 ``make eco-layout``, the power check is ``eco-check-power`` and its report
 ``build/eco/checks/power/power.txt``. ``make eco-handoff`` builds the ECO
-layout if needed and calls ``make handoff`` with these four settings:
+layout if needed and calls ``make handoff`` with these four settings, and
+``make handoff`` without settings builds the views of both designs:
 
 .. code-block:: sh
 

@@ -337,10 +337,9 @@ ECO_HANDOFF = HANDOFF_NAME=manapouri_eco HANDOFF_LAYOUT=$(ECO_PNR)/final HANDOFF
 eco-handoff: $(ECO_PNR)/final.gds $(ECO_SPEF)
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
 
-# make handoff builds the views of both designs, the frozen one first.
+# make handoff builds the views of both designs.
 ifeq ($(HANDOFF_NAME),manapouri)
 handoff: eco-handoff
-eco-handoff: $(HANDOFF_DIR)/summary.txt
 endif
 
 # CHECKS
