@@ -101,7 +101,7 @@ coordinate issue register to ``disp_video``, as the frozen design.
 Whole sign-off
 --------------
 
-``make eco-signoff SIGNOFF_FLAGS=--record`` on the ECO layout ran the
+``make eco-signoff SIGNOFF_FLAGS=--record`` at commit 8c1d68a on the ECO layout ran the
 command's whole run and then every project check on the ECO design::
 
    SIGNOFF OPEN manapouri_eco (not signed off): 30 passed; open: mutants; not applicable: levels, faults, record
@@ -138,6 +138,27 @@ runs, the frame gates (7 cases) and the four-state run. The whole target took
 70 min 5 s and make exited 0. Utilization is not among the ECO's checks,
 since starting utilization belongs to the frozen placement that the ECO
 keeps.
+
+``signoff run signoff/manapouri_eco.toml --release`` at commit 8ee842b (which
+adds only the recorded figures) on the same layout took
+34 min and failed on the mutant row alone, which at a release counts only the
+design's own twelve runs::
+
+   SIGNOFF FAIL manapouri_eco (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
+
+By those runs 18 of 30 mutants were caught (60%). The record check compared
+the run's 18 figures with ``runs/signoff.csv`` and passed.
+
+Hand-off
+--------
+
+``make eco-handoff`` built the ECO's views into ``build/handoff/manapouri_eco``
+in 11 min and read each one back: the netlist with the SPEF gives the flat
+report's slacks within 33 ps at every corner and mode, the three Liberty
+models the flat report's port slacks within 25 ps, the LEF the die and the 72
+pins of the pad list, and the GDS the one top cell over the die. Its power
+check read 14.5%. The frozen design's views, built the same way from the
+layout of e96b54b, read 14.9%.
 
 What failed or went unchecked
 -----------------------------

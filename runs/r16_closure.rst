@@ -190,3 +190,12 @@ latency (8 cycles), reset, utilization (52.5%), clock tree (insertion 2.460
 ns, skew 0.441 ns over 21 roots), flat timing (201 slacks, worst 0.055 ns),
 scan (2 x 2,552 flops, shift passes), power (14.9%), isolation, gate runs,
 frame gates and four-state runs.
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of e8b11c3, whose
+frozen layout is again byte-identical (``final.def`` md5 1dae65e0), took 50
+min. The release run failed on the mutant row alone, which at a release
+counts only the design's own twelve runs (22 of 30 caught, 73.3%), and every
+project check passed::
+
+   SIGNOFF FAIL manapouri (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+

@@ -25,3 +25,4 @@ r16,closure netlist,sign-off (recorded checks) and project checks,0.606,0.000,,3
 e1,ECO netlist (border level),partial sign-off,-0.331,-0.651,,3.285,0.032,,not run,645854,,1.015,1.212,1.096,,,e1_border_eco.rst,border-level ECO on the routed layout of main: 946 of 39360 instances changed (2.40%); sign-off setup misses on the outside test; project flat timing setup +0.070 ns
 e2,ECO netlist (border level),ECO stage report and eco-check-scan,-0.038,-0.115,,,0.054,,0 router markers,,,,,,,,e2_eco_scan.rst,the 53 new registers as scan flops in one piece a chain (2578 and 2579 flops); 986 of 38953 instances changed (2.53%); shift passes on the routed netlist
 e3,ECO netlist (border level),sign-off slack and clocks,-0.452,-0.864,,,0.032,,0 router markers,,,,,,,,e3_eco_clock_tree.rst,new clock buffers beside their taps chosen by the start's clock arrivals and one blocked track beside frozen clock wires; clock tree check passes (skew 0.464 ns); 1164 of 38953 instances changed (2.99%); sign-off setup misses on the outside test
+e4,ECO netlist (border level),whole sign-off and project checks,0.009,0.000,,3.932,0.032,,0 markers,647438,,0.875,1.234,1.135,,,e4_eco_closure.rst,outside test on registered bounds split over cycles 0 and 1; reset buffers of its own; new cells sized after routing on the slow corner's wires; 1164 of 38953 instances changed (2.99%); SIGNOFF OPEN with the mutant row pending; every project check passes; idle 14.5%
