@@ -55,7 +55,7 @@ path's cells were single-drive gates with 30 to 70 fF of wire each.
 The stage now extracts the routed layout with the LEF's cut resistances and
 the metal fill in place, reads the wires at 1.12 times their capacitance and
 sizes the new cells on each path short of the 0.3 ns margin, one drive step a
-round. The laypnr repair command could not be used for this, because it
+round. The router's repair command could not be used for this, because it
 estimates its wires again. 11 cells were sized up, 24 nets routed again, and
 the fill drawn anew. No cell is added, so the count stays.
 
