@@ -284,31 +284,15 @@ check-scan: build/checks/scan.f build/checks/routed.v
 	fi; \
 	test $$failed -eq 0
 
-# Runs of the sign-off testbench on the RTL for the starts and resets that the frame gates must survive. The
-# sign-off bench takes at most twelve runs, so these run here. GATE_RUNS_OPEN holds the runs that fail for a
-# reason listed as pending, which CI leaves out.
+# The sign-off testbench. Its twelve runs in the design description play every case of tests/cases, the frame
+# gates' starts and resets included, so no project check repeats them.
 BENCH_DIR = tb
 BENCH = $(BENCH_DIR)/manapouri_tb.sv
-GATE_RUNS = gate_start gate_phases gate_reset_late gate_reset
-GATE_RUNS_OPEN =
 
 $(CHECKS_DIR)/bench.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(KIT_MODELS) $(RTL) $(BENCH) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-.PHONY: check-gate-runs ci-gate-runs
-check-gate-runs: $(CHECKS_DIR)/bench.f
-	@mkdir -p $(CHECKS_DIR)/runs
-	@failed=0; \
-	$(foreach test,$(GATE_RUNS), \
-	  $(call sim_run,$(CHECKS_DIR)/runs/$(test).log,$(CHECKS_DIR)/bench.f,manapouri_tb,+test=$(test)) || failed=1; \
-	  { grep "^SUMMARY\|^checks failed" $(CHECKS_DIR)/runs/$(test).log | sed "s/^/$(test): /"; } || true; \
-	  grep -q "^BENCH PASS" $(CHECKS_DIR)/runs/$(test).log || { echo "$(test): FAIL"; failed=1; };) \
-	test $$failed -eq 0
-
-ci-gate-runs:
-	$(MAKE) --no-print-directory check-gate-runs GATE_RUNS="$(filter-out $(GATE_RUNS_OPEN),$(GATE_RUNS))"
 
 # The frame gate of each link, edge by edge against its enable, which the bench computes from the receiver's own
 # signals. Some cases also set the least number of starts, offsets and resets that their stream must hold. The
@@ -391,7 +375,7 @@ check-gating: $(CHECKS_DIR)/gating/rtl.f
 
 # Every check runs even after a failure, and the target then fails.
 PROJECT_CHECKS = check-gating check-latency check-reset check-utilization check-clock-tree timing-report check-scan \
-                 check-power check-isolation check-gate-runs check-link-gate check-fourstate
+                 check-power check-isolation check-link-gate check-fourstate
 
 .PHONY: checks
 checks:
@@ -560,7 +544,7 @@ signoff: $(FINAL_TARGET) $(HANDOFF_DIR)/pads.csv
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = tools-check ci-signoff ci-gate-runs check-link-gate check-fourstate check-gating ci-layout equiv-placed signoff-early ci-floorplan \
+CI_STEPS = tools-check ci-signoff check-link-gate check-fourstate check-gating ci-layout equiv-placed signoff-early ci-floorplan \
            check-latency check-reset check-utilization check-clock-tree timing-report check-scan check-isolation
 
 .PHONY: ci ci-signoff ci-place ci-layout ci-floorplan

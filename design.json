@@ -16,16 +16,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
-      "+test=reset",
-      "+test=vlink_restart",
-      "+test=slink_restart",
-      "+test=slink_clock_stop",
-      "+test=link_absence",
-      "+test=link_errors",
-      "+test=skew_lead",
-      "+test=skew_lag",
-      "+test=relock",
+      "+test=idle,distance_trip",
+      "+test=reset,distance_inside",
+      "+test=vlink_restart,vlink_reset_compose,gate_start",
+      "+test=slink_restart,slink_reset_compose",
+      "+test=slink_clock_stop,video_drop",
+      "+test=link_absence,absence_lead",
+      "+test=link_errors,gate_reset",
+      "+test=skew_lead,gate_phases",
+      "+test=skew_lag,gate_reset_late",
+      "+test=relock,lock_line0_lost,lock_lost_active",
       "+test=registers"
     ]
   },

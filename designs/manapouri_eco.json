@@ -15,18 +15,18 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=border_vertical",
-      "+test=border_horizontal",
-      "+test=border_edges",
-      "+test=border_level",
-      "+test=border_alarm",
-      "+test=border_source",
-      "+test=border_relock",
-      "+test=border_far",
       "+test=eco/workload",
-      "+test=eco/registers",
-      "+test=eco/relock",
-      "+test=eco/reset"
+      "+test=eco/idle,eco/distance_trip,border_horizontal",
+      "+test=eco/reset,eco/distance_inside",
+      "+test=border_vertical,eco/vlink_restart,eco/vlink_reset_compose,eco/gate_start",
+      "+test=border_edges,eco/slink_restart,eco/slink_reset_compose",
+      "+test=border_level,eco/slink_clock_stop,eco/video_drop",
+      "+test=border_alarm,eco/link_absence,eco/absence_lead",
+      "+test=border_source,eco/link_errors,eco/gate_reset",
+      "+test=border_relock,eco/skew_lead,eco/gate_phases",
+      "+test=border_far,eco/skew_lag,eco/gate_reset_late",
+      "+test=border_absence,eco/relock,eco/lock_line0_lost",
+      "+test=eco/registers,eco/lock_lost_active"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1377,8 +1377,8 @@ reach each case are:
      - every locked run, ``relock``, ``link_errors``, the idle run of the
        power check
 
-The sign-off bench takes at most twelve runs, so the four new runs play the
-same testbench on the RTL in a project check (``make check-gate-runs``).
+The four new cases play in the twelve runs of the sign-off bench, which each
+play a list of cases.
 ``gate_start`` sends each link's first SOFi3 right after the Idle words of
 acquisition, so that its K28.5 completes sync, and sends frames back to back
 and one Idle word apart. ``gate_phases`` forces a loss of sync before each
@@ -1388,7 +1388,7 @@ acquisition with its K28.5. ``gate_reset_late`` stops each link clock once in
 the Idle gap after a line, with the gate closed, and once late in a line
 frame, with the gate open, which resets the link. ``gate_reset`` makes the
 same stops early in the line frame. There the video reset falls near the end of a
-composition (design review P5). CI runs all four.
+composition (design review P5).
 
 The frame gate check (``make check-link-gate``) plays these streams and those
 of ``link_errors``, ``vlink_restart`` and ``slink_clock_stop`` on the RTL.

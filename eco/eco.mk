@@ -349,8 +349,8 @@ endif
 # the SCAN section. The utilization check stays out of the list: starting utilization belongs to the frozen
 # placement, which the ECO keeps with its outline, and eco-check-utilization only reports the routed figure.
 ECO_PROJECT_CHECKS = eco-check-gating check-eco-latency eco-check-reset eco-check-clock-tree \
-                     eco-timing-report eco-check-scan eco-check-power eco-check-isolation eco-check-gate-runs \
-                     eco-check-link-gate eco-check-fourstate
+                     eco-timing-report eco-check-scan eco-check-power eco-check-isolation eco-check-link-gate \
+                     eco-check-fourstate
 ECO_CHECK_SOURCES = RTL_DIR=$(ECO_SRC)/rtl BENCH_DIR=$(ECO_SRC)/tb CHECKS_DIR=$(ECO_CHECKS)
 
 # The model writes the power check's cases into the ECO's folder too. Run alone, eco-check-power and
@@ -360,9 +360,9 @@ eco-checks:
 	$(MAKE) --no-print-directory checks PROJECT_CHECKS="$(ECO_PROJECT_CHECKS)" POWER_CASES=$(ECO_CHECKS)/power/cases/
 
 # The gating and frame gate checks judge only their own probes, so they play the frozen stimuli and the border
-# runs, which the ECO's cases share. The reset, gate and four-state runs compare pixels and take the ECO design's
+# runs, which the ECO's cases share. The reset and four-state runs compare pixels and take the ECO design's
 # expectations in tests/cases/eco.
-.PHONY: eco-check-gating eco-check-link-gate eco-check-reset eco-check-fourstate eco-check-gate-runs
+.PHONY: eco-check-gating eco-check-link-gate eco-check-reset eco-check-fourstate
 eco-check-gating eco-check-link-gate: eco-check-%: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory check-$* $(ECO_CHECK_SOURCES)
 
@@ -376,19 +376,6 @@ eco-check-reset: $(ECO_SRC)/applied $(ECO_NETLIST)
 eco-check-fourstate: $(ECO_SRC)/applied
 	@mkdir -p $(ECO_CHECKS)/fourstate/eco
 	$(MAKE) --no-print-directory check-fourstate $(ECO_CHECK_SOURCES) FOURSTATE_CASES="$(addprefix eco/,$(FOURSTATE_CASES))"
-
-# The frozen gate runs put the case name into a sed prefix, which the slash of eco/NAME breaks. These runs use the
-# bench runs above instead, with the frozen check's cases, lines and verdict.
-eco-check-gate-runs: $(ECO_DIR)/bench/rtl.f
-	@mkdir -p $(ECO_CHECKS)/runs
-	@failed=0; \
-	for test in $(GATE_RUNS); do \
-	  log=$(ECO_CHECKS)/runs/$$test.log; \
-	  verdict=$$($(call eco_bench_run,$(ECO_DIR)/bench/rtl.f,eco/$$test,$$log) || true); \
-	  { grep -h "^SUMMARY\|^checks failed" $$log | sed "s/^/$$test: /"; } || true; \
-	  [ "$$verdict" = "BENCH PASS" ] || { echo "$$test: FAIL"; failed=1; }; \
-	done; \
-	test $$failed -eq 0
 
 # The frozen check counts the placed design. The ECO places and routes in one stage, so its routed DEF is counted,
 # with the clock tree buffers, repair buffers and hold cells that the frozen count comes before, and the figure

@@ -174,20 +174,3 @@ reason = "register FIFO storage, read only at entries that the synchronized writ
 scheme = "qualified"
 from = ["u_core.u_vbuf.tag_line", "u_core.u_vbuf.tag_frame_start", "u_core.u_vbuf.tag_length", "u_core.u_sbuf.tag_line", "u_core.u_sbuf.tag_length"]
 reason = "line tags, written with the line and read only after its Gray count has crossed"
-
-# FURTHER RUNS
-# The bench check takes twelve runs from the design description, so later runs of the same bench are listed
-# here, where coverage and mutants run them too.
-[[extra_bench]]
-top = "manapouri_tb"
-files = ["tb/manapouri_tb.sv"]
-plusargs = [
-  "+test=slink_reset_compose",
-  "+test=video_drop",
-  "+test=vlink_reset_compose",
-  "+test=lock_line0_lost",
-  "+test=lock_lost_active",
-  "+test=distance_trip",
-  "+test=distance_inside",
-  "+test=absence_lead",
-]

@@ -190,40 +190,3 @@ reason = "register FIFO storage, read only at entries that the synchronized writ
 scheme = "qualified"
 from = ["u_core.u_vbuf.tag_line", "u_core.u_vbuf.tag_frame_start", "u_core.u_vbuf.tag_length", "u_core.u_sbuf.tag_line", "u_core.u_sbuf.tag_length"]
 reason = "line tags, written with the line and read only after its Gray count has crossed"
-
-# FURTHER RUNS
-# The bench check takes twelve runs from the design description: eight border runs and four ECO expectations
-# of the frozen stimuli. The other ECO expectations and border_absence are listed here, where coverage and
-# mutants run them too, in lists of twelve runs at most. The project's ECO bench target runs all of them.
-[[extra_bench]]
-top = "manapouri_tb"
-files = ["build/eco/src/tb/manapouri_tb.sv"]
-plusargs = [
-  "+test=eco/gate_start",
-  "+test=eco/gate_phases",
-  "+test=eco/gate_reset",
-  "+test=eco/gate_reset_late",
-  "+test=eco/idle",
-  "+test=eco/link_absence",
-  "+test=eco/link_errors",
-  "+test=eco/lock_line0_lost",
-  "+test=eco/lock_lost_active",
-  "+test=eco/skew_lag",
-  "+test=eco/skew_lead",
-  "+test=eco/slink_clock_stop",
-]
-
-[[extra_bench]]
-top = "manapouri_tb"
-files = ["build/eco/src/tb/manapouri_tb.sv"]
-plusargs = [
-  "+test=eco/slink_reset_compose",
-  "+test=eco/slink_restart",
-  "+test=eco/video_drop",
-  "+test=eco/vlink_reset_compose",
-  "+test=eco/vlink_restart",
-  "+test=eco/distance_trip",
-  "+test=eco/distance_inside",
-  "+test=eco/absence_lead",
-  "+test=border_absence",
-]

@@ -90,8 +90,17 @@ module manapouri_tb;
   bit      workload, interval_check, lock_never, lock_at_end;
   bit      vlink_sync_at_end, slink_sync_at_end;
 
+  // CASE LIST
+  // +test=NAME plays one case; +test=NAME,NAME,... plays several, one after another, each from its own reset.
+  // The run stops at the first case that fails.
+  localparam int MAX_CASES = 16;
+  string   case_names [MAX_CASES];
+  int      case_total  = 0;
+  int      case_serial = 0;              // the case playing now; drivers of an earlier case stop when it changes
+
   // RUN STATE
   // Every variable starts from a stated value, because gate-level runs fill the bench's own variables too.
+  // clear_case_state() sets the same values again before each case.
   bit      case_bad            = 1'b0;
   bit      started             = 1'b0;   // initial reset released
   realtime start_time          = 0.0;
@@ -160,17 +169,41 @@ module manapouri_tb;
   endfunction
 
   // CASE LOADING
-  task automatic load_case();
-    string dir;
-    int    expect_count;
+  // Splits +test=NAME[,NAME...] into case_names.
+  task automatic read_case_list();
+    string list, name;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
+    if (!$value$plusargs("test=%s", list)) begin
       test_name = "(none)";
       case_error("no +test=NAME given");
       return;
     end
-    if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 8.68;
+    name = "";
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (name == "") begin
+          test_name = list;
+          case_error("empty case name in the +test list");
+          return;
+        end
+        if (case_total == MAX_CASES) begin
+          test_name = list;
+          case_error($sformatf("more than %0d cases in the +test list", MAX_CASES));
+          return;
+        end
+        case_names[case_total++] = name;
+        name = "";
+      end else begin
+        name = {name, string'(list[i])};
+      end
+    end
+  endtask
+
+  task automatic load_case(string name);
+    string dir;
+    int    expect_count;
+
+    test_name = name;
     dir = {"tests/cases/", test_name, "/"};
 
     foreach (params[i]) params[i] = '1;
@@ -273,7 +306,8 @@ module manapouri_tb;
 
   // Each period starts with the falling edge, where the data changes, and rises half a period later.
   // Bit 20 of an entry keeps the clock low for its whole period.
-  task automatic drive_link(bit symbology);
+  // A driver returns at the first period that begins after its case has ended.
+  task automatic drive_link(bit symbology, int serial);
     int          first = -RESET_PERIODS;
     logic [23:0] word;
 
@@ -283,6 +317,7 @@ module manapouri_tb;
     end
 
     for (int k = first; ; k++) begin
+      if (case_serial != serial) return;
       word = link_entry(symbology, k);
       if (!symbology) begin
         if (k == 0) begin
@@ -576,12 +611,12 @@ module manapouri_tb;
     pixel++;
   endtask
 
-  // END OF RUN
-  task automatic finish_run();
+  // END OF A CASE
+  task automatic finish_case(output int failed);
     int    expected_pixels = core_cycles_running / 2;
-    int    failed = 0;
     string summary;
 
+    failed = 0;
     if (frame_open && frame_compare && de_run_cycles != 0) frame_de_cycles += de_run_cycles;
     close_frame(1'b0);
 
@@ -620,23 +655,68 @@ module manapouri_tb;
              check_fails[CHECK_END]);
 
     foreach (check_fails[i]) failed += check_fails[i];
-    if (failed == 0) $display("BENCH PASS");
-    else             $display("BENCH FAIL");
-    $finish;
+    $display("CASE %s: %s", test_name, failed == 0 ? "pass" : "FAIL");
   endtask
 
-  // SEQUENCE
-  initial begin
-    load_case();
-    if (case_bad) begin
-      $display("BENCH FAIL");
-      $finish;
-    end
+  // Sets every per-case variable to its start value. The clock and status-pin trackers run on across cases:
+  // they follow the pins, and their checks leave out the cycles just after a reset.
+  task automatic clear_case_state();
+    case_bad             = 1'b0;
+    started              = 1'b0;
+    start_time           = 0.0;
+    core_cycles_running  = 0;
+    resets_seen          = 0;
+    foreach (check_fails[i]) check_fails[i] = 0;
 
+    pixel                = 0;
+    after_vsync          = 1'b0;
+    prev_de              = 1'b0;
+    prev_vsync           = 1'b0;
+    vsync_seen           = 1'b0;
+    lock_since_vsync     = 1'b0;
+    vsync_rise_pixel     = 0;
+    lock_history         = '0;
+
+    frame_open           = 1'b0;
+    frame_locked         = 1'b0;
+    frame_raster         = 1'b0;
+    frame_compare        = 1'b0;
+    frame_video          = -1;
+    frame_start_pixel    = 0;
+    frame_line           = 0;
+    line_pixel           = 0;
+    frame_grid_pixels    = 0;
+    frame_mismatches     = 0;
+    frame_de_cycles      = 0;
+    frame_start_time     = 0.0;
+    de_run_cycles        = 0;
+
+    period_armed         = 1'b0;
+    prev_hsync           = 1'b0;
+    hsync_seen           = 1'b0;
+    hsync_rise_pixel     = 0;
+    line_began           = 1'b0;
+    line_start_pixel     = 0;
+
+    raster_pixels        = 0;
+    periods_checked      = 0;
+    intervals_checked    = 0;
+    frames_seen          = 0;
+    frames_locked        = 0;
+    frames_compared      = 0;
+    mismatches           = 0;
+    compared_de_cycles   = 0;
+    compared_good_pixels = 0;
+    first_mismatch_seen  = 1'b0;
+    first_mismatch       = "";
+  endtask
+
+  // One case: its links from its own reset, its checks, and a watchdog of twice its length.
+  task automatic play_case(int serial, output int failed);
+    failed = 0;
     fork
-      drive_core_clock();
-      drive_link(1'b0);
-      drive_link(1'b1);
+      drive_link(1'b0, serial);
+      drive_link(1'b1, serial);
     join_none
 
     wait (started);
@@ -644,14 +724,58 @@ module manapouri_tb;
     fork
       begin
         #(2.0 * run_cycles * core_period);
-        $display("ERROR watchdog: run not finished after %0d core cycles", 2 * run_cycles);
-        $display("BENCH FAIL");
-        $finish;
+        if (case_serial == serial) begin
+          $display("ERROR watchdog: case %s not finished after %0d core cycles", test_name, 2 * run_cycles);
+          $display("BENCH FAIL");
+          $finish;
+        end
       end
     join_none
 
     repeat (run_cycles) @(posedge core_clk);
-    finish_run();
+    finish_case(failed);
+  endtask
+
+  // SEQUENCE
+  // Between cases rst_n falls, the links stop and the next case's drivers start after two link periods, so
+  // each case begins from the reset that its own stream holds. The verdict is printed once, at the end.
+  initial begin
+    int failed = 0;
+
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.68;
+    read_case_list();
+    if (case_bad) failed = 1;
+
+    if (failed == 0) begin
+      fork
+        drive_core_clock();
+      join_none
+    end
+
+    for (int c = 0; c < case_total && failed == 0; c++) begin
+      if (c > 0) begin
+        case_serial++;
+        started = 1'b0;
+        rst_n   = 1'b0;
+        #(2.0 * LINK_PERIOD);
+        clear_case_state();
+      end
+      load_case(case_names[c]);
+      if (case_bad) failed = 1;
+      else          play_case(case_serial, failed);
+      if (failed != 0)
+        for (int n = c + 1; n < case_total; n++)
+          $display("case %s not played: case %s failed", case_names[n], case_names[c]);
+    end
+
+    if (failed == 0) begin
+      $display("%0d cases passed", case_total);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
   end
 
 endmodule
