@@ -630,6 +630,107 @@ BORDER_KINDS = {
 BORDER_SAME_PICTURE = ("border_source",)
 
 
+# LIST SEALED AT LOCK
+# Out of lock every display line start is an update point, but the line 0 that
+# the display starts at S is none. A list sealed between the last line start
+# before S and S itself therefore waits for line V_ACTIVE of the first locked
+# frame. With the 18 blank lines of SMALL the next container's SOFi3 comes
+# about two lines before that line, empties the list and raises the alarm.
+# The identity map reads no outside neighbour, so the ECO design gives the same
+# pixels and alarms, and video lines of BORDER_WIDTH keep column 64 written.
+# The records move u half a pixel right and lower the end of the curve.
+SEALED_NAME = "list_sealed_at_lock"
+SEALED_RECORDS = [(core.COEF_U + 0, pixels_fixed(0.5)), (core.CURVE + 16, 900)]
+# The record frame goes between symbology lines 16 and 17. The symbology lags
+# by a quarter line and line 16 is cut to 16 pixels to make room for it.
+SEALED_LAG_LINES = 0.25
+SEALED_SHORT_LINE = 16
+SEALED_SHORT_LENGTH = 16
+
+
+def sealed_layout(seal_ns=None):
+    scenario = small_run(SEALED_NAME, "a record list sealed just before the display gains lock "
+                         "is emptied by the next SOFi3 before line V_ACTIVE, with an alarm",
+                         maps=({}, {}), video_width=BORDER_WIDTH,
+                         symbology_lead_lines=-SEALED_LAG_LINES)
+
+    def coverage(frame, line):
+        length = SEALED_SHORT_LENGTH if (frame, line) == (0, SEALED_SHORT_LINE) else None
+        return scenario.coverage_line(frame, line, length)
+
+    records_frame = None
+    if seal_ns is not None:
+        end = scenario.to_entry(seal_ns - RECORD_LATENCY_NS, "symbology")
+        records_frame = (end, SEALED_RECORDS)
+    scenario.frame(coverage=coverage, records_frame=records_frame)
+    for _ in range(3):
+        scenario.frame()
+    return scenario.simulate(end_after(scenario))
+
+
+def first_lock(model):
+    """Start of the first locked frame and the display line start before it."""
+    start = next(record["start"] for record in model.frames
+                 if record.get("start") is not None and record["locked"])
+    return start, max(time for time in model.line_starts if time < start)
+
+
+def replayed_image(scenario, index):
+    """A compared frame as the nominal model would show it had the list been replayed."""
+    model = scenario.run.models[0]
+    start = scenario.frame_starts[index]
+    regs = dict(model.registers_during(start, start)[0])
+    for address, data in SEALED_RECORDS:
+        regs[address] = data & core.REGISTER_MASKS[address]
+    return scenario.run._render_with(model, start, regs, scenario.line_ns)
+
+
+def run_list_sealed_at_lock():
+    # The seal is placed in the middle of the span that every timing variant
+    # leaves between the last line start and S, each moved by its own record
+    # latency.
+    trial = sealed_layout()
+    low, high = [], []
+    for model in trial.run.models:
+        start, last = first_lock(model)
+        moved = model.timing["records"] - RECORD_LATENCY_NS
+        low.append(last - moved)
+        high.append(start - moved)
+    scenario = sealed_layout((max(low) + min(high)) / 2)
+
+    v_active = scenario.raster["v_active"]
+    for variant, model in zip(("nominal", "early", "late"), scenario.run.models):
+        start, last = first_lock(model)
+        seal = [time for time, records in model.seals if records == SEALED_RECORDS]
+        if not seal or not any(records == SEALED_RECORDS for _, records in model.lock_pending):
+            raise RuntimeError("%s: the list is not pending at S (%s)" % (SEALED_NAME, variant))
+        emptied = [time for time, reason, _ in model.alarm_events
+                   if reason == "sealed list emptied by SOFi3"
+                   and start < time < start + v_active * scenario.line_ns]
+        if len(emptied) != 1:
+            raise RuntimeError("%s: the list is not emptied before line V_ACTIVE (%s)"
+                               % (SEALED_NAME, variant))
+        if any(regs[core.COEF_U] == SEALED_RECORDS[0][1] for _, regs in model.register_history):
+            raise RuntimeError("%s: the list is replayed (%s)" % (SEALED_NAME, variant))
+        scenario.details.append(
+            "%s: sealed %.2f and S %.2f line times after the last line start, SOFi3 at "
+            "display line %.2f of the first locked frame" % (
+                variant, (seal[0] - last) / scenario.line_ns, (start - last) / scenario.line_ns,
+                (emptied[0] - start) / scenario.line_ns))
+    if scenario.alarms[1:] != [1] + [0] * (len(scenario.alarms) - 2):
+        raise RuntimeError("%s: alarms %s" % (SEALED_NAME, scenario.alarms))
+    for index in range(1, len(scenario.images)):
+        image = scenario.images[index]
+        replayed = replayed_image(scenario, index)
+        known = (image >= 0) & (replayed >= 0)
+        scenario.details.append("frame %d: alarm %d, %d of %d compared pixels would differ "
+                                "had the list been replayed" % (
+                                    index, scenario.alarms[index],
+                                    int((known & (image != replayed)).sum()),
+                                    int((image >= 0).sum())))
+    return scenario
+
+
 def run_gate_start():
     """Frame starts that leave the frame gates no spare groups."""
     scenario = small_run_after(
@@ -978,6 +1079,7 @@ RUNS = {
     "distance_trip": run_distance_trip,
     "distance_inside": run_distance_inside,
     "absence_lead": run_absence_lead,
+    SEALED_NAME: run_list_sealed_at_lock,
 }
 
 

@@ -166,7 +166,8 @@ class Scenario:
               symbology_lines=None, video_ancillary=0, symbology_second_header=None,
               symbology_header=True, header_adjacent=False, adjacent_lines=None,
               video_lead_in=None, symbology_lead_in=None, video_line_stop=None,
-              symbology_line_stop=None, video_delays=None, video_lengths=None):
+              symbology_line_stop=None, video_delays=None, video_lengths=None,
+              records_frame=None):
         """Lay out one frame period on both links starting at self.next_start
         (video entries) moved by shift entries. Returns the video frame index or None.
         video_ancillary words of ancillary data lengthen the video container header,
@@ -186,7 +187,10 @@ class Scenario:
         that line frame ("inside"), two payload words before its end ("late") or in
         the Idle gap after it ("gap").
         video_delays sends the video lines it names that many line times late,
-        and video_lengths gives the pixels of some video lines by line number."""
+        and video_lengths gives the pixels of some video lines by line number.
+        records_frame (entry, records) sends one more header frame with these
+        records among the symbology lines, its EOF ending at that symbology
+        entry."""
         start = self.next_start + shift
         self.next_start += self.frame_entries
         start_ns = start * LINK_PERIOD_NS
@@ -253,7 +257,14 @@ class Scenario:
                 stream.frame("sofi3", fc_header(), [])
             for line in (symbology_lines if symbology_lines is not None else lines):
                 line_ns = sym_ns + (LINES_BEFORE_ACTIVE + line) * self.line_ns
-                self._line_start(stream, self.to_entry(line_ns, "symbology"), follow)
+                line_entry = self.to_entry(line_ns, "symbology")
+                if records_frame is not None and records_frame[0] < line_entry:
+                    end, words = records_frame[0], record_words(records_frame[1])
+                    stream.idle_until(end + 1 - frame_entries(words))
+                    stream.frame("sofi3", fc_header(), words)
+                    records_frame = None
+                    follow = None
+                self._line_start(stream, line_entry, follow)
                 data = coverage(index, line) if coverage else self.coverage_line(index, line)
                 self._line(stream, line, self.words_of(data), symbology_faults.get(line),
                            symbology_line_stop)

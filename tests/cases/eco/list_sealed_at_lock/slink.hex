@@ -1,0 +1,1 @@
+../../list_sealed_at_lock/slink.hex
