@@ -26,7 +26,7 @@
       "+test=border_relock,eco/skew_lead,eco/gate_phases",
       "+test=border_far,eco/skew_lag,eco/gate_reset_late",
       "+test=border_absence,eco/relock,eco/lock_line0_lost",
-      "+test=eco/registers,eco/lock_lost_active"
+      "+test=eco/registers,eco/lock_lost_active,eco/list_sealed_at_lock"
     ]
   },
   "spec": "doc/interface.rst",
