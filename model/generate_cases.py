@@ -924,6 +924,59 @@ def run_distance_inside():
                         "fill margin of 0.89 line; no alarm", 0.80, False)
 
 
+# VIDEO BUFFER FULL WHILE ITS HEAD WAITS
+# Video lines 5 to 7 of one frame carry one word each and follow line 4 with no
+# Idle between, on both links, so the video buffer holds four lines before the
+# delay of line 4 has run out. Line 4 is the first of them because after whole
+# frames lines 0, 4, 8 and so on take the first buffer slot, and the line count
+# of the full buffer is then back where it was when line 4 arrived. No line is
+# dropped, since line 8 comes at its usual time.
+BACKLOG_LINES = (4, 5, 6, 7)
+BACKLOG_PIXELS = 4
+BACKLOG_FRAME = 2
+BACKLOG_MARGIN_CYCLES = 8
+
+
+def run_video_backlog():
+    scenario = small_run("video_backlog", "video lines 5 to 7 of one word each follow line 4 at "
+                         "once, so the video buffer holds four lines while line 4 waits out its "
+                         "delay")
+    short = {line: BACKLOG_PIXELS for line in BACKLOG_LINES[1:]}
+
+    def coverage(frame, line):
+        return scenario.coverage_line(frame, line, short.get(line))
+
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(adjacent_lines={line: 0 for line in BACKLOG_LINES[:-1]}, video_lengths=short,
+                   coverage=coverage)
+    scenario.frame()
+    scenario.frame()
+    scenario.simulate(end_after(scenario))
+
+    # the last line of the four must be complete well before the first starts
+    first_entry = scenario.video_frames[BACKLOG_FRAME]["eof"]
+    for variant, model in zip(("nominal", "early", "late"), scenario.run.models):
+        ends = {}
+        for info in model.video_events.lines:
+            if info["number"] in BACKLOG_LINES and info["begin"] > first_entry:
+                ends.setdefault(info["number"], info["end"])
+        complete = ends[BACKLOG_LINES[0]] * LINK_PERIOD_NS + model.timing["video"]
+        start = min(start for start, _, slot, _ in model.writes
+                    if slot == BACKLOG_LINES[0] and start > complete)
+        filled = (ends[BACKLOG_LINES[-1]] - ends[BACKLOG_LINES[0]]) * LINK_PERIOD_NS
+        cycles = (start - complete) / core.CORE_PERIOD_NS
+        held = cycles - filled / core.CORE_PERIOD_NS
+        if held < BACKLOG_MARGIN_CYCLES:
+            raise RuntimeError("video_backlog: line %d is complete only %.0f core cycles before "
+                               "line %d starts" % (BACKLOG_LINES[-1], held, BACKLOG_LINES[0]))
+        scenario.details.append("%s: line %d complete %.0f core cycles after line %d, which "
+                                "starts %.0f cycles after it is complete" % (
+                                    variant, BACKLOG_LINES[-1], filled / core.CORE_PERIOD_NS,
+                                    BACKLOG_LINES[0], cycles))
+    return scenario
+
+
 # The full-load links send lines 0 to 71 only. That keeps the streams inside the bench's link depth and both
 # links busy up to display line 54 of the locked frame, since display line y shows while line y + 17 arrives.
 FULL_LOAD_LINES = 72
@@ -978,6 +1031,7 @@ RUNS = {
     "distance_trip": run_distance_trip,
     "distance_inside": run_distance_inside,
     "absence_lead": run_absence_lead,
+    "video_backlog": run_video_backlog,
 }
 
 

@@ -1,0 +1,1 @@
+../../video_backlog/slink.hex
