@@ -20,7 +20,7 @@
       "+test=reset,distance_inside",
       "+test=vlink_restart,vlink_reset_compose,gate_start",
       "+test=slink_restart,slink_reset_compose",
-      "+test=slink_clock_stop,video_drop",
+      "+test=slink_clock_stop,video_drop,video_backlog",
       "+test=link_absence,absence_lead",
       "+test=link_errors,gate_reset",
       "+test=skew_lead,gate_phases",

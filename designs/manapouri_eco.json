@@ -20,7 +20,7 @@
       "+test=eco/reset,eco/distance_inside",
       "+test=border_vertical,eco/vlink_restart,eco/vlink_reset_compose,eco/gate_start",
       "+test=border_edges,eco/slink_restart,eco/slink_reset_compose",
-      "+test=border_level,eco/slink_clock_stop,eco/video_drop",
+      "+test=border_level,eco/slink_clock_stop,eco/video_drop,eco/video_backlog",
       "+test=border_alarm,eco/link_absence,eco/absence_lead",
       "+test=border_source,eco/link_errors,eco/gate_reset",
       "+test=border_relock,eco/skew_lead,eco/gate_phases",
