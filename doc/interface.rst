@@ -231,7 +231,11 @@ frame. That is the container's own frame when the header frame ends more than
 ``V_TOTAL - V_ACTIVE - 16`` line times before the frame's lock event, and the
 next frame otherwise (always the next one at the reset raster). An SOFi3
 that reaches a sealed list which has not been replayed empties it with an alarm
-event. This does not happen with a locked display.
+event. This does not happen to a list sealed while the display is locked. A
+list sealed out of lock after the last display line start before the lock
+event waits for line ``V_ACTIVE`` of the first locked frame, and on a raster
+with few blank lines (18, for example) the next SOFi3
+can reach it first.
 
 Registers
 ---------
