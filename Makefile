@@ -295,8 +295,7 @@ $(CHECKS_DIR)/bench.f: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The frame gate of each link, edge by edge against its enable, which the bench computes from the receiver's own
-# signals. Some cases also set the least number of starts, offsets and resets that their stream must hold. The
-# frozen RTL has no frame gate, so the bench does not elaborate there and the check fails.
+# signals. Some cases also set the least number of starts, offsets and resets that their stream must hold.
 GATE_BENCH = tests/link_gate_tb.sv
 GATE_CASES = gate_start gate_phases gate_reset gate_reset_late link_errors vlink_restart slink_clock_stop
 GATE_EXPECT_gate_start = +expect_acquisition_sof=2 +expect_sof_after_eof=2 +expect_sof_after_idle=2

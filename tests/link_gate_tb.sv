@@ -96,8 +96,7 @@ module link_gate_tb;
   always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
 
   // PROBES
-  // frame_clk is the output of a receiver's frame gate, which the frozen RTL lacks, so this bench does not
-  // elaborate there.
+  // frame_clk is the output of a receiver's frame gate.
   frame_gate_probe video_probe (
     .clk           (dut.u_core.u_vrx.clk),
     .frame_clk     (dut.u_core.u_vrx.frame_clk),
