@@ -10,7 +10,9 @@ changed clocking and gating, in which concrete cases were worked through it
 in the same way. Rows F1 to F7 are weaknesses that we settled
 after the RTL freeze, each with a run written first. Rows B1 to B5 come from
 a review of the border-level change of the ECO design, held in the same way.
-Each row names the case that fails, how severe it
+Rows V1 to V6 are gaps in the testbench that we found while putting every case
+into the sign-off runs and working each survivor of the mutant check (record
+M3). Each row names the case that fails, how severe it
 is, what the plan now does about it (or why nothing), and the testbench run or
 layout check that covers it.
 
@@ -477,3 +479,54 @@ layout check that covers it.
        lists the seven units that the ECO touches.
      - ``border_alarm``, ``border_edges`` (weight 0); the list of units has no
        test
+   * - V1
+     - medium
+     - Twelve cases of the frozen design and 21 of the ECO design played
+       outside the twelve runs of the sign-off bench: the reset, video-loss,
+       lock-loss and distance runs, ``absence_lead`` and the four frame gate
+       runs. None of them ever ran on a netlist, and none counted in the
+       mutant check at a release (73.3% and 60%, against 80% and 83.3% with
+       every case).
+     - Each run of the bench plays a list of cases, each from its own reset,
+       and the twelve runs of each design play every case.
+     - the sign-off bench and its gate-level runs, on both netlists of both
+       designs
+   * - V2
+     - low
+     - No case filled the video buffer while the line in its first slot still
+       waited out its delay, so a delay counter reloaded at equal counts
+       (mutant 105) would stall the compositor for good unseen.
+     - None in the design. A run sends a burst of one-word lines.
+     - ``video_backlog``
+   * - V3
+     - low
+     - The specification said that an SOFi3 never empties a sealed list with a
+       locked display. A list sealed just before the lock event waits for line
+       ``V_ACTIVE`` of the first locked frame, and on a raster with 18 blank
+       lines the next SOFi3 can reach it first. No case showed it.
+     - The specification states it, and a run shows the emptied list and its
+       alarm.
+     - ``list_sealed_at_lock``
+   * - V4
+     - low
+     - Three mutants (9, 91, 108) change an output only when a clock gate's
+       test pin is high, which the sign-off bench never drives.
+     - None. The gating check holds each gate open beside the design and
+       compares the registers behind it.
+     - ``make check-gating`` (seen to fail on each, record M3)
+   * - V5
+     - low
+     - Two mutants (18, 21) open the video frame gate or one CRC isolation bit
+       and change only power, so no output shows them.
+     - None. The frame gate check compares each gated edge and isolation output
+       with the enable.
+     - ``make check-link-gate`` (seen to fail on each, record M3)
+   * - V6
+     - low
+     - Four mutants (12, 20, 27, 95) change no output with ``test_mode`` and
+       ``scan_en`` low, which the mutant check could not prove. Mutant 12 sits
+       at the scan output gate, which matters only in the stitched netlist,
+       and the chain end that feeds it stays 0 in every case.
+     - None in the design. Record M3 gives each argument.
+     - record M3; the scan output gate has no netlist check with the present
+       chain order
