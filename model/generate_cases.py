@@ -1078,6 +1078,60 @@ def run_video_backlog():
     return scenario
 
 
+# CUBIC TERM IN U
+# No other run writes COEF_U[3][*], so the u cubic's stepping registers would
+# stay at 0. Bit 20 of 6 c[3] for u is the last flop of scan chain 0 in the
+# present layouts, and the bench sees a fault at the scan output gate only
+# while that flop holds 1. c[3] runs from -16 pixels on line 0 to -47 on line
+# 31, so the bit is set up to line 26 and clear after it. The u offset of 20
+# counts puts the columns just above a fetch step, and a pixel moves to ui - 1
+# with fu 15 wherever the cubic term is below -20 counts, from column 63 on
+# line 5 to column 49 on line 31. No neighbour of weight above zero is outside,
+# so the ECO design gives the same picture.
+CUBIC_NAME = "cubic_u"
+CUBIC_U = {(0, 0): 20 * LSB, (1, 0): 1 << 22, (3, 0): pixels_fixed(-16.0),
+           (3, 1): pixels_fixed(-1024.0)}
+CUBIC_V = {(0, 1): 1 << 22}
+
+
+def coefficients(terms):
+    return [[terms.get((i, j), 0) for j in range(4)] for i in range(4)]
+
+
+def cubic_moves(raster, maps):
+    """Pixels of the active lines whose column or fu the cubic term of u changes."""
+    u, _ = maps
+    flat = {key: value for key, value in u.items() if key[0] != 3}
+    moved = 0
+    for line in range(raster["v_active"]):
+        with_cubic, without = (
+            pixels.forward_differences(pixels.line_coefficients(coefficients(terms), line),
+                                       raster["h_active"])
+            for terms in (u, flat))
+        moved += sum(1 for new, old in zip(with_cubic, without) if (new >> 8) != (old >> 8))
+    return moved
+
+
+def run_cubic_u():
+    maps = (CUBIC_U, CUBIC_V)
+    scenario = small_run(CUBIC_NAME, "identity map with a cubic term in u that grows with the "
+                         "line, moving the last columns across a fetch step", maps=maps)
+    for _ in range(4):
+        scenario.frame()
+    scenario.simulate(end_after(scenario))
+
+    moved = cubic_moves(scenario.raster, maps)
+    if moved == 0:
+        raise RuntimeError("%s: the cubic term moves no pixel" % CUBIC_NAME)
+    steps = [(6 * c[3]) & ((1 << 29) - 1) for c in (
+        pixels.line_coefficients(coefficients(CUBIC_U), line)
+        for line in range(scenario.raster["v_active"]))]
+    scenario.details.append("%d pixels a frame moved by the cubic term; bit 20 of 6 c[3] set on "
+                            "%d of %d lines" % (moved, sum(step >> 20 & 1 for step in steps),
+                                                len(steps)))
+    return scenario
+
+
 # The full-load links send lines 0 to 71 only. That keeps the streams inside the bench's link depth and both
 # links busy up to display line 54 of the locked frame, since display line y shows while line y + 17 arrives.
 FULL_LOAD_LINES = 72
@@ -1134,6 +1188,7 @@ RUNS = {
     "absence_lead": run_absence_lead,
     SEALED_NAME: run_list_sealed_at_lock,
     "video_backlog": run_video_backlog,
+    CUBIC_NAME: run_cubic_u,
 }
 
 

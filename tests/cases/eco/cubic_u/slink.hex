@@ -1,0 +1,1 @@
+../../cubic_u/slink.hex
