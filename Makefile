@@ -289,6 +289,11 @@ check-scan: build/checks/scan.f build/checks/routed.v
 BENCH_DIR = tb
 BENCH = $(BENCH_DIR)/manapouri_tb.sv
 
+# Every case folder must play exactly once in the twelve runs of its design description.
+.PHONY: check-bench-cases
+check-bench-cases:
+	python3 scripts/bench_cases.py --frozen design.json --eco designs/manapouri_eco.json
+
 $(CHECKS_DIR)/bench.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(KIT_MODELS) $(RTL) $(BENCH) > $@.new
@@ -373,7 +378,7 @@ check-gating: $(CHECKS_DIR)/gating/rtl.f
 	test $$failed -eq 0
 
 # Every check runs even after a failure, and the target then fails.
-PROJECT_CHECKS = check-gating check-latency check-reset check-utilization check-clock-tree timing-report check-scan \
+PROJECT_CHECKS = check-bench-cases check-gating check-latency check-reset check-utilization check-clock-tree timing-report check-scan \
                  check-power check-isolation check-link-gate check-fourstate
 
 .PHONY: checks
@@ -543,7 +548,7 @@ signoff: $(FINAL_TARGET) $(HANDOFF_DIR)/pads.csv
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = tools-check ci-signoff check-link-gate check-fourstate check-gating ci-layout equiv-placed signoff-early ci-floorplan \
+CI_STEPS = tools-check check-bench-cases ci-signoff check-link-gate check-fourstate check-gating ci-layout equiv-placed signoff-early ci-floorplan \
            check-latency check-reset check-utilization check-clock-tree timing-report check-scan check-isolation
 
 .PHONY: ci ci-signoff ci-place ci-layout ci-floorplan

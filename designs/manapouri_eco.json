@@ -18,7 +18,7 @@
       "+test=eco/workload",
       "+test=eco/idle,eco/distance_trip,border_horizontal",
       "+test=eco/reset,eco/distance_inside",
-      "+test=border_vertical,eco/vlink_restart,eco/vlink_reset_compose,eco/gate_start",
+      "+test=border_vertical,eco/vlink_restart,eco/vlink_reset_compose,eco/gate_start,eco/cubic_u",
       "+test=border_edges,eco/slink_restart,eco/slink_reset_compose",
       "+test=border_level,eco/slink_clock_stop,eco/video_drop,eco/video_backlog",
       "+test=border_alarm,eco/link_absence,eco/absence_lead",

@@ -526,7 +526,9 @@ layout check that covers it.
      - Four mutants (12, 20, 27, 95) change no output with ``test_mode`` and
        ``scan_en`` low, which the mutant check could not prove. Mutant 12 sits
        at the scan output gate, which matters only in the stitched netlist,
-       and the chain end that feeds it stays 0 in every case.
-     - None in the design. Record M3 gives each argument.
-     - record M3; the scan output gate has no netlist check with the present
-       chain order
+       and the end of chain 0 that feeds it stayed 0 in every case, so the
+       gate-level runs could not see that gate either.
+     - None in the design. Record M3 gives each argument, and a run sets the
+       end of chain 0 through a cubic term in ``u``.
+     - record M3; ``cubic_u`` on the routed netlist, while the chains end
+       where the present layouts put them

@@ -51,7 +51,8 @@ project check that stands in where there is one. The RTL was not changed.
    * - 12
      - pin B of ``g_scan_out[0].u_gate`` stuck at 1
      - equivalent on the RTL
-     - pin A is the constant 0 of ``cmp_core``. No project check catches it
+     - pin A is the constant 0 of ``cmp_core``. The new run ``cubic_u``
+       lets the gate-level runs see the gate on the routed netlist
    * - 18
      - test enable of ``u_vrx.u_frame_gate`` stuck at 1
      - equivalent on the RTL, power only
@@ -204,13 +205,30 @@ where pin A is the last flop of chain 0. ``check-scan`` shifts with
 ``test_mode`` high, where pin B is 1 anyway.
 
 Record M2 relied on the bench's ``scan`` check in the gate-level simulation
-of the sign-off command. That does not hold with the present chain order:
-in the routed netlists of both designs chain 0 ends at
+of the sign-off command. That did not hold with the present chain order: in
+the routed netlists of both designs chain 0 ends at
 ``u_core.u_coord.d3_step[20]``, bit 20 of ``6 c[3]`` of ``u``, and no case
-writes ``COEF_U[3][*]``, so the flop stays 0. With pin B tied to 1 in
+wrote ``COEF_U[3][*]``, so the flop stayed 0. With pin B tied to 1 in
 scratch copies of both routed netlists, ``registers`` and ``workload``
-passed (``scan 0 ... BENCH PASS``). No project check catches a fault at
-this pin today. This is listed as a weakness in the README.
+passed (``scan 0 ... BENCH PASS``). Chain 1 ends at ``u_core.u_fetch.h0[11]``
+in both netlists, which ``registers`` already sets.
+
+The new run ``cubic_u`` (64 x 32, 4 frames compared, 49,923 core cycles)
+adds a cubic term in ``u`` (``COEF_U[3][0]`` -16 and ``COEF_U[3][1]`` -1024
+pixels), so ``c[3]`` runs from -16 to -47 pixels down the frame and bit 20
+of ``6 c[3]`` is 1 on lines 0 to 26. It moves 249 pixels a frame across a
+fetch step, which the generator requires. It plays in the fourth run of each
+design, so the sign-off command's gate-level runs now check both gates on
+the routed netlist. On scratch copies of the routed netlists, in the
+simulator without timing::
+
+   frozen and ECO, unchanged:          scan 0 ... BENCH PASS
+   frozen and ECO, gate [0] pin B 1:   ERROR 127296.54 ns: scan_out 01 with test_mode low
+                                       20,736 scan errors, BENCH FAIL
+   frozen and ECO, gate [1] pin B 1:   12,368 scan errors, BENCH FAIL
+
+The run holds only while chain 0 ends on that register, which a new layout
+could change. On the RTL the mutant stays equivalent.
 
 Video frame gate test enable (survivor 18)
 ------------------------------------------
@@ -351,5 +369,5 @@ Not checked
   few cases each, not as whole make targets. ``check-isolation`` and the
   gate-level part of ``check-reset`` were not run on any mutant.
 * The sweeps for 20 and 95 ran on the frozen design only.
-* The scan output gate of survivor 12 is covered by no check on the
-  netlist with the present chain order.
+* ``cubic_u`` catches a fault at the scan output gates only while the
+  chains end where the present layouts put them.
