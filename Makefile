@@ -294,59 +294,88 @@ $(CHECKS_DIR)/bench.f: FORCE
 	@printf '%s\n' $(KIT_MODELS) $(RTL) $(BENCH) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# CASE RUNS ON THE RTL
+# Each case plays once on the RTL in the gating check's lockstep run, and the gating, frame gate and four-state
+# checks each judge their own lines of that one log. The frame gate cases play under link_gate_tb, which puts the
+# frame gate probes around the same run. A log ends with the exit status of its run and stands until the stamp
+# of its inputs changes, so a check reads the log of a case that another check has already played.
+GATING_BENCH = tests/gating_check_tb.sv
+GATE_BENCH = tests/link_gate_tb.sv
+GATING_CASES = $(notdir $(patsubst %/params.hex,%,$(wildcard tests/cases/*/params.hex)))
+CASE_RUNS = $(CHECKS_DIR)/gating
+CASE_RUN_FILES = $(KIT_MODELS) $(RTL) $(wildcard $(BENCH_DIR)/*.sv) $(GATING_BENCH) $(GATE_BENCH)
+
 # The frame gate of each link, edge by edge against its enable, which the bench computes from the receiver's own
 # signals. Some cases also set the least number of starts, offsets and resets that their stream must hold. The
 # frozen RTL has no frame gate, so the bench does not elaborate there and the check fails.
-GATE_BENCH = tests/link_gate_tb.sv
 GATE_CASES = gate_start gate_phases gate_reset gate_reset_late link_errors vlink_restart slink_clock_stop
 GATE_EXPECT_gate_start = +expect_acquisition_sof=2 +expect_sof_after_eof=2 +expect_sof_after_idle=2
 GATE_EXPECT_gate_phases = +expect_acquisition_sof=20 +expect_offsets=20
 GATE_EXPECT_gate_reset = +expect_reset_open=2 +expect_reset_closed=2
 GATE_EXPECT_gate_reset_late = +expect_reset_open=2 +expect_reset_closed=2
 
-$(CHECKS_DIR)/gate.f: FORCE
+# $(call case_top,CASE): the bench top that plays CASE.
+case_top = $(if $(filter $(1),$(GATE_CASES)),link_gate_tb,gating_check_tb)
+
+$(CASE_RUNS)/rtl.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(KIT_MODELS) $(RTL) $(GATE_BENCH) > $@.new
+	@printf '%s\n' $(CASE_RUN_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+.PRECIOUS: $(CASE_RUNS)/%.sha
+$(CASE_RUNS)/%.sha: $(CASE_RUNS)/rtl.f FORCE
+	$(call stamp,$(CASE_RUN_FILES) tools/checks.mk $(wildcard tests/cases/$*/*.hex),$(SIM_VERSION) $(call case_top,$*) +test=$* $(GATE_EXPECT_$*))
+
+$(CASE_RUNS)/%.log: $(CASE_RUNS)/%.sha
+	@echo "case run: $*"
+	@status=0; \
+	$(call sim_run,$@.run,$(CASE_RUNS)/rtl.f,$(call case_top,$*),+test=$* $(GATE_EXPECT_$*)) || status=$$?; \
+	echo "run: exit $$status" >> $@.run; \
+	mv $@.run $@
+
+# FRAME GATE CHECK
 .PHONY: check-link-gate
-check-link-gate: $(CHECKS_DIR)/gate.f
-	@mkdir -p $(CHECKS_DIR)/gate
+check-link-gate: $(GATE_CASES:%=$(CASE_RUNS)/%.log)
 	@failed=0; \
 	$(foreach test,$(GATE_CASES), \
-	  $(call sim_run,$(CHECKS_DIR)/gate/$(test).log,$(CHECKS_DIR)/gate.f,link_gate_tb,+test=$(test) $(GATE_EXPECT_$(test))) \
-	    || failed=1; \
-	  { grep -v warning $(CHECKS_DIR)/gate/$(test).log | grep "link:\|wanted\|ERROR\|error:\|FRAME GATE" \
-	    | sed "s/^/$(test): /"; } || true; \
-	  grep -q "FRAME GATE: pass" $(CHECKS_DIR)/gate/$(test).log || { echo "$(test): FAIL"; failed=1; };) \
+	  log=$(CASE_RUNS)/$(test).log; \
+	  { grep -v warning $$log | grep "link:\|wanted\|_probe\|error:\|FRAME GATE" | sed "s/^/$(test): /"; } || true; \
+	  grep -q "^SUMMARY $(test):" $$log || { echo "$(test): the run ended before the case"; failed=1; }; \
+	  grep -q "^run: exit 0$$" $$log || { echo "$(test): the run failed"; failed=1; }; \
+	  grep -q "FRAME GATE: pass" $$log || { echo "$(test): FAIL"; failed=1; };) \
 	test $$failed -eq 0
 
+# FOUR-STATE BENCH
 # The bench's registers run in four states on the RTL. A compared pixel that is unknown counts as a mismatch,
 # so an unwritten window cell of weight 0 must not reach disp_video. The map of this run ends on the last
-# written column.
+# written column. A case that the gating check plays is judged from the bench's own lines in its log, and any
+# other case, such as the ECO's expectations, plays here alone.
 FOURSTATE_CASES = registers
+FOURSTATE_SHARED = $(filter $(GATING_CASES),$(FOURSTATE_CASES))
+
 .PHONY: check-fourstate
-check-fourstate: $(CHECKS_DIR)/bench.f
+check-fourstate: $(CHECKS_DIR)/bench.f $(FOURSTATE_SHARED:%=$(CASE_RUNS)/%.log)
 	@mkdir -p $(CHECKS_DIR)/fourstate
 	@failed=0; \
 	for test in $(FOURSTATE_CASES); do \
-	  $(call sim_run,$(CHECKS_DIR)/fourstate/$$test.log,$(CHECKS_DIR)/bench.f,manapouri_tb,+test=$$test) || failed=1; \
-	  grep -h "^SUMMARY\|^checks failed" $(CHECKS_DIR)/fourstate/$$test.log || failed=1; \
-	  grep -q "^BENCH PASS" $(CHECKS_DIR)/fourstate/$$test.log || failed=1; \
+	  case " $(FOURSTATE_SHARED) " in \
+	    *" $$test "*) \
+	      log=$(CASE_RUNS)/$$test.log; \
+	      grep -q "^run: exit 0$$" $$log || failed=1;; \
+	    *) \
+	      log=$(CHECKS_DIR)/fourstate/$$test.log; \
+	      $(call sim_run,$$log,$(CHECKS_DIR)/bench.f,manapouri_tb,+test=$$test) || failed=1;; \
+	  esac; \
+	  grep -h "^SUMMARY\|^checks failed" $$log || failed=1; \
+	  grep -q "^BENCH PASS" $$log || failed=1; \
 	done; \
 	test $$failed -eq 0
 
+# GATING CHECK
 # Every bench stream runs on the RTL beside a twin whose new clock gates are held open, and every register behind
-# such a gate must agree in both after each edge of its source clock. Two broken copies of the RTL come first, one
-# with the frame gate closing an edge early and one with the timer gate blind to frame_mark, and the check must
-# fail on each of them before the RTL as it stands is judged.
-GATING_BENCH = tests/gating_check_tb.sv
-GATING_CASES = $(notdir $(patsubst %/params.hex,%,$(wildcard tests/cases/*/params.hex)))
-
-$(CHECKS_DIR)/gating/rtl.f: FORCE
-	@mkdir -p $(@D)
-	@printf '%s\n' $(KIT_MODELS) $(RTL) $(wildcard $(BENCH_DIR)/*.sv) $(GATING_BENCH) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# such a gate must agree in both after each edge of its source clock. The check must first fail on two broken
+# copies of the RTL, one with the frame gate closing an edge early and one with the timer gate blind to
+# frame_mark, before the case runs of the RTL as it stands are judged.
 
 # $(call gating_mutant,NAME,FILE,CASE,EDIT): a copy of the RTL with one sed edit, on which the check must fail.
 define gating_mutant
@@ -362,14 +391,15 @@ define gating_mutant
 endef
 
 .PHONY: check-gating
-check-gating: $(CHECKS_DIR)/gating/rtl.f
+check-gating: $(GATING_CASES:%=$(CASE_RUNS)/%.log)
 	$(call gating_mutant,frame_early,link_rx.sv,link_errors,s/| (ordered_done \& is_sof) | in_frame;/| (ordered_done \& is_sof) | (in_frame \& ~(frame_end | frame_drop));/)
 	$(call gating_mutant,timer_blind,disp_timing.sv,relock,s/assign timer_enable = frame_mark | /assign timer_enable = /)
 	@failed=0; \
 	for test in $(GATING_CASES); do \
-	  $(call sim_run,$(CHECKS_DIR)/gating/$$test.log,$(CHECKS_DIR)/gating/rtl.f,gating_check_tb,+test=$$test) || failed=1; \
-	  grep -h "GATING CHECK" $(CHECKS_DIR)/gating/$$test.log || { echo "check-gating: $$test gave no verdict"; failed=1; }; \
-	  grep -q "GATING CHECK $$test: pass" $(CHECKS_DIR)/gating/$$test.log || failed=1; \
+	  log=$(CASE_RUNS)/$$test.log; \
+	  grep -h "GATING CHECK" $$log || { echo "check-gating: $$test gave no verdict"; failed=1; }; \
+	  grep -q "^run: exit 0$$" $$log || { echo "check-gating: the run of $$test failed"; failed=1; }; \
+	  grep -q "GATING CHECK $$test: pass" $$log || failed=1; \
 	done; \
 	test $$failed -eq 0
 

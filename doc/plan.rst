@@ -1391,10 +1391,12 @@ same stops early in the line frame. There the video reset falls near the end of 
 composition (design review P5).
 
 The frame gate check (``make check-link-gate``) plays these streams and those
-of ``link_errors``, ``vlink_restart`` and ``slink_clock_stop`` on the RTL.
-On each link it compares every edge of ``frame_clk`` with the enable above,
-computed from the receiver's own signals, so that it finds a needed edge that
-is missing as well as a gate that is open outside the enable. It also counts
+of ``link_errors``, ``vlink_restart`` and ``slink_clock_stop`` on the RTL,
+with its probes placed around the gating check's run of the same case, so
+that both checks read one simulation of each stream. On each link it
+compares every edge of ``frame_clk`` with the enable above, computed from the
+receiver's own signals, so that it finds a needed edge that is missing as well
+as a gate that is open outside the enable. It also counts
 the cases each stream was made for (SOFs that complete acquisition, SOFs
 right after a frame end and one Idle word after it, offsets, resets with the
 gate open and closed) and fails where a stream lost them. Because it checks the
