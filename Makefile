@@ -603,16 +603,27 @@ ci-floorplan:
 	$(MAKE) --no-print-directory $(FLOORPLAN_CHECK_TARGET)
 
 # Every step runs even after a failure, so that one run shows them all, and the target then fails.
+# ci-signoff needs only the sources and writes only build/signoff-ci, so it runs beside the other steps,
+# which run one after another; its log is shown when it ends, and its result counts as any other step's.
+CI_BACKGROUND_STEP = ci-signoff
 ci:
 	@mkdir -p build/synth
-	@rm -f build/synth/ci-times.txt
+	@rm -f build/synth/ci-times.txt build/synth/ci-background.rc
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	( start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $(CI_BACKGROUND_STEP) > build/synth/ci-background.log 2>&1; then code=0; else code=1; fi; \
+	  echo "$$code $$((SECONDS - start))" > build/synth/ci-background.rc ) & background=$$!; \
+	for step in $(filter-out $(CI_BACKGROUND_STEP),$(CI_STEPS)); do \
 	  start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); \
 	  else result=FAIL; failed=$$((failed + 1)); fi; \
 	  printf 'ci: %-14s %s in %d s\n' $$step $$result $$((SECONDS - start)) | tee -a build/synth/ci-times.txt; \
 	done; \
+	wait $$background || true; \
+	cat build/synth/ci-background.log; \
+	read code seconds < build/synth/ci-background.rc || { code=1; seconds=0; }; \
+	if [ "$$code" = 0 ]; then result=pass; passed=$$((passed + 1)); else result=FAIL; failed=$$((failed + 1)); fi; \
+	printf 'ci: %-14s %s in %d s (beside the others)\n' $(CI_BACKGROUND_STEP) $$result $$seconds | tee -a build/synth/ci-times.txt; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
