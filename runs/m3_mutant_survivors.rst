@@ -359,6 +359,31 @@ caught it on ``registers`` in both designs (``GATING CHECK registers: FAIL,
 176 differences``, first ``u_timing.early_vsync is 0, 1 with the gate
 open``).
 
+Retried with the setting for a large design
+-------------------------------------------
+
+The sign-off command's overview says that, for a large design, ``patience =
+N`` at the top level of a configuration multiplies every tool's time-out.
+On 2026-12-22, with version 1.6d, we ran the mutant check alone on each
+design from a scratch configuration of two lines, the design's own
+configuration included and ``patience = 8`` (``signoff run ... -j 4 --only
+mutants``, each into its own output folder, at commit 29bd245)::
+
+   frozen  all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)     377 s
+   ECO     all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent) 409 s
+
+Every command line that the check wrote, bench runs and proofs, is the same
+as in the release runs of record R18: each proof still runs under a CPU
+limit of 20 s and each set-aside analysis under 17 s. The logs end as
+before. The proofs of 9, 20, 27 (frozen), 91 and 108 stop at ``Reached local
+conflict limit (500).`` and those of 12, 18, 21 and 95 find the networks
+not equivalent. The set-aside analyses of 9, 18, 20, 27, 91 and 108 are cut
+off at their limit, and those of 12, 21 and 95 find a difference in frame
+0, 0 and 2. The verdict of every mutant in ``mutants.csv`` equals R18's in
+both designs. The setting does not reach this check, so it gives no way
+round the limits named above. The scratch configuration was not kept in the
+project.
+
 Not checked
 -----------
 
