@@ -3,14 +3,14 @@ Manapouri-CMP design review
 
 The plan went through two reviews, in which concrete cases were worked
 through it and its budgets recomputed. Rows R1 to R13 come from the first and
-S1 to S4 from the second. Rows P1 to P5 are faults that we found ourselves,
+S1 to S4 from the second. Rows P1 to P5 are faults found outside the reviews,
 P1 to P4 while deriving the plan's margins and P5 in the testbench runs
 written for the clock gating. Rows G1 to G6 come from a review of the
 changed clocking and gating, in which concrete cases were worked through it
-in the same way. Rows F1 to F7 are weaknesses that we settled
+in the same way. Rows F1 to F7 are weaknesses settled
 after the RTL freeze, each with a run written first. Rows B1 to B5 come from
 a review of the border-level change of the ECO design, held in the same way.
-Rows V1 to V6 are gaps in the testbench that we found while putting every case
+Rows V1 to V6 are gaps in the testbench found while putting every case
 into the sign-off runs and working each survivor of the mutant check (record
 M3). Each row names the case that fails, how severe it
 is, what the plan now does about it (or why nothing), and the testbench run or

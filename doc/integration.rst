@@ -5,8 +5,8 @@ Manapouri-CMP is one die in IHP SG13G2 inside a ring of 96 pads. The board
 gives it a 115.2 MHz core clock and two ARINC 818 links, each with its own
 forwarded clock, and the chip drives the projector with 10-bit video and a
 57.6 MHz pixel clock of its own. All registers are loaded over the symbology
-link, so the chip has no processor port. We wrote these notes for the board
-and package work and for anyone who takes the chip's views into a larger
+link, so the chip has no processor port. These notes are written for the
+board and package work and for anyone who takes the chip's views into a larger
 design.
 
 Supplies and pads
@@ -269,7 +269,7 @@ is the top lead of the west side and the numbers rise counter-clockwise:
 
 The pads take the leads in the same order round the ring, starting near the
 top of the west edge, so no two bond wires cross. With 96 pads on 100 leads
-four leads stay unconnected. We leave them at corners, because the bond
+four leads stay unconnected. They are left at corners, because the bond
 wires to the corner leads are the longest and most slanted of each side. The
 edges do not carry equal numbers of pads, so some pads near a corner bond to
 the first leads of the next side. The generator tries every set of four of

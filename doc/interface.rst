@@ -347,10 +347,10 @@ that delay, so it leads the pixels by 4. When lock is lost during active
 video, ``disp_video`` still carries the video of the locked frame in the 4
 pixels sampled with ``stat_frame_lock`` already low and is 0 from the fifth.
 ``disp_de``, ``disp_hsync`` and ``disp_vsync`` follow the raster, which runs
-on out of lock, and are not blanked. We blank by the raster position rather
-than by the status pin because those 4 pixels were fetched while the display
-was in lock, and the status pin, which the monitor reads untimed, needs no
-alignment with the pixels.
+on out of lock, and are not blanked. The video is blanked by the raster
+position rather than by the status pin because those 4 pixels were fetched
+while the display was in lock, and the status pin, which the monitor reads
+untimed, needs no alignment with the pixels.
 
 Frame lock
 ~~~~~~~~~~
@@ -468,7 +468,7 @@ A video link reset can cut off the work for video line ``n``, its blank fills
 or its composition. That work then ends only when video frames return, and
 symbology line ``n`` stays in its buffer slot until then. It is released when
 the compositor has finished the cut work, before the compositor takes another
-line. We keep the slot because the compositor is stopped while the video is
+line. The slot is kept because the compositor is stopped while the video is
 absent, and the slot freed on the return then takes the first symbology line
 of the next container, which the lines received during the absence would
 otherwise crowd out. The window line being written when the reset came is
@@ -549,7 +549,7 @@ A neighbour of weight 0 is not read into the sample: ``p01`` and ``p11`` when
 the interpolation of the other neighbours, whatever the unused cells hold,
 including cells never written since power-up. A map that ends on the last
 written column (the identity map at ``x`` = ``H_ACTIVE`` - 1) therefore gives
-defined video. We require this rather than leaving it to the arithmetic,
+defined video. This is required rather than left to the arithmetic,
 because in a four-state simulation a product with an unknown factor is
 unknown even when the weight is 0, and such an unknown would hide a real read
 of an unwritten cell.
@@ -713,7 +713,7 @@ every register, unless an SOFi3 arrives before that line and empties it with
 an alarm event (Ancillary data and register records).
 
 The level enters the fetch as the value of a neighbour, ahead of the intensity
-curve. We chose this place for two reasons. A pixel with only some of its
+curve. This place was chosen for two reasons. A pixel with only some of its
 neighbours outside is then interpolated between picture and border like any
 other pixel, so the edge of the picture is as smooth as its content. The
 curve, which sets the display's intensity, also dims the border together with

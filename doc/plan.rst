@@ -8,8 +8,8 @@ mixed picture through a window of ``WINDOW_LINES`` (32) lines along a bicubic
 map, and sends 10-bit video to the projector at a steady pixel every second
 core cycle. It is built flat in IHP SG13G2, with 12
 SRAM macros inside a ring of 96 pads. The pins, registers and arithmetic are
-specified in the Manapouri-CMP interface. Here we describe the structure
-behind them and derive the sizes and margins that the structure has to meet.
+specified in the Manapouri-CMP interface. This plan describes the structure
+behind them and derives the sizes and margins that the structure has to meet.
 
 Data flow
 ---------
@@ -187,7 +187,7 @@ Buffer slots and inter-link skew
 
 A slot is taken once the header of a line frame is in and is freed when the
 composition of the video line with the same number ends (Manapouri-CMP
-interface, Line buffers). We count the time from the start of the line frame,
+interface, Line buffers). The time is counted from the start of the line frame,
 which adds the SOF and the six header words and errs on the safe side. A video
 line therefore holds its slot for at most ``w + D + c`` = 0.48 + 0.75 + 0.11 =
 1.34 lines, and the video buffer uses at most two of its four slots.
@@ -203,12 +203,12 @@ starts its composition, ``D`` after the video line ended::
 
    G <= D = 0.75 line
 
-We accept a lead of up to 2 lines and a lag of up to 0.5 line. That keeps 0.66
-line (13.8 us) for jitter on the lead side, and 0.25 line (5.2 us) on the lag
-side for jitter and the few core cycles that the line count takes to cross. A
-larger ``D`` would move margin from the lead side to the lag side. ``D`` does
-not enter the window margins below, because the lock event is itself the start
-of a composition.
+The design accepts a lead of up to 2 lines and a lag of up to 0.5 line. That
+keeps 0.66 line (13.8 us) for jitter on the lead side, and 0.25 line (5.2 us)
+on the lag side for jitter and the few core cycles that the line count takes
+to cross. A larger ``D`` would move margin from the lead side to the lag side.
+``D`` does not enter the window margins below, because the lock event is
+itself the start of a composition.
 
 Because ``D`` is counted from the video line alone, a symbology line that is
 not complete by then counts as missing. Symbology that stops in mid-frame
@@ -247,7 +247,7 @@ and 17 when it is slightly early. Any other value means that ``e`` has reached
 a full line. At a distance of 16 the check also holds the fill margin, which
 is used up well before ``e`` reaches a full line.
 
-We count that margin in core cycles from the composition start of a line of
+That margin is counted in core cycles from the composition start of a line of
 ``g`` groups of four words (64 for a full line). The words are issued in the
 ``4g`` cycles after the start, the buffer read, capture and the two blend
 stages take 4 more, and the two window writes of the last group take up to 4
@@ -475,8 +475,8 @@ fast corner (3.6 V on the I/O supply) a ``sg13g2_IOPadOut16mA`` takes its
      -
      - input receivers only
 
-A 4 mA pad into 5 pF takes 3.28 ns at the fast corner, about 4.4 mA. We hold
-a pair to five 16 mA outputs at most. With two pairs the east edge had seven
+A 4 mA pad into 5 pF takes 3.28 ns at the fast corner, about 4.4 mA. A pair
+is held to five 16 mA outputs at most. With two pairs the east edge had seven
 (108 mA a pad), so it takes the I/O supply pads that the west and north edges
 give up, and has three pairs. The inputs of the link edges need only one pair
 each, since their receivers draw no load current from the I/O supply.
@@ -628,8 +628,8 @@ One late change to the fetch unit is known. A coordinate whose source line is
 not held in the 32-line window, or whose column lies outside ``H_ACTIVE``,
 must give a programmed border level instead of stale lines and raise
 ``stat_alarm`` for that frame. The level is a 10-bit register written at line
-768 like the others. We size a set of spare gates beside the fetch unit from a
-rough count of that change:
+768 like the others. A set of spare gates beside the fetch unit is sized from
+a rough count of that change:
 
 .. list-table::
    :header-rows: 1
@@ -688,8 +688,8 @@ pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). Signal routing uses Metal1 to
 Metal5.
 
 The static IR drop is limited to 3% on each rail, VDD and VSS counted
-separately, with the pads as the sources. At 1.2 V that is 36 mV a rail. We
-design the grid to spend about a third of it each in the TopMetal grid with
+separately, with the pads as the sources. At 1.2 V that is 36 mV a rail. The
+grid is designed to spend about a third of it each in the TopMetal grid with
 its ring, in the Metal5 straps with their via stacks, and in the Metal1 rails.
 
 Clock structure
@@ -719,7 +719,7 @@ Insertion and skew
 
 The specification allows 3.5 ns of insertion from the ``core_clk`` pad at the
 slow corner and 0.6 ns of skew, both measured to the rising-edge flops and the
-twelve macro clock pins. We budget it as follows:
+twelve macro clock pins. It is budgeted as follows:
 
 .. list-table::
    :header-rows: 1
@@ -836,11 +836,11 @@ In idle the three root gates are closed. What remains is the ungated core
 logic with its part of the tree, the two receivers decoding Idle words, and
 leakage. A receiver flop clocked at 53.125 MHz costs about 0.46 of the clock
 power of a core flop, and receivers that hold a fifth of all flops would take
-about 9% by themselves. We budget 8% for the receivers, 5% for the ungated
-core logic and tree, and 2% for leakage.
+about 9% by themselves. The budget allows 8% for the receivers, 5% for the
+ungated core logic and tree, and 2% for leakage.
 
-Run r14 measured 6.19 mW in idle against 22.30 mW of workload, or 27.8%. We
-rebuilt that layout from the frozen RTL and took the idle power apart cell by
+Run r14 measured 6.19 mW in idle against 22.30 mW of workload, or 27.8%. That
+layout was rebuilt from the frozen RTL and its idle power taken apart cell by
 cell (typical corner, extracted wires). The rebuild gave the same clock tree
 figures and the same 6.189 mW. Its main findings:
 
@@ -869,14 +869,14 @@ The gating below also takes about 1.0 mW from the workload, mostly through
 the frame gates between line frames, so full load falls to about 21.3 mW and
 the limit to 3.195 mW. A production raster does not restore it. Every raster
 at 57.6 MHz and 60 Hz has the same pixel and line-frame work per second, and
-only the small line-rate work grows. We therefore plan for idle at 3.0 mW or
-less, with idle and full load measured on the same changed netlist.
+only the small line-rate work grows. The plan therefore aims for idle at
+3.0 mW or less, with idle and full load measured on the same changed netlist.
 
 Clock gating
 ~~~~~~~~~~~~
 
 The frozen RTL has the clock structure described above, and this section plans
-its change. We close the remaining gap in three steps. Each link gets a clock
+its change. The remaining gap is closed in three steps. Each link gets a clock
 gate for the part of its receiver that only works inside a frame, together
 with the write side of its buffer. The ungated core_clk logic is split by how
 often it really changes, with a gate for each group that changes rarely or at
@@ -1165,7 +1165,7 @@ the limit. The pixel branch, which holds the display registers, keeps the
 tighter window of 1.95 to 2.45 ns of design review row G5, as the divider
 does. The window's upper edge was 2.45 ns at first. With the same settings
 the tree builder put the latest always-on sink at 2.443, 2.455 and 2.467 ns
-in three layouts of run g2, so we allow 50 ps above it.
+in three layouts of run g2, so 50 ps is allowed above it.
 
 .. list-table::
    :header-rows: 1
@@ -1197,7 +1197,7 @@ in three layouts of run g2, so we allow 50 ps above it.
 
 The gate pins of the short branches lie later than the always-on gate's,
 because the tree builder balances a short branch with buffers in front of its
-gate. We tried to give it that delay behind the gates instead. In run g2 a
+gate. Giving it that delay behind the gates instead was tried. In run g2 a
 string of ``sg13g2_buf_1`` behind each gate before the tree was built (3 to 8
 a gate, as much as the builder had put in front of it) was kept, but the
 builder padded the trunk again, and every branch ended 0.35 ns later
@@ -1214,8 +1214,9 @@ apart. On a leaf of that branch its falling edge lay 0.559 ns from the mean of
 the 18 port registers at the slow corner, over the sign-off command's port
 skew limit of 0.5 ns (run r16). After repair and legalization the inverter in
 front of it therefore takes its clock from the net above its leaf buffer,
-about 0.11 ns earlier, which leaves the port skew at 0.455 ns. We count it as rising-edge-equivalent insertion, its latency from the
-falling edge at the pad input less the pad's extra delay for a falling edge,
+about 0.11 ns earlier, which leaves the port skew at 0.455 ns. It is counted
+as rising-edge-equivalent insertion, its latency from the falling edge at the
+pad input less the pad's extra delay for a falling edge,
 so that it can be compared with the rising-edge sinks. In r14 that is
 1.996 ns, and the 13 pad registers of the display outputs lie at 2.172 to
 2.358 ns, 0.176 to 0.362 ns after it. The display output hold and setup
@@ -1244,7 +1245,7 @@ are. Below the pin the gate takes about 0.25 ns at slow and the tree to about
 at about 1.35 ns at most. The free-running sinks that exchange data with them
 (the word assembly, frame state and decoded group into the parser, the
 parser's pulses and records into the buffer and FIFO write sides) arrive at
-1.12 to 1.20 ns in r14. We hold every gated sink within 0.3 ns of the range
+1.12 to 1.20 ns in r14. Every gated sink is held within 0.3 ns of the range
 of the free-running sinks of its link, which keeps hold repair between the
 two branches small. There is no insertion limit on the link clocks.
 
@@ -1264,8 +1265,8 @@ the flops 0.21 ns after theirs. The budget under Link inputs lets the clock
 path exceed the data path by 0.95 ns less the flop's hold time (0.24 ns at
 slow), or 0.71 ns, and r14 exceeds that by about 0.25 ns. Moving the capture
 flops to an earlier clock would only move these cells to the paths from the
-capture flops into the comma search, which toggle just as often. We keep the
-capture flops on the free-running branch and hold their clock within the
+capture flops into the comma search, which toggle just as often. The capture
+flops stay on the free-running branch, and their clock is held within the
 limit under Insertion and skew of the branches, so that repair needs about
 as many cells as in r14. With the gated sinks gone that
 branch becomes shallower, and a capture clock of 0.8 ns or less would make
@@ -1566,8 +1567,8 @@ are 0.41, 0.34 and 0.19 ns (the macros' fast model is characterised at
    enables    slow  0.41 + 0.05 - 0.20 = 0.26 ns   one cell (0.51 ns)
               fast  0.19 + 0.05 - 0.09 = 0.15 ns   one cell (0.23 ns)
 
-We put the delay cells on the write trunk ahead of its branches to the eight
-macros, and on each address path behind its bank multiplexer:
+The delay cells are placed on the write trunk ahead of its branches to the
+eight macros, and on each address path behind its bank multiplexer:
 
 .. list-table::
    :header-rows: 1
@@ -1640,8 +1641,8 @@ Line-start evaluation
 ~~~~~~~~~~~~~~~~~~~~~
 
 At each line start the engine runs four Horner chains of three multiply-add
-steps for each of the two maps, 24 steps on one shared multiplier. We allow
-two core cycles a step::
+steps for each of the two maps, 24 steps on one shared multiplier. Each step
+is allowed two core cycles::
 
    2 maps x 4 chains x 3 steps x 2 cycles = 48 core cycles
 
@@ -1787,7 +1788,7 @@ The estimate was about 31,000 cells with the window at 32 lines, and 16 to 32
 lines were accepted. The first synthesis of the full RTL at 32 lines gave
 30,382 cells (28,122 without buffers and ties), 5,047 flops, 3 clock gates
 and 476,370 um2 at the slow corner. The count lies on the estimate, so the
-planned size stands. We keep ``WINDOW_LINES`` at 32: after placement the
+planned size stands. ``WINDOW_LINES`` stays at 32: after placement the
 window read stage has 1.00 ns of slack with the capture flops within 31 um of
 their DOUT pins (run r8), so the fallback to 256x64 macros, which would shrink
 the vertical range to about six lines either side, is not needed.

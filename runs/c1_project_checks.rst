@@ -154,8 +154,8 @@ buffers.
 
 The first row is the result of ``make check-power``, which took 16 minutes.
 An earlier dump of the same idle case gave 17.53 mW, 0.5% less, and the
-breakdown below comes from that dump. We have not found the cause of the
-difference.
+breakdown below comes from that dump. The cause of the difference has not
+been found.
 
 The ratio misses 15% by far. Most of the idle power is in the register file,
 which runs on the ungated clock:

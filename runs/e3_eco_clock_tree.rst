@@ -12,7 +12,7 @@ tree check found every sink where the table puts it.
 Cause
 -----
 
-We compared the clock arrival of the 4,193 frozen sinks on the ECO layout
+The clock arrival of the 4,193 frozen sinks on the ECO layout was compared
 with the frozen layout, both extracted as the clock tree check extracts them.
 Two causes made frozen sinks later.
 

@@ -3,8 +3,8 @@ G2: idle power of the merged design
 
 The merged design (clock gating, rows F1 to F6, the 2,840 um outline) failed
 the power check at 16.4% (idle 3.638 mW against 22.205 mW) and the clock tree
-check on ten items. We rebuilt main's layout with ``make layout`` from an
-empty build folder and got main's figures exactly, then took the always-on
+check on ten items. Run G2 rebuilt main's layout with ``make layout`` from
+an empty build folder and got main's figures exactly, then took the always-on
 tree apart buffer by buffer. The RTL is unchanged.
 
 Causes

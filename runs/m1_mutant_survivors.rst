@@ -11,8 +11,8 @@ mutants survived all twelve bench runs::
      survivor 17 (all): rtl/sync_cell.sv:11: u_core.u_smon.u_sof_sync.meta is never reset
      survivor 95 (control): rtl/reset_sync.sv:16: u_core.u_clk_rst.u_slink.u_read_reset.stage1 is never reset
 
-For each one we looked for an input sequence at the pins, within the interface
-specification, that changes an output. The RTL was not changed.
+For each one run M1 looked for an input sequence at the pins, within the
+interface specification, that changes an output. The RTL was not changed.
 
 .. list-table::
    :header-rows: 1
@@ -149,12 +149,12 @@ on a symbology link reset during a composition. That can come from a lost
 ``slink_clk`` (32 core cycles without an edge) or from ``CONTROL`` bit 1
 replayed out of lock.
 
-We built 34 probe cases in a scratch copy, not committed. Each has two
+Run M1 built 34 probe cases in a scratch copy, not committed. Each has two
 frames, then a frame whose symbology lines end after line 12, with
 ``slink_clk`` stopped for 16 link periods from one symbology entry between
 15250 and 15283. The composition of video line 12 starts near entry 15278.
 Each case ran with the check's mutant build, with no mutant and with mutants
-95 and 17, and we compared the display pins cycle by cycle.
+95 and 17, and the display pins were compared cycle by cycle.
 
 .. list-table::
    :header-rows: 1

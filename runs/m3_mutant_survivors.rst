@@ -21,11 +21,12 @@ some cases played outside them. Those figures now equal the ones above.
 Mutants 10 and 19, which the frozen release run left alive, are caught by
 ``link_absence,absence_lead`` and ``vlink_restart,vlink_reset_compose,gate_start``.
 
-For each survivor we looked for a sequence at the pins, within the interface
-specification, that changes an output. Only survivor 105 has one, and the
-new run ``video_backlog`` catches it in both designs. For the others we give
-the argument below, the limit of the check that kept it alive, and the
-project check that stands in where there is one. The RTL was not changed.
+For each survivor run M3 looked for a sequence at the pins, within the
+interface specification, that changes an output. Only survivor 105 has one,
+and the new run ``video_backlog`` catches it in both designs. For the others
+this record gives the argument below, the limit of the check that kept it
+alive, and the project check that stands in where there is one. The RTL was
+not changed.
 
 .. list-table::
    :header-rows: 1
@@ -119,15 +120,16 @@ None of these is a change that a pin sequence within the specification
 shows, so the rows of both designs stay on the pending list as faults of the
 command, each naming its survivors with the limit above.
 
-How we looked
--------------
+Method
+------
 
-We read each change in the check's ``mutated.v`` and ran the check's mutant
-builds (``+signoff_mutant=N``) over every case of both designs, 57 cases,
-with and without each mutant. For survivors 20, 91, 95, 105 and 108 we also
-built the bench with a copy that prints every output pin at each falling
-``core_clk`` edge and compared the two traces cycle by cycle, and for 91 and
-108 we wrote the mutant by hand into scratch copies of both RTL trees. No
+Each change in the check's ``mutated.v`` was read, and the check's mutant
+builds (``+signoff_mutant=N``) were run over every case of both designs, 57
+cases, with and without each mutant. For survivors 20, 91, 95, 105 and 108
+the bench was also built with a copy that prints every output pin at each
+falling ``core_clk`` edge and the two traces were compared cycle by cycle,
+and for 91 and 108 the mutant was written by hand into scratch copies of
+both RTL trees. No
 trace differed at a pin except where stated. Probe cases, trace copies,
 mutated copies and proof setups were scratch files and are not kept.
 
@@ -364,7 +366,7 @@ Retried with the setting for a large design
 
 The sign-off command's overview says that, for a large design, ``patience =
 N`` at the top level of a configuration multiplies every tool's time-out.
-On 2026-12-22, with version 1.6d, we ran the mutant check alone on each
+On 2026-12-22, with version 1.6d, the mutant check was run alone on each
 design from a scratch configuration of two lines, the design's own
 configuration included and ``patience = 8`` (``signoff run ... -j 4 --only
 mutants``, each into its own output folder, at commit 29bd245)::

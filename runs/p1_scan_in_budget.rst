@@ -15,7 +15,7 @@ then failed::
    FAIL  constrained  18 of 19 items passed
      fail crossings/func: core_clk to slink_clk: no bound on the paths to u_core.u_srx.group_capture[3]$_DFF_PN0_/SCD
 
-We dropped the false path. The tester holds ``scan_in`` steady outside shift,
+The false path was dropped. The tester holds ``scan_in`` steady outside shift,
 so the functional budget of ``scan_in`` is now 0.5 to 1.0 ns and the 2.0 to
 8.0 ns budget applies in shift only. The early check then passed all 19
 ``constrained`` items.

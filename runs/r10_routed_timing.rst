@@ -30,7 +30,7 @@ The router's own extraction with the platform's rules read this path at
 +0.55 ns, and sign-off, with the kit's rules and the slow corner's RC, at
 -0.03 ns.
 
-For R11 we made three changes:
+Three changes were made for R11:
 
 * the shift SDC is read as a second mode, and every repair works on four
   scenes (func and shift, each at the slow and fast corners);

@@ -13,9 +13,9 @@ bond pad, and the check counts ports as nets. Stage 11 now moves each of the
 70 x 3 um rectangle on the same net at the outer edge of the pad. The four
 supply ports stay on TopMetal2, which the limits allow for supplies.
 
-We also ran the kit's density deck (``run_drc.py --density_only``) on the R11
-GDS, whose fill came from the platform's rules. It failed on four global and
-two local rules::
+The kit's density deck (``run_drc.py --density_only``) was also run on the
+R11 GDS, whose fill came from the platform's rules. It failed on four global
+and two local rules::
 
    Violated rules are : {'M2Fil.h', 'M1.j', 'M2.j', 'AFil.g', 'GFil.g', 'M1Fil.h'}
 

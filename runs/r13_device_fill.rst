@@ -15,8 +15,8 @@ Sign-off takes this fill only where no cell stands. R12 put that room at
 0.257 mm2. Counted from the footprints of every placed cell in the final DEF,
 the area inside the pad ring that no cell covers is 0.746 mm2, of which
 0.473 mm2 lies in the macro halos, where the rows are cut, and the rest in
-the band between the core and the pads. We worked out two sources from the
-cells' GDS and from the row gaps in the final DEF before building either:
+the band between the core and the pads. Two sources were worked out from the
+cells' GDS and from the row gaps in the final DEF before either was built:
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ cells' GDS and from the row gaps in the final DEF before building either:
 
 Either source alone falls short or leaves little margin. Decap cells alone
 would reach 33.9% Activ and 14.8% GatPoly, and the tiles alone 35.4% and
-17.0%, so we used both. The deck then measured exactly the expected totals.
+17.0%, so both were used. The deck then measured exactly the expected totals.
 
 Stage 10 now closes the rows before detailed routing with ``sg13g2_decap_8``,
 ``sg13g2_decap_4``, ``sg13g2_fill_2`` and ``sg13g2_fill_1``, in one call of
@@ -102,7 +102,7 @@ GFil.j) were checked by the kit's ``sg13g2_maximal.drc`` on a copy of the
 final GDS that keeps only the layers they read (1/22, 5/22, 46/21, 26/0). It
 found no marker in 408 s. On a small layout with one fault each against
 AFil.a, AFil.a1, AFil.b, GFil.b, GFil.c and GFil.j, it reported all six, and
-nothing on 16 of our tiles set side by side.
+nothing on 16 of the R13 tiles set side by side.
 
 The density deck took about the same time, and it was run while other jobs
 loaded the machine, so the 10% difference says little. The Metal1 table,

@@ -21,7 +21,7 @@ falling-edge flop::
 
 The functional constraints time ``scan_in`` with an 8.0 ns input delay, and
 case analysis on ``scan_en`` leaves the SCD setup arc in place, because the
-Liberty arc has no condition on SCE. We cannot fix this in placement. It
+Liberty arc has no condition on SCE. Placement cannot fix this. It
 needs a false path from ``scan_in`` in the functional mode, and it stays
 open in every later run.
 

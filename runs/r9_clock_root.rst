@@ -38,7 +38,7 @@ pins (``A_CLK``) of the four two-port buffers as ``core_clk`` sinks, because
 the timer lists every clock pin of a register. It found 16 macro pins instead
 of 12 and failed on that as well. Each pin is now held to its own clock.
 
-For R9b we fixed the three gates in the first rows at the south end of the
+R9b fixed the three gates in the first rows at the south end of the
 spine, 10 um in from its west edge and within 130 um of the pad, as the plan
 places the clock root. Trunk buffers may now stand 600 um apart. A
 ``sg13g2_buf_16`` drives that much Metal4 with about 20 ps of wire delay, so
@@ -73,8 +73,8 @@ layout of R11, with the kit's extraction rules, it reads::
    clock tree check passed: insertion 2.260 ns (limit 3.50), skew 0.350 ns (limit 0.60)
 
 The macros are clocked 0.06 to 0.35 ns ahead of the flops, which adds to the
-time of the read stages. To see the check fail, we ran it on the placed R11 tree with
-limits of 2.0 ns and 0.2 ns::
+time of the read stages. To see the check fail, it was run on the placed R11
+tree with limits of 2.0 ns and 0.2 ns::
 
    CHECK FAILED: insertion 2.439 ns at u_core.u_coord.d2_step[34]$_DFFE_PN0P_/CLK is over 2.00 ns
    CHECK FAILED: skew 0.373 ns between u_core.u_vbuf.u_mem0.u_macro/B_CLK and u_core.u_coord.d2_step[34]$_DFFE_PN0P_/CLK is over 0.20 ns

@@ -9,7 +9,7 @@ the constraints.
 Cause
 -----
 
-We bisected the functional constraints on the whole chip, each variant a
+The functional constraints were bisected on the whole chip, each variant a
 full synthesis:
 
 .. list-table::

@@ -301,8 +301,8 @@ carry other names, so the layout has 508 delay cells in all, and no
 Comparison with sign-off
 ------------------------
 
-The timers agree. We ran the same report script on the sign-off run's own
-parasitics, one SPEF for each corner, and got its figures back to within
+The timers agree. The same report script, run on the sign-off run's own
+parasitics, one SPEF for each corner, gave its figures back to within
 2 ps, except where the worst path is captured by the falling edge of
 ``core_clk`` or by ``disp_clk``:
 
@@ -345,22 +345,24 @@ report gave the same figures with either set.
 
 The rest of the difference is extraction:
 
-* Our extraction holds 383 pF on the nets that both files have, and
+* The report's extraction holds 383 pF on the nets that both files have, and
   sign-off's nominal file 353 pF (7.6% less). The same extraction of
   stage 10, before metal fill, gives 363 pF, so most of the gap is the fill,
   which sign-off's extraction does not appear to count.
 * Sign-off scales its one extraction to each corner: capacitance by 1.12 at
-  slow and 0.88 at fast. We read one SPEF at every corner.
-* The resistors of sign-off's SPEF add up to 4.2 times ours (6.81 against
-  1.62 MOhm over all nets). Sign-off also sets its own via resistances.
-* Sign-off has no parasitics on the 68 port nets, where ours has 18.6 fF
-  each.
+  slow and 0.88 at fast. The report reads one SPEF at every corner.
+* The resistors of sign-off's SPEF add up to 4.2 times the report's (6.81
+  against 1.62 MOhm over all nets). Sign-off also sets its own via
+  resistances.
+* Sign-off has no parasitics on the 68 port nets, where the report's SPEF has
+  18.6 fF each.
 
-The fetch path shows how much this matters. With our SPEF it has 0.580 ns at
-slow, with our capacitance scaled by 1.035 (sign-off's slow total) 0.401 ns,
-with our capacitance scaled by 1.12 -0.032 ns, and at sign-off 0.136 ns.
-At the fast corner sign-off's nets carry about 19% less capacitance than
-ours, so its short paths are faster and our fast hold reads high: 0.055 ns against
+The fetch path shows how much this matters. With the report's SPEF it has
+0.580 ns at slow, with the report's capacitance scaled by 1.035 (sign-off's
+slow total) 0.401 ns, with the report's capacitance scaled by 1.12 -0.032 ns,
+and at sign-off 0.136 ns. At the fast corner sign-off's nets carry about 19%
+less capacitance than the report's, so its short paths are faster and the
+report's fast hold reads high: 0.055 ns against
 0.040 ns overall, and 0.075 ns against 0.040 ns at ``B_ADDR[8]`` of
 ``u_sbuf.u_mem1``. At slow it reads low (0.093 against 0.144 ns). The report
 is therefore no substitute for sign-off on margins of a few tens of

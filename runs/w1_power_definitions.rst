@@ -3,8 +3,8 @@ W1: full load and idle defined, and what switches in idle
 
 Up to run R14 the power check set idle from a chip reset against the
 workload run, which has 40 active lines in 58 where the product has 768 in
-800. We defined full load and idle in the plan (Idle power) before taking any
-figure, built the cases and the check to match, and measured them on the
+800. Run W1 defined full load and idle in the plan (Idle power) before taking
+any figure, built the cases and the check to match, and measured them on the
 layout of the frozen RTL. These are the "before" figures for the clock gating
 work. The RTL and the flow are unchanged.
 
@@ -61,8 +61,8 @@ compares the whole locked frame on its way to the idle window::
 The 4,935 don't-care pixels lie in display lines 0 to 13, which read window
 lines not yet written.
 
-We looked for a smaller activity format first. The simulator writes SAIF, but
-only of the nets of the scope it is given, since it does not enter the
+Run W1 looked for a smaller activity format first. The simulator writes SAIF,
+but only of the nets of the scope it is given, since it does not enter the
 library cells. OpenSTA's ``read_saif`` annotates cell pins only and took 68
 of 133,432 pins, the chip's ports. The dumps therefore stay VCD over eight
 lines, 978 MB for full load and 319 MB for idle.
