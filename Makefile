@@ -124,7 +124,8 @@ $(CHECKS_DIR)/gates.f: FORCE
 
 # The routed netlist without the bond pads, corners and pad fillers, which have no simulation or timing view.
 ROUTED_NETLIST = $(PNR_DIR)/10_detail_route.v
-ROUTED_SPEF = $(PNR_DIR)/10_detail_route.spef
+# The power figures read the final layout's extraction at the typical corner.
+ROUTED_SPEF = $(FINAL_LAYOUT).extracted/typical.spef
 
 build/checks/routed.v: $(PNR_DIR)/10_detail_route.odb
 	@mkdir -p $(@D)
@@ -204,7 +205,7 @@ build/checks/power/fullload.vcd: build/checks/routed.f build/checks/routed.v $(S
 	grep "dump ends\|dump window\|PIXELS" $(@D)/fullload.log
 
 .PHONY: check-power
-check-power: build/checks/power/idle.vcd build/checks/power/fullload.vcd $(PNR_DIR)/10_detail_route.odb
+check-power: build/checks/power/idle.vcd build/checks/power/fullload.vcd $(ROUTED_SPEF)
 	POWER_LIBERTY="$(KIT_TYPICAL_LIBS)" POWER_NETLIST=build/checks/routed.v POWER_SPEF=$(ROUTED_SPEF) \
 	  POWER_TOP=manapouri POWER_SDC=$(SDC_FUNC) POWER_SCOPE=link_stream_tb/dut IDLE_VCD=build/checks/power/idle.vcd \
 	  FULL_LOAD_VCD=build/checks/power/fullload.vcd POWER_LINES=$(POWER_LINES) POWER_LINE_CYCLES=$(POWER_LINE_CYCLES) \
@@ -217,7 +218,7 @@ check-power: build/checks/power/idle.vcd build/checks/power/fullload.vcd $(PNR_D
 # What switches in idle outside the three root gates, by kind of cell and unit, with the busiest cells and nets.
 # It reads the idle dump of check-power and is not a check.
 .PHONY: power-idle-toggles
-power-idle-toggles: build/checks/power/idle.vcd $(PNR_DIR)/10_detail_route.odb
+power-idle-toggles: build/checks/power/idle.vcd $(ROUTED_SPEF)
 	POWER_LIBERTY="$(KIT_TYPICAL_LIBS)" POWER_NETLIST=build/checks/routed.v POWER_SPEF=$(ROUTED_SPEF) \
 	  POWER_TOP=manapouri POWER_SDC=$(SDC_FUNC) POWER_SCOPE=link_stream_tb/dut IDLE_VCD=build/checks/power/idle.vcd \
 	  GATED_ROOTS="$(POWER_ROOT_GATES)" TOGGLE_ROWS=40 $(STA) scripts/idle_toggles.tcl \
@@ -441,7 +442,7 @@ HANDOFF_CORNERS = slow typical fast
 HANDOFF_SDC = $(SDC_FUNC) $(SHIFT_SDC_FILE) $(SDC_PORTS)
 HANDOFF_NETLISTS = $(HANDOFF_DIR)/netlist/$(HANDOFF_NAME).v $(HANDOFF_DIR)/netlist/$(HANDOFF_NAME)_physical.v
 HANDOFF_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_%.lib)
-HANDOFF_SPEF = $(HANDOFF_DIR)/spef/$(HANDOFF_NAME).spef
+HANDOFF_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_%.spef)
 HANDOFF_CHECKS = $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/check_flat_%.txt) \
                  $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/check_model_%.txt) \
                  $(HANDOFF_WORK)/check_lef.txt $(HANDOFF_WORK)/check_gds.txt
@@ -468,20 +469,20 @@ $(HANDOFF_DIR)/pads.csv: $(HANDOFF_LAYOUT).def flow/pad_list.py
 	  --bondpad $(IO_BONDPAD_NAME) --leads $(PACKAGE_LEADS) --pads $(PAD_COUNT) --out $@)
 	@cat $(HANDOFF_WORK)/pads.log
 
-# Flat timing reports and the SPEF come from the timing report of the layout, run in the hand-off folder.
-$(HANDOFF_WORK)/timing/summary.txt: $(HANDOFF_LAYOUT).odb $(HANDOFF_SDC) flow/timing_extract.tcl flow/timing_report.tcl \
-                                    scripts/timing_summary.py
+# Flat timing reports come from the timing report of the layout, run in the hand-off folder, and each corner's
+# SPEF is the extraction that the report read at that corner.
+$(HANDOFF_WORK)/timing/summary.txt: $(HANDOFF_LAYOUT).odb $(HANDOFF_CORNERS:%=$(HANDOFF_LAYOUT).extracted/%.spef) \
+                                    $(HANDOFF_SDC) flow/timing_report.tcl scripts/timing_summary.py
 	$(MAKE) --no-print-directory timing-report TIMING_LAYOUT=$(HANDOFF_LAYOUT) TIMING_DIR=$(HANDOFF_WORK)/timing
 
 $(HANDOFF_DIR)/timing/summary.txt: $(HANDOFF_WORK)/timing/summary.txt
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp -r $(HANDOFF_WORK)/timing/slow $(HANDOFF_WORK)/timing/fast $< $(@D)/
+	cp -r $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/timing/%) $< $(@D)/
 
-# One extraction with the kit's rules serves all three corners, as in the flat timing report.
-$(HANDOFF_SPEF): $(HANDOFF_WORK)/timing/summary.txt
+$(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_%.spef: $(HANDOFF_LAYOUT).extracted/%.spef
 	@mkdir -p $(@D)
-	cp $(HANDOFF_WORK)/timing/routed.spef $@
+	cp $< $@
 
 $(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(HANDOFF_NETLISTS) &: $(HANDOFF_LAYOUT).odb flow/handoff_views.tcl
 	@mkdir -p $(HANDOFF_WORK)
@@ -494,22 +495,24 @@ $(HANDOFF_WORK)/model/$(notdir $(SDC_FUNC)): $(SDC_FUNC) $(SDC_PORTS)
 	for file in $^; do grep -v '^set_driving_cell' $$file > $(@D)/$$(basename $$file); done
 	! grep -n 'set_driving_cell' $(@D)/*.sdc
 
-$(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_%.lib: $(HANDOFF_WORK)/model/$(notdir $(SDC_FUNC)) $(HANDOFF_SPEF) flow/handoff_model.tcl
+$(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_%.lib: $(HANDOFF_WORK)/model/$(notdir $(SDC_FUNC)) $(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_%.spef \
+                                          flow/handoff_model.tcl
 	@mkdir -p $(@D)
 	@test -n "$(TIMING_LIBS_$*)" || { echo "handoff: no Liberty for corner $*" >&2; exit 1; }
 	$(call handoff_step,$(HANDOFF_WORK)/model_$*.log,HANDOFF_LIB_FILES="$(TIMING_LIBS_$*)" \
-	  HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_MODEL_SDC=$< HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	  HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_MODEL_SDC=$< HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_$*.spef \
 	  HANDOFF_LIBRARY=$(HANDOFF_NAME)_$* HANDOFF_MODEL=$@ $(PNR_RUN) flow/handoff_model.tcl)
 
 # CHECKS OF THE VIEWS
-# Each corner is timed again from the delivered netlist, SDC and SPEF, and from the delivered model in a test
-# top, and both must give the flat report's slacks. The LEF must hold the die and the pad list's bond pads.
-$(HANDOFF_WORK)/check_flat_%.txt: $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_SDC:constraints/%=$(HANDOFF_DIR)/sdc/%) \
-                                  flow/handoff_check_flat.tcl
+# Each corner is timed again from the delivered netlist, SDC and that corner's SPEF, and from the delivered model
+# in a test top, and both must give the flat report's slacks. The LEF must hold the die and the pad list's bond pads.
+$(HANDOFF_WORK)/check_flat_%.txt: $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_%.spef \
+                                  $(HANDOFF_SDC:constraints/%=$(HANDOFF_DIR)/sdc/%) flow/handoff_check_flat.tcl
 	$(call handoff_step,$@.log,HANDOFF_CORNER=$* HANDOFF_LIB_FILES="$(TIMING_LIBS_$*)" \
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/$(HANDOFF_NAME)_physical.v HANDOFF_TOP=$(HANDOFF_TOP) \
 	  HANDOFF_FUNC_SDC=$(HANDOFF_DIR)/sdc/$(notdir $(SDC_FUNC)) HANDOFF_SHIFT_SDC=$(HANDOFF_DIR)/sdc/$(notdir $(SHIFT_SDC_FILE)) \
-	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_FIGURES=$(HANDOFF_WORK)/timing/$*/figures.txt $(STA) flow/handoff_check_flat.tcl)
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(HANDOFF_NAME)_$*.spef HANDOFF_FIGURES=$(HANDOFF_WORK)/timing/$*/figures.txt \
+	  $(STA) flow/handoff_check_flat.tcl)
 	grep -h '^check\|check .*: pass' $@.log > $@
 
 $(HANDOFF_WORK)/check_model_%.txt: $(HANDOFF_DIR)/lib/$(HANDOFF_NAME)_%.lib $(HANDOFF_NETLISTS) \
@@ -551,7 +554,7 @@ $(HANDOFF_DIR)/power.txt: FORCE
 
 # SUMMARY
 HANDOFF_VIEWS = $(HANDOFF_DIR)/$(HANDOFF_NAME).gds $(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(HANDOFF_LIBS) $(HANDOFF_NETLISTS) \
-                $(HANDOFF_SPEF) $(HANDOFF_SDC:constraints/%=$(HANDOFF_DIR)/sdc/%) $(HANDOFF_DIR)/timing/summary.txt \
+                $(HANDOFF_SPEFS) $(HANDOFF_SDC:constraints/%=$(HANDOFF_DIR)/sdc/%) $(HANDOFF_DIR)/timing/summary.txt \
                 $(HANDOFF_DIR)/power.txt $(HANDOFF_DIR)/pads.csv
 
 $(HANDOFF_DIR)/summary.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)

@@ -285,7 +285,7 @@ eco-equiv-layout: $(ECO_DIR)/synth/equiv-layout/pass
 # The project's power check on the ECO layout's routed netlist and wires, in a folder of its own, from the same
 # full-load case as the frozen layout's check. make handoff takes it as its power target for the ECO's views.
 ECO_CHECKS = $(ECO_DIR)/checks
-ECO_SPEF = $(ECO_PNR)/eco_route.spef
+ECO_SPEF = $(ECO_PNR)/final.extracted/typical.spef
 # The stream bench checks the pixels of the full-load case, so the ECO layout plays it against the ECO design's
 # expected frames, which the model writes beside the frozen case.
 ECO_POWER_RUN = +test=eco/fullload
@@ -349,8 +349,8 @@ endif
 # the SCAN section. The utilization check stays out of the list: starting utilization belongs to the frozen
 # placement, which the ECO keeps with its outline, and eco-check-utilization only reports the routed figure.
 ECO_PROJECT_CHECKS = eco-check-gating check-eco-latency eco-check-reset eco-check-clock-tree \
-                     eco-timing-report eco-check-scan eco-check-power eco-check-isolation eco-check-link-gate \
-                     eco-check-fourstate
+                     eco-timing-report eco-check-timing-correlation eco-check-scan eco-check-power eco-check-isolation \
+                     eco-check-link-gate eco-check-fourstate
 ECO_CHECK_SOURCES = RTL_DIR=$(ECO_SRC)/rtl BENCH_DIR=$(ECO_SRC)/tb CHECKS_DIR=$(ECO_CHECKS)
 
 # The model writes the power check's cases into the ECO's folder too. Run alone, eco-check-power and
@@ -384,19 +384,27 @@ eco-check-fourstate: $(ECO_SRC)/applied
 eco-check-utilization: $(ECO_PNR)/final.odb
 	$(MAKE) --no-print-directory check-utilization PLACED_DEF=$(ECO_PNR)/eco_route.def CHECKS_DIR=$(ECO_CHECKS)
 
-# The clock tree check reads its stage from PNR_DIR and writes its log and extraction there, so it runs in a
-# folder of its own with a link to the routed database before metal fill. Its table has the ECO's sinks.
+# The clock tree check reads its stage from PNR_DIR and writes its log there, so it runs in a folder of its own
+# with a link to the ECO's final database, and reads the slow corner's extraction of the ECO layout. The link has
+# a name of its own, because under the name final the layout's own rules would build the frozen layout into that
+# folder, through the link. Its table has the ECO's sinks.
 ECO_CLOCK_ROOTS = eco/clock_roots.tcl
 ECO_CLOCK_DIR = $(ECO_CHECKS)/clock_tree
 
-eco-check-clock-tree: $(ECO_PNR)/final.odb $(ECO_CLOCK_ROOTS)
+eco-check-clock-tree: $(ECO_PNR)/final.odb $(ECO_PNR)/final.extracted/slow.spef $(ECO_CLOCK_ROOTS)
 	@mkdir -p $(ECO_CLOCK_DIR)
-	ln -sfn $(abspath $(ECO_PNR))/eco_route.odb $(ECO_CLOCK_DIR)/eco_route.odb
-	$(MAKE) --no-print-directory check-clock-tree PNR_DIR=$(ECO_CLOCK_DIR) CLOCK_CHECK_STAGE=eco_route \
-	  CLOCK_ROOTS=$(ECO_CLOCK_ROOTS) ECO_START=$(ECO_START)
+	ln -sfn $(abspath $(ECO_PNR))/final.odb $(ECO_CLOCK_DIR)/eco_final.odb
+	$(MAKE) --no-print-directory check-clock-tree PNR_DIR=$(ECO_CLOCK_DIR) CLOCK_CHECK_STAGE=eco_final \
+	  CLOCK_CHECK_SPEF=$(ECO_PNR)/final.extracted/slow.spef CLOCK_ROOTS=$(ECO_CLOCK_ROOTS) ECO_START=$(ECO_START)
 
 eco-timing-report: $(ECO_PNR)/final.odb
 	$(MAKE) --no-print-directory timing-report TIMING_LAYOUT=$(ECO_PNR)/final TIMING_DIR=$(ECO_CHECKS)/timing
+
+# The ECO's own sign-off run is the one that make eco-signoff writes.
+.PHONY: eco-check-timing-correlation
+eco-check-timing-correlation:
+	$(MAKE) --no-print-directory check-timing-correlation TIMING_LAYOUT=$(ECO_PNR)/final TIMING_DIR=$(ECO_CHECKS)/timing \
+	  TIMING_SIGNOFF_DIR=build/signoff-eco-full
 
 # The isolation check reads the idle dump and routed netlist of the ECO's power check.
 eco-check-isolation: $(ECO_CHECKS)/power/idle.vcd

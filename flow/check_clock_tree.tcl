@@ -7,7 +7,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # PARASITICS
-# A routed database is extracted, a placed one estimated.
+# A routed database is read with the slow corner's extraction, which is made as sign-off makes it. A placed one
+# is estimated.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] != "NULL"} {
@@ -16,9 +17,10 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-  write_spef [results $::env(CLOCK_CHECK_STAGE)_check.spef]
-  read_spef [results $::env(CLOCK_CHECK_STAGE)_check.spef]
+  if {$::env(CLOCK_CHECK_SPEF) == ""} {
+    error "[results $::env(CLOCK_CHECK_STAGE).odb] is routed and no extraction is given"
+  }
+  read_spef $::env(CLOCK_CHECK_SPEF)
 } else {
   estimate_parasitics -placement
 }

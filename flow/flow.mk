@@ -138,8 +138,11 @@ $(PNR_DIR)/8_clock_tree.odb: $(PNR_DIR)/7_detail_place.odb flow/8_clock_tree.tcl
 # Sinks per root against the table of clock roots, branch windows, and insertion
 # and skew of core_clk from its pad at the slow corner over the rising-edge flops
 # and the macro clock pins.
-CLOCK_CHECK_STAGE ?= 10_detail_route
+CLOCK_CHECK_STAGE ?= final
 export CLOCK_CHECK_STAGE
+# The slow corner's extraction of a routed stage; empty for a placed one, whose wires are estimated.
+CLOCK_CHECK_SPEF ?= $(PNR_DIR)/$(CLOCK_CHECK_STAGE).extracted/slow.spef
+export CLOCK_CHECK_SPEF
 export CLOCK_INSERTION_LIMIT ?= 3.5
 export CLOCK_SKEW_LIMIT ?= 0.6
 export CLOCK_MACRO_PINS = 12
@@ -156,7 +159,7 @@ export DIVIDER_CLOCK_INVERTERS = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_i
 export LINK_GATED_MARGIN = 0.3
 
 .PHONY: check-clock-tree
-check-clock-tree: $(PNR_DIR)/$(CLOCK_CHECK_STAGE).odb flow/check_clock_tree.tcl $(CLOCK_ROOTS)
+check-clock-tree: $(PNR_DIR)/$(CLOCK_CHECK_STAGE).odb $(CLOCK_CHECK_SPEF) flow/check_clock_tree.tcl $(CLOCK_ROOTS)
 	$(PNR_RUN) flow/check_clock_tree.tcl 2>&1 | tee $(PNR_DIR)/check_clock_tree_$(CLOCK_CHECK_STAGE).log | \
 	  grep -E "^(figure|core_clk|CHECK|clock tree|  early|  late|Error)"
 
@@ -212,13 +215,30 @@ $(PNR_DIR)/congestion.png: $(PNR_DIR)/9_global_route.odb flow/congestion_image.t
 .PHONY: route-images
 route-images: $(PNR_DIR)/routed.png $(PNR_DIR)/congestion.png
 
+# EXTRACTION
+# Each routed layout is extracted once, as sign-off extracts it, and every figure that reads wires takes the
+# SPEF of its corner from LAYOUT.extracted. The router keeps its own estimates for repair. The open tool runs
+# this step, because the router's own extraction reads 8% more capacitance than sign-off's (record T2).
+EXTRACT_CORNERS = slow typical fast
+EXTRACT_RUN = $(if $(OPENROAD),$(OPENROAD),$(error OPENROAD is not set: include tools/tools.mk ahead of flow/flow.mk)) \
+              -no_splash -threads $(NUM_CORES) -exit
+
+%.extracted/slow.spef %.extracted/typical.spef %.extracted/fast.spef: %.def flow/extract_corners.tcl
+	@mkdir -p $*.extracted
+	@echo "extract $*"
+	@EXTRACT_LAYOUT=$* EXTRACT_DIR=$*.extracted $(EXTRACT_RUN) flow/extract_corners.tcl > $*.extracted/extract.log 2>&1 || \
+	  { tail -20 $*.extracted/extract.log; exit 1; }
+	@grep -h "^via resistance\|^corner " $*.extracted/extract.log | tr '\n' ' '; echo
+
+.PHONY: extract
+extract: $(EXTRACT_CORNERS:%=$(FINAL_LAYOUT).extracted/%.spef)
+
 # ROUTED TIMING REPORT
-# The routed layout is extracted once with the kit's rules, and each corner is then timed in a separate session
-# with only that corner's Liberty and both modes. With several corners in one session the fast corner can take
-# the slow corner's delays and hide hold misses.
+# Each corner is timed in a separate session with only that corner's Liberty and SPEF and both modes. With
+# several corners in one session the fast corner can take the slow corner's delays and hide hold misses.
 TIMING_LAYOUT ?= $(PNR_DIR)/final
 TIMING_DIR = $(PNR_DIR)/timing
-TIMING_CORNERS = slow typical fast
+TIMING_CORNERS = $(EXTRACT_CORNERS)
 export TYPICAL_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                            $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
                            $(SRAM_DIR)/lib/$(WINDOW_MACRO)_typ_1p20V_25C.lib \
@@ -232,22 +252,41 @@ export DISPLAY_OUTPUT_MAX = 7.8
 export DISPLAY_OUTPUT_HOLD = 1.5
 export DISPLAY_LOAD = 10
 export TIMING_MACROS = 12
+# Endpoints listed by slack for each mode, check and corner, for the comparison with sign-off.
+export TIMING_ENDPOINTS = 20
 
 timing_step = start=$$(date +%s); status=0; $(1) > $(TIMING_DIR)/$(2).log 2>&1 || status=$$?; \
               echo "$(2) $$(( $$(date +%s) - start )) s" >> $(TIMING_DIR)/times.txt; \
               if [ $$status -ne 0 ]; then tail -20 $(TIMING_DIR)/$(2).log; exit $$status; fi
 
-.PHONY: timing-report timing-extract $(TIMING_CORNERS:%=timing-corner-%)
-timing-extract: $(TIMING_LAYOUT).odb
+.PHONY: timing-report timing-start $(TIMING_CORNERS:%=timing-corner-%)
+timing-start:
 	@test -f $(TIMING_LAYOUT).odb || { echo "timing-report: no routed database $(TIMING_LAYOUT).odb" >&2; exit 1; }
 	rm -rf $(TIMING_DIR)
 	@mkdir -p $(TIMING_DIR)
-	@$(call timing_step,TIMING_LAYOUT=$(TIMING_LAYOUT) TIMING_SPEF=$(TIMING_DIR)/routed.spef $(PNR_RUN) flow/timing_extract.tcl,extract)
 
-$(TIMING_CORNERS:%=timing-corner-%): timing-corner-%: timing-extract
-	@$(call timing_step,TIMING_LAYOUT=$(TIMING_LAYOUT) TIMING_SPEF=$(TIMING_DIR)/routed.spef TIMING_DIR=$(TIMING_DIR) \
+$(TIMING_CORNERS:%=timing-corner-%): timing-corner-%: timing-start $(TIMING_LAYOUT).extracted/%.spef
+	@$(call timing_step,TIMING_LAYOUT=$(TIMING_LAYOUT) TIMING_SPEF=$(TIMING_LAYOUT).extracted/$*.spef TIMING_DIR=$(TIMING_DIR) \
 	  TIMING_CORNER=$* TIMING_LIB_FILES="$(TIMING_LIBS_$*)" $(PNR_RUN) flow/timing_report.tcl,$*)
 
 timing-report: $(TIMING_CORNERS:%=timing-corner-%)
 	python3 scripts/timing_summary.py --dir $(TIMING_DIR) $(foreach corner,$(TIMING_CORNERS),--corner $(corner)) \
 	  --macros $(TIMING_MACROS) --out $(TIMING_DIR)/summary.txt
+
+# CORRELATION WITH SIGN-OFF
+# Each corner's extraction must equal the sign-off run's of the same layout. The report's worst setup and hold at
+# every mode and corner, and its worst endpoints for setup at slow and hold at fast, must equal sign-off's within
+# 5 ps. The router's timer gives less clock reconvergence credit than sign-off's timer on the recovery check of
+# the falling-edge disp_clk divider, whose reset is launched on the rising edge of core_clk, so that endpoint may
+# differ by up to 65 ps (59, 33 and 21 ps at slow, typical and fast in record T2).
+TIMING_SIGNOFF_DIR ?= build/signoff-full
+TIMING_TOLERANCE = 0.005
+TIMING_TRACED = 'u_core.u_out.disp_clk$$_DFF_NN0_/RESET_B=0.065'
+SIGNOFF_CORNER_NAMES = slow=slow_1p08V_125C typical=typ_1p20V_25C fast=fast_1p32V_m40C
+
+.PHONY: check-timing-correlation
+check-timing-correlation:
+	python3 scripts/timing_correlation.py --timing $(TIMING_DIR) --signoff $(TIMING_SIGNOFF_DIR) \
+	  --extraction $(TIMING_LAYOUT).extracted $(foreach corner,$(SIGNOFF_CORNER_NAMES),--corner $(corner)) \
+	  --mode func --mode shift --tolerance $(TIMING_TOLERANCE) --traced $(TIMING_TRACED) \
+	  --setup-corner slow --hold-corner fast --out $(TIMING_DIR)/correlation.txt

@@ -130,11 +130,26 @@ proc path_class {name mode side args} {
 }
 
 # ANNOTATION
-# Drivers without parasitics are allowed only where nothing is loaded: unused
-# SRAM outputs and spare tie cells.
+# Drivers without parasitics are allowed only where nothing is loaded (unused SRAM outputs and spare tie cells),
+# and on port nets that have no wire, where the port sits on its pad's own pin and the pad's Liberty holds the
+# pin's metal.
+proc pad_port_net {net} {
+  set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+  if {$db_net == "NULL" || [$db_net getWire] != "NULL" || [llength [$db_net getBTerms]] == 0} {
+    return 0
+  }
+  foreach iterm [$db_net getITerms] {
+    if {![regexp {^(PAD|COVER)} [[[$iterm getInst] getMaster] getType]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 begin_section annotation
 set handle [open [file join $out annotation.rpt]]
 set unannotated {}
+set port_drivers 0
 set drivers 0
 foreach line [split [read $handle] \n] {
   set name [string trim $line]
@@ -155,12 +170,18 @@ foreach line [split [read $handle] \n] {
     continue
   }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  if {[llength $loads] > 0} {
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[pad_port_net $net]} {
+    incr port_drivers
+  } else {
     lappend unannotated $name
   }
 }
 close $handle
 figure value unannotated_drivers_$corner $drivers
+figure value pad_port_drivers_$corner $port_drivers
 figure check annotation_$corner [expr {[llength $unannotated] == 0 ? "met" : "missed"}] \
   "[llength $unannotated] loaded nets without parasitics [lrange $unannotated 0 4]"
 end_section annotation
@@ -177,6 +198,16 @@ foreach mode $modes {
     }
     figure slack ${check}_wns_${mode}_${corner}_ns [format %.3f $worst]
     figure total ${check}_tns_${mode}_${corner}_ns [format %.3f $total]
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay $side -scenes $mode -group_path_count $::env(TIMING_ENDPOINTS) \
+        -endpoint_path_count 1] {
+      lappend ends [list [$path_end slack] [get_full_name [$path_end pin]] [get_full_name [$path_end startpoint]]]
+    }
+    set handle [open [file join $out endpoints_${check}_$mode.txt] w]
+    foreach end [lrange [lsort -real -index 0 $ends] 0 [expr {$::env(TIMING_ENDPOINTS) - 1}]] {
+      puts $handle [format "%.4f %s %s" [expr {[lindex $end 0] / $time_unit}] [lindex $end 1] [lindex $end 2]]
+    }
+    close $handle
     report_checks -path_delay $side -scenes $mode -group_path_count 3 -digits 3 -fields {cap slew fanout} \
       > [file join $out ${check}_$mode.rpt]
   }
