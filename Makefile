@@ -416,15 +416,26 @@ check-gating:
 	done; \
 	test $$failed -eq 0
 
-# Every check runs even after a failure, and the target then fails.
-PROJECT_CHECKS = check-bench-cases check-gating check-latency check-reset check-utilization check-clock-tree timing-report check-scan \
-                 check-power check-isolation check-link-gate check-fourstate
+# Every check runs even after a failure, and the target then fails. A check that fails with a row of its own
+# name in the pending list is a listed miss, which is printed and does not fail the target; a listed check that
+# passes fails it, since its row must go.
+PROJECT_CHECKS = check-bench-cases check-gating check-latency check-reset check-utilization check-clock-tree timing-report \
+                 check-timing-correlation check-scan check-power check-isolation check-link-gate check-fourstate
+PENDING = signoff/pending
+
+# $(call judge_check,NAME,STATUS): prints the check's result, and returns 1 where it counts as a failure.
+judge_check = if grep -q "^$(1)[[:space:]]" $(PENDING); then \
+                if [ $(2) -ne 0 ]; then echo "checks: $(1) FAIL, listed as pending: $$(grep "^$(1)[[:space:]]" $(PENDING) | \
+                  sed 's/^[^[:space:]]*[[:space:]]*//' | cut -c1-160)"; false; \
+                else echo "checks: $(1) passes, but $(PENDING) still lists it"; true; fi; \
+              elif [ $(2) -ne 0 ]; then echo "checks: $(1) FAIL"; true; else false; fi
 
 .PHONY: checks
 checks:
 	@failed=0; \
 	for check in $(PROJECT_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "checks: $$check FAIL"; failed=1; }; \
+	  status=0; $(MAKE) --no-print-directory $$check || status=1; \
+	  if $(call judge_check,$$check,$$status); then failed=1; fi; \
 	done; \
 	test $$failed -eq 0
 
@@ -612,14 +623,16 @@ CI_BACKGROUND_STEP = ci-signoff
 ci:
 	@mkdir -p build/synth
 	@rm -f build/synth/ci-times.txt build/synth/ci-background.rc
-	@passed=0; failed=0; \
+	@passed=0; failed=0; listed=0; \
 	( start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory $(CI_BACKGROUND_STEP) > build/synth/ci-background.log 2>&1; then code=0; else code=1; fi; \
 	  echo "$$code $$((SECONDS - start))" > build/synth/ci-background.rc ) & background=$$!; \
 	for step in $(filter-out $(CI_BACKGROUND_STEP),$(CI_STEPS)); do \
-	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); \
-	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  start=$$SECONDS; status=0; \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	  if $(call judge_check,$$step,$$status); then result=FAIL; failed=$$((failed + 1)); \
+	  elif [ $$status -ne 0 ]; then result="listed miss"; listed=$$((listed + 1)); \
+	  else result=pass; passed=$$((passed + 1)); fi; \
 	  printf 'ci: %-14s %s in %d s\n' $$step $$result $$((SECONDS - start)) | tee -a build/synth/ci-times.txt; \
 	done; \
 	wait $$background || true; \
@@ -627,7 +640,7 @@ ci:
 	read code seconds < build/synth/ci-background.rc || { code=1; seconds=0; }; \
 	if [ "$$code" = 0 ]; then result=pass; passed=$$((passed + 1)); else result=FAIL; failed=$$((failed + 1)); fi; \
 	printf 'ci: %-14s %s in %d s (beside the others)\n' $(CI_BACKGROUND_STEP) $$result $$seconds | tee -a build/synth/ci-times.txt; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci: $$passed passed, $$listed listed misses, $$failed failed"; \
 	test $$failed -eq 0
 
 # ECO
