@@ -274,19 +274,20 @@ timing-report: $(TIMING_CORNERS:%=timing-corner-%)
 	  --macros $(TIMING_MACROS) --out $(TIMING_DIR)/summary.txt
 
 # CORRELATION WITH SIGN-OFF
-# Each corner's extraction must equal the sign-off run's of the same layout. The report's worst setup and hold at
-# every mode and corner, and its worst endpoints for setup at slow and hold at fast, must equal sign-off's within
-# 5 ps. The router's timer gives less clock reconvergence credit than sign-off's timer on the recovery check of
-# the falling-edge disp_clk divider, whose reset is launched on the rising edge of core_clk, so that endpoint may
-# differ by up to 65 ps (59, 33 and 21 ps at slow, typical and fast in record T2).
+# Each corner's extraction must equal the sign-off run's of the same layout. The report's worst slack of each kind
+# of check at every mode and corner, and its worst endpoints for setup at slow and hold at fast, must equal
+# sign-off's within 5 ps. Where launch and capture take opposite edges of one clock, the router's timer gives less
+# clock reconvergence credit than sign-off's, by 57 to 59 ps at slow, 33 to 35 ps at typical and 20 to 21 ps at
+# fast (record T2): on paths into and out of the falling-edge disp_clk divider, into the scan lockup latches, and
+# to the display outputs, whose clock the divider makes. Those may differ by up to 65 ps.
 TIMING_SIGNOFF_DIR ?= build/signoff-full
 TIMING_TOLERANCE = 0.005
-TIMING_TRACED = 'u_core.u_out.disp_clk$$_DFF_NN0_/RESET_B=0.065'
+TIMING_TRACED = u_core.u_out.disp_clk$$_DFF_NN0_/*=0.065 scan_lockup_*=0.065 disp_*=0.065
 SIGNOFF_CORNER_NAMES = slow=slow_1p08V_125C typical=typ_1p20V_25C fast=fast_1p32V_m40C
 
 .PHONY: check-timing-correlation
 check-timing-correlation:
 	python3 scripts/timing_correlation.py --timing $(TIMING_DIR) --signoff $(TIMING_SIGNOFF_DIR) \
 	  --extraction $(TIMING_LAYOUT).extracted $(foreach corner,$(SIGNOFF_CORNER_NAMES),--corner $(corner)) \
-	  --mode func --mode shift --tolerance $(TIMING_TOLERANCE) --traced $(TIMING_TRACED) \
+	  --mode func --mode shift --tolerance $(TIMING_TOLERANCE) $(foreach path,$(TIMING_TRACED),--traced '$(path)') \
 	  --setup-corner slow --hold-corner fast --out $(TIMING_DIR)/correlation.txt

@@ -208,6 +208,18 @@ foreach mode $modes {
       puts $handle [format "%.4f %s %s" [expr {[lindex $end 0] / $time_unit}] [lindex $end 1] [lindex $end 2]]
     }
     close $handle
+    set roles {}
+    foreach path_end [find_timing_paths -path_delay $side -scenes $mode -group_path_count 10000000 -endpoint_path_count 1] {
+      set role [string map {" " _} [$path_end check_role]]
+      if {![dict exists $roles $role] || [$path_end slack] < [lindex [dict get $roles $role] 0]} {
+        dict set roles $role [list [$path_end slack] [get_full_name [$path_end pin]]]
+      }
+    }
+    set handle [open [file join $out roles_${check}_$mode.txt] w]
+    dict for {role worst_end} $roles {
+      puts $handle [format "%s %.4f %s" $role [expr {[lindex $worst_end 0] / $time_unit}] [lindex $worst_end 1]]
+    }
+    close $handle
     report_checks -path_delay $side -scenes $mode -group_path_count 3 -digits 3 -fields {cap slew fanout} \
       > [file join $out ${check}_$mode.rpt]
   }

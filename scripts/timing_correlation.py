@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import fnmatch
 import os
 import sys
 
@@ -28,9 +29,21 @@ def read_endpoints(path):
     return ends
 
 
+def read_roles(path):
+    roles = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) != 3:
+                raise ValueError(f"{path}:{number}: not 'role slack pin'")
+            roles[words[0]] = (float(words[1]), words[2])
+    return roles
+
+
 def read_signoff(path):
     worst = {}
     slacks = {"max": {}, "min": {}}
+    roles = {"max": {}, "min": {}}
     with open(path, newline="") as handle:
         for row in csv.reader(handle, delimiter="\t", quoting=csv.QUOTE_NONE):
             if not row:
@@ -40,10 +53,13 @@ def read_signoff(path):
             elif row[0] == "slack":
                 side, role, slack, pin = row[1], row[2], float(row[4]), row[5]
                 if pin not in slacks[side] or slack < slacks[side][pin][0]:
-                    slacks[side][pin] = (slack, role)
+                    slacks[side][pin] = (slack, role, row[6])
+                role = role.replace(" ", "_")
+                if role not in roles[side] or slack < roles[side][role][0]:
+                    roles[side][role] = (slack, pin, row[6])
     if set(worst) != {"max", "min"}:
         raise ValueError(f"{path}: no worst setup and hold slack")
-    return worst, slacks
+    return worst, slacks, roles
 
 
 def same_spef(ours, theirs):
@@ -71,7 +87,8 @@ def main():
     parser.add_argument("--mode", action="append", required=True)
     parser.add_argument("--tolerance", type=float, required=True, help="largest difference in ns")
     parser.add_argument("--traced", action="append", default=[],
-                        help="PIN=NS, an endpoint whose difference up to NS has a known cause")
+                        help="PATTERN=NS: a path whose endpoint or startpoint matches PATTERN may differ by up to NS, "
+                             "for a known cause")
     parser.add_argument("--setup-corner", required=True, help="corner whose worst setup endpoints are compared")
     parser.add_argument("--hold-corner", required=True, help="corner whose worst hold endpoints are compared")
     parser.add_argument("--out", required=True)
@@ -85,11 +102,16 @@ def main():
     rows = []
     problems = []
 
-    def compare(kind, ours, theirs, pin):
+    def bound(pins):
+        bounds = [limit for pattern, limit in traced.items() for pin in pins if fnmatch.fnmatchcase(pin, pattern)]
+        return max(bounds) if bounds else None
+
+    def compare(kind, ours, theirs, pin, start=""):
         difference = ours - theirs
+        limit = bound([pin, start])
         if abs(difference) <= args.tolerance + 5e-7:
             verdict = "equal"
-        elif pin in traced and abs(difference) <= traced[pin]:
+        elif limit is not None and abs(difference) <= limit:
             verdict = "traced"
         else:
             verdict = "DIFFERS"
@@ -119,8 +141,19 @@ def main():
             if problems and problems[-1].startswith("missing"):
                 continue
             figures = read_figures(figures_path)
-            worst, slacks = read_signoff(tsv_path)
+            worst, slacks, signoff_roles = read_signoff(tsv_path)
             for side, check in (("max", "setup"), ("min", "hold")):
+                roles_path = os.path.join(args.timing, corner, f"roles_{check}_{mode}.txt")
+                if not os.path.isfile(roles_path):
+                    problems.append(f"missing {roles_path}")
+                else:
+                    roles = read_roles(roles_path)
+                    for role in sorted(set(roles) | set(signoff_roles[side])):
+                        if role not in roles or role not in signoff_roles[side]:
+                            problems.append(f"{role} {mode} {corner}: only one timer has it")
+                            continue
+                        compare(f"{role} {mode} {corner}", roles[role][0], signoff_roles[side][role][0],
+                                signoff_roles[side][role][1], signoff_roles[side][role][2])
                 key = f"{check}_wns_{mode}_{corner}_ns"
                 ends_path = os.path.join(args.timing, corner, f"endpoints_{check}_{mode}.txt")
                 if key not in figures or not os.path.isfile(ends_path):
@@ -130,19 +163,19 @@ def main():
                 if not ends:
                     problems.append(f"{ends_path} lists no endpoint")
                     continue
-                compare(f"worst {check} {mode} {corner}", figures[key], worst[side], ends[0][1])
+                compare(f"worst {check} {mode} {corner}", figures[key], worst[side], ends[0][1], ends[0][2])
                 if (check, corner) not in (("setup", args.setup_corner), ("hold", args.hold_corner)):
                     continue
-                for rank, (slack, pin, _) in enumerate(ends, 1):
+                for rank, (slack, pin, start) in enumerate(ends, 1):
                     if pin not in slacks[side]:
                         problems.append(f"{check} {mode} {corner}: sign-off lists no slack at {pin}")
                         rows.append(f"{check} {mode} {corner} #{rank:<13} {slack:9.4f} {'none':>9} {'':>8}  MISSING  {pin}")
                         continue
-                    compare(f"{check} {mode} {corner} #{rank}", slack, slacks[side][pin][0], pin)
+                    compare(f"{check} {mode} {corner} #{rank}", slack, slacks[side][pin][0], pin, start)
                 ours = {pin for _, pin, _ in ends}
                 theirs = sorted(slacks[side].items(), key=lambda item: item[1][0])[:len(ends)]
                 others = [pin for pin, _ in theirs if pin not in ours]
-                for pin, (slack, _) in theirs:
+                for pin, (slack, _, _) in theirs:
                     if pin not in ours and slack < ends[-1][0] - args.tolerance:
                         problems.append(f"{check} {mode} {corner}: sign-off has {slack:.4f} ns at {pin}, "
                                         f"which the report's last listed endpoint ({ends[-1][0]:.4f} ns) passes")
