@@ -277,7 +277,7 @@ timing-report: $(TIMING_CORNERS:%=timing-corner-%)
 # Each corner's extraction must equal the sign-off run's of the same layout. The report's worst slack of each kind
 # of check at every mode and corner, and its worst endpoints for setup at slow and hold at fast, must equal
 # sign-off's within 5 ps. Where launch and capture take opposite edges of one clock, the router's timer gives less
-# clock reconvergence credit than sign-off's, by 57 to 59 ps at slow, 33 to 35 ps at typical and 20 to 21 ps at
+# clock reconvergence credit than sign-off's, by 56 to 59 ps at slow, 32 to 35 ps at typical and 20 to 22 ps at
 # fast (record T2): on paths into and out of the falling-edge disp_clk divider, into the scan lockup latches, and
 # to the display outputs, whose clock the divider makes. Those may differ by up to 65 ps.
 TIMING_SIGNOFF_DIR ?= build/signoff-full

@@ -33,11 +33,26 @@ set_mode func
 read_spef $::env(HANDOFF_SPEF)
 
 # ANNOTATION
-# A driver without parasitics passes only where nothing is loaded.
+# A driver without parasitics passes only where nothing is loaded, or on a port net that joins the port to its pad
+# and bond pad alone. Such a net has no wire, and the pad's Liberty holds its pin's metal.
+proc pad_port_net {net} {
+  if {[llength [get_ports -quiet -of_objects $net]] == 0} {
+    return 0
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match sg13g2_IOPad* $master] && ![string match bondpad_* $master]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set drivers 0
+set port_drivers 0
 set loaded {}
 foreach line [split $annotation \n] {
   set name [string trim $line]
@@ -55,18 +70,21 @@ foreach line [split $annotation \n] {
     continue
   }
   if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-    lappend loaded $name
+    if {[pad_port_net $net]} {
+      incr port_drivers
+    } else {
+      lappend loaded $name
+    }
   }
 }
 check spef_annotation_$corner [expr {[llength $loaded] == 0 ? "met" : "missed"}] \
-  "$drivers drivers without parasitics, [llength $loaded] of them loaded [lrange $loaded 0 4]"
+  "$drivers drivers without parasitics, $port_drivers of them on pad port nets, [llength $loaded] others loaded [lrange $loaded 0 4]"
 
 # FLAT TIMING
-# The views must give the worst slacks of the flat timing report of the same
-# layout, which the router's own timer wrote from its database. The two timers
-# differ in the clock reconvergence credit of a path launched and captured on
-# opposite edges of core_clk. On the recovery path into the disp_clk divider,
-# the worst setup path at the typical corner, their credits differ by 35 ps.
+# The views must give the worst slacks of the flat timing report of the same layout, which the router's own
+# timer wrote from its database with the same SPEF. The two timers differ in the clock reconvergence credit of a
+# path whose launch and capture take opposite edges of one clock. The worst setup path at the typical and fast
+# corners is such a path, the recovery check of the disp_clk divider, and there they differ by 33 and 21 ps.
 set figures {}
 set handle [open $::env(HANDOFF_FIGURES)]
 foreach line [split [read $handle] \n] {
