@@ -12,7 +12,8 @@ after the RTL freeze, each with a run written first. Rows B1 to B5 come from
 a review of the border-level change of the ECO design, held in the same way.
 Rows V1 to V6 are gaps in the testbench found while putting every case
 into the sign-off runs and working each survivor of the mutant check (record
-M3). Each row names the case that fails, how severe it
+M3). Row X1 is the mismatch between the project's wire extraction and the
+sign-off command's (record T2). Each row names the case that fails, how severe it
 is, what the plan now does about it (or why nothing), and the testbench run or
 layout check that covers it.
 
@@ -532,3 +533,19 @@ layout check that covers it.
        end of chain 0 through a cubic term in ``u``.
      - record M3; ``cubic_u`` on the routed netlist, while the chains end
        where the present layouts put them
+   * - X1
+     - high
+     - The delivered flat timing, SPEF, Liberty models, clock tree check and
+       power check read the router's extraction: one nominal SPEF for every
+       corner, vias at a tenth of the technology LEF's resistance and, in the
+       clock and power checks, the pads' pin metal counted as wire. The
+       frozen layout read 0.880 ns of setup at slow where sign-off read
+       0.606 ns, and an integrator timing the views would have had 0.27 ns
+       that the block does not have.
+     - One extraction of each final DEF made as sign-off makes it, with one
+       SPEF a corner, read by every figure that reads wires and delivered in
+       the hand-off. The layouts are unchanged. The clock branch windows that
+       both layouts now miss stay listed on the pending list.
+     - ``make check-timing-correlation`` against the sign-off run of the same
+       layout (seen to fail on the release 1.0 extraction, record T2); the
+       hand-off read-back at each corner

@@ -171,25 +171,32 @@ timed. The output pads drive these loads above their Liberty limits (2.2 pF
 for the 16 mA cell, 0.6 pF for the 4 mA cell) but inside their delay tables,
 which reach 10 pF. A heavier board load lies outside what the timing covers.
 
-Run r16 timed the frozen layout (commit e96b54b) flat at all three corners.
-The slacks at the pins, worst over the ports of each group in the functional
-mode, were:
+Run T2 timed the frozen layout (run r16) flat at all three corners, on the
+extraction that the sign-off command makes of it. The slacks at the pins,
+worst over the ports of each group in the functional mode, were:
 
-.. list-table:: Worst slack at the pins (ns), slow / typical / fast, run r16
+.. list-table:: Worst slack at the pins (ns), slow / typical / fast, run T2
    :header-rows: 1
 
    * - Ports
      - Setup
      - Hold
    * - display outputs
-     - 3.927 / 4.219 / 4.340
-     - 1.327 / 1.693 / 1.975
+     - 3.863 / 4.168 / 4.298
+     - 1.396 / 1.759 / 2.030
    * - ``vlink_data``
-     - 8.654 / 9.065 / 9.303
-     - 0.524 / 0.682 / 0.777
+     - 8.646 / 9.066 / 9.313
+     - 0.519 / 0.675 / 0.767
    * - ``slink_data``
-     - 8.568 / 9.014 / 9.271
-     - 0.461 / 0.642 / 0.760
+     - 8.587 / 9.011 / 9.265
+     - 0.456 / 0.648 / 0.765
+
+The project's timer reads the display outputs 57 ps (slow), 34 ps (typical)
+and 21 ps (fast) worse than the sign-off command, whose figures at the slow
+corner are 3.920 ns of setup and 1.454 ns of hold. The two timers give
+different clock reconvergence credit on these paths, which launch on the
+rising edge of ``core_clk`` and are captured by ``disp_clk``, made on its
+falling edge (record T2).
 
 Register programming
 --------------------
@@ -322,14 +329,15 @@ ratio.
      - every placed instance with its supply pins, for LVS and for reading
        the SPEF
    * - SPEF
-     - ``spef/manapouri.spef``
-     - the routed parasitics, for all three corners
+     - ``spef/manapouri_slow.spef``, ``_typical``, ``_fast``
+     - the routed parasitics of each corner
    * - SDC
      - ``sdc/manapouri_func.sdc``, ``manapouri_shift.sdc``,
        ``manapouri_ports.sdc``
      - the constraints of each mode, which both read the port constraints
    * - Flat timing
-     - ``timing/slow``, ``timing/fast``, ``timing/summary.txt``
+     - ``timing/slow``, ``timing/typical``, ``timing/fast``,
+       ``timing/summary.txt``
      - the flat timing reports of the layout
    * - Power
      - ``power.txt``
@@ -339,23 +347,91 @@ ratio.
      - as above
 
 The layout has no tap cells, because the kit's standard-cell library has
-none. The SPEF comes from one extraction with the kit's nominal rules, which
-the flat timing report reads at every corner. The sign-off command extracts
-on its own and scales the nominal values by 1.12 and 0.88 at its slow and fast
-corners. The SPEF names the pins of the bond pads on the 68 port nets, so it
-goes with the physical netlist. With the logic netlist the 20 output port
-nets are only partly annotated.
+none.
+
+Parasitics
+~~~~~~~~~~
+
+The three SPEF files come from one extraction of the final DEF, read with the
+LEFs and no Liberty, with the kit's nominal rules and each via's resistance
+from the technology LEF. They differ only in their capacitance unit: 1.12 pF
+in the slow file, 1 pF in the typical one and 0.88 pF in the fast one, the
+kit's largest and smallest RC as the sign-off command applies them.
+Resistance is nominal in all three. A reader must honour the ``*C_UNIT``
+line. This is how the sign-off command extracts, and on both designs the
+three files equal those of its run on the same layout but for the date line
+(record T2). Each file goes with the Liberty of its corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SPEF
+     - Standard cells
+     - Pads
+     - SRAMs
+   * - ``manapouri_slow.spef``
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``sg13g2_io_slow_1p08V_3p0V_125C``
+     - ``*_slow_1p08V_125C``
+   * - ``manapouri_typical.spef``
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``sg13g2_io_typ_1p2V_3p3V_25C``
+     - ``*_typ_1p20V_25C``
+   * - ``manapouri_fast.spef``
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``sg13g2_io_fast_1p32V_3p6V_m40C``
+     - ``*_fast_1p32V_m55C``
+
+The 68 port nets join a port to its pad and bond pad with no wire, so they
+have no parasitics, and the pad's Liberty holds its pin's metal. Either
+netlist reads the files.
+
+Timed with OpenSTA from the physical netlist, the SDC of a mode and each
+corner's SPEF and Liberty, with clocks propagated, the views give the sign-off
+command's slacks (record T2):
+
+.. list-table:: Worst slack from the views (ns), setup / hold
+   :header-rows: 1
+
+   * - Design, mode
+     - Slow
+     - Typical
+     - Fast
+   * - ``manapouri``, ``func``
+     - 0.606 / 0.164
+     - 2.143 / 0.085
+     - 2.838 / 0.036
+   * - ``manapouri``, ``shift``
+     - 9.792 / 0.164
+     - 11.171 / 0.085
+     - 11.068 / 0.036
+   * - ``manapouri_eco``, ``func``
+     - 0.009 / 0.155
+     - 1.920 / 0.090
+     - 2.708 / 0.032
+   * - ``manapouri_eco``, ``shift``
+     - 9.295 / 0.155
+     - 11.183 / 0.090
+     - 11.076 / 0.032
+
+The flat reports in ``timing/`` read the same within 2.3 ps, except on paths
+whose launch and capture take opposite edges of one clock (the recovery check
+of the ``disp_clk`` divider, the scan lockup latches and the display outputs),
+which they read up to 59 ps worse, as set out above.
+
+Models
+~~~~~~
 
 Each Liberty model is written in a session of its own with only that corner's
-Liberty read, from the functional constraints without their driving cells, on
-the extracted wires. Three limits of the models were seen:
+Liberty and SPEF read, from the functional constraints without their driving
+cells. Three limits of the models were seen:
 
 * The writer leaves out exceptions that end at a port, so a top that uses a
   model must apply the multicycle paths of the display and status outputs
   from the SDC.
 * The bound on ``rst_n`` ignores clock latency in flat timing, while the
-  model's setup values subtract the clock tree. At the slow corner of run r16
-  the model gives 4.951 ns where flat timing gives 3.074 ns, so the model
+  model's setup values subtract the clock tree. At the slow corner of run T2
+  the model gives 4.954 ns where flat timing gives 3.065 ns, so the model
   must not be used to judge that bound.
 * The model's voltage map gives ``IOVDD`` the core voltage of its corner.
 
@@ -365,21 +441,21 @@ Checks of the views
 Each view is read back by a tool that consumes it, and ``make handoff`` stops
 when a check fails:
 
-* OpenSTA reads the physical netlist, both SDCs and the SPEF at each corner.
-  Every loaded net must have parasitics, and the worst setup and hold slack of
-  each mode must lie within 50 ps of the flat report. In run r16 all agree
-  within 2 ps except the functional setup slack at the typical and fast
-  corners (34 ps and 21 ps). There the worst path is the recovery path into
-  the falling-edge ``disp_clk`` divider, to which the two timers give
-  different clock reconvergence credit (0.084 against 0.049 ns at the typical
-  corner in run r14). The flat report of run r16 credits 0.149 ns on that
-  path at the typical corner.
+* OpenSTA reads the physical netlist, both SDCs and each corner's SPEF.
+  Every loaded net must have parasitics, the port nets without wire aside,
+  and the worst setup and hold slack of each mode must lie within 50 ps of
+  the flat report. In run T2 all agree within 2 ps except the functional
+  setup slack at the typical and fast corners (33 ps and 21 ps). There the
+  worst path is the recovery check of the falling-edge ``disp_clk`` divider,
+  on which the flat report credits 0.147 ns of clock reconvergence at the
+  typical corner and OpenSTA 0.181 ns. The check failed on a SPEF cut after
+  20,000 nets (19,293 loaded nets without parasitics).
 * OpenSTA reads each model as one instance in a test top with the delivered
   functional SDC. Every port must have its pin, and the setup and hold slack
   of the display outputs and both link inputs must lie within 50 ps of the
-  flat report. In run r16 the models read at most 11 ps worse (display hold
-  at the typical corner). The slow model checked at the fast corner missed by up
-  to 0.7 ns in run r14.
+  flat report. In run T2 the models read at most 8 ps worse (display hold
+  at the typical corner). The slow model checked at the fast corner missed by
+  up to 0.7 ns in run r14.
 * OpenROAD reads the LEF. Its size must be the die of the DEF, and each pin
   must stand on exactly the bond pads that the pad list gives it.
 * KLayout reads the GDS, which must have the one top cell ``manapouri`` and
@@ -389,9 +465,10 @@ Rebuilding
 ~~~~~~~~~~
 
 Each view is a make target of its own and is rebuilt when its inputs change,
-for example ``make build/handoff/manapouri/lib/manapouri_fast.lib``. The flat
-timing and the SPEF come from ``make timing-report``, which runs in the
-hand-off folder. The power ratio comes from ``make check-power``, which runs
+for example ``make build/handoff/manapouri/lib/manapouri_fast.lib``. The
+SPEF files are copies of the layout's extraction (``make extract`` writes
+``build/pnr/final.extracted``), and the flat timing comes from ``make
+timing-report``, which runs in the hand-off folder. The power ratio comes from ``make check-power``, which runs
 each time. A design other than the frozen one, such as the ECO, names its
 layout, its folder and its power check:
 
@@ -424,13 +501,14 @@ configuration compares.
 Open items
 ----------
 
-* The idle-to-full power ratio meets its limit by only 0.1 point in run r16,
-  14.9% against 15% (3.171 mW against 21.280 mW of standard-cell power,
-  typical corner). ``make handoff`` collects that report with its verdict,
+* The idle-to-full power ratio meets its limit by only 0.1 point in run T2,
+  14.9% against 15% (3.146 mW against 21.129 mW of standard-cell power,
+  typical corner, on the typical extraction). ``make handoff`` collects that report with its verdict,
   still delivers the views when the verdict is FAIL, and ends the summary on
   it. The same layout drew 35.44 mW for the workload in the sign-off
   command's power check (38.38 mW in run r14, of which 15.53 mW in the pads
   and 3.50 mW in the macros).
-* There is no SPEF of the minimum and maximum wire corners, and no model of
-  the shift mode.
+* Each corner's SPEF is the nominal extraction scaled as the sign-off command
+  scales it. There is none from the kit's minimum and maximum rules, and no
+  model of the shift mode.
 * The supply order and the reset width are not specified.

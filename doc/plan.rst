@@ -1695,8 +1695,8 @@ The flow repairs setup and hold twice, after the clock tree on parasitics
 estimated from the placement and after the first global route on parasitics
 estimated from the route. It does not repair on the router's extraction of
 the detailed route, which only feeds the stage report. The routed layout is
-judged by the project's timing report, which extracts with the kit's rules
-and no Liberty loaded, and by sign-off.
+judged by the project's timing report, which reads an extraction of each
+corner made as sign-off makes it (record T2), and by sign-off.
 
 The reason is the pad pins. With the pads' Liberty loaded, the router's
 extraction counts the metal of each pad's own pin as wire, 1.64 pF on every
