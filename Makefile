@@ -633,13 +633,13 @@ ci:
 	  if $(call judge_check,$$step,$$status); then result=FAIL; failed=$$((failed + 1)); \
 	  elif [ $$status -ne 0 ]; then result="listed miss"; listed=$$((listed + 1)); \
 	  else result=pass; passed=$$((passed + 1)); fi; \
-	  printf 'ci: %-14s %s in %d s\n' $$step $$result $$((SECONDS - start)) | tee -a build/synth/ci-times.txt; \
+	  printf 'ci: %-14s %s in %d s\n' $$step "$$result" $$((SECONDS - start)) | tee -a build/synth/ci-times.txt; \
 	done; \
 	wait $$background || true; \
 	cat build/synth/ci-background.log; \
 	read code seconds < build/synth/ci-background.rc || { code=1; seconds=0; }; \
 	if [ "$$code" = 0 ]; then result=pass; passed=$$((passed + 1)); else result=FAIL; failed=$$((failed + 1)); fi; \
-	printf 'ci: %-14s %s in %d s (beside the others)\n' $(CI_BACKGROUND_STEP) $$result $$seconds | tee -a build/synth/ci-times.txt; \
+	printf 'ci: %-14s %s in %d s (beside the others)\n' $(CI_BACKGROUND_STEP) "$$result" $$seconds | tee -a build/synth/ci-times.txt; \
 	echo "ci: $$passed passed, $$listed listed misses, $$failed failed"; \
 	test $$failed -eq 0
 
