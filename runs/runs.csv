@@ -29,3 +29,4 @@ e4,ECO netlist (border level),whole sign-off and project checks,0.009,0.000,,3.9
 r17,frozen and ECO (border level),release runs of both designs from one clean clone,,,,,,,,,,,,,,,r17_release.rst,commit 203ceb5; SIGNOFF OPEN (frozen 29 passed; ECO 31 passed) with the mutant rows pending; both --release runs SIGNOFF FAIL on mutants alone (80% and 83.3% against 85%); every project check passes on both; hand-off views read back; frozen final.def md5 1dae65e0
 r18,frozen and ECO (border level),release steps repeated with sign-off command 1.6d from one clean clone,,,,,,,,,,,,,,,r18_release_rerun.rst,commit fbd2ed5; same verdicts as r17 (SIGNOFF OPEN in both whole runs; both --release runs SIGNOFF FAIL on mutants alone); same mutant survivors and figures (80% and 83.3% against 85%); every project check passes on both; hand-off views read back; final.def md5s equal to r17
 t2,frozen (layout of r16) and ECO (border level),flat timing and project checks on one extraction a corner; sign-off slack and clocks,0.604,0.000,,3.863,0.036,,,,,0.871,,,,,t2_corner_extraction.rst,per-corner extraction equal to sign-off's SPEF on both layouts; report within 2.3 ps of sign-off but 20 to 59 ps on opposite-edge paths (clock reconvergence credit); ECO setup 0.009 and hold 0.031 ns; clock branch windows missed on both layouts (listed); idle 14.9% and 14.5%; both final.def md5s unchanged
+r19,frozen and ECO (border level),release 1.1 runs of both designs from one clean clone,,,,,,,,,,,,,,,r19_release.rst,commit e49d11c; SIGNOFF OPEN (frozen 30 passed; ECO 31 passed) with the mutant rows pending; both --release runs SIGNOFF FAIL on mutants alone (80% and 83.3% against 85%); every project check passes on both but the clock tree checks (listed misses); correlation check passes on both; hand-off views with one SPEF a corner read back; final.def md5s equal to r17
