@@ -191,3 +191,15 @@ frozen layout 1.5 minutes, ECO layout 1.3 minutes, ``make signoff`` 63
 minutes (sign-off run and project checks), the frozen release run 33
 minutes, the ECO release run 35 minutes, ``make eco-signoff`` 64 minutes, ``make handoff`` 12 minutes; from the
 clone to the end 2 hours 21 minutes.
+
+CI
+--
+
+``.ci/run`` from a clean clone of commit 801dc79, which adds this record and
+the README's release section to e49d11c, with ``env -i`` and an empty
+``HOME`` on an otherwise idle machine after the steps above, took 771 s
+(12 minutes 51 seconds): 16 steps passed and ``check-clock-tree`` was a
+listed miss, 0 failed. ``check-isolation`` 422 s, ``ci-signoff`` 342 s
+beside the others, ``check-gating`` 135 s, ``ci-layout`` 86 s,
+``check-reset`` 37 s, ``signoff-early`` 23 s, ``check-link-gate`` 19 s and
+the rest under 15 s each.
