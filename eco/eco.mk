@@ -142,7 +142,7 @@ $(ECO_PNR)/start.sha: FORCE
 
 # The clock arrivals of the start, by which the patch chooses where the new registers' clock buffers join the
 # tree. New registers are aimed inside the tighter of the clock tree check's branch windows.
-$(ECO_PNR)/start_clocks.txt: $(ECO_PNR)/start.sha flow/eco_start_clocks.tcl
+$(ECO_PNR)/start_clocks.txt: $(ECO_PNR)/start.sha $(ECO_START).extracted/slow.spef flow/eco_start_clocks.tcl
 	ECO_START=$(ECO_START) ECO_START_CLOCKS=$@ SDC_FILE=$(SDC_FILE) $(PNR_RUN) flow/eco_start_clocks.tcl \
 	  > $(ECO_PNR)/start_clocks.log 2>&1 || { tail -20 $(ECO_PNR)/start_clocks.log; exit 1; }
 
@@ -157,12 +157,10 @@ $(ECO_PNR)/patch.tcl: $(ECO_PNR)/start.sha $(ECO_PNR)/start_clocks.txt $(ECO_NET
 	  --region always_on=$(subst $(space),$(comma),$(ALWAYS_ON_UNITS)) $(ECO_PATCH_SCAN) \
 	  --tcl $@ --report $(ECO_PNR)/patch.json | tee $(ECO_PNR)/patch.txt
 
-# The post-route sizing reads the routed wires at the slow corner's capacitance, which sign-off takes from the
-# kit flow's largest RC: 12% over nominal.
-export ECO_SLOW_WIRE_SCALE = 1.12
-ECO_ROUTE_OUTPUTS = $(addprefix $(ECO_PNR)/,final.odb final.def eco_route.v eco_route.spef)
+ECO_ROUTE_OUTPUTS = $(addprefix $(ECO_PNR)/,final.odb final.def eco_route.v)
 
-$(ECO_ROUTE_OUTPUTS) &: $(ECO_PNR)/patch.tcl flow/eco_route.tcl flow/post_place.tcl $(PNR_HOOKS) $(ECO_HOOKS)
+$(ECO_ROUTE_OUTPUTS) &: $(ECO_PNR)/patch.tcl flow/eco_route.tcl flow/post_place.tcl flow/common.tcl flow/wire_rc.tcl \
+                        flow/extract_corners.tcl $(PNR_HOOKS) $(ECO_HOOKS)
 	cp $(ECO_START_DIR)plan.tcl $(ECO_START_DIR)plan.json $(ECO_PNR)/
 	@echo eco_route
 	@start=$$(date +%s); status=0; \

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] post_place.tcl]
+set estimate_wires routing
 load_stage 9_global_route
 define_scenes
 set block [ord::get_db_block]
@@ -20,6 +21,71 @@ check_placement -verbose
 detailed_route -output_drc [results route_drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}[detailed_route_options]
 check_antennas
+
+# HOLD ON THE ROUTED WIRES
+# Repaired on estimates, hold took delay cells that no corner needs on the extraction that sign-off reads:
+# the estimates put the clock tree's nets, which have wider spacing on its upper levels, on the signal nets'
+# figures at global route, and so its branches' skew. Hold is repaired here instead, on the routed wires
+# extracted as sign-off extracts them (flow/extract_corners.tcl on a DEF of this database), each corner with
+# its own file. Only the new cells move: every cell of the layout is locked through their legalization,
+# the nets whose pins changed lose their wires and are routed again with the new ones.
+set flow_dir [file dirname [info script]]
+proc read_routed_wires {name} {
+  write_def [results $name.def]
+  file mkdir [results $name.extracted]
+  set ::env(EXTRACT_LAYOUT) [results $name]
+  set ::env(EXTRACT_DIR) [results $name.extracted]
+  if {[catch {exec {*}$::env(EXTRACT_COMMAND) [file join $::flow_dir extract_corners.tcl] \
+                > [results $name.extracted/extract.log] 2>@1} message]} {
+    error "the extraction of [results $name.def] failed: $message"
+  }
+  foreach mode {func shift} {
+    read_spef -corner ${mode}_slow [results $name.extracted/slow.spef]
+    read_spef -corner ${mode}_fast [results $name.extracted/fast.spef]
+  }
+}
+
+if {$::env(HOLD_REPAIR_ROUTED)} {
+  read_routed_wires 10_hold_wires
+  puts "timing on the routed wires before hold repair"
+  report_scenes
+  remove_fillers
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves {*}$::env(ROUTED_HOLD_OPTIONS)
+  detailed_placement
+  set added 0
+  set rerouted 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} {
+      $inst setPlacementStatus [dict get $statuses [$inst getName]]
+      continue
+    }
+    incr added
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+  puts "cells added by hold repair on the routed wires: $added, nets routed again: $rerouted"
+  global_connect
+  global_route -end_incremental -congestion_report_file [results congestion_hold.rpt]
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc [results route_drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}[detailed_route_options]
+  check_antennas
+}
 
 # ROUTE CHECKS
 route_checks

@@ -70,9 +70,11 @@ estimate_parasitics -placement
 
 # CLOCK TREES
 # IHP's fanout limit of 8 holds on clock nets too, so the leaf clusters stop at 8.
+# The tree builder places its own buffers along long wires. With a distance of 600 um between buffers given
+# as well, it built the core_clk tree 19 levels deep, and the pixel branch's latest sink came 0.55 ns later
+# on the fitted wires than without it (14 levels).
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  {*}[clock_tree_options]
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}[clock_tree_options]
 global_connect
 
 # BRANCHES THAT RUN IN IDLE
@@ -115,6 +117,51 @@ foreach net $idle_nets {
 }
 puts "clock buffers made smaller on the branches that run in idle: $swapped"
 
+# BRANCHES THAT END EARLY
+# Bounded to a skew of 0.15 ns on the fitted wires, the tree builder ended the window branch's earliest sinks
+# before the plan's window opens at 1.95 ns, and the display registers of the pixel branch too early for the
+# sign-off command's core_clk port skew, which compares them and the status registers with the falling-edge
+# divider (record T3). Each branch of CLOCK_BRANCH_BUFFERS takes a string of buffers at its gate's output,
+# which delays all its sinks alike and leaves the gate's own clock pin where it is. The buffers stand beside
+# the gate until legalization.
+set added 0
+foreach {root cells} $::env(CLOCK_BRANCH_BUFFERS) {
+  set gate [$block findInst $root]
+  if {$gate == "NULL"} {
+    error "no clock gate $root for a branch buffer"
+  }
+  lassign [$gate getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  foreach cell $cells {
+    set net [[$gate findITerm GCLK] getNet]
+    insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name clkbuf_branch_$added \
+      -net_name clknet_branch_$added -location $location
+    incr added
+  }
+}
+puts "buffers added at the gates of early branches: $added"
+
+# TRUNK
+# On the fitted wires the tree builder ended most core_clk branches up to 75 ps before their windows open,
+# with every gate pin at 1.01 ns or less against its 1.2 ns budget (record T3). The trunk takes the buffers
+# of CLOCK_TRUNK_BUFFERS behind the core_clk pad, which delay every core_clk sink and gate pin alike.
+set net [core_net_of_port $block core_clk]
+set trunk 0
+foreach cell $::env(CLOCK_TRUNK_BUFFERS) {
+  set pad [$block findInst [pad_of_port $block core_clk]]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [$iterm getInst] != $pad} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set buffer [insert_buffer -load_pins $loads -buffer_cell $cell -buffer_name clkbuf_trunk_$trunk \
+    -net_name clknet_trunk_$trunk]
+  set net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+  incr trunk
+}
+puts "buffers added to the trunk: $trunk"
+
 # POST-TREE CONSTRAINTS
 # The port budgets follow the tree once it is built, so both SDCs are read
 # again. Reading them makes the clocks ideal, so they are propagated once more.
@@ -136,7 +183,14 @@ foreach port [get_ports scan_out*] {
   }
 }
 repair_design
-repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Hold is repaired after detailed routing, on the routed wires as sign-off extracts them, where
+# HOLD_REPAIR_ROUTED is 1; on estimates here and at global route it took delay cells that no corner needs
+# (record T3).
+if {$::env(HOLD_REPAIR_ROUTED)} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+} else {
+  repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 global_connect
 
 # LEGALIZATION
@@ -145,11 +199,12 @@ optimize_mirroring
 check_placement -verbose
 
 # FALLING-EDGE DIVIDER
-# A falling edge passes the core_clk pad about 0.8 ns after a rising one. On
-# a leaf of the always-on branch the divider sat 0.56 ns from the mean of the
-# port registers, over the 0.5 ns port skew limit, so the inverter in front
-# of it takes its clock from the net above its leaf buffer. The move comes
-# after repair and legalization, which then see the tree as it was built.
+# A falling edge passes the core_clk pad about 0.8 ns after a rising one. On a leaf of the always-on branch
+# of the deeper tree of run r16 the divider sat 0.56 ns from the mean of the port registers, over the 0.5 ns
+# port skew limit, so there the inverter in front of it took its clock from the net above its leaf buffer
+# (DIVIDER_CLOCK_FROM = parent). On the shallower tree of the fitted wires that put its rising-edge
+# equivalent at 1.75 ns, before the plan's window opens at 1.95 ns, so it stays on its leaf (leaf, record
+# T3). A move comes after repair and legalization, which then see the tree as it was built.
 foreach cell [all_registers -fall_clock core_clk -cells] {
   set inst [$block findInst [get_full_name $cell]]
   set inverter [[[$inst findITerm CLK] getNet] getFirstOutput]
@@ -161,6 +216,10 @@ foreach cell [all_registers -fall_clock core_clk -cells] {
   set leaf [[$input getNet] getFirstOutput]
   if {$leaf == "NULL" || ![string match clkbuf_* [[$leaf getInst] getName]]} {
     error "the inverter in front of [$inst getName] is not on a leaf of the tree"
+  }
+  if {$::env(DIVIDER_CLOCK_FROM) == "leaf"} {
+    puts "divider [$inst getName] clocked from its leaf [[$leaf getInst] getName]"
+    continue
   }
   set parent [[[$leaf getInst] findITerm A] getNet]
   $input disconnect

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] post_place.tcl]
+set estimate_wires routing
 load_stage 8_clock_tree
 define_scenes
 set block [ord::get_db_block]
@@ -34,7 +35,12 @@ report_scenes
 
 # REPAIR ON ROUTED ESTIMATES
 repair_design
-repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+# With hold repaired on the routed wires, this stage repairs setup alone.
+if {$::env(HOLD_REPAIR_ROUTED)} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+} else {
+  repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 detailed_placement
 global_connect
 

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $::env(CLOCK_ROOTS)
 read_db [results $::env(CLOCK_CHECK_STAGE).odb]
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_estimates slow
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -72,10 +72,36 @@ proc read_constraints {} {
   }
 }
 
+# WIRE ESTIMATES
+# Estimates take the figures of flow/wire_rc.tcl, which flow/fit_wire_rc.py fits to a routed layout and its
+# extraction as sign-off makes it. Estimates from a placement give signal nets the figures of their kind per
+# micron of Steiner length and clock nets those of the layers they would take, so the layers there take the
+# figures fitted over the clock nets alone; estimates from global routes take each layer's figures fitted over
+# all nets. Vias take their resistance per cut. Capacitance is scaled to the corner as sign-off scales it,
+# resistance is not. Without a scene the figures are those of the slow corner, at which placement times
+# setup. A stage that estimates from global routes sets ::estimate_wires to routing before it loads.
+source [file join [file dirname [info script]] wire_rc.tcl]
+set estimate_wires placement
+
+proc set_wire_estimates {corner {scene ""}} {
+  set scale [dict get $::fitted_corner_scale $corner]
+  set where [expr {$scene == "" ? {} : [list -corner $scene]}]
+  set layers [expr {$::estimate_wires == "routing" ? $::fitted_layer_rc : $::fitted_clock_layer_rc}]
+  foreach {layer resistance capacitance} [join $layers] {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$where
+  }
+  foreach {via resistance} [join $::fitted_via_rc] {
+    set_layer_rc -via $via -resistance $resistance {*}$where
+  }
+  foreach {kind resistance capacitance} [join $::fitted_wire_rc] {
+    set_wire_rc -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$where
+  }
+}
+
 proc load_stage {name} {
   read_db [results $name.odb]
   read_constraints
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_estimates slow
 }
 
 proc save_stage {name} {

@@ -12,7 +12,7 @@ source $::env(ECO_START_DIR)/plan.tcl
 read_db $::env(ECO_START).odb
 write_verilog [results start.v]
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_estimates slow
 define_scenes
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -401,51 +401,27 @@ proc metal_fill {} {
 }
 
 # POST-ROUTE SIZING
-# Placement repair works from estimates that take the vias at the platform's 2 ohms, a tenth of the
-# technology LEF's figure, and from nominal wires, while sign-off times the slow corner with the kit's
-# largest RC (12% more capacitance, the C_UNIT of its SPEF). New cells on long new wires then came out too
-# small, and the outside test that met timing here missed by 0.45 ns at sign-off. The routed wires are
-# extracted with the LEF's cut resistances and the metal fill in place, and read at that capacitance, and
-# the new cells alone are sized again. No cell is added, so the instance count stays, and the nets of the
-# resized cells are routed again before the fill is drawn anew.
-set current ""
-set cut 0
-set lef [open $::env(TECH_LEF)]
-foreach line [split [read $lef] "\n"] {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-    set current $name
-    set cut 0
-  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-    set cut 1
-  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name == $current} {
-    set current ""
-  } elseif {$cut && $current != "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-    [$tech findLayer $current] setResistance $ohms
+# Placement repair works from estimates, while sign-off times the slow corner on an extraction of the routed
+# wires. New cells on long new wires then came out too small, and the outside test that met timing here
+# missed by 0.45 ns at sign-off (run e4). The routed wires are therefore extracted as sign-off extracts them,
+# by flow/extract_corners.tcl on a DEF of this database, without the metal fill and with the technology LEF's
+# cut resistances, and read at the slow corner's capacitance, and the new cells alone are sized again. No
+# cell is added, so the instance count stays, and the nets of the resized cells are routed again before the
+# fill is drawn.
+set flow_dir [file dirname [info script]]
+proc read_routed_wires {name corner} {
+  write_def [results $name.def]
+  file mkdir [results $name.extracted]
+  set ::env(EXTRACT_LAYOUT) [results $name]
+  set ::env(EXTRACT_DIR) [results $name.extracted]
+  if {[catch {exec {*}$::env(EXTRACT_COMMAND) [file join $::flow_dir extract_corners.tcl] \
+                > [results $name.extracted/extract.log] 2>@1} message]} {
+    error "eco: the extraction of [results $name.def] failed: $message"
   }
-}
-close $lef
-
-proc read_routed_wires {name scale} {
-  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-  write_spef [results $name.spef]
-  if {$scale == 1} {
-    read_spef [results $name.spef]
-    return
-  }
-  set file [open [results $name.spef]]
-  set text [read $file]
-  close $file
-  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
-    error "eco: no C_UNIT line of 1 PF in [results $name.spef]"
-  }
-  set file [open [results ${name}_slow.spef] w]
-  puts -nonewline $file $text
-  close $file
-  read_spef [results ${name}_slow.spef]
+  read_spef [results $name.extracted/$corner.spef]
 }
 
-metal_fill
-read_routed_wires eco_sizing $::env(ECO_SLOW_WIRE_SCALE)
+read_routed_wires eco_sizing slow
 set masters [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $statuses [$inst getName]]} {
@@ -556,6 +532,6 @@ write_db [results final.odb]
 write_def [results final.def]
 
 # ROUTED TIMING
-read_routed_wires eco_route 1
+read_routed_wires eco_timing slow
 puts "timing on extracted wires"
 report_scenes

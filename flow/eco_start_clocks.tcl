@@ -1,18 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 read_db $::env(ECO_START).odb
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# The fill is left out of the extraction, as the ECO takes it out before routing.
-foreach fill [$block getFills] {
-  odb::dbFill_destroy $fill
-}
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-write_spef $::env(ECO_START_CLOCKS).spef
-read_spef $::env(ECO_START_CLOCKS).spef
-file delete $::env(ECO_START_CLOCKS).spef
+# The start is read with its slow corner's extraction, made as sign-off makes it, without the metal fill.
+read_spef $::env(ECO_START).extracted/slow.spef
 
 # CLOCK ARRIVALS
 # The slow arrival of the rising edge at every pin of every clock net, one pin a line, from the input of its

@@ -19,6 +19,30 @@ foreach via [[ord::get_db_tech] getVias] {
 }
 puts "via resistance: [lsort -stride 2 -real -index 0 $figures] (ohms, vias)"
 
+# METAL FILL
+# Sign-off's extraction leaves the metal fill out, and so does this one. With EXTRACT_FILL set to 1 the fill is
+# read as well, once, to tell an integrator how much it moves timing and power: each fill shape becomes a
+# special wire of the ground net, which counts its coupling as capacitance to ground. Floating fill couples
+# less than that, so the figures bound the fill's effect from above. No limit is judged on them.
+if {[info exists ::env(EXTRACT_FILL)] && $::env(EXTRACT_FILL) == 1} {
+  set block [ord::get_db_block]
+  set ground [$block findNet VSS]
+  if {$ground == "NULL"} {
+    error "no VSS net for the fill"
+  }
+  set swire [odb::dbSWire_create $ground ROUTED]
+  set shapes 0
+  foreach fill [$block getFills] {
+    set rect [$fill getRect]
+    odb::dbSBox_create $swire [$fill getTechLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] STRIPE
+    incr shapes
+  }
+  if {$shapes == 0} {
+    error "the layout has no metal fill"
+  }
+  puts "metal fill read as ground wire: $shapes shapes"
+}
+
 # EXTRACTION
 # The kit's rules hold one nominal model, the first.
 define_process_corner -ext_model_index 0 nominal

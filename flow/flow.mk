@@ -28,7 +28,7 @@ $(PNR_DIR)/plan.tcl: flow/floorplan.py flow/config.mk
 	python3 flow/floorplan.py --tcl $@ --json $(PNR_DIR)/plan.json > $(PNR_DIR)/floorplan.txt
 	@cat $(PNR_DIR)/floorplan.txt
 
-$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/plan.tcl flow/1_floorplan.tcl flow/common.tcl $(NETLIST) $(SDC_FILE)
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/plan.tcl flow/1_floorplan.tcl flow/common.tcl flow/wire_rc.tcl $(NETLIST) $(SDC_FILE)
 	$(call stage,1_floorplan)
 
 $(PNR_DIR)/2_macros.odb: $(PNR_DIR)/1_floorplan.odb flow/2_macros.tcl
@@ -97,9 +97,21 @@ export CTS_ROOT_BUFFER = sg13g2_buf_16
 export IDLE_TREE_SIZES = {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4} \
                          {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 600
+# Bound on the skew of each tree that the tree builder builds (ns).
+export CTS_MAX_SKEW ?= 0.15
+# Branches that take a string of buffers at their gate's output once the tree is built: gate, cells.
+export CLOCK_BRANCH_BUFFERS ?= u_core.u_clk_rst.u_pixel_gate.u_cell {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2} \
+                               u_core.u_clk_rst.u_window_gate.u_cell sg13g2_buf_2
 export SETUP_SLACK_MARGIN = 0.3
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN ?= 0.02
+# 1 to repair hold only after detailed routing, on the extraction of the routed wires; 0 to repair it in the
+# clock tree and global route stages on estimates, as up to release 1.1.
+export HOLD_REPAIR_ROUTED ?= 1
+# Options of the routed hold repair. By default it also pads ends that already meet the margin: it put in 688
+# cells, where with -hold_missed_only 210 met hold at every corner and mode (record T3).
+export ROUTED_HOLD_OPTIONS ?= -hold_missed_only
+# The extraction as sign-off makes it, for the stages that read it.
+export EXTRACT_COMMAND = $(EXTRACT_RUN)
 
 # GLOBAL ROUTE
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
@@ -130,8 +142,9 @@ ROUTE_STAGES = $(PNR_DIR)/8_clock_tree.odb $(PNR_DIR)/9_global_route.odb $(PNR_D
 $(ROUTE_STAGES): private PNR := taskset -c $(ROUTE_CPUS) $(PNR)
 
 # CLOCK TREE AND REPAIR
+# The stages after placement take their settings from this file, so they run again when it changes.
 $(PNR_DIR)/8_clock_tree.odb: $(PNR_DIR)/7_detail_place.odb flow/8_clock_tree.tcl flow/post_place.tcl $(PNR_HOOKS) $(SHIFT_SDC_FILE) \
-                              $(PLACE_CHECKS) $(CLOCK_ROOTS)
+                              $(PLACE_CHECKS) $(CLOCK_ROOTS) flow/flow.mk
 	$(call stage,8_clock_tree)
 
 # CLOCK TREE CHECK
@@ -156,6 +169,10 @@ export LINK_CAPTURE_FLOPS = 20
 export LINK_CAPTURE_MAX = 1.50
 # Cells that may drive the falling-edge divider's clock pin.
 export DIVIDER_CLOCK_INVERTERS = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+# Where that inverter takes its clock: leaf, as the tree builder left it, or parent, the net above its leaf.
+export DIVIDER_CLOCK_FROM = leaf
+# Buffers behind the core_clk pad, ahead of the whole core_clk tree, once it is built.
+export CLOCK_TRUNK_BUFFERS = sg13g2_buf_4
 export LINK_GATED_MARGIN = 0.3
 
 .PHONY: check-clock-tree
@@ -168,7 +185,7 @@ $(PNR_DIR)/9_global_route.odb: $(PNR_DIR)/8_clock_tree.odb flow/9_global_route.t
 	$(call stage,9_global_route)
 
 # DETAILED ROUTE AND FILLERS
-$(PNR_DIR)/10_detail_route.odb: $(PNR_DIR)/9_global_route.odb flow/10_detail_route.tcl flow/post_place.tcl $(PNR_HOOKS)
+$(PNR_DIR)/10_detail_route.odb: $(PNR_DIR)/9_global_route.odb flow/10_detail_route.tcl flow/post_place.tcl $(PNR_HOOKS) flow/extract_corners.tcl
 	$(call stage,10_detail_route)
 
 # PORTS, METAL FILL AND FINAL DATABASE
@@ -217,8 +234,9 @@ route-images: $(PNR_DIR)/routed.png $(PNR_DIR)/congestion.png
 
 # EXTRACTION
 # Each routed layout is extracted once, as sign-off extracts it, and every figure that reads wires takes the
-# SPEF of its corner from LAYOUT.extracted. The router keeps its own estimates for repair. The open tool runs
-# this step, because the router's own extraction reads 8% more capacitance than sign-off's (record T2).
+# SPEF of its corner from LAYOUT.extracted. The stages' estimates are fitted to this extraction (flow/wire_rc.tcl,
+# record T3), and the routed hold repair and the ECO's post-route sizing read it. The open tool runs this step,
+# because the router's own extraction reads 8% more capacitance than sign-off's (record T2).
 EXTRACT_CORNERS = slow typical fast
 EXTRACT_RUN = $(if $(OPENROAD),$(OPENROAD),$(error OPENROAD is not set: include tools/tools.mk ahead of flow/flow.mk)) \
               -no_splash -threads $(NUM_CORES) -exit
@@ -291,3 +309,49 @@ check-timing-correlation:
 	  --extraction $(TIMING_LAYOUT).extracted $(foreach corner,$(SIGNOFF_CORNER_NAMES),--corner $(corner)) \
 	  --mode func --mode shift --tolerance $(TIMING_TOLERANCE) $(foreach path,$(TIMING_TRACED),--traced '$(path)') \
 	  --setup-corner slow --hold-corner fast --out $(TIMING_DIR)/correlation.txt
+
+# DELAY CELLS
+# Each delay cell of the routed layout with the worst hold path through it at each corner and mode, on that
+# corner's extraction, by scripts/delay_cells.py: the endpoint group, the corner and mode that need it, and for
+# the others the cause that put them in.
+TRACE_LAYOUT ?= $(TIMING_LAYOUT)
+TRACE_DIR = $(PNR_DIR)/delay_cells
+TRACE_CELL_PATTERN = sg13g2_dlygate*
+# Buffers whose names hold repair gives them are traced too.
+TRACE_NAME_PATTERN = hold*
+TRACE_STAGES = 8_clock_tree 9_global_route
+# The stages that time hold on estimated wires. With HOLD_REPAIR_ROUTED at 1 their setup repair still puts in a
+# few hold cells where its own moves break hold.
+TRACE_ESTIMATE_STAGES = 8_clock_tree 9_global_route
+
+.PHONY: trace-delay-cells $(TIMING_CORNERS:%=trace-delay-cells-%)
+$(TIMING_CORNERS:%=trace-delay-cells-%): trace-delay-cells-%: $(TRACE_LAYOUT).extracted/%.spef
+	@mkdir -p $(TRACE_DIR)
+	TRACE_CORNER=$* TRACE_LIB_FILES="$(TIMING_LIBS_$*)" TRACE_LAYOUT=$(TRACE_LAYOUT) \
+	  TRACE_SPEF=$(TRACE_LAYOUT).extracted/$*.spef TRACE_CELL_PATTERN='$(TRACE_CELL_PATTERN)' TRACE_NAME_PATTERN='$(TRACE_NAME_PATTERN)' \
+	  TRACE_OUT=$(TRACE_DIR)/$*.txt $(PNR_RUN) flow/trace_delay_cells.tcl > $(TRACE_DIR)/$*.log 2>&1 || \
+	  { tail -20 $(TRACE_DIR)/$*.log; exit 1; }
+
+trace-delay-cells: $(TIMING_CORNERS:%=trace-delay-cells-%)
+	python3 scripts/delay_cells.py $(foreach corner,$(TIMING_CORNERS),--trace $(corner)=$(TRACE_DIR)/$(corner).txt) \
+	  --hold-margin $(HOLD_SLACK_MARGIN) --divided-clock disp_clk $(TRACE_ESTIMATE_STAGES:%=--estimate-stage %) \
+	  --kind 'delay cells=sg13g2_dlygate*' --kind 'hold buffers=sg13g2_buf_*' \
+	  $(foreach stage,$(TRACE_STAGES),--stage-def $(stage)=$(PNR_DIR)/$(stage).def) \
+	  --liberty $(firstword $(SLOW_LIB_FILES)) --list $(TRACE_DIR)/cells.tsv | tee $(TRACE_DIR)/summary.txt
+
+# WIRE ESTIMATES
+# flow/wire_rc.tcl is generated: this target fits the estimates of the stages to FIT_LAYOUT and its typical
+# extraction (flow/fit_wire_rc.py) and writes the result into FIT_DIR. It is copied over flow/wire_rc.tcl by hand,
+# since a new fit changes every layout stage.
+FIT_LAYOUT ?= $(PNR_DIR)/final
+FIT_DIR ?= $(PNR_DIR)/fit
+
+.PHONY: fit-wire-rc
+fit-wire-rc: $(FIT_LAYOUT).extracted/typical.spef flow/fit_wire_rc.py flow/fit_estimate.tcl
+	@mkdir -p $(FIT_DIR)
+	FIT_LAYOUT=$(FIT_LAYOUT) FIT_ESTIMATE_SPEF=$(FIT_DIR)/estimate.spef $(PNR_RUN) flow/fit_estimate.tcl \
+	  > $(FIT_DIR)/estimate.log 2>&1 || { tail -20 $(FIT_DIR)/estimate.log; exit 1; }
+	python3 flow/fit_wire_rc.py --def $(FIT_LAYOUT).def --spef $(FIT_LAYOUT).extracted/typical.spef \
+	  --estimate-spef $(FIT_DIR)/estimate.spef --tech-lef $(TECH_LEF) --tcl $(FIT_DIR)/wire_rc.tcl \
+	  --summary $(FIT_DIR)/summary.txt
+	@rm $(FIT_DIR)/estimate.spef

@@ -17,6 +17,8 @@ proc define_scenes {} {
   foreach mode {func shift} {
     define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
     define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+    set_wire_estimates slow ${mode}_slow
+    set_wire_estimates fast ${mode}_fast
   }
   set_mode func
 }
