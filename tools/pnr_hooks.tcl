@@ -1,7 +1,7 @@
 # CLOCK TREE
-# laypnr's tree builder spends skew on data paths unless -max_skew bounds it.
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it. The bound is CTS_MAX_SKEW.
 proc clock_tree_options {} {
-  return {-max_skew 0.4}
+  return [list -max_skew $::env(CTS_MAX_SKEW)]
 }
 
 # DETAILED ROUTE
