@@ -141,6 +141,27 @@ foreach {root cells} $::env(CLOCK_BRANCH_BUFFERS) {
 }
 puts "buffers added at the gates of early branches: $added"
 
+# PORT REGISTERS
+# The sign-off command's core_clk port skew compares the falling-edge divider with the mean of the 13 display
+# registers and the 4 status registers. The ECO's new wires beside the divider's clock path made it 32 ps
+# later (record T3), where the frozen layout kept 6 ps under the limit, so each status register takes a
+# string of buffers in front of its own clock pin (CLOCK_SINK_BUFFERS), which moves that mean later.
+set sink_buffers 0
+foreach {pin cells} $::env(CLOCK_SINK_BUFFERS) {
+  foreach cell $cells {
+    set load [get_pins $pin]
+    if {[llength $load] != 1} {
+      error "no clock pin $pin for a sink buffer"
+    }
+    set inst [$block findInst [get_full_name [$load instance]]]
+    lassign [$inst getLocation] x y
+    insert_buffer -load_pins [list $load] -buffer_cell $cell -buffer_name clkbuf_sink_$sink_buffers \
+      -net_name clknet_sink_$sink_buffers -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr sink_buffers
+  }
+}
+puts "buffers added in front of port registers: $sink_buffers"
+
 # TRUNK
 # On the fitted wires the tree builder ended most core_clk branches up to 75 ps before their windows open,
 # with every gate pin at 1.01 ns or less against its 1.2 ns budget (record T3). The trunk takes the buffers

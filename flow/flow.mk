@@ -102,6 +102,11 @@ export CTS_MAX_SKEW ?= 0.15
 # Branches that take a string of buffers at their gate's output once the tree is built: gate, cells.
 export CLOCK_BRANCH_BUFFERS ?= u_core.u_clk_rst.u_pixel_gate.u_cell {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2} \
                                u_core.u_clk_rst.u_window_gate.u_cell sg13g2_buf_2
+# Clock pins that take a string of buffers of their own once the tree is built: pin, cells.
+export CLOCK_SINK_BUFFERS ?= {u_core.u_status.stat_alarm$$_DFFE_PN0P_/CLK} {sg13g2_buf_2 sg13g2_buf_2} \
+                             {u_core.u_status.stat_frame_lock$$_DFF_PN0_/CLK} {sg13g2_buf_2 sg13g2_buf_2} \
+                             {u_core.u_status.stat_slink_sync$$_DFF_PN0_/CLK} {sg13g2_buf_2 sg13g2_buf_2} \
+                             {u_core.u_status.stat_vlink_sync$$_DFF_PN0_/CLK} {sg13g2_buf_2 sg13g2_buf_2}
 export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN ?= 0.02
 # 1 to repair hold only after detailed routing, on the extraction of the routed wires; 0 to repair it in the
