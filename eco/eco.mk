@@ -146,6 +146,10 @@ $(ECO_PNR)/start_clocks.txt: $(ECO_PNR)/start.sha $(ECO_START).extracted/slow.sp
 	ECO_START=$(ECO_START) ECO_START_CLOCKS=$@ SDC_FILE=$(SDC_FILE) $(PNR_RUN) flow/eco_start_clocks.tcl \
 	  > $(ECO_PNR)/start_clocks.log 2>&1 || { tail -20 $(ECO_PNR)/start_clocks.log; exit 1; }
 
+# The falling-edge divider, whose clock sign-off's core_clk port skew compares with the port registers', keeps
+# its clock path free of new taps.
+ECO_KEEP_CLOCK = u_core.u_out.disp_clk*
+
 $(ECO_PNR)/patch.tcl: $(ECO_PNR)/start.sha $(ECO_PNR)/start_clocks.txt $(ECO_NETLIST) flow/eco_patch.py flow/layout_db.py \
                       scripts/netlist_graph.py
 	@mkdir -p $(@D)
@@ -153,6 +157,7 @@ $(ECO_PNR)/patch.tcl: $(ECO_PNR)/start.sha $(ECO_PNR)/start_clocks.txt $(ECO_NET
 	  --clock-arrivals $(ECO_PNR)/start_clocks.txt --clock-latest $(word 2,$(CLOCK_BRANCH_WINDOW)) \
 	  $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
 	  --hold scan_en=0 --ignore-pin SCD --ignore-pin SCE --ignore-instance 'g_scan_out' \
+	  $(foreach pattern,$(ECO_KEEP_CLOCK),--keep-clock '$(pattern)') \
 	  --region fence_above_window=$(subst $(space),$(comma),$(FENCE_UNITS)) \
 	  --region always_on=$(subst $(space),$(comma),$(ALWAYS_ON_UNITS)) $(ECO_PATCH_SCAN) \
 	  --tcl $@ --report $(ECO_PNR)/patch.json | tee $(ECO_PNR)/patch.txt

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import math
 import pathlib
@@ -448,6 +449,9 @@ def main():
                         help="ns that a new register's clock arrives later for each um from its tap")
     parser.add_argument("--clock-tap-drive", type=int, default=8,
                         help="least drive of the buffer in front of a net of the layout that a new buffer taps")
+    parser.add_argument("--keep-clock", action="append", default=[], metavar="PATTERN",
+                        help="registers (a glob of instance names) whose clock path, from the clock pin up through "
+                             "buffers and inverters, takes no new tap")
     parser.add_argument("--clock-leaf-cell", default="sg13g2_buf_4")
     parser.add_argument("--clock-branch-cells", nargs="+", default=["sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16"],
                         help="cells for a new branch buffer, smallest first")
@@ -1273,6 +1277,30 @@ def main():
     # new buffer is, and a tap that is not fit by its arrival.
     taps = {}
 
+    # The clock paths of the registers named by --keep-clock take a tap only where no other net is in reach: a
+    # new load on the net above the falling-edge divider's leaf moved it 40 ps later, and sign-off's core_clk
+    # port skew, which compares it with the display and status registers, from 0.494 to 0.516 ns (record T3).
+    kept_clock = set()
+    kept_registers = 0
+    for inst, (cell, pins) in old.instances.items():
+        if "CLK" not in pins or not any(fnmatch.fnmatch(inst.replace("\\", ""), pattern) for pattern in args.keep_clock):
+            continue
+        kept_registers += 1
+        net = pins["CLK"]
+        while net is not None and net not in kept_clock:
+            kept_clock.add(net)
+            driver = old.driver.get(net)
+            if not driver or driver[0] == "PIN":
+                break
+            driver_cell, driver_pins = old.instances[driver[0]]
+            if not re.match(r"sg13g2_(buf|inv)_\d+$", driver_cell):
+                break
+            net = next(other for pin, other in driver_pins.items()
+                       if cells[driver_cell]["pins"].get(pin_base(pin)) == "input")
+    for pattern in args.keep_clock:
+        if not any(fnmatch.fnmatch(inst.replace("\\", ""), pattern) for inst in old.instances):
+            sys.exit(f"eco patch: no register matches --keep-clock {pattern}")
+
     def best_tap(nets, place, reach, leaves=0):
         tapped_paths = {other for tap in taps for other in [tap] + above(tap)}
         options = []
@@ -1290,7 +1318,8 @@ def main():
                 fit = arrival <= args.clock_latest and behind <= args.clock_latest - args.clock_tap_margin
                 weak = 0.0 if drive(tap) >= max(args.clock_tap_drive, strength(cell)) \
                     else strength(cell) / max(drive(tap), 1)
-                options.append((not fit, weak, shared, distance if fit else arrival, arrival, cell, tap, end))
+                options.append((tap in kept_clock, not fit, weak, shared, distance if fit else arrival, arrival, cell,
+                                tap, end))
         return min(options) if options else None
 
     def clock_buffer(cell, feed, place, region):
@@ -1314,7 +1343,7 @@ def main():
         parents = {net: ends for net, (level, ends) in nets.items() if level == leaf_depth - 1}
         branches = {net: ends for net, (level, ends) in nets.items() if level == leaf_depth - 2}
         tap = best_tap(parents, cluster["place"], args.clock_tap_reach)
-        if tap and (not any(tap[:3]) or not branches):
+        if tap and (not any(tap[:4]) or not branches):
             *_, arrival, _, net, end = tap
             taps[net] = taps.get(net, 0) + 1
             expected.append(arrival)
@@ -1322,6 +1351,11 @@ def main():
             for record in cluster["records"]:
                 record[2]["CLK"] = leaf
         else:
+            # A branch tap that only a kept clock path offers gives way to the parents of other leaves, at any
+            # distance, with a branch buffer of its own.
+            choice = best_tap(branches, cluster["place"], math.inf) if branches else None
+            if choice and choice[0]:
+                branches = {net: ends for net, ends in parents.items() if net not in kept_clock} or branches
             far.append((cluster, branches))
 
     groups = []
@@ -1351,6 +1385,7 @@ def main():
             for record in cluster["records"]:
                 record[2]["CLK"] = leaf
     weak = sum(1 for tap in taps if drive(tap) < args.clock_tap_drive)
+    print(f"clock_paths_kept {len(kept_clock)} nets above {kept_registers} registers")
     print(f"clock_leaf_buffers {len(clusters)}, {len(far)} of them behind {len(groups)} branch buffers, on "
           f"{len(taps)} nets of the layout ({weak} driven below {args.clock_tap_drive}), at most "
           f"{max(taps.values(), default=0)} a net, new registers expected at up to "
