@@ -1081,6 +1081,14 @@ def main():
         tap_gates[gate] = net
         extra_loads[tapped[net]] = extra_loads.pop(net)
         extra_loads[net] = 1
+        # A net of the layout already at the fanout limit cannot take the tap buffer as one more load, so one
+        # of its own loads moves onto the tap, a scan data pin where it has one. Without this a register of the
+        # coordinate engine drove 9 pins in the ECO layout of record T3's flow.
+        staying = [(load, pin) for load, pin in old.loads.get(net, []) if load != "PIN"
+                   and (load, pin, net) not in {(name, other, old_net) for name, other, old_net, _ in reconnected}]
+        if len(staying) + 1 > args.max_fanout:
+            load, pin = min(staying, key=lambda item: (item[1] != "SCD", item[0]))
+            reconnected.append((load, pin, net, net))
     for record in anchor_records + added:
         for pin, net in record[2].items():
             if net in tapped:
