@@ -13,7 +13,8 @@ a review of the border-level change of the ECO design, held in the same way.
 Rows V1 to V6 are gaps in the testbench found while putting every case
 into the sign-off runs and working each survivor of the mutant check (record
 M3). Row X1 is the mismatch between the project's wire extraction and the
-sign-off command's (record T2). Each row names the case that fails, how severe it
+sign-off command's (record T2), and rows X2 to X5 the weaknesses of the
+layouts of release 1.1 that the layouts of release 1.2 close (record T3). Each row names the case that fails, how severe it
 is, what the plan now does about it (or why nothing), and the testbench run or
 layout check that covers it.
 
@@ -549,3 +550,54 @@ layout check that covers it.
      - ``make check-timing-correlation`` against the sign-off run of the same
        layout (seen to fail on the release 1.0 extraction, record T2); the
        hand-off read-back at each corner
+   * - X2
+     - medium
+     - The placement, clock tree, global route and repair stages estimated
+       wires with the platform's figures: vias at a tenth of the LEF's
+       resistance, per layer a resistance up to five times the LEF's, and on
+       clock nets about 20% more capacitance than sign-off's extraction
+       reads. The clock tree stage read the branches' latest sinks 11 to
+       210 ps later than the finished layout did.
+     - Per-layer, per-via and per-micron figures fitted to the extraction
+       that sign-off makes (``flow/wire_rc.tcl``, ``make fit-wire-rc``),
+       with the clock nets of placement estimates on figures fitted over the
+       clock nets alone. 13 of the 21 branches now read within 20 ps and 2%
+       at the clock tree stage; the pixel branch reads 105 ps late.
+     - record T3
+   * - X3
+     - medium
+     - Under the sign-off extraction the clock tree check missed its branch
+       windows on both layouts of release 1.1 (``u_pixel_gate`` to 2.462 ns
+       against 2.45 ns, ``u_always_gate`` to 2.517 ns against 2.50 ns, the
+       ECO's ``u_window_gate`` to 2.574 ns), two listed misses.
+     - A shallower tree on the fitted wires, with buffers behind the
+       core_clk pad, at the pixel and window gates and in front of the
+       status registers, and the divider on its leaf. Both layouts pass the
+       clock tree check with the windows as they were, and the ECO keeps the
+       divider's clock path free of new taps.
+     - ``make check-clock-tree`` and ``make eco-check-clock-tree``, record
+       T3; the sign-off command's clocks check (port skew 0.478 and
+       0.479 ns)
+   * - X4
+     - medium
+     - Hold was repaired in the clock tree and global route stages on
+       estimated wires with a margin of 0.1 ns, and with the slow and fast
+       corners in one session. Of the 322 delay cells of r16 about half were
+       needed by no corner under sign-off's extraction, 13 of them at the
+       display outputs behind the divided clock; with them stood 277 hold
+       buffers.
+     - Hold is repaired once, after detailed routing, on the routed wires
+       extracted as sign-off extracts them, each scene on its corner's file,
+       with a margin of 0.02 ns at the ends that miss it. 171 delay cells
+       (163 needed) and 92 hold buffers remain.
+     - ``make trace-delay-cells``, ``make timing-report``, record T3
+   * - X5
+     - medium
+     - The ECO sized its new cells on the router's extraction at 1.12 times
+       its capacitance, and read its start's clock arrivals from it; its
+       worst setup at slow was +0.009 ns.
+     - The ECO reads its start's clock arrivals and sizes its new cells on
+       the extraction that sign-off makes. Its worst setup at slow is
+       +0.277 ns (commit dee66c2, which also keeps a frozen net at the
+       fanout limit from taking a tap buffer as one more load).
+     - ``make eco-timing-report``, record T3

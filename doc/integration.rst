@@ -298,10 +298,13 @@ list over the committed one and commit it with the layout change.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of the frozen layout (commit e96b54b, run
-r16) into ``build/handoff/manapouri`` and ends by printing ``summary.txt``
-there, with the size of each view, each check and its result, and the power
-ratio.
+``make handoff`` builds every view of the frozen layout into
+``build/handoff/manapouri`` and ends by printing ``summary.txt`` there, with
+the size of each view, each check and its result, and the power ratio. The
+figures of this section are those of release 1.1 (the layout of run r16,
+records T2 and R19). The main branch now builds the new layouts of record T3,
+whose views have not been built and read back from a clean clone (record
+R20); until they are, an integrator takes release 1.1's views.
 
 .. list-table::
    :header-rows: 1

@@ -1212,9 +1212,14 @@ to seven).
 The falling-edge divider hangs on the always-on branch and is still reported
 apart. On a leaf of that branch its falling edge lay 0.559 ns from the mean of
 the 18 port registers at the slow corner, over the sign-off command's port
-skew limit of 0.5 ns (run r16). After repair and legalization the inverter in
-front of it therefore takes its clock from the net above its leaf buffer,
-about 0.11 ns earlier, which leaves the port skew at 0.455 ns. It is counted
+skew limit of 0.5 ns (run r16). On the layouts of release 1.1 the inverter in
+front of it therefore took its clock from the net above its leaf buffer,
+about 0.11 ns earlier, which left the port skew at 0.455 ns. On the shallower
+tree of the fitted wires (record T3) that would put it before the window
+opens, so it stays on its leaf, and the status registers, port registers on
+the always-on branch, take two buffers each in front of their clock pins:
+the port skew reads 0.478 ns on the frozen layout and 0.496 ns on the ECO's,
+whose new wires make the divider 32 ps later. It is counted
 as rising-edge-equivalent insertion, its latency from the falling edge at the
 pad input less the pad's extra delay for a falling edge,
 so that it can be compared with the rising-edge sinks. In r14 that is
@@ -1691,10 +1696,14 @@ functional path to time; in shift its budget is 4.0 ns.
 Parasitics for repair
 ~~~~~~~~~~~~~~~~~~~~~
 
-The flow repairs setup and hold twice, after the clock tree on parasitics
-estimated from the placement and after the first global route on parasitics
-estimated from the route. It does not repair on the router's extraction of
-the detailed route, which only feeds the stage report. The routed layout is
+The flow repairs setup twice, after the clock tree on parasitics estimated
+from the placement and after the first global route on parasitics estimated
+from the route, both with figures fitted to the extraction that sign-off
+makes (record T3). It repairs hold once, after detailed routing, on the
+routed wires extracted as sign-off extracts them, each corner's file for its
+scenes: repaired on the estimates, hold took about twice the delay cells that
+any corner needs. It does not repair on the router's own extraction of the
+detailed route, which only feeds the stage report. The routed layout is
 judged by the project's timing report, which reads an extraction of each
 corner made as sign-off makes it (record T2), and by sign-off.
 

@@ -8,14 +8,14 @@ layer a resistance up to five times the LEF's and, on the clock nets, about
 20% more capacitance than the sign-off extraction reads. This record gives
 the fit that replaces those figures, the layout built on it and the ECO taken
 again on it, with the figures before (the layout of r16, ``final.def`` md5
-1dae65e0, rebuilt from commit 02311ff in this session with the same md5) and
+1dae65e0, rebuilt from commit 02311ff on 2026-12-23 with the same md5) and
 after (the new frozen layout, ``final.def`` md5 a16ddae0, from the flow of
 the release commit of record R20). The RTL, bench, constraints, windows,
 budgets, outline, pad ring, macro placement and pins are those of release
 1.1. Trial layouts between the two, each built by ``make layout`` with one
 setting changed, are named by what they changed.
 
-Every figure below was read in this session with the commands named; the
+Every figure below was read on 2026-12-23 with the commands named; the
 sign-off figures come from ``signoff run ... --only clocks,slack,size``
 (version 1.6d) on the new layouts and from the ``--record`` runs that renewed
 ``runs/signoff.csv``. Record R20 repeats them from one clean clone.
@@ -298,6 +298,11 @@ from the repair on routed wires). Cells on shared segments whose worst paths
 end at different endpoints are judged one at a time, which can count a cell
 as free that another path needs jointly.
 
+``scripts/delay_cells.py`` failed, as it must, on a fast-corner trace cut
+after 200 lines ("has no end line: the trace was cut short"), and
+``flow/fit_wire_rc.py`` on an extraction cut at 30 MB ("only 30261 routed nets
+of the DEF are in" it).
+
 Before (the layout of r16: hold repaired in the clock tree and global route
 stages on estimates, margin 0.1 ns, slow and fast loaded together):
 
@@ -511,45 +516,59 @@ Attempts on the aim, each on the frozen design:
 #. The same with two ``sg13g2_buf_2`` in front of each status register's
    clock pin, the layout released: 14.6% (14.58%). Those 8 buffers run in
    idle on the always-on branch, whose tree rose by 0.026 mW.
-#. One ``sg13g2_buf_1`` string in place of each ``sg13g2_buf_2`` pair was
-   set up on a copy of the layout and did not rebuild, since the stages saw
-   no changed file; it was not made again before release.
+#. Two ``sg13g2_buf_1`` in place of each ``sg13g2_buf_2`` pair, on a trial
+   layout built after the release runs had started (``final.def`` md5
+   09088c65): 14.6% (3.015 mW against 20.712 mW, 14.56%), with sign-off's
+   core_clk port skew at 0.482 ns on the frozen layout, 4 ps closer to the
+   limit than the released one. It was not taken, and its ECO was not
+   built.
 
 What limits the figure is the always-on tree and the port skew together:
 sign-off's core_clk port skew compares the divider with the status registers
 on that tree, so the buffers that keep the ECO inside its limit run in idle.
 
-ECO design (``make eco-check-power`` on the ECO layout below): 14.2%
-(3.073 mW against 21.717 mW) against 14.5% (3.202 against 22.142 mW) in
-release 1.1, which meets the aim; the always-on tree 0.301 mW, the pixel
-tree 0.162 mW, the link trees 0.146 and 0.229 mW.
+ECO design (``make eco-check-power`` on the ECO layout of commit 45003d8,
+below): 14.2% (3.073 mW against 21.717 mW) against 14.5% (3.202 against
+22.142 mW) in release 1.1, which meets the aim; the always-on tree 0.301 mW,
+the pixel tree 0.162 mW, the link trees 0.146 and 0.229 mW. The ECO after
+commit dee66c2 was not measured for power.
 
 The ECO on the new layout
 -------------------------
 
 ``make eco-layout`` takes the patch of ``eco/border_level.patch`` on the new
-frozen routed database, as in run e4, with three changes of this record: the
+frozen routed database, as in run e4, with four changes of this record: the
 clock arrivals that choose the new clock buffers' taps come from the start's
 slow extraction made as sign-off makes it; the falling-edge divider's clock
 path takes a new tap only where no other net is in reach (``--keep-clock``
 of ``flow/eco_patch.py``, ``ECO_KEEP_CLOCK``), where a new branch buffer had
-tapped the net two levels above its leaf; and the post-route sizing of the
-new cells reads the ECO's routed wires extracted the same way, at the slow
-corner's capacitance, in place of the router's extraction at 1.12 times.
+tapped the net two levels above its leaf; a net of the layout already at the
+fanout limit of 8 moves one of its own loads onto its tap buffer (commit
+dee66c2, after the ECO release run of record R20 found ``u_coord.count[4]``
+driving 9 pins); and the post-route sizing of the new cells reads the ECO's
+routed wires extracted the same way, at the slow corner's capacitance, in
+place of the router's extraction at 1.12 times.
 
-* ``make check-eco-count``: 1,008 cells added, 46 reconnected, 1,054 of the
-  38,608 frozen instances changed (2.73%, at most 3%).
-* ``make eco-check-clock-tree``: passed, insertion 2.442 ns, skew 0.454 ns,
-  the always-on branch at 2.130 to 2.442 ns, the divider's rising-edge
-  equivalent at 1.996 ns.
+On the new frozen layout, with the flow of commit dee66c2 (``final.def``
+md5 fac1e8af):
+
+* ``make check-eco-count``: 1,053 of the 38,608 frozen instances changed
+  (2.73%, at most 3%), 47 of them reconnected.
+* ``make eco-check-clock-tree``: passed, insertion 2.431 ns, skew 0.444 ns.
 * ``make eco-timing-report``: 201 slacks, none negative; setup at slow
-  0.425 ns (aim 0.1 ns), hold at fast 0.023 ns.
-* The post-route sizing took the worst setup from -0.153 ns to 0.423 ns in
-  one round, 6 new cells up a size.
-* Sign-off's clocks check: 22 of 22 items, core_clk port skew 0.496 ns.
+  0.277 ns (aim 0.1 ns), hold at fast 0.023 ns.
+* ``signoff run signoff/manapouri_eco.toml --only clocks,electrical,slack``:
+  electrical 19 of 19 items, slack 39 of 39, clocks 22 of 22, core_clk port
+  skew 0.479 ns (the divider at 2.736 ns, the mean 2.256 ns).
 
-The worst setup path runs from the frozen register file's
-``u_regs.v_active[1]`` through 13 new cells of the patch's comparator to the
-new register ``u_timing.tail_started``. Its largest step is a new
-``sg13g2_xnor2_1`` (``eco_564``) driving 0.115 pF in 1.45 ns; the kit has no
-larger two-input XNOR for the sizing to take, so that wire limits the path.
+Before that fix (the ECO of commit 45003d8, ``final.def`` md5 bb741c81):
+1,054 instances changed (2.73%), setup 0.425 ns, hold 0.023 ns, port skew
+0.496 ns, idle power 14.2% (3.073 mW against 21.717 mW, against 14.5% in
+release 1.1), and the fanout fault above. Its worst setup path ran from the
+frozen register file's ``u_regs.v_active[1]`` through 13 new cells of the
+patch's comparator to the new register ``u_timing.tail_started``, whose
+largest step was a new ``sg13g2_xnor2_1`` (the kit's only two-input XNOR)
+driving 0.115 pF in 1.45 ns. The worst path, the idle power and the whole
+checks of the ECO after the fix were not measured before this record was
+written; the ECO figures of ``runs/signoff.csv`` are those of the ECO before
+the fix.
