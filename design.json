@@ -26,7 +26,7 @@
       "+test=skew_lead,gate_phases",
       "+test=skew_lag,gate_reset_late",
       "+test=relock,lock_line0_lost,lock_lost_active",
-      "+test=registers,list_sealed_at_lock"
+      "+test=registers,list_sealed_at_lock,list_kept_in_lock"
     ]
   },
   "spec": "doc/interface.rst",

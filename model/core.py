@@ -16,6 +16,8 @@ SYMBOLOGY_LEAD_LIMIT = 3
 BLANK_FILL_CYCLES = 2 * 128 + 16
 COMPOSE_OVERHEAD_CYCLES = 16
 BUFFER_SLOTS = 4
+# pending record lists, so one can wait in lock while the next header frame fills the other
+LIST_COUNT = 2
 # SOF and six header words, two link entries each
 SLOT_REQUEST_ENTRIES = 2 * (1 + HEADER_WORDS)
 START_TIME_MARGIN_CYCLES = 32
@@ -116,6 +118,7 @@ class CoreModel:
         self.restarts = []
         self.register_history = []
         self.seals = []
+        self.replays = []
         self.notes = []
         self.ambiguous = []
         self.lock_pending = []
@@ -173,7 +176,7 @@ class CoreModel:
     def _reset_core(self, time):
         self.regs = reset_registers(self.eco)
         self.register_history.append((time, dict(self.regs)))
-        self.pending_sealed = None
+        self.sealed_lists = []
         self.video_queue = []
         self.symbology_queue = []
         self.slots = {"video": {}, "symbology": {}}
@@ -278,9 +281,13 @@ class CoreModel:
         self.post(time + (self.regs[V_TOTAL] + 16) * self.line_ns, "presence_check", link, time)
         if link == "symbology":
             # A good header frame without records also leaves a sealed list.
-            if self.pending_sealed is not None:
-                self.alarm(time, "sealed list emptied by SOFi3")
-            self.pending_sealed = None
+            if not self.locked:
+                if self.sealed_lists:
+                    self.alarm(time, "sealed list emptied by SOFi3")
+                self.sealed_lists = []
+            elif len(self.sealed_lists) == LIST_COUNT:
+                self.alarm(time, "older sealed list emptied by SOFi3")
+                self.sealed_lists.pop(0)
 
     def _on_presence_check(self, time, link, stamp):
         if self.last_sofi3[link] != stamp or not self.present[link]:
@@ -313,28 +320,31 @@ class CoreModel:
                     self.composition = None
         else:
             self.symbology_queue = []
-            self.pending_sealed = None
+            self.sealed_lists = []
         self.slots[link] = {}
 
     # RECORDS
     def _on_header(self, time, header):
         if not header["good"]:
             self.alarm(time, "bad container-header frame")
-            self.pending_sealed = None
             return
         if header["overflow"] is not None:
             return
-        self.pending_sealed = list(header["records"])
-        self.seals.append((time, self.pending_sealed))
+        records = list(header["records"])
+        self.sealed_lists.append(records)
+        self.seals.append((time, records))
 
     def _on_overflow(self, time):
         self.alarm(time, "33rd record")
 
     def _update_point(self, time):
-        if self.pending_sealed is None:
+        if not self.sealed_lists:
             return
-        records = self.pending_sealed
-        self.pending_sealed = None
+        # Both lists play as one sequence, older first, so a link reset that a CONTROL record
+        # raises during it cuts none of them.
+        records = [record for sealed in self.sealed_lists for record in sealed]
+        self.replays.append((time, [list(sealed) for sealed in self.sealed_lists]))
+        self.sealed_lists = []
         if not records:
             return
         for address, data in records:
@@ -560,8 +570,8 @@ class CoreModel:
                 self._lose_lock(time, "start time outside the trim window")
         elif self.mode == "wait" and self.present["video"]:
             self.locked = True
-            if self.pending_sealed is not None:
-                self.lock_pending.append((time, self.pending_sealed))
+            for records in self.sealed_lists:
+                self.lock_pending.append((time, records))
             self._start_line(0, time)
 
     def _lose_lock(self, time, reason):

@@ -635,7 +635,7 @@ BORDER_SAME_PICTURE = ("border_source",)
 # the display starts at S is none. A list sealed between the last line start
 # before S and S itself therefore waits for line V_ACTIVE of the first locked
 # frame. With the 18 blank lines of SMALL the next container's SOFi3 comes
-# about two lines before that line, empties the list and raises the alarm.
+# about two lines before that line, in lock, and the list must survive it.
 # The identity map reads no outside neighbour, so the ECO design gives the same
 # pixels and alarms, and video lines of BORDER_WIDTH keep column 64 written.
 # The records move u half a pixel right and lower the end of the curve.
@@ -650,7 +650,8 @@ SEALED_SHORT_LENGTH = 16
 
 def sealed_layout(seal_ns=None):
     scenario = small_run(SEALED_NAME, "a record list sealed just before the display gains lock "
-                         "is emptied by the next SOFi3 before line V_ACTIVE, with an alarm",
+                         "outlasts the next SOFi3 and is replayed at line V_ACTIVE of the first "
+                         "locked frame, without an alarm",
                          maps=({}, {}), video_width=BORDER_WIDTH,
                          symbology_lead_lines=-SEALED_LAG_LINES)
 
@@ -675,13 +676,14 @@ def first_lock(model):
     return start, max(time for time in model.line_starts if time < start)
 
 
-def replayed_image(scenario, index):
-    """A compared frame as the nominal model would show it had the list been replayed."""
+def emptied_image(scenario, index):
+    """A compared frame as the nominal model would show it had the list been emptied."""
     model = scenario.run.models[0]
     start = scenario.frame_starts[index]
     regs = dict(model.registers_during(start, start)[0])
-    for address, data in SEALED_RECORDS:
-        regs[address] = data & core.REGISTER_MASKS[address]
+    reset = core.reset_registers()
+    for address, _ in SEALED_RECORDS:
+        regs[address] = reset[address]
     return scenario.run._render_with(model, start, regs, scenario.line_ns)
 
 
@@ -704,31 +706,158 @@ def run_list_sealed_at_lock():
         seal = [time for time, records in model.seals if records == SEALED_RECORDS]
         if not seal or not any(records == SEALED_RECORDS for _, records in model.lock_pending):
             raise RuntimeError("%s: the list is not pending at S (%s)" % (SEALED_NAME, variant))
-        emptied = [time for time, reason, _ in model.alarm_events
-                   if reason == "sealed list emptied by SOFi3"
-                   and start < time < start + v_active * scenario.line_ns]
-        if len(emptied) != 1:
-            raise RuntimeError("%s: the list is not emptied before line V_ACTIVE (%s)"
-                               % (SEALED_NAME, variant))
-        if any(regs[core.COEF_U] == SEALED_RECORDS[0][1] for _, regs in model.register_history):
-            raise RuntimeError("%s: the list is replayed (%s)" % (SEALED_NAME, variant))
+        update = min(time for time in model.line_starts
+                     if time > start + (v_active - 0.5) * scenario.line_ns)
+        replays = [time for time, lists in model.replays if SEALED_RECORDS in lists]
+        if replays != [update]:
+            raise RuntimeError("%s: the list is not replayed at line V_ACTIVE of the first "
+                               "locked frame (%s)" % (SEALED_NAME, variant))
+        sofi3 = [entry * LINK_PERIOD_NS + scenario.offset_ns + model.timing["events"]
+                 for entry in model.symbology_events.sofi3]
+        reached = [time for time in sofi3 if start < time < update]
+        if len(reached) != 1:
+            raise RuntimeError("%s: %d SOFi3 reach the waiting list (%s)"
+                               % (SEALED_NAME, len(reached), variant))
+        if any("emptied" in reason for _, reason, _ in model.alarm_events):
+            raise RuntimeError("%s: a list is emptied (%s)" % (SEALED_NAME, variant))
         scenario.details.append(
             "%s: sealed %.2f and S %.2f line times after the last line start, SOFi3 at "
             "display line %.2f of the first locked frame" % (
                 variant, (seal[0] - last) / scenario.line_ns, (start - last) / scenario.line_ns,
-                (emptied[0] - start) / scenario.line_ns))
-    if scenario.alarms[1:] != [1] + [0] * (len(scenario.alarms) - 2):
+                (reached[0] - start) / scenario.line_ns))
+    if any(scenario.alarms[1:]):
         raise RuntimeError("%s: alarms %s" % (SEALED_NAME, scenario.alarms))
-    for index in range(1, len(scenario.images)):
+    for index in range(len(scenario.images)):
         image = scenario.images[index]
-        replayed = replayed_image(scenario, index)
-        known = (image >= 0) & (replayed >= 0)
+        emptied = emptied_image(scenario, index)
+        known = (image >= 0) & (emptied >= 0)
+        differ = int((known & (image != emptied)).sum())
         scenario.details.append("frame %d: alarm %d, %d of %d compared pixels would differ "
-                                "had the list been replayed" % (
-                                    index, scenario.alarms[index],
-                                    int((known & (image != replayed)).sum()),
+                                "had the list been emptied" % (
+                                    index, scenario.alarms[index], differ,
                                     int((image >= 0).sum())))
+        if (differ > 0) != (index > 0):
+            raise RuntimeError("%s: frame %d shows the records %s" % (
+                SEALED_NAME, index, "too early" if index == 0 else "not at all"))
     return scenario
+
+# LISTS KEPT IN LOCK
+# With 24 blank lines the container header is sent 3.9 line times early, so
+# that its SOFi3 comes a line before the update point at display line V_ACTIVE
+# and its EOF half a line after it. Each list then waits a whole frame, and the
+# next container's SOFi3 reaches it first. Two containers also carry a second
+# header frame after their lines: after the first, the next header is sent at
+# the container start, after the update point, so both sealed lists replay
+# there in order; after the second, the next header comes early again and
+# finds both lists sealed.
+KEPT_NAME = "list_kept_in_lock"
+KEPT_RASTER = dict(SMALL, h_total=100, v_total=56)
+KEPT_HEADER_LEAD = 4.6
+KEPT_SECOND_LINES = 40
+KEPT_SECOND_FRAMES = (2, 5)
+
+
+def kept_records(frame):
+    """24 records: the raster, a level, u moved by a 16th of a pixel a frame and ten
+    curve points."""
+    u, v = identity_like(KEPT_RASTER)
+    u = dict(u)
+    u[(0, 0)] = pixels_fixed(0.25 + frame / 16)
+    curve = [(core.CURVE + k, min(1023, 64 * k + 5 * frame + 3)) for k in range(3, 13)]
+    return static_records(KEPT_RASTER, (u, v), levels=0x2090 + 0x0B0B * frame, curve=curve)
+
+
+def kept_second_level(frame):
+    return 0xC028 + 0x0313 * frame
+
+
+def run_list_kept_in_lock():
+    scenario = small_run(KEPT_NAME, "in lock every container header frame straddles the update "
+                         "point, and its list waits a frame past the next SOFi3 without an "
+                         "alarm; two sealed lists replay in order, and an SOFi3 that finds both "
+                         "sealed empties the older one with an alarm",
+                         raster=KEPT_RASTER)
+    frames = 8
+    if len(kept_records(0)) != 24:
+        raise RuntimeError("%s: %d records a header" % (KEPT_NAME, len(kept_records(0))))
+    for frame in range(frames):
+        lead = 0.0 if frame - 1 == KEPT_SECOND_FRAMES[0] else KEPT_HEADER_LEAD
+        second = None
+        if frame in KEPT_SECOND_FRAMES:
+            start_ns = scenario.next_start * LINK_PERIOD_NS - scenario.lead_ns
+            end = scenario.to_entry(start_ns + KEPT_SECOND_LINES * scenario.line_ns,
+                                    "symbology")
+            second = (end, [(core.PLANE_LEVEL, kept_second_level(frame))])
+        scenario.frame(records=kept_records(frame), symbology_header_lead=lead,
+                       records_frame=second)
+    scenario.simulate(end_after(scenario))
+
+    line_ns = scenario.line_ns
+    v_active = scenario.raster["v_active"]
+    dropped = KEPT_SECOND_FRAMES[1]
+    for variant, model in zip(("nominal", "early", "late"), scenario.run.models):
+        start, _ = first_lock(model)
+        updates = [time for time in model.line_starts
+                   if time >= start and any(abs(time - frame["start"] - v_active * line_ns)
+                                            < line_ns / 2 for frame in model.frames
+                                            if frame.get("start") is not None)]
+        sofi3 = [entry * LINK_PERIOD_NS + scenario.offset_ns + model.timing["events"]
+                 for entry in model.symbology_events.sofi3]
+        headers = [(time, records) for time, records in model.seals if len(records) == 24]
+        straddled = 0
+        for time, records in headers:
+            frame = next(index for index in range(frames) if records == kept_records(index))
+            if time < start:
+                continue
+            before = [update for update in updates if update < time]
+            after = [update for update in updates if update > time]
+            if not before or not after:
+                continue
+            replayed = [replay for replay, lists in model.replays if records in lists]
+            waited = [entry for entry in sofi3 if time < entry < after[0]]
+            if frame == dropped:
+                if replayed:
+                    raise RuntimeError("%s: header %d replayed (%s)" % (KEPT_NAME, frame, variant))
+                continue
+            if replayed != [after[0]]:
+                raise RuntimeError("%s: header %d not replayed at the next update point (%s)"
+                                   % (KEPT_NAME, frame, variant))
+            if time - before[-1] < 1.5 * line_ns and frame + 1 < frames:
+                straddled += 1
+                if not waited:
+                    raise RuntimeError("%s: no SOFi3 reaches the list of header %d (%s)"
+                                       % (KEPT_NAME, frame, variant))
+        if straddled < 4:
+            raise RuntimeError("%s: %d header frames straddle the update point (%s)"
+                               % (KEPT_NAME, straddled, variant))
+        pairs = [lists for _, lists in model.replays if len(lists) == 2]
+        first = KEPT_SECOND_FRAMES[0]
+        if pairs != [[kept_records(first), [(core.PLANE_LEVEL, kept_second_level(first))]]]:
+            raise RuntimeError("%s: two lists replayed %s (%s)" % (KEPT_NAME, pairs, variant))
+        emptied = [reason for _, reason, _ in model.alarm_events if "emptied" in reason]
+        if emptied != ["older sealed list emptied by SOFi3"]:
+            raise RuntimeError("%s: lists emptied %s (%s)" % (KEPT_NAME, emptied, variant))
+
+    # Level shown in each frame: the level of the last list replayed before its start
+    model = scenario.run.models[0]
+    shown = []
+    for index, start in enumerate(scenario.frame_starts):
+        level = model.registers_during(start, start)[0][core.PLANE_LEVEL] \
+            if start is not None else None
+        shown.append(level)
+        scenario.details.append("frame %d: level %s, alarm %d" % (
+            index, "%04x" % level if level is not None else "-", scenario.alarms[index]))
+    wanted = {2: kept_records(1), 3: [(core.PLANE_LEVEL, kept_second_level(first))],
+              4: kept_records(3), 5: kept_records(4),
+              6: [(core.PLANE_LEVEL, kept_second_level(dropped))], 7: kept_records(6)}
+    for index, records in wanted.items():
+        if shown[index] != dict(records)[core.PLANE_LEVEL]:
+            raise RuntimeError("%s: frame %d shows level %s" % (KEPT_NAME, index, shown[index]))
+    alarm_frames = [index for index, alarm in enumerate(scenario.alarms) if alarm and index]
+    if len(alarm_frames) != 1 or 2 in scenario.alarms[1:]:
+        raise RuntimeError("%s: alarms %s" % (KEPT_NAME, scenario.alarms))
+    return scenario
+
 
 
 def run_gate_start():
@@ -1187,6 +1316,7 @@ RUNS = {
     "distance_inside": run_distance_inside,
     "absence_lead": run_absence_lead,
     SEALED_NAME: run_list_sealed_at_lock,
+    KEPT_NAME: run_list_kept_in_lock,
     "video_backlog": run_video_backlog,
     CUBIC_NAME: run_cubic_u,
 }

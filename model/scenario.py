@@ -167,7 +167,7 @@ class Scenario:
               symbology_header=True, header_adjacent=False, adjacent_lines=None,
               video_lead_in=None, symbology_lead_in=None, video_line_stop=None,
               symbology_line_stop=None, video_delays=None, video_lengths=None,
-              records_frame=None):
+              records_frame=None, symbology_header_lead=0.0):
         """Lay out one frame period on both links starting at self.next_start
         (video entries) moved by shift entries. Returns the video frame index or None.
         video_ancillary words of ancillary data lengthen the video container header,
@@ -189,8 +189,9 @@ class Scenario:
         video_delays sends the video lines it names that many line times late,
         and video_lengths gives the pixels of some video lines by line number.
         records_frame (entry, records) sends one more header frame with these
-        records among the symbology lines, its EOF ending at that symbology
-        entry."""
+        records among or after the symbology lines, its EOF ending at that
+        symbology entry. symbology_header_lead sends the symbology container
+        header that many line times early, and its lines where they were."""
         start = self.next_start + shift
         self.next_start += self.frame_entries
         start_ns = start * LINK_PERIOD_NS
@@ -239,7 +240,8 @@ class Scenario:
                 header_entry = self.to_entry(sym_ns + LINES_BEFORE_ACTIVE * self.line_ns,
                                              "symbology") - frame_entries(header)
             else:
-                header_entry = self.to_entry(sym_ns, "symbology")
+                header_entry = self.to_entry(sym_ns - symbology_header_lead * self.line_ns,
+                                             "symbology")
             self._lead_in(stream, header_entry, symbology_lead_in)
             if symbology_stop is not None:
                 words, periods = symbology_stop
@@ -259,9 +261,7 @@ class Scenario:
                 line_ns = sym_ns + (LINES_BEFORE_ACTIVE + line) * self.line_ns
                 line_entry = self.to_entry(line_ns, "symbology")
                 if records_frame is not None and records_frame[0] < line_entry:
-                    end, words = records_frame[0], record_words(records_frame[1])
-                    stream.idle_until(end + 1 - frame_entries(words))
-                    stream.frame("sofi3", fc_header(), words)
+                    self._records_frame(stream, records_frame)
                     records_frame = None
                     follow = None
                 self._line_start(stream, line_entry, follow)
@@ -269,7 +269,15 @@ class Scenario:
                 self._line(stream, line, self.words_of(data), symbology_faults.get(line),
                            symbology_line_stop)
                 follow = adjacent_lines.get(line)
+            if records_frame is not None:
+                self._records_frame(stream, records_frame)
         return index if video else None
+
+    @staticmethod
+    def _records_frame(stream, records_frame):
+        end, words = records_frame[0], record_words(records_frame[1])
+        stream.idle_until(end + 1 - frame_entries(words))
+        stream.frame("sofi3", fc_header(), words)
 
     @staticmethod
     def _lead_in(stream, header_entry, lead_in):

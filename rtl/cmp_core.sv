@@ -333,6 +333,7 @@ module cmp_core #(
 
   // REGISTERS
   logic              apply_registers;
+  logic              locked;
   logic              register_alarm;
 
   reg_file u_regs (
@@ -344,6 +345,7 @@ module cmp_core #(
     .fifo_ready      (regq_ready),
     .slink_hold      (slink_hold),
     .apply           (apply_registers),
+    .locked          (locked),
     .vlink_restart   (vlink_restart),
     .slink_restart   (slink_restart),
     .plane1_level    (plane1_level),
@@ -424,7 +426,6 @@ module cmp_core #(
   );
 
   // DISPLAY TIMING
-  logic       locked;
   logic       display_frame_start;
   logic       eval_start;
   logic [9:0] eval_line;

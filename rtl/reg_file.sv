@@ -1,4 +1,4 @@
-// Register file: pending record list from the symbology link, replayed into the active registers.
+// Register file: pending record lists from the symbology link, replayed into the active registers.
 module reg_file (
   input  logic              clk,
   input  logic              rst_n,
@@ -9,6 +9,7 @@ module reg_file (
   output logic              fifo_ready,
   input  logic              slink_hold,
   input  logic              apply,
+  input  logic              locked,
 
   output logic              vlink_restart,
   output logic              slink_restart,
@@ -36,14 +37,18 @@ module reg_file (
   localparam logic [1:0] KIND_END_GOOD = 2'd2;
   localparam logic [1:0] KIND_END_BAD  = 2'd3;
 
-  // PENDING LIST
-  logic [LIST_SIZE-1:0][30:0] list_entry;   // {addr[6:0], data[23:0]}
-  logic [5:0]                 list_count;
-  logic                       list_sealed;
+  // PENDING LISTS
+  logic [LIST_SIZE-1:0][30:0] list0_entry;   // {addr[6:0], data[23:0]}
+  logic [LIST_SIZE-1:0][30:0] list1_entry;
+  logic [1:0][5:0]            list_count;
+  logic [1:0]                 list_sealed;
   logic                       list_overflow; // 33rd record seen, rest of the frame dropped
+  logic                       fill_list;     // list of the frame in progress
+  logic                       older_list;    // oldest sealed list
 
   // REPLAY
   logic       replaying;
+  logic       replay_list;
   logic [4:0] replay_index;
   logic       write_valid;
   logic [6:0] write_addr;
@@ -51,13 +56,28 @@ module reg_file (
 
   logic       pop;
   logic [1:0] entry_kind;
+  logic       any_sealed;
+  logic       both_sealed;
+  logic       fill_open;
+  logic       start_list;
   logic       replay_last;
+  logic       replay_next;
 
-  // The FIFO also waits in the cycle a replay starts, which takes the list that cycle.
-  assign fifo_ready = fifo_valid & ~replaying & ~slink_hold & ~(apply & list_sealed);
+  // The FIFO also waits in the cycle a replay starts, which takes the lists that cycle.
+  assign fifo_ready = fifo_valid & ~replaying & ~slink_hold & ~(apply & any_sealed);
   assign pop = fifo_ready;
   assign entry_kind = fifo_data[32:31];
-  assign replay_last = (6'(replay_index) + 6'd1 == list_count);
+  assign any_sealed = |list_sealed;
+  assign both_sealed = &list_sealed;
+  assign fill_open = ~list_sealed[fill_list] & ~list_overflow;
+
+  // A new frame in lock takes the list that is not sealed, or the older one when both are.
+  assign start_list = both_sealed ? older_list
+                    : (list_sealed[fill_list] ? ~fill_list : fill_list);
+
+  assign replay_last = (6'(replay_index) + 6'd1 == list_count[replay_list]);
+  assign replay_next = (replay_list == older_list) & list_sealed[~replay_list]
+                     & (list_count[~replay_list] != 6'd0);
 
   // GATE RELEASE AFTER RESET
   // Every gate below is also open while reset is applied. A register behind a closed gate
@@ -79,7 +99,7 @@ module reg_file (
   logic clk_control;
   logic control_enable;
 
-  assign control_enable = fifo_valid | replaying | (apply & list_sealed) | slink_hold
+  assign control_enable = fifo_valid | replaying | (apply & any_sealed) | slink_hold
                         | write_valid | alarm_event | vlink_restart | slink_restart;
 
   clock_gate u_control_gate (
@@ -92,9 +112,12 @@ module reg_file (
   always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       list_count <= '0;
-      list_sealed <= 1'b0;
+      list_sealed <= '0;
       list_overflow <= 1'b0;
+      fill_list <= 1'b0;
+      older_list <= 1'b0;
       replaying <= 1'b0;
+      replay_list <= 1'b0;
       replay_index <= '0;
       alarm_event <= 1'b0;
     end else begin
@@ -102,55 +125,83 @@ module reg_file (
 
       if (slink_hold) begin
         list_count <= '0;
-        list_sealed <= 1'b0;
+        list_sealed <= '0;
         list_overflow <= 1'b0;
         replaying <= 1'b0;
       end else if (replaying) begin
         replay_index <= replay_index + 5'd1;
         if (replay_last) begin
-          replaying <= 1'b0;
-          list_count <= '0;
-          list_sealed <= 1'b0;
+          if (replay_next) begin
+            replay_list <= ~replay_list;
+            replay_index <= '0;
+          end else begin
+            replaying <= 1'b0;
+            for (int index = 0; index < 2; index++) begin
+              if (list_sealed[index]) begin
+                list_count[index] <= '0;
+              end
+            end
+            list_sealed <= '0;
+          end
         end
-      end else if (apply && list_sealed) begin
+      end else if (apply && any_sealed) begin
         replay_index <= '0;
-        if (list_count == 6'd0) begin
-          list_sealed <= 1'b0;
-        end else begin
+        if (list_count[older_list] != 6'd0) begin
           replaying <= 1'b1;
+          replay_list <= older_list;
+        end else if (both_sealed && list_count[~older_list] != 6'd0) begin
+          replaying <= 1'b1;
+          replay_list <= ~older_list;
+        end else begin
+          list_sealed <= '0;
         end
       end else if (pop) begin
         case (entry_kind)
           KIND_START: begin
-            alarm_event <= list_sealed;
-            list_count <= '0;
-            list_sealed <= 1'b0;
             list_overflow <= 1'b0;
+            if (!locked) begin
+              alarm_event <= any_sealed;
+              list_count <= '0;
+              list_sealed <= '0;
+            end else begin
+              // In lock a sealed list waits for line V_ACTIVE, which the next SOFi3 can
+              // reach first.
+              alarm_event <= both_sealed;
+              fill_list <= start_list;
+              list_count[start_list] <= '0;
+              list_sealed[start_list] <= 1'b0;
+              if (both_sealed) begin
+                older_list <= ~older_list;
+              end
+            end
           end
 
           KIND_RECORD: begin
-            if (!list_sealed && !list_overflow) begin
-              if (list_count == 6'(LIST_SIZE)) begin
+            if (fill_open) begin
+              if (list_count[fill_list] == 6'(LIST_SIZE)) begin
                 alarm_event <= 1'b1;
                 list_overflow <= 1'b1;
-                list_count <= '0;
+                list_count[fill_list] <= '0;
               end else begin
-                list_count <= list_count + 6'd1;
+                list_count[fill_list] <= list_count[fill_list] + 6'd1;
               end
             end
           end
 
           KIND_END_GOOD: begin
-            if (!list_sealed) begin
-              list_sealed <= ~list_overflow;
+            if (!list_sealed[fill_list]) begin
+              list_sealed[fill_list] <= ~list_overflow;
               list_overflow <= 1'b0;
+              if (!list_overflow && !list_sealed[~fill_list]) begin
+                older_list <= fill_list;
+              end
             end
           end
 
           KIND_END_BAD: begin
             alarm_event <= 1'b1;
-            if (!list_sealed) begin
-              list_count <= '0;
+            if (!list_sealed[fill_list]) begin
+              list_count[fill_list] <= '0;
               list_overflow <= 1'b0;
             end
           end
@@ -163,31 +214,54 @@ module reg_file (
   end
 
   // LIST STORAGE
-  // The list holds its value on a clock that runs only in a cycle that pops the FIFO. The
-  // gate's enable is decoded from core-side state alone, because the FIFO word itself comes
-  // from storage on the symbology link clock.
-  logic clk_list;
-  logic list_write;
+  // Each list holds its value on a clock that runs only in a cycle that pops the FIFO while
+  // the list takes records. The gate's enable is decoded from core-side state alone, because
+  // the FIFO word itself comes from storage on the symbology link clock.
+  logic       clk_list0;
+  logic       clk_list1;
+  logic [1:0] list_open;
+  logic       list_write;
 
-  assign list_write = pop & (entry_kind == KIND_RECORD) & ~list_sealed & ~list_overflow
-                    & (list_count != 6'(LIST_SIZE));
-
-  clock_gate u_list_gate (
-    .clk         (clk),
-    .enable      (pop | reset_hold),
-    .test_enable (scan_en),
-    .gated_clk   (clk_list)
-  );
-
-  always_ff @(posedge clk_list or negedge rst_n) begin
-    if (!rst_n) begin
-      list_entry <= '0;
-    end else if (list_write) begin
-      list_entry[list_count[4:0]] <= fifo_data[30:0];
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      list_open[index] = pop & (fill_list == 1'(index)) & fill_open
+                       & (list_count[index] != 6'(LIST_SIZE));
     end
   end
 
-  // The list read goes through a register to keep the 32-way mux out of the decode path.
+  assign list_write = pop & (entry_kind == KIND_RECORD);
+
+  clock_gate u_list0_gate (
+    .clk         (clk),
+    .enable      (list_open[0] | reset_hold),
+    .test_enable (scan_en),
+    .gated_clk   (clk_list0)
+  );
+
+  clock_gate u_list1_gate (
+    .clk         (clk),
+    .enable      (list_open[1] | reset_hold),
+    .test_enable (scan_en),
+    .gated_clk   (clk_list1)
+  );
+
+  always_ff @(posedge clk_list0 or negedge rst_n) begin
+    if (!rst_n) begin
+      list0_entry <= '0;
+    end else if (list_write && list_open[0]) begin
+      list0_entry[list_count[0][4:0]] <= fifo_data[30:0];
+    end
+  end
+
+  always_ff @(posedge clk_list1 or negedge rst_n) begin
+    if (!rst_n) begin
+      list1_entry <= '0;
+    end else if (list_write && list_open[1]) begin
+      list1_entry[list_count[1][4:0]] <= fifo_data[30:0];
+    end
+  end
+
+  // The list read goes through a register to keep the 64-way mux out of the decode path.
   logic clk_replay;
 
   clock_gate u_replay_gate (
@@ -210,8 +284,8 @@ module reg_file (
       write_addr <= '0;
       write_data <= '0;
     end else if (replaying) begin
-      write_addr <= list_entry[replay_index][30:24];
-      write_data <= list_entry[replay_index][23:0];
+      {write_addr, write_data} <= replay_list ? list1_entry[replay_index]
+                                              : list0_entry[replay_index];
     end
   end
 
