@@ -19,7 +19,7 @@
       "+test=idle,distance_trip",
       "+test=reset,distance_inside",
       "+test=vlink_restart,vlink_reset_compose,gate_start,cubic_u",
-      "+test=slink_restart,slink_reset_compose",
+      "+test=slink_restart,list_restart_replay,slink_reset_compose",
       "+test=slink_clock_stop,video_drop,video_backlog",
       "+test=link_absence,absence_lead",
       "+test=link_errors,gate_reset",

@@ -859,6 +859,62 @@ def run_list_kept_in_lock():
     return scenario
 
 
+# RESTART INSIDE A REPLAY
+# CONTROL bit 1 is the second of ten records. The symbology link's reset, which
+# it raises a few cycles later, must leave the replay running, so the eight
+# curve points after it take effect with the plane level before it.
+RESTART_NAME = "list_restart_replay"
+RESTART_RECORDS = ([(core.PLANE_LEVEL, 0x5AB0), (core.CONTROL, 2)]
+                   + [(core.CURVE + 2 * k, 128 * k + 40 + 9 * k) for k in range(8)])
+
+
+def run_list_restart_replay():
+    scenario = small_run(RESTART_NAME, "CONTROL bit 1 early in a list of ten records restarts the "
+                         "symbology link, and the records after it still take effect")
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(records=RESTART_RECORDS)
+    scenario.frame()
+    scenario.frame()
+    scenario.simulate(end_after(scenario))
+
+    curve = {address: data for address, data in RESTART_RECORDS if address >= core.CURVE}
+    for variant, model in zip(("nominal", "early", "late"), scenario.run.models):
+        replays = [time for time, lists in model.replays if RESTART_RECORDS in lists]
+        restarts = [time for link, time in model.restarts if link == "symbology"]
+        if len(replays) != 1 or restarts != replays:
+            raise RuntimeError("%s: replays %s, symbology restarts %s (%s)"
+                               % (RESTART_NAME, replays, restarts, variant))
+        regs = model.registers_during(replays[0], replays[0])[-1]
+        if any(regs[address] != data for address, data in curve.items()):
+            raise RuntimeError("%s: curve points after the restart missing (%s)"
+                               % (RESTART_NAME, variant))
+
+    # The frames after the replay as they would look had it stopped three records
+    # after CONTROL, where the restart's hold begins.
+    model = scenario.run.models[0]
+    reset = core.reset_registers()
+    cut = {address for address, _ in RESTART_RECORDS[5:]}
+    shown = 0
+    for index, start in enumerate(scenario.frame_starts):
+        image = scenario.images[index]
+        if start is None or image is None or start < replays[0]:
+            continue
+        regs = dict(model.registers_during(start, start)[0])
+        for address in cut:
+            regs[address] = reset[address]
+        short = scenario.run._render_with(model, start, regs, scenario.line_ns)
+        known = (image >= 0) & (short >= 0)
+        differ = int((known & (image != short)).sum())
+        scenario.details.append("frame %d: alarm %d, %d of %d compared pixels differ from a "
+                                "replay cut after CURVE[4]" % (index, scenario.alarms[index],
+                                                               differ, int((image >= 0).sum())))
+        if differ:
+            shown += 1
+    if shown < 2:
+        raise RuntimeError("%s: the cut curve points show in %d frames" % (RESTART_NAME, shown))
+    return scenario
+
 
 def run_gate_start():
     """Frame starts that leave the frame gates no spare groups."""
@@ -1317,6 +1373,7 @@ RUNS = {
     "absence_lead": run_absence_lead,
     SEALED_NAME: run_list_sealed_at_lock,
     KEPT_NAME: run_list_kept_in_lock,
+    RESTART_NAME: run_list_restart_replay,
     "video_backlog": run_video_backlog,
     CUBIC_NAME: run_cubic_u,
 }

@@ -123,12 +123,9 @@ module reg_file (
     end else begin
       alarm_event <= 1'b0;
 
-      if (slink_hold) begin
-        list_count <= '0;
-        list_sealed <= '0;
-        list_overflow <= 1'b0;
-        replaying <= 1'b0;
-      end else if (replaying) begin
+      if (replaying) begin
+        // A CONTROL record raises slink_hold a few cycles into the replay. The hold ends the
+        // frame in progress but not the replay, so the sealed lists run to their end.
         replay_index <= replay_index + 5'd1;
         if (replay_last) begin
           if (replay_next) begin
@@ -144,6 +141,16 @@ module reg_file (
             list_sealed <= '0;
           end
         end
+        if (slink_hold) begin
+          list_overflow <= 1'b0;
+          if (!list_sealed[fill_list]) begin
+            list_count[fill_list] <= '0;
+          end
+        end
+      end else if (slink_hold) begin
+        list_count <= '0;
+        list_sealed <= '0;
+        list_overflow <= 1'b0;
       end else if (apply && any_sealed) begin
         replay_index <= '0;
         if (list_count[older_list] != 6'd0) begin
