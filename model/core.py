@@ -12,6 +12,9 @@ STRETCH_PIXELS = 64
 # A symbology line further ahead than this can only be left over from an
 # earlier frame, since the accepted lead is two lines.
 SYMBOLOGY_LEAD_LIMIT = 3
+# The symbology container count wraps at four, so a held line of the next
+# container reads as the compositor's count plus one.
+CONTAINER_COUNT = 4
 # A blank fill writes 128 window words, one every second cycle, with the overhead of a line.
 BLANK_FILL_CYCLES = 2 * 128 + 16
 COMPOSE_OVERHEAD_CYCLES = 16
@@ -122,6 +125,7 @@ class CoreModel:
         self.line_starts = []
         self.distance_starts = []
         self.lock_losses = []
+        self.pairings = []
 
     # EVENT QUEUE
     def post(self, time, kind, *data):
@@ -147,11 +151,11 @@ class CoreModel:
                 complete = info["end"] * LINK_PERIOD_NS + offset + latency
                 self.post(complete, "line", Line(info, complete, link))
             # A line asks for its slot once its header is in, when the receiver has its number.
-            for index, (begin, dropped) in enumerate(events.line_begins):
+            for index, (begin, dropped, frame_start) in enumerate(events.line_begins):
                 if dropped is not None and dropped < begin + SLOT_REQUEST_ENTRIES:
                     continue
                 self.post((begin + SLOT_REQUEST_ENTRIES) * LINK_PERIOD_NS + offset + latency,
-                          "line_begin", link, index, dropped)
+                          "line_begin", link, index, dropped, frame_start)
             for entry in events.sofi3:
                 self.post(entry * LINK_PERIOD_NS + offset + self.timing["events"], "sofi3", link)
             for entry, kind in events.errors:
@@ -177,6 +181,8 @@ class CoreModel:
         self.video_queue = []
         self.symbology_queue = []
         self.slots = {"video": {}, "symbology": {}}
+        self.containers = {"received": 0, "composed": 0}
+        self.line_containers = {}
         self.busy_until = time
         self.compose_token = None
         self.composition = None
@@ -241,8 +247,12 @@ class CoreModel:
         self.locked = False
 
     # LINKS
-    def _on_line_begin(self, time, link, index, dropped):
+    def _on_line_begin(self, time, link, index, dropped, frame_start):
         slots = self.slots[link]
+        if link == "symbology":
+            if frame_start:
+                self.containers["received"] = (self.containers["received"] + 1) % CONTAINER_COUNT
+            self.line_containers[index] = self.containers["received"]
         if len(slots) >= BUFFER_SLOTS:
             self.alarm(time, link + " buffer full")
             self.notes.append((time, link + " line dropped, buffer full"))
@@ -266,7 +276,7 @@ class CoreModel:
             self.video_queue.append((line, key))
             self._schedule_compose(time)
         else:
-            self.symbology_queue.append((line, key))
+            self.symbology_queue.append((line, key, self.line_containers[line.slot]))
 
     def _on_sofi3(self, time, link):
         if not self.present[link]:
@@ -314,6 +324,7 @@ class CoreModel:
         else:
             self.symbology_queue = []
             self.pending_sealed = None
+            self.containers = {"received": 0, "composed": 0}
         self.slots[link] = {}
 
     # RECORDS
@@ -377,6 +388,8 @@ class CoreModel:
         number = line.number
         new_frame = line.frame_start or self.last_line is None or number <= self.last_line
         expected = 0 if new_frame else self.last_line + 1
+        if new_frame:
+            self.containers["composed"] = self.containers["received"]
         current = time
         for missing in range(max(expected, number - 2), number):
             end = current + self.cycles(BLANK_FILL_CYCLES)
@@ -384,7 +397,7 @@ class CoreModel:
                                 np.zeros(pixels.WINDOW_COLUMNS, dtype=np.int16)))
             self.alarm(current, "video line written as 0")
             current = end
-        paired, paired_key = self._pair_symbology(number)
+        paired, paired_key = self._pair_symbology(current, number)
         coverage = np.zeros(len(line.pixels), dtype=np.uint8)
         if paired is None:
             if self.present["symbology"]:
@@ -431,19 +444,31 @@ class CoreModel:
         if key is not None:
             self.post(time + remaining, "release", "symbology", key)
 
-    def _pair_symbology(self, number):
-        while self.symbology_queue:
-            line, key = self.symbology_queue[0]
+    def _pair_symbology(self, time, number):
+        """Judge every held symbology line at once. Lines of the next container are kept,
+        the others are paired, kept or discarded by their distance from the video line."""
+        later = (self.containers["composed"] + 1) % CONTAINER_COUNT
+        paired = None
+        held = []
+        discarded = []
+        for line, key, container in self.symbology_queue:
             difference = signed10(line.number - number)
-            if difference < 0 or difference > SYMBOLOGY_LEAD_LIMIT:
-                self.symbology_queue.pop(0)
+            if container == later:
+                held.append((line, key, container))
+            elif difference < 0 or difference > SYMBOLOGY_LEAD_LIMIT:
                 self.slots["symbology"].pop(key, None)
-                continue
-            if difference == 0:
-                self.symbology_queue.pop(0)
-                return line.pixels, key
-            break
-        return None, None
+                discarded.append(line.number)
+            elif difference == 0 and paired is None:
+                paired = (line, key)
+            else:
+                held.append((line, key, container))
+        self.symbology_queue = held
+        self.pairings.append({"time": time, "number": number, "discarded": discarded,
+                              "held": [line.number for line, _, _ in held],
+                              "paired": None if paired is None else paired[0].pixels})
+        if paired is None:
+            return None, None
+        return paired[0].pixels, paired[1]
 
     def _source_extent(self, time, number, words):
         """Events of a video line that leaves part of the active raster unwritten."""

@@ -120,10 +120,13 @@ class Stream:
         many zero bits as move the next character to bit_offset of its entry."""
         self._push_bits(0, 20 * entries + (bit_offset - self.pending_bits) % 20)
 
-    def word(self, value, fault=None, fault_char=0):
+    def word(self, value, faults=None):
+        """faults maps a character index of the word to the kind of fault sent there."""
+        faults = faults or {}
         for index in range(4):
             byte = (value >> (24 - 8 * index)) & 0xFF
-            if fault and index == fault_char:
+            fault = faults.get(index)
+            if fault:
                 if fault == "code":
                     self.raw_char(code.CODE_ERROR_CHAR[self.rd])
                 elif fault == "disparity":
@@ -166,13 +169,16 @@ class Stream:
         if faults.get("crc"):
             crc ^= 0x00010000
         words.append(int.from_bytes(crc.to_bytes(4, "little"), "big"))
-        char_fault = faults.get("char")
+        char_faults = {}
+        for kind, word, char in ([faults["char"]] if "char" in faults else []) \
+                + list(faults.get("chars", ())):
+            char_faults.setdefault(word, {})[char] = kind
         alternate = faults.get("alternate")
         for index, value in enumerate(words):
             if stop_after is not None and index == stop_after:
                 return None
-            if char_fault and char_fault[1] == index:
-                self.word(value, char_fault[0], char_fault[2])
+            if index in char_faults:
+                self.word(value, char_faults[index])
             elif alternate is not None and index == alternate:
                 if self._alternate_word(value, index == faults["alternate"]):
                     alternate = None
@@ -204,7 +210,7 @@ class LinkEvents:
         self.errors = []        # (entry, kind) in sync
         self.sofi3 = []         # entry of every SOFi3 received in sync
         self.lines = []         # dict per accepted line frame
-        self.line_begins = []   # (SOF entry, end or drop entry) for buffer slots
+        self.line_begins = []   # (SOF entry, end or drop entry, frame start) for buffer slots
         self.headers = []       # dict per container-header frame that ended
         self.final_sync = False
 
@@ -363,7 +369,7 @@ class Receiver:
         self.frame = {"kind": kind, "begin": begin, "words": [], "bad": False}
         if kind == "sofn3" and self.seen_sofi3:
             self.frame["slot"] = len(self.events.line_begins)
-            self.events.line_begins.append([begin, None])
+            self.events.line_begins.append([begin, None, self.container_first])
 
     def _drop_frame(self, entry):
         frame = self.frame
