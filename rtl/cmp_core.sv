@@ -250,18 +250,19 @@ module cmp_core #(
     .sof_toggle       (srx_sof_toggle)
   );
 
-  logic        sbuf_head_valid;
-  logic        sbuf_head_frame_start;
-  logic [9:0]  sbuf_head_line;
-  logic [8:0]  sbuf_head_length;
-  logic [1:0]  sbuf_head_slot;
-  logic        sbuf_rd_enable;
-  logic [1:0]  sbuf_rd_slot;
-  logic [7:0]  sbuf_rd_word;
-  logic [31:0] sbuf_rd_data;
-  logic        sbuf_head_release;
+  logic [3:0]       sbuf_held;
+  logic [3:0][9:0]  sbuf_line;
+  logic [3:0][8:0]  sbuf_length;
+  logic [3:0][1:0]  sbuf_container;
+  logic [3:0][3:0]  sbuf_older;
+  logic [1:0]       sbuf_container_count;
+  logic             sbuf_rd_enable;
+  logic [1:0]       sbuf_rd_slot;
+  logic [7:0]       sbuf_rd_word;
+  logic [31:0]      sbuf_rd_data;
+  logic [3:0]       sbuf_release;
 
-  elastic_buf u_sbuf (
+  symbology_buf u_sbuf (
     .wr_clk           (slink_clk),
     .wr_frame_clk     (srx_frame_clk),
     .wr_rst_n         (rst_slink_n),
@@ -276,17 +277,17 @@ module cmp_core #(
     .rd_clk           (clk_comp),
     .rd_rst_n         (rst_sread_n),
     .capture_rst_n    (rst_core_n),     // paired line read whole through a link reset
-    .head_valid       (sbuf_head_valid),
-    .head_frame_start (sbuf_head_frame_start),
-    .head_line        (sbuf_head_line),
-    .head_length      (sbuf_head_length),
-    .head_slot        (sbuf_head_slot),
-    .line_count       (),
+    .slot_held        (sbuf_held),
+    .slot_line        (sbuf_line),
+    .slot_length      (sbuf_length),
+    .slot_container   (sbuf_container),
+    .slot_older       (sbuf_older),
+    .container_count  (sbuf_container_count),
     .rd_enable        (sbuf_rd_enable),
     .rd_slot          (sbuf_rd_slot),
     .rd_word          (sbuf_rd_word),
     .rd_data          (sbuf_rd_data),
-    .head_release     (sbuf_head_release)
+    .slot_release     (sbuf_release)
   );
 
   logic        regq_valid;
@@ -393,16 +394,18 @@ module cmp_core #(
     .vbuf_rd_word            (vbuf_rd_word),
     .vbuf_rd_data            (vbuf_rd_data),
     .vbuf_head_release       (vbuf_head_release),
-    .sbuf_head_valid         (sbuf_head_valid),
-    .sbuf_head_frame_start   (sbuf_head_frame_start),
-    .sbuf_head_line          (sbuf_head_line),
-    .sbuf_head_length        (sbuf_head_length),
-    .sbuf_head_slot          (sbuf_head_slot),
+    .symbology_rst_n         (rst_sread_n),
+    .sbuf_held               (sbuf_held),
+    .sbuf_line               (sbuf_line),
+    .sbuf_length             (sbuf_length),
+    .sbuf_container          (sbuf_container),
+    .sbuf_older              (sbuf_older),
+    .sbuf_container_count    (sbuf_container_count),
     .sbuf_rd_enable          (sbuf_rd_enable),
     .sbuf_rd_slot            (sbuf_rd_slot),
     .sbuf_rd_word            (sbuf_rd_word),
     .sbuf_rd_data            (sbuf_rd_data),
-    .sbuf_head_release       (sbuf_head_release),
+    .sbuf_release            (sbuf_release),
     .symbology_present       (symbology_present),
     .plane1_level            (plane1_level),
     .plane2_level            (plane2_level),

@@ -18,16 +18,18 @@ module compositor #(
   input  logic [31:0]                 vbuf_rd_data,
   output logic                        vbuf_head_release,
 
-  input  logic                        sbuf_head_valid,
-  input  logic                        sbuf_head_frame_start,
-  input  logic [9:0]                  sbuf_head_line,
-  input  logic [8:0]                  sbuf_head_length,
-  input  logic [1:0]                  sbuf_head_slot,
+  input  logic                        symbology_rst_n,   // symbology read side
+  input  logic [3:0]                  sbuf_held,
+  input  logic [3:0][9:0]             sbuf_line,
+  input  logic [3:0][8:0]             sbuf_length,
+  input  logic [3:0][1:0]             sbuf_container,
+  input  logic [3:0][3:0]             sbuf_older,
+  input  logic [1:0]                  sbuf_container_count,
   output logic                        sbuf_rd_enable,
   output logic [1:0]                  sbuf_rd_slot,
   output logic [7:0]                  sbuf_rd_word,
   input  logic [31:0]                 sbuf_rd_data,
-  output logic                        sbuf_head_release,
+  output logic [3:0]                  sbuf_release,
 
   input  logic                        symbology_present,
   input  logic [7:0]                  plane1_level,
@@ -73,7 +75,6 @@ module compositor #(
     WAIT,
     PLAN,
     PAIR,
-    PAIR_SETTLE,
     RUN,
     RELEASE,
     SETTLE
@@ -127,9 +128,6 @@ module compositor #(
   logic [9:0]  expected_line;
   logic [9:0]  line_gap;
   logic [9:0]  fill_line;
-  logic [9:0]  symbology_offset;
-  logic        symbology_stale;
-  logic        symbology_match;
   logic        last_issue;
   logic        job_done;
   logic        write_accept;
@@ -139,11 +137,6 @@ module compositor #(
   assign expected_line = new_frame ? 10'd0 : last_line + 10'd1;
   assign line_gap = vbuf_head_line - expected_line;
   assign fill_line = vbuf_head_line - ((line_gap == 10'd1) ? 10'd1 : 10'd2);
-  assign symbology_offset = sbuf_head_line - video_line;
-  // A head more than three lines ahead is left over from before a video gap,
-  // since the accepted lead is two lines, so it is dropped like a late one.
-  assign symbology_stale = symbology_offset[9] | (symbology_offset[8:2] != 7'd0);
-  assign symbology_match = (symbology_offset == 10'd0);
   assign job_last_word = job_real ? video_last_word : 8'hFF;
 
   assign last_issue = (issue_word[1:0] == 2'd3) & (issue_word[7:2] == job_last_word[7:2]);
@@ -154,7 +147,51 @@ module compositor #(
   // The root gate is held open while any of these is high, to give it the edge that clears it.
   // None is raised on the edge after another, which limits the extension to one edge.
   assign events_pending = compose_start | frame_mark | missing_video_event | missing_symbology_event
-                        | vbuf_head_release | sbuf_head_release;
+                        | vbuf_head_release | (sbuf_release != 4'b0000);
+
+  // SYMBOLOGY CONTAINER
+  // The count of symbology containers is taken when the first line of a video frame is planned.
+  // It restarts with the symbology read side, as the buffer's own count does.
+  logic [1:0] container;
+
+  always_ff @(posedge clk or negedge symbology_rst_n) begin
+    if (!symbology_rst_n) begin
+      container <= '0;
+    end else if (state == PLAN && new_frame) begin
+      container <= sbuf_container_count;
+    end
+  end
+
+  // SYMBOLOGY JUDGEMENT
+  // Every held line is judged at once. Lines of the next container are kept. Of the others, a line
+  // before the video line or more than three after it is discarded, since the accepted lead is two
+  // lines and such a line is left over from before a video gap. Of the lines that match, the one
+  // taken first is paired.
+  logic [1:0] later_container;
+  logic [3:0] symbology_stale;
+  logic [3:0] symbology_match;
+  logic [3:0] symbology_pick;
+  logic [1:0] pick_slot;
+  logic       symbology_paired;
+
+  assign later_container = container + 2'd1;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [9:0] offset;
+      logic       judged;
+      offset = sbuf_line[slot] - video_line;
+      judged = sbuf_held[slot] & (sbuf_container[slot] != later_container);
+      symbology_stale[slot] = judged & (offset[9] | (offset[8:2] != 7'd0));
+      symbology_match[slot] = judged & (offset == 10'd0);
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      symbology_pick[slot] = symbology_match[slot] & ((symbology_match & sbuf_older[slot]) == 4'b0000);
+    end
+  end
+
+  assign pick_slot = {symbology_pick[3] | symbology_pick[2], symbology_pick[3] | symbology_pick[1]};
+  assign symbology_paired = (symbology_match != 4'b0000);
 
   // LINE DELAYS
   // Each video slot counts D down from the cycle in which its line is seen complete, so a line that
@@ -199,7 +236,7 @@ module compositor #(
       job_real <= 1'b0;
       job_paired <= 1'b0;
       vbuf_head_release <= 1'b0;
-      sbuf_head_release <= 1'b0;
+      sbuf_release <= '0;
       compose_start <= 1'b0;
       compose_real <= 1'b0;
       compose_line <= '0;
@@ -208,7 +245,7 @@ module compositor #(
       missing_symbology_event <= 1'b0;
     end else begin
       vbuf_head_release <= 1'b0;
-      sbuf_head_release <= 1'b0;
+      sbuf_release <= '0;
       compose_start <= 1'b0;
       frame_mark <= 1'b0;
       missing_video_event <= 1'b0;
@@ -217,7 +254,7 @@ module compositor #(
       if (state != IDLE && state != WAIT && !vbuf_head_valid) begin
         video_lost <= 1'b1;
       end
-      if (state == RUN && job_real && job_paired && !sbuf_head_valid) begin
+      if (state == RUN && job_real && job_paired && !sbuf_held[symbology_slot]) begin
         symbology_lost <= 1'b1;
       end
 
@@ -256,36 +293,21 @@ module compositor #(
           end
         end
 
-        // discard older symbology lines, then pair
+        // discard and pair in one cycle
         PAIR: begin
-          if (sbuf_head_valid && symbology_stale) begin
-            sbuf_head_release <= 1'b1;
-            settle_count <= 2'd2;
-            state <= PAIR_SETTLE;
-          end else begin
-            job_line <= video_line;
-            job_real <= 1'b1;
-            job_paired <= sbuf_head_valid & symbology_match;
-            symbology_last_word <= 8'(sbuf_head_length - 9'd1);
-            symbology_slot <= sbuf_head_slot;
-            symbology_lost <= 1'b0;
-            compose_start <= 1'b1;
-            compose_real <= 1'b1;
-            compose_line <= video_line;
-            frame_mark <= (video_line == 10'd0);
-            missing_symbology_event <= symbology_present & ~(sbuf_head_valid & symbology_match);
-            state <= RUN;
-          end
-        end
-
-        // The buffer heads are sampled again only after two cycles, which covers a
-        // buffer that registers its head after the release.
-        PAIR_SETTLE: begin
-          if (settle_count == 2'd0) begin
-            state <= PAIR;
-          end else begin
-            settle_count <= settle_count - 2'd1;
-          end
+          sbuf_release <= symbology_stale;
+          job_line <= video_line;
+          job_real <= 1'b1;
+          job_paired <= symbology_paired;
+          symbology_last_word <= 8'(sbuf_length[pick_slot] - 9'd1);
+          symbology_slot <= pick_slot;
+          symbology_lost <= 1'b0;
+          compose_start <= 1'b1;
+          compose_real <= 1'b1;
+          compose_line <= video_line;
+          frame_mark <= (video_line == 10'd0);
+          missing_symbology_event <= symbology_present & ~symbology_paired;
+          state <= RUN;
         end
 
         RUN: begin
@@ -304,10 +326,11 @@ module compositor #(
           end
         end
 
-        // A head that went away while held was taken by a link reset and is not released.
+        // A video head or symbology slot that went away while held was taken by a link reset and is
+        // not released.
         RELEASE: begin
           vbuf_head_release <= vbuf_head_valid & ~video_lost;
-          sbuf_head_release <= job_paired & sbuf_head_valid & ~symbology_lost;
+          sbuf_release[symbology_slot] <= job_paired & sbuf_held[symbology_slot] & ~symbology_lost;
           last_line <= video_line;
           settle_count <= 2'd2;
           state <= SETTLE;

@@ -167,14 +167,17 @@ module gating_check_tb;
     `SAME(SLINK_FRAME, u_srx.line_abort)
     `SAME(SLINK_FRAME, u_srx.record_valid)
     `SAME(SLINK_FRAME, u_srx.record_kind)
-    `SAME(SLINK_FRAME, u_sbuf.write_count)
-    `SAME(SLINK_FRAME, u_sbuf.write_gray)
+    `SAME(SLINK_FRAME, u_sbuf.commit_toggle)
+    `SAME(SLINK_FRAME, u_sbuf.write_slot)
     `SAME(SLINK_FRAME, u_sbuf.write_active)
     `SAME(SLINK_FRAME, u_sbuf.write_length)
+    `SAME(SLINK_FRAME, u_sbuf.write_container)
+    `SAME(SLINK_FRAME, u_sbuf.write_container_gray)
     `SAME(SLINK_FRAME, u_sbuf.overflow_toggle)
-    `SAME(SLINK_FRAME, u_sbuf.tag_frame_start)
     `SAME(SLINK_FRAME, u_sbuf.tag_line)
     `SAME(SLINK_FRAME, u_sbuf.tag_length)
+    `SAME(SLINK_FRAME, u_sbuf.tag_container)
+    `SAME(SLINK_FRAME, u_sbuf.take_order)
     passed[SLINK_FRAME] = 1'b0;
     slink_write = twin.u_core.u_sbuf.u_mem0.a_enable | twin.u_core.u_sbuf.u_mem1.a_enable;
   end
