@@ -21,9 +21,9 @@
       "+test=vlink_restart,vlink_reset_compose,gate_start,cubic_u",
       "+test=slink_restart,slink_reset_compose",
       "+test=slink_clock_stop,video_drop,video_backlog",
-      "+test=link_absence,absence_lead",
+      "+test=link_absence,absence_lead,pairing_leftover",
       "+test=link_errors,gate_reset",
-      "+test=skew_lead,gate_phases",
+      "+test=skew_lead,gate_phases,pairing_reorder",
       "+test=skew_lag,gate_reset_late",
       "+test=relock,lock_line0_lost,lock_lost_active",
       "+test=registers,list_sealed_at_lock"

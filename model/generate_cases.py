@@ -304,6 +304,94 @@ def run_absence_lead():
     return scenario.simulate(end_after(scenario))
 
 
+# SYMBOLOGY PAIRING
+# Every held symbology line is judged when a video line is composed, not only
+# the oldest. In pairing_leftover the video link loses sync in line 1 of one
+# container, which leaves its symbology lines 1 to 4 in the buffer and drops
+# the next container's first lines. Video line 0 of that container must
+# discard line 4 and keep lines 1 to 3, which are one to three lines ahead, so
+# that the new line 4 finds a slot. Video lines of 96 pixels place the slot
+# request of the new line 3 before that composition in every timing variant,
+# and the one of line 4 after it.
+PAIRING_RASTER = dict(SMALL, h_total=100, v_total=54)
+LEFTOVER_WIDTH = 96
+LEFTOVER_FRAME = 2
+LEFTOVER_LINES = (1, 2, 3)
+LEFTOVER_FAR = 4
+# two code errors in each of the four groups of payload words 1 and 2
+SYNC_LOSS_CHARS = [("code", 8, 0), ("code", 8, 2), ("code", 9, 0), ("code", 9, 2)]
+
+
+def compositions(model, number, after, before=float("inf")):
+    return [entry for entry in model.pairings
+            if entry["number"] == number and after <= entry["time"] < before]
+
+
+def paired_with(scenario, entry, frame, line):
+    expected = np.frombuffer(scenario.coverage_line(frame, line), dtype=np.uint8)
+    return entry["paired"] is not None and np.array_equal(entry["paired"], expected)
+
+
+def run_pairing_leftover():
+    scenario = small_run("pairing_leftover", "video sync lost in line 1 with the symbology two "
+                         "lines ahead; the next container's video line 0 discards the left-over "
+                         "symbology line 4 and keeps lines 1 to 3", raster=PAIRING_RASTER,
+                         symbology_lead_lines=2.0, video_width=LEFTOVER_WIDTH)
+    scenario.frame()
+    scenario.frame()
+    scenario.frame(video_faults={1: {"chars": SYNC_LOSS_CHARS}})
+    scenario.frame()
+    scenario.frame()
+    scenario.simulate(end_after(scenario))
+
+    next_frame = LEFTOVER_FRAME + 1
+    start = scenario.video_frames[next_frame]["eof"] * LINK_PERIOD_NS
+    for variant, model in zip(("nominal", "early", "late"), scenario.run.models):
+        first = compositions(model, 0, start)[0]
+        if first["discarded"] != [LEFTOVER_FAR] or sorted(first["held"]) != list(LEFTOVER_LINES):
+            raise RuntimeError("pairing_leftover: %s: video line 0 discards %s and keeps %s"
+                               % (variant, first["discarded"], first["held"]))
+        if not paired_with(scenario, compositions(model, LEFTOVER_FAR, first["time"])[0],
+                           next_frame, LEFTOVER_FAR):
+            raise RuntimeError("pairing_leftover: %s: video line %d is not paired with its own "
+                               "container's symbology line" % (variant, LEFTOVER_FAR))
+        if not any("symbology line dropped" in note for time, note in model.notes
+                   if time < first["time"]):
+            raise RuntimeError("pairing_leftover: %s: no symbology line was dropped for a full "
+                               "buffer" % variant)
+        scenario.details.append("%s: video line 0 discards line %d and keeps lines %s" % (
+            variant, LEFTOVER_FAR, sorted(first["held"])))
+    return scenario
+
+
+# Symbology lines 11 and 10 of each container go out in that order, one line
+# ahead, so line 11 is two lines ahead and line 10 on time. Line 10 is held
+# behind line 11 when video line 10 is composed.
+REORDER_TIMES = {11: 10, 10: 11}
+
+
+def run_pairing_reorder():
+    lines = list(range(SMALL["v_active"]))
+    order = sorted(lines, key=lambda line: REORDER_TIMES.get(line, line))
+    scenario = small_run("pairing_reorder", "symbology lines 11 and 10 sent in that order one line "
+                         "ahead; video line 10 pairs with line 10 held behind line 11",
+                         symbology_lead_lines=1.0)
+    for _ in range(4):
+        scenario.frame(symbology_lines=order, symbology_times=REORDER_TIMES)
+    scenario.simulate(end_after(scenario))
+
+    for variant, model in zip(("nominal", "early", "late"), scenario.run.models):
+        for frame, video_frame in enumerate(scenario.video_frames):
+            entry = compositions(model, 10, video_frame["eof"] * LINK_PERIOD_NS)[0]
+            if 11 not in entry["held"] or not paired_with(scenario, entry, frame, 10):
+                raise RuntimeError("pairing_reorder: %s: frame %d: video line 10 is not paired "
+                                   "with line 10 held behind line 11" % (variant, frame))
+        if any("without its symbology" in reason for _, reason, _ in model.alarm_events):
+            raise RuntimeError("pairing_reorder: %s: a video line is composed without its "
+                               "symbology line" % variant)
+    return scenario
+
+
 def run_relock():
     scenario = small_run("relock", "video frames stop and return at different display lines",
                    symbology_bit_offset=19)
@@ -1186,6 +1274,8 @@ RUNS = {
     "distance_trip": run_distance_trip,
     "distance_inside": run_distance_inside,
     "absence_lead": run_absence_lead,
+    "pairing_leftover": run_pairing_leftover,
+    "pairing_reorder": run_pairing_reorder,
     SEALED_NAME: run_list_sealed_at_lock,
     "video_backlog": run_video_backlog,
     CUBIC_NAME: run_cubic_u,

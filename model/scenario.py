@@ -167,7 +167,7 @@ class Scenario:
               symbology_header=True, header_adjacent=False, adjacent_lines=None,
               video_lead_in=None, symbology_lead_in=None, video_line_stop=None,
               symbology_line_stop=None, video_delays=None, video_lengths=None,
-              records_frame=None):
+              records_frame=None, symbology_times=None):
         """Lay out one frame period on both links starting at self.next_start
         (video entries) moved by shift entries. Returns the video frame index or None.
         video_ancillary words of ancillary data lengthen the video container header,
@@ -188,6 +188,8 @@ class Scenario:
         the Idle gap after it ("gap").
         video_delays sends the video lines it names that many line times late,
         and video_lengths gives the pixels of some video lines by line number.
+        symbology_times sends the symbology lines it names at the line time of
+        another line, so that lines can be sent out of order.
         records_frame (entry, records) sends one more header frame with these
         records among the symbology lines, its EOF ending at that symbology
         entry."""
@@ -256,7 +258,8 @@ class Scenario:
                                                 "symbology"))
                 stream.frame("sofi3", fc_header(), [])
             for line in (symbology_lines if symbology_lines is not None else lines):
-                line_ns = sym_ns + (LINES_BEFORE_ACTIVE + line) * self.line_ns
+                slot = (symbology_times or {}).get(line, line)
+                line_ns = sym_ns + (LINES_BEFORE_ACTIVE + slot) * self.line_ns
                 line_entry = self.to_entry(line_ns, "symbology")
                 if records_frame is not None and records_frame[0] < line_entry:
                     end, words = records_frame[0], record_words(records_frame[1])
