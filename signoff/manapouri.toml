@@ -147,8 +147,18 @@ reason = "link reset handshake, in which the core holds a link in reset and rele
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_vbuf.write_gray", "u_core.u_vbuf.read_gray", "u_core.u_sbuf.write_gray", "u_core.u_sbuf.read_gray", "u_core.u_regq.write_gray", "u_core.u_regq.read_gray"]
-reason = "Gray-coded line counts of the elastic buffers and pointers of the register FIFO, one bit changing a step"
+from = ["u_core.u_vbuf.write_gray", "u_core.u_vbuf.read_gray", "u_core.u_regq.write_gray", "u_core.u_regq.read_gray"]
+reason = "Gray-coded line counts of the video buffer and pointers of the register FIFO, one bit changing a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_sbuf.commit_toggle", "u_core.u_sbuf.release_toggle"]
+reason = "symbology buffer slot toggles, one a slot each way, which change once when a line is committed to the slot and once when it is released"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_sbuf.write_container_gray"]
+reason = "Gray-coded symbology container count, one bit changing a step and at most once a line"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -172,5 +182,10 @@ reason = "register FIFO storage, read only at entries that the synchronized writ
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_vbuf.tag_line", "u_core.u_vbuf.tag_frame_start", "u_core.u_vbuf.tag_length", "u_core.u_sbuf.tag_line", "u_core.u_sbuf.tag_length"]
+from = ["u_core.u_vbuf.tag_line", "u_core.u_vbuf.tag_frame_start", "u_core.u_vbuf.tag_length"]
 reason = "line tags, written with the line and read only after its Gray count has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_sbuf.tag_line", "u_core.u_sbuf.tag_length", "u_core.u_sbuf.tag_container", "u_core.u_sbuf.take_order"]
+reason = "symbology slot tags and take order, written no later than the slot's commit toggle and read only while the crossed toggle shows the slot held"
