@@ -25,7 +25,7 @@
       "+test=link_errors,gate_reset",
       "+test=skew_lead,gate_phases",
       "+test=skew_lag,gate_reset_late",
-      "+test=relock,lock_line0_lost,lock_lost_active",
+      "+test=relock,lock_line0_lost,lock_lost_active,video_loss_in_flight",
       "+test=registers,list_sealed_at_lock"
     ]
   },

@@ -8,6 +8,11 @@ from .link import LINK_PERIOD_NS, CLOCK_STOPPED, Receiver
 LINK_RESET_ENTRIES = 5
 CLOCK_LOSS_CYCLES = 35
 FRAME_BEGIN_CYCLES = 10
+# A video clock loss in lock is placed against the raster from the nominal latencies,
+# and the chip's display runs this much later against the clock loss than the model's,
+# as traced on the RTL (frame starts 101 to 114 ns later, the loss 11 ns earlier).
+# A pixel within one pixel of the traced boundary is don't care.
+LOCK_LOSS_LEAD_NS = 118.0
 
 
 def stopped_ranges(entries):
@@ -144,8 +149,18 @@ class ChipRun:
             frame["alarm"] = alarm_reading(model, frame)
         return frames
 
-    def render(self, model, frame):
-        """Expected disp_video of one locked frame, UNKNOWN where undecided."""
+    @staticmethod
+    def lock_loss_boundary(frame):
+        """Raster position, in pixels from the start of a frame, from which the display
+        reaches its pixels out of lock after a video clock loss, or None."""
+        if frame["lock_cause"] != "video clock lost":
+            return None
+        return (frame["lock_lost"] - frame["start"] - LOCK_LOSS_LEAD_NS) / (2 * core.CORE_PERIOD_NS)
+
+    def render(self, model, frame, boundary=None):
+        """Expected disp_video of one locked frame, UNKNOWN where undecided. With a
+        boundary from lock_loss_boundary, the pixels that the display reaches out of
+        lock from there on are 0."""
         margin = model.margin
         candidates = model.registers_during(frame["start"] - margin, frame["start"] + margin)
         raster = {(regs[core.H_ACTIVE], regs[core.V_ACTIVE], regs[core.H_TOTAL])
@@ -156,7 +171,7 @@ class ChipRun:
         line_ns = 2 * h_total * core.CORE_PERIOD_NS
         active_end = frame["start"] + (v_active - 1) * line_ns \
             + 2 * h_active * core.CORE_PERIOD_NS + margin
-        if frame["lock_lost"] is not None and frame["lock_lost"] < active_end:
+        if frame["lock_lost"] is not None and frame["lock_lost"] < active_end and boundary is None:
             return None
         if frame["end"] < active_end:
             return None
@@ -169,6 +184,10 @@ class ChipRun:
             seen.add(key)
             out = self._render_with(model, frame["start"], regs, line_ns)
             image = out if image is None else np.where(image == out, out, pixels.UNKNOWN)
+        if boundary is not None:
+            index = np.arange(v_active)[:, None] * h_total + np.arange(h_active)[None, :]
+            image = np.where(index >= boundary + 1, 0, image)
+            image = np.where(abs(index - boundary) < 1, pixels.UNKNOWN, image)
         return image
 
     def _render_with(self, model, start, regs, line_ns):

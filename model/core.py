@@ -222,6 +222,7 @@ class CoreModel:
         heapq.heapify(self.queue)
         if self.frame_record is not None and self.frame_record["lock_lost"] is None:
             self.frame_record["lock_lost"] = time
+            self.frame_record["lock_cause"] = "chip reset"
         self._close_presence(time)
         self.halted_until = release
         self.post(release, "chip_release")
@@ -287,18 +288,18 @@ class CoreModel:
             return
         self._absent(time, link)
 
-    def _absent(self, time, link):
+    def _absent(self, time, link, cause="video absent"):
         if self.present[link]:
             self.present[link] = False
             self.absent_since[link] = time
         if link == "video" and self.locked:
-            self._lose_lock(time, "video absent")
+            self._lose_lock(time, cause)
 
     def _on_error(self, time, link, kind):
         self.alarm(time, link + " " + kind)
 
-    def _on_link_reset(self, time, link):
-        self._absent(time, link)
+    def _on_link_reset(self, time, link, cause="video clock lost"):
+        self._absent(time, link, cause)
         self.last_sofi3[link] = None
         if link == "video":
             self.video_queue = []
@@ -341,7 +342,7 @@ class CoreModel:
             if address == CONTROL:
                 if data & 1:
                     self.restarts.append(("video", time))
-                    self._on_link_reset(time, "video")
+                    self._on_link_reset(time, "video", "video link restarted")
                 if data & 2:
                     self.restarts.append(("symbology", time))
                     self._on_link_reset(time, "symbology")
@@ -510,7 +511,7 @@ class CoreModel:
             self.alarm(time, "frame ended before line V_ACTIVE - 1")
 
     def _frame_start(self, time):
-        record = {"start": time, "locked": self.locked, "lock_lost": None}
+        record = {"start": time, "locked": self.locked, "lock_lost": None, "lock_cause": None}
         self.frames.append(record)
         self.frame_record = record
 
@@ -570,6 +571,7 @@ class CoreModel:
         self.lock_losses.append((time, reason, self.v, (time - self.line_start) / self.cycles(2)))
         if self.frame_record is not None and self.frame_record["lock_lost"] is None:
             self.frame_record["lock_lost"] = time
+            self.frame_record["lock_cause"] = reason
         if self.mode == "trim":
             if self.present["video"]:
                 self._start_line(self.regs[V_TOTAL] - 1, time, waiting=True)

@@ -15,7 +15,7 @@ from model.scenario import (Scenario, raster_records, map_records, pixels_fixed,
                             FLAG_WORKLOAD, FLAG_VSYNC_INTERVAL, FLAG_NEVER_LOCK,
                             LINES_BEFORE_ACTIVE, STRETCH_PIXELS)
 from model.link import LINK_PERIOD_NS, D  # noqa: E402
-from model.chip import CLOCK_LOSS_CYCLES  # noqa: E402
+from model.chip import ChipRun, CLOCK_LOSS_CYCLES, LOCK_LOSS_LEAD_NS  # noqa: E402
 
 # RASTERS
 SMALL = {"h_active": 64, "h_sync_start": 72, "h_sync_end": 80, "h_total": 96,
@@ -961,6 +961,82 @@ def run_lock_lost_active():
     return scenario
 
 
+# PIXELS IN FLIGHT AT A LOSS OF VIDEO
+# vlink_clk stops in lock so that the display reaches a chosen pixel first out
+# of lock: pixel 49 of line 11, then pixel 97 of line 20, which puts two of the
+# four pixels in flight past the active width. A first pass without the stops
+# gives the start of each display frame, and each stop is placed half a pixel
+# before its pixel by the model's traced boundary.
+FLIGHT_RASTER = {"h_active": 96, "h_sync_start": 108, "h_sync_end": 116, "h_total": 140,
+                 "v_active": 32, "v_sync_start": 36, "v_sync_end": 39, "v_total": 54}
+FLIGHT_STOPS = {2: (11, 49), 4: (20, 97)}  # video frame: display line, first pixel out of lock
+FLIGHT_FRAMES = 7
+FLIGHT_STOP_PERIODS = 40
+
+
+def flight_layout(stops):
+    scenario = small_run("video_loss_in_flight", "vlink_clk lost in lock during an active display "
+                         "line and at its last pixels; the pixels already issued leave with "
+                         "their own video", raster=FLIGHT_RASTER)
+    line_frame = 18 + FLIGHT_RASTER["h_active"] // 2
+    for index in range(FLIGHT_FRAMES):
+        if index not in stops:
+            scenario.frame()
+            continue
+        stop = stops[index]
+        sent = [line for line in range(FLIGHT_RASTER["v_active"])
+                if line_entry(scenario, 0, line, 1.0) + line_frame // 4 < stop]
+        scenario.frame(video_lines=sent, symbology_lines=sent)
+        stream = scenario.video
+        if stream.position >= stop:
+            raise RuntimeError("video_loss_in_flight: the stop at entry %d falls inside a line" % stop)
+        stream.idle_until(stop - stop % 2)
+        if stop % 2:
+            stream.char(D(28, 5), control=True)
+            stream.char(D(21, 4))
+        stream.stop_clock(FLIGHT_STOP_PERIODS)
+    return scenario.simulate(end_after(scenario))
+
+
+def run_video_loss_in_flight():
+    probe = flight_layout({})
+    starts = probe.frame_starts
+    stops = {}
+    for index, (line, pixel) in FLIGHT_STOPS.items():
+        if starts[index] is None:
+            raise RuntimeError("video_loss_in_flight: video frame %d is not shown in lock" % index)
+        loss = starts[index] + LOCK_LOSS_LEAD_NS + (2 * (line * FLIGHT_RASTER["h_total"] + pixel)
+                                                    - 1 - CLOCK_LOSS_CYCLES) * core.CORE_PERIOD_NS
+        stops[index] = int(round(loss / LINK_PERIOD_NS))
+    scenario = flight_layout(stops)
+    width = FLIGHT_RASTER["h_active"]
+    total = FLIGHT_RASTER["h_total"]
+    frames = [frame for frame in ChipRun.frame_list(scenario.run.models[0])
+              if frame["lock_cause"] == "video clock lost"]
+    if len(frames) != len(FLIGHT_STOPS):
+        raise RuntimeError("video_loss_in_flight: %d frames lose lock by the clock stops, not %d"
+                           % (len(frames), len(FLIGHT_STOPS)))
+    for frame, (index, (line, pixel)) in zip(frames, sorted(FLIGHT_STOPS.items())):
+        boundary = ChipRun.lock_loss_boundary(frame)
+        first = line * total + pixel
+        if not first - 1 < boundary < first:
+            raise RuntimeError("video_loss_in_flight: frame %d reaches pixel %.1f out of lock, "
+                               "not %d" % (index, boundary - line * total, pixel))
+        image = scenario.images[index]
+        if image is None:
+            raise RuntimeError("video_loss_in_flight: frame %d is not compared" % index)
+        flight = [x for x in range(pixel - 4, pixel) if x < width and image[line, x] >= 0]
+        if len(flight) < 2:
+            raise RuntimeError("video_loss_in_flight: frame %d leaves its pixels in flight "
+                               "uncompared" % index)
+        if (image[line, pixel + 1:] != 0).any() or (image[line + 1:] != 0).any():
+            raise RuntimeError("video_loss_in_flight: frame %d shows video after lock falls" % index)
+        scenario.details.append("frame %d: lock boundary at line %d, pixel %.1f; pixels "
+                                "%s compared" % (index, line, boundary - line * total,
+                                                 ", ".join(str(x) for x in flight)))
+    return scenario
+
+
 # DISTANCE CHECK AT THE FILL MARGIN
 # Video line 10 of one frame is sent late, and line 11 follows it at once. At
 # this raster the check fires from pixel 600 - 64 - 3 = 533 of display line
@@ -1183,6 +1259,7 @@ RUNS = {
     "vlink_reset_compose": run_vlink_reset_compose,
     "lock_line0_lost": run_lock_line0_lost,
     "lock_lost_active": run_lock_lost_active,
+    "video_loss_in_flight": run_video_loss_in_flight,
     "distance_trip": run_distance_trip,
     "distance_inside": run_distance_inside,
     "absence_lead": run_absence_lead,

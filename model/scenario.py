@@ -352,6 +352,7 @@ class Scenario:
             starts = []
             compare = video_frame["compare"]
             margin = self.run.models[0].margin
+            boundary = None
             if any(low - 2 * margin <= time <= high + 2 * margin for time in ambiguous):
                 compare = False
                 unsure_alarm.update((frame_index, frame_index + 1))
@@ -377,7 +378,13 @@ class Scenario:
                         levels.add(regs[core.BORDER_LEVEL])
                 if not compare:
                     continue
-                rendered = self.run.render(model, frame)
+                # Every variant blanks from the nominal one's boundary.
+                if model is self.run.models[0]:
+                    boundary = ChipRun.lock_loss_boundary(frame)
+                if (boundary is None) != (ChipRun.lock_loss_boundary(frame) is None):
+                    compare = False
+                    continue
+                rendered = self.run.render(model, frame, boundary)
                 if rendered is None or rendered.shape != (v_active, h_active):
                     compare = False
                     continue
