@@ -72,10 +72,33 @@ module cmp_core #(
   logic comp_enable;
 
   // The compositor's clock closes only after its one-cycle outputs have dropped, because the
-  // timing generator and status sample them on the ungated clock. The window keeps video_present
-  // alone: the extra edge carries no window write, since every such output is raised with the
-  // blend pipeline and its slots empty.
+  // timing generator and status sample them on the ungated clock.
   assign comp_enable = video_present | comp_events_pending;
+
+  // PIXELS IN FLIGHT
+  // The last pixel reached in lock is issued up to two cycles after video_present falls, and its
+  // video must stand in the curve's output register seven window edges later, one cycle before
+  // its pad edge. The window gate therefore stays open for nine edges and the coordinate gate for
+  // two. The count runs on clk_window, so it is still once the gate has closed. A compositor word
+  // written in the held edges is written again when video returns, with the same contents.
+  localparam logic [3:0] DRAIN_EDGES = 4'd9;
+
+  logic [3:0] drain_count;
+  logic       window_enable;
+  logic       coord_enable;
+
+  always_ff @(posedge clk_window or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      drain_count <= '0;
+    end else if (video_present) begin
+      drain_count <= DRAIN_EDGES;
+    end else if (drain_count != 4'd0) begin
+      drain_count <= drain_count - 4'd1;
+    end
+  end
+
+  assign window_enable = video_present | (drain_count != 4'd0);
+  assign coord_enable = video_present | (drain_count >= DRAIN_EDGES - 4'd1);
 
   clk_rst u_clk_rst (
     .core_clk         (core_clk),
@@ -84,9 +107,9 @@ module cmp_core #(
     .rst_n            (rst_n),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .window_enable    (video_present),
+    .window_enable    (window_enable),
     .comp_enable      (comp_enable),
-    .coord_enable     (video_present),
+    .coord_enable     (coord_enable),
     .pixel_enable     (pixel_enable),
     .timer_enable     (timer_enable),
     .vmon_enable      (vmon_enable),
@@ -476,7 +499,8 @@ module cmp_core #(
 
   // COORDINATES, WINDOW AND FETCH
   // The strobes into the coordinate engine are held low while its clock is off, so that they
-  // stop toggling the engine's enable logic.
+  // stop toggling the engine's enable logic. They pass with the gate's enable, which lets the
+  // last pixel reached in lock be issued.
   logic        coord_eval_start;
   logic        coord_line_load;
   logic        coord_pixel_step;
@@ -488,7 +512,7 @@ module cmp_core #(
     .WIDTH (3)
   ) u_strobe_isolation (
     .data   ({eval_start, line_load, pixel_step}),
-    .enable (video_present),
+    .enable (coord_enable),
     .held   ({coord_eval_start, coord_line_load, coord_pixel_step})
   );
 

@@ -42,8 +42,8 @@ module disp_out (
   end
 
   // PAD REGISTERS
-  // video_valid is high only for pixels issued with DE, so it also blanks the
-  // video outside the active area.
+  // The video is blanked by the delayed DE as well as by the lock bit, because the
+  // curve's output register holds its last pixel while the window clock is off.
   always_ff @(posedge clk_pixel or negedge rst_n) begin
     if (!rst_n) begin
       disp_video <= '0;
@@ -51,7 +51,7 @@ module disp_out (
       disp_vsync <= 1'b0;
       disp_de <= 1'b0;
     end else if (pixel_phase) begin
-      disp_video <= (video_valid && locked_delay[2]) ? video : 10'd0;
+      disp_video <= (video_valid && locked_delay[2] && de_delay[2]) ? video : 10'd0;
       disp_hsync <= hsync_delay[2];
       disp_vsync <= vsync_delay[2];
       disp_de <= de_delay[2];
