@@ -1,5 +1,5 @@
 diff --git a/rtl/cmp_core.sv b/rtl/cmp_core.sv
-index b6f2ca3..29d9422 100644
+index 76ef141..450bb3f 100644
 --- a/rtl/cmp_core.sv
 +++ b/rtl/cmp_core.sv
 @@ -42,6 +42,7 @@ module cmp_core #(
@@ -10,7 +10,7 @@ index b6f2ca3..29d9422 100644
  
    // CLOCKS AND RESETS
    logic clk_window;
-@@ -359,6 +360,7 @@ module cmp_core #(
+@@ -385,6 +386,7 @@ module cmp_core #(
      .coef_u          (coef_u),
      .coef_v          (coef_v),
      .curve_point     (curve_point),
@@ -18,7 +18,7 @@ index b6f2ca3..29d9422 100644
      .alarm_event     (register_alarm)
    );
  
-@@ -376,6 +378,7 @@ module cmp_core #(
+@@ -402,6 +404,7 @@ module cmp_core #(
    logic                        frame_mark;
    logic                        missing_video_event;
    logic                        missing_symbology_event;
@@ -26,7 +26,7 @@ index b6f2ca3..29d9422 100644
  
    compositor #(
      .WINDOW_LINES (WINDOW_LINES)
-@@ -407,6 +410,8 @@ module cmp_core #(
+@@ -435,6 +438,8 @@ module cmp_core #(
      .plane1_level            (plane1_level),
      .plane2_level            (plane2_level),
      .h_total                 (h_total),
@@ -35,7 +35,7 @@ index b6f2ca3..29d9422 100644
      .win_wr_valid            (win_wr_valid),
      .win_wr_ready            (win_wr_ready),
      .win_wr_bank             (win_wr_bank),
-@@ -420,6 +425,7 @@ module cmp_core #(
+@@ -448,6 +453,7 @@ module cmp_core #(
      .frame_mark              (frame_mark),
      .missing_video_event     (missing_video_event),
      .missing_symbology_event (missing_symbology_event),
@@ -43,7 +43,7 @@ index b6f2ca3..29d9422 100644
      .events_pending          (comp_events_pending)
    );
  
-@@ -431,6 +437,7 @@ module cmp_core #(
+@@ -458,6 +464,7 @@ module cmp_core #(
    logic       line_load;
    logic       pixel_step;
    logic       early_de;
@@ -51,7 +51,7 @@ index b6f2ca3..29d9422 100644
    logic       early_hsync;
    logic       early_vsync;
    logic       pixel_phase;
-@@ -465,6 +472,7 @@ module cmp_core #(
+@@ -492,6 +499,7 @@ module cmp_core #(
      .line_load      (line_load),
      .pixel_step     (pixel_step),
      .early_de       (early_de),
@@ -59,7 +59,7 @@ index b6f2ca3..29d9422 100644
      .early_hsync    (early_hsync),
      .early_vsync    (early_vsync),
      .pixel_phase    (pixel_phase),
-@@ -530,53 +538,67 @@ module cmp_core #(
+@@ -558,53 +566,67 @@ module cmp_core #(
  
    logic       sample_valid;
    logic [9:0] sample;
@@ -160,7 +160,7 @@ index b6f2ca3..29d9422 100644
    );
  
    // STATUS
-@@ -588,6 +610,8 @@ module cmp_core #(
+@@ -616,6 +638,8 @@ module cmp_core #(
      .slink_error_event       (slink_error_event),
      .missing_video_event     (missing_video_event),
      .missing_symbology_event (missing_symbology_event),
@@ -170,10 +170,10 @@ index b6f2ca3..29d9422 100644
      .register_alarm          (register_alarm),
      .video_present           (video_present),
 diff --git a/rtl/compositor.sv b/rtl/compositor.sv
-index 24efad9..5973c22 100644
+index cc1fa35..21d3ab3 100644
 --- a/rtl/compositor.sv
 +++ b/rtl/compositor.sv
-@@ -33,6 +33,8 @@ module compositor #(
+@@ -35,6 +35,8 @@ module compositor #(
    input  logic [7:0]                  plane1_level,
    input  logic [7:0]                  plane2_level,
    input  logic [10:0]                 h_total,
@@ -182,7 +182,7 @@ index 24efad9..5973c22 100644
  
    output logic                        win_wr_valid,
    input  logic                        win_wr_ready,
-@@ -48,6 +50,7 @@ module compositor #(
+@@ -50,6 +52,7 @@ module compositor #(
    output logic                        frame_mark,
    output logic                        missing_video_event,
    output logic                        missing_symbology_event,
@@ -190,24 +190,24 @@ index 24efad9..5973c22 100644
    output logic                        events_pending
  );
  
-@@ -154,7 +157,7 @@ module compositor #(
+@@ -147,7 +150,7 @@ module compositor #(
    // The root gate is held open while any of these is high, to give it the edge that clears it.
    // None is raised on the edge after another, which limits the extension to one edge.
    assign events_pending = compose_start | frame_mark | missing_video_event | missing_symbology_event
--                        | vbuf_head_release | sbuf_head_release;
-+                        | short_line_event | vbuf_head_release | sbuf_head_release;
+-                        | vbuf_head_release | (sbuf_release != 4'b0000);
++                        | short_line_event | vbuf_head_release | (sbuf_release != 4'b0000);
  
-   // LINE DELAYS
-   // Each video slot counts D down from the cycle in which its line is seen complete, so a line that
-@@ -206,6 +209,7 @@ module compositor #(
+   // SYMBOLOGY CONTAINER
+   // The count of symbology containers is taken when the first line of a video frame is planned.
+@@ -243,6 +246,7 @@ module compositor #(
        frame_mark <= 1'b0;
        missing_video_event <= 1'b0;
        missing_symbology_event <= 1'b0;
 +      short_line_event <= 1'b0;
      end else begin
        vbuf_head_release <= 1'b0;
-       sbuf_head_release <= 1'b0;
-@@ -213,6 +217,7 @@ module compositor #(
+       sbuf_release <= '0;
+@@ -250,6 +254,7 @@ module compositor #(
        frame_mark <= 1'b0;
        missing_video_event <= 1'b0;
        missing_symbology_event <= 1'b0;
@@ -215,16 +215,16 @@ index 24efad9..5973c22 100644
  
        if (state != IDLE && state != WAIT && !vbuf_head_valid) begin
          video_lost <= 1'b1;
-@@ -274,6 +279,7 @@ module compositor #(
-             compose_line <= video_line;
-             frame_mark <= (video_line == 10'd0);
-             missing_symbology_event <= symbology_present & ~(sbuf_head_valid & symbology_match);
-+            short_line_event <= (video_line < v_active) & ({1'b0, video_last_word, 2'b11} + 11'd1 < h_active);
-             state <= RUN;
-           end
+@@ -307,6 +312,7 @@ module compositor #(
+           compose_line <= video_line;
+           frame_mark <= (video_line == 10'd0);
+           missing_symbology_event <= symbology_present & ~symbology_paired;
++          short_line_event <= (video_line < v_active) & ({1'b0, video_last_word, 2'b11} + 11'd1 < h_active);
+           state <= RUN;
          end
+ 
 diff --git a/rtl/disp_out.sv b/rtl/disp_out.sv
-index 6ffb674..b1fc680 100644
+index 9301c1d..b25ea0a 100644
 --- a/rtl/disp_out.sv
 +++ b/rtl/disp_out.sv
 @@ -7,6 +7,7 @@ module disp_out (
@@ -592,10 +592,10 @@ index 3946432..d764b52 100644
    end
  
 diff --git a/rtl/reg_file.sv b/rtl/reg_file.sv
-index 9a3d1db..0e0b256 100644
+index 3e73d9e..73aa38f 100644
 --- a/rtl/reg_file.sv
 +++ b/rtl/reg_file.sv
-@@ -25,6 +25,7 @@ module reg_file (
+@@ -26,6 +26,7 @@ module reg_file (
    output logic [15:0][23:0] coef_u,
    output logic [15:0][23:0] coef_v,
    output logic [16:0][9:0]  curve_point,
@@ -603,7 +603,7 @@ index 9a3d1db..0e0b256 100644
    output logic              alarm_event
  );
  
-@@ -226,7 +227,7 @@ module reg_file (
+@@ -307,7 +308,7 @@ module reg_file (
    logic write_coef_v;
    logic write_curve;
  
@@ -612,7 +612,7 @@ index 9a3d1db..0e0b256 100644
    assign write_coef_u = write_valid & (write_addr[6:4] == 3'b010);
    assign write_coef_v = write_valid & (write_addr[6:4] == 3'b011);
    assign write_curve  = write_valid & (write_addr[6:5] == 2'b10);
-@@ -283,6 +284,7 @@ module reg_file (
+@@ -364,6 +365,7 @@ module reg_file (
        v_sync_start <= 10'd771;
        v_sync_end <= 10'd777;
        v_total <= 10'd800;
@@ -620,7 +620,7 @@ index 9a3d1db..0e0b256 100644
      end else if (write_raster) begin
        case (write_addr)
          7'h01: begin
-@@ -297,6 +299,7 @@ module reg_file (
+@@ -378,6 +380,7 @@ module reg_file (
          7'h0D: v_sync_start <= write_data[9:0];
          7'h0E: v_sync_end <= write_data[9:0];
          7'h0F: v_total <= write_data[9:0];

@@ -77,7 +77,7 @@ ECO_BORDER_RUNS = $(notdir $(wildcard tests/cases/border_*))
 ECO_FROZEN_RUNS = $(filter-out eco $(ECO_BORDER_RUNS),$(notdir $(wildcard tests/cases/*)))
 ECO_RUNS = $(ECO_BORDER_RUNS) $(addprefix eco/,$(ECO_FROZEN_RUNS))
 # Frozen runs whose outputs the ECO design leaves as they are (the model's report of generate_cases.py --eco).
-ECO_UNCHANGED_RUNS = idle list_sealed_at_lock cubic_u
+ECO_UNCHANGED_RUNS = idle cubic_u
 
 $(ECO_DIR)/bench/rtl.f: $(ECO_SRC)/applied FORCE
 	@mkdir -p $(@D)

@@ -1,0 +1,1 @@
+../../list_kept_in_lock/slink.hex

@@ -1,0 +1,1 @@
+../../list_restart_replay/slink.hex

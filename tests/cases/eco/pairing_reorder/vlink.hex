@@ -1,0 +1,1 @@
+../../pairing_reorder/vlink.hex

@@ -1,0 +1,1 @@
+../../video_loss_in_flight/slink.hex
