@@ -13,8 +13,9 @@ set clock_roots {
   {core_clk  u_core.u_clk_rst.u_smon_gate.u_cell    pad   12  0  0  {0 1.2}     {1.95 2.50}}
   {core_clk  u_core.u_clk_rst.u_always_gate.u_cell  pad   95  1  0  {0 0.65}    {1.95 2.50}}
   {core_clk  u_core.u_regq.u_read_gate.u_cell       u_core.u_clk_rst.u_always_gate.u_cell    8  0  0  {0 1.2}    {1.95 2.50}}
-  {core_clk  u_core.u_regs.u_control_gate.u_cell    u_core.u_clk_rst.u_always_gate.u_cell   18  0  0  {0 1.2}    {1.95 2.50}}
-  {core_clk  u_core.u_regs.u_list_gate.u_cell       u_core.u_clk_rst.u_always_gate.u_cell  992  0  0  {0 1.2}    {1.95 2.50}}
+  {core_clk  u_core.u_regs.u_control_gate.u_cell    u_core.u_clk_rst.u_always_gate.u_cell   28  0  0  {0 1.2}    {1.95 2.50}}
+  {core_clk  u_core.u_regs.u_list0_gate.u_cell      u_core.u_clk_rst.u_always_gate.u_cell  992  0  0  {0 1.2}    {1.95 2.50}}
+  {core_clk  u_core.u_regs.u_list1_gate.u_cell      u_core.u_clk_rst.u_always_gate.u_cell  992  0  0  {0 1.2}    {1.95 2.50}}
   {core_clk  u_core.u_regs.u_replay_gate.u_cell     u_core.u_clk_rst.u_always_gate.u_cell   31  0  0  {0 1.2}    {1.95 2.50}}
   {core_clk  u_core.u_regs.u_raster_gate.u_cell     u_core.u_clk_rst.u_always_gate.u_cell  100  0  0  {0 1.2}    {1.95 2.50}}
   {core_clk  u_core.u_regs.u_coef_u_gate.u_cell     u_core.u_clk_rst.u_always_gate.u_cell  384  0  0  {0 1.2}    {1.95 2.50}}
