@@ -152,7 +152,7 @@ significant byte first.
 A frame is accepted when its EOF arrives, it has at least seven words, its CRC
 is right and none of its characters had a code or disparity error. Otherwise it
 is dropped. The following are delimiter errors and drop the frame in progress:
-an SOF inside a frame, an Idle inside a frame, an EOF outside a frame, a data
+an SOF inside a frame (the SOF then starts a new frame), an Idle inside a frame, an EOF outside a frame, a data
 word where an ordered set must stand between frames, and a frame of fewer than
 seven words. A CRC mismatch is a CRC error. After a reset or a loss of sync the
 receiver ignores every frame until it has seen an SOFi3.
@@ -210,15 +210,20 @@ above are ignored, and only the low 24 data bits are kept.
 
 Records take effect only when their whole container-header frame is accepted
 (good CRC, no code, disparity or delimiter error). The core keeps the records
-of the frame in progress in a pending list of 32 entries. A symbology SOFi3
-empties the list, and so does a reset of the symbology link, whatever the list
-holds at that time. A good end of frame seals the list. A bad one empties it
-and raises an alarm event, as does a 33rd record, which is dropped along with
-the rest of the frame's records.
+of the frame in progress in a pending list of 32 entries. A good end of frame
+seals the list, and up to two sealed lists can wait for an update point. A bad
+end of frame empties the list of the frame in progress and raises an alarm
+event, as does a 33rd record, which is dropped along with the rest of the
+frame's records. Padding records and ignored records are not kept and do not
+count toward the 32. A symbology SOFi3 empties the list of the frame in
+progress. A reset of the symbology link empties it too, with every sealed list
+that is not being replayed.
 
-A sealed list is replayed in arrival order into the registers at the next
-update point, so a later write to one address wins over an earlier one in the
-same frame, and then the list is emptied:
+At the next update point the sealed lists are replayed into the registers,
+the older list first and each in arrival order, so a later write to one
+address wins over an earlier one, and then they are emptied. The list is
+replayed one record a core cycle, and each register changes in the cycle of
+its record. The update point is:
 
 * while ``stat_frame_lock`` is high, the update point is the start of display
   line ``V_ACTIVE``, where neither the display nor the compositor is inside a
@@ -229,13 +234,14 @@ In lock, a record therefore takes effect in the first frame that the
 compositor starts after the update point that follows its container-header
 frame. That is the container's own frame when the header frame ends more than
 ``V_TOTAL - V_ACTIVE - 16`` line times before the frame's lock event, and the
-next frame otherwise (always the next one at the reset raster). An SOFi3
-that reaches a sealed list which has not been replayed empties it with an alarm
-event. This does not happen to a list sealed while the display is locked. A
-list sealed out of lock after the last display line start before the lock
-event waits for line ``V_ACTIVE`` of the first locked frame, and on a raster
-with few blank lines (18, for example) the next SOFi3
-can reach it first.
+next frame otherwise (always the next one at the reset raster). A list that
+waits for line ``V_ACTIVE`` is still there when the next container's SOFi3
+arrives, and that container's records take the second list.
+
+An SOFi3 that arrives while ``stat_frame_lock`` is low empties every sealed
+list that has not been replayed, with an alarm event. While it is high the
+sealed lists are kept, and only an SOFi3 that finds two of them waiting
+empties the older one, with an alarm event.
 
 Registers
 ---------
@@ -256,7 +262,8 @@ no effect. Signed values are two's complement.
      - ``[1:0]``
      - 0
      - bit 0 restarts the video link, bit 1 the symbology link; each bit acts
-       once when replayed and is not stored
+       once when replayed and is not stored, and the list that holds it is
+       still replayed whole
    * - ``0x01``
      - ``PLANE_LEVEL``
      - ``[15:0]``
@@ -331,6 +338,8 @@ Display raster
 
 The display runs a pixel counter ``h`` from 0 to ``H_TOTAL``-1 and a line
 counter ``v`` from 0 to ``V_TOTAL``-1 at one pixel every two core cycles.
+A ``V_TOTAL`` at or below the line the display is on makes that line the last
+of the frame.
 ``disp_de`` is high for ``h < H_ACTIVE`` and ``v < V_ACTIVE``, ``disp_hsync``
 for ``H_SYNC_START <= h < H_SYNC_END`` and ``disp_vsync`` for
 ``V_SYNC_START <= v < V_SYNC_END``. All three change together, on the pixel they
@@ -358,7 +367,8 @@ Frame lock
 The lock event of a video frame is the moment the compositor starts composing
 a received line 0 (see below). A line 0 written as 0 because it was missing is
 no lock event. The start time ``S`` comes ``WINDOW_LINES``/2 lines, that is
-16 x ``H_TOTAL`` pixels, after the lock event.
+16 x ``H_TOTAL`` pixels, after the lock event. A lock event that comes before
+the start time of the one before replaces it.
 
 * In lock, if at ``S`` the display is on line ``V_TOTAL``-1 within 128 pixels
   of its end, or waiting at the end of that line, both counters are loaded with
@@ -379,7 +389,8 @@ no lock event. The start time ``S`` comes ``WINDOW_LINES``/2 lines, that is
 
 Video frames are present from the first SOFi3 received in sync on the video
 link until no SOFi3 has been seen for ``V_TOTAL`` + 16 display lines, or the video clock is
-lost, or the video link is reset.
+lost, or the video link is reset. Symbology frames are present by the same rule on
+the symbology link.
 
 Compositor
 ----------
@@ -395,7 +406,20 @@ their buffer until the matching video line is composed. A symbology line whose
 number lies before ``n`` (by the signed 10-bit difference of the line numbers)
 is discarded when video line ``n`` is composed, and so is one more than three
 lines after ``n``, which can only be left over from before a gap in the video.
-One to three lines after ``n`` is kept. Neither buffer is ever flushed.
+One to three lines after ``n`` is kept, and so are lines of a later container
+than video line ``n``, whatever their number. Every held line is judged when
+video line ``n`` is composed, and the discards do not delay the composition.
+Of two held lines numbered ``n``, the one received first is paired. Neither
+buffer is ever flushed.
+
+The symbology containers are counted modulo 4 at each line that begins with
+the frame-start flag, whether or not it takes a slot, and each held line
+carries the count. The compositor takes the count when it starts the first
+line of a video frame, that is a line with the frame-start flag or a number
+not above the last line composed. A held line is of a later container when its
+count is one above the compositor's. Both counts restart with a symbology link
+reset. An SOFi3 frame among the symbology lines therefore makes the lines
+after it lines of the next container.
 
 A symbology link reset does not touch the composition in progress. The video
 line being composed keeps the symbology line it was paired with up to its last
@@ -709,8 +733,7 @@ The same holds when lock is regained. The display starts line 0 in lock at
 ``S`` (Frame lock), so the start of that line is no update point. A list
 sealed after the display began its last repeat of line ``V_TOTAL`` - 1 is
 therefore replayed at line ``V_ACTIVE`` of the first locked frame, as for
-every register, unless an SOFi3 arrives before that line and empties it with
-an alarm event (Ancillary data and register records).
+every register (Ancillary data and register records).
 
 The level enters the fetch as the value of a neighbour, ahead of the intensity
 curve. This place was chosen for two reasons. A pixel with only some of its
