@@ -118,12 +118,12 @@ foreach net $idle_nets {
 puts "clock buffers made smaller on the branches that run in idle: $swapped"
 
 # BRANCHES THAT END EARLY
-# Bounded to a skew of 0.15 ns on the fitted wires, the tree builder ended the window branch's earliest sinks
-# before the plan's window opens at 1.95 ns, and the display registers of the pixel branch too early for the
-# sign-off command's core_clk port skew, which compares them and the status registers with the falling-edge
-# divider (record T3). Each branch of CLOCK_BRANCH_BUFFERS takes a string of buffers at its gate's output,
-# which delays all its sinks alike and leaves the gate's own clock pin where it is. The buffers stand beside
-# the gate until legalization.
+# The tree builder balances the branches at their gates coarsely, and with the skew bound tight enough for the
+# short branches' gate pins to stay within their 1.2 ns budget it ends the large gated branches early: before
+# the plan's window opens at 1.95 ns, and early enough to pull the mean arrival of all core_clk sinks away from
+# the falling-edge divider, which sign-off's port skew compares with that mean (records T3 and R21). Each
+# branch of CLOCK_BRANCH_BUFFERS takes a string of buffers at its gate's output, which delays all its sinks
+# alike and leaves the gate's own clock pin where it is. The buffers stand beside the gate until legalization.
 set added 0
 foreach {root cells} $::env(CLOCK_BRANCH_BUFFERS) {
   set gate [$block findInst $root]
@@ -142,10 +142,8 @@ foreach {root cells} $::env(CLOCK_BRANCH_BUFFERS) {
 puts "buffers added at the gates of early branches: $added"
 
 # PORT REGISTERS
-# The sign-off command's core_clk port skew compares the falling-edge divider with the mean of the 13 display
-# registers and the 4 status registers. The ECO's new wires beside the divider's clock path made it 32 ps
-# later (record T3), where the frozen layout kept 6 ps under the limit, so each status register takes a
-# string of buffers in front of its own clock pin (CLOCK_SINK_BUFFERS), which moves that mean later.
+# A port register, such as a status register, can take a string of buffers in front of its own clock pin
+# (CLOCK_SINK_BUFFERS), which moves it alone.
 set sink_buffers 0
 foreach {pin cells} $::env(CLOCK_SINK_BUFFERS) {
   foreach cell $cells {
@@ -163,9 +161,7 @@ foreach {pin cells} $::env(CLOCK_SINK_BUFFERS) {
 puts "buffers added in front of port registers: $sink_buffers"
 
 # TRUNK
-# On the fitted wires the tree builder ended most core_clk branches up to 75 ps before their windows open,
-# with every gate pin at 1.01 ns or less against its 1.2 ns budget (record T3). The trunk takes the buffers
-# of CLOCK_TRUNK_BUFFERS behind the core_clk pad, which delay every core_clk sink and gate pin alike.
+# Buffers of CLOCK_TRUNK_BUFFERS behind the core_clk pad delay every core_clk sink and gate pin alike.
 set net [core_net_of_port $block core_clk]
 set trunk 0
 foreach cell $::env(CLOCK_TRUNK_BUFFERS) {
@@ -220,12 +216,13 @@ optimize_mirroring
 check_placement -verbose
 
 # FALLING-EDGE DIVIDER
-# A falling edge passes the core_clk pad about 0.8 ns after a rising one. On a leaf of the always-on branch
-# of the deeper tree of run r16 the divider sat 0.56 ns from the mean of the port registers, over the 0.5 ns
-# port skew limit, so there the inverter in front of it took its clock from the net above its leaf buffer
-# (DIVIDER_CLOCK_FROM = parent). On the shallower tree of the fitted wires that put its rising-edge
-# equivalent at 1.75 ns, before the plan's window opens at 1.95 ns, so it stays on its leaf (leaf, record
-# T3). A move comes after repair and legalization, which then see the tree as it was built.
+# A falling edge passes the core_clk pad about 0.8 ns after a rising one, so the divider sits far from the
+# other port registers and sets sign-off's core_clk port skew (limit 0.5 ns). The inverter in front of it can
+# take its clock from its leaf, from the net above (parent) or from the net above that (grandparent), its
+# cell can be changed (DIVIDER_CLOCK_INVERTER), and buffers can stand in front of it (DIVIDER_CLOCK_BUFFERS).
+# Each step moves it by 40 to 130 ps, between the plan's window, which opens at 1.95 ns rising-edge
+# equivalent, and the port skew limit (records T3 and R21). A move comes after repair and legalization,
+# which then see the tree as it was built.
 foreach cell [all_registers -fall_clock core_clk -cells] {
   set inst [$block findInst [get_full_name $cell]]
   set inverter [[[$inst findITerm CLK] getNet] getFirstOutput]
@@ -243,9 +240,32 @@ foreach cell [all_registers -fall_clock core_clk -cells] {
     continue
   }
   set parent [[[$leaf getInst] findITerm A] getNet]
+  if {$::env(DIVIDER_CLOCK_FROM) == "grandparent"} {
+    set above [[$parent getFirstOutput] getInst]
+    if {![string match clkbuf_* [$above getName]]} {
+      error "the net above the leaf of [$inst getName] does not come from a buffer of the tree"
+    }
+    set parent [[$above findITerm A] getNet]
+  }
   $input disconnect
   $input connect $parent
   puts "divider [$inst getName] clocked from [$parent getName] above [[$leaf getInst] getName]"
+  if {$::env(DIVIDER_CLOCK_INVERTER) != ""} {
+    [$inverter getInst] swapMaster [[ord::get_db] findMaster $::env(DIVIDER_CLOCK_INVERTER)]
+    puts "divider inverter [[$inverter getInst] getName] is now $::env(DIVIDER_CLOCK_INVERTER)"
+  }
+  lassign [[$inverter getInst] getLocation] x y
+  set divider_buffers 0
+  foreach cell $::env(DIVIDER_CLOCK_BUFFERS) {
+    insert_buffer -load_pins [list [get_pins [[$inverter getInst] getName]/A]] -buffer_cell $cell \
+      -buffer_name clkbuf_divider_$divider_buffers -net_name clknet_divider_$divider_buffers \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr divider_buffers
+  }
+  if {$divider_buffers > 0} {
+    detailed_placement
+    puts "buffers added in front of the divider's inverter: $divider_buffers"
+  }
 }
 
 # REPORTS

@@ -97,16 +97,21 @@ export CTS_ROOT_BUFFER = sg13g2_buf_16
 export IDLE_TREE_SIZES = {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4} \
                          {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
 export CTS_CLUSTER_SIZE = 8
-# Bound on the skew of each tree that the tree builder builds (ns).
-export CTS_MAX_SKEW ?= 0.15
+# Bound on the skew of each tree that the tree builder builds (ns). At 0.15 ns the short branches' gate pins
+# came up to 1.23 ns, over their 1.2 ns budget, once the pending lists doubled (record R21).
+export CTS_MAX_SKEW ?= 0.22
 # Branches that take a string of buffers at their gate's output once the tree is built: gate, cells.
-export CLOCK_BRANCH_BUFFERS ?= u_core.u_clk_rst.u_pixel_gate.u_cell {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2} \
-                               u_core.u_clk_rst.u_window_gate.u_cell sg13g2_buf_2
+export CLOCK_BRANCH_BUFFERS ?= u_core.u_clk_rst.u_pixel_gate.u_cell {sg13g2_buf_2 sg13g2_buf_2} \
+                               u_core.u_clk_rst.u_window_gate.u_cell {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2} \
+                               u_core.u_clk_rst.u_comp_gate.u_cell {sg13g2_buf_2 sg13g2_buf_2} \
+                               u_core.u_clk_rst.u_coord_gate.u_cell sg13g2_buf_2 \
+                               u_core.u_regs.u_list0_gate.u_cell {sg13g2_buf_2 sg13g2_buf_2} \
+                               u_core.u_regs.u_list1_gate.u_cell {sg13g2_buf_2 sg13g2_buf_2} \
+                               u_core.u_regs.u_coef_u_gate.u_cell {sg13g2_buf_2 sg13g2_buf_2} \
+                               u_core.u_regs.u_coef_v_gate.u_cell sg13g2_buf_2 \
+                               u_core.u_regs.u_curve_gate.u_cell sg13g2_buf_2
 # Clock pins that take a string of buffers of their own once the tree is built: pin, cells.
-export CLOCK_SINK_BUFFERS ?= {u_core.u_status.stat_alarm$$_DFFE_PN0P_/CLK} {sg13g2_buf_2 sg13g2_buf_2} \
-                             {u_core.u_status.stat_frame_lock$$_DFF_PN0_/CLK} {sg13g2_buf_2 sg13g2_buf_2} \
-                             {u_core.u_status.stat_slink_sync$$_DFF_PN0_/CLK} {sg13g2_buf_2 sg13g2_buf_2} \
-                             {u_core.u_status.stat_vlink_sync$$_DFF_PN0_/CLK} {sg13g2_buf_2 sg13g2_buf_2}
+export CLOCK_SINK_BUFFERS ?=
 export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN ?= 0.02
 # 1 to repair hold only after detailed routing, on the extraction of the routed wires; 0 to repair it in the
@@ -174,10 +179,13 @@ export LINK_CAPTURE_FLOPS = 20
 export LINK_CAPTURE_MAX = 1.50
 # Cells that may drive the falling-edge divider's clock pin.
 export DIVIDER_CLOCK_INVERTERS = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
-# Where that inverter takes its clock: leaf, as the tree builder left it, or parent, the net above its leaf.
-export DIVIDER_CLOCK_FROM = leaf
+# Where that inverter takes its clock: leaf, as the tree builder left it, parent, the net above its leaf, or
+# grandparent, the net above that; the cell it becomes, if any; and buffers in front of it.
+export DIVIDER_CLOCK_FROM = grandparent
+export DIVIDER_CLOCK_INVERTER = sg13g2_inv_1
+export DIVIDER_CLOCK_BUFFERS =
 # Buffers behind the core_clk pad, ahead of the whole core_clk tree, once it is built.
-export CLOCK_TRUNK_BUFFERS = sg13g2_buf_4
+export CLOCK_TRUNK_BUFFERS =
 export LINK_GATED_MARGIN = 0.3
 
 .PHONY: check-clock-tree
