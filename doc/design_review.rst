@@ -8,7 +8,8 @@ P1 to P4 while deriving the plan's margins and P5 in the testbench runs
 written for the clock gating. Rows G1 to G6 come from a review of the
 changed clocking and gating, in which concrete cases were worked through it
 in the same way. Rows F1 to F7 are weaknesses settled
-after the RTL freeze, each with a run written first. Rows B1 to B5 come from
+after the RTL freeze, each with a run written first, and F8 to F11 defects
+of the RTL mended later, each with a run that fails before the mend. Rows B1 to B5 come from
 a review of the border-level change of the ECO design, held in the same way.
 Rows V1 to V6 are gaps in the testbench found while putting every case
 into the sign-off runs and working each survivor of the mutant check (record
@@ -338,6 +339,50 @@ layout check that covers it.
        come as new cells.
      - ``make check-floorplan``, ``make equiv-placed`` and the sign-off
        layout checks of run r15
+   * - F8
+     - high
+     - A record list sealed after line ``V_ACTIVE`` in lock, as from a source
+       whose container-header frame crosses that line, was emptied with an
+       alarm by the next container's SOFi3, which always comes before the next
+       update point. Such a source never programmed the chip, and a list
+       sealed just before ``S`` when lock was gained was lost the same way.
+     - Two pending lists. In lock an SOFi3 keeps the sealed list and the next
+       container's records take the other one; every sealed list is replayed,
+       older first, at the next update point. Out of lock an SOFi3 still
+       empties the sealed lists with an alarm event.
+     - ``list_kept_in_lock`` and ``list_sealed_at_lock``, both failing on the
+       RTL before the change
+   * - F9
+     - medium
+     - A CONTROL record with bit 1 stopped the replay of its own list: the
+       symbology link's hold, raised three cycles after the write, also
+       cleared the replay, so the records after it took effect only in part.
+     - A replay in progress runs to its end through the symbology link's
+       hold, which empties only the lists that are not being replayed.
+     - ``list_restart_replay``, failing on the RTL before the change
+   * - F10
+     - medium
+     - The compositor judged only the head of the symbology buffer. A stale
+       line behind a kept one held its slot, so the next frame's line was
+       dropped and the stale one blended, and a held line behind a line one
+       ahead was never paired.
+     - Every held line is judged in the one pairing cycle, with slots freed
+       out of order, and lines of a later symbology container are kept. The
+       discards no longer delay the composition start.
+     - ``pairing_leftover`` and ``pairing_reorder``, both failing on the RTL
+       before the change
+   * - F11
+     - low
+     - When video went absent in lock, the gate of the window, fetch unit and
+       curve closed at once, so the pixels in flight froze, and the output
+       stage repeated or dropped them instead of showing their own video and
+       then 0, also where ``disp_de`` was low.
+     - The window gate stays open for 9 edges and the coordinate gate for 2
+       after video goes absent, and ``disp_video`` is also blanked by the
+       delayed ``disp_de``.
+     - ``video_loss_in_flight``, failing on the RTL before the change. No
+       run shows a valid pixel with ``disp_de`` low, so the blanking by
+       ``disp_de`` is not exercised.
    * - G1
      - high
      - The idle budget of 3.24 mW missed 15% against the changed workload.
