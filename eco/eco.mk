@@ -146,9 +146,10 @@ $(ECO_PNR)/start_clocks.txt: $(ECO_PNR)/start.sha $(ECO_START).extracted/slow.sp
 	ECO_START=$(ECO_START) ECO_START_CLOCKS=$@ SDC_FILE=$(SDC_FILE) $(PNR_RUN) flow/eco_start_clocks.tcl \
 	  > $(ECO_PNR)/start_clocks.log 2>&1 || { tail -20 $(ECO_PNR)/start_clocks.log; exit 1; }
 
-# The falling-edge divider, whose clock sign-off's core_clk port skew compares with the port registers', keeps
-# its clock path free of new taps.
-ECO_KEEP_CLOCK = u_core.u_out.disp_clk*
+# The falling-edge divider, whose clock sign-off's core_clk port skew compares with the mean arrival, and the
+# register FIFO's read gate, whose clock pin lies 6 ps inside its 1.2 ns budget on the frozen layout (record
+# R21), keep their clock paths free of new taps.
+ECO_KEEP_CLOCK = u_core.u_out.disp_clk* u_core.u_regq.u_read_gate.u_cell
 
 $(ECO_PNR)/patch.tcl: $(ECO_PNR)/start.sha $(ECO_PNR)/start_clocks.txt $(ECO_NETLIST) flow/eco_patch.py flow/layout_db.py \
                       scripts/netlist_graph.py

@@ -82,7 +82,9 @@ global_connect
 # On the branches that keep running in idle (the trunk to the gates, the
 # always-on and pixel branches and the free-running link branches) each
 # buffer of that size takes 12 to 35 uW, so each size steps down, and a leaf
-# buffer, which drives at most 8 pins nearby, steps down once more.
+# buffer, which drives at most 8 pins nearby, steps down once more. A buffer
+# that drives a clock gate keeps its size: stepped down, it put four short
+# branches' gate pins past their 1.2 ns budget (record R21).
 proc idle_buffers {net} {
   set buffers {}
   foreach iterm [$net getITerms] {
@@ -103,13 +105,17 @@ set swapped 0
 foreach net $idle_nets {
   foreach inst [idle_buffers $net] {
     set leaf 1
+    set gate_driver 0
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
       if {![$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
         set leaf 0
       }
+      if {![$iterm isOutputSignal] && [string match *gcp* [[[$iterm getInst] getMaster] getName]]} {
+        set gate_driver 1
+      }
     }
     set size [lsearch -inline -index 0 $::env(IDLE_TREE_SIZES) [[$inst getMaster] getName]]
-    if {$size != {}} {
+    if {$size != {} && !$gate_driver} {
       $inst swapMaster [[ord::get_db] findMaster [lindex $size [expr {$leaf ? 2 : 1}]]]
       incr swapped
     }
