@@ -208,7 +208,7 @@ frame. A record is a register write with a 16-bit address, of which only
 kept. The records of a frame take effect only once the whole header frame has
 been received without error, and then in the order they arrived. In lock they
 are replayed at the start of display line ``V_ACTIVE``, so every unit changes
-from the same frame on. The record format, the pending list and its update
+from the same frame on. The record format, the pending lists and their update
 points are in the Manapouri-CMP interface, section Ancillary data and register
 records, and the bits and reset values in its section Registers.
 

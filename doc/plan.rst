@@ -56,11 +56,17 @@ Units
      - capture flops at the pads, comma alignment over 40 bits, two 8b/10b
        decoders, delimiter and CRC checks, container unpacking, record
        extraction (symbology only)
-   * - ``u_vbuf``, ``u_sbuf``
+   * - ``u_vbuf``
      - ``elastic_buf``
      - link clock, ``clk_comp``
      - four line slots in two 512x32 two-port macros, with a tag per slot for
-       line number, length and frame-start flag
+       line number, length and frame-start flag, released in order
+   * - ``u_sbuf``
+     - ``symbology_buf``
+     - link clock, ``clk_comp``
+     - four line slots in two 512x32 two-port macros, any of which can be
+       released, with a tag per slot for line number, length, container
+       count and the order in which the slots were taken
    * - ``u_vmon``, ``u_smon``
      - ``link_monitor``
      - ``core_clk``
@@ -72,7 +78,7 @@ Units
    * - ``u_regs``
      - ``reg_file``
      - ``core_clk``
-     - pending list of 32 records, replay at the update point, active
+     - two pending lists of 32 records, replay at the update point, active
        registers, restart bits
    * - ``u_comp``
      - ``compositor``
@@ -152,7 +158,8 @@ Clocks and modes
      - the projector
 
 Neither link clock has a phase relation to ``core_clk`` or to the other link.
-Line counts and FIFO pointers cross in Gray code, events cross as toggles, and
+Line counts, the symbology container count and FIFO pointers cross in Gray
+code, events and the symbology buffer's slot handshakes cross as toggles, and
 each crossing ends in a synchronizer cell.
 
 Timing is closed in two modes. ``func`` is normal operation, and in ``shift``
@@ -702,8 +709,9 @@ core tree and open only while video frames are present:
 * ``clk_comp`` for the compositor and the read sides of both buffers
 * ``clk_coord`` for the coordinate engine
 
-The register file's storage sits behind six gates of its own, which open on a
-write to their group: the pending list (on a FIFO pop), the replay registers,
+The register file's storage sits behind seven gates of its own, which open on a
+write to their group: each pending list (on a FIFO pop while it takes a
+frame's records), the replay registers,
 the raster and level registers, the ``u`` and ``v`` coefficients and the curve
 points. The register FIFO's storage has a gate on the symbology link clock.
 These gates are placed beside their registers, not at the root, and are also
@@ -761,7 +769,8 @@ and measure them differently:
    * - sign-off port skew
      - the 18 registers on port paths in func: 13 display output registers,
        4 status registers and the falling-edge divider of ``disp_clk``
-     - largest distance of one pin's clock arrival from their mean
+     - largest distance of one of their clock arrivals from the mean arrival
+       of every ``core_clk`` sink
      - 0.287 ns
      - 0.167 ns
 
@@ -1052,7 +1061,8 @@ builder balances the branches at their gates and not at the leaves.
      - Registers behind it
      - Flops
    * - ``u_window_gate``, ``u_comp_gate``, ``u_coord_gate``
-     - ``video_present``, unchanged
+     - ``video_present``, held after it falls for 9 edges (window) and 2
+       edges (coordinates), so that the pixels already issued reach the pads
      - window, fetch unit and curve, compositor and buffer read sides,
        coordinate engine
      - 1,851 and 12 macro pins
@@ -1084,13 +1094,14 @@ builder balances the branches at their gates and not at the leaves.
      - ``fifo_valid``, ``replaying``, ``apply`` with ``list_sealed``,
        ``slink_hold``, ``write_valid``, ``alarm_event``, either restart
        bit, or the register file's reset hold
-     - ``list_count``, ``list_sealed``, ``list_overflow``, ``replaying``,
-       ``replay_index``, ``alarm_event``, ``write_valid``, the restart bits
-     - 18
-   * - six register file gates, below the always-on gate
+     - ``list_count``, ``list_sealed``, ``list_overflow``, ``fill_list``,
+       ``older_list``, ``replay_list``, ``replaying``, ``replay_index``,
+       ``alarm_event``, ``write_valid``, the restart bits
+     - 28
+   * - seven register file gates, below the always-on gate
      - unchanged
-     - register groups and the pending list
-     - 2,061
+     - register groups and the two pending lists
+     - 3,053
 
 Of the timing generator only ``h``, ``v``, the lock and wait state and the
 early raster bits change on the edges that end a cycle with ``pixel_phase``
@@ -1146,11 +1157,11 @@ it with ``sg13g2_buf_16``, which takes 12 to 35 uW at the clock rate, so a
 
 Two sets of strobes into gated logic are held still while that logic's clock
 is off. ``pixel_step``, ``line_load`` and ``eval_start`` reach the coordinate
-engine ANDed with ``video_present``, the enable of its gate. The engine only
-sees an edge when ``video_present`` was high in the cycle before it, so it
-reads the same values as now. As for the CRC bytes, the three AND gates are
+engine ANDed with the enable of its gate. The engine only sees an edge when
+that enable was high in the cycle before it, so it reads the same values as
+now. As for the CRC bytes, the three AND gates are
 instances of the isolation wrapper, kept through synthesis, at the outputs of
-the strobe flops. Left to synthesis, ``video_present`` would be folded into
+the strobe flops. Left to synthesis, the enable would be folded into
 each of the 608 enable cones, and ``pixel_step`` and ``line_load`` would go
 on toggling all 608 loads. The idle run of the power check holds the outputs
 of all 35 isolation gates (16 a link and 3 strobes) to no toggle.
@@ -1218,8 +1229,16 @@ about 0.11 ns earlier, which left the port skew at 0.455 ns. On the shallower
 tree of the fitted wires (record T3) that would put it before the window
 opens, so it stays on its leaf, and the status registers, port registers on
 the always-on branch, take two buffers each in front of their clock pins:
-the port skew reads 0.478 ns on the frozen layout and 0.496 ns on the ECO's,
-whose new wires make the divider 32 ps later. It is counted
+the port skew read 0.478 ns on the frozen layout and 0.496 ns on the ECO's.
+Sign-off compares each port register with the mean arrival of every
+``core_clk`` sink. With the second pending list the tree came later and
+moved that mean, and the divider on its leaf read 0.60 ns from it (record
+R21). The inverter now takes its clock from two levels above its leaf and is
+an ``sg13g2_inv_1``, the status registers take no buffers, and the large gated
+branches take strings of buffers at their gates, which also bring their
+earliest sinks into the window: the divider lies at 1.957 ns rising-edge
+equivalent and the port skew reads 0.363 ns (frozen) and 0.374 ns (ECO). It is
+counted
 as rising-edge-equivalent insertion, its latency from the falling edge at the
 pad input less the pad's extra delay for a falling edge,
 so that it can be compared with the rising-edge sinks. In r14 that is
@@ -1329,10 +1348,10 @@ hold:
      - 8
    * - core_clk
      - register file list-control gate
-     - 18
+     - 28
    * - core_clk
      - register file gates
-     - 992, 384, 384, 170, 100, 31
+     - 992, 992, 384, 384, 170, 100, 31
    * - vlink_clk
      - frame gate
      - 185 flops, 2 macro pins
