@@ -255,7 +255,7 @@ check-utilization: $(PLACED_DEF)
 SCAN_PLAN = $(PNR_DIR)/scan_chains.json
 SCAN_ORDER = $(PNR_DIR)/scan_chains.tcl
 SCAN_BENCH = tests/scan_shift_tb.sv
-SCAN_CLOCK_GATES = core_clk=16 vlink_clk=1 slink_clk=2
+SCAN_CLOCK_GATES = core_clk=17 vlink_clk=1 slink_clk=2
 
 build/checks/scan.f: FORCE
 	@mkdir -p $(@D)
