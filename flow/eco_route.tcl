@@ -518,6 +518,67 @@ check_placement -verbose
 detailed_route -output_drc [results route_drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}[detailed_route_options]
 check_antennas
+
+# HOLD ON THE ROUTED WIRES
+# The hold repair before routing works on estimates. On the routed wires of record R21, nine ends in the
+# compositor, whose paths from the symbology buffer the patch had made anew, missed hold at fast in shift by
+# up to 26 ps at sign-off. As in the layout's detailed-route stage, hold is repaired on the routed wires
+# extracted as sign-off extracts them, each corner on its own file, at the ends that miss the margin. Only
+# the new cells move, and the nets whose pins changed are routed again.
+proc read_routed_scenes {name} {
+  write_def [results $name.def]
+  file mkdir [results $name.extracted]
+  set ::env(EXTRACT_LAYOUT) [results $name]
+  set ::env(EXTRACT_DIR) [results $name.extracted]
+  if {[catch {exec {*}$::env(EXTRACT_COMMAND) [file join $::flow_dir extract_corners.tcl] \
+                > [results $name.extracted/extract.log] 2>@1} message]} {
+    error "eco: the extraction of [results $name.def] failed: $message"
+  }
+  foreach mode {func shift} {
+    read_spef -corner ${mode}_slow [results $name.extracted/slow.spef]
+    read_spef -corner ${mode}_fast [results $name.extracted/fast.spef]
+  }
+}
+
+read_routed_scenes eco_hold_wires
+puts "timing on the routed wires before hold repair"
+report_scenes
+remove_fillers
+set hold_statuses [dict create]
+foreach inst [$block getInsts] {
+  dict set hold_statuses [$inst getName] [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves {*}$::env(ROUTED_HOLD_OPTIONS)
+detailed_placement
+set hold_added 0
+set hold_rerouted 0
+foreach inst [$block getInsts] {
+  if {[dict exists $hold_statuses [$inst getName]]} {
+    $inst setPlacementStatus [dict get $hold_statuses [$inst getName]]
+    continue
+  }
+  incr hold_added
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr hold_rerouted
+    }
+  }
+}
+puts "cells added by hold repair on the routed wires: $hold_added, nets routed again: $hold_rerouted"
+global_connect
+global_route -end_incremental
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+detailed_route -output_drc [results route_drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}[detailed_route_options]
+check_antennas
 route_checks
 
 set legal_stage 1

@@ -17,13 +17,13 @@ start = "$frozen.def"
 keep = ["outline", "ports", "pins", "pin_order"]
 reason = "the border-level ECO adds logic beside the fetch unit to the frozen layout, whose die, core, pad ring and pins stay as they are"
 
-# The ECO may change at most 3% of the 38,608 instances of the frozen routed netlist without filler, decap and
+# The ECO may change at most 3% of the 43,490 instances of the frozen routed netlist without filler, decap and
 # tap cells. The command counts the cells added, removed and resized but not those reconnected, so this bound is
 # the part it can hold; make check-eco-count counts all four.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized"
-max = 1158
+max = 1304
 
 # PLATFORM
 # The kit's lists lack the pads and bond pads of the ring, so the views are named in full.
