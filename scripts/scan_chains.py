@@ -244,10 +244,12 @@ with open(args.args, "w") as stream:
 scan_out_pads = {pad_of(scan_out) for _, scan_out, _ in planned}
 scan_out_gates = {}
 for pad in scan_out_pads:
-    pad_net = single_net(pad, "c2p")
-    gate, _ = drivers.get(pad_net, (None, None))
+    # Repair may put buffers between the gate and its pad.
+    gate, _ = drivers.get(single_net(pad, "c2p"), (None, None))
+    while gate is not None and BUFFER.match(instances[gate][0]):
+        gate, _ = drivers.get(single_net(gate, "A"), (None, None))
     if gate is None or instances[gate][0] != args.output_gate:
-        sys.exit(f"scan_chains: no {args.output_gate} drives {pad}")
+        sys.exit(f"scan_chains: no {args.output_gate} drives {pad}, directly or through buffers")
     scan_out_gates[gate] = pad
 
 
