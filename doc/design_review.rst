@@ -551,9 +551,9 @@ layout check that covers it.
        locked display. A list sealed just before the lock event waits for line
        ``V_ACTIVE`` of the first locked frame, and on a raster with 18 blank
        lines the next SOFi3 can reach it first. No case showed it.
-     - The specification states it, and a run shows the emptied list and its
-       alarm.
-     - ``list_sealed_at_lock``
+     - The specification stated it, and a run showed the emptied list and
+       its alarm, until row F8 kept such a list in lock.
+     - ``list_sealed_at_lock``, which now shows the list kept
    * - V4
      - low
      - Three mutants (9, 91, 108) change an output only when a clock gate's
