@@ -32,3 +32,4 @@ t2,frozen (layout of r16) and ECO (border level),flat timing and project checks 
 r19,frozen and ECO (border level),release 1.1 runs of both designs from one clean clone,,,,,,,,,,,,,,,r19_release.rst,commit e49d11c; SIGNOFF OPEN (frozen 30 passed; ECO 31 passed) with the mutant rows pending; both --release runs SIGNOFF FAIL on mutants alone (80% and 83.3% against 85%); every project check passes on both but the clock tree checks (listed misses); correlation check passes on both; hand-off views with one SPEF a corner read back; final.def md5s equal to r17
 t3,frozen (fitted-wire flow) and ECO (border level),new layouts of both designs; sign-off slack and clocks; project checks; --record runs,0.883,0.000,,4.357,0.020,,,628481,52.5,0.883,1.052,1.088,,,t3_fitted_wires.rst,stage wires fitted to the sign-off extraction; shallower clock tree with trunk branch and status-register buffers; clock tree check passes on both layouts; port skew 0.478 and 0.479 ns; hold repaired on routed wires (171 delay cells and 92 hold buffers against 322 and 277); ECO setup 0.277 ns with 1053 of 38608 instances changed (2.73%) after the fanout fix of dee66c2; idle 14.6% (frozen) and 14.2% (ECO before the fix); frozen final.def md5 a16ddae0
 r20,frozen and ECO (border level),release runs from one clean clone (not completed),0.883,0.000,,,0.020,,0 markers,628481,52.5,,,,,,r20_release.rst,commit 45003d8; layouts equal to T3 (md5 a16ddae0 and bb741c81); make signoff SIGNOFF OPEN (30 passed) with every project check passed; frozen --release SIGNOFF FAIL on mutants alone; ECO --release SIGNOFF FAIL on mutants and electrical (fanout 9 on u_coord.count[4]; fixed in dee66c2); eco-signoff and handoff not run; release 1.2 not made
+r21,frozen with the RTL repairs and ECO (border level),new layouts of both designs; make signoff and make eco-signoff from clean clones of 814cbea,0.971,0.000,,4.540,0.022,,1 marker (M3Fil.h),729062,54.7,0.970,1.003,1.110,,,r21_rtl_repairs.rst,RTL repairs F8 to F11 (two pending lists; replay through a symbology restart; pairing of every held line; pixels in flight at video loss); clock tree set again (skew bound 0.22 ns; branch strings; divider from two levels above its leaf through sg13g2_inv_1; gate drivers kept at size); ECO hold repaired on routed wires; frozen SIGNOFF FAIL on one Metal3 fill window; ECO SIGNOFF OPEN (30 passed); port skew 0.363 and 0.374 ns; idle 14.8%; ECO 1060 of 43490 instances (2.44%); frozen final.def md5 0b4ee89e
