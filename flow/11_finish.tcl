@@ -37,6 +37,8 @@ puts "ports moved to $::env(MAX_ROUTING_LAYER): $moved"
 # The Metal1 and Metal2 shapes are narrow enough to fit between the rails over
 # filler cells. With the platform's wider shapes both layers stayed under the
 # kit's global minimum of 35%.
+# Metal3 takes shapes down to 1 um at 0.5 um spacing. With 2 x 5 um shapes alone, an 800 um
+# window from (1600, 1200) um held 24.8% of Metal3, under the kit's 25%.
 # The band between the pads and the core holds only the TopMetal ring, so fill
 # reaches out to the inner edge of the pad ring.
 set die [$block getDieArea]
