@@ -166,7 +166,7 @@ $(ECO_PNR)/patch.tcl: $(ECO_PNR)/start.sha $(ECO_PNR)/start_clocks.txt $(ECO_NET
 ECO_ROUTE_OUTPUTS = $(addprefix $(ECO_PNR)/,final.odb final.def eco_route.v)
 
 $(ECO_ROUTE_OUTPUTS) &: $(ECO_PNR)/patch.tcl flow/eco_route.tcl flow/post_place.tcl flow/common.tcl flow/wire_rc.tcl \
-                        flow/extract_corners.tcl $(PNR_HOOKS) $(ECO_HOOKS)
+                        flow/extract_corners.tcl $(FILL_CONFIG) $(PNR_HOOKS) $(ECO_HOOKS)
 	cp $(ECO_START_DIR)plan.tcl $(ECO_START_DIR)plan.json $(ECO_PNR)/
 	@echo eco_route
 	@start=$$(date +%s); status=0; \
