@@ -22,7 +22,7 @@
       "+test=slink_restart,list_restart_replay,slink_reset_compose",
       "+test=slink_clock_stop,video_drop,video_backlog",
       "+test=link_absence,absence_lead,pairing_leftover",
-      "+test=link_errors,gate_reset",
+      "+test=link_errors,gate_reset,list_bad_frame_in_lock",
       "+test=skew_lead,gate_phases,pairing_reorder",
       "+test=skew_lag,gate_reset_late",
       "+test=relock,lock_line0_lost,lock_lost_active,video_loss_in_flight",

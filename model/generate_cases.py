@@ -957,6 +957,91 @@ def run_list_kept_in_lock():
     return scenario
 
 
+# BAD HEADER FRAME BEHIND A WAITING LIST
+# The headers straddle the update point as in list_kept_in_lock, so each sealed
+# list waits for the next one. In two frames in a row a one-record header frame
+# with a bad CRC ends while the list waits, so that each of the two lists meets
+# one. The first three headers carry four more level records, which stay in
+# entries 24 to 27 of both lists, where the 24-record lists after them end. A
+# waiting list that took a record slot from the bad frame would replay them.
+BAD_NAME = "list_bad_frame_in_lock"
+BAD_STALE_FRAMES = 3
+BAD_FRAMES = (4, 5)
+BAD_STALE_LEVELS = (0x5C31, 0x6642, 0x7053, 0x7A64)
+
+
+def bad_frame_records(frame):
+    records = kept_records(frame)
+    if frame < BAD_STALE_FRAMES:
+        records = records + [(core.PLANE_LEVEL, level) for level in BAD_STALE_LEVELS]
+    return records
+
+
+def run_list_bad_frame_in_lock():
+    scenario = small_run(BAD_NAME, "in lock a header frame with a bad CRC ends while the list "
+                         "sealed before it waits for the update point; it raises the alarm, and "
+                         "the waiting list replays as sealed, with none of the records that "
+                         "longer lists left in its storage", raster=KEPT_RASTER)
+    frames = 9
+    for frame in range(frames):
+        bad = None
+        if frame in BAD_FRAMES:
+            start_ns = scenario.next_start * LINK_PERIOD_NS - scenario.lead_ns
+            end = scenario.to_entry(start_ns + KEPT_SECOND_LINES * scenario.line_ns, "symbology")
+            bad = (end, [(core.PLANE_LEVEL, kept_second_level(frame))], {"crc": True})
+        scenario.frame(records=bad_frame_records(frame), symbology_header_lead=KEPT_HEADER_LEAD,
+                       records_frame=bad)
+    scenario.simulate(end_after(scenario))
+
+    line_ns = scenario.line_ns
+    for variant, model in zip(("nominal", "early", "late"), scenario.run.models):
+        start, _ = first_lock(model)
+        bad_times = [time for time, reason, _ in model.alarm_events
+                     if reason == "bad container-header frame" and time >= start]
+        if len(bad_times) != len(BAD_FRAMES):
+            raise RuntimeError("%s: %d bad header frames in lock (%s)"
+                               % (BAD_NAME, len(bad_times), variant))
+        if any(len(records) == 1 for _, records in model.seals):
+            raise RuntimeError("%s: a bad header frame was sealed (%s)" % (BAD_NAME, variant))
+        for time in bad_times:
+            # A list sealed before the bad frame, and replayed after it, alone
+            waiting = [(sealed, records) for sealed, records in model.seals
+                       if sealed < time and len(records) == 24]
+            if not waiting:
+                raise RuntimeError("%s: no list sealed before a bad frame (%s)" % (BAD_NAME, variant))
+            sealed, records = waiting[-1]
+            replayed = [(replay, lists) for replay, lists in model.replays
+                        if sealed < replay and records in lists]
+            if not replayed or replayed[0][0] < time or replayed[0][1] != [records]:
+                raise RuntimeError("%s: the list sealed at %.0f ns does not wait past the bad "
+                                   "frame at %.0f ns (%s)" % (BAD_NAME, sealed, time, variant))
+            if replayed[0][0] - time > line_ns * scenario.raster["v_total"]:
+                raise RuntimeError("%s: replay too late (%s)" % (BAD_NAME, variant))
+        emptied = [reason for _, reason, _ in model.alarm_events if "emptied" in reason]
+        if emptied:
+            raise RuntimeError("%s: lists emptied %s (%s)" % (BAD_NAME, emptied, variant))
+
+    # Level shown in each frame: the level of the list of the header before it
+    model = scenario.run.models[0]
+    shown = []
+    for index, start in enumerate(scenario.frame_starts):
+        level = model.registers_during(start, start)[0][core.PLANE_LEVEL] \
+            if start is not None else None
+        shown.append(level)
+        scenario.details.append("frame %d: level %s, alarm %d" % (
+            index, "%04x" % level if level is not None else "-", scenario.alarms[index]))
+    for index in range(BAD_STALE_FRAMES + 1, frames):
+        if shown[index] != dict(kept_records(index - 1))[core.PLANE_LEVEL]:
+            raise RuntimeError("%s: frame %d shows level %s" % (BAD_NAME, index, shown[index]))
+    if shown[BAD_STALE_FRAMES] != BAD_STALE_LEVELS[-1]:
+        raise RuntimeError("%s: frame %d shows level %s, not the last stale level"
+                           % (BAD_NAME, BAD_STALE_FRAMES, shown[BAD_STALE_FRAMES]))
+    alarm_frames = [index for index, alarm in enumerate(scenario.alarms) if alarm and index]
+    if alarm_frames != [frame + 1 for frame in BAD_FRAMES]:
+        raise RuntimeError("%s: alarms %s" % (BAD_NAME, scenario.alarms))
+    return scenario
+
+
 # RESTART INSIDE A REPLAY
 # CONTROL bit 1 is the second of ten records. The symbology link's reset, which
 # it raises a few cycles later, must leave the replay running, so the eight
@@ -1550,6 +1635,7 @@ RUNS = {
     "pairing_reorder": run_pairing_reorder,
     SEALED_NAME: run_list_sealed_at_lock,
     KEPT_NAME: run_list_kept_in_lock,
+    BAD_NAME: run_list_bad_frame_in_lock,
     RESTART_NAME: run_list_restart_replay,
     "video_backlog": run_video_backlog,
     CUBIC_NAME: run_cubic_u,

@@ -192,7 +192,7 @@ class Scenario:
         another line, so that lines can be sent out of order.
         records_frame (entry, records) sends one more header frame with these
         records among or after the symbology lines, its EOF ending at that
-        symbology entry. symbology_header_lead sends the symbology container
+        symbology entry. A third member gives the frame's faults. symbology_header_lead sends the symbology container
         header that many line times early, and its lines where they were."""
         start = self.next_start + shift
         self.next_start += self.frame_entries
@@ -279,8 +279,9 @@ class Scenario:
     @staticmethod
     def _records_frame(stream, records_frame):
         end, words = records_frame[0], record_words(records_frame[1])
+        faults = records_frame[2] if len(records_frame) > 2 else None
         stream.idle_until(end + 1 - frame_entries(words))
-        stream.frame("sofi3", fc_header(), words)
+        stream.frame("sofi3", fc_header(), words, faults=faults)
 
     @staticmethod
     def _lead_in(stream, header_entry, lead_in):

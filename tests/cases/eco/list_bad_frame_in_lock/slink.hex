@@ -1,0 +1,1 @@
+../../list_bad_frame_in_lock/slink.hex
