@@ -2,7 +2,7 @@ R22: Metal3 fill for the density rule, and a run for a bad header frame behind a
 ============================================================================================
 
 The frozen layout of record R21 failed the kit's Metal3 coverage rule in one
-window. We changed the Metal3 fill shapes and added one run to the
+window. This record changes the Metal3 fill shapes and adds one run to the
 testbench, for a mutant that the pending list had argued away. The RTL, the
 placement and the routing are those of record R21.
 
@@ -18,7 +18,7 @@ other. The kit allows Metal3 fill from 1 to 5 um wide at 0.42 um from other
 Metal3 and from other fill. The fill rules now give Metal3 shapes of 2 x 5,
 2 x 2, 1 x 5, 1 x 2 and 1 x 1 um at 0.5 um spacing, as Metal2 already had.
 
-We read the coverage of every 800 um window on the GDS (drawing and fill
+The coverage of every 800 um window was read on the GDS (drawing and fill
 merged, windows at a 400 um step and along the top and right edges) before
 and after. This reading was only used to choose the change. The sign-off
 command's DRC gives the verdict.
@@ -26,7 +26,7 @@ command's DRC gives the verdict.
 .. list-table::
    :header-rows: 1
 
-   * - Layer, lowest window
+   * - Layer, lowest window (lower-left corner, um)
      - Record R21
      - Frozen, this record
      - ECO, this record
