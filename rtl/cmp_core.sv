@@ -27,6 +27,7 @@ module cmp_core #(
 );
 
   localparam int WINDOW_ADDR_BITS = $clog2(WINDOW_LINES / 2) + 5;
+  localparam logic [1:0] RECORD_START = 2'd1;
 
   // ACTIVE REGISTERS
   logic [7:0]        plane1_level;
@@ -238,7 +239,6 @@ module cmp_core #(
   logic        srx_frame_clk;
   logic        srx_line_begin;
   logic [9:0]  srx_line_number;
-  logic        srx_line_frame_start;
   logic        srx_word_valid;
   logic [31:0] srx_word;
   logic        srx_line_commit;
@@ -260,7 +260,7 @@ module cmp_core #(
     .frame_clk        (srx_frame_clk),
     .line_begin       (srx_line_begin),
     .line_number      (srx_line_number),
-    .line_frame_start (srx_line_frame_start),
+    .line_frame_start (),
     .word_valid       (srx_word_valid),
     .word             (srx_word),
     .line_commit      (srx_line_commit),
@@ -277,13 +277,18 @@ module cmp_core #(
   logic [3:0][9:0]  sbuf_line;
   logic [3:0][8:0]  sbuf_length;
   logic [3:0][1:0]  sbuf_container;
+  logic [3:0]       sbuf_expired;
   logic [3:0][3:0]  sbuf_older;
   logic [1:0]       sbuf_container_count;
+  logic             scontainer_begin;
   logic             sbuf_rd_enable;
   logic [1:0]       sbuf_rd_slot;
   logic [7:0]       sbuf_rd_word;
   logic [31:0]      sbuf_rd_data;
   logic [3:0]       sbuf_release;
+
+  // The record stream's start marker is sent for every SOFi3 received.
+  assign scontainer_begin = srx_record_valid & (srx_record_kind == RECORD_START);
 
   symbology_buf u_sbuf (
     .wr_clk           (slink_clk),
@@ -291,19 +296,21 @@ module cmp_core #(
     .wr_rst_n         (rst_slink_n),
     .line_begin       (srx_line_begin),
     .line_number      (srx_line_number),
-    .line_frame_start (srx_line_frame_start),
+    .container_begin  (scontainer_begin),
     .word_valid       (srx_word_valid),
     .word             (srx_word),
     .line_commit      (srx_line_commit),
     .line_abort       (srx_line_abort),
     .overflow_toggle  (sbuf_overflow_toggle),
     .rd_clk           (clk_comp),
+    .rd_free_clk      (clk_always),
     .rd_rst_n         (rst_sread_n),
     .capture_rst_n    (rst_core_n),     // paired line read whole through a link reset
     .slot_held        (sbuf_held),
     .slot_line        (sbuf_line),
     .slot_length      (sbuf_length),
     .slot_container   (sbuf_container),
+    .slot_expired     (sbuf_expired),
     .slot_older       (sbuf_older),
     .container_count  (sbuf_container_count),
     .rd_enable        (sbuf_rd_enable),
@@ -388,6 +395,22 @@ module cmp_core #(
     .alarm_event     (register_alarm)
   );
 
+  // CONTAINER RESYNC
+  // The compositor's clock stops while video frames are absent, so the flag is kept on the
+  // ungated clock. It clears in the cycle in which the compositor takes the count.
+  logic container_resync;
+  logic container_take;
+
+  always_ff @(posedge clk_always or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      container_resync <= 1'b1;
+    end else if (!video_present) begin
+      container_resync <= 1'b1;
+    end else if (container_take) begin
+      container_resync <= 1'b0;
+    end
+  end
+
   // COMPOSITOR
   logic                        win_wr_valid;
   logic                        win_wr_ready;
@@ -424,8 +447,11 @@ module cmp_core #(
     .sbuf_line               (sbuf_line),
     .sbuf_length             (sbuf_length),
     .sbuf_container          (sbuf_container),
+    .sbuf_expired            (sbuf_expired),
     .sbuf_older              (sbuf_older),
     .sbuf_container_count    (sbuf_container_count),
+    .container_resync        (container_resync),
+    .container_take          (container_take),
     .sbuf_rd_enable          (sbuf_rd_enable),
     .sbuf_rd_slot            (sbuf_rd_slot),
     .sbuf_rd_word            (sbuf_rd_word),

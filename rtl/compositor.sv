@@ -23,8 +23,11 @@ module compositor #(
   input  logic [3:0][9:0]             sbuf_line,
   input  logic [3:0][8:0]             sbuf_length,
   input  logic [3:0][1:0]             sbuf_container,
+  input  logic [3:0]                  sbuf_expired,
   input  logic [3:0][3:0]             sbuf_older,
   input  logic [1:0]                  sbuf_container_count,
+  input  logic                        container_resync,  // count not taken since reset or a video absence
+  output logic                        container_take,
   output logic                        sbuf_rd_enable,
   output logic [1:0]                  sbuf_rd_slot,
   output logic [7:0]                  sbuf_rd_word,
@@ -154,19 +157,22 @@ module compositor #(
   // It restarts with the symbology read side, as the buffer's own count does.
   logic [1:0] container;
 
+  assign container_take = (state == PLAN) & new_frame;
+
   always_ff @(posedge clk or negedge symbology_rst_n) begin
     if (!symbology_rst_n) begin
       container <= '0;
-    end else if (state == PLAN && new_frame) begin
+    end else if (container_take) begin
       container <= sbuf_container_count;
     end
   end
 
   // SYMBOLOGY JUDGEMENT
-  // Every held line is judged at once. Lines of the next container are kept. Of the others, a line
-  // before the video line or more than three after it is discarded, since the accepted lead is two
-  // lines and such a line is left over from before a video gap. Of the lines that match, the one
-  // taken first is paired.
+  // Every held line is judged at once. Lines of the next container are kept. A line of the
+  // compositor's container before the video line or more than three after it is discarded, since
+  // the accepted lead is two lines and such a line is left over from before a video gap. Lines of
+  // any other container and expired lines are discarded. Of the lines that match, the one taken
+  // first is paired.
   logic [1:0] later_container;
   logic [3:0] symbology_stale;
   logic [3:0] symbology_match;
@@ -179,11 +185,13 @@ module compositor #(
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       logic [9:0] offset;
-      logic       judged;
+      logic       current;
+      logic       later;
       offset = sbuf_line[slot] - video_line;
-      judged = sbuf_held[slot] & (sbuf_container[slot] != later_container);
-      symbology_stale[slot] = judged & (offset[9] | (offset[8:2] != 7'd0));
-      symbology_match[slot] = judged & (offset == 10'd0);
+      current = ~sbuf_expired[slot] & (sbuf_container[slot] == container);
+      later = ~sbuf_expired[slot] & (sbuf_container[slot] == later_container);
+      symbology_stale[slot] = sbuf_held[slot] & ~later & (~current | offset[9] | (offset[8:2] != 7'd0));
+      symbology_match[slot] = sbuf_held[slot] & current & (offset == 10'd0);
     end
     for (int slot = 0; slot < 4; slot++) begin
       symbology_pick[slot] = symbology_match[slot] & ((symbology_match & sbuf_older[slot]) == 4'b0000);
@@ -219,6 +227,24 @@ module compositor #(
     end
   end
 
+  // SYMBOLOGY SWEEP
+  // Between lines, expired lines are discarded, and so is every line not of the current container
+  // until the count is taken again. A video gap stops the judgement, and the lines held across it
+  // would otherwise crowd out the first lines of the returning container. The sweep acts only in a
+  // cycle that raises no event and is followed by none, which keeps the gate's one-edge extension.
+  logic       sweep_window;
+  logic [3:0] symbology_sweep;
+
+  assign sweep_window = ~events_pending
+                      & ((state == IDLE) | ((state == WAIT) & ~(vbuf_head_valid & (slot_delay[vbuf_head_slot] == 12'd0))));
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      symbology_sweep[slot] = sweep_window & sbuf_held[slot]
+                            & (sbuf_expired[slot] | (container_resync & (sbuf_container[slot] != sbuf_container_count)));
+    end
+  end
+
   // SEQUENCER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -245,7 +271,7 @@ module compositor #(
       missing_symbology_event <= 1'b0;
     end else begin
       vbuf_head_release <= 1'b0;
-      sbuf_release <= '0;
+      sbuf_release <= symbology_sweep;
       compose_start <= 1'b0;
       frame_mark <= 1'b0;
       missing_video_event <= 1'b0;

@@ -5,7 +5,7 @@ module symbology_buf (
   input  logic             wr_rst_n,
   input  logic             line_begin,
   input  logic [9:0]       line_number,
-  input  logic             line_frame_start,
+  input  logic             container_begin,   // SOFi3 received
   input  logic             word_valid,
   input  logic [31:0]      word,
   input  logic             line_commit,
@@ -13,12 +13,14 @@ module symbology_buf (
   output logic             overflow_toggle,
 
   input  logic             rd_clk,
+  input  logic             rd_free_clk,       // rd_clk before its gate
   input  logic             rd_rst_n,
   input  logic             capture_rst_n,     // read data capture
   output logic [3:0]       slot_held,
   output logic [3:0][9:0]  slot_line,
   output logic [3:0][8:0]  slot_length,
   output logic [3:0][1:0]  slot_container,
+  output logic [3:0]       slot_expired,      // two or more containers behind the count
   output logic [3:0][3:0]  slot_older,        // [s][j]: the line in slot j was taken before the one in s
   output logic [1:0]       container_count,   // containers begun, as seen on the read side
   input  logic             rd_enable,
@@ -37,13 +39,13 @@ module symbology_buf (
   logic [1:0] write_slot;
   logic       write_active;            // the current line has a slot
   logic [8:0] write_length;
-  logic [1:0] write_container;         // containers begun, stepped at each frame-start line
+  logic [1:0] write_container;         // containers begun
   logic [1:0] write_container_gray;
-  logic [1:0] line_container;
+  logic [1:0] next_container;
 
   assign held_wr        = commit_toggle ^ release_toggle_wr;
   assign buffer_full    = &held_wr;
-  assign line_container = write_container + {1'b0, line_frame_start};
+  assign next_container = write_container + 2'd1;
 
   always_comb begin
     free_slot = 2'd0;
@@ -69,10 +71,6 @@ module symbology_buf (
         write_length <= 9'd0;
         if (buffer_full)
           overflow_toggle <= ~overflow_toggle;
-        if (line_frame_start) begin
-          write_container      <= line_container;
-          write_container_gray <= line_container ^ (line_container >> 1);
-        end
       end else if (line_commit | line_abort) begin
         write_active <= 1'b0;
       end else if (word_valid & write_active) begin
@@ -81,6 +79,11 @@ module symbology_buf (
 
       if (line_commit & write_active)
         commit_toggle[write_slot] <= ~commit_toggle[write_slot];
+
+      if (container_begin) begin
+        write_container      <= next_container;
+        write_container_gray <= next_container ^ (next_container >> 1);
+      end
     end
   end
 
@@ -88,11 +91,14 @@ module symbology_buf (
   // The tags are read from the core clock without synchronization. A slot's tags are written
   // while the slot is free and read only once its commit toggle has crossed, so they are stable
   // then. take_order[i][j] (i < j) is set when slot i was taken before slot j, and is stable
-  // while both slots hold lines.
+  // while both slots hold lines. A slot expires at the second container start after it was
+  // taken and stays expired until it is taken again, so the flag rises at most once while the
+  // slot holds a line, whatever the number of containers since.
   logic [3:0][9:0] tag_line;
   logic [3:0][8:0] tag_length;
   logic [3:0][1:0] tag_container;
   logic [3:0][3:0] take_order;
+  logic [3:0]      expired;
 
   always_ff @(posedge wr_frame_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
@@ -100,10 +106,18 @@ module symbology_buf (
       tag_length    <= '0;
       tag_container <= '0;
       take_order    <= '0;
+      expired       <= '0;
     end else begin
+      if (container_begin) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          if (tag_container[slot] != write_container)
+            expired[slot] <= 1'b1;
+        end
+      end
       if (line_begin & ~buffer_full) begin
         tag_line[free_slot]      <= line_number;
-        tag_container[free_slot] <= line_container;
+        tag_container[free_slot] <= write_container;
+        expired[free_slot]       <= 1'b0;
         for (int slot = 0; slot < 4; slot++) begin
           if (2'(slot) < free_slot)
             take_order[slot][free_slot] <= 1'b1;
@@ -223,9 +237,20 @@ module symbology_buf (
     );
   end
 
+  for (genvar i = 0; i < 4; i++) begin : g_expired_sync
+    sync_cell u_expired_sync (
+      .clk   (rd_clk),
+      .rst_n (rd_rst_n),
+      .d     (expired[i]),
+      .q     (slot_expired[i])
+    );
+  end
+
+  // The count is taken on the ungated clock, so that it is current in the first cycle after the
+  // compositor's clock restarts.
   for (genvar i = 0; i < 2; i++) begin : g_container_sync
     sync_cell u_container_sync (
-      .clk   (rd_clk),
+      .clk   (rd_free_clk),
       .rst_n (rd_rst_n),
       .d     (write_container_gray[i]),
       .q     (container_gray_rd[i])

@@ -174,7 +174,12 @@ reason = "symbology buffer slot toggles, one a slot each way, which change once 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_sbuf.write_container_gray"]
-reason = "Gray-coded symbology container count, one bit changing a step and at most once a line"
+reason = "Gray-coded symbology container count, one bit changing a step and at most once a container"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_sbuf.expired"]
+reason = "symbology slot expiry flags, one a slot, each rising at most once while its slot holds a line and cleared only when the slot is taken again"
 
 [[crossing]]
 scheme = "synchroniser"
