@@ -13,8 +13,10 @@ STRETCH_PIXELS = 64
 # earlier frame, since the accepted lead is two lines.
 SYMBOLOGY_LEAD_LIMIT = 3
 # The symbology container count wraps at four, so a held line of the next
-# container reads as the compositor's count plus one.
+# container reads as the compositor's count plus one. A line two or more
+# containers behind the count is expired, whatever the count reads.
 CONTAINER_COUNT = 4
+EXPIRY_CONTAINERS = 2
 # A blank fill writes 128 window words, one every second cycle, with the overhead of a line.
 BLANK_FILL_CYCLES = 2 * 128 + 16
 COMPOSE_OVERHEAD_CYCLES = 16
@@ -24,6 +26,9 @@ LIST_COUNT = 2
 # SOF and six header words, two link entries each
 SLOT_REQUEST_ENTRIES = 2 * (1 + HEADER_WORDS)
 START_TIME_MARGIN_CYCLES = 32
+# From the event that makes a sweep due to the slot free on the write side: the
+# compositor's clock restart, the sweep itself and the release crossing.
+SWEEP_CYCLES = 15
 # Blend stages and the last window writes, less the lead of the first read
 FILL_PIPELINE_PIXELS = 3
 
@@ -77,12 +82,13 @@ def signed10(value):
 # are don't care.
 def variants(line_ns):
     margin = line_ns / 8
+    sweep = SWEEP_CYCLES * CORE_PERIOD_NS
     nominal = {"video": 30.0, "symbology": 30.0, "records": 60.0, "events": 30.0,
-               "display": 20.0, "margin": margin}
+               "display": 20.0, "sweep": sweep, "margin": margin}
     early = dict(nominal, video=30.0 + margin, symbology=30.0 - margin, records=60.0 - margin,
-                 events=30.0 - margin, display=20.0 - margin)
+                 events=30.0 - margin, display=20.0 - margin, sweep=sweep + margin)
     late = dict(nominal, video=30.0 - margin / 2, symbology=30.0 + margin, records=60.0 + margin,
-                events=30.0 + margin, display=20.0 + margin)
+                events=30.0 + margin, display=20.0 + margin, sweep=max(0.0, sweep - margin))
     return [nominal, early, late]
 
 
@@ -129,6 +135,7 @@ class CoreModel:
         self.distance_starts = []
         self.lock_losses = []
         self.pairings = []
+        self.sweeps = []
 
     # EVENT QUEUE
     def post(self, time, kind, *data):
@@ -154,11 +161,11 @@ class CoreModel:
                 complete = info["end"] * LINK_PERIOD_NS + offset + latency
                 self.post(complete, "line", Line(info, complete, link))
             # A line asks for its slot once its header is in, when the receiver has its number.
-            for index, (begin, dropped, frame_start) in enumerate(events.line_begins):
+            for index, (begin, dropped) in enumerate(events.line_begins):
                 if dropped is not None and dropped < begin + SLOT_REQUEST_ENTRIES:
                     continue
                 self.post((begin + SLOT_REQUEST_ENTRIES) * LINK_PERIOD_NS + offset + latency,
-                          "line_begin", link, index, dropped, frame_start)
+                          "line_begin", link, index, dropped)
             for entry in events.sofi3:
                 self.post(entry * LINK_PERIOD_NS + offset + self.timing["events"], "sofi3", link)
             for entry, kind in events.errors:
@@ -184,8 +191,12 @@ class CoreModel:
         self.video_queue = []
         self.symbology_queue = []
         self.slots = {"video": {}, "symbology": {}}
+        # Received containers count up without wrapping, so that expiry can be told apart from
+        # the count modulo 4 that lines and the compositor carry.
         self.containers = {"received": 0, "composed": 0}
         self.line_containers = {}
+        self.resync = True
+        self.sweep_pending = False
         self.busy_until = time
         self.compose_token = None
         self.composition = None
@@ -251,11 +262,9 @@ class CoreModel:
         self.locked = False
 
     # LINKS
-    def _on_line_begin(self, time, link, index, dropped, frame_start):
+    def _on_line_begin(self, time, link, index, dropped):
         slots = self.slots[link]
         if link == "symbology":
-            if frame_start:
-                self.containers["received"] = (self.containers["received"] + 1) % CONTAINER_COUNT
             self.line_containers[index] = self.containers["received"]
         if len(slots) >= BUFFER_SLOTS:
             self.alarm(time, link + " buffer full")
@@ -283,11 +292,16 @@ class CoreModel:
             self.symbology_queue.append((line, key, self.line_containers[line.slot]))
 
     def _on_sofi3(self, time, link):
+        if link == "symbology":
+            self.containers["received"] += 1
         if not self.present[link]:
             self.present[link] = True
             self.absence[link].append((self.absent_since[link], time))
             if link == "video":
                 self._resume_composition(time)
+                self._sweep(time)
+        if link == "symbology" and self.present["video"]:
+            self._sweep(time)
         self.last_sofi3[link] = time
         self.post(time + (self.regs[V_TOTAL] + 16) * self.line_ns, "presence_check", link, time)
         if link == "symbology":
@@ -309,8 +323,10 @@ class CoreModel:
         if self.present[link]:
             self.present[link] = False
             self.absent_since[link] = time
-        if link == "video" and self.locked:
-            self._lose_lock(time, cause)
+        if link == "video":
+            self.resync = True
+            if self.locked:
+                self._lose_lock(time, cause)
 
     def _on_error(self, time, link, kind):
         self.alarm(time, link + " " + kind)
@@ -400,7 +416,8 @@ class CoreModel:
         new_frame = line.frame_start or self.last_line is None or number <= self.last_line
         expected = 0 if new_frame else self.last_line + 1
         if new_frame:
-            self.containers["composed"] = self.containers["received"]
+            self.containers["composed"] = self.containers["received"] % CONTAINER_COUNT
+            self.resync = False
         current = time
         for missing in range(max(expected, number - 2), number):
             end = current + self.cycles(BLANK_FILL_CYCLES)
@@ -455,18 +472,27 @@ class CoreModel:
         if key is not None:
             self.post(time + remaining, "release", "symbology", key)
 
+    def _expired(self, container):
+        return self.containers["received"] - container >= EXPIRY_CONTAINERS
+
     def _pair_symbology(self, time, number):
         """Judge every held symbology line at once. Lines of the next container are kept,
-        the others are paired, kept or discarded by their distance from the video line."""
-        later = (self.containers["composed"] + 1) % CONTAINER_COUNT
+        those of the compositor's container are paired, kept or discarded by their distance
+        from the video line, and all others are discarded."""
+        composed = self.containers["composed"]
+        later = (composed + 1) % CONTAINER_COUNT
         paired = None
         held = []
         discarded = []
         for line, key, container in self.symbology_queue:
             difference = signed10(line.number - number)
-            if container == later:
+            if self._expired(container):
+                self.slots["symbology"].pop(key, None)
+                discarded.append(line.number)
+            elif container % CONTAINER_COUNT == later:
                 held.append((line, key, container))
-            elif difference < 0 or difference > SYMBOLOGY_LEAD_LIMIT:
+            elif container % CONTAINER_COUNT != composed or difference < 0 \
+                    or difference > SYMBOLOGY_LEAD_LIMIT:
                 self.slots["symbology"].pop(key, None)
                 discarded.append(line.number)
             elif difference == 0 and paired is None:
@@ -480,6 +506,36 @@ class CoreModel:
         if paired is None:
             return None, None
         return paired[0].pixels, paired[1]
+
+    # SYMBOLOGY SWEEP
+    def _sweep(self, time):
+        """Between lines, with video present, free the expired held lines, and until the
+        compositor takes the count again every line of another container."""
+        if not self.present["video"]:
+            return
+        if time < self.busy_until:
+            if not self.sweep_pending:
+                self.sweep_pending = True
+                self.post(self.busy_until, "sweep")
+            return
+        self.sweep_pending = False
+        live = self.containers["received"] % CONTAINER_COUNT
+        kept = []
+        discarded = []
+        for line, key, container in self.symbology_queue:
+            if self._expired(container) or (self.resync and container % CONTAINER_COUNT != live):
+                discarded.append(line.number)
+                self.post(time + self.timing["sweep"], "release", "symbology", key)
+            else:
+                kept.append((line, key, container))
+        self.symbology_queue = kept
+        if discarded:
+            self.sweeps.append({"time": time, "discarded": discarded})
+
+    def _on_sweep(self, time):
+        if self.sweep_pending:
+            self.sweep_pending = False
+            self._sweep(time)
 
     def _source_extent(self, time, number, words):
         """Events of a video line that leaves part of the active raster unwritten."""

@@ -308,16 +308,17 @@ def run_absence_lead():
 # Every held symbology line is judged when a video line is composed, not only
 # the oldest. In pairing_leftover the video link loses sync in line 1 of one
 # container, which leaves its symbology lines 1 to 4 in the buffer and drops
-# the next container's first lines. Video line 0 of that container must
-# discard line 4 and keep lines 1 to 3, which are one to three lines ahead, so
-# that the new line 4 finds a slot. Video lines of 96 pixels place the slot
-# request of the new line 3 before that composition in every timing variant,
-# and the one of line 4 after it.
+# the next container's first lines. Those four are of an earlier container
+# than the compositor's, so video line 0 of the next container must discard
+# all of them, whatever their numbers, and the new line 4 then finds a slot.
+# Video lines 1 to 3 go without symbology, since their own lines were dropped.
+# Video lines of 96 pixels place the slot request of the new line 3 before
+# that composition in every timing variant, and the one of line 4 after it.
 PAIRING_RASTER = dict(SMALL, h_total=100, v_total=54)
 LEFTOVER_WIDTH = 96
 LEFTOVER_FRAME = 2
-LEFTOVER_LINES = (1, 2, 3)
-LEFTOVER_FAR = 4
+LEFTOVER_LINES = (1, 2, 3, 4)
+LEFTOVER_FIRST_PAIRED = 4
 # two code errors in each of the four groups of payload words 1 and 2
 SYNC_LOSS_CHARS = [("code", 8, 0), ("code", 8, 2), ("code", 9, 0), ("code", 9, 2)]
 
@@ -335,7 +336,7 @@ def paired_with(scenario, entry, frame, line):
 def run_pairing_leftover():
     scenario = small_run("pairing_leftover", "video sync lost in line 1 with the symbology two "
                          "lines ahead; the next container's video line 0 discards the left-over "
-                         "symbology line 4 and keeps lines 1 to 3", raster=PAIRING_RASTER,
+                         "symbology lines 1 to 4 of the earlier container", raster=PAIRING_RASTER,
                          symbology_lead_lines=2.0, video_width=LEFTOVER_WIDTH)
     scenario.frame()
     scenario.frame()
@@ -348,19 +349,23 @@ def run_pairing_leftover():
     start = scenario.video_frames[next_frame]["eof"] * LINK_PERIOD_NS
     for variant, model in zip(("nominal", "early", "late"), scenario.run.models):
         first = compositions(model, 0, start)[0]
-        if first["discarded"] != [LEFTOVER_FAR] or sorted(first["held"]) != list(LEFTOVER_LINES):
+        if sorted(first["discarded"]) != list(LEFTOVER_LINES) or first["held"]:
             raise RuntimeError("pairing_leftover: %s: video line 0 discards %s and keeps %s"
                                % (variant, first["discarded"], first["held"]))
-        if not paired_with(scenario, compositions(model, LEFTOVER_FAR, first["time"])[0],
-                           next_frame, LEFTOVER_FAR):
+        for number in range(1, LEFTOVER_FIRST_PAIRED):
+            if compositions(model, number, first["time"])[0]["paired"] is not None:
+                raise RuntimeError("pairing_leftover: %s: video line %d is paired although its "
+                                   "symbology line was dropped" % (variant, number))
+        if not paired_with(scenario, compositions(model, LEFTOVER_FIRST_PAIRED, first["time"])[0],
+                           next_frame, LEFTOVER_FIRST_PAIRED):
             raise RuntimeError("pairing_leftover: %s: video line %d is not paired with its own "
-                               "container's symbology line" % (variant, LEFTOVER_FAR))
+                               "container's symbology line" % (variant, LEFTOVER_FIRST_PAIRED))
         if not any("symbology line dropped" in note for time, note in model.notes
                    if time < first["time"]):
             raise RuntimeError("pairing_leftover: %s: no symbology line was dropped for a full "
                                "buffer" % variant)
-        scenario.details.append("%s: video line 0 discards line %d and keeps lines %s" % (
-            variant, LEFTOVER_FAR, sorted(first["held"])))
+        scenario.details.append("%s: video line 0 discards lines %s" % (
+            variant, sorted(first["discarded"])))
     return scenario
 
 
@@ -389,6 +394,161 @@ def run_pairing_reorder():
         if any("without its symbology" in reason for _, reason, _ in model.alarm_events):
             raise RuntimeError("pairing_reorder: %s: a video line is composed without its "
                                "symbology line" % variant)
+    return scenario
+
+
+# LOST LINES AND VIDEO GAPS
+# The symbology container count steps at each SOFi3 on the symbology link, so
+# a container whose first lines are lost still counts once, and lines held
+# across a video gap are judged by how many containers have begun since their
+# slot request. Each container carries its own coverage, also while the video
+# is absent, so that a line paired with another container's symbology line
+# changes the picture.
+LOST_FRAME = 2
+GAP_FIRST_FRAMES = 2
+
+
+def container_coverage(scenario, container):
+    return lambda frame, line: scenario.coverage_line(container, line)
+
+
+def pairing_run(name, purpose, **options):
+    scenario = small_run(name, purpose, raster=PAIRING_RASTER, **options)
+    scenario.containers = []
+    return scenario
+
+
+def pairing_frame(scenario, video=True, **options):
+    """One frame period whose symbology container has its own coverage. Returns the video
+    frame index or None."""
+    container = len(scenario.containers)
+    index = scenario.frame(video=video, coverage=container_coverage(scenario, container),
+                           **options)
+    scenario.containers.append(index)
+    return index
+
+
+def container_of(scenario, frame):
+    return scenario.containers.index(frame)
+
+
+def pairing_failures(scenario, frame, lines_without=()):
+    """Lines of a video frame that are not composed as they should be in some timing variant:
+    the lines named go without symbology and raise the alarm, every other line pairs with
+    its own container's symbology line."""
+    container = container_of(scenario, frame)
+    start = scenario.video_frames[frame]["eof"] * LINK_PERIOD_NS
+    end = (scenario.video_frames[frame + 1]["eof"] * LINK_PERIOD_NS
+           if frame + 1 < len(scenario.video_frames) else float("inf"))
+    failures = []
+    if scenario.images[frame] is None:
+        failures.append("frame %d is not compared" % frame)
+    for variant, model in zip(("nominal", "early", "late"), scenario.run.models):
+        missing = {time for time, reason, _ in model.alarm_events
+                   if reason == "video line composed without its symbology line"}
+        for number in range(scenario.raster["v_active"]):
+            found = compositions(model, number, start, end)
+            if len(found) != 1:
+                failures.append("%s: frame %d: video line %d composed %d times"
+                                % (variant, frame, number, len(found)))
+                continue
+            entry = found[0]
+            if number in lines_without:
+                if entry["paired"] is not None or entry["time"] not in missing:
+                    failures.append("%s: frame %d: video line %d has symbology or no alarm"
+                                    % (variant, frame, number))
+            elif not paired_with(scenario, entry, container, number):
+                failures.append("%s: frame %d: video line %d is not paired with its own "
+                                "container's symbology line" % (variant, frame, number))
+    return failures
+
+
+def check_pairing(scenario, expectations):
+    """Raise unless every frame is composed as expected, and unless a line paired with any
+    other container's symbology line would show other pixels."""
+    failures = []
+    level1, level2 = LEVELS & 0xFF, LEVELS >> 8
+    for frame, lines_without in expectations:
+        failures += pairing_failures(scenario, frame, lines_without)
+        own = container_of(scenario, frame)
+        for number in range(scenario.raster["v_active"]):
+            video = np.frombuffer(scenario.video_line(frame, number), dtype=np.uint8)
+            blended = {container: pixels.blend(video, np.frombuffer(
+                scenario.coverage_line(container, number), dtype=np.uint8), level1, level2)
+                for container in range(len(scenario.containers))}
+            same = [container for container, line in blended.items()
+                    if container != own and np.array_equal(line, blended[own])]
+            if same:
+                failures.append("frame %d: video line %d looks the same with the symbology of "
+                                "containers %s" % (frame, number, same))
+    if failures:
+        raise RuntimeError("%s: %s" % (scenario.name, "; ".join(failures[:6])))
+    for frame, lines_without in expectations:
+        scenario.details.append("frame %d (container %d): lines %s without symbology, the "
+                                "others paired with their own container's lines"
+                                % (frame, container_of(scenario, frame),
+                                   list(lines_without) or "none"))
+
+
+def run_pairing_lost_lag():
+    scenario = pairing_run("pairing_lost_lag", "symbology half a line behind, line 0 of one "
+                           "container lost to a bad CRC; only video line 0 goes without "
+                           "symbology", symbology_lead_lines=-0.5)
+    for frame in range(LOST_FRAME + 2):
+        faults = {0: {"crc": True}} if frame == LOST_FRAME else None
+        pairing_frame(scenario, symbology_faults=faults)
+    scenario.simulate(end_after(scenario))
+    check_pairing(scenario, [(LOST_FRAME, (0,)), (LOST_FRAME + 1, ())])
+    return scenario
+
+
+def run_pairing_lost_pair():
+    scenario = pairing_run("pairing_lost_pair", "symbology lines 0 and 1 of one container lost "
+                           "to bad CRCs; only video lines 0 and 1 go without symbology")
+    for frame in range(LOST_FRAME + 2):
+        faults = {0: {"crc": True}, 1: {"crc": True}} if frame == LOST_FRAME else None
+        pairing_frame(scenario, symbology_faults=faults)
+    scenario.simulate(end_after(scenario))
+    check_pairing(scenario, [(LOST_FRAME, (0, 1)), (LOST_FRAME + 1, ())])
+    return scenario
+
+
+def pairing_gap(name, purpose, gap):
+    """Video frames stop for gap containers while the symbology goes on, and return in
+    phase with the next container."""
+    scenario = pairing_run(name, purpose)
+    for _ in range(GAP_FIRST_FRAMES):
+        pairing_frame(scenario)
+    for _ in range(gap):
+        pairing_frame(scenario, video=False)
+    returned = pairing_frame(scenario)
+    pairing_frame(scenario)
+    scenario.simulate(end_after(scenario))
+
+    # The video link keeps its clock and sync through the gap, so only the absence of
+    # frames ends lock.
+    for variant, model in zip(("nominal", "early", "late"), scenario.run.models):
+        if any(not in_sync for _, in_sync in model.video_events.sync[1:]):
+            raise RuntimeError("%s: %s: the video link loses sync" % (name, variant))
+        if [reason for _, reason, _, _ in model.lock_losses] != ["video absent"]:
+            raise RuntimeError("%s: %s: lock losses %s" % (
+                name, variant, [reason for _, reason, _, _ in model.lock_losses]))
+    return scenario, returned
+
+
+def run_pairing_gap_three():
+    scenario, returned = pairing_gap("pairing_gap_three", "video frames absent for three "
+                                     "symbology containers; the lines held across the gap "
+                                     "are never paired with the returning frames", 3)
+    check_pairing(scenario, [(returned, ()), (returned + 1, ())])
+    return scenario
+
+
+def run_pairing_gap_one():
+    scenario, returned = pairing_gap("pairing_gap_one", "video frames absent for one symbology "
+                                     "container; the lines held across the gap are never "
+                                     "paired with the returning frame", 1)
+    check_pairing(scenario, [(returned, ())])
     return scenario
 
 
@@ -1633,6 +1793,10 @@ RUNS = {
     "absence_lead": run_absence_lead,
     "pairing_leftover": run_pairing_leftover,
     "pairing_reorder": run_pairing_reorder,
+    "pairing_lost_lag": run_pairing_lost_lag,
+    "pairing_lost_pair": run_pairing_lost_pair,
+    "pairing_gap_three": run_pairing_gap_three,
+    "pairing_gap_one": run_pairing_gap_one,
     SEALED_NAME: run_list_sealed_at_lock,
     KEPT_NAME: run_list_kept_in_lock,
     BAD_NAME: run_list_bad_frame_in_lock,

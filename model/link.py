@@ -210,7 +210,7 @@ class LinkEvents:
         self.errors = []        # (entry, kind) in sync
         self.sofi3 = []         # entry of every SOFi3 received in sync
         self.lines = []         # dict per accepted line frame
-        self.line_begins = []   # (SOF entry, end or drop entry, frame start) for buffer slots
+        self.line_begins = []   # (SOF entry, end or drop entry) for buffer slots
         self.headers = []       # dict per container-header frame that ended
         self.final_sync = False
 
@@ -369,7 +369,7 @@ class Receiver:
         self.frame = {"kind": kind, "begin": begin, "words": [], "bad": False}
         if kind == "sofn3" and self.seen_sofi3:
             self.frame["slot"] = len(self.events.line_begins)
-            self.events.line_begins.append([begin, None, self.container_first])
+            self.events.line_begins.append([begin, None])
 
     def _drop_frame(self, entry):
         frame = self.frame
