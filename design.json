@@ -19,14 +19,14 @@
       "+test=idle,distance_trip",
       "+test=reset,distance_inside",
       "+test=vlink_restart,vlink_reset_compose,gate_start,cubic_u",
-      "+test=slink_restart,list_restart_replay,slink_reset_compose",
+      "+test=slink_restart,list_restart_replay,slink_reset_compose,pairing_lost_pair",
       "+test=slink_clock_stop,video_drop,video_backlog",
       "+test=link_absence,absence_lead,pairing_leftover",
       "+test=link_errors,gate_reset,list_bad_frame_in_lock",
-      "+test=skew_lead,gate_phases,pairing_reorder",
-      "+test=skew_lag,gate_reset_late",
+      "+test=skew_lead,gate_phases,pairing_reorder,pairing_gap_one",
+      "+test=skew_lag,gate_reset_late,pairing_gap_three",
       "+test=relock,lock_line0_lost,lock_lost_active,video_loss_in_flight",
-      "+test=registers,list_sealed_at_lock,list_kept_in_lock"
+      "+test=registers,list_sealed_at_lock,list_kept_in_lock,pairing_lost_lag"
     ]
   },
   "spec": "doc/interface.rst",

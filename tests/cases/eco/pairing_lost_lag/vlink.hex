@@ -1,0 +1,1 @@
+../../pairing_lost_lag/vlink.hex

@@ -1,0 +1,1 @@
+../../pairing_lost_pair/slink.hex
