@@ -383,6 +383,22 @@ layout check that covers it.
      - ``video_loss_in_flight``, failing on the RTL before the change. No
        run shows a valid pixel with ``disp_de`` low, so the blanking by
        ``disp_de`` is not exercised.
+   * - F12
+     - medium
+     - The symbology container count stepped at every line that began with
+       the frame-start flag, which the receiver sets until a line of the
+       container is accepted, and it wrapped after four containers. A lost
+       first line, or lines held across a gap in the video, made a whole
+       frame's symbology count as the next container's, and lines of an
+       earlier container were paired by number with a later frame.
+     - The count steps at each SOFi3, and a line carries it from its slot
+       request. A line expires at the second container start after that,
+       and a line of neither the compositor's container nor the next is
+       discarded. Between lines the compositor sweeps expired lines and,
+       until it takes the count after a reset or a video absence, every
+       line not of the current container.
+     - ``pairing_lost_lag``, ``pairing_lost_pair``, ``pairing_gap_three``
+       and ``pairing_gap_one``, each failing on the RTL before the change
    * - G1
      - high
      - The idle budget of 3.24 mW missed 15% against the changed workload.

@@ -400,26 +400,44 @@ The compositor takes each video line ``n`` from the video buffer a fixed delay
 is complete. A line whose delay runs out while the compositor is still busy
 with an earlier line or a blank fill starts as soon as that work ends, so
 lines that have backed up are composed back to back and not one delay apart.
-It is composed with symbology line ``n`` if that line is complete
-by then, else with coverage 0 and an alarm event. Symbology lines are kept in
-their buffer until the matching video line is composed. A symbology line whose
-number lies before ``n`` (by the signed 10-bit difference of the line numbers)
-is discarded when video line ``n`` is composed, and so is one more than three
-lines after ``n``, which can only be left over from before a gap in the video.
-One to three lines after ``n`` is kept, and so are lines of a later container
-than video line ``n``, whatever their number. Every held line is judged when
-video line ``n`` is composed, and the discards do not delay the composition.
+It is composed with symbology line ``n`` of its own container if that line is
+complete by then, else with coverage 0 and an alarm event. Symbology lines are
+kept in their buffer until the matching video line is composed. Every held
+line is judged when video line ``n`` is composed, and the discards do not delay
+the composition:
+
+* A line of the next container is kept, whatever its number.
+* A line of the compositor's own container whose number lies before ``n`` (by
+  the signed 10-bit difference of the line numbers) is discarded, and so is one
+  more than three lines after ``n``, which can only be left over from before a
+  gap in the video. One to three lines after ``n`` is kept.
+* A line of any other container is discarded, so a line of an earlier
+  container is never paired.
+
 Of two held lines numbered ``n``, the one received first is paired. Neither
 buffer is ever flushed.
 
-The symbology containers are counted modulo 4 at each line that begins with
-the frame-start flag, whether or not it takes a slot, and each held line
-carries the count. The compositor takes the count when it starts the first
-line of a video frame, that is a line with the frame-start flag or a number
-not above the last line composed. A held line is of a later container when its
-count is one above the compositor's. Both counts restart with a symbology link
-reset. An SOFi3 frame among the symbology lines therefore makes the lines
-after it lines of the next container.
+The symbology containers are counted modulo 4 at each SOFi3 received on the
+symbology link, whether or not its frame is accepted, and each line that takes
+a slot carries the count at its slot request. A lost line frame therefore costs
+that line alone. The compositor takes the count when it starts the first line
+of a video frame, that is a line with the frame-start flag or a number not
+above the last line composed. A held line is of the compositor's container when
+its count equals the compositor's, and of the next container when it is one
+above. A held line expires at the second container start after its slot
+request, and an expired line counts as a line of another container whatever
+its count, so the wrap of the count does not depend on the length of a gap.
+Both counts restart with a symbology link reset. An SOFi3 frame among the
+symbology lines therefore makes the lines after it lines of the next container.
+
+Between lines, while it waits for a video line or for a line's delay to run
+out, the compositor discards every expired held line. After a reset, and from
+every absence of video frames until it next takes the count, it also discards
+every held line that is not of the current container. The compositor is
+stopped while video frames are absent, so the lines held across a gap in the
+video are discarded within a few cycles of the video's return. With the links
+in phase that is long before the first line of the returning container asks
+for a slot.
 
 A symbology link reset does not touch the composition in progress. The video
 line being composed keeps the symbology line it was paired with up to its last
