@@ -63,10 +63,10 @@ Units
        line number, length and frame-start flag, released in order
    * - ``u_sbuf``
      - ``symbology_buf``
-     - link clock, ``clk_comp``, count on the ungated core clock
+     - link clock, ``clk_comp``
      - four line slots in two 512x32 two-port macros, any of which can be
        released, with a tag per slot for line number, length, container
-       count, expiry and the order in which the slots were taken
+       count, age, expiry and the order in which the slots were taken
    * - ``u_vmon``, ``u_smon``
      - ``link_monitor``
      - ``core_clk``
@@ -160,8 +160,8 @@ Clocks and modes
 Neither link clock has a phase relation to ``core_clk`` or to the other link.
 Line counts, the symbology container count and FIFO pointers cross in Gray
 code, events and the symbology buffer's slot handshakes cross as toggles, the
-symbology slots' expiry flags cross as levels that rise once while a slot
-holds a line, and each crossing ends in a synchronizer cell.
+symbology slots' age and expiry flags cross as levels that rise once while a
+slot holds a line, and each crossing ends in a synchronizer cell.
 
 Timing is closed in two modes. ``func`` is normal operation, and in ``shift``
 the tester supplies all three input clocks at 25 MHz, in phase, through their

@@ -1,5 +1,5 @@
 diff --git a/rtl/cmp_core.sv b/rtl/cmp_core.sv
-index ee84e52..61b36c6 100644
+index 1320da1..9d1fcd7 100644
 --- a/rtl/cmp_core.sv
 +++ b/rtl/cmp_core.sv
 @@ -43,6 +43,7 @@ module cmp_core #(
@@ -10,7 +10,7 @@ index ee84e52..61b36c6 100644
  
    // CLOCKS AND RESETS
    logic clk_window;
-@@ -392,6 +393,7 @@ module cmp_core #(
+@@ -393,6 +394,7 @@ module cmp_core #(
      .coef_u          (coef_u),
      .coef_v          (coef_v),
      .curve_point     (curve_point),
@@ -18,7 +18,7 @@ index ee84e52..61b36c6 100644
      .alarm_event     (register_alarm)
    );
  
-@@ -425,6 +427,7 @@ module cmp_core #(
+@@ -426,6 +428,7 @@ module cmp_core #(
    logic                        frame_mark;
    logic                        missing_video_event;
    logic                        missing_symbology_event;
@@ -26,7 +26,7 @@ index ee84e52..61b36c6 100644
  
    compositor #(
      .WINDOW_LINES (WINDOW_LINES)
-@@ -461,6 +464,8 @@ module cmp_core #(
+@@ -463,6 +466,8 @@ module cmp_core #(
      .plane1_level            (plane1_level),
      .plane2_level            (plane2_level),
      .h_total                 (h_total),
@@ -35,7 +35,7 @@ index ee84e52..61b36c6 100644
      .win_wr_valid            (win_wr_valid),
      .win_wr_ready            (win_wr_ready),
      .win_wr_bank             (win_wr_bank),
-@@ -474,6 +479,7 @@ module cmp_core #(
+@@ -476,6 +481,7 @@ module cmp_core #(
      .frame_mark              (frame_mark),
      .missing_video_event     (missing_video_event),
      .missing_symbology_event (missing_symbology_event),
@@ -43,7 +43,7 @@ index ee84e52..61b36c6 100644
      .events_pending          (comp_events_pending)
    );
  
-@@ -484,6 +490,7 @@ module cmp_core #(
+@@ -486,6 +492,7 @@ module cmp_core #(
    logic       line_load;
    logic       pixel_step;
    logic       early_de;
@@ -51,7 +51,7 @@ index ee84e52..61b36c6 100644
    logic       early_hsync;
    logic       early_vsync;
    logic       pixel_phase;
-@@ -518,6 +525,7 @@ module cmp_core #(
+@@ -520,6 +527,7 @@ module cmp_core #(
      .line_load      (line_load),
      .pixel_step     (pixel_step),
      .early_de       (early_de),
@@ -59,7 +59,7 @@ index ee84e52..61b36c6 100644
      .early_hsync    (early_hsync),
      .early_vsync    (early_vsync),
      .pixel_phase    (pixel_phase),
-@@ -584,53 +592,67 @@ module cmp_core #(
+@@ -586,53 +594,67 @@ module cmp_core #(
  
    logic       sample_valid;
    logic [9:0] sample;
@@ -160,7 +160,7 @@ index ee84e52..61b36c6 100644
    );
  
    // STATUS
-@@ -642,6 +664,8 @@ module cmp_core #(
+@@ -644,6 +666,8 @@ module cmp_core #(
      .slink_error_event       (slink_error_event),
      .missing_video_event     (missing_video_event),
      .missing_symbology_event (missing_symbology_event),
@@ -170,10 +170,10 @@ index ee84e52..61b36c6 100644
      .register_alarm          (register_alarm),
      .video_present           (video_present),
 diff --git a/rtl/compositor.sv b/rtl/compositor.sv
-index c75914f..455d0b6 100644
+index 44f3b19..22bbd36 100644
 --- a/rtl/compositor.sv
 +++ b/rtl/compositor.sv
-@@ -38,6 +38,8 @@ module compositor #(
+@@ -39,6 +39,8 @@ module compositor #(
    input  logic [7:0]                  plane1_level,
    input  logic [7:0]                  plane2_level,
    input  logic [10:0]                 h_total,
@@ -182,7 +182,7 @@ index c75914f..455d0b6 100644
  
    output logic                        win_wr_valid,
    input  logic                        win_wr_ready,
-@@ -53,6 +55,7 @@ module compositor #(
+@@ -54,6 +56,7 @@ module compositor #(
    output logic                        frame_mark,
    output logic                        missing_video_event,
    output logic                        missing_symbology_event,
@@ -190,7 +190,7 @@ index c75914f..455d0b6 100644
    output logic                        events_pending
  );
  
-@@ -150,7 +153,7 @@ module compositor #(
+@@ -151,7 +154,7 @@ module compositor #(
    // The root gate is held open while any of these is high, to give it the edge that clears it.
    // None is raised on the edge after another, which limits the extension to one edge.
    assign events_pending = compose_start | frame_mark | missing_video_event | missing_symbology_event
@@ -199,7 +199,7 @@ index c75914f..455d0b6 100644
  
    // SYMBOLOGY CONTAINER
    // The count of symbology containers is taken when the first line of a video frame is planned.
-@@ -269,6 +272,7 @@ module compositor #(
+@@ -271,6 +274,7 @@ module compositor #(
        frame_mark <= 1'b0;
        missing_video_event <= 1'b0;
        missing_symbology_event <= 1'b0;
@@ -207,7 +207,7 @@ index c75914f..455d0b6 100644
      end else begin
        vbuf_head_release <= 1'b0;
        sbuf_release <= symbology_sweep;
-@@ -276,6 +280,7 @@ module compositor #(
+@@ -278,6 +282,7 @@ module compositor #(
        frame_mark <= 1'b0;
        missing_video_event <= 1'b0;
        missing_symbology_event <= 1'b0;
@@ -215,7 +215,7 @@ index c75914f..455d0b6 100644
  
        if (state != IDLE && state != WAIT && !vbuf_head_valid) begin
          video_lost <= 1'b1;
-@@ -333,6 +338,7 @@ module compositor #(
+@@ -335,6 +340,7 @@ module compositor #(
            compose_line <= video_line;
            frame_mark <= (video_line == 10'd0);
            missing_symbology_event <= symbology_present & ~symbology_paired;

@@ -14,13 +14,13 @@
 #   u_raster_gate   +8  BORDER_LEVEL
 set clock_roots {
   {core_clk  u_core.u_clk_rst.u_window_gate.u_cell  pad  741  0  8  {0 1.2}     {1.95 2.50}}
-  {core_clk  u_core.u_clk_rst.u_comp_gate.u_cell    pad  634  0  4  {0 1.2}     {1.95 2.50}}
+  {core_clk  u_core.u_clk_rst.u_comp_gate.u_cell    pad  646  0  4  {0 1.2}     {1.95 2.50}}
   {core_clk  u_core.u_clk_rst.u_coord_gate.u_cell   pad  637  0  0  {0 1.2}     {1.95 2.50}}
   {core_clk  u_core.u_clk_rst.u_pixel_gate.u_cell   pad   59  0  0  {0 1.2}     {1.95 2.45}}
   {core_clk  u_core.u_clk_rst.u_timer_gate.u_cell   pad   25  0  0  {0 1.2}     {1.95 2.50}}
   {core_clk  u_core.u_clk_rst.u_vmon_gate.u_cell    pad   12  0  0  {0 1.2}     {1.95 2.50}}
   {core_clk  u_core.u_clk_rst.u_smon_gate.u_cell    pad   12  0  0  {0 1.2}     {1.95 2.50}}
-  {core_clk  u_core.u_clk_rst.u_always_gate.u_cell  pad  101  1  0  {0 0.65}    {1.95 2.50}}
+  {core_clk  u_core.u_clk_rst.u_always_gate.u_cell  pad   97  1  0  {0 0.65}    {1.95 2.50}}
   {core_clk  u_core.u_regq.u_read_gate.u_cell       u_core.u_clk_rst.u_always_gate.u_cell    8  0  0  {0 1.2}    {1.95 2.50}}
   {core_clk  u_core.u_regs.u_control_gate.u_cell    u_core.u_clk_rst.u_always_gate.u_cell   28  0  0  {0 1.2}    {1.95 2.50}}
   {core_clk  u_core.u_regs.u_list0_gate.u_cell      u_core.u_clk_rst.u_always_gate.u_cell  992  0  0  {0 1.2}    {1.95 2.50}}
@@ -32,7 +32,7 @@ set clock_roots {
   {core_clk  u_core.u_regs.u_curve_gate.u_cell      u_core.u_clk_rst.u_always_gate.u_cell  170  0  0  {0 1.2}    {1.95 2.50}}
   {vlink_clk u_core.u_vrx.u_frame_gate.u_cell       pad  184  0  2  {0 0.65}    {}}
   {vlink_clk pad                                    {}   134  0  0  {}          {}}
-  {slink_clk u_core.u_srx.u_frame_gate.u_cell       pad  212  0  2  {0 0.65}    {}}
+  {slink_clk u_core.u_srx.u_frame_gate.u_cell       pad  216  0  2  {0 0.65}    {}}
   {slink_clk u_core.u_regq.u_entry_gate.u_cell      pad  264  0  0  {}          {}}
   {slink_clk pad                                    {}   153  0  0  {}          {}}
 }

@@ -277,6 +277,7 @@ module cmp_core #(
   logic [3:0][9:0]  sbuf_line;
   logic [3:0][8:0]  sbuf_length;
   logic [3:0][1:0]  sbuf_container;
+  logic [3:0]       sbuf_aged;
   logic [3:0]       sbuf_expired;
   logic [3:0][3:0]  sbuf_older;
   logic [1:0]       sbuf_container_count;
@@ -303,13 +304,13 @@ module cmp_core #(
     .line_abort       (srx_line_abort),
     .overflow_toggle  (sbuf_overflow_toggle),
     .rd_clk           (clk_comp),
-    .rd_free_clk      (clk_always),
     .rd_rst_n         (rst_sread_n),
     .capture_rst_n    (rst_core_n),     // paired line read whole through a link reset
     .slot_held        (sbuf_held),
     .slot_line        (sbuf_line),
     .slot_length      (sbuf_length),
     .slot_container   (sbuf_container),
+    .slot_aged        (sbuf_aged),
     .slot_expired     (sbuf_expired),
     .slot_older       (sbuf_older),
     .container_count  (sbuf_container_count),
@@ -447,6 +448,7 @@ module cmp_core #(
     .sbuf_line               (sbuf_line),
     .sbuf_length             (sbuf_length),
     .sbuf_container          (sbuf_container),
+    .sbuf_aged               (sbuf_aged),
     .sbuf_expired            (sbuf_expired),
     .sbuf_older              (sbuf_older),
     .sbuf_container_count    (sbuf_container_count),

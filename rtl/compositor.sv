@@ -23,6 +23,7 @@ module compositor #(
   input  logic [3:0][9:0]             sbuf_line,
   input  logic [3:0][8:0]             sbuf_length,
   input  logic [3:0][1:0]             sbuf_container,
+  input  logic [3:0]                  sbuf_aged,
   input  logic [3:0]                  sbuf_expired,
   input  logic [3:0][3:0]             sbuf_older,
   input  logic [1:0]                  sbuf_container_count,
@@ -228,10 +229,11 @@ module compositor #(
   end
 
   // SYMBOLOGY SWEEP
-  // Between lines, expired lines are discarded, and so is every line not of the current container
-  // until the count is taken again. A video gap stops the judgement, and the lines held across it
-  // would otherwise crowd out the first lines of the returning container. The sweep acts only in a
-  // cycle that raises no event and is followed by none, which keeps the gate's one-edge extension.
+  // Between lines, expired lines are discarded, and so is every line taken before the current
+  // container began until the count is taken again. A video gap stops the judgement, and the lines
+  // held across it would otherwise crowd out the first lines of the returning container. The sweep
+  // acts only in a cycle that raises no event and is followed by none, which keeps the gate's
+  // one-edge extension.
   logic       sweep_window;
   logic [3:0] symbology_sweep;
 
@@ -241,7 +243,7 @@ module compositor #(
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       symbology_sweep[slot] = sweep_window & sbuf_held[slot]
-                            & (sbuf_expired[slot] | (container_resync & (sbuf_container[slot] != sbuf_container_count)));
+                            & (sbuf_expired[slot] | (container_resync & sbuf_aged[slot]));
     end
   end
 

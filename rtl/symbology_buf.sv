@@ -13,14 +13,14 @@ module symbology_buf (
   output logic             overflow_toggle,
 
   input  logic             rd_clk,
-  input  logic             rd_free_clk,       // rd_clk before its gate
   input  logic             rd_rst_n,
   input  logic             capture_rst_n,     // read data capture
   output logic [3:0]       slot_held,
   output logic [3:0][9:0]  slot_line,
   output logic [3:0][8:0]  slot_length,
   output logic [3:0][1:0]  slot_container,
-  output logic [3:0]       slot_expired,      // two or more containers behind the count
+  output logic [3:0]       slot_aged,         // a container begun since the slot was taken
+  output logic [3:0]       slot_expired,      // two or more containers begun since
   output logic [3:0][3:0]  slot_older,        // [s][j]: the line in slot j was taken before the one in s
   output logic [1:0]       container_count,   // containers begun, as seen on the read side
   input  logic             rd_enable,
@@ -91,13 +91,14 @@ module symbology_buf (
   // The tags are read from the core clock without synchronization. A slot's tags are written
   // while the slot is free and read only once its commit toggle has crossed, so they are stable
   // then. take_order[i][j] (i < j) is set when slot i was taken before slot j, and is stable
-  // while both slots hold lines. A slot expires at the second container start after it was
-  // taken and stays expired until it is taken again, so the flag rises at most once while the
-  // slot holds a line, whatever the number of containers since.
+  // while both slots hold lines. A slot ages at the first container start after it was taken and
+  // expires at the second. Both flags stay set until the slot is taken again, so each rises at
+  // most once while the slot holds a line, whatever the number of containers since.
   logic [3:0][9:0] tag_line;
   logic [3:0][8:0] tag_length;
   logic [3:0][1:0] tag_container;
   logic [3:0][3:0] take_order;
+  logic [3:0]      aged;
   logic [3:0]      expired;
 
   always_ff @(posedge wr_frame_clk or negedge wr_rst_n) begin
@@ -106,17 +107,17 @@ module symbology_buf (
       tag_length    <= '0;
       tag_container <= '0;
       take_order    <= '0;
+      aged          <= '0;
       expired       <= '0;
     end else begin
       if (container_begin) begin
-        for (int slot = 0; slot < 4; slot++) begin
-          if (tag_container[slot] != write_container)
-            expired[slot] <= 1'b1;
-        end
+        aged    <= '1;
+        expired <= expired | aged;
       end
       if (line_begin & ~buffer_full) begin
         tag_line[free_slot]      <= line_number;
         tag_container[free_slot] <= write_container;
+        aged[free_slot]          <= 1'b0;
         expired[free_slot]       <= 1'b0;
         for (int slot = 0; slot < 4; slot++) begin
           if (2'(slot) < free_slot)
@@ -237,7 +238,14 @@ module symbology_buf (
     );
   end
 
-  for (genvar i = 0; i < 4; i++) begin : g_expired_sync
+  for (genvar i = 0; i < 4; i++) begin : g_age_sync
+    sync_cell u_aged_sync (
+      .clk   (rd_clk),
+      .rst_n (rd_rst_n),
+      .d     (aged[i]),
+      .q     (slot_aged[i])
+    );
+
     sync_cell u_expired_sync (
       .clk   (rd_clk),
       .rst_n (rd_rst_n),
@@ -246,11 +254,9 @@ module symbology_buf (
     );
   end
 
-  // The count is taken on the ungated clock, so that it is current in the first cycle after the
-  // compositor's clock restarts.
   for (genvar i = 0; i < 2; i++) begin : g_container_sync
     sync_cell u_container_sync (
-      .clk   (rd_free_clk),
+      .clk   (rd_clk),
       .rst_n (rd_rst_n),
       .d     (write_container_gray[i]),
       .q     (container_gray_rd[i])

@@ -178,8 +178,8 @@ reason = "Gray-coded symbology container count, one bit changing a step and at m
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_sbuf.expired"]
-reason = "symbology slot expiry flags, one a slot, each rising at most once while its slot holds a line and cleared only when the slot is taken again"
+from = ["u_core.u_sbuf.aged", "u_core.u_sbuf.expired"]
+reason = "symbology slot age and expiry flags, one of each a slot, each rising at most once while its slot holds a line and cleared only when the slot is taken again"
 
 [[crossing]]
 scheme = "synchroniser"
