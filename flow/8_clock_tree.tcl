@@ -243,19 +243,19 @@ foreach cell [all_registers -fall_clock core_clk -cells] {
   }
   if {$::env(DIVIDER_CLOCK_FROM) == "leaf"} {
     puts "divider [$inst getName] clocked from its leaf [[$leaf getInst] getName]"
-    continue
-  }
-  set parent [[[$leaf getInst] findITerm A] getNet]
-  if {$::env(DIVIDER_CLOCK_FROM) == "grandparent"} {
-    set above [[$parent getFirstOutput] getInst]
-    if {![string match clkbuf_* [$above getName]]} {
-      error "the net above the leaf of [$inst getName] does not come from a buffer of the tree"
+  } else {
+    set parent [[[$leaf getInst] findITerm A] getNet]
+    if {$::env(DIVIDER_CLOCK_FROM) == "grandparent"} {
+      set above [[$parent getFirstOutput] getInst]
+      if {![string match clkbuf_* [$above getName]]} {
+        error "the net above the leaf of [$inst getName] does not come from a buffer of the tree"
+      }
+      set parent [[$above findITerm A] getNet]
     }
-    set parent [[$above findITerm A] getNet]
+    $input disconnect
+    $input connect $parent
+    puts "divider [$inst getName] clocked from [$parent getName] above [[$leaf getInst] getName]"
   }
-  $input disconnect
-  $input connect $parent
-  puts "divider [$inst getName] clocked from [$parent getName] above [[$leaf getInst] getName]"
   if {$::env(DIVIDER_CLOCK_INVERTER) != ""} {
     [$inverter getInst] swapMaster [[ord::get_db] findMaster $::env(DIVIDER_CLOCK_INVERTER)]
     puts "divider inverter [[$inverter getInst] getName] is now $::env(DIVIDER_CLOCK_INVERTER)"
