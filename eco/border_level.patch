@@ -1,5 +1,5 @@
 diff --git a/rtl/cmp_core.sv b/rtl/cmp_core.sv
-index 1320da1..9d1fcd7 100644
+index a7eee8e..342f380 100644
 --- a/rtl/cmp_core.sv
 +++ b/rtl/cmp_core.sv
 @@ -43,6 +43,7 @@ module cmp_core #(
@@ -10,7 +10,7 @@ index 1320da1..9d1fcd7 100644
  
    // CLOCKS AND RESETS
    logic clk_window;
-@@ -393,6 +394,7 @@ module cmp_core #(
+@@ -398,6 +399,7 @@ module cmp_core #(
      .coef_u          (coef_u),
      .coef_v          (coef_v),
      .curve_point     (curve_point),
@@ -18,7 +18,7 @@ index 1320da1..9d1fcd7 100644
      .alarm_event     (register_alarm)
    );
  
-@@ -426,6 +428,7 @@ module cmp_core #(
+@@ -443,6 +445,7 @@ module cmp_core #(
    logic                        frame_mark;
    logic                        missing_video_event;
    logic                        missing_symbology_event;
@@ -26,7 +26,7 @@ index 1320da1..9d1fcd7 100644
  
    compositor #(
      .WINDOW_LINES (WINDOW_LINES)
-@@ -463,6 +466,8 @@ module cmp_core #(
+@@ -480,6 +483,8 @@ module cmp_core #(
      .plane1_level            (plane1_level),
      .plane2_level            (plane2_level),
      .h_total                 (h_total),
@@ -35,15 +35,15 @@ index 1320da1..9d1fcd7 100644
      .win_wr_valid            (win_wr_valid),
      .win_wr_ready            (win_wr_ready),
      .win_wr_bank             (win_wr_bank),
-@@ -476,6 +481,7 @@ module cmp_core #(
+@@ -493,6 +498,7 @@ module cmp_core #(
      .frame_mark              (frame_mark),
      .missing_video_event     (missing_video_event),
      .missing_symbology_event (missing_symbology_event),
 +    .short_line_event        (short_line_event),
-     .events_pending          (comp_events_pending)
+     .events_pending          (comp_events_pending),
+     .quiet                   (comp_quiet)
    );
- 
-@@ -486,6 +492,7 @@ module cmp_core #(
+@@ -504,6 +510,7 @@ module cmp_core #(
    logic       line_load;
    logic       pixel_step;
    logic       early_de;
@@ -51,7 +51,7 @@ index 1320da1..9d1fcd7 100644
    logic       early_hsync;
    logic       early_vsync;
    logic       pixel_phase;
-@@ -520,6 +527,7 @@ module cmp_core #(
+@@ -538,6 +545,7 @@ module cmp_core #(
      .line_load      (line_load),
      .pixel_step     (pixel_step),
      .early_de       (early_de),
@@ -59,7 +59,7 @@ index 1320da1..9d1fcd7 100644
      .early_hsync    (early_hsync),
      .early_vsync    (early_vsync),
      .pixel_phase    (pixel_phase),
-@@ -586,53 +594,67 @@ module cmp_core #(
+@@ -604,53 +612,67 @@ module cmp_core #(
  
    logic       sample_valid;
    logic [9:0] sample;
@@ -160,7 +160,7 @@ index 1320da1..9d1fcd7 100644
    );
  
    // STATUS
-@@ -644,6 +666,8 @@ module cmp_core #(
+@@ -662,6 +684,8 @@ module cmp_core #(
      .slink_error_event       (slink_error_event),
      .missing_video_event     (missing_video_event),
      .missing_symbology_event (missing_symbology_event),
@@ -170,7 +170,7 @@ index 1320da1..9d1fcd7 100644
      .register_alarm          (register_alarm),
      .video_present           (video_present),
 diff --git a/rtl/compositor.sv b/rtl/compositor.sv
-index 44f3b19..22bbd36 100644
+index f273a8a..d2d6a7f 100644
 --- a/rtl/compositor.sv
 +++ b/rtl/compositor.sv
 @@ -39,6 +39,8 @@ module compositor #(
@@ -187,10 +187,10 @@ index 44f3b19..22bbd36 100644
    output logic                        missing_video_event,
    output logic                        missing_symbology_event,
 +  output logic                        short_line_event,
-   output logic                        events_pending
+   output logic                        events_pending,
+   output logic                        quiet              // no video line in hand, so an edge can only sweep
  );
- 
-@@ -151,7 +154,7 @@ module compositor #(
+@@ -152,7 +155,7 @@ module compositor #(
    // The root gate is held open while any of these is high, to give it the edge that clears it.
    // None is raised on the edge after another, which limits the extension to one edge.
    assign events_pending = compose_start | frame_mark | missing_video_event | missing_symbology_event
@@ -199,7 +199,7 @@ index 44f3b19..22bbd36 100644
  
    // SYMBOLOGY CONTAINER
    // The count of symbology containers is taken when the first line of a video frame is planned.
-@@ -271,6 +274,7 @@ module compositor #(
+@@ -276,6 +279,7 @@ module compositor #(
        frame_mark <= 1'b0;
        missing_video_event <= 1'b0;
        missing_symbology_event <= 1'b0;
@@ -207,7 +207,7 @@ index 44f3b19..22bbd36 100644
      end else begin
        vbuf_head_release <= 1'b0;
        sbuf_release <= symbology_sweep;
-@@ -278,6 +282,7 @@ module compositor #(
+@@ -283,6 +287,7 @@ module compositor #(
        frame_mark <= 1'b0;
        missing_video_event <= 1'b0;
        missing_symbology_event <= 1'b0;
@@ -215,7 +215,7 @@ index 44f3b19..22bbd36 100644
  
        if (state != IDLE && state != WAIT && !vbuf_head_valid) begin
          video_lost <= 1'b1;
-@@ -335,6 +340,7 @@ module compositor #(
+@@ -340,6 +345,7 @@ module compositor #(
            compose_line <= video_line;
            frame_mark <= (video_line == 10'd0);
            missing_symbology_event <= symbology_present & ~symbology_paired;

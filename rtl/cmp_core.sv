@@ -70,11 +70,14 @@ module cmp_core #(
   logic slink_restart;
   logic video_present;
   logic comp_events_pending;
+  logic comp_quiet;
+  logic sweep_wake;
   logic comp_enable;
 
   // The compositor's clock closes only after its one-cycle outputs have dropped, because the
-  // timing generator and status sample them on the ungated clock.
-  assign comp_enable = video_present | comp_events_pending;
+  // timing generator and status sample them on the ungated clock. While video is absent it also
+  // opens for a sweep of the symbology lines held across a container start.
+  assign comp_enable = video_present | comp_events_pending | sweep_wake;
 
   // PIXELS IN FLIGHT
   // The last pixel reached in lock is issued up to two cycles after video_present falls, and its
@@ -281,6 +284,7 @@ module cmp_core #(
   logic [3:0]       sbuf_expired;
   logic [3:0][3:0]  sbuf_older;
   logic [1:0]       sbuf_container_count;
+  logic             sbuf_stale_request;
   logic             scontainer_begin;
   logic             sbuf_rd_enable;
   logic [1:0]       sbuf_rd_slot;
@@ -303,6 +307,7 @@ module cmp_core #(
     .line_commit      (srx_line_commit),
     .line_abort       (srx_line_abort),
     .overflow_toggle  (sbuf_overflow_toggle),
+    .stale_request    (sbuf_stale_request),
     .rd_clk           (clk_comp),
     .rd_rst_n         (rst_sread_n),
     .capture_rst_n    (rst_core_n),     // paired line read whole through a link reset
@@ -397,10 +402,22 @@ module cmp_core #(
   );
 
   // CONTAINER RESYNC
-  // The compositor's clock stops while video frames are absent, so the flag is kept on the
-  // ungated clock. It clears in the cycle in which the compositor takes the count.
+  // The compositor's clock stops while video frames are absent, so the flag and the sweep request
+  // are kept on the ungated clock. The flag clears in the cycle in which the compositor takes the
+  // count. The request opens the compositor's clock only while the compositor holds no video
+  // line, so the sweep is the only work done on those edges.
   logic container_resync;
   logic container_take;
+  logic sweep_request;
+
+  sync_cell u_sweep_sync (
+    .clk   (clk_always),
+    .rst_n (rst_core_n),
+    .d     (sbuf_stale_request),
+    .q     (sweep_request)
+  );
+
+  assign sweep_wake = container_resync & sweep_request & comp_quiet;
 
   always_ff @(posedge clk_always or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -476,7 +493,8 @@ module cmp_core #(
     .frame_mark              (frame_mark),
     .missing_video_event     (missing_video_event),
     .missing_symbology_event (missing_symbology_event),
-    .events_pending          (comp_events_pending)
+    .events_pending          (comp_events_pending),
+    .quiet                   (comp_quiet)
   );
 
   // DISPLAY TIMING

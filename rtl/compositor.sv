@@ -54,7 +54,8 @@ module compositor #(
   output logic                        frame_mark,
   output logic                        missing_video_event,
   output logic                        missing_symbology_event,
-  output logic                        events_pending
+  output logic                        events_pending,
+  output logic                        quiet              // no video line in hand, so an edge can only sweep
 );
 
   // BLEND ARITHMETIC
@@ -246,6 +247,10 @@ module compositor #(
                             & (sbuf_expired[slot] | (container_resync & sbuf_aged[slot]));
     end
   end
+
+  // In IDLE, or in WAIT once the head has gone, an edge moves no video line, issues no word and
+  // raises no event, so the clock can run for a sweep while video is absent.
+  assign quiet = ((state == IDLE) | (state == WAIT)) & ~vbuf_head_valid;
 
   // SEQUENCER
   always_ff @(posedge clk or negedge rst_n) begin

@@ -11,6 +11,7 @@ module symbology_buf (
   input  logic             line_commit,
   input  logic             line_abort,
   output logic             overflow_toggle,
+  output logic             stale_request,     // a held line has seen a container start
 
   input  logic             rd_clk,
   input  logic             rd_rst_n,
@@ -128,6 +129,17 @@ module symbology_buf (
       end
       if (line_commit & write_active)
         tag_length[write_slot] <= write_length;
+    end
+  end
+
+  // STALE LINE REQUEST
+  // It runs on the ungated link clock, so it falls as soon as the releases of the sweep have
+  // crossed, and the compositor's clock can be opened for that sweep while video is absent.
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      stale_request <= 1'b0;
+    end else begin
+      stale_request <= |(held_wr & aged);
     end
   end
 
