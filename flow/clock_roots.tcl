@@ -11,7 +11,7 @@ set clock_roots {
   {core_clk  u_core.u_clk_rst.u_timer_gate.u_cell   pad   25  0  0  {0 1.2}     {1.95 2.50}}
   {core_clk  u_core.u_clk_rst.u_vmon_gate.u_cell    pad   12  0  0  {0 1.2}     {1.95 2.50}}
   {core_clk  u_core.u_clk_rst.u_smon_gate.u_cell    pad   12  0  0  {0 1.2}     {1.95 2.50}}
-  {core_clk  u_core.u_clk_rst.u_always_gate.u_cell  pad   96  1  0  {0 0.65}    {1.95 2.50}}
+  {core_clk  u_core.u_clk_rst.u_always_gate.u_cell  pad   98  1  0  {0 0.65}    {1.95 2.50}}
   {core_clk  u_core.u_regq.u_read_gate.u_cell       u_core.u_clk_rst.u_always_gate.u_cell    8  0  0  {0 1.2}    {1.95 2.50}}
   {core_clk  u_core.u_regs.u_control_gate.u_cell    u_core.u_clk_rst.u_always_gate.u_cell   28  0  0  {0 1.2}    {1.95 2.50}}
   {core_clk  u_core.u_regs.u_list0_gate.u_cell      u_core.u_clk_rst.u_always_gate.u_cell  992  0  0  {0 1.2}    {1.95 2.50}}
@@ -25,5 +25,5 @@ set clock_roots {
   {vlink_clk pad                                    {}   134  0  0  {}          {}}
   {slink_clk u_core.u_srx.u_frame_gate.u_cell       pad  216  0  2  {0 0.65}    {}}
   {slink_clk u_core.u_regq.u_entry_gate.u_cell      pad  264  0  0  {}          {}}
-  {slink_clk pad                                    {}   153  0  0  {}          {}}
+  {slink_clk pad                                    {}   154  0  0  {}          {}}
 }

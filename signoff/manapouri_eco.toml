@@ -183,6 +183,11 @@ reason = "symbology slot age and expiry flags, one of each a slot, each rising a
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core.u_sbuf.stale_request"]
+reason = "symbology sweep request, a level that rises when a container starts while a line is held and falls once the sweep's releases have crossed back, read only while the compositor's count is to be taken again"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_core.u_vrx.error_toggle", "u_core.u_srx.error_toggle", "u_core.u_vrx.sof_toggle", "u_core.u_srx.sof_toggle", "u_core.u_vbuf.overflow_toggle", "u_core.u_sbuf.overflow_toggle", "u_core.u_regq.overflow_toggle"]
 reason = "event toggles of the link side, each held until the next event, which comes at most once a link word"
 
