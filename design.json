@@ -20,9 +20,9 @@
       "+test=reset,distance_inside",
       "+test=vlink_restart,vlink_reset_compose,gate_start,cubic_u",
       "+test=slink_restart,list_restart_replay,slink_reset_compose,pairing_lost_pair",
-      "+test=slink_clock_stop,video_drop,video_backlog",
+      "+test=slink_clock_stop,video_drop,video_backlog,pairing_gap_lead",
       "+test=link_absence,absence_lead,pairing_leftover",
-      "+test=link_errors,gate_reset,list_bad_frame_in_lock",
+      "+test=link_errors,gate_reset,list_bad_frame_in_lock,pairing_gap_lead_three",
       "+test=skew_lead,gate_phases,pairing_reorder,pairing_gap_one",
       "+test=skew_lag,gate_reset_late,pairing_gap_three",
       "+test=relock,lock_line0_lost,lock_lost_active,video_loss_in_flight",

@@ -300,7 +300,7 @@ class CoreModel:
             if link == "video":
                 self._resume_composition(time)
                 self._sweep(time)
-        if link == "symbology" and self.present["video"]:
+        if link == "symbology":
             self._sweep(time)
         self.last_sofi3[link] = time
         self.post(time + (self.regs[V_TOTAL] + 16) * self.line_ns, "presence_check", link, time)
@@ -509,9 +509,12 @@ class CoreModel:
 
     # SYMBOLOGY SWEEP
     def _sweep(self, time):
-        """Between lines, with video present, free the expired held lines, and until the
-        compositor takes the count again every line of another container."""
-        if not self.present["video"]:
+        """Between lines, free the expired held lines, and until the compositor takes the
+        count again every line of another container. While video is absent the compositor's
+        clock opens for the sweep only when no video line is in hand."""
+        if not self.present["video"] and (not self.resync or self.video_queue
+                                          or self.cut_composition is not None
+                                          or time < self.busy_until):
             return
         if time < self.busy_until:
             if not self.sweep_pending:

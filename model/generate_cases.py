@@ -513,16 +513,16 @@ def run_pairing_lost_pair():
     return scenario
 
 
-def pairing_gap(name, purpose, gap):
-    """Video frames stop for gap containers while the symbology goes on, and return in
-    phase with the next container."""
-    scenario = pairing_run(name, purpose)
+def pairing_gap(name, purpose, gap, symbology_lead_lines=0.0, **frame_options):
+    """Video frames stop for gap containers while the symbology goes on, and return with
+    the next container at the same offset."""
+    scenario = pairing_run(name, purpose, symbology_lead_lines=symbology_lead_lines)
     for _ in range(GAP_FIRST_FRAMES):
-        pairing_frame(scenario)
+        pairing_frame(scenario, **frame_options)
     for _ in range(gap):
-        pairing_frame(scenario, video=False)
-    returned = pairing_frame(scenario)
-    pairing_frame(scenario)
+        pairing_frame(scenario, video=False, **frame_options)
+    returned = pairing_frame(scenario, **frame_options)
+    pairing_frame(scenario, **frame_options)
     scenario.simulate(end_after(scenario))
 
     # The video link keeps its clock and sync through the gap, so only the absence of
@@ -549,6 +549,38 @@ def run_pairing_gap_one():
                                      "container; the lines held across the gap are never "
                                      "paired with the returning frame", 1)
     check_pairing(scenario, [(returned, ())])
+    return scenario
+
+
+# The video container header comes 0.6 line before its line 0, less than the symbology's lead of
+# 1.5 lines, so symbology line 0 of the returning container asks for a slot before video frames
+# are present again. The symbology header follows the last line of the container before it.
+GAP_LEAD_LINES = 1.5
+GAP_VIDEO_HEADER_LINES = 0.6
+GAP_SYMBOLOGY_HEADER_LINES = 16.5
+
+
+def run_pairing_gap_lead():
+    scenario, returned = pairing_gap("pairing_gap_lead", "symbology 1.5 lines ahead and video "
+                                     "frames absent for one container, whose video header "
+                                     "comes 0.6 line before its line 0; the lines held across "
+                                     "the gap are discarded before the returning container's "
+                                     "line 0 asks for a slot", 1,
+                                     symbology_lead_lines=GAP_LEAD_LINES,
+                                     video_header_lead=GAP_VIDEO_HEADER_LINES,
+                                     symbology_header_lead=GAP_SYMBOLOGY_HEADER_LINES)
+    check_pairing(scenario, [(returned, ()), (returned + 1, ())])
+    return scenario
+
+
+def run_pairing_gap_lead_three():
+    scenario, returned = pairing_gap("pairing_gap_lead_three", "symbology 1.9 lines ahead and "
+                                     "video frames absent for three containers, whose video "
+                                     "headers come 0.45 line before their line 0; lines 0 and 1 "
+                                     "of the returning container find free slots", 3,
+                                     symbology_lead_lines=1.9, video_header_lead=0.45,
+                                     symbology_header_lead=GAP_SYMBOLOGY_HEADER_LINES)
+    check_pairing(scenario, [(returned, ()), (returned + 1, ())])
     return scenario
 
 
@@ -1797,6 +1829,8 @@ RUNS = {
     "pairing_lost_pair": run_pairing_lost_pair,
     "pairing_gap_three": run_pairing_gap_three,
     "pairing_gap_one": run_pairing_gap_one,
+    "pairing_gap_lead": run_pairing_gap_lead,
+    "pairing_gap_lead_three": run_pairing_gap_lead_three,
     SEALED_NAME: run_list_sealed_at_lock,
     KEPT_NAME: run_list_kept_in_lock,
     BAD_NAME: run_list_bad_frame_in_lock,

@@ -167,7 +167,8 @@ class Scenario:
               symbology_header=True, header_adjacent=False, adjacent_lines=None,
               video_lead_in=None, symbology_lead_in=None, video_line_stop=None,
               symbology_line_stop=None, video_delays=None, video_lengths=None,
-              records_frame=None, symbology_header_lead=0.0, symbology_times=None):
+              records_frame=None, symbology_header_lead=0.0, symbology_times=None,
+              video_header_lead=None):
         """Lay out one frame period on both links starting at self.next_start
         (video entries) moved by shift entries. Returns the video frame index or None.
         video_ancillary words of ancillary data lengthen the video container header,
@@ -193,7 +194,9 @@ class Scenario:
         records_frame (entry, records) sends one more header frame with these
         records among or after the symbology lines, its EOF ending at that
         symbology entry. A third member gives the frame's faults. symbology_header_lead sends the symbology container
-        header that many line times early, and its lines where they were."""
+        header that many line times early, and its lines where they were.
+        video_header_lead starts the video container header that many line times
+        before its line 0, and the lines stay where they were."""
         start = self.next_start + shift
         self.next_start += self.frame_entries
         start_ns = start * LINK_PERIOD_NS
@@ -212,6 +215,9 @@ class Scenario:
             if header_adjacent:
                 header_entry = self.to_entry(start_ns + LINES_BEFORE_ACTIVE * self.line_ns,
                                              "video") - frame_entries(header)
+            elif video_header_lead is not None:
+                header_entry = self.to_entry(
+                    start_ns + (LINES_BEFORE_ACTIVE - video_header_lead) * self.line_ns, "video")
             else:
                 header_entry = self.to_entry(start_ns - 2 * len(ancillary) * LINK_PERIOD_NS,
                                              "video")

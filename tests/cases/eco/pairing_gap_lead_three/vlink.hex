@@ -1,0 +1,1 @@
+../../pairing_gap_lead_three/vlink.hex
