@@ -190,12 +190,22 @@ def run_reset():
     return scenario.simulate(end_after(scenario))
 
 
+# The restart loses all of video frame 2, so the short lines of frame 3 show frame 1
+# past their end. Without them the lost frame shows only where line 0 reads above the
+# top, which the ECO design fills with the border level.
+RESTART_SHORT_LINES = range(12, 16)
+RESTART_SHORT_LENGTH = 48
+
+
 def run_vlink_restart():
-    scenario = small_run("vlink_restart", "CONTROL bit 0 replayed while a video line is received")
+    scenario = small_run("vlink_restart", "CONTROL bit 0 replayed between a video container "
+                         "header and its line 0; short lines in the next frame show the frame "
+                         "before the lost one past their end")
     scenario.frame()
     scenario.frame()
     scenario.frame(records=[(core.CONTROL, 1)])
-    for _ in range(4):
+    scenario.frame(video_lengths={line: RESTART_SHORT_LENGTH for line in RESTART_SHORT_LINES})
+    for _ in range(3):
         scenario.frame()
     return scenario.simulate(end_after(scenario))
 
