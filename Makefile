@@ -385,9 +385,11 @@ check-fourstate: $(CHECKS_DIR)/bench.f
 
 # GATING CHECK
 # Every bench stream runs on the RTL beside a twin whose new clock gates are held open, and every register behind
-# such a gate must agree in both after each edge of its source clock. The check must first fail on two broken
-# copies of the RTL, one with the frame gate closing an edge early and one with the timer gate blind to
-# frame_mark, before the case runs of the RTL as it stands are judged.
+# such a gate must agree in both after each edge of its source clock, and an edge that the compositor's gate
+# passes for a symbology sweep alone must find the compositor with no line in hand. The check must first fail
+# on three broken copies of the RTL, one with the frame gate closing an edge early, one with the timer gate
+# blind to frame_mark and one whose sweep opens the compositor's gate in the middle of a line, before the case
+# runs of the RTL as it stands are judged.
 
 # $(call gating_mutant,NAME,FILE,CASE,EDIT): a copy of the RTL with one sed edit, on which the check must fail.
 define gating_mutant
@@ -407,6 +409,7 @@ check-gating:
 	@$(call case_runs,$(GATING_CASES))
 	$(call gating_mutant,frame_early,link_rx.sv,link_errors,s/| (ordered_done \& is_sof) | in_frame;/| (ordered_done \& is_sof) | (in_frame \& ~(frame_end | frame_drop));/)
 	$(call gating_mutant,timer_blind,disp_timing.sv,relock,s/assign timer_enable = frame_mark | /assign timer_enable = /)
+	$(call gating_mutant,sweep_busy,cmp_core.sv,pairing_gap_cut,s/assign sweep_wake = container_resync \& sweep_request \& comp_quiet;/assign sweep_wake = container_resync \& sweep_request;/)
 	@failed=0; \
 	for test in $(GATING_CASES); do \
 	  log=$(CASE_RUNS)/$$test.log; \

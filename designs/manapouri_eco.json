@@ -24,7 +24,7 @@
       "+test=border_alarm,eco/link_absence,eco/absence_lead,eco/pairing_leftover",
       "+test=border_source,eco/link_errors,eco/gate_reset,eco/list_bad_frame_in_lock,eco/pairing_gap_lead_three",
       "+test=border_relock,eco/skew_lead,eco/gate_phases,eco/pairing_reorder,eco/pairing_lost_lag",
-      "+test=border_far,eco/skew_lag,eco/gate_reset_late,eco/pairing_gap_three",
+      "+test=border_far,eco/skew_lag,eco/gate_reset_late,eco/pairing_gap_three,eco/pairing_gap_cut",
       "+test=border_absence,eco/relock,eco/lock_line0_lost",
       "+test=eco/registers,eco/lock_lost_active,eco/list_sealed_at_lock,eco/list_kept_in_lock,eco/pairing_gap_one"
     ]

@@ -594,6 +594,58 @@ def run_pairing_gap_lead_three():
     return scenario
 
 
+# vlink_clk stops 12 cycles into the composition of video line 10 of the third frame and stays
+# stopped past the next symbology SOFi3, so the compositor's clock closes with a line in hand
+# while the held symbology lines age. The probe places the stop by the model's composition time.
+CUT_LINE = 10
+CUT_INTO_CYCLES = 12
+CUT_FRAME_PERIODS = 1.2
+
+
+def cut_layout(stop):
+    scenario = pairing_run("pairing_gap_cut", "vlink_clk stopped in the middle of a "
+                           "composition for more than a container while the symbology goes "
+                           "on; the compositor keeps its line in hand until video returns, "
+                           "and then discards the lines held across the gap")
+    for _ in range(GAP_FIRST_FRAMES):
+        pairing_frame(scenario)
+    if stop is None:
+        pairing_frame(scenario)
+        return scenario.simulate(end_after(scenario)), None
+    line_frame = 18 + scenario.raster["h_active"] // 2
+    sent = [line for line in range(scenario.raster["v_active"])
+            if line_entry(scenario, 0, line, 1.0) + line_frame // 4 < stop]
+    pairing_frame(scenario, video_lines=sent)
+    stream = scenario.video
+    if stream.position >= stop:
+        raise RuntimeError("pairing_gap_cut: the stop at entry %d falls inside a line" % stop)
+    stream.idle_until(stop - stop % 2)
+    if stop % 2:
+        stream.char(D(28, 5), control=True)
+        stream.char(D(21, 4))
+    stream.stop_clock(int(CUT_FRAME_PERIODS * scenario.frame_entries))
+    pairing_frame(scenario, video=False)
+    returned = pairing_frame(scenario)
+    pairing_frame(scenario)
+    return scenario.simulate(end_after(scenario)), returned
+
+
+def run_pairing_gap_cut():
+    probe, _ = cut_layout(None)
+    model = probe.run.models[0]
+    found = compositions(model, CUT_LINE, probe.video_frames[GAP_FIRST_FRAMES]["eof"] * LINK_PERIOD_NS)
+    if not found:
+        raise RuntimeError("pairing_gap_cut: line %d of the third frame is not composed" % CUT_LINE)
+    stop_ns = found[0]["time"] + (CUT_INTO_CYCLES - CLOCK_LOSS_CYCLES) * core.CORE_PERIOD_NS
+    scenario, returned = cut_layout(int(round(stop_ns / LINK_PERIOD_NS)))
+    # The timing variants move the composition by more than its length, so only the nominal one
+    # is sure to be cut.
+    if not any(note == "video reset during composition" for _, note in scenario.run.models[0].notes):
+        raise RuntimeError("pairing_gap_cut: the clock loss cuts no composition")
+    check_pairing(scenario, [(returned, ()), (returned + 1, ())])
+    return scenario
+
+
 def run_relock():
     scenario = small_run("relock", "video frames stop and return at different display lines",
                    symbology_bit_offset=19)
@@ -1841,6 +1893,7 @@ RUNS = {
     "pairing_gap_one": run_pairing_gap_one,
     "pairing_gap_lead": run_pairing_gap_lead,
     "pairing_gap_lead_three": run_pairing_gap_lead_three,
+    "pairing_gap_cut": run_pairing_gap_cut,
     SEALED_NAME: run_list_sealed_at_lock,
     KEPT_NAME: run_list_kept_in_lock,
     BAD_NAME: run_list_bad_frame_in_lock,

@@ -251,6 +251,29 @@ module gating_check_tb;
     end
   end
 
+  // SWEEP WAKE
+  // While video is absent the compositor's gate may open for a symbology sweep alone. On such an
+  // edge the compositor must hold no video line and have no word in its pipeline, or the edge would
+  // move work that must wait for the video's return.
+  longint wake_edges = 0;
+  longint wake_busy  = 0;
+
+  always @(negedge bench.core_clk) begin
+    if (bench.dut.u_core.sweep_wake && !bench.dut.u_core.video_present
+        && !bench.dut.u_core.comp_events_pending) begin
+      wake_edges++;
+      if (!(bench.dut.u_core.u_comp.state inside {bench.dut.u_core.u_comp.IDLE, bench.dut.u_core.u_comp.WAIT})
+          || bench.dut.u_core.u_comp.vbuf_head_valid || bench.dut.u_core.u_comp.issuing
+          || bench.dut.u_core.u_comp.stage_a_valid || bench.dut.u_core.u_comp.stage_b_valid
+          || bench.dut.u_core.u_comp.stage_c_valid || bench.dut.u_core.u_comp.slot_full != 2'b00) begin
+        wake_busy++;
+        if (wake_busy <= SHOW_LIMIT)
+          $display("DIFFERENCE %.2f ns: the compositor's gate opens for a sweep in state %s with work in hand",
+                   $realtime, bench.dut.u_core.u_comp.state.name());
+      end
+    end
+  end
+
   // VERDICT
   final begin
     longint total;
@@ -267,6 +290,8 @@ module gating_check_tb;
       judged += edges[gate];
     end
     $display("chip outputs: %0d differences", output_differences);
+    $display("sweep wake: %0d edges, %0d with work in hand", wake_edges, wake_busy);
+    total += wake_busy;
     if (judged == 0)
       $display("GATING CHECK %s: FAIL, no edge was compared", test_name);
     else if (total != 0)
