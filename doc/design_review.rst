@@ -399,6 +399,20 @@ layout check that covers it.
        line not of the current container.
      - ``pairing_lost_lag``, ``pairing_lost_pair``, ``pairing_gap_three``
        and ``pairing_gap_one``, each failing on the RTL before the change
+   * - F13
+     - medium
+     - The sweep of the lines held across a gap in the video ran on the
+       compositor's clock, which stays stopped until the video's SOFi3.
+       With the symbology ahead of the video and the video header closer to
+       its line 0 than that lead, the returning container's first lines
+       found the buffer full and were dropped in a frame shown in lock.
+     - A held line that has seen a container start raises a request on the
+       symbology link clock. Synchronised to the ungated core clock, it opens
+       the compositor's gate for the sweep while the count is to be taken
+       again and the compositor holds no video line.
+     - ``pairing_gap_lead`` and ``pairing_gap_lead_three``, each failing on
+       the RTL before the change, and ``pairing_gap_cut`` with the gating
+       check's mutant ``sweep_busy``
    * - G1
      - high
      - The idle budget of 3.24 mW missed 15% against the changed workload.

@@ -433,11 +433,15 @@ symbology lines therefore makes the lines after it lines of the next container.
 Between lines, while it waits for a video line or for a line's delay to run
 out, the compositor discards every expired held line. After a reset, and from
 every absence of video frames until it next takes the count, it also discards
-every held line that is not of the current container. The compositor is
-stopped while video frames are absent, so the lines held across a gap in the
-video are discarded within a few cycles of the video's return. With the links
-in phase that is long before the first line of the returning container asks
-for a slot.
+every held line that is not of the current container. The compositor's clock
+is stopped while video frames are absent, and it is opened for this sweep
+alone while a held line has seen a container start and the compositor holds
+no video line. The lines held across a gap in the video are therefore
+discarded about 15 core cycles after each symbology SOFi3, and the first lines
+of the returning container find free slots even when they arrive before the
+video's own SOFi3. A compositor stopped in the middle of a line by a loss of
+the video link's clock is not opened. It sweeps once it has finished that line
+after the video returns.
 
 A symbology link reset does not touch the composition in progress. The video
 line being composed keeps the symbology line it was paired with up to its last

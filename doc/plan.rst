@@ -1802,13 +1802,25 @@ sync.
 Video returning
 ---------------
 
-Symbology lines are released only when a video line is composed. While video
-is absent and symbology runs, the compositor's clock is gated, so the symbology
-buffer fills with four lines and then drops further lines with an alarm. When
-video returns, the compositor discards every symbology line that lies before
-the video line being composed or more than three lines after it. No accepted
-skew puts a line that far ahead, so the stale lines go at the first composed
-line and the new ones pair normally from then on.
+While video is absent and symbology runs, the compositor's clock is gated, so
+the symbology buffer fills with the first four lines of a container and drops
+the rest with an alarm. Those lines wait for the next SOFi3 on the symbology
+link. A held line that has seen a container start raises a request on the
+ungated symbology link clock, which crosses to the ungated core clock and opens
+the compositor's gate while the count is to be taken again and the compositor
+holds no video line. On those edges the compositor, waiting in IDLE, sweeps the
+held lines of earlier containers, and the gate closes again once the releases
+have crossed back, about 15 core cycles after the SOFi3. When video returns,
+every held line belongs to the returning container, so its first lines pair
+normally even where the symbology leads the video by two lines and the video's
+header comes just before its line 0. The extra edges come only with symbology
+SOFi3s during a video gap, so the idle power, with both links idle, does not
+see them.
+
+A compositor stopped in the middle of a line by a loss of the video link's
+clock is not woken, since an edge would move that line on. It finishes the
+line when video returns and sweeps after it, so the lines held across such a
+gap go a line's composition later.
 
 Size
 ----
