@@ -25,7 +25,7 @@
       "+test=link_errors,gate_reset,list_bad_frame_in_lock,pairing_gap_lead_three",
       "+test=skew_lead,gate_phases,pairing_reorder,pairing_gap_one",
       "+test=skew_lag,gate_reset_late,pairing_gap_three,pairing_gap_cut",
-      "+test=relock,lock_line0_lost,lock_lost_active,video_loss_in_flight",
+      "+test=relock,lock_line0_lost,lock_lost_active,video_loss_in_flight,pairing_gap_adjacent",
       "+test=registers,list_sealed_at_lock,list_kept_in_lock,pairing_lost_lag"
     ]
   },

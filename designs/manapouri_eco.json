@@ -25,7 +25,7 @@
       "+test=border_source,eco/link_errors,eco/gate_reset,eco/list_bad_frame_in_lock,eco/pairing_gap_lead_three",
       "+test=border_relock,eco/skew_lead,eco/gate_phases,eco/pairing_reorder,eco/pairing_lost_lag",
       "+test=border_far,eco/skew_lag,eco/gate_reset_late,eco/pairing_gap_three,eco/pairing_gap_cut",
-      "+test=border_absence,eco/relock,eco/lock_line0_lost",
+      "+test=border_absence,eco/relock,eco/lock_line0_lost,eco/pairing_gap_adjacent",
       "+test=eco/registers,eco/lock_lost_active,eco/list_sealed_at_lock,eco/list_kept_in_lock,eco/pairing_gap_one"
     ]
   },

@@ -594,6 +594,17 @@ def run_pairing_gap_lead_three():
     return scenario
 
 
+def run_pairing_gap_adjacent():
+    scenario, returned = pairing_gap("pairing_gap_adjacent", "symbology 2 lines ahead and video "
+                                     "frames absent for one container, with every container "
+                                     "header ending where its line 0 starts, so that the sweep "
+                                     "at the symbology's SOFi3 must free a slot within one "
+                                     "header frame", 1, symbology_lead_lines=2.0,
+                                     header_adjacent=True)
+    check_pairing(scenario, [(returned, ()), (returned + 1, ())])
+    return scenario
+
+
 # vlink_clk stops 12 cycles into the composition of video line 10 of the third frame and stays
 # stopped past the next symbology SOFi3, so the compositor's clock closes with a line in hand
 # while the held symbology lines age. The probe places the stop by the model's composition time.
@@ -1894,6 +1905,7 @@ RUNS = {
     "pairing_gap_lead": run_pairing_gap_lead,
     "pairing_gap_lead_three": run_pairing_gap_lead_three,
     "pairing_gap_cut": run_pairing_gap_cut,
+    "pairing_gap_adjacent": run_pairing_gap_adjacent,
     SEALED_NAME: run_list_sealed_at_lock,
     KEPT_NAME: run_list_kept_in_lock,
     BAD_NAME: run_list_bad_frame_in_lock,

@@ -1,0 +1,1 @@
+../../pairing_gap_adjacent/slink.hex

@@ -1,0 +1,1 @@
+../../pairing_gap_adjacent/vlink.hex
