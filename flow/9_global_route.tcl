@@ -34,7 +34,21 @@ puts "timing at the first global route"
 report_scenes
 
 # REPAIR ON ROUTED ESTIMATES
-repair_design
+# Slew and load keep a margin below their limits, because sign-off's extraction reads a few percent above these
+# estimates, and more where an ECO later routes and fills beside a net. scan_en is held constant in both modes,
+# which hides the slew of its tree from the repair while sign-off judges it, so the constant is lifted for the
+# repair and set again from the modes' constraints afterwards.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+set_mode func
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+foreach {mode level} {func 0 shift 1} {
+  set_mode $mode
+  set_case_analysis $level [get_ports scan_en]
+}
+set_mode func
 # With hold repaired on the routed wires, this stage repairs setup alone.
 if {$::env(HOLD_REPAIR_ROUTED)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

@@ -124,6 +124,9 @@ export ROUTED_HOLD_OPTIONS ?= -hold_missed_only
 export EXTRACT_COMMAND = $(EXTRACT_RUN)
 
 # GLOBAL ROUTE
+# Percent of each slew and capacitance limit that the repair at global route keeps in hand.
+export REPAIR_SLEW_MARGIN = 10
+export REPAIR_CAP_MARGIN = 10
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 10
