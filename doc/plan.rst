@@ -1234,11 +1234,15 @@ the port skew read 0.478 ns on the frozen layout and 0.496 ns on the ECO's.
 Sign-off compares each port register with the mean arrival of every
 ``core_clk`` sink. With the second pending list the tree came later and
 moved that mean, and the divider on its leaf read 0.60 ns from it (record
-R21). The inverter now takes its clock from two levels above its leaf and is
-an ``sg13g2_inv_1``, the status registers take no buffers, and the large gated
-branches take strings of buffers at their gates, which also bring their
-earliest sinks into the window: the divider lies at 1.957 ns rising-edge
-equivalent and the port skew reads 0.363 ns (frozen) and 0.374 ns (ECO). It is
+R21). The status registers take no buffers, and the large gated branches take
+strings of buffers at their gates, which also bring their earliest sinks into
+the window. Where the divider's inverter takes its clock, and its cell, follow
+the tree of each layout: from its leaf through an ``sg13g2_inv_1`` the
+divider lay at 1.957 ns rising-edge equivalent in record R23, and at 2.216 ns
+on the layout of record R24, with the port skew at 0.594 ns. That layout
+takes the inverter's clock from the net above its leaf through an
+``sg13g2_inv_4``, which puts the divider at 2.005 ns and the port skew at
+0.383 ns (trials of record R24). It is
 counted
 as rising-edge-equivalent insertion, its latency from the falling edge at the
 pad input less the pad's extra delay for a falling edge,
