@@ -35,3 +35,4 @@ r20,frozen and ECO (border level),release runs from one clean clone (not complet
 r21,frozen with the RTL repairs and ECO (border level),new layouts of both designs; make signoff and make eco-signoff from clean clones of 814cbea,0.971,0.000,,4.540,0.022,,1 marker (M3Fil.h),729062,54.7,0.970,1.003,1.110,,,r21_rtl_repairs.rst,RTL repairs F8 to F11 (two pending lists; replay through a symbology restart; pairing of every held line; pixels in flight at video loss); clock tree set again (skew bound 0.22 ns; branch strings; divider from two levels above its leaf through sg13g2_inv_1; gate drivers kept at size); ECO hold repaired on routed wires; frozen SIGNOFF FAIL on one Metal3 fill window; ECO SIGNOFF OPEN (30 passed); port skew 0.363 and 0.374 ns; idle 14.8%; ECO 1060 of 43490 instances (2.44%); frozen final.def md5 0b4ee89e
 r22,frozen with the RTL repairs and ECO (border level),Metal3 fill set again; make signoff from a clean clone of dc31d1c and make layout and make eco-signoff from a clean clone of 46ae71e,0.971,0.000,,,0.022,,0 markers,729062,54.7,,,,,,r22_fill_density.rst,Metal3 fill shapes of 1 to 5 um at 0.5 um spacing (lowest Metal3 window 36.6% and 36.0%; Metal4 26.3%); new run list_bad_frame_in_lock catches mutant 3; frozen and ECO SIGNOFF OPEN (29 and 30 passed) on mutants alone at 83.3% (25 of 30); every other figure equal to R21; ECO setup 0.050 ns; frozen final.def md5 beda23d4 and ECO 819a44f1
 r23,frozen with the RTL repairs F8 to F12 and ECO (border level),new layouts of both designs; make signoff and make layout then make eco-signoff from clean clones of 12ac019,0.500,0.000,,4.556,0.022,,0 markers,745287,54.7,1.096,1.304,1.270,,,r23_symbology_containers.rst,symbology containers counted at each SOFi3 with age and expiry flags and a sweep between lines (F12); divider clocked from its leaf through sg13g2_inv_1 (1.957 ns); frozen SIGNOFF OPEN (29 passed) on mutants at 83.3%; ECO SIGNOFF OPEN (30 passed) on mutants at 80.0% (survivor 15 new); port skew 0.435 and 0.452 ns; idle 14.7% and 14.4%; frozen final.def md5 fe45229c and ECO 2366e7db
+r24,frozen with the RTL repairs F8 to F13 and ECO (border level),new layouts of both designs; make signoff and make layout then make eco-signoff from clean clones of bbffa69,0.923,0.000,,4.656,0.021,,0 markers,733308,54.7,0.922,1.085,1.066,,,r24_sweep_wake.rst,sweep of held symbology lines on compositor edges opened while video is absent (F13); vlink_restart with short lines catches ECO mutant 15; divider from the net above its leaf through sg13g2_inv_4 (2.008 ns); repair at global route with 10% slew and load margins and the scan enable constant lifted; frozen and ECO SIGNOFF OPEN (29 and 30 passed) on mutants at 83.3%; port skew 0.405 and 0.410 ns; idle 14.9% and 14.5%; ECO setup 0.059 ns; frozen final.def md5 72a76a20 and ECO be52c0ec
