@@ -1,5 +1,5 @@
 diff --git a/rtl/cmp_core.sv b/rtl/cmp_core.sv
-index a7eee8e..342f380 100644
+index 5f33747..89afd4f 100644
 --- a/rtl/cmp_core.sv
 +++ b/rtl/cmp_core.sv
 @@ -43,6 +43,7 @@ module cmp_core #(
@@ -10,7 +10,7 @@ index a7eee8e..342f380 100644
  
    // CLOCKS AND RESETS
    logic clk_window;
-@@ -398,6 +399,7 @@ module cmp_core #(
+@@ -397,6 +398,7 @@ module cmp_core #(
      .coef_u          (coef_u),
      .coef_v          (coef_v),
      .curve_point     (curve_point),
@@ -18,7 +18,7 @@ index a7eee8e..342f380 100644
      .alarm_event     (register_alarm)
    );
  
-@@ -443,6 +445,7 @@ module cmp_core #(
+@@ -442,6 +444,7 @@ module cmp_core #(
    logic                        frame_mark;
    logic                        missing_video_event;
    logic                        missing_symbology_event;
@@ -40,10 +40,10 @@ index a7eee8e..342f380 100644
      .missing_video_event     (missing_video_event),
      .missing_symbology_event (missing_symbology_event),
 +    .short_line_event        (short_line_event),
-     .events_pending          (comp_events_pending),
-     .quiet                   (comp_quiet)
+     .events_pending          (comp_events_pending)
    );
-@@ -504,6 +510,7 @@ module cmp_core #(
+ 
+@@ -503,6 +509,7 @@ module cmp_core #(
    logic       line_load;
    logic       pixel_step;
    logic       early_de;
@@ -51,7 +51,7 @@ index a7eee8e..342f380 100644
    logic       early_hsync;
    logic       early_vsync;
    logic       pixel_phase;
-@@ -538,6 +545,7 @@ module cmp_core #(
+@@ -537,6 +544,7 @@ module cmp_core #(
      .line_load      (line_load),
      .pixel_step     (pixel_step),
      .early_de       (early_de),
@@ -59,7 +59,7 @@ index a7eee8e..342f380 100644
      .early_hsync    (early_hsync),
      .early_vsync    (early_vsync),
      .pixel_phase    (pixel_phase),
-@@ -604,53 +612,67 @@ module cmp_core #(
+@@ -603,53 +611,67 @@ module cmp_core #(
  
    logic       sample_valid;
    logic [9:0] sample;
@@ -160,7 +160,7 @@ index a7eee8e..342f380 100644
    );
  
    // STATUS
-@@ -662,6 +684,8 @@ module cmp_core #(
+@@ -661,6 +683,8 @@ module cmp_core #(
      .slink_error_event       (slink_error_event),
      .missing_video_event     (missing_video_event),
      .missing_symbology_event (missing_symbology_event),
@@ -170,10 +170,10 @@ index a7eee8e..342f380 100644
      .register_alarm          (register_alarm),
      .video_present           (video_present),
 diff --git a/rtl/compositor.sv b/rtl/compositor.sv
-index f273a8a..d2d6a7f 100644
+index 7dfe6f6..cab0cb6 100644
 --- a/rtl/compositor.sv
 +++ b/rtl/compositor.sv
-@@ -39,6 +39,8 @@ module compositor #(
+@@ -40,6 +40,8 @@ module compositor #(
    input  logic [7:0]                  plane1_level,
    input  logic [7:0]                  plane2_level,
    input  logic [10:0]                 h_total,
@@ -182,24 +182,24 @@ index f273a8a..d2d6a7f 100644
  
    output logic                        win_wr_valid,
    input  logic                        win_wr_ready,
-@@ -54,6 +56,7 @@ module compositor #(
+@@ -55,6 +57,7 @@ module compositor #(
    output logic                        frame_mark,
    output logic                        missing_video_event,
    output logic                        missing_symbology_event,
 +  output logic                        short_line_event,
-   output logic                        events_pending,
-   output logic                        quiet              // no video line in hand, so an edge can only sweep
+   output logic                        events_pending
  );
-@@ -152,7 +155,7 @@ module compositor #(
+ 
+@@ -155,7 +158,7 @@ module compositor #(
    // The root gate is held open while any of these is high, to give it the edge that clears it.
    // None is raised on the edge after another, which limits the extension to one edge.
    assign events_pending = compose_start | frame_mark | missing_video_event | missing_symbology_event
 -                        | vbuf_head_release | (sbuf_release != 4'b0000);
 +                        | short_line_event | vbuf_head_release | (sbuf_release != 4'b0000);
  
-   // SYMBOLOGY CONTAINER
-   // The count of symbology containers is taken when the first line of a video frame is planned.
-@@ -276,6 +279,7 @@ module compositor #(
+   // SWEEP EDGES
+   // While video frames are absent the clock runs only to clear these outputs or for a sweep. An
+@@ -298,6 +301,7 @@ module compositor #(
        frame_mark <= 1'b0;
        missing_video_event <= 1'b0;
        missing_symbology_event <= 1'b0;
@@ -207,21 +207,21 @@ index f273a8a..d2d6a7f 100644
      end else begin
        vbuf_head_release <= 1'b0;
        sbuf_release <= symbology_sweep;
-@@ -283,6 +287,7 @@ module compositor #(
+@@ -305,6 +309,7 @@ module compositor #(
        frame_mark <= 1'b0;
        missing_video_event <= 1'b0;
        missing_symbology_event <= 1'b0;
 +      short_line_event <= 1'b0;
  
-       if (state != IDLE && state != WAIT && !vbuf_head_valid) begin
-         video_lost <= 1'b1;
-@@ -340,6 +345,7 @@ module compositor #(
-           compose_line <= video_line;
-           frame_mark <= (video_line == 10'd0);
-           missing_symbology_event <= symbology_present & ~symbology_paired;
-+          short_line_event <= (video_line < v_active) & ({1'b0, video_last_word, 2'b11} + 11'd1 < h_active);
-           state <= RUN;
-         end
+       if (hold) begin
+         if (((state == RUN) || (state == RELEASE)) && job_paired && symbology_sweep[symbology_slot]) begin
+@@ -368,6 +373,7 @@ module compositor #(
+             compose_line <= video_line;
+             frame_mark <= (video_line == 10'd0);
+             missing_symbology_event <= symbology_present & ~symbology_paired;
++            short_line_event <= (video_line < v_active) & ({1'b0, video_last_word, 2'b11} + 11'd1 < h_active);
+             state <= RUN;
+           end
  
 diff --git a/rtl/disp_out.sv b/rtl/disp_out.sv
 index 9301c1d..b25ea0a 100644

@@ -70,7 +70,6 @@ module cmp_core #(
   logic slink_restart;
   logic video_present;
   logic comp_events_pending;
-  logic comp_quiet;
   logic sweep_wake;
   logic comp_enable;
 
@@ -404,8 +403,8 @@ module cmp_core #(
   // CONTAINER RESYNC
   // The compositor's clock stops while video frames are absent, so the flag and the sweep request
   // are kept on the ungated clock. The flag clears in the cycle in which the compositor takes the
-  // count. The request opens the compositor's clock only while the compositor holds no video
-  // line, so the sweep is the only work done on those edges.
+  // count. The request opens the compositor's clock while video is absent, whether the compositor
+  // is idle or holds a line cut by a video link reset, and those edges only sweep.
   logic container_resync;
   logic container_take;
   logic sweep_request;
@@ -417,7 +416,7 @@ module cmp_core #(
     .q     (sweep_request)
   );
 
-  assign sweep_wake = container_resync & sweep_request & comp_quiet;
+  assign sweep_wake = container_resync & sweep_request;
 
   always_ff @(posedge clk_always or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -477,6 +476,7 @@ module cmp_core #(
     .sbuf_rd_data            (sbuf_rd_data),
     .sbuf_release            (sbuf_release),
     .symbology_present       (symbology_present),
+    .video_present           (video_present),
     .plane1_level            (plane1_level),
     .plane2_level            (plane2_level),
     .h_total                 (h_total),
@@ -493,8 +493,7 @@ module cmp_core #(
     .frame_mark              (frame_mark),
     .missing_video_event     (missing_video_event),
     .missing_symbology_event (missing_symbology_event),
-    .events_pending          (comp_events_pending),
-    .quiet                   (comp_quiet)
+    .events_pending          (comp_events_pending)
   );
 
   // DISPLAY TIMING

@@ -36,6 +36,7 @@ module compositor #(
   output logic [3:0]                  sbuf_release,
 
   input  logic                        symbology_present,
+  input  logic                        video_present,     // video frames present; an edge without them only sweeps
   input  logic [7:0]                  plane1_level,
   input  logic [7:0]                  plane2_level,
   input  logic [10:0]                 h_total,
@@ -54,8 +55,7 @@ module compositor #(
   output logic                        frame_mark,
   output logic                        missing_video_event,
   output logic                        missing_symbology_event,
-  output logic                        events_pending,
-  output logic                        quiet              // no video line in hand, so an edge can only sweep
+  output logic                        events_pending
 );
 
   // BLEND ARITHMETIC
@@ -95,6 +95,7 @@ module compositor #(
   logic [1:0]  fills_left;
   logic        video_lost;         // video head went away while held
   logic        symbology_lost;
+  logic        symbology_swept;    // paired line discarded by a sweep while the line was cut
 
   logic [9:0]  job_line;
   logic        job_real;
@@ -104,6 +105,8 @@ module compositor #(
   // ISSUE AND PIPELINE STATE
   logic        issuing;
   logic [7:0]  issue_word;
+  logic        vbuf_read;
+  logic        sbuf_read;
   logic        next_issuing;
   logic [7:0]  next_word;
   logic        stage_a_valid;
@@ -154,12 +157,31 @@ module compositor #(
   assign events_pending = compose_start | frame_mark | missing_video_event | missing_symbology_event
                         | vbuf_head_release | (sbuf_release != 4'b0000);
 
+  // SWEEP EDGES
+  // While video frames are absent the clock runs only to clear these outputs or for a sweep. An
+  // edge without video and without an output of a line's work to clear is a sweep edge, whether
+  // the compositor is idle or was stopped in the middle of a line by a video link reset. It holds
+  // every register of that work, raises no event and only sweeps. A sweep edge raises no output
+  // but a release of swept lines, so an output pending after one is such a release.
+  logic sweep_edge;                // the last edge was a sweep edge
+  logic hold;
+
+  assign hold = ~video_present & (sweep_edge | ~events_pending);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_edge <= 1'b0;
+    end else begin
+      sweep_edge <= hold;
+    end
+  end
+
   // SYMBOLOGY CONTAINER
   // The count of symbology containers is taken when the first line of a video frame is planned.
   // It restarts with the symbology read side, as the buffer's own count does.
   logic [1:0] container;
 
-  assign container_take = (state == PLAN) & new_frame;
+  assign container_take = (state == PLAN) & new_frame & ~hold;
 
   always_ff @(posedge clk or negedge symbology_rst_n) begin
     if (!symbology_rst_n) begin
@@ -230,16 +252,19 @@ module compositor #(
   end
 
   // SYMBOLOGY SWEEP
-  // Between lines, expired lines are discarded, and so is every line taken before the current
-  // container began until the count is taken again. A video gap stops the judgement, and the lines
-  // held across it would otherwise crowd out the first lines of the returning container. The sweep
-  // acts only in a cycle that raises no event and is followed by none, which keeps the gate's
-  // one-edge extension.
+  // Between lines, and on every sweep edge, expired lines are discarded, and so is every line taken
+  // before the current container began until the count is taken again. A video gap stops the
+  // judgement, and the lines held across it would otherwise crowd out the first lines of the
+  // returning container. A sweep edge discards the paired line of a cut line too, and the rest of
+  // that line is then composed without symbology. The sweep acts only in a cycle that raises no
+  // event and is followed by none, which keeps the gate's one-edge extension and releases each
+  // line once.
   logic       sweep_window;
   logic [3:0] symbology_sweep;
 
   assign sweep_window = ~events_pending
-                      & ((state == IDLE) | ((state == WAIT) & ~(vbuf_head_valid & (slot_delay[vbuf_head_slot] == 12'd0))));
+                      & (hold | (state == IDLE)
+                         | ((state == WAIT) & ~(vbuf_head_valid & (slot_delay[vbuf_head_slot] == 12'd0))));
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
@@ -247,10 +272,6 @@ module compositor #(
                             & (sbuf_expired[slot] | (container_resync & sbuf_aged[slot]));
     end
   end
-
-  // In IDLE, or in WAIT once the head has gone, an edge moves no video line, issues no word and
-  // raises no event, so the clock can run for a sweep while video is absent.
-  assign quiet = ((state == IDLE) | (state == WAIT)) & ~vbuf_head_valid;
 
   // SEQUENCER
   always_ff @(posedge clk or negedge rst_n) begin
@@ -265,6 +286,7 @@ module compositor #(
       fills_left <= '0;
       video_lost <= 1'b0;
       symbology_lost <= 1'b0;
+      symbology_swept <= 1'b0;
       job_line <= '0;
       job_real <= 1'b0;
       job_paired <= 1'b0;
@@ -284,103 +306,111 @@ module compositor #(
       missing_video_event <= 1'b0;
       missing_symbology_event <= 1'b0;
 
-      if (state != IDLE && state != WAIT && !vbuf_head_valid) begin
-        video_lost <= 1'b1;
-      end
-      if (state == RUN && job_real && job_paired && !sbuf_held[symbology_slot]) begin
-        symbology_lost <= 1'b1;
-      end
-
-      case (state)
-        IDLE: begin
-          if (vbuf_head_valid) begin
-            state <= WAIT;
-          end
+      if (hold) begin
+        if (((state == RUN) || (state == RELEASE)) && job_paired && symbology_sweep[symbology_slot]) begin
+          symbology_swept <= 1'b1;
+        end
+      end else begin
+        if (state != IDLE && state != WAIT && !vbuf_head_valid) begin
+          video_lost <= 1'b1;
+        end
+        if (state == RUN && job_real && job_paired && !sbuf_held[symbology_slot]) begin
+          symbology_lost <= 1'b1;
         end
 
-        WAIT: begin
-          if (!vbuf_head_valid) begin
-            state <= IDLE;
-          end else if (slot_delay[vbuf_head_slot] == 12'd0) begin
-            video_lost <= 1'b0;
-            state <= PLAN;
-          end
-        end
-
-        // blank fill of up to two missing lines
-        PLAN: begin
-          video_line <= vbuf_head_line;
-          video_last_word <= 8'(vbuf_head_length - 9'd1);
-          if (line_gap == 10'd0) begin
-            state <= PAIR;
-          end else begin
-            fills_left <= (line_gap == 10'd1) ? 2'd0 : 2'd1;
-            job_line <= fill_line;
-            job_real <= 1'b0;
-            job_paired <= 1'b0;
-            compose_start <= 1'b1;
-            compose_real <= 1'b0;
-            compose_line <= fill_line;
-            missing_video_event <= 1'b1;
-            state <= RUN;
-          end
-        end
-
-        // discard and pair in one cycle
-        PAIR: begin
-          sbuf_release <= symbology_stale;
-          job_line <= video_line;
-          job_real <= 1'b1;
-          job_paired <= symbology_paired;
-          symbology_last_word <= 8'(sbuf_length[pick_slot] - 9'd1);
-          symbology_slot <= pick_slot;
-          symbology_lost <= 1'b0;
-          compose_start <= 1'b1;
-          compose_real <= 1'b1;
-          compose_line <= video_line;
-          frame_mark <= (video_line == 10'd0);
-          missing_symbology_event <= symbology_present & ~symbology_paired;
-          state <= RUN;
-        end
-
-        RUN: begin
-          if (job_done) begin
-            if (job_real) begin
-              state <= RELEASE;
-            end else if (fills_left != 2'd0) begin
-              fills_left <= fills_left - 2'd1;
-              job_line <= job_line + 10'd1;
-              compose_start <= 1'b1;
-              compose_line <= job_line + 10'd1;
-              missing_video_event <= 1'b1;
-            end else begin
-              state <= PAIR;
+        case (state)
+          IDLE: begin
+            if (vbuf_head_valid) begin
+              state <= WAIT;
             end
           end
-        end
 
-        // A video head or symbology slot that went away while held was taken by a link reset and is
-        // not released.
-        RELEASE: begin
-          vbuf_head_release <= vbuf_head_valid & ~video_lost;
-          sbuf_release[symbology_slot] <= job_paired & sbuf_held[symbology_slot] & ~symbology_lost;
-          last_line <= video_line;
-          settle_count <= 2'd2;
-          state <= SETTLE;
-        end
-
-        SETTLE: begin
-          if (settle_count == 2'd0) begin
-            state <= IDLE;
-          end else begin
-            settle_count <= settle_count - 2'd1;
+          WAIT: begin
+            if (!vbuf_head_valid) begin
+              state <= IDLE;
+            end else if (slot_delay[vbuf_head_slot] == 12'd0) begin
+              video_lost <= 1'b0;
+              state <= PLAN;
+            end
           end
-        end
 
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+          // blank fill of up to two missing lines
+          PLAN: begin
+            video_line <= vbuf_head_line;
+            video_last_word <= 8'(vbuf_head_length - 9'd1);
+            if (line_gap == 10'd0) begin
+              state <= PAIR;
+            end else begin
+              fills_left <= (line_gap == 10'd1) ? 2'd0 : 2'd1;
+              job_line <= fill_line;
+              job_real <= 1'b0;
+              job_paired <= 1'b0;
+              compose_start <= 1'b1;
+              compose_real <= 1'b0;
+              compose_line <= fill_line;
+              missing_video_event <= 1'b1;
+              state <= RUN;
+            end
+          end
+
+          // discard and pair in one cycle
+          PAIR: begin
+            sbuf_release <= symbology_stale;
+            job_line <= video_line;
+            job_real <= 1'b1;
+            job_paired <= symbology_paired;
+            symbology_last_word <= 8'(sbuf_length[pick_slot] - 9'd1);
+            symbology_slot <= pick_slot;
+            symbology_lost <= 1'b0;
+            symbology_swept <= 1'b0;
+            compose_start <= 1'b1;
+            compose_real <= 1'b1;
+            compose_line <= video_line;
+            frame_mark <= (video_line == 10'd0);
+            missing_symbology_event <= symbology_present & ~symbology_paired;
+            state <= RUN;
+          end
+
+          RUN: begin
+            if (job_done) begin
+              if (job_real) begin
+                state <= RELEASE;
+              end else if (fills_left != 2'd0) begin
+                fills_left <= fills_left - 2'd1;
+                job_line <= job_line + 10'd1;
+                compose_start <= 1'b1;
+                compose_line <= job_line + 10'd1;
+                missing_video_event <= 1'b1;
+              end else begin
+                state <= PAIR;
+              end
+            end
+          end
+
+          // A video head or symbology slot that went away while held was taken by a link reset or a
+          // sweep and is not released.
+          RELEASE: begin
+            vbuf_head_release <= vbuf_head_valid & ~video_lost;
+            sbuf_release[symbology_slot] <= job_paired & sbuf_held[symbology_slot] & ~symbology_lost
+                                            & ~symbology_swept;
+            last_line <= video_line;
+            settle_count <= 2'd2;
+            state <= SETTLE;
+          end
+
+          SETTLE: begin
+            if (settle_count == 2'd0) begin
+              state <= IDLE;
+            end else begin
+              settle_count <= settle_count - 2'd1;
+            end
+          end
+
+          default: begin
+            state <= IDLE;
+          end
+        endcase
+      end
     end
   end
 
@@ -395,20 +425,23 @@ module compositor #(
     if (!rst_n) begin
       issuing <= 1'b0;
       issue_word <= '0;
-      vbuf_rd_enable <= 1'b0;
-      sbuf_rd_enable <= 1'b0;
-    end else begin
+      vbuf_read <= 1'b0;
+      sbuf_read <= 1'b0;
+    end else if (!hold) begin
       issuing <= next_issuing;
       if (next_issuing) begin
         issue_word <= next_word;
       end
-      vbuf_rd_enable <= next_issuing & job_real & (next_word <= video_last_word);
-      sbuf_rd_enable <= next_issuing & job_paired & (next_word <= symbology_last_word);
+      vbuf_read <= next_issuing & job_real & (next_word <= video_last_word);
+      sbuf_read <= next_issuing & job_paired & ~symbology_swept & (next_word <= symbology_last_word);
     end
   end
 
   // The video line stays at the head of its buffer while it is composed. The symbology line is read
-  // from the slot that it was paired in, which a symbology link reset does not move.
+  // from the slot that it was paired in, which a symbology link reset does not move. A sweep edge
+  // reads neither buffer, so the read due when a line was cut is made on the edge that goes on.
+  assign vbuf_rd_enable = vbuf_read & ~hold;
+  assign sbuf_rd_enable = sbuf_read & ~hold;
   assign vbuf_rd_slot = vbuf_head_slot;
   assign vbuf_rd_word = issue_word;
   assign sbuf_rd_slot = symbology_slot;
@@ -427,10 +460,10 @@ module compositor #(
       stage_c_lane <= '0;
       stage_c_blend <= '0;
       stage_c_coverage <= '0;
-    end else begin
+    end else if (!hold) begin
       stage_a_valid <= issuing;
       stage_a_lane <= issue_word[2:0];
-      stage_a_symbology <= sbuf_rd_enable;
+      stage_a_symbology <= sbuf_read;
       stage_b_valid <= stage_a_valid;
       stage_b_lane <= stage_a_lane;
       stage_b_symbology <= stage_a_symbology;
@@ -462,7 +495,7 @@ module compositor #(
       slot_full <= '0;
       drain_group <= '0;
       drain_odd <= 1'b0;
-    end else begin
+    end else if (!hold) begin
       if (compose_start) begin
         drain_group <= '0;
         drain_odd <= 1'b0;
