@@ -17,7 +17,7 @@
     "plusargs": [
       "+test=workload",
       "+test=idle,distance_trip",
-      "+test=reset,distance_inside",
+      "+test=reset,distance_inside,pairing_gap_cut_lead",
       "+test=vlink_restart,vlink_reset_compose,gate_start,cubic_u",
       "+test=slink_restart,list_restart_replay,slink_reset_compose,pairing_lost_pair",
       "+test=slink_clock_stop,video_drop,video_backlog,pairing_gap_lead",

@@ -17,7 +17,7 @@
     "plusargs": [
       "+test=eco/workload,eco/video_loss_in_flight",
       "+test=eco/idle,eco/distance_trip,border_horizontal",
-      "+test=eco/reset,eco/distance_inside",
+      "+test=eco/reset,eco/distance_inside,eco/pairing_gap_cut_lead",
       "+test=border_vertical,eco/vlink_restart,eco/vlink_reset_compose,eco/gate_start,eco/cubic_u,eco/pairing_lost_pair",
       "+test=border_edges,eco/slink_restart,eco/list_restart_replay,eco/slink_reset_compose",
       "+test=border_level,eco/slink_clock_stop,eco/video_drop,eco/video_backlog,eco/pairing_gap_lead",

@@ -343,7 +343,10 @@ class CoreModel:
                 self.writes[-1] = (start, end, slot, np.full_like(values, pixels.UNKNOWN))
                 self.notes.append((time, "video reset during composition"))
                 if self.composition is not None:
-                    self.cut_composition = (self.composition["symbology"], self.busy_until - time)
+                    self.cut_composition = {"symbology": self.composition["symbology"],
+                                            "container": self.composition["container"],
+                                            "number": self.composition["number"],
+                                            "remaining": self.busy_until - time}
                     self.composition = None
         else:
             self.symbology_queue = []
@@ -425,7 +428,7 @@ class CoreModel:
                                 np.zeros(pixels.WINDOW_COLUMNS, dtype=np.int16)))
             self.alarm(current, "video line written as 0")
             current = end
-        paired, paired_key = self._pair_symbology(current, number)
+        paired, paired_key, paired_container = self._pair_symbology(current, number)
         coverage = np.zeros(len(line.pixels), dtype=np.uint8)
         if paired is None:
             if self.present["symbology"]:
@@ -450,7 +453,8 @@ class CoreModel:
         self.last_line = number
         self.busy_until = end
         self.post(end, "release", "video", key)
-        self.composition = {"symbology": paired_key}
+        self.composition = {"symbology": paired_key, "container": paired_container,
+                            "number": number}
         self.post(end, "composition_end", self.composition)
         self._schedule_compose(end)
 
@@ -466,7 +470,7 @@ class CoreModel:
         # when video returns, and only then frees its symbology line.
         if self.cut_composition is None:
             return
-        key, remaining = self.cut_composition
+        key, remaining = self.cut_composition["symbology"], self.cut_composition["remaining"]
         self.cut_composition = None
         self.busy_until = max(self.busy_until, time + remaining)
         if key is not None:
@@ -496,7 +500,7 @@ class CoreModel:
                 self.slots["symbology"].pop(key, None)
                 discarded.append(line.number)
             elif difference == 0 and paired is None:
-                paired = (line, key)
+                paired = (line, key, container)
             else:
                 held.append((line, key, container))
         self.symbology_queue = held
@@ -504,19 +508,19 @@ class CoreModel:
                               "held": [line.number for line, _, _ in held],
                               "paired": None if paired is None else paired[0].pixels})
         if paired is None:
-            return None, None
-        return paired[0].pixels, paired[1]
+            return None, None, None
+        return paired[0].pixels, paired[1], paired[2]
 
     # SYMBOLOGY SWEEP
     def _sweep(self, time):
         """Between lines, free the expired held lines, and until the compositor takes the
         count again every line of another container. While video is absent the compositor's
-        clock opens for the sweep only when no video line is in hand."""
-        if not self.present["video"] and (not self.resync or self.video_queue
-                                          or self.cut_composition is not None
-                                          or time < self.busy_until):
+        clock opens for the sweep whether or not a line was cut, and the edges only sweep: the
+        paired line of a cut composition is freed too, and the rest of that line goes without
+        symbology."""
+        if not self.present["video"] and not self.resync:
             return
-        if time < self.busy_until:
+        if self.present["video"] and time < self.busy_until:
             if not self.sweep_pending:
                 self.sweep_pending = True
                 self.post(self.busy_until, "sweep")
@@ -532,6 +536,13 @@ class CoreModel:
             else:
                 kept.append((line, key, container))
         self.symbology_queue = kept
+        cut = self.cut_composition
+        if not self.present["video"] and cut is not None and cut["symbology"] is not None and (
+                self._expired(cut["container"])
+                or (self.resync and cut["container"] % CONTAINER_COUNT != live)):
+            discarded.append(cut["number"])
+            self.post(time + self.timing["sweep"], "release", "symbology", cut["symbology"])
+            cut["symbology"] = None
         if discarded:
             self.sweeps.append({"time": time, "discarded": discarded})
 

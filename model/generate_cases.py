@@ -21,9 +21,9 @@ from model.chip import ChipRun, CLOCK_LOSS_CYCLES, LOCK_LOSS_LEAD_NS  # noqa: E4
 SMALL = {"h_active": 64, "h_sync_start": 72, "h_sync_end": 80, "h_total": 96,
          "v_active": 32, "v_sync_start": 35, "v_sync_end": 38, "v_total": 50}
 WIDE = dict(SMALL, h_active=96, h_sync_start=104, h_sync_end=112, h_total=128)
-WORKLOAD = {"h_active": 1024, "h_sync_start": 1072, "h_sync_end": 1136, "h_total": 1200,
+WORKLOAD = {"h_active": 1024, "h_sync_start": 1072, "h_sync_end": 1136, "h_total": 1260,
             "v_active": 40, "v_sync_start": 42, "v_sync_end": 44, "v_total": 58}
-RESET_RASTER = {"h_active": 1024, "h_sync_start": 1072, "h_sync_end": 1136, "h_total": 1200,
+RESET_RASTER = {"h_active": 1024, "h_sync_start": 1072, "h_sync_end": 1136, "h_total": 1320,
                 "v_active": 768, "v_sync_start": 771, "v_sync_end": 777, "v_total": 800}
 
 LEVELS = 0x30E0
@@ -612,49 +612,90 @@ CUT_LINE = 10
 CUT_INTO_CYCLES = 12
 CUT_FRAME_PERIODS = 1.2
 
+# The same cut with the symbology 1.5 lines ahead, video headers 0.6 line before their line 0 and
+# the symbology headers just after the last line before them: the video clock stops in the
+# composition of line 20 and runs again six lines before the next container's header, and video
+# returns with that container.
+# The stop comes 20 cycles after the model's start of that composition, which the RTL reaches
+# about a dozen cycles later, so that the RTL too is cut with words of the line still to be issued.
+CUT_LEAD_LINE = 20
+CUT_LEAD_INTO_CYCLES = 20
+CUT_LEAD_RESUME_LINES = 6.0
 
-def cut_layout(stop):
-    scenario = pairing_run("pairing_gap_cut", "vlink_clk stopped in the middle of a "
-                           "composition for more than a container while the symbology goes "
-                           "on; the compositor keeps its line in hand until video returns, "
-                           "and then discards the lines held across the gap")
+
+def cut_layout(stop, name, purpose, cut_line, lead_options=None):
+    lead_options = lead_options or {}
+    scenario = pairing_run(name, purpose,
+                           symbology_lead_lines=lead_options.pop("symbology_lead_lines", 0.0))
     for _ in range(GAP_FIRST_FRAMES):
-        pairing_frame(scenario)
+        pairing_frame(scenario, **lead_options)
     if stop is None:
-        pairing_frame(scenario)
+        pairing_frame(scenario, **lead_options)
         return scenario.simulate(end_after(scenario)), None
     line_frame = 18 + scenario.raster["h_active"] // 2
     sent = [line for line in range(scenario.raster["v_active"])
             if line_entry(scenario, 0, line, 1.0) + line_frame // 4 < stop]
-    pairing_frame(scenario, video_lines=sent)
+    if cut_line not in sent:
+        raise RuntimeError("%s: the stop at entry %d comes before line %d is sent"
+                           % (name, stop, cut_line))
+    pairing_frame(scenario, video_lines=sent, **lead_options)
     stream = scenario.video
     if stream.position >= stop:
-        raise RuntimeError("pairing_gap_cut: the stop at entry %d falls inside a line" % stop)
+        raise RuntimeError("%s: the stop at entry %d falls inside a line" % (name, stop))
     stream.idle_until(stop - stop % 2)
     if stop % 2:
         stream.char(D(28, 5), control=True)
         stream.char(D(21, 4))
-    stream.stop_clock(int(CUT_FRAME_PERIODS * scenario.frame_entries))
-    pairing_frame(scenario, video=False)
-    returned = pairing_frame(scenario)
-    pairing_frame(scenario)
+    if "video_header_lead" in lead_options:
+        # run again a few lines before the next container's header, which comes that many lines
+        # before its line 0
+        header_lines = LINES_BEFORE_ACTIVE - lead_options["video_header_lead"]
+        resume = scenario.next_start + (header_lines - CUT_LEAD_RESUME_LINES) \
+            * scenario.line_ns / LINK_PERIOD_NS
+        stream.stop_clock(int(resume) - stream.position)
+    else:
+        stream.stop_clock(int(CUT_FRAME_PERIODS * scenario.frame_entries))
+        pairing_frame(scenario, video=False)
+    returned = pairing_frame(scenario, **lead_options)
+    pairing_frame(scenario, **lead_options)
     return scenario.simulate(end_after(scenario)), returned
 
 
-def run_pairing_gap_cut():
-    probe, _ = cut_layout(None)
+def cut_run(name, purpose, cut_line, lead_options=None, into_cycles=CUT_INTO_CYCLES):
+    probe, _ = cut_layout(None, name, purpose, cut_line, dict(lead_options or {}))
     model = probe.run.models[0]
-    found = compositions(model, CUT_LINE, probe.video_frames[GAP_FIRST_FRAMES]["eof"] * LINK_PERIOD_NS)
+    found = compositions(model, cut_line, probe.video_frames[GAP_FIRST_FRAMES]["eof"] * LINK_PERIOD_NS)
     if not found:
-        raise RuntimeError("pairing_gap_cut: line %d of the third frame is not composed" % CUT_LINE)
-    stop_ns = found[0]["time"] + (CUT_INTO_CYCLES - CLOCK_LOSS_CYCLES) * core.CORE_PERIOD_NS
-    scenario, returned = cut_layout(int(round(stop_ns / LINK_PERIOD_NS)))
+        raise RuntimeError("%s: line %d of the third frame is not composed" % (name, cut_line))
+    stop_ns = found[0]["time"] + (into_cycles - CLOCK_LOSS_CYCLES) * core.CORE_PERIOD_NS
+    scenario, returned = cut_layout(int(round(stop_ns / LINK_PERIOD_NS)), name, purpose, cut_line,
+                                    dict(lead_options or {}))
     # The timing variants move the composition by more than its length, so only the nominal one
     # is sure to be cut.
     if not any(note == "video reset during composition" for _, note in scenario.run.models[0].notes):
-        raise RuntimeError("pairing_gap_cut: the clock loss cuts no composition")
+        raise RuntimeError("%s: the clock loss cuts no composition" % name)
     check_pairing(scenario, [(returned, ()), (returned + 1, ())])
     return scenario
+
+
+def run_pairing_gap_cut():
+    return cut_run("pairing_gap_cut", "vlink_clk stopped in the middle of a composition for more "
+                   "than a container while the symbology goes on; the compositor keeps its line in "
+                   "hand until video returns, and its sweep edges discard the lines held across "
+                   "the gap",
+                   CUT_LINE)
+
+
+def run_pairing_gap_cut_lead():
+    return cut_run("pairing_gap_cut_lead", "symbology 1.5 lines ahead and vlink_clk stopped in the "
+                   "middle of the composition of line 20 until six lines before the next "
+                   "container's header, which comes 0.6 line before its line 0; the sweep edges "
+                   "discard the lines held across the gap with the cut line in hand, and the "
+                   "returning container's line 0 finds a free slot",
+                   CUT_LEAD_LINE,
+                   dict(symbology_lead_lines=GAP_LEAD_LINES, video_header_lead=GAP_VIDEO_HEADER_LINES,
+                        symbology_header_lead=GAP_SYMBOLOGY_HEADER_LINES),
+                   into_cycles=CUT_LEAD_INTO_CYCLES)
 
 
 def run_relock():
@@ -1905,6 +1946,7 @@ RUNS = {
     "pairing_gap_lead": run_pairing_gap_lead,
     "pairing_gap_lead_three": run_pairing_gap_lead_three,
     "pairing_gap_cut": run_pairing_gap_cut,
+    "pairing_gap_cut_lead": run_pairing_gap_cut_lead,
     "pairing_gap_adjacent": run_pairing_gap_adjacent,
     SEALED_NAME: run_list_sealed_at_lock,
     KEPT_NAME: run_list_kept_in_lock,

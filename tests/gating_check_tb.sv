@@ -251,25 +251,59 @@ module gating_check_tb;
     end
   end
 
-  // SWEEP WAKE
-  // While video is absent the compositor's gate may open for a symbology sweep alone. On such an
-  // edge the compositor must hold no video line and have no word in its pipeline, or the edge would
-  // move work that must wait for the video's return.
-  longint wake_edges = 0;
-  longint wake_busy  = 0;
+  // SWEEP EDGES
+  // While video is absent the compositor's gate opens to clear its one-cycle outputs and for
+  // symbology sweeps. An edge with video absent and no output of a line's work to clear, or one
+  // that follows such an edge, may only sweep: whether the compositor is idle or holds a line cut by
+  // a video link reset, its work must stand as it was, no event may be raised and neither buffer
+  // may be read. The bench judges this from the compositor's registers before and after the edge,
+  // not from the design's own term for it.
+  `define COMP bench.dut.u_core.u_comp
+  longint sweep_edges = 0;
+  longint sweep_busy  = 0;
+  longint sweep_mid   = 0;           // sweep edges with a line in hand
+  bit     due         = 1'b0;        // the coming edge may only sweep
+  bit     last_due    = 1'b0;
+  logic [511:0] work_before;
+
+  function automatic logic [511:0] comp_work();
+    return {`COMP.state, `COMP.settle_count, `COMP.last_line, `COMP.video_line, `COMP.video_last_word,
+            `COMP.symbology_last_word, `COMP.symbology_slot, `COMP.fills_left, `COMP.video_lost,
+            `COMP.symbology_lost, `COMP.job_line, `COMP.job_real, `COMP.job_paired, `COMP.issuing,
+            `COMP.issue_word, `COMP.stage_a_valid, `COMP.stage_a_lane, `COMP.stage_b_valid,
+            `COMP.stage_b_lane, `COMP.stage_c_valid, `COMP.stage_c_lane, `COMP.slot_full,
+            `COMP.drain_group, `COMP.drain_odd, `COMP.container,
+            `COMP.compose_start, `COMP.frame_mark, `COMP.missing_video_event,
+            `COMP.missing_symbology_event, `COMP.vbuf_head_release};
+  endfunction
+
+  bit comp_edge = 1'b0;              // the gate passes the coming edge
 
   always @(negedge bench.core_clk) begin
-    if (bench.dut.u_core.sweep_wake && !bench.dut.u_core.video_present
-        && !bench.dut.u_core.comp_events_pending) begin
-      wake_edges++;
-      if (!(bench.dut.u_core.u_comp.state inside {bench.dut.u_core.u_comp.IDLE, bench.dut.u_core.u_comp.WAIT})
-          || bench.dut.u_core.u_comp.vbuf_head_valid || bench.dut.u_core.u_comp.issuing
-          || bench.dut.u_core.u_comp.stage_a_valid || bench.dut.u_core.u_comp.stage_b_valid
-          || bench.dut.u_core.u_comp.stage_c_valid || bench.dut.u_core.u_comp.slot_full != 2'b00) begin
-        wake_busy++;
-        if (wake_busy <= SHOW_LIMIT)
-          $display("DIFFERENCE %.2f ns: the compositor's gate opens for a sweep in state %s with work in hand",
-                   $realtime, bench.dut.u_core.u_comp.state.name());
+    // judge the compositor edge that has just passed
+    if (comp_edge) begin
+      if (due) begin
+        sweep_edges++;
+        if (`COMP.state != `COMP.IDLE && `COMP.state != `COMP.WAIT) sweep_mid++;
+        if (comp_work() !== work_before) begin
+          sweep_busy++;
+          if (sweep_busy <= SHOW_LIMIT)
+            $display("DIFFERENCE %.2f ns: a sweep edge moved the compositor's work in state %s",
+                     $realtime, `COMP.state.name());
+        end
+      end
+      last_due = due;
+    end
+    // the coming edge
+    comp_edge = bench.dut.u_core.comp_enable;
+    due = comp_edge && !bench.dut.u_core.video_present
+          && (last_due || !bench.dut.u_core.comp_events_pending);
+    if (due) begin
+      work_before = comp_work();
+      if (`COMP.vbuf_rd_enable || `COMP.sbuf_rd_enable) begin
+        sweep_busy++;
+        if (sweep_busy <= SHOW_LIMIT)
+          $display("DIFFERENCE %.2f ns: a sweep edge reads a line buffer", $realtime);
       end
     end
   end
@@ -290,8 +324,9 @@ module gating_check_tb;
       judged += edges[gate];
     end
     $display("chip outputs: %0d differences", output_differences);
-    $display("sweep wake: %0d edges, %0d with work in hand", wake_edges, wake_busy);
-    total += wake_busy;
+    $display("sweep edges: %0d, %0d with a line in hand, %0d moved work or read a buffer", sweep_edges,
+             sweep_mid, sweep_busy);
+    total += sweep_busy;
     if (judged == 0)
       $display("GATING CHECK %s: FAIL, no edge was compared", test_name);
     else if (total != 0)

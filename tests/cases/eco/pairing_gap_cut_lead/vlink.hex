@@ -1,0 +1,1 @@
+../../pairing_gap_cut_lead/vlink.hex
