@@ -409,10 +409,14 @@ layout check that covers it.
      - A held line that has seen a container start raises a request on the
        symbology link clock. Synchronised to the ungated core clock, it opens
        the compositor's gate for the sweep while the count is to be taken
-       again and the compositor holds no video line.
-     - ``pairing_gap_lead`` and ``pairing_gap_lead_three``, each failing on
-       the RTL before the change, and ``pairing_gap_cut`` with the gating
-       check's mutant ``sweep_busy``
+       again. An edge without video frames and without an output of a line's
+       work to clear is a sweep edge: the compositor holds its work, reads
+       neither buffer and sweeps, also with a line cut by a video link reset
+       in hand.
+     - ``pairing_gap_lead``, ``pairing_gap_lead_three`` and
+       ``pairing_gap_cut_lead``, each failing on the RTL before its change,
+       and ``pairing_gap_cut`` with the gating check's mutants
+       ``sweep_moves`` and ``sweep_reads``
    * - G1
      - high
      - The idle budget of 3.24 mW missed 15% against the changed workload.

@@ -435,13 +435,13 @@ out, the compositor discards every expired held line. After a reset, and from
 every absence of video frames until it next takes the count, it also discards
 every held line that is not of the current container. The compositor's clock
 is stopped while video frames are absent, and it is opened for this sweep
-alone while a held line has seen a container start and the compositor holds
-no video line. The lines held across a gap in the video are therefore
-discarded about 15 core cycles after each symbology SOFi3, and the first lines
-of the returning container find free slots even when they arrive before the
-video's own SOFi3. A compositor stopped in the middle of a line by a loss of
-the video link's clock is not opened. It sweeps once it has finished that line
-after the video returns.
+while a held line has seen a container start. An edge without video frames
+that has no output of a line's work to clear only sweeps: the compositor holds
+its work as it stands, whether it is idle or stopped in the middle of a line
+by a video link reset, reads neither buffer and raises no event. The lines held
+across a gap in the video are therefore discarded about 15 core cycles after
+each symbology SOFi3, and the first lines of the returning container find free
+slots even when they arrive before the video's own SOFi3.
 
 A symbology link reset does not touch the composition in progress. The video
 line being composed keeps the symbology line it was paired with up to its last
@@ -512,13 +512,14 @@ that has been reset in the meantime.
 
 A video link reset can cut off the work for video line ``n``, its blank fills
 or its composition. That work then ends only when video frames return, and
-symbology line ``n`` stays in its buffer slot until then. It is released when
-the compositor has finished the cut work, before the compositor takes another
-line. The slot is kept because the compositor is stopped while the video is
-absent, and the slot freed on the return then takes the first symbology line
-of the next container, which the lines received during the absence would
-otherwise crowd out. The window line being written when the reset came is
-undefined until it is written again.
+symbology line ``n`` stays in its buffer slot until then or until a symbology
+container starts during the absence. In the first case it is released when the
+compositor has finished the cut work, before the compositor takes another
+line. In the second the sweep discards it with the other lines held across
+the gap, and the rest of the cut work goes without symbology: a cut
+composition reads no more of that line, and a line whose blank fills were cut
+is composed with coverage 0 and an alarm event. The window line being written
+when the reset came is undefined until it is written again.
 
 Writer-to-reader distance
 ~~~~~~~~~~~~~~~~~~~~~~~~~

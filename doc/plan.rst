@@ -1811,20 +1811,25 @@ the symbology buffer fills with the first four lines of a container and drops
 the rest with an alarm. Those lines wait for the next SOFi3 on the symbology
 link. A held line that has seen a container start raises a request on the
 ungated symbology link clock, which crosses to the ungated core clock and opens
-the compositor's gate while the count is to be taken again and the compositor
-holds no video line. On those edges the compositor, waiting in IDLE, sweeps the
-held lines of earlier containers, and the gate closes again once the releases
-have crossed back, about 15 core cycles after the SOFi3. When video returns,
-every held line belongs to the returning container, so its first lines pair
-normally even where the symbology leads the video by two lines and the video's
-header comes just before its line 0. The extra edges come only with symbology
-SOFi3s during a video gap, so the idle power, with both links idle, does not
-see them.
+the compositor's gate while the count is to be taken again. The compositor
+takes an edge without video frames and without an output of a line's work to
+clear as a sweep edge: it holds the registers of its work, reads neither
+buffer, raises no event and sweeps the held lines of earlier containers. This
+holds whether it waits in IDLE or was stopped in the middle of a line by a
+video link reset, so a line in hand does not keep the lines held across the
+gap. The gate closes again once the releases have crossed back, about 15 core
+cycles after the SOFi3. When video returns, every held line belongs to the
+returning container, so its first lines pair normally even where the
+symbology leads the video by two lines and the video's header comes just
+before its line 0. The extra edges come only with symbology SOFi3s during a
+video gap, so the idle power, with both links idle, does not see them.
 
-A compositor stopped in the middle of a line by a loss of the video link's
-clock is not woken, since an edge would move that line on. It finishes the
-line when video returns and sweeps after it, so the lines held across such a
-gap go a line's composition later.
+A line cut by a video link reset keeps its symbology line through the gap
+unless a symbology container starts during it. Then the sweep discards that
+line too, since it is of an earlier container, and the rest of the cut line is
+composed without symbology. That window line is undefined until the next
+frame writes it again in any case, so only the cut line's own alarm events can
+differ.
 
 Size
 ----
