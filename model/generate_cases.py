@@ -21,9 +21,9 @@ from model.chip import ChipRun, CLOCK_LOSS_CYCLES, LOCK_LOSS_LEAD_NS  # noqa: E4
 SMALL = {"h_active": 64, "h_sync_start": 72, "h_sync_end": 80, "h_total": 96,
          "v_active": 32, "v_sync_start": 35, "v_sync_end": 38, "v_total": 50}
 WIDE = dict(SMALL, h_active=96, h_sync_start=104, h_sync_end=112, h_total=128)
-WORKLOAD = {"h_active": 1024, "h_sync_start": 1072, "h_sync_end": 1136, "h_total": 1260,
+WORKLOAD = {"h_active": 1024, "h_sync_start": 1072, "h_sync_end": 1136, "h_total": 1200,
             "v_active": 40, "v_sync_start": 42, "v_sync_end": 44, "v_total": 58}
-RESET_RASTER = {"h_active": 1024, "h_sync_start": 1072, "h_sync_end": 1136, "h_total": 1320,
+RESET_RASTER = {"h_active": 1024, "h_sync_start": 1072, "h_sync_end": 1136, "h_total": 1200,
                 "v_active": 768, "v_sync_start": 771, "v_sync_end": 777, "v_total": 800}
 
 LEVELS = 0x30E0
