@@ -14,7 +14,7 @@
 #   u_raster_gate   +8  BORDER_LEVEL
 set clock_roots {
   {core_clk  u_core.u_clk_rst.u_window_gate.u_cell  pad  741  0  8  {0 1.2}     {1.95 2.50}}
-  {core_clk  u_core.u_clk_rst.u_comp_gate.u_cell    pad  646  0  4  {0 1.2}     {1.95 2.50}}
+  {core_clk  u_core.u_clk_rst.u_comp_gate.u_cell    pad  648  0  4  {0 1.2}     {1.95 2.50}}
   {core_clk  u_core.u_clk_rst.u_coord_gate.u_cell   pad  637  0  0  {0 1.2}     {1.95 2.50}}
   {core_clk  u_core.u_clk_rst.u_pixel_gate.u_cell   pad   59  0  0  {0 1.2}     {1.95 2.45}}
   {core_clk  u_core.u_clk_rst.u_timer_gate.u_cell   pad   25  0  0  {0 1.2}     {1.95 2.50}}

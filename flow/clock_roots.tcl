@@ -5,7 +5,7 @@
 # and of its sinks (ns). An empty window is not checked here. Counts are those of the synthesized netlist.
 set clock_roots {
   {core_clk  u_core.u_clk_rst.u_window_gate.u_cell  pad  667  0  8  {0 1.2}     {1.95 2.50}}
-  {core_clk  u_core.u_clk_rst.u_comp_gate.u_cell    pad  645  0  4  {0 1.2}     {1.95 2.50}}
+  {core_clk  u_core.u_clk_rst.u_comp_gate.u_cell    pad  647  0  4  {0 1.2}     {1.95 2.50}}
   {core_clk  u_core.u_clk_rst.u_coord_gate.u_cell   pad  608  0  0  {0 1.2}     {1.95 2.50}}
   {core_clk  u_core.u_clk_rst.u_pixel_gate.u_cell   pad   58  0  0  {0 1.2}     {1.95 2.45}}
   {core_clk  u_core.u_clk_rst.u_timer_gate.u_cell   pad   25  0  0  {0 1.2}     {1.95 2.50}}
