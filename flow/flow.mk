@@ -185,7 +185,7 @@ export DIVIDER_CLOCK_INVERTERS = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_i
 # Where that inverter takes its clock: leaf, as the tree builder left it, parent, the net above its leaf, or
 # grandparent, the net above that; the cell it becomes, if any; and buffers in front of it.
 export DIVIDER_CLOCK_FROM = parent
-export DIVIDER_CLOCK_INVERTER = sg13g2_inv_4
+export DIVIDER_CLOCK_INVERTER = sg13g2_inv_1
 export DIVIDER_CLOCK_BUFFERS =
 # Buffers behind the core_clk pad, ahead of the whole core_clk tree, once it is built.
 export CLOCK_TRUNK_BUFFERS =
