@@ -45,10 +45,28 @@ proc read_routed_wires {name} {
   }
 }
 
-if {$::env(HOLD_REPAIR_ROUTED)} {
-  read_routed_wires 10_hold_wires
-  puts "timing on the routed wires before hold repair"
+# The nets whose wires the repair destroys are routed again on other tracks, which moves the hold of their
+# other sinks: on the layout of record R25 a macro data input lost 0.06 ns that way, from 0.021 ns on the
+# repair's own view to -0.040 ns. A second pass therefore reads the rerouted wires as sign-off extracts them and
+# repairs what is still short of the margin (HOLD_ROUTED_PASSES).
+proc worst_hold {} {
+  set worst 1e30
+  foreach scene $::scenes {
+    set worst [expr {min($worst, [sta::worst_slack -min -scene $scene])}]
+  }
+  return $worst
+}
+
+proc repair_routed_hold {name} {
+  set block [ord::get_db_block]
+  read_routed_wires $name
+  puts "timing on the routed wires before hold repair ($name)"
   report_scenes
+  set worst [worst_hold]
+  if {$name != "10_hold_wires" && $worst >= $::env(HOLD_SLACK_MARGIN)} {
+    puts [format "hold repair pass %s: worst hold %.3f ns, at least the margin, nothing to repair" $name $worst]
+    return 0
+  }
   remove_fillers
   set statuses [dict create]
   foreach inst [$block getInsts] {
@@ -76,15 +94,25 @@ if {$::env(HOLD_REPAIR_ROUTED)} {
       }
     }
   }
-  puts "cells added by hold repair on the routed wires: $added, nets routed again: $rerouted"
+  puts "cells added by hold repair on the routed wires ($name): $added, nets routed again: $rerouted"
   global_connect
-  global_route -end_incremental -congestion_report_file [results congestion_hold.rpt]
+  global_route -end_incremental -congestion_report_file [results congestion_$name.rpt]
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
   detailed_route -output_drc [results route_drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}[detailed_route_options]
   check_antennas
+  return $added
+}
+
+if {$::env(HOLD_REPAIR_ROUTED)} {
+  repair_routed_hold 10_hold_wires
+  for {set pass 2} {$pass <= $::env(HOLD_ROUTED_PASSES)} {incr pass} {
+    if {[repair_routed_hold 10_hold_wires_$pass] == 0} {
+      break
+    }
+  }
 }
 
 # ROUTE CHECKS

@@ -540,45 +540,72 @@ proc read_routed_scenes {name} {
   }
 }
 
-read_routed_scenes eco_hold_wires
-puts "timing on the routed wires before hold repair"
-report_scenes
-remove_fillers
-set hold_statuses [dict create]
-foreach inst [$block getInsts] {
-  dict set hold_statuses [$inst getName] [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] in {PLACED FIRM}} {
-    $inst setPlacementStatus LOCKED
+# As in the layout's detailed-route stage, a pass after the first reads the rerouted wires again and repairs
+# what is still short of the margin (HOLD_ROUTED_PASSES), since routing the changed nets again moves the hold
+# of their other sinks.
+proc eco_worst_hold {} {
+  set worst 1e30
+  foreach scene $::scenes {
+    set worst [expr {min($worst, [sta::worst_slack -min -scene $scene])}]
   }
+  return $worst
 }
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves {*}$::env(ROUTED_HOLD_OPTIONS)
-detailed_placement
-set hold_added 0
-set hold_rerouted 0
-foreach inst [$block getInsts] {
-  if {[dict exists $hold_statuses [$inst getName]]} {
-    $inst setPlacementStatus [dict get $hold_statuses [$inst getName]]
-    continue
+
+proc eco_repair_routed_hold {name} {
+  set block [ord::get_db_block]
+  read_routed_scenes $name
+  puts "timing on the routed wires before hold repair ($name)"
+  report_scenes
+  set worst [eco_worst_hold]
+  if {$name != "eco_hold_wires" && $worst >= $::env(HOLD_SLACK_MARGIN)} {
+    puts [format "hold repair pass %s: worst hold %.3f ns, at least the margin, nothing to repair" $name $worst]
+    return 0
   }
-  incr hold_added
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr hold_rerouted
+  remove_fillers
+  set hold_statuses [dict create]
+  foreach inst [$block getInsts] {
+    dict set hold_statuses [$inst getName] [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+      $inst setPlacementStatus LOCKED
     }
   }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves {*}$::env(ROUTED_HOLD_OPTIONS)
+  detailed_placement
+  set hold_added 0
+  set hold_rerouted 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $hold_statuses [$inst getName]]} {
+      $inst setPlacementStatus [dict get $hold_statuses [$inst getName]]
+      continue
+    }
+    incr hold_added
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr hold_rerouted
+      }
+    }
+  }
+  puts "cells added by hold repair on the routed wires ($name): $hold_added, nets routed again: $hold_rerouted"
+  global_connect
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc [results route_drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}[detailed_route_options]
+  check_antennas
+  return $hold_added
 }
-puts "cells added by hold repair on the routed wires: $hold_added, nets routed again: $hold_rerouted"
-global_connect
-global_route -end_incremental
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-detailed_route -output_drc [results route_drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}[detailed_route_options]
-check_antennas
+
+eco_repair_routed_hold eco_hold_wires
+for {set pass 2} {$pass <= $::env(HOLD_ROUTED_PASSES)} {incr pass} {
+  if {[eco_repair_routed_hold eco_hold_wires_$pass] == 0} {
+    break
+  }
+}
 route_checks
 
 set legal_stage 1

@@ -120,6 +120,9 @@ export HOLD_REPAIR_ROUTED ?= 1
 # Options of the routed hold repair. By default it also pads ends that already meet the margin: it put in 688
 # cells, where with -hold_missed_only 210 met hold at every corner and mode (record T3).
 export ROUTED_HOLD_OPTIONS ?= -hold_missed_only
+# Passes of the routed hold repair: a pass after the first reads the rerouted wires again and runs only where
+# hold is still short of the margin (flow/10_detail_route.tcl, record R25).
+export HOLD_ROUTED_PASSES ?= 2
 # The extraction as sign-off makes it, for the stages that read it.
 export EXTRACT_COMMAND = $(EXTRACT_RUN)
 
