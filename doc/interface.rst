@@ -517,8 +517,9 @@ container starts during the absence. In the first case it is released when the
 compositor has finished the cut work, before the compositor takes another
 line. In the second the sweep discards it with the other lines held across
 the gap, and the rest of the cut work goes without symbology: a cut
-composition reads no more of that line, and a line whose blank fills were cut
-is composed with coverage 0 and an alarm event. The window line being written
+composition makes only the read of that line's slot that was due when it was
+cut, and a line whose blank fills were cut is composed with coverage 0 and an
+alarm event. The window line being written
 when the reset came is undefined until it is written again.
 
 Writer-to-reader distance

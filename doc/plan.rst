@@ -1242,7 +1242,10 @@ divider lay at 1.957 ns rising-edge equivalent in record R23, and at 2.216 ns
 on the layout of record R24, with the port skew at 0.594 ns. That layout
 takes the inverter's clock from the net above its leaf through an
 ``sg13g2_inv_4``, which puts the divider at 2.005 ns and the port skew at
-0.383 ns (trials of record R24). It is
+0.383 ns (trials of record R24). On the layout of record R25 that inverter put
+the divider at 1.946 ns, before the window, and the layout takes the same net
+through an ``sg13g2_inv_1``, which gave 2.037 ns and a port skew of 0.461 ns
+in its trial. It is
 counted
 as rising-edge-equivalent insertion, its latency from the falling edge at the
 pad input less the pad's extra delay for a falling edge,
@@ -1827,7 +1830,8 @@ video gap, so the idle power, with both links idle, does not see them.
 A line cut by a video link reset keeps its symbology line through the gap
 unless a symbology container starts during it. Then the sweep discards that
 line too, since it is of an earlier container, and the rest of the cut line is
-composed without symbology. That window line is undefined until the next
+composed without symbology but for the one read of its slot that was due
+when the line was cut. That window line is undefined until the next
 frame writes it again in any case, so only the cut line's own alarm events can
 differ.
 
