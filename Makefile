@@ -409,7 +409,7 @@ check-gating:
 	@$(call case_runs,$(GATING_CASES))
 	$(call gating_mutant,frame_early,link_rx.sv,link_errors,s/| (ordered_done \& is_sof) | in_frame;/| (ordered_done \& is_sof) | (in_frame \& ~(frame_end | frame_drop));/)
 	$(call gating_mutant,timer_blind,disp_timing.sv,relock,s/assign timer_enable = frame_mark | /assign timer_enable = /)
-	$(call gating_mutant,sweep_moves,compositor.sv,pairing_gap_cut,s/assign hold = ~video_present \& (sweep_edge | ~events_pending);/assign hold = video_present \& ~video_present;/)
+	$(call gating_mutant,sweep_moves,compositor.sv,pairing_gap_cut,s/assign hold = ~video_present \& (sweep_edge | ~work_pending);/assign hold = video_present \& ~video_present;/)
 	$(call gating_mutant,sweep_reads,compositor.sv,pairing_gap_cut_lead,s/assign sbuf_rd_enable = sbuf_read \& ~hold;/assign sbuf_rd_enable = sbuf_read;/)
 	@failed=0; \
 	for test in $(GATING_CASES); do \

@@ -157,6 +157,14 @@ module compositor #(
   assign events_pending = compose_start | frame_mark | missing_video_event | missing_symbology_event
                         | vbuf_head_release | (sbuf_release != 4'b0000);
 
+  // The same outputs, for the sweep terms below. An output that is only ever raised together with
+  // compose_start need not join this list, so the sweep terms stay as they are when one is added to
+  // the gate's list alone.
+  logic work_pending;
+
+  assign work_pending = compose_start | frame_mark | missing_video_event | missing_symbology_event
+                      | vbuf_head_release | (sbuf_release != 4'b0000);
+
   // SWEEP EDGES
   // While video frames are absent the clock runs only to clear these outputs or for a sweep. An
   // edge without video and without an output of a line's work to clear is a sweep edge, whether
@@ -166,7 +174,7 @@ module compositor #(
   logic sweep_edge;                // the last edge was a sweep edge
   logic hold;
 
-  assign hold = ~video_present & (sweep_edge | ~events_pending);
+  assign hold = ~video_present & (sweep_edge | ~work_pending);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -262,7 +270,7 @@ module compositor #(
   logic       sweep_window;
   logic [3:0] symbology_sweep;
 
-  assign sweep_window = ~events_pending
+  assign sweep_window = ~work_pending
                       & (hold | (state == IDLE)
                          | ((state == WAIT) & ~(vbuf_head_valid & (slot_delay[vbuf_head_slot] == 12'd0))));
 
