@@ -150,8 +150,13 @@ $(ECO_PNR)/start_clocks.txt: $(ECO_PNR)/start.sha $(ECO_START).extracted/slow.sp
 # register FIFO's read gate, whose clock pin lies 6 ps inside its 1.2 ns budget on the frozen layout (record
 # R21), keep their clock paths free of new taps.
 ECO_KEEP_CLOCK = u_core.u_out.disp_clk* u_core.u_regq.u_read_gate.u_cell
+# The new registers' clock taps. On the layout of record R25 the fetch unit's new registers lay up to 1 mm from
+# any net above the window gate's leaves that they could take in time, and one branch buffer for 8 leaf buffers
+# put them at 2.571 ns against the branch's 2.50 ns. Two leaf buffers a branch buffer, taps up to two levels
+# above the branch level for a group with none in time, and sg13g2_buf_16 branch buffers put them at 2.436 ns.
+ECO_CLOCK_OPTIONS = --clock-branch-leaves 2 --clock-higher-levels 2 --clock-branch-cells sg13g2_buf_16
 
-$(ECO_PNR)/patch.tcl: $(ECO_PNR)/start.sha $(ECO_PNR)/start_clocks.txt $(ECO_NETLIST) flow/eco_patch.py flow/layout_db.py \
+$(ECO_PNR)/patch.tcl: $(ECO_PNR)/start.sha $(ECO_PNR)/start_clocks.txt $(ECO_NETLIST) flow/eco_patch.py flow/layout_db.py eco/eco.mk \
                       scripts/netlist_graph.py
 	@mkdir -p $(@D)
 	python3 flow/eco_patch.py --start-def $(ECO_START).def --netlist $(ECO_NETLIST) --top $(DESIGN_NAME) \
@@ -160,7 +165,7 @@ $(ECO_PNR)/patch.tcl: $(ECO_PNR)/start.sha $(ECO_PNR)/start_clocks.txt $(ECO_NET
 	  --hold scan_en=0 --ignore-pin SCD --ignore-pin SCE --ignore-instance 'g_scan_out' \
 	  $(foreach pattern,$(ECO_KEEP_CLOCK),--keep-clock '$(pattern)') \
 	  --region fence_above_window=$(subst $(space),$(comma),$(FENCE_UNITS)) \
-	  --region always_on=$(subst $(space),$(comma),$(ALWAYS_ON_UNITS)) $(ECO_PATCH_SCAN) \
+	  --region always_on=$(subst $(space),$(comma),$(ALWAYS_ON_UNITS)) $(ECO_PATCH_SCAN) $(ECO_CLOCK_OPTIONS) \
 	  --tcl $@ --report $(ECO_PNR)/patch.json | tee $(ECO_PNR)/patch.txt
 
 ECO_ROUTE_OUTPUTS = $(addprefix $(ECO_PNR)/,final.odb final.def eco_route.v)

@@ -455,6 +455,8 @@ def main():
     parser.add_argument("--clock-leaf-cell", default="sg13g2_buf_4")
     parser.add_argument("--clock-branch-cells", nargs="+", default=["sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16"],
                         help="cells for a new branch buffer, smallest first")
+    parser.add_argument("--clock-higher-levels", type=int, default=1,
+                        help="levels above the branch level that a group without a fit tap may take")
     parser.add_argument("--clock-branch-leaves", type=int, default=8,
                         help="new leaf buffers on one new branch buffer")
     parser.add_argument("--width", type=int, default=8192)
@@ -1350,6 +1352,8 @@ def main():
         leaf_depth = min(leaves.values(), key=lambda item: span(item[1], cluster["place"]))[0]
         parents = {net: ends for net, (level, ends) in nets.items() if level == leaf_depth - 1}
         branches = {net: ends for net, (level, ends) in nets.items() if level == leaf_depth - 2}
+        trunks = {net: ends for net, (level, ends) in nets.items()
+                  if leaf_depth - 2 - args.clock_higher_levels <= level <= leaf_depth - 3}
         tap = best_tap(parents, cluster["place"], args.clock_tap_reach)
         if tap and (not any(tap[:4]) or not branches):
             *_, arrival, _, net, end = tap
@@ -1364,10 +1368,10 @@ def main():
             choice = best_tap(branches, cluster["place"], math.inf) if branches else None
             if choice and choice[0]:
                 branches = {net: ends for net, ends in parents.items() if net not in kept_clock} or branches
-            far.append((cluster, branches))
+            far.append((cluster, branches, trunks))
 
     groups = []
-    for cluster, branches in far:
+    for cluster, branches, trunks in far:
         for group in groups:
             x, y = group["place"]
             if group["signature"] == cluster["signature"] and len(group["clusters"]) < args.clock_branch_leaves \
@@ -1379,9 +1383,19 @@ def main():
                 break
         else:
             groups.append({"signature": cluster["signature"], "clusters": [cluster], "place": cluster["place"],
-                           "branches": branches})
+                           "branches": branches, "trunks": trunks})
+    # A group that no net above the parents of its leaves can take within the latest arrival may take a net
+    # one level higher, whose registers arrive earlier, where that is fit or arrives earlier. On the layout of
+    # record R25 a group of 8 clusters of the fetch unit's new registers had no fit tap and arrived at 2.571 ns
+    # against the window gate branch's 2.50 ns.
+    higher = 0
     for group in groups:
         tap = best_tap(group["branches"], group["place"], math.inf, len(group["clusters"]))
+        if tap is not None and tap[1] and group["trunks"]:
+            other = best_tap(group["trunks"], group["place"], math.inf, len(group["clusters"]))
+            if other is not None and not other[0] and (not other[1] or other[5] < tap[5]):
+                tap = other
+                higher += 1
         if tap is None:
             sys.exit(f"eco patch: no net above the leaves near {group['clusters'][0]['records'][0][0]} has room")
         *_, arrival, cell, net, end = tap
@@ -1394,6 +1408,7 @@ def main():
                 record[2]["CLK"] = leaf
     weak = sum(1 for tap in taps if drive(tap) < args.clock_tap_drive)
     print(f"clock_paths_kept {len(kept_clock)} nets above {kept_registers} registers")
+    print(f"clock_branch_buffers_higher {higher}")
     print(f"clock_leaf_buffers {len(clusters)}, {len(far)} of them behind {len(groups)} branch buffers, on "
           f"{len(taps)} nets of the layout ({weak} driven below {args.clock_tap_drive}), at most "
           f"{max(taps.values(), default=0)} a net, new registers expected at up to "
