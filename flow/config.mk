@@ -46,9 +46,11 @@ export FENCE_DENSITY = 0.55
 export ALWAYS_ON_UNITS = u_timing u_vmon u_smon u_status u_clk_rst
 
 # POWER GRID
+# The two ring rails are wider than 5 um and run side by side the length of each edge, so the kit's TopMetal2
+# rule for such lines (TM2.bR) sets their spacing at 5 um or more.
 export PDN_RING_WIDTH = 10
 export PDN_RING_OFFSET = 3
-export PDN_RING_SPACING = 3
+export PDN_RING_SPACING = 5
 export PDN_STRAP_PITCH = 75.6
 
 # PLACEMENT AND ROUTING LAYERS
