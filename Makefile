@@ -248,6 +248,15 @@ check-utilization: $(PLACED_DEF)
 	python3 scripts/utilization.py --def $(PLACED_DEF) $(foreach lef,$(UTILIZATION_LEFS),--lef $(lef)) \
 	  --max-percent $(UTILIZATION_MAX_PERCENT) | tee $(CHECKS_DIR)/utilization.txt
 
+# The kit's TopMetal2 wide-line spacing rule (TM2.bR) on the whole-chip GDS, read with no shape shielding another.
+# The kit's deck, which the sign-off command runs, measures it with shielding and passes two rails 3 um apart.
+TOP_METAL_GDS ?= $(FINAL_TARGET)
+
+.PHONY: check-top-metal-spacing
+check-top-metal-spacing: $(TOP_METAL_GDS) scripts/top_metal_spacing.py
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/top_metal_spacing.py --gds $(TOP_METAL_GDS) --top $(DESIGN_NAME) | tee $(CHECKS_DIR)/top_metal_spacing.txt
+
 # A shift through both scan chains of the routed netlist in four states, with test_mode and scan_en high and
 # the three clock pads in phase. The trace fails where the netlist's chains differ from the chain plan, where a
 # clock gate's test enable does not come from the scan_en pad, or where a clock has another number of gates than
@@ -424,7 +433,7 @@ check-gating:
 # name in the pending list is a listed miss, which is printed and does not fail the target; a listed check that
 # passes fails it, since its row must go.
 PROJECT_CHECKS = check-bench-cases check-gating check-latency check-reset check-utilization check-clock-tree timing-report \
-                 check-timing-correlation check-scan check-power check-isolation check-link-gate check-fourstate
+                 check-timing-correlation check-scan check-power check-isolation check-link-gate check-fourstate check-top-metal-spacing
 PENDING = signoff/pending
 
 # $(call judge_check,NAME,STATUS): prints the check's result, and returns 1 where it counts as a failure.
@@ -605,7 +614,7 @@ signoff: $(FINAL_TARGET) $(HANDOFF_DIR)/pads.csv
 # CONTINUOUS INTEGRATION
 CI_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = tools-check check-bench-cases ci-signoff check-link-gate check-fourstate check-gating ci-layout equiv-placed signoff-early ci-floorplan \
-           check-latency check-reset check-utilization check-clock-tree timing-report check-scan check-isolation
+           check-latency check-reset check-utilization check-clock-tree timing-report check-scan check-isolation check-top-metal-spacing
 
 .PHONY: ci ci-signoff ci-place ci-layout ci-floorplan
 ci-signoff:

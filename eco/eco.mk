@@ -359,7 +359,7 @@ endif
 # placement, which the ECO keeps with its outline, and eco-check-utilization only reports the routed figure.
 ECO_PROJECT_CHECKS = eco-check-gating check-eco-latency eco-check-reset eco-check-clock-tree \
                      eco-timing-report eco-check-timing-correlation eco-check-scan eco-check-power eco-check-isolation \
-                     eco-check-link-gate eco-check-fourstate
+                     eco-check-link-gate eco-check-fourstate eco-check-top-metal-spacing
 ECO_CHECK_SOURCES = RTL_DIR=$(ECO_SRC)/rtl BENCH_DIR=$(ECO_SRC)/tb CHECKS_DIR=$(ECO_CHECKS)
 
 # The model writes the power check's cases into the ECO's folder too. Run alone, eco-check-power and
@@ -367,6 +367,12 @@ ECO_CHECK_SOURCES = RTL_DIR=$(ECO_SRC)/rtl BENCH_DIR=$(ECO_SRC)/tb CHECKS_DIR=$(
 .PHONY: eco-checks
 eco-checks:
 	$(MAKE) --no-print-directory checks PROJECT_CHECKS="$(ECO_PROJECT_CHECKS)" POWER_CASES=$(ECO_CHECKS)/power/cases/
+
+# The TopMetal2 spacing check reads the ECO's whole-chip GDS, with the frozen supply grid and the ECO's own fill.
+.PHONY: eco-check-top-metal-spacing
+eco-check-top-metal-spacing: $(ECO_PNR)/final.gds
+	$(MAKE) --no-print-directory check-top-metal-spacing TOP_METAL_GDS=$(ECO_PNR)/final.gds CHECKS_DIR=$(ECO_CHECKS) \
+	  -o $(ECO_PNR)/final.gds
 
 # The gating and frame gate checks judge only their own probes, so they play the frozen stimuli and the border
 # runs, which the ECO's cases share. The reset and four-state runs compare pixels and take the ECO design's
