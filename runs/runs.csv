@@ -37,3 +37,4 @@ r22,frozen with the RTL repairs and ECO (border level),Metal3 fill set again; ma
 r23,frozen with the RTL repairs F8 to F12 and ECO (border level),new layouts of both designs; make signoff and make layout then make eco-signoff from clean clones of 12ac019,0.500,0.000,,4.556,0.022,,0 markers,745287,54.7,1.096,1.304,1.270,,,r23_symbology_containers.rst,symbology containers counted at each SOFi3 with age and expiry flags and a sweep between lines (F12); divider clocked from its leaf through sg13g2_inv_1 (1.957 ns); frozen SIGNOFF OPEN (29 passed) on mutants at 83.3%; ECO SIGNOFF OPEN (30 passed) on mutants at 80.0% (survivor 15 new); port skew 0.435 and 0.452 ns; idle 14.7% and 14.4%; frozen final.def md5 fe45229c and ECO 2366e7db
 r24,frozen with the RTL repairs F8 to F13 and ECO (border level),new layouts of both designs; make signoff and make layout then make eco-signoff from clean clones of bbffa69,0.923,0.000,,4.656,0.021,,0 markers,733308,54.7,0.922,1.085,1.066,,,r24_sweep_wake.rst,sweep of held symbology lines on compositor edges opened while video is absent (F13); vlink_restart with short lines catches ECO mutant 15; divider from the net above its leaf through sg13g2_inv_4 (2.008 ns); repair at global route with 10% slew and load margins and the scan enable constant lifted; frozen and ECO SIGNOFF OPEN (29 and 30 passed) on mutants at 83.3%; port skew 0.405 and 0.410 ns; idle 14.9% and 14.5%; ECO setup 0.059 ns; frozen final.def md5 72a76a20 and ECO be52c0ec
 r25,frozen with the RTL repairs F8 to F13 and ECO (border level),new layouts of both designs; make signoff from a clean clone of 30832bc and make layout then make eco-signoff from a clean clone of d04ba28,0.873,0.000,,4.675,0.022,,0 markers,728549,54.7,0.873,1.062,1.141,,,r25_sweep_edges.rst,sweep edges that hold the compositor's work so that the sweep also acts with a line cut by a video link reset in hand (F13); divider inverter sg13g2_inv_1 (2.037 ns); second routed hold repair pass; ECO clock taps with two leaf buffers a sg13g2_buf_16 branch buffer and taps up to two levels higher; frozen and ECO SIGNOFF OPEN (29 and 30 passed) on mutants at 83.3%; port skew 0.461 and 0.442 ns; idle 14.5% and 13.9%; ECO setup 0.165 ns; frozen final.def md5 3b3784bf and ECO f7fc8cec
+r26,frozen with the RTL repairs F8 to F13 and ECO (border level),new layouts of both designs; make signoff and make layout then make eco-signoff from clean clones of 127f3dc,0.873,0.000,,4.675,0.022,,0 markers (kit deck); TM2.bR 0 (was 2),728549,54.7,0.873,1.062,1.141,,,r26_ring_spacing.rst,core supply ring rails 5 um apart for the kit's TM2.bR (were 3 um; 2 places on the layouts of R25); check-top-metal-spacing reads TM2.bR without shielding; placement and routes unchanged but one Metal3 wire; frozen and ECO SIGNOFF OPEN (29 and 30 passed) on mutants at 83.3%; figures as R25; frozen final.def md5 7eb7fcf7 and ECO 16ec1b3f

@@ -10,7 +10,7 @@ manapouri,max_delays_ns,36.68
 manapouri,multicycles,10
 manapouri,period_ns,8.68
 manapouri,power_mw,36.0331
-manapouri,setup_slack_ns,0.873164
+manapouri,setup_slack_ns,0.873163
 manapouri,synth_cells,35046
 manapouri,timed_endpoints,39733
 manapouri,wire_length_um,2.87481e+06
@@ -26,7 +26,7 @@ manapouri_eco,max_delays_ns,36.68
 manapouri_eco,multicycles,10
 manapouri_eco,period_ns,8.68
 manapouri_eco,power_mw,34.8581
-manapouri_eco,setup_slack_ns,0.164854
+manapouri_eco,setup_slack_ns,0.164853
 manapouri_eco,synth_cells,35710
 manapouri_eco,timed_endpoints,40415
 manapouri_eco,wire_length_um,3.05111e+06
