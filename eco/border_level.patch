@@ -170,7 +170,7 @@ index 5f33747..89afd4f 100644
      .register_alarm          (register_alarm),
      .video_present           (video_present),
 diff --git a/rtl/compositor.sv b/rtl/compositor.sv
-index 90dd2be..a961bb0 100644
+index 4a47edc..42e866e 100644
 --- a/rtl/compositor.sv
 +++ b/rtl/compositor.sv
 @@ -40,6 +40,8 @@ module compositor #(
@@ -199,7 +199,7 @@ index 90dd2be..a961bb0 100644
  
    // The same outputs, for the sweep terms below. An output that is only ever raised together with
    // compose_start need not join this list, so the sweep terms stay as they are when one is added to
-@@ -306,6 +309,7 @@ module compositor #(
+@@ -313,6 +316,7 @@ module compositor #(
        frame_mark <= 1'b0;
        missing_video_event <= 1'b0;
        missing_symbology_event <= 1'b0;
@@ -207,7 +207,7 @@ index 90dd2be..a961bb0 100644
      end else begin
        vbuf_head_release <= 1'b0;
        sbuf_release <= symbology_sweep;
-@@ -313,6 +317,7 @@ module compositor #(
+@@ -320,6 +324,7 @@ module compositor #(
        frame_mark <= 1'b0;
        missing_video_event <= 1'b0;
        missing_symbology_event <= 1'b0;
@@ -215,7 +215,7 @@ index 90dd2be..a961bb0 100644
  
        if (hold) begin
          if (((state == RUN) || (state == RELEASE)) && job_paired && symbology_sweep[symbology_slot]) begin
-@@ -376,6 +381,7 @@ module compositor #(
+@@ -383,6 +388,7 @@ module compositor #(
              compose_line <= video_line;
              frame_mark <= (video_line == 10'd0);
              missing_symbology_event <= symbology_present & ~symbology_paired;

@@ -204,7 +204,11 @@ module compositor #(
   // compositor's container before the video line or more than three after it is discarded, since
   // the accepted lead is two lines and such a line is left over from before a video gap. Lines of
   // any other container and expired lines are discarded. Of the lines that match, the one taken
-  // first is paired.
+  // first is paired. Until the compositor takes the count after a reset or an absence of video
+  // frames, a line taken since the last container start is kept and not paired: the count is still
+  // that of the video frame before the absence, and such a line can be of the container with which
+  // video returns, whose count may even equal it. A line whose blank fills a video link reset cut
+  // is judged in that state when it is finished on the video's return.
   logic [1:0] later_container;
   logic [3:0] symbology_stale;
   logic [3:0] symbology_match;
@@ -219,11 +223,14 @@ module compositor #(
       logic [9:0] offset;
       logic       current;
       logic       later;
+      logic       unjudged;
       offset = sbuf_line[slot] - video_line;
       current = ~sbuf_expired[slot] & (sbuf_container[slot] == container);
       later = ~sbuf_expired[slot] & (sbuf_container[slot] == later_container);
-      symbology_stale[slot] = sbuf_held[slot] & ~later & (~current | offset[9] | (offset[8:2] != 7'd0));
-      symbology_match[slot] = sbuf_held[slot] & current & (offset == 10'd0);
+      unjudged = container_resync & ~sbuf_aged[slot];
+      symbology_stale[slot] = sbuf_held[slot] & ~later & ~unjudged
+                            & (~current | offset[9] | (offset[8:2] != 7'd0));
+      symbology_match[slot] = sbuf_held[slot] & current & ~unjudged & (offset == 10'd0);
     end
     for (int slot = 0; slot < 4; slot++) begin
       symbology_pick[slot] = symbology_match[slot] & ((symbology_match & sbuf_older[slot]) == 4'b0000);
