@@ -16,12 +16,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle,distance_trip",
+      "+test=idle,pairing_gap_fill_cut",
       "+test=reset,distance_inside,pairing_gap_cut_lead",
-      "+test=vlink_restart,vlink_reset_compose,gate_start,cubic_u",
+      "+test=vlink_restart,vlink_reset_compose,gate_start,cubic_u,pairing_gap_fill_wrap",
       "+test=slink_restart,list_restart_replay,slink_reset_compose,pairing_lost_pair",
       "+test=slink_clock_stop,video_drop,video_backlog,pairing_gap_lead",
-      "+test=link_absence,absence_lead,pairing_leftover",
+      "+test=link_absence,absence_lead,pairing_leftover,distance_trip",
       "+test=link_errors,gate_reset,list_bad_frame_in_lock,pairing_gap_lead_three",
       "+test=skew_lead,gate_phases,pairing_reorder,pairing_gap_one",
       "+test=skew_lag,gate_reset_late,pairing_gap_three,pairing_gap_cut",

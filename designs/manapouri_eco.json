@@ -16,12 +16,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=eco/workload,eco/video_loss_in_flight",
-      "+test=eco/idle,eco/distance_trip,border_horizontal",
+      "+test=eco/idle,border_horizontal,eco/pairing_gap_fill_cut",
       "+test=eco/reset,eco/distance_inside,eco/pairing_gap_cut_lead",
-      "+test=border_vertical,eco/vlink_restart,eco/vlink_reset_compose,eco/gate_start,eco/cubic_u,eco/pairing_lost_pair",
+      "+test=border_vertical,eco/vlink_restart,eco/vlink_reset_compose,eco/gate_start,eco/cubic_u,eco/pairing_lost_pair,eco/pairing_gap_fill_wrap",
       "+test=border_edges,eco/slink_restart,eco/list_restart_replay,eco/slink_reset_compose",
       "+test=border_level,eco/slink_clock_stop,eco/video_drop,eco/video_backlog,eco/pairing_gap_lead",
-      "+test=border_alarm,eco/link_absence,eco/absence_lead,eco/pairing_leftover",
+      "+test=border_alarm,eco/link_absence,eco/absence_lead,eco/pairing_leftover,eco/distance_trip",
       "+test=border_source,eco/link_errors,eco/gate_reset,eco/list_bad_frame_in_lock,eco/pairing_gap_lead_three",
       "+test=border_relock,eco/skew_lead,eco/gate_phases,eco/pairing_reorder,eco/pairing_lost_lag",
       "+test=border_far,eco/skew_lag,eco/gate_reset_late,eco/pairing_gap_three,eco/pairing_gap_cut",

@@ -346,7 +346,16 @@ class CoreModel:
                     self.cut_composition = {"symbology": self.composition["symbology"],
                                             "container": self.composition["container"],
                                             "number": self.composition["number"],
-                                            "remaining": self.busy_until - time}
+                                            "remaining": self.busy_until - time,
+                                            "fills_left": None}
+                    if time < self.composition["start"]:
+                        # Cut in its blank fills, the line is not yet paired. Its symbology line
+                        # stays held and unjudged, and the line is composed with coverage 0 when
+                        # the fills end after the return.
+                        if self.composition["held"] is not None:
+                            self.symbology_queue.insert(0, self.composition["held"])
+                        self.cut_composition["symbology"] = None
+                        self.cut_composition["fills_left"] = self.composition["start"] - time
                     self.composition = None
         else:
             self.symbology_queue = []
@@ -454,7 +463,8 @@ class CoreModel:
         self.busy_until = end
         self.post(end, "release", "video", key)
         self.composition = {"symbology": paired_key, "container": paired_container,
-                            "number": number}
+                            "number": number, "start": current,
+                            "held": self.paired_held}
         self.post(end, "composition_end", self.composition)
         self._schedule_compose(end)
 
@@ -471,10 +481,13 @@ class CoreModel:
         if self.cut_composition is None:
             return
         key, remaining = self.cut_composition["symbology"], self.cut_composition["remaining"]
+        fills_left = self.cut_composition["fills_left"]
         self.cut_composition = None
         self.busy_until = max(self.busy_until, time + remaining)
         if key is not None:
             self.post(time + remaining, "release", "symbology", key)
+        if fills_left is not None and self.present["symbology"]:
+            self.alarm(time + fills_left, "video line composed without its symbology line")
 
     def _expired(self, container):
         return self.containers["received"] - container >= EXPIRY_CONTAINERS
@@ -504,6 +517,7 @@ class CoreModel:
             else:
                 held.append((line, key, container))
         self.symbology_queue = held
+        self.paired_held = paired
         self.pairings.append({"time": time, "number": number, "discarded": discarded,
                               "held": [line.number for line, _, _ in held],
                               "paired": None if paired is None else paired[0].pixels})

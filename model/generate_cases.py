@@ -422,8 +422,8 @@ def container_coverage(scenario, container):
     return lambda frame, line: scenario.coverage_line(container, line)
 
 
-def pairing_run(name, purpose, **options):
-    scenario = small_run(name, purpose, raster=PAIRING_RASTER, **options)
+def pairing_run(name, purpose, raster=PAIRING_RASTER, **options):
+    scenario = small_run(name, purpose, raster=raster, **options)
     scenario.containers = []
     return scenario
 
@@ -623,14 +623,18 @@ CUT_LEAD_INTO_CYCLES = 20
 CUT_LEAD_RESUME_LINES = 6.0
 
 
-def cut_layout(stop, name, purpose, cut_line, lead_options=None):
+def cut_layout(stop, name, purpose, cut_line, lead_options=None, raster=PAIRING_RASTER, gap=0,
+               cut_faults=None):
+    """The cut frame carries cut_faults on its video lines. With video headers ahead of line 0,
+    video sends nothing of the gap containers after it and returns with the next one."""
     lead_options = lead_options or {}
-    scenario = pairing_run(name, purpose,
+    scenario = pairing_run(name, purpose, raster=raster,
                            symbology_lead_lines=lead_options.pop("symbology_lead_lines", 0.0))
     for _ in range(GAP_FIRST_FRAMES):
         pairing_frame(scenario, **lead_options)
+    cut_options = dict(lead_options, video_faults=cut_faults) if cut_faults else lead_options
     if stop is None:
-        pairing_frame(scenario, **lead_options)
+        pairing_frame(scenario, **cut_options)
         return scenario.simulate(end_after(scenario)), None
     line_frame = 18 + scenario.raster["h_active"] // 2
     sent = [line for line in range(scenario.raster["v_active"])
@@ -638,7 +642,7 @@ def cut_layout(stop, name, purpose, cut_line, lead_options=None):
     if cut_line not in sent:
         raise RuntimeError("%s: the stop at entry %d comes before line %d is sent"
                            % (name, stop, cut_line))
-    pairing_frame(scenario, video_lines=sent, **lead_options)
+    pairing_frame(scenario, video_lines=sent, **cut_options)
     stream = scenario.video
     if stream.position >= stop:
         raise RuntimeError("%s: the stop at entry %d falls inside a line" % (name, stop))
@@ -650,9 +654,11 @@ def cut_layout(stop, name, purpose, cut_line, lead_options=None):
         # run again a few lines before the next container's header, which comes that many lines
         # before its line 0
         header_lines = LINES_BEFORE_ACTIVE - lead_options["video_header_lead"]
-        resume = scenario.next_start + (header_lines - CUT_LEAD_RESUME_LINES) \
-            * scenario.line_ns / LINK_PERIOD_NS
+        resume = scenario.next_start + gap * scenario.frame_entries \
+            + (header_lines - CUT_LEAD_RESUME_LINES) * scenario.line_ns / LINK_PERIOD_NS
         stream.stop_clock(int(resume) - stream.position)
+        for _ in range(gap):
+            pairing_frame(scenario, video=False, **lead_options)
     else:
         stream.stop_clock(int(CUT_FRAME_PERIODS * scenario.frame_entries))
         pairing_frame(scenario, video=False)
@@ -661,15 +667,35 @@ def cut_layout(stop, name, purpose, cut_line, lead_options=None):
     return scenario.simulate(end_after(scenario)), returned
 
 
-def cut_run(name, purpose, cut_line, lead_options=None, into_cycles=CUT_INTO_CYCLES):
-    probe, _ = cut_layout(None, name, purpose, cut_line, dict(lead_options or {}))
+# The cut of a line's blank fills: on the 1024/1100 x 32/54 raster, video lines 18 and 19 of the
+# third frame arrive with bad CRCs, so the work for line 20 begins with two blank fills, and the
+# video clock stops in the middle of the second. Video sends nothing of the next container and
+# returns with the one after it, six lines before its header, at the same skew as
+# pairing_gap_cut_lead. The stop comes 136 cycles before the model's start of the composition of
+# line 20, half a fill, which leaves the RTL too in its second fill.
+FILL_CUT_RASTER = {"h_active": 1024, "h_sync_start": 1040, "h_sync_end": 1072, "h_total": 1100,
+                   "v_active": 32, "v_sync_start": 35, "v_sync_end": 38, "v_total": 54}
+FILL_CUT_FAULTS = {18: {"crc": True}, 19: {"crc": True}}
+FILL_CUT_INTO_CYCLES = -core.BLANK_FILL_CYCLES // 2
+# The same cut in the blank fill of line 0 before line 1, on a 256/300 raster, with three containers
+# missing, so that the count of the returning container equals the cut frame's. The symbology is
+# 2 lines ahead and the video headers 0.3 line before line 0, so that symbology line 1 of the
+# returning container is held when the cut line 1 is finished.
+FILL_WRAP_RASTER = dict(FILL_CUT_RASTER, h_active=256, h_sync_start=264, h_sync_end=272, h_total=300)
+FILL_WRAP_LINE = 1
+FILL_WRAP_FAULTS = {0: {"crc": True}}
+FILL_WRAP_GAP = 3
+
+
+def cut_run(name, purpose, cut_line, lead_options=None, into_cycles=CUT_INTO_CYCLES, **layout):
+    probe, _ = cut_layout(None, name, purpose, cut_line, dict(lead_options or {}), **layout)
     model = probe.run.models[0]
     found = compositions(model, cut_line, probe.video_frames[GAP_FIRST_FRAMES]["eof"] * LINK_PERIOD_NS)
     if not found:
         raise RuntimeError("%s: line %d of the third frame is not composed" % (name, cut_line))
     stop_ns = found[0]["time"] + (into_cycles - CLOCK_LOSS_CYCLES) * core.CORE_PERIOD_NS
     scenario, returned = cut_layout(int(round(stop_ns / LINK_PERIOD_NS)), name, purpose, cut_line,
-                                    dict(lead_options or {}))
+                                    dict(lead_options or {}), **layout)
     # The timing variants move the composition by more than its length, so only the nominal one
     # is sure to be cut.
     if not any(note == "video reset during composition" for _, note in scenario.run.models[0].notes):
@@ -684,6 +710,34 @@ def run_pairing_gap_cut():
                    "hand until video returns, and its sweep edges discard the lines held across "
                    "the gap",
                    CUT_LINE)
+
+
+def run_pairing_gap_fill_cut():
+    return cut_run("pairing_gap_fill_cut", "1024/1100 x 32/54, symbology 1.5 lines ahead, video "
+                   "lines 18 and 19 with bad CRCs and vlink_clk stopped in the middle of the "
+                   "second blank fill before line 20 until six lines before the header of the "
+                   "container after the next, which comes 0.6 line before its line 0; the "
+                   "returning container's line 0, held when the cut line is finished, is kept "
+                   "and paired with video line 0",
+                   CUT_LEAD_LINE,
+                   dict(symbology_lead_lines=GAP_LEAD_LINES, video_header_lead=GAP_VIDEO_HEADER_LINES,
+                        symbology_header_lead=GAP_SYMBOLOGY_HEADER_LINES),
+                   into_cycles=FILL_CUT_INTO_CYCLES, raster=FILL_CUT_RASTER, gap=1,
+                   cut_faults=FILL_CUT_FAULTS)
+
+
+def run_pairing_gap_fill_wrap():
+    return cut_run("pairing_gap_fill_wrap", "256/300 x 32/54, symbology 2 lines ahead, video line 0 "
+                   "with a bad CRC and vlink_clk stopped in the middle of the blank fill before "
+                   "line 1 until six lines before the header of the fourth container after, which "
+                   "comes 0.3 line before its line 0 and whose count equals the cut frame's; the "
+                   "returning container's lines 0 and 1, held when the cut line 1 is finished, "
+                   "are neither paired with it nor discarded",
+                   FILL_WRAP_LINE,
+                   dict(symbology_lead_lines=2.0, video_header_lead=0.3,
+                        symbology_header_lead=GAP_SYMBOLOGY_HEADER_LINES),
+                   into_cycles=FILL_CUT_INTO_CYCLES, raster=FILL_WRAP_RASTER, gap=FILL_WRAP_GAP,
+                   cut_faults=FILL_WRAP_FAULTS)
 
 
 def run_pairing_gap_cut_lead():
@@ -1947,6 +2001,8 @@ RUNS = {
     "pairing_gap_lead_three": run_pairing_gap_lead_three,
     "pairing_gap_cut": run_pairing_gap_cut,
     "pairing_gap_cut_lead": run_pairing_gap_cut_lead,
+    "pairing_gap_fill_cut": run_pairing_gap_fill_cut,
+    "pairing_gap_fill_wrap": run_pairing_gap_fill_wrap,
     "pairing_gap_adjacent": run_pairing_gap_adjacent,
     SEALED_NAME: run_list_sealed_at_lock,
     KEPT_NAME: run_list_kept_in_lock,

@@ -1,0 +1,1 @@
+../../pairing_gap_fill_wrap/vlink.hex
