@@ -8,7 +8,7 @@ P1 to P4 while deriving the plan's margins and P5 in the testbench runs
 written for the clock gating. Rows G1 to G6 come from a review of the
 changed clocking and gating, in which concrete cases were worked through it
 in the same way. Rows F1 to F7 are weaknesses settled
-after the RTL freeze, each with a run written first, and F8 to F11 defects
+after the RTL freeze, each with a run written first, and F8 to F13 defects
 of the RTL mended later, each with a run that fails before the mend. Rows B1 to B5 come from
 a review of the border-level change of the ECO design, held in the same way.
 Rows V1 to V6 are gaps in the testbench found while putting every case
@@ -405,16 +405,23 @@ layout check that covers it.
        compositor's clock, which stays stopped until the video's SOFi3.
        With the symbology ahead of the video and the video header closer to
        its line 0 than that lead, the returning container's first lines
-       found the buffer full and were dropped in a frame shown in lock.
+       found the buffer full and were dropped in a frame shown in lock. A
+       line whose blank fills a video link reset cut was finished on the
+       video's return before the count was taken again, and its judgement
+       discarded the returning container's line 0, already held, as a line
+       of another container.
      - A held line that has seen a container start raises a request on the
        symbology link clock. Synchronised to the ungated core clock, it opens
        the compositor's gate for the sweep while the count is to be taken
        again. An edge without video frames and without an output of a line's
        work to clear is a sweep edge: the compositor holds its work, reads
        neither buffer and sweeps, also with a line cut by a video link reset
-       in hand.
-     - ``pairing_gap_lead``, ``pairing_gap_lead_three`` and
-       ``pairing_gap_cut_lead``, each failing on the RTL before its change,
+       in hand. Until the count is taken again, the judgement keeps a line
+       taken since the last container start and does not pair it, whatever
+       its count.
+     - ``pairing_gap_lead``, ``pairing_gap_lead_three``,
+       ``pairing_gap_cut_lead``, ``pairing_gap_fill_cut`` and
+       ``pairing_gap_fill_wrap``, each failing on the RTL before its change,
        and ``pairing_gap_cut`` with the gating check's mutants
        ``sweep_moves`` and ``sweep_reads``
    * - G1

@@ -413,6 +413,12 @@ the composition:
   gap in the video. One to three lines after ``n`` is kept.
 * A line of any other container is discarded, so a line of an earlier
   container is never paired.
+* Until the compositor takes the count after a reset or an absence of video
+  frames, a line taken since the last container start is kept and not
+  paired, whatever its count and number. The count is then still that of
+  the video frame before the absence, and such a line can be of the
+  container with which video returns. Only a line whose blank fills a video
+  link reset cut is judged in that time (see Loss of video).
 
 Of two held lines numbered ``n``, the one received first is paired. Neither
 buffer is ever flushed.
@@ -433,7 +439,9 @@ symbology lines therefore makes the lines after it lines of the next container.
 Between lines, while it waits for a video line or for a line's delay to run
 out, the compositor discards every expired held line. After a reset, and from
 every absence of video frames until it next takes the count, it also discards
-every held line that is not of the current container. The compositor's clock
+every held line that is not of the current container, and it keeps every
+line that is, without pairing it, when it judges the held lines for a line
+whose blank fills were cut. The compositor's clock
 is stopped while video frames are absent, and it is opened for this sweep
 while a held line has seen a container start. An edge without video frames
 that has no output of a line's work to clear only sweeps: the compositor holds
@@ -511,16 +519,23 @@ the return, and a slot release cut off in this way does not act on a buffer
 that has been reset in the meantime.
 
 A video link reset can cut off the work for video line ``n``, its blank fills
-or its composition. That work then ends only when video frames return, and
-symbology line ``n`` stays in its buffer slot until then or until a symbology
-container starts during the absence. In the first case it is released when the
-compositor has finished the cut work, before the compositor takes another
-line. In the second the sweep discards it with the other lines held across
-the gap, and the rest of the cut work goes without symbology: a cut
-composition makes only the read of that line's slot that was due when it was
-cut, and a line whose blank fills were cut is composed with coverage 0 and an
-alarm event. The window line being written
-when the reset came is undefined until it is written again.
+or its composition. That work then ends only when video frames return. A cut
+composition keeps its symbology line ``n`` in its buffer slot until then or
+until a symbology container starts during the absence. In the first case the
+line is released when the compositor has finished the composition, before
+the compositor takes another line. In the second the sweep discards it with
+the other lines held across the gap, and the rest of the composition makes
+only the read of that line's slot that was due when it was cut. A line whose
+blank fills were cut is not yet paired. It is judged when its fills end after
+the return, before the count is taken again, so a line taken since the last
+container start is kept and not paired (see Compositor). The cut line is
+composed with coverage 0 and an alarm event, and its symbology line ``n``
+stays in its slot until the sweep or the judgement of the next video line
+discards it. Only if a symbology container starts after the video's return
+and before the fills end, with symbology line ``n`` of the cut frame still
+held, is the cut line paired with that line, which is then released when the
+composition ends. The window line being written when the reset came is
+undefined until it is written again.
 
 Writer-to-reader distance
 ~~~~~~~~~~~~~~~~~~~~~~~~~

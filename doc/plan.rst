@@ -1827,13 +1827,22 @@ symbology leads the video by two lines and the video's header comes just
 before its line 0. The extra edges come only with symbology SOFi3s during a
 video gap, so the idle power, with both links idle, does not see them.
 
-A line cut by a video link reset keeps its symbology line through the gap
-unless a symbology container starts during it. Then the sweep discards that
-line too, since it is of an earlier container, and the rest of the cut line is
-composed without symbology but for the one read of its slot that was due
-when the line was cut. That window line is undefined until the next
-frame writes it again in any case, so only the cut line's own alarm events can
-differ.
+A composition cut by a video link reset keeps its symbology line through the
+gap unless a symbology container starts during it. Then the sweep discards
+that line too, since it is of an earlier container, and the rest of the cut
+line is composed without symbology but for the one read of its slot that was
+due when the line was cut. A line whose blank fills were cut is paired only
+when the compositor finishes the fills after the return. That comes before
+the first line of the returning frame, so the count is still the cut frame's,
+and a line taken since the last container start can be of the returning
+container, with the same count when three containers are missing. Until the
+count is taken again such a line is kept and not paired, so the returning
+container's first lines pair with their own video lines, and the cut line is
+composed with coverage 0 and an alarm event, unless its own symbology line
+has seen a container start since the return and is still held. The cut
+line's window line is
+undefined until the next frame writes it again in any case, and lock falls
+with the reset, so only the cut line's own alarm events can differ.
 
 Size
 ----
