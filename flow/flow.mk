@@ -109,7 +109,9 @@ export CLOCK_BRANCH_BUFFERS ?= u_core.u_clk_rst.u_pixel_gate.u_cell {sg13g2_buf_
                                u_core.u_regs.u_list1_gate.u_cell {sg13g2_buf_2 sg13g2_buf_2} \
                                u_core.u_regs.u_coef_u_gate.u_cell {sg13g2_buf_2 sg13g2_buf_2} \
                                u_core.u_regs.u_coef_v_gate.u_cell sg13g2_buf_2 \
-                               u_core.u_regs.u_curve_gate.u_cell sg13g2_buf_2
+                               u_core.u_regs.u_curve_gate.u_cell sg13g2_buf_2 \
+                               u_core.u_regs.u_replay_gate.u_cell sg13g2_buf_2 \
+                               u_core.u_regq.u_read_gate.u_cell sg13g2_buf_2
 # Clock pins that take a string of buffers of their own once the tree is built: pin, cells.
 export CLOCK_SINK_BUFFERS ?=
 export SETUP_SLACK_MARGIN = 0.3
@@ -186,10 +188,13 @@ export LINK_CAPTURE_MAX = 1.50
 # Cells that may drive the falling-edge divider's clock pin.
 export DIVIDER_CLOCK_INVERTERS = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 # Where that inverter takes its clock: leaf, as the tree builder left it, parent, the net above its leaf, or
-# grandparent, the net above that; the cell it becomes, if any; and buffers in front of it.
+# grandparent, the net above that; the cell it becomes, if any; and buffers in front of it. In the trials of
+# record R27 the net above the leaf through an sg13g2_inv_1 put the divider at 1.938 to 1.961 ns, against the
+# window's 1.95 ns; an sg13g2_buf_1 in front of an sg13g2_inv_4 gave 1.999 ns and a port skew of 0.455 ns at
+# sign-off, where an sg13g2_inv_2 behind it gave 0.496 ns and an sg13g2_inv_1 0.524 ns.
 export DIVIDER_CLOCK_FROM = parent
-export DIVIDER_CLOCK_INVERTER = sg13g2_inv_1
-export DIVIDER_CLOCK_BUFFERS =
+export DIVIDER_CLOCK_INVERTER = sg13g2_inv_4
+export DIVIDER_CLOCK_BUFFERS = sg13g2_buf_1
 # Buffers behind the core_clk pad, ahead of the whole core_clk tree, once it is built.
 export CLOCK_TRUNK_BUFFERS =
 export LINK_GATED_MARGIN = 0.3
