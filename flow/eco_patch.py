@@ -453,6 +453,8 @@ def main():
                         help="registers (a glob of instance names) whose clock path, from the clock pin up through "
                              "buffers and inverters, takes no new tap")
     parser.add_argument("--clock-leaf-cell", default="sg13g2_buf_4")
+    parser.add_argument("--clock-pad-cell", default="sg13g2_buf_1",
+                        help="buffer in front of a branch buffer that takes a higher net for want of room")
     parser.add_argument("--clock-branch-cells", nargs="+", default=["sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16"],
                         help="cells for a new branch buffer, smallest first")
     parser.add_argument("--clock-higher-levels", type=int, default=1,
@@ -1368,10 +1370,10 @@ def main():
             choice = best_tap(branches, cluster["place"], math.inf) if branches else None
             if choice and choice[0]:
                 branches = {net: ends for net, ends in parents.items() if net not in kept_clock} or branches
-            far.append((cluster, branches, trunks))
+            far.append((cluster, branches, trunks, leaf_depth))
 
     groups = []
-    for cluster, branches, trunks in far:
+    for cluster, branches, trunks, leaf_depth in far:
         for group in groups:
             x, y = group["place"]
             if group["signature"] == cluster["signature"] and len(group["clusters"]) < args.clock_branch_leaves \
@@ -1383,17 +1385,24 @@ def main():
                 break
         else:
             groups.append({"signature": cluster["signature"], "clusters": [cluster], "place": cluster["place"],
-                           "branches": branches, "trunks": trunks})
+                           "branches": branches, "trunks": trunks, "leaf_depth": leaf_depth})
     # A group that no net above the parents of its leaves can take within the latest arrival may take a net
     # one level higher, whose registers arrive earlier, where that is fit or arrives earlier. On the layout of
     # record R25 a group of 8 clusters of the fetch unit's new registers had no fit tap and arrived at 2.571 ns
-    # against the window gate branch's 2.50 ns.
+    # against the window gate branch's 2.50 ns. A group whose nets above the parents are all at full fanout
+    # takes a higher net as well, with as many more buffers in front of its branch buffer as the tree has
+    # levels between that net and the branch level, so that its registers arrive about as deep as the others:
+    # on the layout of record R27 the raster gate's one such net had 8 loads, and a higher net put the new
+    # registers at 1.797 ns without those buffers and at 1.944 ns behind an sg13g2_buf_4, before the branch's
+    # window at 1.95 ns.
     higher = 0
+    padded = 0
     for group in groups:
         tap = best_tap(group["branches"], group["place"], math.inf, len(group["clusters"]))
-        if tap is not None and tap[1] and group["trunks"]:
+        full = tap is None
+        if (tap is None or tap[1]) and group["trunks"]:
             other = best_tap(group["trunks"], group["place"], math.inf, len(group["clusters"]))
-            if other is not None and not other[0] and (not other[1] or other[5] < tap[5]):
+            if other is not None and not other[0] and (tap is None or not other[1] or other[5] < tap[5]):
                 tap = other
                 higher += 1
         if tap is None:
@@ -1401,14 +1410,19 @@ def main():
         *_, arrival, cell, net, end = tap
         taps[net] = taps.get(net, 0) + 1
         expected.append(arrival)
-        branch = clock_buffer(cell, net, location(end), member_of.get(end))
+        feed = net
+        if full:
+            for _ in range(group["leaf_depth"] - 2 - len(above(net))):
+                feed = clock_buffer(args.clock_pad_cell, feed, location(end), member_of.get(end))
+                padded += 1
+        branch = clock_buffer(cell, feed, location(end), member_of.get(end))
         for cluster in group["clusters"]:
             leaf = clock_buffer(args.clock_leaf_cell, branch, cluster["place"], cluster["region"])
             for record in cluster["records"]:
                 record[2]["CLK"] = leaf
     weak = sum(1 for tap in taps if drive(tap) < args.clock_tap_drive)
     print(f"clock_paths_kept {len(kept_clock)} nets above {kept_registers} registers")
-    print(f"clock_branch_buffers_higher {higher}")
+    print(f"clock_branch_buffers_higher {higher}, {padded} buffers in front of them")
     print(f"clock_leaf_buffers {len(clusters)}, {len(far)} of them behind {len(groups)} branch buffers, on "
           f"{len(taps)} nets of the layout ({weak} driven below {args.clock_tap_drive}), at most "
           f"{max(taps.values(), default=0)} a net, new registers expected at up to "
