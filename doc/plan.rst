@@ -1236,8 +1236,10 @@ Sign-off compares each port register with the mean arrival of every
 moved that mean, and the divider on its leaf read 0.60 ns from it (record
 R21). The status registers take no buffers, and the large gated branches take
 strings of buffers at their gates, which also bring their earliest sinks into
-the window. Where the divider's inverter takes its clock, and its cell, follow
-the tree of each layout: from its leaf through an ``sg13g2_inv_1`` the
+the window; since record R27 so do the replay gate's 31 flops and the
+register FIFO read gate's 8, each of which began 3 ps before the window in
+one layout of that record. Where the divider's inverter takes its clock, and
+its cell, follow the tree of each layout: from its leaf through an ``sg13g2_inv_1`` the
 divider lay at 1.957 ns rising-edge equivalent in record R23, and at 2.216 ns
 on the layout of record R24, with the port skew at 0.594 ns. That layout
 takes the inverter's clock from the net above its leaf through an
@@ -1245,7 +1247,11 @@ takes the inverter's clock from the net above its leaf through an
 0.383 ns (trials of record R24). On the layout of record R25 that inverter put
 the divider at 1.946 ns, before the window, and the layout takes the same net
 through an ``sg13g2_inv_1``, which gave 2.037 ns and a port skew of 0.461 ns
-in its trial. It is
+in its trial. On the layouts of record R27 that put the divider at 1.938 to
+1.961 ns, and an ``sg13g2_buf_1`` in front of the inverter made the port skew
+0.524 ns behind an ``sg13g2_inv_1`` and 0.496 ns behind an ``sg13g2_inv_2``;
+that layout takes the buffer and an ``sg13g2_inv_4``, which gave 1.999 ns and
+a port skew of 0.455 ns in its trial. It is
 counted
 as rising-edge-equivalent insertion, its latency from the falling edge at the
 pad input less the pad's extra delay for a falling edge,
