@@ -38,3 +38,4 @@ r23,frozen with the RTL repairs F8 to F12 and ECO (border level),new layouts of 
 r24,frozen with the RTL repairs F8 to F13 and ECO (border level),new layouts of both designs; make signoff and make layout then make eco-signoff from clean clones of bbffa69,0.923,0.000,,4.656,0.021,,0 markers,733308,54.7,0.922,1.085,1.066,,,r24_sweep_wake.rst,sweep of held symbology lines on compositor edges opened while video is absent (F13); vlink_restart with short lines catches ECO mutant 15; divider from the net above its leaf through sg13g2_inv_4 (2.008 ns); repair at global route with 10% slew and load margins and the scan enable constant lifted; frozen and ECO SIGNOFF OPEN (29 and 30 passed) on mutants at 83.3%; port skew 0.405 and 0.410 ns; idle 14.9% and 14.5%; ECO setup 0.059 ns; frozen final.def md5 72a76a20 and ECO be52c0ec
 r25,frozen with the RTL repairs F8 to F13 and ECO (border level),new layouts of both designs; make signoff from a clean clone of 30832bc and make layout then make eco-signoff from a clean clone of d04ba28,0.873,0.000,,4.675,0.022,,0 markers,728549,54.7,0.873,1.062,1.141,,,r25_sweep_edges.rst,sweep edges that hold the compositor's work so that the sweep also acts with a line cut by a video link reset in hand (F13); divider inverter sg13g2_inv_1 (2.037 ns); second routed hold repair pass; ECO clock taps with two leaf buffers a sg13g2_buf_16 branch buffer and taps up to two levels higher; frozen and ECO SIGNOFF OPEN (29 and 30 passed) on mutants at 83.3%; port skew 0.461 and 0.442 ns; idle 14.5% and 13.9%; ECO setup 0.165 ns; frozen final.def md5 3b3784bf and ECO f7fc8cec
 r26,frozen with the RTL repairs F8 to F13 and ECO (border level),new layouts of both designs; make signoff and make layout then make eco-signoff from clean clones of 127f3dc,0.873,0.000,,4.675,0.022,,0 markers (kit deck); TM2.bR 0 (was 2),728549,54.7,0.873,1.062,1.141,,,r26_ring_spacing.rst,core supply ring rails 5 um apart for the kit's TM2.bR (were 3 um; 2 places on the layouts of R25); check-top-metal-spacing reads TM2.bR without shielding; placement and routes unchanged but one Metal3 wire; frozen and ECO SIGNOFF OPEN (29 and 30 passed) on mutants at 83.3%; figures as R25; frozen final.def md5 7eb7fcf7 and ECO 16ec1b3f
+r27,frozen with the RTL repairs F8 to F13 and ECO (border level),new layouts of both designs; make signoff from a clean clone of 28148ac and make layout then make eco-signoff from a clean clone of 5290c99,1.119,0.000,,4.684,0.021,,0 markers (kit deck); TM2.bR 0,729908,54.7,1.119,1.260,1.245,,,r27_fill_cut.rst,"judgement keeps a line taken since the last container start without pairing it until the count is taken again, for a line whose blank fills were cut (F13); runs pairing_gap_fill_cut and pairing_gap_fill_wrap; branch buffers at the replay and read gates; divider sg13g2_buf_1 and sg13g2_inv_4 (1.999 ns); ECO taps on higher nets for want of room; frozen SIGNOFF OPEN (29 passed) on mutants at 83.3% with check-power failing at 15.2% idle; ECO SIGNOFF OPEN (30 passed) on mutants at 80.0%, idle 14.7%; port skew 0.455 and 0.438 ns; ECO setup 0.437 ns; frozen final.def md5 30f87abb and ECO 08a77722"
