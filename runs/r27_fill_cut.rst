@@ -294,8 +294,10 @@ which stop in idle. Two trials to lower idle instead, neither kept:
   sinks more than 0.30 ns before the free-running ones, both failures of the
   clock tree check;
 * the buffers in front of the window, compositor, coordinate and pixel gates
-  made smaller in idle as well: the timer, monitor and coordinate branches'
-  sinks began at 1.922 to 1.943 ns, before their window.
+  made smaller in idle as well: idle 3.126 mW, full load 20.738 mW, 15.1%,
+  with the core_clk pad's tree 0.024 mW lower in idle, and the timer,
+  monitor and coordinate branches' sinks beginning at 1.922 to 1.943 ns,
+  before their window.
 
 ``check-power`` is on the pending list as a listed miss since these runs.
 Every other project check passed in both clones, and ``check-utilization``
